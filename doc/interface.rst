@@ -1,0 +1,250 @@
+Privet-ULC interface
+====================
+
+Privet-ULC is one uplink slice of the gateway chip. It takes one CPRI port on its west side and sends
+O-RAN 7.2 U-plane packets to the fabric on its east side. It is configured by packets on a 32-bit
+ingress port. This note gives everything that is seen at the ports, with the register map and the
+packet formats, and the outcome wherever two requests meet on one address or resource.
+
+Ports
+-----
+
+The top module is ``privet_ulc`` with the parameter ``LANES`` (4, accepted 2 to 4).
+
+================== ===== ===== ============ =========================================================
+port               dir   width clock        function
+================== ===== ===== ============ =========================================================
+``pll_clk``        in    1                  1474.56 MHz from the gateway PLL
+``rst_n``          in    1     async        reset of the ``pll_clk`` and ``core_clk`` domains
+``cpri_clk``       in    1                  PHY recovered word clock, 245.76 (B) or 122.88 (A) MHz
+``cpri_rst_n``     in    1     async        reset of the ``cpri_clk`` domain
+``scan_clk``       in    1                  100 MHz scan shift clock
+``test_mode``      in    1     static       selects ``scan_clk`` at the clock roots, holds resets off
+``scan_en``        in    1     scan_clk     scan shift enable
+``scan_in``        in    8     scan_clk     scan chain inputs
+``scan_out``       out   8     scan_clk     scan chain outputs
+``cpri_rx_data``   in    32    cpri_clk     received word, byte 0 in bits 7:0 and first in time
+``cpri_rx_k``      in    4     cpri_clk     K flag for each byte of ``cpri_rx_data``
+``cpri_rx_lock``   in    1     cpri_clk     PHY word lock
+``up_tdata``       out   64    pll_clk      U-plane egress data, byte i of the word in bits 8i+7:8i
+``up_tkeep``       out   8     pll_clk      byte valid, contiguous from byte 0
+``up_tlast``       out   1     pll_clk      last word of a packet
+``up_tvalid``      out   1     pll_clk      word valid
+``up_tready``      in    1     pll_clk      fabric ready
+``cfg_tdata``      in    32    pll_clk      configuration word
+``cfg_tvalid``     in    1     pll_clk      configuration word valid
+``cfg_tready``     out   1     pll_clk      configuration word accepted when high with ``cfg_tvalid``
+================== ===== ===== ============ =========================================================
+
+Both streams follow the usual valid/ready rule: a word moves on a rising ``pll_clk`` edge at which
+valid and ready are both high, and a valid word is held unchanged until it moves.
+``scan_out`` is driven low in functional mode.
+
+Rate modes
+----------
+
+========================= ============ ============
+figure                    mode A       mode B
+========================= ============ ============
+CPRI line rate option     5            7
+``cpri_clk``              122.88 MHz   245.76 MHz
+``core_clk``              737.28 MHz   1474.56 MHz
+CPRI words a basic frame  32           64
+control words a frame     2            4
+carriers                  ``LANES``    2 x ``LANES``
+========================= ============ ============
+
+The block leaves reset in mode B. A rate packet changes the mode.
+
+CPRI receive
+------------
+
+Each carrier is a 20 MHz NR carrier at 30.72 Msps with 15-bit I and Q. A basic frame lasts 1/3.84 MHz
+and carries 8 samples of every carrier. 256 basic frames form a hyperframe (2048 samples) and 150
+hyperframes a 10 ms radio frame.
+
+Byte alignment
+  The PHY may deliver words rotated by whole bytes. The receiver finds K28.5 (0xBC with its K flag) in
+  byte lane b and from then on forms each aligned word from bytes b to 3 of one received word and bytes
+  0 to b-1 of the next. Aligned byte 0 is received byte lane b.
+
+Control words
+  Word 0 of basic frame X holds the control byte in its aligned byte 0. X = 0 carries K28.5, X = 1 the
+  hyperframe number HFN (0 to 149), X = 2 the low 8 bits of BFN and X = 3 its high 4 bits in bits 3:0.
+  The other control words and bytes are ignored.
+
+IQ block
+  The words after the control words form the IQ block, bit b in aligned word b/32, bit b mod 32.
+  Carrier c occupies bits 240c to 240c+239, and its sample s (0 to 7) bits 240c+30s to 240c+30s+29,
+  with I in the low 15 bits and Q in the high 15, both two's complement, least significant bit first.
+  Mode B carries 8 carriers (1,920 bits in 60 words), mode A 4 (960 bits in 30 words).
+
+Lock
+  Hyperframe lock is gained at the first K28.5 while ``cpri_rx_lock`` is high: the receiver takes
+  that word as word 0 of basic frame 0, reads HFN and BFN from frames 1 to 3, and delivers samples from
+  basic frame 4 on. Lock is lost when ``cpri_rx_lock`` falls, or when aligned byte 0 of word 0 of
+  basic frame 0 is not K28.5. Each loss counts in ``LOCK_LOSSES``, and the search starts again at once,
+  so a K28.5 in the word that broke lock is taken as a new alignment. After lock the receiver counts
+  HFN and BFN itself.
+
+Sample timing
+  Sample s of basic frame X has the index n = (HFN x 256 + X) x 8 + s in the radio frame. Its subframe
+  is n / 30720 and its slot 0 (15 kHz spacing). With m = n mod 15360 and h = (n mod 30720) / 15360,
+  the sample belongs to symbol 7h with position m when m < 2208, and otherwise to symbol
+  7h + 1 + (m - 2208) / 2192 with position (m - 2208) mod 2192. The prefix is 160 samples for symbols
+  0 and 7 and 144 for the others. The frame identifier in packets is BFN mod 256.
+
+Window placement
+  For each symbol of carrier c the start s = clamp(D + T, 8, 64) is fixed at the symbol's first sample,
+  where D is the delay of the carrier's active polynomial set and T the timing correction. The window
+  is the 2048 samples from position w = s + 64 on, so w lies between 72 and 128. The end of a window
+  at the CPRI port is the basic frame that carries its last sample.
+
+Configuration packets
+---------------------
+
+Every packet starts with a header word, followed by its payload words.
+
+=========== ================================================================
+bits        field
+=========== ================================================================
+31:24       marker, 0xA5
+23:20       type
+19:12       parameter
+11:0        payload length in words
+=========== ================================================================
+
+========= ============== ========= ====================== ====================================
+type      name           parameter payload length         payload
+========= ============== ========= ====================== ====================================
+1         register write address   1 to 16                data for address, address + 1, ...
+2         polynomial set carrier   13                     see below
+3         twiddle load   0         256                    word k-1 holds entry k (1 to 256)
+4         rate change    0         1                      bit 0: 1 selects mode B, 0 mode A
+5         status request 0         0                      none
+========= ============== ========= ====================== ====================================
+
+A header is valid when its marker, type and length match a row of this table, a register write's
+addresses lie within 0x00 to 0x1F, and a polynomial set names a carrier below 8. The parser checks
+every word that is not inside a packet. A word that is not a valid header is discarded and counted in
+``MALFORMED``, and the parser goes on with the next word. After a reset the parser starts outside any
+packet. A packet cut short is not detected, since the port has no last flag: its remaining words are
+taken from the next words that arrive.
+
+Polynomial set
+  Word 0 holds the slot in bits 11:0, given as (frame x 10 + subframe) with frame = BFN mod 256, so
+  0 to 2559, and the delay D in bits 23:16 (integer samples, 8 to 64). Words 1 to 12 hold the phase
+  P, then its differences D1, D2 and D3, three words each, least significant word first. Each is an
+  80-bit value in the low 80 bits of its 96, in units of 2^-80 cycle. P is taken modulo one cycle, and
+  D1, D2 and D3 are two's complement (cycles a sample, a sample squared and a sample cubed).
+
+  The set is staged while it arrives and copied whole to the carrier's pending set when its last
+  word is accepted. A later set for the same carrier replaces a pending one. At the first sample of
+  symbol 0 of each slot, a pending set is made active when (current slot - named slot) mod 2560 is 0,
+  or is below 1280, in which case it also counts in ``POLY_LATE``. A set for a later slot stays
+  pending.
+
+Twiddle load
+  Entry k holds cos(2 pi k / 2048) in bits 15:0 and sin(2 pi k / 2048) in bits 31:16, both Q1.15.
+  A load is accepted only when ``CARRIER_ENABLE`` is 0 and no buffer holds a symbol (none filling,
+  waiting or in a lane). A refused load is consumed and counted in ``TWIDDLE_REFUSED``. An accepted
+  load is written to every lane's table, and the parser takes the next header only after the last
+  entry is written, so no carrier can be enabled while a load is writing.
+
+Rate change
+  A change to the current mode does nothing. Otherwise the switch starts when the payload word is
+  accepted, and the parser holds ``cfg_tready`` low until the switch has finished.
+
+Status request
+  A status report packet is sent on the egress port after the packet that is leaving, if any.
+  Requests that arrive before the report starts are served by that one report.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits and addresses read 0, and writes to read-only registers
+are ignored. Counters are 16 bits, saturate, and clear only on ``rst_n``.
+
+======= ==================== ==== ============================================================
+address name                 kind function
+======= ==================== ==== ============================================================
+0x00    ``ID``               RO   0x50550001 with ``LANES`` in bits 11:8
+0x01    ``CARRIER_ENABLE``   RW   bit c enables carrier c, sampled at each symbol's first sample
+0x02    ``EAXC_BASE``        RW   bits 15:0, eAxC identifier of carrier 0; carrier c uses base + c
+0x03    ``RATE``             RO   bit 0 current mode (1 = B), bit 1 switch in progress
+0x04    ``LINK``             RO   bit 0 hyperframe lock
+0x08    ``MALFORMED``        RO   words discarded by the parser
+0x09    ``TWIDDLE_REFUSED``  RO   twiddle loads refused
+0x0A    ``POLY_LATE``        RO   polynomial sets made active after their slot started
+0x0B    ``SYMBOLS_DROPPED``  RO   symbols lost for lack of a free buffer
+0x0C    ``LOCK_LOSSES``      RO   losses of hyperframe lock
+0x0D    ``PACKETS_SENT``     RO   U-plane packets sent
+0x0E    ``LANE_CYCLES_MAX``  RO   longest time a lane held a buffer, in core cycles
+0x0F    ``RATE_SWITCH``      RO   ``pll_clk`` cycles from the last rate request to the first
+                                  ``core_clk`` edge at the new rate
+0x10    ``CDC_OVERFLOW``     RO   samples lost at a full CDC FIFO
+0x11    ``TWIDDLE_LOADS``    RO   twiddle loads accepted
+0x12    ``CONFIG_PACKETS``   RO   valid configuration packets
+======= ==================== ==== ============================================================
+
+Egress packets
+--------------
+
+Packet byte i is carried in word i / 8, byte lane i mod 8. Only the last word may be partial.
+
+U-plane packet
+  One packet carries one symbol of one carrier, as one section of 106 PRBs with 9-bit block floating
+  point. It is 2,986 bytes long (374 words, ``up_tkeep`` 0x03 on the last).
+
+  ====== =====================================================================
+  byte   content
+  ====== =====================================================================
+  0      0x10, eCPRI revision 1
+  1      0x00, IQ data
+  2-3    payload size, 2982, big-endian
+  4-5    eAxC identifier, ``EAXC_BASE`` + carrier, big-endian
+  6      sequence number, counted for each carrier from 0 after reset
+  7      0x80
+  8      0x10, uplink, payload version 1, filter index 0
+  9      frame identifier
+  10     subframe in bits 7:4, slot bits 5:2 in bits 3:0
+  11     slot bits 1:0 in bits 7:6, symbol in bits 5:0
+  12-13  section identifier 1 in bits 15:4, then zeros
+  14     start PRB 0
+  15     106 PRBs
+  16     0x91, 9-bit mantissas, block floating point
+  17     0x00
+  18-    106 PRBs of 28 bytes: exponent in the low four bits of the first byte, then 24 mantissas
+         (I0, Q0, I1, Q1 up to Q11) of 9 bits packed most significant bit first
+  ====== =====================================================================
+
+  PRB r carries subcarriers 12r to 12r+11. Subcarrier n is FFT bin (n - 636) mod 2048. The
+  scaling of the numbers is given in the plan, under Transform and compression.
+
+Status report packet
+  136 bytes (17 words). Bytes 0 to 3 are 0x10, 0x80, then 132 big-endian. Bytes 4 and 5 are 0xFF,
+  byte 6 a report sequence number and byte 7 0x80. Bytes 8 to 135 hold registers 0x00 to 0x1F,
+  four bytes each, big-endian.
+
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized into each clock domain by two flip-flops. Every
+register has a synchronous reset, so the clocks run during reset.
+
+``rst_n``
+  Clears the ``pll_clk`` and ``core_clk`` domains: configuration, registers, clock control, the
+  datapath, the egress port and the read side of the CDC FIFO. The rate returns to mode B.
+  ``cfg_tready`` and ``up_tvalid`` fall at the third rising ``pll_clk`` edge after ``rst_n`` falls
+  and stay low until the third edge after it rises. A packet leaving at that moment is cut without
+  ``up_tlast``. The configuration port and the rest of the core leave reset on ``rst_n`` alone, even
+  with ``cpri_clk`` stopped. Only the CDC FIFO's read side waits until the ``cpri_clk`` side has seen
+  the reset. The minimum length is 64 ``pll_clk`` cycles.
+
+``cpri_rst_n``
+  Clears the receiver and the write side of the CDC FIFO. The core discards the partial symbol of
+  every carrier and keeps its configuration. The minimum length is 16 ``cpri_clk`` cycles.
+
+Both together
+  Each domain behaves as for its own reset. The block is usable once both have been released and
+  the receiver has regained lock.
