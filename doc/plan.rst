@@ -185,7 +185,11 @@ signal            width meaning
 ================= ===== =====================================================================
 
 Writes to a carrier whose symbol found no free buffer are ignored and count once in
-``SYMBOLS_DROPPED``. Samples of one carrier arrive at least 6 core cycles apart.
+``SYMBOLS_DROPPED``. ``precomp`` takes at most one entry from the CDC FIFO every four core cycles,
+1.5 times the highest arrival rate in either mode (one sample every six core cycles on average), so
+the FIFO never backs up, and every per-carrier recurrence has four cycles to complete. While
+``restart`` is high or the FIFO reports a reset of its write side it discards one entry a cycle.
+So writes of one carrier are at least four core cycles apart.
 
 Lane output, ``fft_lane`` k to ``uplane_framer`` (core_clk), as flat buses of ``LANES`` entries:
 
