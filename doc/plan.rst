@@ -4,10 +4,182 @@ Privet-ULC plan
 Privet-ULC is one uplink slice of the NTN gateway chip. It takes one CPRI port from the PHY on its
 west side, removes the satellite Doppler and delay from up to eight 20 MHz NR carriers, transforms
 each 2048-sample window and sends O-RAN 7.2 U-plane packets with 9-bit block floating point to the
-fabric on its east side. The block is flat, in ASAP7, with 16 buffer SRAMs and ``LANES`` twiddle
-SRAMs. What is seen at the ports is specified in the interface note. This note gives the data path
-arithmetic exactly, so that the reference model and the RTL agree bit for bit, and the units with
-the signals between them.
+fabric on its east side. The block is flat, in ASAP7, with about 85,000 cells, 16 buffer SRAMs and
+``LANES`` twiddle SRAMs, and runs at 1474.56 MHz in two rate modes on one layout. What is seen at the
+ports is specified in the interface note (Privet-ULC interface). The data path arithmetic is given
+here exactly, so that the reference model and the RTL agree bit for bit.
+
+Numerology
+----------
+
+Every carrier is NR at 15 kHz subcarrier spacing, sampled at 30.72 Msps and transformed with a
+2048-point FFT, of which 106 PRBs (1,272 subcarriers) are sent. A symbol is 2048 samples plus a
+cyclic prefix of 144 samples, or 160 for symbols 0 and 7 of each slot. It lasts
+2192 / 30.72 MHz = 71.35 us, or 71.88 us with the long prefix, and a slot of 14 symbols holds
+2 x 2208 + 12 x 2192 = 30,720 samples (1 ms).
+
+======================================== ============ ============
+figure                                   mode A       mode B
+======================================== ============ ============
+``core_clk``                             737.28 MHz   1474.56 MHz
+carriers, with ``LANES`` = 4             4 (0 to 3)   8 (0 to 7)
+core cycles a sample of one carrier      24           48
+core cycles a symbol of 2192 samples     52,608       105,216
+core cycles between samples, on average  6            6
+======================================== ============ ============
+
+The core cycles follow from 737.28 / 30.72 = 24 and 1474.56 / 30.72 = 48, and 24 x 2192 = 52,608.
+With four carriers in mode A and eight in mode B a sample of some carrier arrives every
+24 / 4 = 48 / 8 = 6 core cycles on average, so one time-shared data path serves every carrier in
+both modes. The CPRI side of each mode is given in the interface note, under Rate modes.
+
+Clocks, modes and resets
+------------------------
+
+================ ============================================= ===================== ==================================
+clock            source                                        frequency             domain
+================ ============================================= ===================== ==================================
+``pll_clk``      port, from the gateway PLL                    1474.56 MHz           fabric ports, configuration,
+                                                                                     clock control
+``pll_half_clk`` divider flop on ``pll_clk``, defined on a     737.28 MHz            enable flop of the mode A gate
+                 buffer after it
+``core_clk``     glitch-free mux of ``pll_clk`` (mode B) or    1474.56 or 737.28 MHz CDC FIFO read side to egress FIFO
+                 ``pll_half_clk`` (mode A)                                           write side, lanes on gated branches
+``cpri_clk``     port, PHY recovered word clock                245.76 or 122.88 MHz  ``cpri_rx``, CDC FIFO write side
+``scan_clk``     port                                          100 MHz               every sink in scan shift
+================ ============================================= ===================== ==================================
+
+``core_clk`` is a generated clock on the output of the clock mux, divided by 1 in mode B and by 2 in
+mode A. It is synchronous with ``pll_clk``, and every path between the two domains is timed as a
+single-cycle path at the ``pll_clk`` period in both modes. In mode A only every other ``pll_clk``
+edge has a ``core_clk`` edge, so signals that cross between the two are levels or toggles and never
+a one-cycle pulse.
+
+``cpri_clk`` is asynchronous to both. It crosses only through the CDC FIFO, whose Gray pointers pass
+two-flop synchronizers, and through the synchronizers of a few status levels (``locked``,
+``lock_loss_toggle``, ``overflow_toggle``). The pointer paths are bounded with
+``set_max_delay -ignore_clock_latency`` rather than cut, so that the bits of one pointer value
+arrive close enough together for the Gray code to hold.
+
+The clock mux is two clock gates, one on each source, joined by an OR behind the
+``clock_mux_glitch_free`` wrapper. The mode B gate is enabled from a flop on ``pll_clk`` and the
+mode A gate from a flop on ``pll_half_clk``. The divider runs free and is never reset. The mode B
+input passes a delay cell matched to the divider's clock-to-output, so ``core_clk`` insertion differs
+by less than 10 ps between the modes.
+
+For scan, one test mux at the ``pll_clk`` root, ahead of the divider and the clock mux, selects
+``scan_clk`` when ``test_mode`` is high. ``test_mode`` also forces the mode B gate open and the
+mode A gate shut, so in scan shift ``scan_clk`` reaches the core sinks through the same cells as
+``pll_clk`` does in mode B. The mux gates take ``test_mode`` and not ``scan_en``, because
+``scan_en`` on their test enables would open both gates during shift. The ``cpri_clk`` root has its
+own test mux, and its ``scan_clk`` input carries a delay matched to the core tree. Clock cells are
+LVT.
+
+Timing modes
+~~~~~~~~~~~~
+
+============== ============================================================= =======================
+mode           clocks                                                        use
+============== ============================================================= =======================
+``mode_b``     ``pll_clk``, ``core_clk`` = ``pll_clk``, ``pll_half_clk``,    main mode
+               ``cpri_clk`` at 245.76 MHz
+``mode_a``     ``pll_clk``, ``core_clk`` = ``pll_clk`` / 2,                  second functional mode
+               ``pll_half_clk``, ``cpri_clk`` at 122.88 MHz
+``scan_shift`` ``scan_clk`` at every sink                                    scan shift
+============== ============================================================= =======================
+
+All three are signed off on one layout.
+
+Rate switch
+~~~~~~~~~~~
+
+A rate change is a restart of the data path. The rate register in the ``pll_clk`` domain is written
+as soon as the payload word of the rate packet is accepted. It is the one configuration change that
+is not held to a symbol boundary, since waiting for one could take up to a symbol (about 70 us)
+against the 100 ns allowed. The switch then runs as follows:
+
+1. ``restart`` rises. The core stops granting windows and releases every filling and waiting
+   window, and ``precomp`` discards one CDC FIFO entry a cycle, so the FIFO never backs up.
+2. The clock controller closes the running gate, waits two cycles of the slower source and opens the
+   other. This takes about 10 ``pll_clk`` cycles (6.8 ns) against the 100 ns, or 147 cycles, that
+   the specification allows.
+3. Lanes that were running finish at the new clock and their packets complete. ``restart`` falls
+   four core cycles after the new clock runs.
+4. Carriers start again once ``cpri_rx`` reports hyperframe lock at the new line rate.
+
+The symbols lost are those whose windows had not reached a lane, and the latency limit does not apply
+to symbols that straddle the switch. The fabric ports stay on ``pll_clk`` throughout, and the parser
+holds ``cfg_tready`` low until the switch has finished, so no configuration word is dropped.
+
+Resets
+~~~~~~
+
+Every register has a synchronous reset, so every clock runs during reset. Each reset input passes a
+``reset_sync`` into each of its domains. While ``rst_n`` is asserted the clock mux selects the mode B
+path, the divider keeps running and each domain's synchronized reset forces every clock gate of that
+domain open, so every core register sees edges in either mode. The rate register resets to mode B.
+
+============== ========================================================= ========================
+reset          clears                                                    minimum length
+============== ========================================================= ========================
+``rst_n``      ``pll_clk`` and ``core_clk`` domains: configuration,      64 ``pll_clk`` cycles
+               registers, clock control, data path, egress port, CDC
+               FIFO read side
+``cpri_rst_n`` ``cpri_clk`` domain: ``cpri_rx``, CDC FIFO write side     16 ``cpri_clk`` cycles
+============== ========================================================= ========================
+
+The CDC FIFO is reset by handshake. Each side's reset crosses to the other as a synchronized level,
+the side entering reset clears its pointer at least three destination cycles later, both sides mask
+their flags while either is in reset, and a side leaves reset only after the other has acknowledged.
+Only the FIFO's read side waits in this way. Configuration, clock control and the rest of the core
+leave reset on ``rst_n`` alone, so the configuration port comes back even with ``cpri_clk`` stopped.
+
+The 64 ``pll_clk`` cycles of ``rst_n`` last 43.4 ns, which covers the two synchronizer stages and
+three mode A ``cpri_clk`` cycles (24.4 ns) of the handshake. The 16 ``cpri_clk`` cycles of
+``cpri_rst_n`` last at least 65 ns, many core cycles in either mode. ``test_mode`` holds every
+internal reset inactive. What the ports do during each reset is given in the interface note, under
+Resets.
+
+Pipeline
+--------
+
+========================== ================== ===================================================================
+unit                       clock              function
+========================== ================== ===================================================================
+``cpri_rx``                ``cpri_clk``       K28.5 byte alignment, hyperframe lock, HFN and BFN, carrier
+                                              extraction, symbol position of every sample
+``cdc_fifo``               ``cpri_clk`` to    56-bit entries with carrier, I, Q and the frame, subframe, slot
+                           ``core_clk``       and symbol of every sample, Gray pointers, reset by handshake
+``precomp``                ``core_clk``       per carrier: polynomial phase and loop corrections, rotation to
+                                              18 bits, window placement, buffer writes and prefix pairs
+``prefix_loop``            ``core_clk``       per carrier: prefix correlation in the sums A, B and F, timing
+                                              and frequency corrections for the next symbol
+``buffer_bank``            ``core_clk``       16 buffers, ownership (filling, ready, owned by a lane), a
+                                              register in front of every SRAM, a 16:1 read select for each lane
+``lane_sched``             ``core_clk``       ready buffers to free lanes, oldest first, lane starts at least
+                                              one read-out apart, clock gates of idle lanes
+``fft_lane`` x ``LANES``   gated ``core_clk`` in-place 2048-point FFT in 11 passes with block scaling, twiddles
+                                              from its own SRAM, PRB compression
+``uplane_framer``          ``core_clk``       eCPRI and O-RAN headers, one section of 106 PRBs a packet,
+                                              lanes round-robin, status reports
+``egress_fifo``            ``core_clk`` to    packet words to the ``pll_clk`` side
+                           ``pll_clk``
+``egress_port``            ``pll_clk``        64-bit valid/ready stream with keep and last
+``cfg_port``               ``pll_clk``        32-bit valid/ready configuration ingress
+``cfg_parser``             ``pll_clk``        header checks, register writes, polynomial sets, twiddle loads,
+                                              rate requests
+``cfg_regs``               ``pll_clk``        register map, pending polynomial sets, twiddle writes, counters
+``clock_ctrl``             ``pll_clk``        divider, clock mux, test muxes, rate switch, reset synchronizers
+========================== ================== ===================================================================
+
+A sample of some carrier leaves the CDC FIFO every 6 core cycles on average, and ``precomp`` takes
+one every four cycles at most, 1.5 times that rate. It rotates the sample and writes it at its
+symbol position modulo 2048 into the carrier's filling buffer, so a prefix sample and its tail
+partner share an address whatever the window start. When the partner arrives the parked sample is
+read for the prefix loop and then overwritten. Once the window's last sample is written the buffer
+is ready, and ``lane_sched`` gives it to a free lane, which adds w to every address, transforms the
+window in place and streams its PRB records to the framer. The lane then releases the buffer to the
+carrier's ping-pong pair.
 
 Data path arithmetic
 --------------------
@@ -220,3 +392,284 @@ buffer is filling, ready or owned by a lane.
 
 Toggles from the ``cpri_clk`` side (``lock_loss_toggle``, ``overflow_toggle``) and the ``locked``
 level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted.
+
+Memories
+--------
+
+================================ ================ ========= ================ ========================================
+instances                        macro            count     size (um)        word
+================================ ================ ========= ================ ========================================
+``u_buffer_bank.u_buf[0..15]``   fakeram7_2048x39 16        20.33 x 166.6    ``{3'b0, Q[17:0], I[17:0]}``
+``u_lane[k].u_twiddle``          fakeram7_256x32  ``LANES`` 8.36 x 42.0      entry k + 1 at address k, sin in bits
+                                                                             31:16, cos in bits 15:0
+================================ ================ ========= ================ ========================================
+
+Buffers 2c and 2c + 1 form the ping-pong pair of carrier c. One holds the window of the symbol that
+is filling while the other waits for a lane or is in one. A buffer holds exactly one window, and the
+prefix shares it, since every sample is written at its position modulo 2048. Every SRAM is single
+ported, so a buffer serves one access a cycle.
+
+Every SRAM sits behind a wrapper with a simulation model of our own, because the kit's model ORs the
+write data into the stored word. The only view of these macros is one Liberty file with no corners,
+so sign-off derates them by 10%, and every figure that rests on them is an estimate.
+
+Timing budgets
+--------------
+
+The main mode's period is 678.17 ps. Setup is checked at SS, 0.63 V and 100 C, and hold at SS and
+FF, with 5% OCV and with the scan flops and clock gates in place.
+
+========================================================== ========================== ===========
+clocks                                                     setup uncertainty          hold
+========================================================== ========================== ===========
+``pll_clk``, ``pll_half_clk``, ``core_clk``, ``scan_clk``  20 ps                      8 ps
+``cpri_clk``                                               2.5% of the period         8 ps
+                                                           (102 ps in mode B, 203 ps
+                                                           in mode A)
+========================================================== ========================== ===========
+
+The one fixed single-cycle path is the buffer read, from a buffer's clock pin through the SRAM, back
+down its pin channel and through the lane's 16:1 select into the lane register.
+
+======================================================================================= ======
+buffer read, mode B, SS                                                                 ps
+======================================================================================= ======
+SRAM clock ahead of the lane register                                                   -30
+access, 218 ps with the 10% derate                                                      240
+wire from the SRAM pin, up to 170 um in the channel and 110 um along the band, buffered 130
+16:1 select                                                                             100
+setup and uncertainty                                                                   45
+5% OCV on the data path                                                                 25
+total, against 678                                                                      510
+======================================================================================= ======
+
+The access is 218 x 1.1 = 240 ps. The OCV line is 5% of the 470 ps of access, wire and select,
+rounded up. The setup line is the 20 ps of uncertainty and about 25 ps of setup at the lane
+register. The path keeps 168 ps of slack, which covers the wire estimate until the placed design
+gives real lengths.
+
+Every other path is pipelined to about 14 LVT gate levels a stage. Once clock-to-output, setup,
+uncertainty, OCV and local wire are taken off, we estimate about 375 ps of a cycle for gates at SS.
+That is about 11 RVT levels of 34 ps, so the 14 levels fit only with LVT gates of about 27 ps, and
+the base flavour is LVT. SLVT goes only on paths that need it (at most 28% of cells, the
+specification's limit) and RVT on paths with slack. Multipliers take three stages, and no adder
+wider than 24 bits closes in one stage.
+
+The port budgets are given in the integration notes (Privet-ULC integration notes), under Port
+budgets.
+
+Lane cycle and latency
+----------------------
+
+A lane runs a butterfly every four cycles, because the single-ported buffer must read two words and
+write two. Its time on one window is:
+
+================================ ====================== ==============
+step                             arithmetic             core cycles
+================================ ====================== ==============
+11 passes of 1024 butterflies    11 x 1024 x 4          45,056
+pipeline drain between passes    11 x about 25          about 275
+compression read-out             106 PRBs of 12 words   about 1,300
+total                                                   about 46,600
+================================ ====================== ==============
+
+That is below the specification's 50,000 cycles by about 3,400 (7%). In mode A a lane takes one
+window a symbol, 46,600 of 52,608 cycles. In mode B it takes two, 93,200 of 105,216 cycles, so both
+modes keep each lane 89% busy and four lanes carry four carriers in mode A and eight in mode B. With
+fewer lanes a slice carries ``LANES`` carriers in mode A and 2 x ``LANES`` in mode B.
+
+The framer takes a lane's 106 records before it looks at another lane, and a section streams at the
+read-out rate. So ``lane_sched`` starts lanes at least one read-out (1,300 cycles) apart, and lanes
+that finish together never queue at the framer. With four lanes the last one starts at most
+3 x 1,300 = 3,900 cycles after the first.
+
+The latency is measured from the end of a window at the CPRI port to the last word of its packet.
+The worst case in mode A is four windows that end together:
+
+=============================================================== ================== =========
+step                                                            core cycles        us
+=============================================================== ================== =========
+last sample into the buffer (receiver, CDC FIFO, ``precomp``)                      0.1
+staggered start                                                 up to 3,900        5.3
+lane                                                            46,600             63.2
+tail of the last packet at the egress port                                         0.3
+total, against 72 us                                                               68.9
+=============================================================== ================== =========
+
+At 737.28 MHz, 3,900 + 46,600 = 50,500 core cycles take 68.5 us. The packet tail covers the 374
+words of the last packet (0.25 us at 1474.56 MHz) and the egress FIFO.
+
+In mode B the worst case is eight windows that end together on four lanes. The last lane starts its
+first window 3,900 cycles after the first lane and finishes its second at
+3,900 + 2 x 46,600 = 97,100 cycles, which we budget as 97,200 core cycles (65.9 us). The latency is
+then 0.1 + 65.9 + 0.3 = 66.3 us. Each buffer must also return before its carrier's symbol after
+next begins. That symbol starts at least (144 - 128) + 2192 + 1 = 2209 samples (71.9 us) after the
+window's last sample, with w at its largest, so each buffer returns 71.9 - 66.0 = 5.9 us before it
+is needed.
+
+The prefix loop has one symbol's turnaround. Its last pair, q = w - 1, arrives at position
+2047 + w, and the next symbol begins after position 2191. With w at most 128 that leaves 16 samples
+of the carrier, 384 core cycles in mode A and 768 in mode B, for the vectoring and the update of T
+and ``fcorr``.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as it is wide, sized so that the placed cells and all
+macros fill 63% of the core.
+
+======================= ================================================== ==================
+quantity                derivation                                         value
+======================= ================================================== ==================
+macro area              16 x 20.33 x 166.6 + 4 x 8.36 x 42.0               55,600 um2
+cell area               estimate for 85,000 cells                          14,000 um2
+core area               (55,600 + 14,000) / 0.63                           110,500 um2
+core width              sqrt(110,500 / 1.5)                                271, taken as 270 um
+core height             1.5 x 270                                          405 um
+buffer row width        8 x 20.33 + 4 channels of 10 to 12 um              203 to 211 um
+band between the rows   405 - 2 x 166.6, less a 2 um halo on each row      71.8, about 68 um
+side strips             (270 - 210) / 2 on each side of the rows           30 um
+======================= ================================================== ==================
+
+At 270 by 405 um the starting utilization is 69,600 / 109,350, about 64%.
+
+Data flow from west to east along the middle band. The CPRI pins are on the west edge, and the
+fabric, clock, reset and test pins on the east edge.
+
+- The 16 buffers stand upright in two rows flush with the north and south core edges, carriers 0 to 3
+  in the north row and 4 to 7 in the south row. Their clock, address and control pins face the band
+  and their read-data pins lie at the far end, with the north row in MX and R180 and the south row in
+  R0 and MY.
+- Each ping-pong pair faces across a pin channel of 10 to 12 um, and pairs stand back to back. A row
+  is about 210 um wide and centred.
+- The band holds, from west to east, ``cpri_rx`` and ``cdc_fifo``, ``precomp`` and
+  ``prefix_loop``, the lanes with their twiddle SRAMs in the centre, then ``uplane_framer``, the
+  egress FIFO, the configuration logic and ``clock_ctrl`` by the east pins.
+- The register in front of each buffer and its hold buffers sit at the band end of the pin channel,
+  beside the address and clock pins. Read data run back down the channel to the band, where the
+  first 2:1 stage of each lane's select can sit.
+
+The band alone has about 270 x 68 - 1,400 = 17,000 um2 for cells, which the 14,000 um2 of logic
+would fill to 83%. The strips west and east of the rows add about 2 x 30 x 333 = 20,000 um2 and take the
+spill-over.
+
+Clock tree plan
+---------------
+
+The targets hold at SS in both functional modes.
+
+=================================== ===================================== ==================================
+sinks                               insertion                             reason
+=================================== ===================================== ==================================
+fabric-port registers (``pll_clk``) 380 ps at most, delayed to within     the gateway balances its fabric to
+                                    60 ps of the core registers           380 ps
+core registers (``core_clk``)       450 ps at most, and 440 ps at most    60 ps window that includes the
+                                    beside fabric-port registers at       fabric-port registers
+                                    380 ps
+``cpri_clk`` registers              450 ps at most                        own domain, 60 ps skew within it
+SRAM clock pins                     early edge of the window, about       time for the read, part of the
+                                    30 ps ahead of the register mean      SRAM's 50 ps input hold
+=================================== ===================================== ==================================
+
+Skew is at most 60 ps within each domain over every sink, SRAM clock pins included, and between the
+``pll_clk`` and ``core_clk`` sinks. With the fabric-port registers at 380 ps no core sink may be
+later than 440 ps, so the 450 ps cap does not bind.
+
+We estimate the ``core_clk`` root (test mux, divider or matched delay, gate and OR) at 255 to 320 ps
+at SS, and the buffered tree at about 0.34 ps/um. The trunk leaves ``clock_ctrl`` by the east pins
+and runs west along the band. The farthest core sink, at the west end of the band, lies about 260 um
+west of the root and 34 um off the trunk, so it arrives at 320 + 0.34 x 294 = 420 ps at most,
+20 ps inside the window. The leaves reach the SRAM clock pins at the band ends of the channels, so
+no branch climbs the rows. A clock pin at the far end of a buffer would add 166 um, or about 56 ps,
+and break the window.
+
+The SRAM clock pins arrive about 30 ps ahead of the register mean. That is the -30 ps of the
+read budget, and on the write side it covers 30 ps of the SRAM's 50 ps input hold. Delay cells in
+the channels cover the remaining 20 ps and the 8 ps of hold uncertainty.
+
+In scan shift every sink belongs to ``scan_clk``, and the same 60 ps holds. ``scan_clk`` reaches the
+``pll_clk`` and ``core_clk`` sinks through the shared ``pll_clk`` root, and the ``cpri_clk`` sinks
+through the delayed input of their own test mux. Clock wires route on M5 to M7 with double width and
+spacing.
+
+Power grid
+----------
+
+============ ===============================================================
+layer        use
+============ ===============================================================
+M1, M2       standard cell rails
+M4           supply pins inside the SRAMs
+M5           straps across the SRAMs, crossing their M4 supply pins
+M8, M9       main mesh
+M1 to M7     signals (no signal routes on M8 or M9)
+============ ===============================================================
+
+The supply is fed at points on M9 that model the gateway's bumps, on a 50 um pitch for each rail,
+about 40 points a rail over the core. The gateway's bump plan has not been given to us, so this is an
+assumption, and the integration notes say so.
+
+Static IR drop is held to 3% per rail at the workload's power, with the SRAMs' power added as fixed
+figures. The current rests on this estimate:
+
+========================================== ===========
+part                                       power
+========================================== ===========
+16 buffers x 3.5 mW                        56 mW
+4 twiddle SRAMs x 1 mW                     4 mW
+logic, estimated at about 1 uW a cell      80 mW
+total                                      140 mW
+========================================== ===========
+
+We take the nominal supply of 0.7 V for the check. Each rail then carries 140 mW / 0.7 V = 200 mA,
+about 5 mA a feed point, and may drop 3% x 0.7 V = 21 mV, so the grid from the feed points to the
+farthest cell must stay below 21 mV / 200 mA = 0.105 ohm in effect. The choice of supply hardly
+matters, because dynamic current scales with the supply as the limit does. At 0.63 V the current
+would be about 180 mA against 18.9 mV. The estimate for the logic will be replaced by the power of
+the placed design with the workload run's activity.
+
+The drops of the block and of the gateway add. The block takes 3% per rail, 6% of the supply across
+VDD and VSS, and the gateway's own drop from its bumps to our feed points comes on top. If the SS
+corner at 0.63 V (10% below nominal) stands for the whole supply budget, 4% is left for the package,
+the regulator and the gateway's grid.
+
+Scan and test
+-------------
+
+- Full scan with SDFH flops, whose output inverts, in 8 chains that each stay in one clock domain.
+- A lockup latch sits wherever a chain must change tree.
+- No chain ends on the first stage of a synchronizer.
+- The lanes' clock gates are ICG cells with ``scan_en`` on the test enable, so they are open during
+  shift.
+- ``test_mode`` holds every internal reset inactive, selects ``scan_clk`` at the ``pll_clk`` and
+  ``cpri_clk`` roots, and forces the mode B gate of the clock mux open and the mode A gate shut.
+- The scan ports are timed at 0 to 40% of the ``scan_clk`` period in ``scan_shift``.
+- The scan shift simulation flushes every chain.
+
+Verification
+------------
+
+The block is verified at its ports by the testbench and the runs of the verification note
+(Privet-ULC verification), against a bit-accurate reference model written from this plan and the
+interface note. The flow adds its own checks:
+
+- sign-off in ``mode_b``, ``mode_a`` and ``scan_shift`` on one layout, setup at SS and hold at SS
+  and FF,
+- the routed clock report of each mode, for insertion and skew against the clock tree plan,
+- placed timing at SS, including the buffer read paths,
+- the Vt count against the 28% SLVT limit,
+- the cell count record, which sets ``LANES``.
+
+The block is done when sign-off passes in all three modes on one layout, the routed insertion delay
+and skew meet the clock tree plan in each mode, and the rate switch run passes. None of these has
+run yet.
+
+Risks
+-----
+
+- The sixteen 167 um buffers stretch the lanes' reach, yet a buffer read must reach a lane register
+  in one cycle.
+- The insertion cap fights the same blockage.
+- Mode A's 2:1 paths between ``pll_clk`` and ``core_clk`` fight hold.
+- The loop's turnaround of one symbol is fixed, and its update must finish within 16 samples of the
+  carrier.
