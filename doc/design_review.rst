@@ -1,0 +1,200 @@
+Privet-ULC design review
+========================
+
+The plan was reviewed against the requirements by readers who had no part in it. They worked
+concrete cases through it, recomputed its budgets and reported only faults they could show. Each
+row gives the failing case, the fix now in the plan or the interface note, and the run or flow
+report that must show the fix holds. DR-1 to DR-15 come from the first review. C1 to C5 come from a
+second reading of the revised plan.
+
+The runs are those of the verification note (Privet-ULC verification). The status is "planned"
+while the covering run or report has not been made, and none has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - case
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+     - status
+   * - DR-1
+     - A test mux behind the glitch-free mux lost the divider-matched delay, gate and OR (170 to
+       220 ps at SS) in scan shift, so skew was at least 170 ps against 60. ``scan_en`` on the test
+       enables also opened both mux gates during shift.
+     - serious
+     - One test mux at the ``pll_clk`` root ahead of the divider and mux. ``test_mode`` forces the
+       mode B gate open and the mode A gate shut.
+     - Routed skew in ``scan_shift`` from the clock report, and the pulse width and clock gating
+       checks of sign-off in ``scan_shift``.
+     - planned
+   * - DR-2
+     - SRAM clock pins at the far end of the rows (y = 164.7 of 166.6 um) sat about 405 um of tree
+       from the root, so with a root of 255 to 320 ps and 0.34 ps/um they arrived at 420 to 480 ps
+       against a window of 380 to 440 ps.
+     - serious
+     - The buffers are turned so clock, address and control pins face the band (north row MX and
+       R180, south row R0 and MY) and no clock branch climbs the rows. The read path is budgeted at
+       510 ps with up to 170 um in the channel, and clock cells are LVT.
+     - Routed insertion and skew of each mode from the clock report, and placed setup slack of the
+       buffer read paths at SS.
+     - planned
+   * - DR-3
+     - With the window start equal to the whole prefix, the last pair completed on the symbol's last
+       sample. The next symbol's first prefix sample, 6 core cycles later, needed an address that
+       rested on a correction not yet computed (at least 15 cycles).
+     - serious
+     - Every sample is written at its position modulo 2048, and the window starts at w = s + 64 with
+       s from 8 to 64, so w lies between 72 and 128. The lane adds w to its addresses, and
+       corrections apply from the next symbol's first sample.
+     - ``loop`` run, with the window start at both limits and injected frequency and timing error,
+       compared with the model.
+     - planned
+   * - DR-4
+     - Holding the rate change to a symbol boundary waited up to 70 us. Switching at once with
+       windows waiting left carriers 4 to 7 queued after a B to A switch, finishing 125 us after
+       their windows ended.
+     - serious
+     - The rate register applies at once, a switch restarts the data path, and carriers restart
+       after lock. ``precomp`` takes one sample every four core cycles (1.5 times the highest
+       arrival rate) and discards one a cycle during a restart, so the CDC FIFO never backs up.
+     - ``rate_switch`` run, ``FIGURE rate_switch_ns``.
+     - planned
+   * - DR-5
+     - The reset of clock control held the divider, so in mode A ``core_clk`` had no edge during
+       ``rst_n``. Idle lanes' gates stayed shut, and the mode A gate's enable flop had no defined
+       clock.
+     - serious
+     - The mux selects mode B during ``rst_n``, the divider runs free, each domain's reset forces its
+       gates open, and ``pll_half_clk`` is a generated clock on a buffer after the divider.
+     - ``reset_core`` and ``reset_cpri`` runs from a random start in mode A, and a four-state
+       simulation with no unknown control output after reset.
+     - planned
+   * - DR-6
+     - A reset of one side of the CDC FIFO alone corrupted the pointers. ``rst_n`` alone dropped the
+       read pointer to 0 with the writer at 10 (Gray 01111 to 00000), ``cpri_rst_n`` alone made the
+       core read 22 entries, and a 32-cycle ``rst_n`` was shorter than three mode A ``cpri_clk``
+       cycles.
+     - serious
+     - The FIFO is reset by handshake, and ``rst_n`` lasts at least 64 ``pll_clk`` cycles.
+     - ``reset_core`` and ``reset_cpri`` runs with each reset alone in each cycle of a pointer
+       transfer, and the crossings check of sign-off.
+     - planned
+   * - DR-7
+     - The framer serialized the read-outs of lanes that finished together, so the fourth lane held
+       its buffer about 50,400 cycles against 50,000.
+     - serious
+     - Lanes start at least one read-out (1,300 cycles) apart. A lane holds its buffer about
+       46,600 cycles and the worst latency is 68.9 us.
+     - ``workload`` run with every window ending together, ``FIGURE lane_symbol_cycles`` and
+       ``FIGURE window_latency_ns``.
+     - planned
+   * - DR-8
+     - A polynomial set taking effect at a window start rotated the parked prefix samples with the
+       old set and their partners with the new one. A phase step of 0.42 cycle read as 6.3 kHz and
+       lost the next window.
+     - serious
+     - A set names its slot and is staged whole, so both members of every pair use one set.
+     - ``poly_swap`` run.
+     - planned
+   * - DR-9
+     - Fewer lanes could not carry the planned carriers.
+     - minor
+     - A slice carries ``LANES`` carriers in mode A and 2 x ``LANES`` in mode B.
+     - The carrier table of the interface note, and the cell count record that sets ``LANES``.
+     - planned
+   * - DR-10
+     - Fourteen gate levels a stage fit only with LVT, since at SS RVT allows about 11 levels of
+       34 ps.
+     - minor
+     - LVT is the base flavour, with SLVT only where needed (at most 28% of cells).
+     - Placed timing at SS and the Vt count.
+     - planned
+   * - DR-11
+     - The twiddle octant was one entry short. It needs k = 0 to 256, and cos 0 = 1.0 does not fit
+       Q1.15.
+     - minor
+     - The SRAM holds k = 1 to 256, and k = 0 is the trivial twiddle.
+     - Model comparison in the ``workload`` run.
+     - planned
+   * - DR-12
+     - A window start that fell between the words of two sets could take a torn set.
+     - minor
+     - Sets are staged whole, and the last complete set wins.
+     - ``poly_swap`` run with two sets back to back.
+     - planned
+   * - DR-13
+     - The twiddle load rules contradicted each other and did not stop a load while lanes still
+       worked on earlier windows.
+     - minor
+     - A load is refused while any buffer is owned by a lane or waiting for one, and an accepted load
+       forces the lanes' gates open.
+     - ``twiddle`` run, with a load during traffic and one after it.
+     - planned
+   * - DR-14
+     - ``cfg_tready`` and ``up_tvalid`` keep their values for about three edges after ``rst_n``
+       falls, an egress packet is cut without ``up_tlast``, and the rest of a cut configuration
+       packet was parsed as headers.
+     - minor
+     - The interface note gives the exact edges. Packets carry a marked header and a length, and the
+       parser discards words until a valid header.
+     - ``reset_core`` and ``reset_cpri`` runs with an access in the first cycle after each reset,
+       and the malformed packets of the ``mode_a`` run.
+     - planned
+   * - DR-15
+     - Frame numbers could not cross into the core. Only a carrier tag and a symbol-start flag
+       crossed, and a 12-bit BFN through level synchronizers can tear.
+     - minor
+     - Frame, subframe, slot and symbol travel in the CDC FIFO entry of every sample.
+     - Packet header comparison in the ``workload`` run.
+     - planned
+   * - C1
+     - The timing error came from pairs tied to the symbol grid and not from the window start, so
+       the loop could not settle. At w = 72 or 100 a symbol 10 samples late always read as 10 late
+       and w ran to its limit, and an early symbol was not seen.
+     - serious
+     - The loop estimates the arrival s from halves A (pairs s - 8 to s + 7) and B (s + 8 to s + 23)
+       around its own estimate, where e = mag(B) - 2 mag(A) is zero at the true start and has the
+       sign of the error on both sides. T moves s, the window follows at w = s + 64, and a deadband
+       of about two samples with a step of one sample a symbol keeps w still between pilot and data
+       symbols.
+     - ``loop`` run with injected late and early timing.
+     - planned
+   * - C2
+     - The FFT's block scaling was not carried into the packet exponents. The gain changed by 6 dB
+       between symbols whose shift counts differed, and 9 + 11 shifts do not fit a 4-bit exponent.
+     - serious
+     - exponent = max(0, e + S - 5) and mantissa = v >>> max(e, 5 - S) give one output scale for
+       every symbol. The exponent never saturates, and values below the scale lose low bits.
+     - Model comparison in every run with traffic, since the model applies the same rule, and
+       symbols of different levels in the ``loop`` and ``mode_a`` runs.
+     - planned
+   * - C3
+     - A lane could start while an accepted twiddle load was still writing, since lanes idle between
+       symbols and a load could be accepted 100 cycles before windows ended.
+     - minor
+     - A load is accepted only when ``CARRIER_ENABLE`` is 0 and no buffer is filling, ready or
+       owned, and the parser takes no new header until the last entry is written. No carrier can be
+       enabled and no window can become ready while the load writes.
+     - ``twiddle`` run.
+     - planned
+   * - C4
+     - A reset with ``cpri_clk`` stopped could leave the configuration port dead, because the core
+       waited for the acknowledgement of the ``cpri_clk`` side.
+     - serious
+     - Only the CDC FIFO's read side waits. Configuration, clock control and the rest of the core
+       leave reset on ``rst_n`` alone.
+     - ``reset_core`` run with ``cpri_clk`` stopped.
+     - planned
+   * - C5
+     - Forward differences of 48 bits could not represent the cubic Doppler term. The LSB of the
+       third difference was 2^-48 x (30.72e6)^3 = 1.0e8 Hz/s^2.
+     - serious
+     - Phase and differences are 80 bits in units of 2^-80 cycle, so the LSB of the third difference
+       is 2^-80 x (30.72e6)^3 = 0.024 Hz/s^2. The packet gives the binary point of every
+       coefficient.
+     - Model comparison with a set that has a nonzero third difference, in the ``poly_swap`` and
+       ``loop`` runs.
+     - planned
