@@ -1,0 +1,178 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+K28_5 = 0xBC
+FRAMES_PER_HYPERFRAME = 256
+HYPERFRAMES_PER_FRAME = 150
+FRAMES_PER_RADIO_FRAME = FRAMES_PER_HYPERFRAME * HYPERFRAMES_PER_FRAME
+SAMPLES_PER_BASIC_FRAME = 8
+SAMPLE_BITS = 30
+CARRIER_BITS = SAMPLE_BITS * SAMPLES_PER_BASIC_FRAME
+
+# words a basic frame, control words, carriers
+LAYOUT = {1: (64, 4, 8), 0: (32, 2, 4)}
+
+CPRI_RESET_LINES = 16
+RESET_SETTLE_LINES = 8
+
+
+def frame_time(global_frame):
+    """BFN, HFN and basic frame number of a global basic frame count."""
+    bfn = (global_frame // FRAMES_PER_RADIO_FRAME) % 4096
+    hfn = (global_frame // FRAMES_PER_HYPERFRAME) % HYPERFRAMES_PER_FRAME
+    return bfn, hfn, global_frame % FRAMES_PER_HYPERFRAME
+
+
+# TRANSMIT
+
+def build_frames(mode_b, first_frame, count, sample_i, sample_q, filler_seed=1):
+    """Aligned bytes and K flags of `count` basic frames.
+
+    sample_i and sample_q hold (carriers, samples) from sample 0 of basic frame
+    `first_frame` on.
+    """
+    words, control, carriers = LAYOUT[mode_b]
+    rng = np.random.default_rng(filler_seed)
+    frames = np.arange(first_frame, first_frame + count, dtype=np.int64)
+    data = np.zeros((count, words * 4), dtype=np.uint8)
+    kflag = np.zeros((count, words * 4), dtype=np.uint8)
+
+    # control words
+    data[:, 1:control * 4] = rng.integers(0, 256, size=(count, control * 4 - 1), dtype=np.uint8)
+    bfn, hfn, x = frame_time(frames)
+    byte0 = rng.integers(0, 256, size=count, dtype=np.int64)
+    byte0 = np.where(x == 1, hfn, byte0)
+    byte0 = np.where(x == 2, bfn & 0xFF, byte0)
+    byte0 = np.where(x == 3, (bfn >> 8) | (byte0 & 0xF0), byte0)
+    byte0 = np.where(x == 0, K28_5, np.where(byte0 == K28_5, 0x3C, byte0))
+    data[:, 0] = byte0
+    kflag[:, 0] = x == 0
+
+    # IQ block
+    stop = count * SAMPLES_PER_BASIC_FRAME
+    i = np.asarray(sample_i[:carriers, :stop], dtype=np.int64) & 0x7FFF
+    q = np.asarray(sample_q[:carriers, :stop], dtype=np.int64) & 0x7FFF
+    value = (i | (q << 15)).reshape(carriers, count, SAMPLES_PER_BASIC_FRAME).transpose(1, 0, 2)
+    bits = ((value[:, :, :, None] >> np.arange(SAMPLE_BITS)) & 1).astype(np.uint8)
+    block = np.packbits(bits.reshape(count, -1), axis=1, bitorder="little")
+    data[:, control * 4:] = block
+    return data.reshape(-1), kflag.reshape(-1)
+
+
+def to_lines(data, kflag, lane, filler=0x4A):
+    """Cut an aligned byte stream into received words with aligned byte 0 in `lane`."""
+    data = np.concatenate([np.full(lane, filler, dtype=np.uint8), data])
+    kflag = np.concatenate([np.zeros(lane, dtype=np.uint8), kflag])
+    pad = (-len(data)) % 4
+    data = np.concatenate([data, np.full(pad, filler, dtype=np.uint8)])
+    kflag = np.concatenate([kflag, np.zeros(pad, dtype=np.uint8)])
+    words = data.reshape(-1, 4).astype(np.uint32)
+    flags = kflag.reshape(-1, 4).astype(np.uint32)
+    word = words[:, 0] | (words[:, 1] << 8) | (words[:, 2] << 16) | (words[:, 3] << 24)
+    k = flags[:, 0] | (flags[:, 1] << 1) | (flags[:, 2] << 2) | (flags[:, 3] << 3)
+    return word, k
+
+
+# RECEIVE
+
+@dataclass
+class Received:
+    carrier: np.ndarray
+    i: np.ndarray
+    q: np.ndarray
+    n: np.ndarray              # sample index in the radio frame
+    bfn: np.ndarray
+    line: np.ndarray           # line that carries the sample's last bit
+    losses: list = field(default_factory=list)      # lines of counted lock losses
+    locks: list = field(default_factory=list)       # (K28.5 line, first line after the lock)
+
+
+def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False):
+    """Hyperframe lock and sample delivery as the receiver sees the line stream."""
+    lines = len(word)
+    data = np.asarray(word, dtype=np.uint32).view(np.uint8).reshape(-1)
+    kbits = ((np.asarray(kflag, dtype=np.uint32)[:, None] >> np.arange(4)) & 1).reshape(-1)
+    lock = np.asarray(lock, dtype=bool)
+    resets = sorted(cpri_resets)
+    searching = lock.copy()
+    for reset in resets:
+        searching[reset:reset + CPRI_RESET_LINES + RESET_SETTLE_LINES] = False
+    comma_at = np.flatnonzero((data == K28_5) & (kbits == 1) & np.repeat(searching, 4))
+    low_at = np.flatnonzero(~lock)
+
+    parts = []
+    losses = []
+    locks = []
+    search_from = 0
+    while True:
+        found = comma_at[np.searchsorted(comma_at, search_from):]
+        if not len(found):
+            break
+        start = int(found[0])
+        line = start // 4
+        words, control, carriers = LAYOUT[int(mode_b[line])]
+        frame_bytes = 4 * words
+
+        # end of lock: lock falls, a reset, a missing K28.5 or the end of the stream
+        end_line, counted, resume = lines, lock_after_end, 4 * lines
+        next_low = low_at[np.searchsorted(low_at, line):]
+        if len(next_low):
+            end_line, counted, resume = int(next_low[0]), True, 4 * int(next_low[0])
+        next_reset = [r for r in resets if r > line]
+        if next_reset and next_reset[0] < end_line:
+            end_line, counted = next_reset[0], False
+            resume = 4 * (end_line + CPRI_RESET_LINES + RESET_SETTLE_LINES)
+        frames = max(0, (4 * end_line - start) // frame_bytes + 1)
+        while frames > 0 and (start + frame_bytes * frames - 1) // 4 >= end_line:
+            frames -= 1
+        for k in range(1, frames // FRAMES_PER_HYPERFRAME + 1):
+            head = start + k * FRAMES_PER_HYPERFRAME * frame_bytes
+            if head // 4 >= end_line:
+                break
+            if not (data[head] == K28_5 and kbits[head]):
+                frames, counted, resume = k * FRAMES_PER_HYPERFRAME, True, head
+                end_line = head // 4
+                break
+
+        if counted:
+            losses.append(end_line)
+        locks.append((line, end_line))
+        search_from = max(resume, start + 1)
+        if frames <= 4:
+            continue
+
+        # time from frames 1 to 3
+        hfn = int(data[start + frame_bytes])
+        bfn = int(data[start + 2 * frame_bytes]) | ((int(data[start + 3 * frame_bytes]) & 0xF) << 8)
+        base = (bfn * HYPERFRAMES_PER_FRAME + hfn) * FRAMES_PER_HYPERFRAME
+
+        # samples of frames 4 on
+        index = np.arange(4, frames, dtype=np.int64)
+        offsets = start + index[:, None] * frame_bytes + 4 * control + np.arange(carriers * CARRIER_BITS // 8)
+        block = data[offsets]
+        bits = np.unpackbits(block, axis=1, bitorder="little").reshape(len(index), carriers, 8, SAMPLE_BITS)
+        value = (bits.astype(np.int64) << np.arange(SAMPLE_BITS)).sum(axis=3)
+        i = ((value & 0x7FFF) ^ 0x4000) - 0x4000
+        q = (((value >> 15) & 0x7FFF) ^ 0x4000) - 0x4000
+        total = base + index
+        bfn_now = (total // FRAMES_PER_RADIO_FRAME) % 4096
+        frame_in_radio = total % FRAMES_PER_RADIO_FRAME
+        slot = np.arange(8)
+        n = frame_in_radio[:, None, None] * 8 + slot[None, None, :]
+        last_bit = 32 * control + np.arange(carriers)[:, None] * CARRIER_BITS + slot[None, :] * SAMPLE_BITS + 29
+        sample_line = (start + index[:, None, None] * frame_bytes + last_bit[None] // 8) // 4
+        shape = (len(index), carriers, 8)
+        parts.append((np.broadcast_to(np.arange(carriers)[None, :, None], shape).reshape(-1),
+                      i.reshape(-1), q.reshape(-1),
+                      np.broadcast_to(n, shape).reshape(-1),
+                      np.broadcast_to(bfn_now[:, None, None], shape).reshape(-1),
+                      sample_line.reshape(-1)))
+
+    if parts:
+        columns = [np.concatenate([p[k] for p in parts]) for k in range(6)]
+    else:
+        columns = [np.zeros(0, dtype=np.int64) for _ in range(6)]
+    order = np.lexsort((columns[0], columns[5]))
+    columns = [c[order] for c in columns]
+    return Received(*columns, losses=losses, locks=locks)
