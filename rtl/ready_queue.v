@@ -19,7 +19,7 @@ module ready_queue (
   assign head_valid = count != 5'd0;
   assign head_buffer = entry[head];
 
-  // Sixteen buffers can never all be queued while one is filling, so the queue cannot overflow.
+  // Each buffer is queued at most once, so sixteen entries never overflow.
   always @(posedge clk) begin
     if (rst) begin
       for (e = 0; e < 16; e = e + 1) begin
