@@ -1,0 +1,745 @@
+// Self-checking testbench of privet_ulc at its ports, driven by the reference model's cases.
+`timescale 1ns/1ps
+
+module privet_ulc_tb;
+
+  // SIZES
+  localparam int CPRI_MAX = 1 << 20;       // CPRI lines
+  localparam int CFG_MAX = 1 << 14;        // configuration words
+  localparam int EXPECTED_MAX = 1 << 18;   // expected egress words
+  localparam int PACKET_MAX = 1 << 12;     // expected packets
+  localparam int RECEIVED_MAX = 512;       // words of one received packet
+  localparam int EVENT_MAX = 4;
+  localparam int MESSAGE_MAX = 40;
+
+  localparam real HALF_B_NS = 4.069010 / 2.0;
+  localparam real HALF_A_NS = 8.138021 / 2.0;
+  localparam real SCAN_HALF_NS = 5.0;
+  localparam real LATENCY_MAX_NS = 72000.0;
+  localparam int LANE_CYCLES_LIMIT = 50000;
+  localparam real RATE_SWITCH_LIMIT_NS = 100.0;
+
+  localparam int CORE_RESET_CYCLES = 64;
+  localparam int CPRI_RESET_CYCLES = 16;
+  localparam int START_RESET_CYCLES = 96;
+  localparam int START_CPRI_RESET_CYCLES = 24;
+  localparam int STREAM_SETTLE_CYCLES = 8;
+  localparam real DRAIN_NS = 80000.0;
+  localparam real QUIET_NS = 1000.0;
+  localparam int STOPPED_CYCLES = 1024;
+
+  // reset events of a case
+  localparam int EVENT_CORE = 1;
+  localparam int EVENT_CPRI = 2;
+  localparam int EVENT_BOTH = 3;
+  localparam int EVENT_CORE_STOPPED = 4;
+
+  // PORTS
+  logic        pll_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        cpri_clk = 1'b0;
+  logic        cpri_rst_n = 1'b0;
+  logic        scan_clk = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+  logic [31:0] cpri_rx_data = 32'h0;
+  logic [3:0]  cpri_rx_k = 4'h0;
+  logic        cpri_rx_lock = 1'b0;
+  wire  [63:0] up_tdata;
+  wire  [7:0]  up_tkeep;
+  wire         up_tlast;
+  wire         up_tvalid;
+  logic        up_tready = 1'b0;
+  logic [31:0] cfg_tdata = 32'h0;
+  logic        cfg_tvalid = 1'b0;
+  wire         cfg_tready;
+
+  privet_ulc dut (
+    .pll_clk      (pll_clk),
+    .rst_n        (rst_n),
+    .cpri_clk     (cpri_clk),
+    .cpri_rst_n   (cpri_rst_n),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .cpri_rx_data (cpri_rx_data),
+    .cpri_rx_k    (cpri_rx_k),
+    .cpri_rx_lock (cpri_rx_lock),
+    .up_tdata     (up_tdata),
+    .up_tkeep     (up_tkeep),
+    .up_tlast     (up_tlast),
+    .up_tvalid    (up_tvalid),
+    .up_tready    (up_tready),
+    .cfg_tdata    (cfg_tdata),
+    .cfg_tvalid   (cfg_tvalid),
+    .cfg_tready   (cfg_tready)
+  );
+
+  // CASE STORE
+  logic [31:0] params [16];
+  logic [39:0] cpri_mem [CPRI_MAX];
+  logic [47:0] cfg_mem [CFG_MAX];
+  logic [72:0] expected_mem [EXPECTED_MAX];
+  logic [55:0] packet_mem [PACKET_MAX];
+  realtime     line_time [CPRI_MAX];
+
+  int cpri_lines = 0;
+  int cfg_words = 0;
+  int expected_words = 0;
+  int packet_count = 0;
+
+  string test_name;
+  string case_dir;
+  int    seed = 0;
+  real   period_ns;
+
+  bit backpressure = 0;
+  bit check_sequence = 0;
+  bit reset_run = 0;
+  bit switch_run = 0;
+  logic [31:0] report_mask;
+
+  int event_line [EVENT_MAX];
+  int event_kind [EVENT_MAX];
+  int event_cycles [EVENT_MAX];
+  int event_count = 0;
+
+  // CHECK TOTALS
+  int failures = 0;
+  int messages = 0;
+  int edges_judged = 0;
+  int words_received = 0;
+  int packets_matched = 0;
+  int packets_optional = 0;
+  int reports_received = 0;
+  int packets_cut = 0;
+  int resets_checked = 0;
+  int first_accesses = 0;
+  int cfg_accepted = 0;
+  int core_resets = 0;
+  int stopped_events = 0;
+  int stopped_accepts = 0;
+
+  task automatic fail(input string text);
+    failures++;
+    if (messages < MESSAGE_MAX) $display("BENCH FAIL %s: %s (at %0.3f ns)", test_name, text, $realtime);
+    messages++;
+  endtask
+
+  task automatic abort(input string text);
+    fail(text);
+    $display("BENCH FAIL %s: run stopped after %0d failed checks", test_name, failures);
+    $finish;
+    // Some simulators go on with the calling process after $finish until it waits.
+    #1;
+  endtask
+
+  // CASE FILES
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_case;
+    string names [5];
+    names = '{"params.hex", "cpri.hex", "cfg.hex", "expected.hex", "packets.hex"};
+    for (int i = 0; i < 5; i++)
+      if (!file_exists({case_dir, "/", names[i]}))
+        abort($sformatf("missing case file %s/%s", case_dir, names[i]));
+
+    for (int i = 0; i < 16; i++) params[i] = 32'h0;
+    $readmemh({case_dir, "/params.hex"}, params);
+    cpri_lines = params[0];
+    cfg_words = params[1];
+    expected_words = params[2];
+    packet_count = params[3];
+    if ($isunknown({params[0], params[1], params[2], params[3]})) abort("params.hex is incomplete");
+    if (cpri_lines < 1 || cpri_lines > CPRI_MAX) abort($sformatf("%0d CPRI lines do not fit the bench", cpri_lines));
+    if (cfg_words > CFG_MAX) abort($sformatf("%0d configuration words do not fit the bench", cfg_words));
+    if (expected_words > EXPECTED_MAX) abort($sformatf("%0d expected words do not fit the bench", expected_words));
+    if (packet_count > PACKET_MAX) abort($sformatf("%0d expected packets do not fit the bench", packet_count));
+
+    $readmemh({case_dir, "/cpri.hex"}, cpri_mem, 0, cpri_lines - 1);
+    if (cfg_words > 0) $readmemh({case_dir, "/cfg.hex"}, cfg_mem, 0, cfg_words - 1);
+    if (expected_words > 0) $readmemh({case_dir, "/expected.hex"}, expected_mem, 0, expected_words - 1);
+    if (packet_count > 0) $readmemh({case_dir, "/packets.hex"}, packet_mem, 0, packet_count - 1);
+    if ($isunknown(cpri_mem[cpri_lines - 1])) abort("cpri.hex is shorter than params.hex says");
+    if (cfg_words > 0 && $isunknown(cfg_mem[cfg_words - 1])) abort("cfg.hex is shorter than params.hex says");
+    if (expected_words > 0 && $isunknown(expected_mem[expected_words - 1]))
+      abort("expected.hex is shorter than params.hex says");
+    if (packet_count > 0 && $isunknown(packet_mem[packet_count - 1]))
+      abort("packets.hex is shorter than params.hex says");
+  endtask
+
+  // RUN SETTINGS
+  task automatic set_run;
+    backpressure = 1'b0;
+    reset_run = 1'b0;
+    switch_run = 1'b0;
+    case (test_name)
+      "workload":    ;
+      "mode_a":      backpressure = 1'b1;
+      "loop":        ;
+      "rate_switch": begin backpressure = 1'b1; switch_run = 1'b1; end
+      "cpri_faults": backpressure = 1'b1;
+      "reset_core":  reset_run = 1'b1;
+      "reset_cpri":  begin backpressure = 1'b1; reset_run = 1'b1; end
+      "poly_swap":   backpressure = 1'b1;
+      "twiddle":     ;
+      default:       abort($sformatf("unknown run '%s'", test_name));
+    endcase
+
+    check_sequence = params[6][0];
+    report_mask = params[7];
+
+    event_count = 0;
+    for (int k = 0; k < EVENT_MAX; k++) begin
+      event_line[k] = params[8 + 2 * k];
+      event_kind[k] = int'(params[9 + 2 * k][3:0]);
+      event_cycles[k] = int'(params[9 + 2 * k][31:16]);
+      if (event_line[k] != 0) begin
+        if (event_kind[k] < EVENT_CORE || event_kind[k] > EVENT_CORE_STOPPED)
+          abort($sformatf("reset event %0d has unknown kind %0d", k, event_kind[k]));
+        event_count++;
+      end
+    end
+    if (reset_run && event_count == 0) abort("the case defines no reset");
+  endtask
+
+  // CLOCKS
+  task automatic run_pll_clock;
+    realtime edge_time;
+    edge_time = 0.0;
+    forever begin
+      edge_time += period_ns / 2.0;
+      #(edge_time - $realtime) pll_clk = ~pll_clk;
+    end
+  endtask
+
+  task automatic run_scan_clock;
+    forever #(SCAN_HALF_NS) scan_clk = ~scan_clk;
+  endtask
+
+  // CPRI STREAM
+  int      cpri_index = 0;        // lines the receiver has sampled
+  int      cpri_cycles = 0;       // every cpri_clk rising edge
+  bit      cpri_stop = 0;
+  bit      stream_on = 0;
+  realtime stream_end_time = 0.0;
+  logic [39:0] idle_line;
+
+  function automatic real half_of(input logic [39:0] line);
+    return line[39] ? HALF_B_NS : HALF_A_NS;
+  endfunction
+
+  task automatic run_cpri;
+    realtime edge_time;
+    logic [39:0] line;
+    edge_time = 1.1 + 0.013 * (seed % 97);
+    forever begin
+      if (cpri_stop) begin
+        wait (!cpri_stop);
+        edge_time = $realtime;
+      end
+      if (!stream_on) line = {cpri_mem[0][39], 39'h0};
+      else if (cpri_index < cpri_lines) line = cpri_mem[cpri_index];
+      else line = idle_line;
+      cpri_rx_lock = line[36];
+      cpri_rx_k = line[35:32];
+      cpri_rx_data = line[31:0];
+      edge_time += half_of(line);
+      #(edge_time - $realtime) cpri_clk = 1'b1;
+      cpri_cycles++;
+      if (stream_on) begin
+        if (cpri_index < CPRI_MAX) line_time[cpri_index] = $realtime;
+        cpri_index++;
+        if (cpri_index == cpri_lines) stream_end_time = $realtime;
+      end
+      edge_time += half_of(line);
+      #(edge_time - $realtime) cpri_clk = 1'b0;
+    end
+  endtask
+
+  // RESET AND OUTPUT MONITOR
+  int  low_edges = 0;            // rising edges sampled with rst_n low
+  int  high_edges = 0;           // rising edges sampled with rst_n high
+  bit  judging = 0;
+  bit  last_stalled = 0;
+  logic [72:0] last_word;
+  int  cfg_index = 0;
+  logic [31:0] random_state;
+
+  logic [72:0] received [RECEIVED_MAX];
+  int  received_words = 0;
+  bit  received_overflow = 0;
+
+  always @(posedge pll_clk) begin
+    if (rst_n === 1'b0) begin
+      low_edges++;
+      high_edges = 0;
+    end else begin
+      if (low_edges > 0) resets_checked++;
+      if (low_edges > 0 && low_edges < CORE_RESET_CYCLES) fail($sformatf("rst_n held for %0d edges only", low_edges));
+      low_edges = 0;
+      high_edges++;
+    end
+    if (low_edges == 4) judging = 1'b1;
+
+    if (judging) begin
+      edges_judged++;
+      if ($isunknown({up_tvalid, cfg_tready})) fail("up_tvalid or cfg_tready is unknown");
+      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+
+      // outputs held low through reset
+      if (low_edges >= 4 || (high_edges >= 1 && high_edges <= 3)) begin
+        if (up_tvalid !== 1'b0) fail($sformatf("up_tvalid high %0d edges into rst_n or %0d after it", low_edges, high_edges));
+        if (cfg_tready !== 1'b0) fail($sformatf("cfg_tready high %0d edges into rst_n or %0d after it", low_edges, high_edges));
+      end
+      if (low_edges == 4 && received_words > 0) begin
+        packets_cut++;
+        received_words = 0;
+        received_overflow = 1'b0;
+      end
+
+      // access in the first cycle after reset
+      if (high_edges == 4 && cfg_tvalid) begin
+        if (cfg_tready !== 1'b1) fail("cfg_tready low at the first cycle after reset");
+        else if (core_resets > 0) first_accesses++;
+      end
+
+      // configuration handshake
+      if (cfg_tvalid && cfg_tready === 1'b1) begin
+        cfg_index++;
+        cfg_accepted++;
+        if (cpri_stop) stopped_accepts++;
+      end
+
+      // egress protocol
+      if (last_stalled && low_edges == 0 && high_edges > 4) begin
+        if (up_tvalid !== 1'b1) fail("up_tvalid fell before the word moved");
+        else if ({up_tlast, up_tkeep, up_tdata} !== last_word) fail("egress word changed before it moved");
+      end
+      if (up_tvalid === 1'b1 && up_tready) take_word();
+      last_stalled = up_tvalid === 1'b1 && !up_tready && low_edges == 0;
+      last_word = {up_tlast, up_tkeep, up_tdata};
+    end
+  end
+
+  // STIMULUS ON THE FALLING EDGE
+  // A word gated at or after the line of a core reset waits for that reset to start, so that it is
+  // held through the reset and moves in the first cycle after it.
+  int cfg_hold_line = 0;
+
+  function automatic bit cfg_offered(input int index);
+    int gate_line;
+    gate_line = 64 * int'(cfg_mem[index][47:32]);
+    return cpri_index >= gate_line && gate_line < cfg_hold_line;
+  endfunction
+
+  always @(negedge pll_clk) begin
+    if (judging && cfg_index < cfg_words && cfg_offered(cfg_index)) begin
+      cfg_tvalid <= 1'b1;
+      cfg_tdata <= cfg_mem[cfg_index][31:0];
+    end else begin
+      cfg_tvalid <= 1'b0;
+    end
+
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    if (!backpressure) up_tready <= 1'b1;
+    else up_tready <= random_state[1:0] != 2'b00 && random_state[12:8] != 5'h00;
+  end
+
+  // PACKET ASSEMBLY
+  task automatic take_word;
+    logic [72:0] word;
+    word = {up_tlast, up_tkeep, up_tdata};
+    words_received++;
+    if ($isunknown(word)) fail("unknown bits on up_tdata, up_tkeep or up_tlast with up_tvalid");
+    if (!up_tlast && up_tkeep !== 8'hFF) fail($sformatf("tkeep %h on a word that is not the last", up_tkeep));
+    if (up_tlast && !(up_tkeep inside {8'h01, 8'h03, 8'h07, 8'h0F, 8'h1F, 8'h3F, 8'h7F, 8'hFF}))
+      fail($sformatf("tkeep %h is not contiguous from byte 0", up_tkeep));
+    if (received_words < RECEIVED_MAX) received[received_words] = word;
+    else received_overflow = 1'b1;
+    received_words++;
+    if (up_tlast === 1'b1) begin
+      if (received_overflow) fail($sformatf("egress packet of %0d words", received_words));
+      else finish_packet();
+      received_words = 0;
+      received_overflow = 1'b0;
+    end
+  endtask
+
+  // EXPECTED PACKETS
+  int      packet_of_key [longint];
+  bit      packet_seen [PACKET_MAX];
+  int      report_list [$];
+  int      reports_matched = 0;
+  int      required_total = 0;
+  int      required_arrived = 0;
+  realtime latency_max_ns = 0.0;
+  int      latency_packets = 0;
+  logic [31:0] last_lane_cycles;
+  logic [31:0] last_rate_switch;
+  bit      have_report = 0;
+
+  function automatic longint key_of(input logic [63:0] word0, input logic [63:0] word1);
+    return longint'({word0[39:32], word0[47:40], word1[15:8], word1[23:16], word1[31:24]});
+  endfunction
+
+  task automatic index_packets;
+    int first;
+    longint key;
+    for (int p = 0; p < packet_count; p++) begin
+      if (packet_mem[p][48]) required_total++;
+      first = int'(packet_mem[p][23:0]);
+      if (first + 1 >= expected_words) abort($sformatf("packet %0d starts past expected.hex", p));
+      if (packet_mem[p][49]) begin
+        report_list.push_back(p);
+      end else begin
+        key = key_of(expected_mem[first][63:0], expected_mem[first + 1][63:0]);
+        if (packet_of_key.exists(key)) abort($sformatf("packets %0d and %0d have one key", packet_of_key[key], p));
+        packet_of_key[key] = p;
+      end
+      if (int'(packet_mem[p][47:24]) >= cpri_lines && !packet_mem[p][49])
+        abort($sformatf("packet %0d ends its window past the stream", p));
+    end
+  endtask
+
+  task automatic finish_packet;
+    longint key;
+    if (received_words < 2) begin
+      fail($sformatf("egress packet of %0d words", received_words));
+      return;
+    end
+    if (received[0][47:32] == 16'hFFFF) begin
+      check_report();
+      return;
+    end
+    key = key_of(received[0][63:0], received[1][63:0]);
+    if (!packet_of_key.exists(key)) begin
+      fail($sformatf("unexpected U-plane packet eAxC %h frame %h bytes 10-11 %h", key[39:24], key[23:16], key[15:0]));
+      return;
+    end
+    check_uplane(packet_of_key[key]);
+  endtask
+
+  task automatic check_uplane(input int p);
+    int first;
+    int length;
+    int bad;
+    int first_bad;
+    logic [72:0] mask;
+    int line;
+    realtime latency;
+    first = int'(packet_mem[p][23:0]);
+    if (packet_seen[p]) begin
+      fail($sformatf("packet %0d arrived twice", p));
+      return;
+    end
+    packet_seen[p] = 1'b1;
+    if (packet_mem[p][48]) required_arrived++;
+
+    length = 0;
+    while (first + length < expected_words) begin
+      length++;
+      if (expected_mem[first + length - 1][72]) break;
+    end
+    if (length != received_words) begin
+      fail($sformatf("packet %0d has %0d words, expected %0d", p, received_words, length));
+      return;
+    end
+
+    mask = {73{1'b1}};
+    if (!check_sequence) mask[55:48] = 8'h00;
+    bad = 0;
+    first_bad = -1;
+    for (int i = 0; i < length; i++)
+      if (((received[i] ^ expected_mem[first + i]) & mask) != 0) begin
+        if (first_bad < 0) first_bad = i;
+        bad++;
+      end
+    if (bad > 0) begin
+      fail($sformatf("packet %0d differs in %0d of %0d words, first word %0d: %h against %h", p, bad, length,
+                     first_bad, received[first_bad], expected_mem[first + first_bad]));
+      return;
+    end
+    if (packet_mem[p][48]) packets_matched++;
+    else packets_optional++;
+
+    // latency from the end of the window at the CPRI port
+    line = int'(packet_mem[p][47:24]);
+    if (line >= cpri_index) begin
+      fail($sformatf("packet %0d left before line %0d that ends its window", p, line));
+      return;
+    end
+    latency = $realtime - line_time[line];
+    if (!packet_mem[p][50]) begin
+      latency_packets++;
+      if (latency > latency_max_ns) latency_max_ns = latency;
+      if (latency > LATENCY_MAX_NS) fail($sformatf("packet %0d left %0.1f ns after its window", p, latency));
+    end
+  endtask
+
+  function automatic logic [31:0] register_of(input int address);
+    int base;
+    base = 8 + 4 * address;
+    return {received[base / 8][8 * (base % 8) +: 8], received[(base + 1) / 8][8 * ((base + 1) % 8) +: 8],
+            received[(base + 2) / 8][8 * ((base + 2) % 8) +: 8], received[(base + 3) / 8][8 * ((base + 3) % 8) +: 8]};
+  endfunction
+
+  function automatic logic [31:0] expected_register(input int first, input int address);
+    int base;
+    base = 8 + 4 * address;
+    return {expected_mem[first + base / 8][8 * (base % 8) +: 8],
+            expected_mem[first + (base + 1) / 8][8 * ((base + 1) % 8) +: 8],
+            expected_mem[first + (base + 2) / 8][8 * ((base + 2) % 8) +: 8],
+            expected_mem[first + (base + 3) / 8][8 * ((base + 3) % 8) +: 8]};
+  endfunction
+
+  task automatic check_report;
+    int p;
+    int first;
+    logic [63:0] header_mask;
+    reports_received++;
+    if (received_words != 17 || received[16][72:64] != 9'h1FF) begin
+      fail($sformatf("status report of %0d words, last tkeep %h", received_words, received[received_words - 1][71:64]));
+      return;
+    end
+    have_report = 1'b1;
+    last_lane_cycles = register_of(14);
+    last_rate_switch = register_of(15);
+    if (reports_matched >= report_list.size()) begin
+      fail($sformatf("status report %0d was not expected", reports_received));
+      return;
+    end
+    p = report_list[reports_matched];
+    reports_matched++;
+    packet_seen[p] = 1'b1;
+    if (packet_mem[p][48]) required_arrived++;
+    first = int'(packet_mem[p][23:0]);
+    header_mask = check_sequence ? 64'hFFFFFFFF_FFFFFFFF : 64'hFF00FFFF_FFFFFFFF;
+    if (((received[0][63:0] ^ expected_mem[first][63:0]) & header_mask) != 0)
+      fail($sformatf("status report %0d header %h, expected %h", reports_matched, received[0][63:0], expected_mem[first][63:0]));
+    for (int address = 0; address < 32; address++)
+      if (report_mask[address] && register_of(address) !== expected_register(first, address))
+        fail($sformatf("status report %0d register %h reads %h, expected %h", reports_matched, address,
+                       register_of(address), expected_register(first, address)));
+  endtask
+
+  // RESET EVENTS
+  function automatic int next_core_line(input int after);
+    for (int k = after + 1; k < EVENT_MAX; k++)
+      if (event_line[k] != 0 && event_kind[k] != EVENT_CPRI) return event_line[k];
+    return CPRI_MAX * 2;
+  endfunction
+
+  task automatic core_reset(input int cycles, input bit stop_clock, input int event_index);
+    if (stop_clock) begin
+      @(negedge cpri_clk);
+      cpri_stop = 1'b1;
+      stopped_events++;
+    end
+    @(posedge pll_clk);
+    #(period_ns / 4.0) rst_n = 1'b0;
+    core_resets++;
+    cfg_hold_line = next_core_line(event_index);
+    repeat (cycles) @(posedge pll_clk);
+    #(period_ns / 4.0) rst_n = 1'b1;
+    if (stop_clock) begin
+      repeat (STOPPED_CYCLES) @(posedge pll_clk);
+      cpri_stop = 1'b0;
+    end
+  endtask
+
+  task automatic cpri_reset(input int cycles, input int offset);
+    repeat (offset) @(posedge pll_clk);
+    #(period_ns * real'((seed * 37) % 100) / 100.0) cpri_rst_n = 1'b0;
+    repeat (cycles) @(posedge cpri_clk);
+    #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
+  endtask
+
+  task automatic run_events;
+    int cycles;
+    int offset;
+    for (int k = 0; k < EVENT_MAX; k++) begin
+      if (event_line[k] == 0) continue;
+      wait (cpri_index >= event_line[k]);
+      offset = (seed * 5 + k * 3) % (cpri_mem[event_line[k]][39] ? 6 : 12);
+      case (event_kind[k])
+        EVENT_CORE: begin
+          cycles = event_cycles[k] > CORE_RESET_CYCLES ? event_cycles[k] : CORE_RESET_CYCLES;
+          core_reset(cycles, 1'b0, k);
+        end
+        EVENT_CORE_STOPPED: begin
+          cycles = event_cycles[k] > CORE_RESET_CYCLES ? event_cycles[k] : CORE_RESET_CYCLES;
+          core_reset(cycles, 1'b1, k);
+        end
+        EVENT_CPRI: begin
+          cycles = event_cycles[k] > CPRI_RESET_CYCLES ? event_cycles[k] : CPRI_RESET_CYCLES;
+          cpri_reset(cycles, offset);
+        end
+        EVENT_BOTH: begin
+          fork
+            core_reset(CORE_RESET_CYCLES, 1'b0, k);
+            cpri_reset(CPRI_RESET_CYCLES, 0);
+          join
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // WATCHDOG
+  task automatic run_watchdog;
+    realtime limit_ns;
+    limit_ns = 2000.0 + QUIET_NS + 2.0 * DRAIN_NS;
+    for (int i = 0; i < cpri_lines; i++) limit_ns += 2.0 * half_of(cpri_mem[i]);
+    limit_ns += event_count * (STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
+    #(limit_ns);
+    abort($sformatf("watchdog: no end after %0.0f ns, %0d of %0d CPRI lines, %0d of %0d configuration words",
+                    limit_ns, cpri_index, cpri_lines, cfg_index, cfg_words));
+  endtask
+
+  // JUDGEMENT
+  task automatic judge;
+    int missing;
+    int required;
+    int uplane_expected;
+    real rate_switch_ns;
+
+    missing = 0;
+    required = 0;
+    uplane_expected = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      if (!packet_mem[p][49]) uplane_expected++;
+      if (packet_mem[p][48]) begin
+        required++;
+        if (!packet_seen[p]) begin
+          missing++;
+          if (missing <= 8)
+            fail($sformatf("required %s %0d did not arrive", packet_mem[p][49] ? "status report" : "packet", p));
+        end
+      end
+    end
+    if (missing > 8) fail($sformatf("%0d required packets did not arrive", missing));
+    if (cfg_index < cfg_words) fail($sformatf("%0d of %0d configuration words accepted", cfg_index, cfg_words));
+    if (received_words > 0) fail($sformatf("egress packet of %0d words left without up_tlast", received_words));
+    if (first_accesses < core_resets)
+      fail($sformatf("%0d of %0d core resets had an access in the first cycle after them", first_accesses, core_resets));
+    if (stopped_events > 0 && stopped_accepts == 0) fail("no configuration word moved while cpri_clk was stopped");
+
+    if (uplane_expected > 0) begin
+      if (!have_report) fail("no status report to read LANE_CYCLES_MAX from");
+      else begin
+        $display("FIGURE lane_symbol_cycles %0d", last_lane_cycles);
+        if (last_lane_cycles > LANE_CYCLES_LIMIT) fail($sformatf("LANE_CYCLES_MAX %0d", last_lane_cycles));
+      end
+      if (latency_packets > 0) $display("FIGURE window_latency_ns %0d", $rtoi($ceil(latency_max_ns)));
+      else fail("no packet to measure latency on");
+    end
+    if (switch_run) begin
+      if (!have_report) fail("no status report to read RATE_SWITCH from");
+      else begin
+        rate_switch_ns = real'(last_rate_switch) * period_ns;
+        $display("FIGURE rate_switch_ns %0d", $rtoi($ceil(rate_switch_ns)));
+        if (last_rate_switch == 0 || rate_switch_ns >= RATE_SWITCH_LIMIT_NS)
+          fail($sformatf("rate switch took %0d pll_clk cycles", last_rate_switch));
+      end
+    end
+
+    $display("CHECKS %s seed %0d: %0d of %0d required packets, %0d optional, %0d reports, %0d words, %0d cut",
+             test_name, seed, packets_matched + reports_matched, required, packets_optional, reports_received,
+             words_received, packets_cut);
+    $display("CHECKS %s seed %0d: %0d configuration words, %0d resets, %0d first-cycle accesses, %0d edges judged, %0d failed",
+             test_name, seed, cfg_accepted, resets_checked, first_accesses, edges_judged, failures);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+  endtask
+
+  // MAIN SEQUENCE
+  initial begin
+    rst_n = 1'b0;
+    cpri_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    failures = 0;
+    messages = 0;
+    judging = 1'b0;
+    cpri_stop = 1'b0;
+    stream_on = 1'b0;
+    cpri_index = 0;
+    cpri_cycles = 0;
+    cfg_index = 0;
+    low_edges = 0;
+    high_edges = 0;
+    received_words = 0;
+    latency_max_ns = 0.0;
+    have_report = 1'b0;
+    core_resets = 0;
+    stopped_events = 0;
+    stopped_accepts = 0;
+    required_total = 0;
+    required_arrived = 0;
+
+    test_name = "";
+    if (!$value$plusargs("test=%s", test_name)) abort("no +test given");
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.678168;
+    if (period_ns <= 0.0) abort("+period_ns must be positive");
+    random_state = 32'h9E3779B9 ^ seed;
+    if (random_state == 0) random_state = 1;
+    case_dir = {"tests/cases/", test_name};
+    if (!file_exists({case_dir, "/params.hex"})) abort($sformatf("missing case %s", case_dir));
+    read_case();
+    set_run();
+    cfg_hold_line = next_core_line(-1);
+    index_packets();
+    for (int p = 0; p < PACKET_MAX; p++) packet_seen[p] = 1'b0;
+    idle_line = {cpri_mem[cpri_lines - 1][39], 2'b00, cpri_mem[cpri_lines - 1][36], 36'h0};
+
+    fork
+      run_pll_clock();
+      run_scan_clock();
+      run_cpri();
+      run_watchdog();
+    join_none
+
+    // start-up resets
+    fork
+      begin
+        repeat (START_RESET_CYCLES) @(posedge pll_clk);
+        #(period_ns / 4.0) rst_n = 1'b1;
+      end
+      begin
+        repeat (START_CPRI_RESET_CYCLES) @(posedge cpri_clk);
+        #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
+        repeat (STREAM_SETTLE_CYCLES) @(posedge cpri_clk);
+        stream_on = 1'b1;
+      end
+    join
+
+    fork
+      run_events();
+    join_none
+
+    // stream, configuration and drain
+    wait (cpri_index >= cpri_lines);
+    wait (cfg_index >= cfg_words);
+    while (required_arrived < required_total && $realtime < stream_end_time + DRAIN_NS)
+      repeat (64) @(posedge pll_clk);
+    #(QUIET_NS);
+    judge();
+  end
+
+endmodule
