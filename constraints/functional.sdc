@@ -1,0 +1,79 @@
+# PLL CLOCK
+create_clock -name pll_clk -period 678.168 [get_ports pll_clk]
+
+create_generated_clock -name pll_half_clk -source [get_ports pll_clk] -master_clock pll_clk \
+  -divide_by 2 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
+
+# CORE CLOCK
+create_generated_clock -name core_clk -source [get_ports pll_clk] -master_clock pll_clk \
+  -divide_by $core_divide [get_pins u_clock_ctrl.u_core_mux.u_or/Y]
+
+# The rate register opens one gate of the core clock mux and holds the other shut. Only the
+# branch of this mode may reach core_clk, otherwise the generated clock could take its latency
+# from the wrong source.
+if {$core_divide == 1} {
+  set_disable_timing -from CLK -to GCLK [get_cells u_clock_ctrl.u_core_mux.u_gate_a.u_icg]
+} else {
+  set_disable_timing -from CLK -to GCLK [get_cells u_clock_ctrl.u_core_mux.u_gate_b.u_icg]
+}
+
+# CPRI CLOCK
+create_clock -name cpri_clk -period $cpri_period [get_ports cpri_clk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 20 [get_clocks {pll_clk pll_half_clk core_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {pll_clk pll_half_clk core_clk cpri_clk}]
+set_clock_uncertainty -setup [expr {ceil(2.5 * $cpri_period) / 100.0}] [get_clocks cpri_clk]
+
+# TEST PINS
+# Functional operation keeps the scan clock out of the roots and never shifts.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/electrical.sdc
+
+# CPRI RECEIVE
+set cpri_inputs [get_ports {cpri_rx_data[*] cpri_rx_k[*] cpri_rx_lock}]
+set_input_delay -clock cpri_clk -min 0 $cpri_inputs
+set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
+
+# FABRIC PORTS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival pll_clk]
+
+set fabric_inputs [get_ports {up_tready cfg_tdata[*] cfg_tvalid}]
+set_input_delay {*}$outside -min 0 $fabric_inputs
+set_input_delay {*}$outside -max 270 $fabric_inputs
+
+set fabric_outputs [get_ports {up_tdata[*] up_tkeep[*] up_tlast up_tvalid cfg_tready}]
+set_output_delay {*}$outside -min 0 $fabric_outputs
+set_output_delay {*}$outside -max 300 $fabric_outputs
+
+# SCAN PORTS
+# Unused in a functional mode, where scan_en holds every flop on its data input.
+set_input_delay -clock pll_clk 0 [get_ports {scan_in[*]}]
+set_output_delay -clock pll_clk 0 [get_ports {scan_out[*]}]
+
+# CPRI CROSSINGS
+set core_side [get_clocks {core_clk pll_clk pll_half_clk}]
+set synchronizers [get_pins *stage1*/D]
+
+# Gray pointers, reset handshakes and status levels enter a two-flop synchronizer. The bound keeps
+# the bits of a pointer within one core clock period of each other, and hold has no meaning
+# between asynchronous clocks.
+set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -to $synchronizers 678.168
+set_false_path -hold -from [get_clocks cpri_clk] -to $synchronizers
+set_max_delay -ignore_clock_latency -from $core_side -to $synchronizers 678.168
+set_false_path -hold -from $core_side -to $synchronizers
+
+# The FIFO words are written at least two core cycles before the read side sees the pointer
+# that covers them, so a path one period long from the storage to the read register is safe.
+set fifo_storage [get_cells u_cdc_fifo.memory*]
+set_max_delay -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk] 678.168
+set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
+
+# RESETS
+# rst_n and cpri_rst_n are asynchronous and enter reset synchronizers. The bound keeps their
+# wires short.
+set_max_delay -from [get_ports {rst_n cpri_rst_n}] 678.168
+set_false_path -hold -from [get_ports {rst_n cpri_rst_n}]
