@@ -9,7 +9,7 @@ module privet_ulc_tb;
   localparam int EXPECTED_MAX = 1 << 18;   // expected egress words
   localparam int PACKET_MAX = 1 << 12;     // expected packets
   localparam int RECEIVED_MAX = 512;       // words of one received packet
-  localparam int EVENT_MAX = 4;
+  localparam int EVENT_MAX = 7;
   localparam int MESSAGE_MAX = 40;
 
   localparam real HALF_B_NS = 4.069010 / 2.0;
@@ -29,10 +29,9 @@ module privet_ulc_tb;
   localparam int STOPPED_CYCLES = 1024;
 
   // reset events of a case
-  localparam int EVENT_CORE = 1;
-  localparam int EVENT_CPRI = 2;
+  localparam int EVENT_CPRI = 1;
+  localparam int EVENT_CORE = 2;
   localparam int EVENT_BOTH = 3;
-  localparam int EVENT_CORE_STOPPED = 4;
 
   // PORTS
   logic        pll_clk = 1'b0;
@@ -97,15 +96,16 @@ module privet_ulc_tb;
   int    seed = 0;
   real   period_ns;
 
-  bit backpressure = 0;
+  logic [31:0] ready_pattern;
   bit check_sequence = 0;
   bit reset_run = 0;
   bit switch_run = 0;
+  bit stop_on_reset = 0;
   logic [31:0] report_mask;
 
   int event_line [EVENT_MAX];
   int event_kind [EVENT_MAX];
-  int event_cycles [EVENT_MAX];
+  int event_delay [EVENT_MAX];
   int event_count = 0;
 
   // CHECK TOTALS
@@ -180,35 +180,28 @@ module privet_ulc_tb;
 
   // RUN SETTINGS
   task automatic set_run;
-    backpressure = 1'b0;
-    reset_run = 1'b0;
-    switch_run = 1'b0;
     case (test_name)
-      "workload":    ;
-      "mode_a":      backpressure = 1'b1;
-      "loop":        ;
-      "rate_switch": begin backpressure = 1'b1; switch_run = 1'b1; end
-      "cpri_faults": backpressure = 1'b1;
-      "reset_core":  reset_run = 1'b1;
-      "reset_cpri":  begin backpressure = 1'b1; reset_run = 1'b1; end
-      "poly_swap":   backpressure = 1'b1;
-      "twiddle":     ;
+      "workload", "mode_a", "loop", "cpri_faults", "poly_swap", "twiddle": ;
+      "rate_switch": switch_run = 1'b1;
+      "reset_core":  begin reset_run = 1'b1; stop_on_reset = seed % 2 == 1; end
+      "reset_cpri":  reset_run = 1'b1;
       default:       abort($sformatf("unknown run '%s'", test_name));
     endcase
 
-    check_sequence = params[6][0];
-    report_mask = params[7];
+    ready_pattern = params[6];
+    check_sequence = params[7][0];
+    report_mask = params[8];
 
-    event_count = 0;
     for (int k = 0; k < EVENT_MAX; k++) begin
-      event_line[k] = params[8 + 2 * k];
-      event_kind[k] = int'(params[9 + 2 * k][3:0]);
-      event_cycles[k] = int'(params[9 + 2 * k][31:16]);
-      if (event_line[k] != 0) begin
-        if (event_kind[k] < EVENT_CORE || event_kind[k] > EVENT_CORE_STOPPED)
-          abort($sformatf("reset event %0d has unknown kind %0d", k, event_kind[k]));
-        event_count++;
-      end
+      event_line[k] = int'(params[9 + k][23:0]);
+      event_delay[k] = int'(params[9 + k][27:24]);
+      event_kind[k] = int'(params[9 + k][31:28]);
+      if (params[9 + k] == 0) continue;
+      if (event_kind[k] < EVENT_CPRI || event_kind[k] > EVENT_BOTH)
+        abort($sformatf("reset event %0d has unknown kind %0d", k, event_kind[k]));
+      if (k > 0 && event_line[k] < event_line[k - 1]) abort("reset events are not in line order");
+      if (event_line[k] >= cpri_lines) abort($sformatf("reset event %0d lies past the stream", k));
+      event_count++;
     end
     if (reset_run && event_count == 0) abort("the case defines no reset");
   endtask
@@ -232,7 +225,6 @@ module privet_ulc_tb;
   int      cpri_cycles = 0;       // every cpri_clk rising edge
   bit      cpri_stop = 0;
   bit      stream_on = 0;
-  realtime stream_end_time = 0.0;
   logic [39:0] idle_line;
 
   function automatic real half_of(input logic [39:0] line);
@@ -260,7 +252,6 @@ module privet_ulc_tb;
       if (stream_on) begin
         if (cpri_index < CPRI_MAX) line_time[cpri_index] = $realtime;
         cpri_index++;
-        if (cpri_index == cpri_lines) stream_end_time = $realtime;
       end
       edge_time += half_of(line);
       #(edge_time - $realtime) cpri_clk = 1'b0;
@@ -354,8 +345,7 @@ module privet_ulc_tb;
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
-    if (!backpressure) up_tready <= 1'b1;
-    else up_tready <= random_state[1:0] != 2'b00 && random_state[12:8] != 5'h00;
+    up_tready <= ready_pattern[random_state[4:0]];
   end
 
   // PACKET ASSEMBLY
@@ -526,7 +516,7 @@ module privet_ulc_tb;
     packet_seen[p] = 1'b1;
     if (packet_mem[p][48]) required_arrived++;
     first = int'(packet_mem[p][23:0]);
-    header_mask = check_sequence ? 64'hFFFFFFFF_FFFFFFFF : 64'hFF00FFFF_FFFFFFFF;
+    header_mask = 64'hFFFFFFFF_FFFFFFFF;
     if (((received[0][63:0] ^ expected_mem[first][63:0]) & header_mask) != 0)
       fail($sformatf("status report %0d header %h, expected %h", reports_matched, received[0][63:0], expected_mem[first][63:0]));
     for (int address = 0; address < 32; address++)
@@ -537,12 +527,12 @@ module privet_ulc_tb;
 
   // RESET EVENTS
   function automatic int next_core_line(input int after);
-    for (int k = after + 1; k < EVENT_MAX; k++)
-      if (event_line[k] != 0 && event_kind[k] != EVENT_CPRI) return event_line[k];
+    for (int k = after + 1; k < event_count; k++)
+      if (event_kind[k] != EVENT_CPRI) return event_line[k];
     return CPRI_MAX * 2;
   endfunction
 
-  task automatic core_reset(input int cycles, input bit stop_clock, input int event_index);
+  task automatic core_reset(input int event_index, input bit stop_clock);
     if (stop_clock) begin
       @(negedge cpri_clk);
       cpri_stop = 1'b1;
@@ -552,7 +542,7 @@ module privet_ulc_tb;
     #(period_ns / 4.0) rst_n = 1'b0;
     core_resets++;
     cfg_hold_line = next_core_line(event_index);
-    repeat (cycles) @(posedge pll_clk);
+    repeat (CORE_RESET_CYCLES) @(posedge pll_clk);
     #(period_ns / 4.0) rst_n = 1'b1;
     if (stop_clock) begin
       repeat (STOPPED_CYCLES) @(posedge pll_clk);
@@ -560,39 +550,30 @@ module privet_ulc_tb;
     end
   endtask
 
-  task automatic cpri_reset(input int cycles, input int offset);
+  // The offset moves the reset over every pll_clk cycle of one cpri_clk cycle as the seed and the
+  // case's delay change, so that over the seeds it meets each step of a pointer transfer.
+  task automatic cpri_reset(input int delay);
+    int cycle;
+    int offset;
+    cycle = int'(2.0 * half_of(cpri_mem[cpri_index < cpri_lines ? cpri_index : cpri_lines - 1]) / period_ns);
+    offset = (delay + 5 * seed) % (cycle > 0 ? cycle : 1);
     repeat (offset) @(posedge pll_clk);
     #(period_ns * real'((seed * 37) % 100) / 100.0) cpri_rst_n = 1'b0;
-    repeat (cycles) @(posedge cpri_clk);
+    repeat (CPRI_RESET_CYCLES) @(posedge cpri_clk);
     #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
   endtask
 
   task automatic run_events;
-    int cycles;
-    int offset;
-    for (int k = 0; k < EVENT_MAX; k++) begin
-      if (event_line[k] == 0) continue;
+    for (int k = 0; k < event_count; k++) begin
       wait (cpri_index >= event_line[k]);
-      offset = (seed * 5 + k * 3) % (cpri_mem[event_line[k]][39] ? 6 : 12);
       case (event_kind[k])
-        EVENT_CORE: begin
-          cycles = event_cycles[k] > CORE_RESET_CYCLES ? event_cycles[k] : CORE_RESET_CYCLES;
-          core_reset(cycles, 1'b0, k);
-        end
-        EVENT_CORE_STOPPED: begin
-          cycles = event_cycles[k] > CORE_RESET_CYCLES ? event_cycles[k] : CORE_RESET_CYCLES;
-          core_reset(cycles, 1'b1, k);
-        end
-        EVENT_CPRI: begin
-          cycles = event_cycles[k] > CPRI_RESET_CYCLES ? event_cycles[k] : CPRI_RESET_CYCLES;
-          cpri_reset(cycles, offset);
-        end
-        EVENT_BOTH: begin
+        EVENT_CPRI: cpri_reset(event_delay[k]);
+        EVENT_CORE: core_reset(k, stop_on_reset);
+        EVENT_BOTH:
           fork
-            core_reset(CORE_RESET_CYCLES, 1'b0, k);
-            cpri_reset(CPRI_RESET_CYCLES, 0);
+            core_reset(k, 1'b0);
+            cpri_reset(0);
           join
-        end
         default: ;
       endcase
     end
@@ -601,8 +582,11 @@ module privet_ulc_tb;
   // WATCHDOG
   task automatic run_watchdog;
     realtime limit_ns;
+    int last_gate_line;
     limit_ns = 2000.0 + QUIET_NS + 2.0 * DRAIN_NS;
     for (int i = 0; i < cpri_lines; i++) limit_ns += 2.0 * half_of(cpri_mem[i]);
+    last_gate_line = cfg_words > 0 ? 64 * int'(cfg_mem[cfg_words - 1][47:32]) : 0;
+    if (last_gate_line > cpri_lines) limit_ns += (last_gate_line - cpri_lines) * 2.0 * half_of(idle_line);
     limit_ns += event_count * (STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
     #(limit_ns);
     abort($sformatf("watchdog: no end after %0.0f ns, %0d of %0d CPRI lines, %0d of %0d configuration words",
@@ -625,8 +609,8 @@ module privet_ulc_tb;
         required++;
         if (!packet_seen[p]) begin
           missing++;
-          if (missing <= 8)
-            fail($sformatf("required %s %0d did not arrive", packet_mem[p][49] ? "status report" : "packet", p));
+          if (missing <= 8 && packet_mem[p][49]) fail($sformatf("required status report %0d did not arrive", p));
+          else if (missing <= 8) fail($sformatf("required packet %0d did not arrive", p));
         end
       end
     end
@@ -667,30 +651,14 @@ module privet_ulc_tb;
   endtask
 
   // MAIN SEQUENCE
+  realtime drain_end = 0.0;
+
   initial begin
     rst_n = 1'b0;
     cpri_rst_n = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = 8'h00;
-    failures = 0;
-    messages = 0;
-    judging = 1'b0;
-    cpri_stop = 1'b0;
-    stream_on = 1'b0;
-    cpri_index = 0;
-    cpri_cycles = 0;
-    cfg_index = 0;
-    low_edges = 0;
-    high_edges = 0;
-    received_words = 0;
-    latency_max_ns = 0.0;
-    have_report = 1'b0;
-    core_resets = 0;
-    stopped_events = 0;
-    stopped_accepts = 0;
-    required_total = 0;
-    required_arrived = 0;
 
     test_name = "";
     if (!$value$plusargs("test=%s", test_name)) abort("no +test given");
@@ -706,7 +674,7 @@ module privet_ulc_tb;
     cfg_hold_line = next_core_line(-1);
     index_packets();
     for (int p = 0; p < PACKET_MAX; p++) packet_seen[p] = 1'b0;
-    idle_line = {cpri_mem[cpri_lines - 1][39], 2'b00, cpri_mem[cpri_lines - 1][36], 36'h0};
+    idle_line = {cpri_mem[cpri_lines - 1][39], 39'h0};
 
     fork
       run_pll_clock();
@@ -736,7 +704,8 @@ module privet_ulc_tb;
     // stream, configuration and drain
     wait (cpri_index >= cpri_lines);
     wait (cfg_index >= cfg_words);
-    while (required_arrived < required_total && $realtime < stream_end_time + DRAIN_NS)
+    drain_end = $realtime + DRAIN_NS;
+    while (required_arrived < required_total && $realtime < drain_end)
       repeat (64) @(posedge pll_clk);
     #(QUIET_NS);
     judge();
