@@ -378,7 +378,7 @@ module privet_ulc_tb;
   realtime latency_max_ns = 0.0;
   int      latency_packets = 0;
   logic [31:0] last_lane_cycles;
-  logic [31:0] last_rate_switch;
+  logic [31:0] rate_switch_cycles = 32'h0;     // longest over the reports
   bit      have_report = 0;
 
   function automatic longint key_of(input logic [63:0] word0, input logic [63:0] word1);
@@ -472,7 +472,9 @@ module privet_ulc_tb;
       return;
     end
     latency = $realtime - line_time[line];
-    if (!packet_mem[p][50]) begin
+    // Packets that the model cannot promise, such as those of symbols across a rate switch or a
+    // reset, are compared but carry no latency limit.
+    if (packet_mem[p][48]) begin
       latency_packets++;
       if (latency > latency_max_ns) latency_max_ns = latency;
       if (latency > LATENCY_MAX_NS) fail($sformatf("packet %0d left %0.1f ns after its window", p, latency));
@@ -506,7 +508,7 @@ module privet_ulc_tb;
     end
     have_report = 1'b1;
     last_lane_cycles = register_of(14);
-    last_rate_switch = register_of(15);
+    if (register_of(15) > rate_switch_cycles) rate_switch_cycles = register_of(15);
     if (reports_matched >= report_list.size()) begin
       fail($sformatf("status report %0d was not expected", reports_received));
       return;
@@ -633,10 +635,10 @@ module privet_ulc_tb;
     if (switch_run) begin
       if (!have_report) fail("no status report to read RATE_SWITCH from");
       else begin
-        rate_switch_ns = real'(last_rate_switch) * period_ns;
+        rate_switch_ns = real'(rate_switch_cycles) * period_ns;
         $display("FIGURE rate_switch_ns %0d", $rtoi($ceil(rate_switch_ns)));
-        if (last_rate_switch == 0 || rate_switch_ns >= RATE_SWITCH_LIMIT_NS)
-          fail($sformatf("rate switch took %0d pll_clk cycles", last_rate_switch));
+        if (rate_switch_cycles == 0 || rate_switch_ns >= RATE_SWITCH_LIMIT_NS)
+          fail($sformatf("rate switch took %0d pll_clk cycles", rate_switch_cycles));
       end
     end
 
