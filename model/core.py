@@ -361,7 +361,8 @@ class Model:
     def outputs(self, result, rx, extra_events=()):
         timeline = self.timeline
         windows = result.windows
-        lanes_busy = [(w.start_line, timeline.line_after(w.end_line, PACKET_DEADLINE_US)) for w in windows]
+        lanes_busy = [(w.start_line, timeline.line_after(w.end_line, PACKET_DEADLINE_US),
+                       self.last_reset(w.start_line)) for w in windows]
 
         # twiddle loads
         for effect in self.config.effects:
@@ -373,7 +374,9 @@ class Model:
             if enable != {0}:
                 effect.accepted = False
                 continue
-            overlap = [(a, b) for a, b in lanes_busy if a <= effect.hi and b >= effect.lo]
+            reset = self.last_reset(effect.lo)
+            overlap = [(a, b) for a, b, epoch in lanes_busy
+                       if a <= effect.hi and b >= effect.lo and epoch == reset]
             if overlap:
                 raise ModelError("twiddle load at line %d may meet a busy buffer" % effect.lo)
 
@@ -395,7 +398,8 @@ class Model:
             bins_i, bins_q, scaled = dp.fft(window.i, window.q, rom)
             exponent, mantissa = dp.compress(bins_i, bins_q, scaled)
             base = self.register(pk.EAXC_BASE, window.end_line)
-            if base != self.register(pk.EAXC_BASE, deadline, check=False):
+            later = [r for r in self.core_resets if r > window.end_line]
+            if base != self.register(pk.EAXC_BASE, min([deadline] + [r - 1 for r in later]), check=False):
                 raise ModelError("EAXC_BASE changes while a packet may leave")
             key = (window.carrier, window.epoch)
             number = sequence.get(key, 0)
@@ -429,7 +433,7 @@ class Model:
         values[pk.EAXC_BASE] = self.register(pk.EAXC_BASE, lo)
 
         rates = [e for e in self.config.effects if e.kind == "rate" and e.lo >= reset and e.lo <= hi]
-        if rates and rates[-1].hi >= lo:
+        if rates and rates[-1].hi - EFFECT_MARGIN_LINES > lo:
             raise ModelError("status request at line %d meets a rate switch" % lo)
         values[pk.RATE] = rates[-1].value if rates else 1
         if rates:

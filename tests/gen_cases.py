@@ -83,7 +83,22 @@ class Case:
         self.segments.append(Segment(**kwargs))
 
     def send(self, line, words):
+        line = max([line] + [earlier for earlier, _ in self.config[-1:]])
         self.config += [(line, w) for w in words]
+
+    def line_after(self, line, microseconds):
+        return core.Timeline(self.lines[3]).line_after(line, microseconds)
+
+    def end_sample(self):
+        return (self.segments[-1].first_frame + self.segments[-1].frames) * 8
+
+    def status(self, sample, microseconds=core.PACKET_DEADLINE_US + 2):
+        """Status request a while after the basic frame that carries `sample`."""
+        if sample < self.end_sample():
+            line = self.sample_line(sample)
+        else:
+            line = len(self.lines[0])
+        self.send(self.line_after(line, microseconds), pk.status_request())
 
     def frame_line(self, frame):
         """Line that holds aligned byte 0 of a global basic frame."""
@@ -261,6 +276,10 @@ def stream_end(case, last_symbol_start, margin=32):
 
 # RUNS
 
+def window_end(symbol_start_sample):
+    return symbol_start_sample + 128 + dp.FFT_SIZE
+
+
 def workload():
     case = Case("workload", 11)
     bfn, hfn = 0x1C5, 59
@@ -270,23 +289,279 @@ def workload():
     case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
     delays = [12, 20, 8, 33, 47, 64, 16, 25]
     sets = plain_plans(case, range(8), slot, delays)
+    case.build()
     setup_words(case, 0, sets, 0x0240, 0xFF)
     case.carriers_enabled = 0xFF
-    return case, [(last + 128 + dp.FFT_SIZE, core.PACKET_DEADLINE_US + 2)]
+    case.status(window_end(last))
+    return case
 
 
-RUNS = [workload]
+def swapped_twiddles():
+    return [(sin, cos) for cos, sin in dp.standard_twiddles()]
+
+
+def mode_a():
+    case = Case("mode_a", 12)
+    case.start_mode = 0
+    bfn, hfn = 0x0A3, 14
+    first = global_frame(bfn, hfn) - 3
+    slot = global_frame(bfn, hfn + 1) * 8
+    last = symbol_start(slot, 2)
+    case.segment(mode_b=0, first_frame=first, frames=stream_end(case, last) - first, lane=2, gap_lines=7680)
+    delays = [40, 9, 22, 57]
+    sets = plain_plans(case, range(4), slot, delays)
+    case.build()
+    setup_words(case, 0, sets, 0x1F00, 0x0F, mode_b=0)
+    case.carriers_enabled = 0x0F
+    case.ready = 0xB5AD6B5A
+    case.skip = {pk.RATE_SWITCH}
+
+    middle = case.sample_line(symbol_start(slot, 0) + 1000)
+    case.send(middle, [0x12345678])
+    case.send(middle, [pk.header(pk.REGISTER_WRITE, 0x1F, 2)])
+    case.send(middle, [pk.header(pk.POLYNOMIAL_SET, 9, 13)])
+    case.send(middle, [pk.header(6, 0, 0), pk.header(pk.STATUS_REQUEST, 0, 1)])
+    case.send(middle, pk.register_write(pk.ID, 0xDEADBEEF))
+    case.send(middle, pk.register_write(0x1E, 0x5))
+    case.send(middle, pk.register_write(pk.CARRIER_ENABLE, 0x0B))
+    case.send(case.sample_line(symbol_start(slot, 1) + 1200), pk.register_write(pk.CARRIER_ENABLE, 0x0F, 0x1F00))
+    case.status(window_end(last))
+    return case
+
+
+def loop():
+    case = Case("loop", 13)
+    bfn, hfn = 0x7E2, 134
+    first = global_frame(bfn, hfn) - 2
+    slot = global_frame(bfn, hfn + 1) * 8
+    last = symbol_start(slot, 4)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=1)
+    # carrier: delay of the set, true delay, frequency error in hertz
+    errors = {0: (24, 24, 800.0), 1: (30, 35, -1500.0), 2: (8, 3, 0.0), 3: (64, 70, 0.0),
+              4: (40, 36, 300.0), 5: (16, 16, 2500.0), 6: (50, 50, 0.0), 7: (20, 23, -600.0)}
+    sets = []
+    for carrier, (delay, true_delay, hertz) in errors.items():
+        poly = doppler(case.rng, slot)
+        case.plans[carrier] = ch.CarrierPlan([ch.Path(0, true_delay, poly, hertz)],
+                                             rms=case.rng.uniform(2000, 3000),
+                                             modulation="qpsk" if carrier % 2 else "qam16")
+        sets.append((carrier, slot_of(slot), delay, poly, slot))
+    case.build()
+    setup_words(case, 0, sets, 0x0100, 0xFF)
+    case.carriers_enabled = 0xFF
+    case.status(window_end(last))
+    return case
+
+
+def cpri_faults():
+    case = Case("cpri_faults", 14)
+    bfn, hfn = 0x300, 29
+    first = global_frame(bfn, hfn) - 3
+    slot = global_frame(bfn, hfn + 1) * 8
+    lost = window_end(symbol_start(slot, 1)) // 8 + 2
+    slip = (slot + 5 * 2048) // 8
+    assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
+    last = symbol_start(slot, 6)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=1,
+                 low=[(lost, lost + 20)], slips=[slip])
+    delays = [10, 18, 26, 34, 42, 50, 58, 14]
+    sets = plain_plans(case, range(8), slot, delays, still=True)
+    case.build()
+    setup_words(case, 0, sets, 0x0800, 0x5A)
+    case.carriers_enabled = 0x5A
+    case.send(case.sample_line(symbol_start(slot, 3) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
+    case.send(case.sample_line(slip * 8 + 300), pk.register_write(pk.CARRIER_ENABLE, 0x5A))
+    case.status(window_end(last))
+    return case
+
+
+def reset_core():
+    case = Case("reset_core", 15)
+    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
+    bfn, hfn = 0x051, 71
+    first = global_frame(bfn, hfn) - 3
+    slot_before = global_frame(bfn, hfn - 11) * 8
+    slot = global_frame(bfn, hfn + 4) * 8
+    assert symbol_start(slot_before, 11) > (first + 4) * 8
+    last = symbol_start(slot, 1)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
+    delays = [30, 12, 44, 20, 8, 61, 35, 27]
+    sets = []
+    for carrier in range(8):
+        still = doppler(case.rng, slot_before, still=True)
+        after = doppler(case.rng, slot)
+        case.plans[carrier] = ch.CarrierPlan([ch.Path(0, 8, still), ch.Path(slot - 200, delays[carrier], after)],
+                                             rms=case.rng.uniform(2000, 3000))
+        if carrier < 4:
+            sets.append((carrier, slot_of(slot), delays[carrier], after, slot))
+    case.build()
+    setup_words(case, 0, [], 0x0400, 0xFF)
+    case.carriers_enabled = 0xFF
+    case.send(case.sample_line(symbol_start(slot_before, 12) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
+
+    reset = case.sample_line(symbol_start(slot_before, 13) + 120)
+    reset -= reset % core.GATE_LINES
+    case.events.append((CORE_RESET, reset, 0))
+    setup_words(case, reset, sets, 0x0480, 0x0F)
+    case.status(window_end(last))
+    return case
+
+
+def reset_cpri():
+    case = Case("reset_cpri", 16)
+    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED, pk.LOCK_LOSSES}
+    bfn, hfn = 0x9C4, 44
+    first = global_frame(bfn, hfn) - 3
+    slot = global_frame(bfn, hfn + 1) * 8
+    delays = [20, 28, 12, 36, 16, 24, 44, 40]
+    tails = [1, 4, 7, 11]
+    both = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 0) + 2190
+    last = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 3)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
+    sets = []
+    for carrier in range(8):
+        poly = doppler(case.rng, slot, still=True)
+        after = doppler(case.rng, slot, still=True)
+        case.plans[carrier] = ch.CarrierPlan([ch.Path(0, delays[carrier], poly), ch.Path(both + 100, 8, after)],
+                                             rms=case.rng.uniform(2000, 3000))
+        sets.append((carrier, slot_of(slot), delays[carrier], poly, slot))
+    case.build()
+    setup_words(case, 0, sets, 0x0C00, 0x0F)
+    case.carriers_enabled = 0x0F
+    for offset, symbol in enumerate(tails):
+        line = case.frame_line((symbol_start(slot, symbol) + 2176) // 8) + offset
+        case.events.append((CPRI_RESET, line, offset))
+    line = case.frame_line(both // 8)
+    line -= line % core.GATE_LINES
+    case.events.append((BOTH_RESETS, line, 0))
+    setup_words(case, line, [], 0x0C80, 0x3C)
+    case.status(window_end(last))
+    return case
+
+
+def poly_swap():
+    case = Case("poly_swap", 17)
+    bfn, hfn = 0x222, 104
+    first = global_frame(bfn, hfn) - 3
+    slot = global_frame(bfn, hfn + 1) * 8
+    slot2 = slot + ch.SAMPLES_PER_SUBFRAME
+    last = symbol_start(slot2, 1)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=3)
+    delays = [14, 22, 30, 38, 46, 54, 62, 9]
+    new_delays = {0: 26, 1: 11, 2: 48}
+    sets, changes = [], []
+    for carrier in range(8):
+        poly = doppler(case.rng, slot)
+        paths = [ch.Path(0, delays[carrier], poly)]
+        if carrier in new_delays:
+            fresh = doppler(case.rng, slot2)
+            paths.append(ch.Path(slot2 - 200, new_delays[carrier], fresh))
+            changes.append((carrier, new_delays[carrier], fresh))
+        case.plans[carrier] = ch.CarrierPlan(paths, rms=case.rng.uniform(2000, 3000),
+                                             modulation="qpsk" if carrier % 2 else "qam16")
+        sets.append((carrier, slot_of(slot), delays[carrier], poly, slot))
+    case.build()
+    setup_words(case, 0, sets, 0x2200, 0xFF)
+    case.carriers_enabled = 0xFF
+
+    wrong = ch.Polynomial(slot2, 0x123456789ABCDEF, 0x3FFFFFFFFFFFF, 5, 1)
+    during = case.sample_line(symbol_start(slot, 0) + 900)
+    carrier, delay, fresh = changes[0]
+    send_sets(case, during, [(carrier, slot_of(slot2), delay, fresh, slot2)])
+    carrier, delay, fresh = changes[1]
+    send_sets(case, during, [(carrier, slot_of(slot2), 40, wrong, slot2),
+                             (carrier, slot_of(slot2), delay, fresh, slot2)])
+    later = case.sample_line(symbol_start(slot, 1) + 700)
+    carrier, delay, fresh = changes[2]
+    send_sets(case, later, [(carrier, slot_of(slot), delay, fresh, slot2),
+                            (3, slot_of(slot2 + ch.SAMPLES_PER_SUBFRAME), 17, wrong, slot2)])
+    case.send(later, pk.register_write(pk.CARRIER_ENABLE, 0))
+    case.send(case.sample_line(symbol_start(slot, 13) + 900), pk.register_write(pk.CARRIER_ENABLE, 0xFF))
+    case.status(window_end(last))
+    return case
+
+
+def twiddle():
+    case = Case("twiddle", 18)
+    bfn, hfn = 0x6B1, 74
+    first = global_frame(bfn, hfn) - 3
+    slot = global_frame(bfn, hfn + 1) * 8
+    last = symbol_start(slot, 5)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=2)
+    delays = [33, 17, 8, 52]
+    sets = plain_plans(case, range(8), slot, delays + [20, 20, 20, 20])
+    case.build()
+    setup_words(case, 0, sets[:4], 0x0ABC, 0x0F)
+    case.carriers_enabled = 0x0F
+    refused = case.sample_line(symbol_start(slot, 0) + 700)
+    case.send(refused, pk.twiddle_load(dp.twiddle_words(swapped_twiddles())))
+    case.send(case.sample_line(symbol_start(slot, 1) + 800), pk.register_write(pk.CARRIER_ENABLE, 0))
+    quiet = case.line_after(case.sample_line(window_end(symbol_start(slot, 1))), core.PACKET_DEADLINE_US + 3)
+    case.send(quiet, pk.twiddle_load(dp.twiddle_words(swapped_twiddles())))
+    case.send(case.line_after(quiet, 3.0), pk.register_write(pk.CARRIER_ENABLE, 0x0F))
+    case.status(window_end(last))
+    return case
+
+
+def rate_switch():
+    case = Case("rate_switch", 19)
+    case.start_mode = 0
+    case.ready = 0x7BDEF7BD
+    case.skip = {pk.RATE_SWITCH, pk.PACKETS_SENT}
+    gap_time = core.SWITCH_ALLOWANCE_US + 12.0
+    frame_ns = 1e3 / 3.84
+    subframe_frames = 15 * cpri.FRAMES_PER_HYPERFRAME
+
+    # three stretches of traffic in modes A, B and A
+    modes = (0, 1, 0)
+    delays = ([22, 14, 40, 31], [18, 27, 9, 45, 36, 12, 50, 24], [29, 16, 38, 11])
+    slot_frame = global_frame(0x4D2, 30)
+    stretches = []
+    for number, mode in enumerate(modes):
+        if number:
+            earliest = stretches[-1][2] + int(gap_time * 1e3 / frame_ns) + 2 * cpri.FRAMES_PER_HYPERFRAME
+            slot_frame = -(-earliest // subframe_frames) * subframe_frames
+        first = slot_frame - cpri.FRAMES_PER_HYPERFRAME - 3
+        slot = slot_frame * 8
+        last = symbol_start(slot, 1)
+        stop = stream_end(case, last)
+        gap = int(gap_time * 1e3 / core.LINE_NS[mode]) if number else 7680
+        case.segment(mode_b=mode, first_frame=first, frames=stop - first, lane=number, gap_lines=gap)
+        stretches.append((slot, last, stop))
+
+    for carrier in range(8):
+        paths = []
+        for number, (slot, last, stop) in enumerate(stretches):
+            carriers = len(delays[number])
+            delay = delays[number][carrier] if carrier < carriers else 20
+            paths.append(ch.Path(slot - 3000 if number else 0, delay, doppler(case.rng, slot, still=True)))
+        case.plans[carrier] = ch.CarrierPlan(paths, rms=case.rng.uniform(2000, 3000))
+    case.build()
+
+    def stretch_sets(number):
+        slot = stretches[number][0]
+        return [(c, slot_of(slot), delays[number][c], case.plans[c].paths[number].doppler, slot)
+                for c in range(len(delays[number]))]
+
+    setup_words(case, 0, stretch_sets(0), 0x3300, 0x0F, mode_b=0)
+    case.carriers_enabled = 0x0F
+    for number in (1, 2):
+        slot, last, stop = stretches[number - 1]
+        request = case.line_after(case.sample_line(window_end(last)), 2.0)
+        case.send(request, pk.rate_change(modes[number]))
+        case.send(request, pk.status_request())
+        settled = case.line_after(request, core.SWITCH_ALLOWANCE_US + 1.0)
+        send_sets(case, settled, stretch_sets(number))
+        case.send(settled, pk.register_write(pk.CARRIER_ENABLE, 0xFF if modes[number] else 0x0F))
+    case.status(window_end(stretches[-1][1]))
+    return case
+
+
+RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri, poly_swap, twiddle]
 
 
 def build_case(run):
-    case, requests = run()
-    case.build()
-    for sample, microseconds in requests:
-        line = case.sample_line(sample) if sample < (case.segments[-1].first_frame + case.segments[-1].frames) * 8 \
-            else len(case.lines[0])
-        timeline = core.Timeline(case.lines[3])
-        case.send(timeline.line_after(line, microseconds), pk.status_request())
-    case.config.sort(key=lambda item: item[0])
+    case = run()
     case.run(getattr(case, "checked", None))
     return case
 

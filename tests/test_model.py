@@ -1,0 +1,155 @@
+import os
+import sys
+from pathlib import Path
+
+os.environ.setdefault("OMP_NUM_THREADS", "2")
+
+import numpy as np  # noqa: E402
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import channel as ch  # noqa: E402
+from model import core, cpri  # noqa: E402
+from model import datapath as dp  # noqa: E402
+from model import packets as pk  # noqa: E402
+
+GAIN = 1.646760258
+
+
+def test_fft_matches_numpy():
+    # Every pass floors its products, so the error is a few hundred output
+    # steps in the worst bin and a few dozen on average, whatever the input.
+    rng = np.random.default_rng(1)
+    rom = dp.twiddle_rom(dp.standard_twiddles())
+    for amplitude in (30, 300, 3000, 15000):
+        re = np.round(rng.normal(0, amplitude, dp.FFT_SIZE)).astype(np.int64)
+        im = np.round(rng.normal(0, amplitude, dp.FFT_SIZE)).astype(np.int64)
+        re, im = dp.sat(re, 18), dp.sat(im, 18)
+        bins_re, bins_im, scaled = dp.fft(re, im, rom)
+        reference = np.fft.fft(re + 1j * im)
+        error = np.abs((bins_re + 1j * bins_im) * 2.0 ** scaled - reference)
+        assert 1 <= scaled <= 11
+        assert np.max(error) < 1024 * 2 ** scaled, (amplitude, scaled, np.max(error))
+        assert np.sqrt(np.mean(error ** 2)) < 64 * 2 ** scaled
+
+
+def test_compression_rebuilds_bins():
+    rng = np.random.default_rng(2)
+    rom = dp.twiddle_rom(dp.standard_twiddles())
+    re = np.round(rng.normal(0, 3000, dp.FFT_SIZE)).astype(np.int64)
+    im = np.round(rng.normal(0, 3000, dp.FFT_SIZE)).astype(np.int64)
+    bins_re, bins_im, scaled = dp.fft(re, im, rom)
+    exponent, mantissa = dp.compress(bins_re, bins_im, scaled)
+    assert np.all((mantissa >= -256) & (mantissa <= 255))
+    assert np.all((exponent >= 0) & (exponent <= 15))
+    rebuilt = mantissa * 2.0 ** (exponent[:, None] + 5 - scaled)
+    values = np.empty((dp.PRBS, 24))
+    values[:, 0::2] = bins_re[dp.SUBCARRIER_BIN].reshape(dp.PRBS, 12)
+    values[:, 1::2] = bins_im[dp.SUBCARRIER_BIN].reshape(dp.PRBS, 12)
+    step = 2.0 ** np.maximum(exponent + 5 - scaled, 0)[:, None]
+    assert np.all((values - rebuilt >= 0) & (values - rebuilt < step))
+
+
+def test_rotation_within_a_few_lsb():
+    rng = np.random.default_rng(3)
+    i = rng.integers(-16384, 16384, 20000)
+    q = rng.integers(-16384, 16384, 20000)
+    phase = rng.integers(0, 65536, 20000)
+    out_i, out_q = dp.rotate(i, q, phase)
+    reference = GAIN * (i + 1j * q) * np.exp(-2j * np.pi * phase / 65536)
+    error = np.abs(out_i + 1j * out_q - reference)
+    # a few output steps plus four angle steps of 2^-16 turn
+    bound = 3.0 + np.abs(reference) * 2 * np.pi * 4 / 65536
+    assert np.all(error < bound), np.max(error / bound)
+    assert np.max(np.abs(out_i)) < 1 << 17 and np.max(np.abs(out_q)) < 1 << 17
+
+
+def test_vector_angle():
+    rng = np.random.default_rng(4)
+    for _ in range(2000):
+        radius = rng.uniform(1e4, 1e9)
+        angle = rng.uniform(-np.pi, np.pi)
+        re, im = int(radius * np.cos(angle)), int(radius * np.sin(angle))
+        expected = np.arctan2(im, re) / (2 * np.pi) * 65536
+        difference = (dp.vector(re, im) - expected + 32768) % 65536 - 32768
+        assert abs(difference) <= 5, (re, im, dp.vector(re, im), expected)
+
+
+def test_cpri_round_trip():
+    rng = np.random.default_rng(5)
+    for mode_b, lane in ((1, 3), (0, 1)):
+        carriers = cpri.LAYOUT[mode_b][2]
+        first = (0x3FF * 150 + 149) * 256 + 250
+        frames = 300
+        i = rng.integers(-16384, 16384, (8, frames * 8))
+        q = rng.integers(-16384, 16384, (8, frames * 8))
+        data, kflag = cpri.build_frames(mode_b, first, frames, i, q)
+        word, k = cpri.to_lines(data, kflag, lane)
+        lock = np.ones(len(word), dtype=bool)
+        rx = cpri.receive(word, k, lock, np.full(len(word), mode_b))
+        assert len(rx.locks) == 1 and not rx.losses
+        # lock at the K28.5 six frames in, samples four frames later
+        delivered = (frames - 10) * 8
+        for carrier in range(carriers):
+            mine = rx.carrier == carrier
+            assert np.array_equal(rx.i[mine], i[carrier, 10 * 8:])
+            assert np.array_equal(rx.q[mine], q[carrier, 10 * 8:])
+            assert np.sum(mine) == delivered
+        assert rx.n[0] == 4 * 8 and np.all(rx.bfn == 0x400)
+
+
+def test_packet_layout():
+    records = bytes(range(256)) * 11 + bytes(2968 - 2816)
+    data = pk.uplane_bytes(0x1234, 7, 0xC5, 4, 13, records)
+    words = pk.egress_words(data)
+    assert len(data) == 2986 and len(words) == 374
+    assert words[-1][:2] == (1, 0x03) and all(w[:2] == (0, 0xFF) for w in words[:-1])
+    assert data[:18] == bytes([0x10, 0, 0x0B, 0xA6, 0x12, 0x34, 7, 0x80, 0x10, 0xC5, 0x40, 13,
+                               0, 0x10, 0, 106, 0x91, 0])
+    assert words[0][2] & 0xFF == 0x10 and (words[0][2] >> 56) == 0x80
+    report = pk.report_bytes(2, {pk.ID: 0x50550401, pk.CONFIG_PACKETS: 9})
+    assert len(report) == 136 and len(pk.egress_words(report)) == 17
+    assert report[:8] == bytes([0x10, 0x80, 0, 132, 0xFF, 0xFF, 2, 0x80])
+    assert report[8:12] == bytes([0x50, 0x55, 0x04, 0x01]) and report[8 + 4 * 0x12 + 3] == 9
+
+    words = pk.polynomial_set(5, 2345, 37, (1 << 80) - 3, 1 << 79, 12345, 1)
+    assert pk.header_length(words[0]) == 13
+    assert pk.decode_set(words[1:]) == (2345, 37, [(1 << 80) - 3, 1 << 79, 12345, 1])
+    assert pk.header_length(pk.header(pk.REGISTER_WRITE, 0x1F, 1)) == 1
+    assert pk.header_length(pk.header(pk.REGISTER_WRITE, 0x1F, 2)) is None
+    assert pk.header_length(pk.header(pk.POLYNOMIAL_SET, 8, 13)) is None
+    assert pk.header_length(pk.header(pk.STATUS_REQUEST, 0, 1)) is None
+
+
+def test_loop_converges():
+    hertz, delay, true_delay = 1200.0, 30, 34
+    slot_start = 0
+    poly = ch.Polynomial.from_physics(slot_start, 0.3, 21e3, 2e5)
+    plan = ch.CarrierPlan([ch.Path(0, true_delay, poly, hertz)], rms=2500)
+    count = 10 * 2192 + 4000
+    i, q = ch.carrier_signal(plan, 0, count, seed=7)
+    n = np.arange(count)
+    rx = cpri.Received(np.zeros(count, dtype=np.int64), i, q, n, np.zeros(count, dtype=np.int64), n + 1000)
+    words = pk.twiddle_load(dp.twiddle_words(dp.standard_twiddles()))
+    words += pk.polynomial_set(0, 0, delay, *poly.at(slot_start))
+    words += pk.register_write(pk.CARRIER_ENABLE, 1)
+    timeline = core.Timeline(np.ones(count + 2000, dtype=np.int64))
+    config = core.parse_config([(0, w) for w in words], [], timeline)
+    result = core.Model(config, timeline).run(rx)
+    traces = [t for t in result.traces if t.carrier == 0]
+    target = hertz / ch.SAMPLE_RATE * 2 ** 32
+    assert abs(traces[-1].fcorr - target) < 0.02 * target, (traces[-1].fcorr, target)
+    assert traces[-1].timing in (true_delay - delay - 2, true_delay - delay - 1, true_delay - delay)
+    assert len(result.windows) >= 9
+
+
+def main():
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print("passed", test.__name__)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
