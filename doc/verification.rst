@@ -62,3 +62,139 @@ twiddle        a twiddle load refused during traffic and accepted after it
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
 (``LANE_CYCLES_MAX`` in a status report) and that no packet left more than 72 us after the end of
 its window at the CPRI port.
+
+Cases
+-----
+
+We generate every case with ``tests/gen_cases.py`` from fixed seeds, so a rerun writes the same files
+byte for byte. ``python3 tests/gen_cases.py --check`` rebuilds them in a scratch folder and fails on
+any difference, and ``python3 tests/test_model.py`` checks the model's arithmetic against floating
+point. The cases assume ``LANES`` = 4.
+
+Stimulus
+~~~~~~~~
+
+Each carrier carries OFDM symbols with QPSK or 16QAM on its 1,272 subcarriers, an RMS of 2,000 to
+3,000 per component and the prefix of the interface note. The channel delays the symbols by the
+carrier's delay and turns them by a cubic Doppler phase, which the configured polynomial set removes
+except where a run adds a frequency or timing error. The last 16 samples of every symbol are zero and
+the first 32 samples of its prefix have a constant magnitude. This keeps the timing detector at rest
+while the window start equals the true delay, so the window does not move in runs that do not ask for
+it.
+
+A stream starts three basic frames before a K28.5 with ``cpri_rx_lock`` high. Most streams lock in
+the last hyperframe of a subframe, so the first symbol delivered is symbol 0 of a slot and the
+polynomial sets of the start-up configuration apply to it. The start-up configuration loads the
+twiddle table, then the sets, ``EAXC_BASE`` and ``CARRIER_ENABLE``. A run that starts in mode A puts a
+rate packet first and holds ``cpri_rx_lock`` low for the first 7,680 lines.
+
+Case parameters
+~~~~~~~~~~~~~~~
+
+The words of ``params.hex`` after the first five:
+
+====== ===============================================================================
+word   content
+====== ===============================================================================
+[5]    ``CARRIER_ENABLE`` of the start-up configuration
+[6]    ``up_tready`` pattern, bit k for ``pll_clk`` cycle k mod 32, all ones when always ready
+[7]    bit 0: byte 6 (sequence number) of U-plane packets is compared
+[8]    registers compared in status reports, bit r for register r
+[9]-15 events in line order, 0 when unused
+====== ===============================================================================
+
+An event word holds its kind in bits 31:28, a delay in ``pll_clk`` cycles in bits 27:24 and a CPRI
+line in bits 23:0.
+
+==== ==========================================================================================
+kind event
+==== ==========================================================================================
+1    ``cpri_rst_n`` low for 16 ``cpri_clk`` cycles, falling the given delay after the rising
+     ``cpri_clk`` edge that presents the line
+2    ``cpri_clk`` stops after the line. 16 ``pll_clk`` cycles later ``rst_n`` falls for 64 cycles,
+     and ``cpri_clk`` starts again 2,048 cycles after ``rst_n`` rises
+3    ``rst_n`` low for 64 ``pll_clk`` cycles and ``cpri_rst_n`` low for 16 ``cpri_clk`` cycles, both
+     falling at the line with the clocks running
+==== ==========================================================================================
+
+Configuration words gated at or after the line of a kind 2 or 3 event are held back until ``rst_n``
+rises and are offered from the first ``pll_clk`` cycle after it. Such a gate is always exactly the
+event's line, so a stopped ``cpri_clk`` never holds it back.
+
+After the last line of ``cpri.hex`` the bench keeps ``cpri_clk`` running at the last line's period,
+drives ``cpri_rx_lock``, the K flags and the data low, and goes on counting lines for the gates of
+``cfg.hex``. The fall of ``cpri_rx_lock`` there is a lock loss and the final report counts it. The
+last status request of every run is gated 74 us after the end of the last window, so that every
+packet has left before it.
+
+Packets and reports
+~~~~~~~~~~~~~~~~~~~
+
+A packet is required unless a reset or a rate switch falls between the end of its window and 72 us
+later. Such a packet may be cut or lost, but one that arrives complete must still match. A packet cut
+by ``rst_n`` (no ``up_tlast``) is ignored. Byte 6 is compared only in runs where no packet of a
+carrier can be lost ahead of a later one of the same carrier since the last ``rst_n``.
+
+Every report is compared in bytes 0 to 7, its sequence number counting from 0 after ``rst_n``, and
+in the registers of word [8]. ``LANE_CYCLES_MAX`` is never compared with the model, but must be at
+most 50,000 in every report. The model predicts the registers from these rules:
+
+- ``CONFIG_PACKETS`` includes the status request that the report answers.
+- ``LINK`` is 0 in a final report, since the stream has ended.
+- ``RATE_SWITCH`` is 0 in runs that send no rate packet.
+- ``SYMBOLS_DROPPED`` and ``CDC_OVERFLOW`` are 0 in runs without resets.
+
+The cases also rely on three timing margins. A configuration word is accepted and has taken effect
+within 512 lines of its gate (128 more after a twiddle load), a rate switch finishes within 60 us of
+its request, and every lane has released its buffer 72 us after the end of its window. The generator
+checks that no symbol start, slot start, twiddle load or report lies inside these margins.
+
+What each run requires
+~~~~~~~~~~~~~~~~~~~~~~
+
+============== ==================================================================================
+run            content and requirement
+============== ==================================================================================
+workload       Symbols 0 to 2 of one slot on eight carriers, every packet required.
+mode_a         Four carriers, symbols 0 to 2, aligned byte 0 in lane 2. During symbol 0 five
+               malformed words (a bad marker, a register write past 0x1F, a set for carrier 9,
+               type 6, a status request of length 1), writes to ``ID`` and to 0x1E, and
+               ``CARRIER_ENABLE`` = 0x0B, so carrier 2 sends nothing for symbol 1. A two-word write
+               at 0x01 enables it again for symbol 2. ``MALFORMED`` = 5.
+loop           Eight carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, true delays off by
+               up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
+               moving. Every packet is required.
+rate_switch    Symbols 0 and 1 of one slot in mode A, then in B with eight carriers, then in A.
+               ``cpri_rx_lock`` falls after each symbol 1, the rate packet follows 2 us after its
+               window and a status request right behind it. The new stream starts 72 us after the
+               old one ends, with fresh sets for its slot. Packets of symbol 1 are not required. ``PACKETS_SENT`` and
+               byte 6 are not compared.
+cpri_faults    Carriers 1, 3, 4 and 6, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
+               after the window of symbol 1, and the receiver locks again at the next hyperframe.
+               One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
+               Lock is lost at that word and taken again at once on the K28.5 in it, so frames 0 to
+               3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Every
+               packet is required and ``LOCK_LOSSES`` = 3.
+reset_core     Symbols 11 and 12 on eight carriers without sets, symbol 13 disabled, then ``rst_n``
+               (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
+               new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0
+               and 1 are required. Symbol 11 is required, symbol 12 is not.
+reset_cpri     Four carriers, constant phase. ``cpri_rst_n`` (kind 1) in the tails of symbols 1,
+               4, 7 and 11 at delays of 0 to 3 cycles and at successive lines, then both resets
+               (kind 3) in the tail of symbol 0 of the next slot. Each reset loses lock until the
+               next K28.5. After the double reset the configuration comes again without sets, and
+               carriers 2 to 5 send symbols 2 and 3. ``LOCK_LOSSES``, ``SYMBOLS_DROPPED``,
+               ``CDC_OVERFLOW`` and byte 6 are not compared.
+poly_swap      Eight carriers, symbols 0 and 1 of two slots with symbols 2 to 13 disabled between.
+               During the first slot carrier 0 gets a set for the second slot, carrier 1 two sets
+               back to back of which the second counts, carrier 2 a set naming the first slot
+               (late, applied at the second, ``POLY_LATE`` = 1) and carrier 3 a set for the third
+               slot, which stays pending.
+twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABLE`` falls during
+               symbol 1 and a load 75 us after its window is accepted. This table swaps the cosine
+               and sine of every entry, so the symbols after it, 4 and 5, show that it took
+               effect. ``TWIDDLE_REFUSED`` = 1 and ``TWIDDLE_LOADS`` = 2.
+============== ==================================================================================
+
+Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
+packets do not depend on exactly which samples were lost around the event, and the loop stays still.
