@@ -26,7 +26,6 @@ module cpri_rx (
 
   wire [5:0] last_word = mode_b_sync ? 6'd63 : 6'd31;
   wire [5:0] control_words = mode_b_sync ? 6'd4 : 6'd2;
-  wire [5:0] last_tail_start = mode_b_sync ? 6'd59 : 6'd29;
 
   // INPUT REGISTERS
   reg  [31:0] next_data;
@@ -79,13 +78,21 @@ module cpri_rx (
   reg  [5:0] word;           // position of this word in its basic frame
   reg  [7:0] frame;          // basic frame in the hyperframe
   reg  [2:0] frames_locked;  // basic frames since lock, held at 4
+  reg        fresh;          // no frame delivered since lock
 
+  // A word counts only if every line it takes bytes from had lock, and after a missing
+  // K28.5 the search may take a comma at the expected byte or later in the same line.
+  wire word_locked = this_lock & (next_lock | (lane == 2'd0));
   wire frame_start = (word == 6'd0) & (frame == 8'd0);
-  wire lose = locked & (~this_lock | (frame_start & ~word_comma));
-  wire gain = this_lock & comma_found & (~locked | lose);
+  wire comma_missing = locked & word_locked & frame_start & ~word_comma;
+  wire lose = (locked & ~word_locked) | comma_missing;
+  wire [3:0] later_lanes = comma_lanes & ~((4'd1 << lane) - 4'd1);
+  wire gain = this_lock & (locked ? comma_missing & (|later_lanes) : comma_found);
+  wire [1:0] gain_lane = locked ? (later_lanes[1] ? 2'd1 : later_lanes[2] ? 2'd2 : 2'd3) : comma_lane;
   wire word_ok = locked & ~lose;
   wire word_wraps = (word >= last_word);
   wire deliver_frame = (frames_locked == 3'd4);
+  wire frame_complete = word_ok & word_wraps & deliver_frame;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -95,15 +102,17 @@ module cpri_rx (
       word             <= 6'd0;
       frame            <= 8'd0;
       frames_locked    <= 3'd0;
+      fresh            <= 1'b0;
     end else begin
       if (lose)
         lock_loss_toggle <= ~lock_loss_toggle;
       if (gain) begin
         locked        <= 1'b1;
-        lane          <= comma_lane;
+        lane          <= gain_lane;
         word          <= 6'd1;
         frame         <= 8'd0;
         frames_locked <= 3'd0;
+        fresh         <= 1'b1;
       end else if (lose) begin
         locked <= 1'b0;
       end else if (locked) begin
@@ -116,6 +125,8 @@ module cpri_rx (
           word <= word + 6'd1;
         end
       end
+      if (frame_complete)
+        fresh <= 1'b0;
     end
   end
 
@@ -207,10 +218,51 @@ module cpri_rx (
     end
   end
 
+  // ONE-FRAME DELAY
+  // A basic frame is delivered only once its last word has arrived in lock, so every
+  // frame is replayed from a delay of one frame length and its samples follow from there.
+  reg  [31:0] delay_line [0:63];
+
+  integer tap;
+  always @(posedge clk) begin
+    if (rst) begin
+      for (tap = 0; tap < 64; tap = tap + 1)
+        delay_line[tap] <= 32'd0;
+    end else begin
+      delay_line[0] <= word_data;
+      for (tap = 1; tap < 64; tap = tap + 1)
+        delay_line[tap] <= delay_line[tap - 1];
+    end
+  end
+
+  wire [31:0] replay_data = mode_b_sync ? delay_line[63] : delay_line[31];
+
+  reg        replay_active;
+  reg        replay_first;
+  reg  [5:0] replay_word;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      replay_active <= 1'b0;
+      replay_first  <= 1'b0;
+      replay_word   <= 6'd0;
+    end else begin
+      if (frame_complete) begin
+        replay_active <= 1'b1;
+        replay_first  <= fresh;
+        replay_word   <= 6'd0;
+      end else if (replay_active) begin
+        replay_word <= replay_word + 6'd1;
+        if (replay_word >= last_word)
+          replay_active <= 1'b0;
+      end
+    end
+  end
+
   // IQ WORD RING
   reg  [31:0] ring [0:7];
-  wire [2:0]  iq_slot = word[2:0] - control_words[2:0];
-  wire        iq_write = word_ok & (word >= control_words);
+  wire [2:0]  iq_slot = replay_word[2:0] - control_words[2:0];
+  wire        iq_write = replay_active & (replay_word >= control_words);
 
   integer slot;
   always @(posedge clk) begin
@@ -218,23 +270,21 @@ module cpri_rx (
       for (slot = 0; slot < 8; slot = slot + 1)
         ring[slot] <= 32'd0;
     end else if (iq_write) begin
-      ring[iq_slot] <= word_data;
+      ring[iq_slot] <= replay_data;
     end
   end
 
   // SAMPLE SCHEDULE
-  // Sample j of a basic frame leaves in word j + control + 1, or in the first words
-  // of the next frame, so every bit it needs has been received one cycle before.
+  // Sample j of a basic frame leaves in replayed word j + control + 1, or in the first
+  // words of the next frame, so every bit it needs is in the ring one cycle before.
   reg        out_active;
   reg  [5:0] out_sample;
-  reg        tags_valid;
   reg  [7:0] tag_bfn;
   reg  [3:0] tag_subframe;
   reg  [3:0] tag_symbol;
   reg  [8:0] tag_position;   // position of sample 0 of the frame, in units of 8 samples
 
-  wire frame_begins = word_ok & (word == control_words) & deliver_frame;
-  wire frame_broken = ~word_ok & (out_sample < last_tail_start);
+  wire frame_begins = replay_active & (replay_word == control_words);
 
   wire       symbol_ends = (tag_position == ((tag_symbol == 4'd0) | (tag_symbol == 4'd7) ? 9'd275 : 9'd273));
   wire       subframe_ends = symbol_ends & (tag_symbol == 4'd13);
@@ -244,7 +294,6 @@ module cpri_rx (
     if (rst) begin
       out_active   <= 1'b0;
       out_sample   <= 6'd0;
-      tags_valid   <= 1'b0;
       tag_bfn      <= 8'd0;
       tag_subframe <= 4'd0;
       tag_symbol   <= 4'd0;
@@ -253,8 +302,7 @@ module cpri_rx (
       if (frame_begins) begin
         out_active <= 1'b1;
         out_sample <= 6'd0;
-        tags_valid <= 1'b1;
-        if (~tags_valid) begin
+        if (replay_first) begin
           tag_bfn      <= bfn_low;
           tag_subframe <= init_subframe;
           tag_symbol   <= init_symbol;
@@ -270,11 +318,9 @@ module cpri_rx (
         end
       end else if (out_active) begin
         out_sample <= out_sample + 6'd1;
-        if ((out_sample == last_word) | frame_broken)
+        if (out_sample == last_word)
           out_active <= 1'b0;
       end
-      if (~locked | gain)
-        tags_valid <= 1'b0;
     end
   end
 

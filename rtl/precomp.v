@@ -346,18 +346,15 @@ module precomp (
   reg   [7:0] filling;                  // a symbol is being written
   reg  [11:0] position [0:7];           // position of the last sample written
   reg   [6:0] last_pair [0:7];          // w - 1
-  reg   [7:0] symbol_tag [0:7];         // subframe and symbol of the filling symbol
   reg  [29:0] start_meta;
 
   wire [11:0] next_position = position[pick_carrier] + 12'd1;
-  wire        same_symbol = (symbol_tag[pick_carrier] == {pick_subframe, pick_symbol});
   wire [7:0]  window_new = pick_activate ? pick_window_loaded : pick_window_kept;
   wire        enabled = carrier_enable[pick_carrier];
   wire        continuing = read_valid & ~pick_start & filling[pick_carrier];
 
-  wire        write_now = (read_valid & pick_start & enabled) | (continuing & same_symbol);
-  wire        abort_now = (read_valid & pick_start & ~enabled & filling[pick_carrier]) |
-                          (continuing & ~same_symbol);
+  wire        write_now = (read_valid & pick_start & enabled) | continuing;
+  wire        abort_now = read_valid & pick_start & ~enabled & filling[pick_carrier];
   wire        write_pair = ~pick_start & next_position[11];
   wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair[pick_carrier]});
   wire [10:0] write_addr = pick_start ? 11'd0 : next_position[10:0];
@@ -369,7 +366,6 @@ module precomp (
       for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
         position[carrier]   <= 12'd0;
         last_pair[carrier]  <= 7'd0;
-        symbol_tag[carrier] <= 8'd0;
       end
     end else if (flushing) begin
       filling <= 8'd0;
@@ -378,10 +374,9 @@ module precomp (
         filling[pick_carrier]    <= enabled;
         position[pick_carrier]   <= 12'd0;
         last_pair[pick_carrier]  <= window_new[6:0] - 7'd1;
-        symbol_tag[pick_carrier] <= {pick_subframe, pick_symbol};
       end else if (filling[pick_carrier]) begin
         position[pick_carrier] <= next_position;
-        if (~same_symbol | write_end)
+        if (write_end)
           filling[pick_carrier] <= 1'b0;
       end
       // Only one symbol start is in flight at a time: starts of two carriers are

@@ -1,0 +1,554 @@
+// Cyclic prefix correlation of every carrier and the loop update of its timing and frequency corrections.
+module prefix_loop (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         wr_valid,
+  input  wire [2:0]   wr_carrier,
+  input  wire [6:0]   wr_pair_index,
+  input  wire [35:0]  wr_data,
+  input  wire         wr_pair,
+  input  wire         wr_start,
+  input  wire         wr_end,
+  input  wire [7:0]   wr_window,
+  input  wire         wr_abort,
+  input  wire         abandon_all,
+  input  wire         park_valid,
+  input  wire         park_ok,
+  input  wire [35:0]  park_data,
+  output wire [63:0]  loop_timing,
+  output wire [255:0] loop_fcorr
+);
+
+  // Steps after the write of a prefix pair.
+  localparam PARK_STEP = 3;
+  localparam PRODUCT_STEP = 8;
+  localparam ADD_STEP = 11;
+  localparam LAST_STEP = 15;
+
+  // SYMBOL STATE
+  reg  [7:0] window [0:7];
+  reg  [7:0] complete;
+  reg  [7:0] update_request;
+
+  wire [7:0] pair_offset = {1'b0, wr_pair_index} + 8'd72 - window[wr_carrier];
+
+  // PAIR STEPS
+  reg  [LAST_STEP:1] step_valid;
+  reg  [2:0]  step_carrier [1:LAST_STEP];
+  reg  [LAST_STEP:1] step_in_a;
+  reg  [LAST_STEP:1] step_in_b;
+  reg  [LAST_STEP:1] step_in_f;
+  reg  [LAST_STEP:1] step_last;
+  reg  [35:0] tail_sample;
+
+  wire pair_seen = wr_valid & wr_pair;
+
+  integer step;
+  always @(posedge clk) begin
+    if (rst) begin
+      step_valid  <= {LAST_STEP{1'b0}};
+      step_in_a   <= {LAST_STEP{1'b0}};
+      step_in_b   <= {LAST_STEP{1'b0}};
+      step_in_f   <= {LAST_STEP{1'b0}};
+      step_last   <= {LAST_STEP{1'b0}};
+      tail_sample <= 36'd0;
+      for (step = 1; step <= LAST_STEP; step = step + 1)
+        step_carrier[step] <= 3'd0;
+    end else begin
+      step_valid  <= {step_valid[LAST_STEP - 1:1], pair_seen};
+      step_in_a   <= {step_in_a[LAST_STEP - 1:1], pair_offset < 8'd16};
+      step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 8'd16) & (pair_offset < 8'd32)};
+      step_in_f   <= {step_in_f[LAST_STEP - 1:1], (pair_offset >= 8'd16) & (pair_offset < 8'd72)};
+      step_last   <= {step_last[LAST_STEP - 1:1], wr_end};
+      step_carrier[1] <= wr_carrier;
+      for (step = 2; step <= LAST_STEP; step = step + 1)
+        step_carrier[step] <= step_carrier[step - 1];
+      if (pair_seen)
+        tail_sample <= wr_data;
+    end
+  end
+
+  // PRODUCTS
+  // The four products of conj(a) * b pass one multiplier on successive cycles.
+  reg  [17:0] park_i;
+  reg  [17:0] park_q;
+  reg  [17:0] tail_i;
+  reg  [17:0] tail_q;
+  wire        parked = step_valid[PARK_STEP];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      park_i <= 18'd0;
+      park_q <= 18'd0;
+      tail_i <= 18'd0;
+      tail_q <= 18'd0;
+    end else if (parked) begin
+      park_i <= park_data[17:0];
+      park_q <= park_data[35:18];
+      tail_i <= tail_sample[17:0];
+      tail_q <= tail_sample[35:18];
+    end
+  end
+
+  wire [17:0] factor_a = step_valid[PARK_STEP + 2] ? park_q :
+                         step_valid[PARK_STEP + 4] ? park_q : park_i;
+  wire [17:0] factor_b = step_valid[PARK_STEP + 2] ? tail_q :
+                         step_valid[PARK_STEP + 3] ? tail_q : tail_i;
+  wire [35:0] product;
+
+  signed_multiply u_multiply (
+    .clk     (clk),
+    .rst     (rst),
+    .a       (factor_a),
+    .b       (factor_b),
+    .product (product)
+  );
+
+  // PAIR SUMS
+  // re = P0 + P1 and im = P2 - P3, then >>> 12, with the low 12 bits first.
+  reg  [35:0] product_held;
+  reg  [23:0] upper_first;
+  reg  [23:0] upper_second;
+  reg         lower_carry;
+  reg  [24:0] pair_value;
+
+  wire        second_of_two = step_valid[PRODUCT_STEP + 1] | step_valid[PRODUCT_STEP + 3];
+  wire        subtract = step_valid[PRODUCT_STEP + 3];
+  wire [35:0] product_operand = subtract ? ~product : product;
+  wire        lower_carry_out = ({1'b0, product_held[11:0]} + {1'b0, product_operand[11:0]} + {12'd0, subtract}) >= 13'd4096;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      product_held   <= 36'd0;
+      upper_first    <= 24'd0;
+      upper_second   <= 24'd0;
+      lower_carry    <= 1'b0;
+      pair_value     <= 25'd0;
+    end else begin
+      product_held <= product;
+      if (second_of_two) begin
+        upper_first    <= product_held[35:12];
+        upper_second   <= product_operand[35:12];
+        lower_carry    <= lower_carry_out;
+      end
+      pair_value <= {upper_first[23], upper_first} + {upper_second[23], upper_second} + {24'd0, lower_carry};
+    end
+  end
+
+  // ACCUMULATION
+  // Each 32-bit sum takes two cycles, low half first: re at ADD_STEP, im two cycles later.
+  reg  [31:0] sum_a_re [0:7];
+  reg  [31:0] sum_a_im [0:7];
+  reg  [31:0] sum_b_re [0:7];
+  reg  [31:0] sum_b_im [0:7];
+  reg  [31:0] sum_f_re [0:7];
+  reg  [31:0] sum_f_im [0:7];
+  reg  [2:0]  add_carry;
+
+  wire [2:0]  add_carrier = step_carrier[ADD_STEP];
+  wire        add_re_low = step_valid[ADD_STEP];
+  wire        add_re_high = step_valid[ADD_STEP + 1];
+  wire        add_im_low = step_valid[ADD_STEP + 2];
+  wire        add_im_high = step_valid[ADD_STEP + 3];
+  wire        add_a = step_in_a[ADD_STEP];
+  wire        add_b = step_in_b[ADD_STEP];
+  wire        add_f = step_in_f[ADD_STEP];
+  wire        add_high = add_re_high | add_im_high;
+  wire [15:0] add_value = add_high ? {{7{pair_value[24]}}, pair_value[24:16]} : pair_value[15:0];
+  wire [2:0]  add_carrier_now = add_re_low ? add_carrier :
+                                add_re_high ? step_carrier[ADD_STEP + 1] :
+                                add_im_low ? step_carrier[ADD_STEP + 2] : step_carrier[ADD_STEP + 3];
+  wire        add_to_a = add_re_low ? add_a : add_re_high ? step_in_a[ADD_STEP + 1] :
+                         add_im_low ? step_in_a[ADD_STEP + 2] : step_in_a[ADD_STEP + 3];
+  wire        add_to_b = add_re_low ? add_b : add_re_high ? step_in_b[ADD_STEP + 1] :
+                         add_im_low ? step_in_b[ADD_STEP + 2] : step_in_b[ADD_STEP + 3];
+  wire        add_to_f = add_re_low ? add_f : add_re_high ? step_in_f[ADD_STEP + 1] :
+                         add_im_low ? step_in_f[ADD_STEP + 2] : step_in_f[ADD_STEP + 3];
+  wire        add_any = add_re_low | add_re_high | add_im_low | add_im_high;
+  wire        add_im = add_im_low | add_im_high;
+
+  wire [31:0] old_a = add_im ? sum_a_im[add_carrier_now] : sum_a_re[add_carrier_now];
+  wire [31:0] old_b = add_im ? sum_b_im[add_carrier_now] : sum_b_re[add_carrier_now];
+  wire [31:0] old_f = add_im ? sum_f_im[add_carrier_now] : sum_f_re[add_carrier_now];
+  wire [15:0] half_a = add_high ? old_a[31:16] : old_a[15:0];
+  wire [15:0] half_b = add_high ? old_b[31:16] : old_b[15:0];
+  wire [15:0] half_f = add_high ? old_f[31:16] : old_f[15:0];
+  wire [16:0] new_a = {1'b0, half_a} + {1'b0, add_value} + {16'd0, add_high & add_carry[0]};
+  wire [16:0] new_b = {1'b0, half_b} + {1'b0, add_value} + {16'd0, add_high & add_carry[1]};
+  wire [16:0] new_f = {1'b0, half_f} + {1'b0, add_value} + {16'd0, add_high & add_carry[2]};
+
+  wire        start_seen = wr_valid & wr_start;
+
+  integer carrier;
+  always @(posedge clk) begin
+    if (rst) begin
+      add_carry <= 3'd0;
+      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+        sum_a_re[carrier] <= 32'd0;
+        sum_a_im[carrier] <= 32'd0;
+        sum_b_re[carrier] <= 32'd0;
+        sum_b_im[carrier] <= 32'd0;
+        sum_f_re[carrier] <= 32'd0;
+        sum_f_im[carrier] <= 32'd0;
+      end
+    end else begin
+      add_carry <= {new_f[16], new_b[16], new_a[16]};
+      if (add_any & add_to_a) begin
+        if (add_im & add_high)
+          sum_a_im[add_carrier_now][31:16] <= new_a[15:0];
+        else if (add_im)
+          sum_a_im[add_carrier_now][15:0] <= new_a[15:0];
+        else if (add_high)
+          sum_a_re[add_carrier_now][31:16] <= new_a[15:0];
+        else
+          sum_a_re[add_carrier_now][15:0] <= new_a[15:0];
+      end
+      if (add_any & add_to_b) begin
+        if (add_im & add_high)
+          sum_b_im[add_carrier_now][31:16] <= new_b[15:0];
+        else if (add_im)
+          sum_b_im[add_carrier_now][15:0] <= new_b[15:0];
+        else if (add_high)
+          sum_b_re[add_carrier_now][31:16] <= new_b[15:0];
+        else
+          sum_b_re[add_carrier_now][15:0] <= new_b[15:0];
+      end
+      if (add_any & add_to_f) begin
+        if (add_im & add_high)
+          sum_f_im[add_carrier_now][31:16] <= new_f[15:0];
+        else if (add_im)
+          sum_f_im[add_carrier_now][15:0] <= new_f[15:0];
+        else if (add_high)
+          sum_f_re[add_carrier_now][31:16] <= new_f[15:0];
+        else
+          sum_f_re[add_carrier_now][15:0] <= new_f[15:0];
+      end
+      if (start_seen) begin
+        sum_a_re[wr_carrier] <= 32'd0;
+        sum_a_im[wr_carrier] <= 32'd0;
+        sum_b_re[wr_carrier] <= 32'd0;
+        sum_b_im[wr_carrier] <= 32'd0;
+        sum_f_re[wr_carrier] <= 32'd0;
+        sum_f_im[wr_carrier] <= 32'd0;
+      end
+    end
+  end
+
+  // COMPLETION
+  wire [2:0] park_carrier = step_carrier[PARK_STEP];
+  wire [2:0] last_carrier = step_carrier[LAST_STEP];
+  wire       last_done = step_valid[LAST_STEP] & step_last[LAST_STEP];
+
+  reg        engine_take;
+  reg  [2:0] engine_carrier;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      complete       <= 8'd0;
+      update_request <= 8'd0;
+      for (carrier = 0; carrier < 8; carrier = carrier + 1)
+        window[carrier] <= 8'd0;
+    end else begin
+      if (parked & ~(park_valid & park_ok))
+        complete[park_carrier] <= 1'b0;
+      if (last_done & complete[last_carrier])
+        update_request[last_carrier] <= 1'b1;
+      if (engine_take)
+        update_request[waiting_first] <= 1'b0;
+      if (wr_abort)
+        complete[wr_carrier] <= 1'b0;
+      if (start_seen) begin
+        complete[wr_carrier]       <= 1'b1;
+        update_request[wr_carrier] <= 1'b0;
+        window[wr_carrier]         <= wr_window;
+      end
+      if (abandon_all)
+        complete <= 8'd0;
+    end
+  end
+
+  // LOOP ENGINE
+  // One carrier at a time, on two 34-bit adders that take two cycles each, low half first.
+  localparam ENGINE_IDLE = 4'd0;
+  localparam ENGINE_ABS = 4'd1;
+  localparam ENGINE_ORDER = 4'd2;
+  localparam ENGINE_MAG = 4'd3;
+  localparam ENGINE_ERROR = 4'd4;
+  localparam ENGINE_COMPARE = 4'd5;
+  localparam ENGINE_VECTOR_LOAD = 4'd6;
+  localparam ENGINE_VECTOR_SIGN = 4'd7;
+  localparam ENGINE_VECTOR_STEP = 4'd8;
+  localparam ENGINE_FCORR = 4'd9;
+  localparam ENGINE_STORE = 4'd10;
+
+  function [16:0] arctangent;
+    input [3:0] index;
+    begin
+      case (index)
+        4'd0:    arctangent = 17'd8192;
+        4'd1:    arctangent = 17'd4836;
+        4'd2:    arctangent = 17'd2555;
+        4'd3:    arctangent = 17'd1297;
+        4'd4:    arctangent = 17'd651;
+        4'd5:    arctangent = 17'd326;
+        4'd6:    arctangent = 17'd163;
+        4'd7:    arctangent = 17'd81;
+        4'd8:    arctangent = 17'd41;
+        4'd9:    arctangent = 17'd20;
+        4'd10:   arctangent = 17'd10;
+        4'd11:   arctangent = 17'd5;
+        4'd12:   arctangent = 17'd3;
+        4'd13:   arctangent = 17'd1;
+        4'd14:   arctangent = 17'd1;
+        default: arctangent = 17'd0;
+      endcase
+    end
+  endfunction
+
+  reg  [3:0]  engine_state;
+  reg         engine_high;     // second cycle of a 34-bit add
+  reg         engine_second;   // second magnitude, of A
+  reg  [3:0]  engine_index;
+  reg  signed [33:0] engine_x;
+  reg  signed [33:0] engine_y;
+  reg  signed [16:0] engine_z;
+  reg  [33:0] engine_mag_b;
+  reg  [7:0]  engine_timing;
+  reg  [7:0]  timing_state [0:7];
+  reg  [31:0] fcorr_state [0:7];
+
+  // Operands of the two adders
+  reg  [33:0] x_left;
+  reg  [33:0] x_right;
+  reg         x_subtract;
+  reg  [33:0] y_left;
+  reg  [33:0] y_right;
+  reg         y_subtract;
+
+  wire signed [33:0] y_shifted = engine_y >>> engine_index;
+  wire signed [33:0] x_shifted = engine_x >>> engine_index;
+  wire        y_negative = engine_y[33];
+  wire [15:0] angle = engine_z[15:0];
+  wire [31:0] fcorr_old = fcorr_state[engine_carrier];
+
+  always @(*) begin
+    x_left     = engine_x;
+    x_right    = 34'd0;
+    x_subtract = 1'b0;
+    y_left     = engine_y;
+    y_right    = 34'd0;
+    y_subtract = 1'b0;
+    case (engine_state)
+      ENGINE_ABS, ENGINE_VECTOR_SIGN: begin
+        x_left     = 34'd0;
+        x_right    = engine_x;
+        x_subtract = 1'b1;
+        y_left     = 34'd0;
+        y_right    = engine_y;
+        y_subtract = 1'b1;
+      end
+      ENGINE_ORDER: begin
+        x_right    = engine_y;
+        x_subtract = 1'b1;
+      end
+      ENGINE_MAG: begin
+        x_right = {1'b0, engine_y[33:1]};
+      end
+      ENGINE_ERROR: begin
+        x_left     = engine_mag_b;
+        x_right    = {engine_x[32:0], 1'b0};
+        x_subtract = 1'b1;
+      end
+      ENGINE_COMPARE: begin
+        x_left     = engine_y;
+        x_right    = engine_x;
+        x_subtract = 1'b1;
+        y_right    = engine_x;
+      end
+      ENGINE_VECTOR_STEP: begin
+        x_right    = y_shifted;
+        x_subtract = y_negative;
+        y_right    = x_shifted;
+        y_subtract = ~y_negative;
+      end
+      ENGINE_FCORR: begin
+        x_left  = {{2{fcorr_old[31]}}, fcorr_old};
+        x_right = {{14{angle[15]}}, angle, 4'd0};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Two-cycle adders
+  reg  [16:0] x_lower;
+  reg         x_carry;
+  reg  [16:0] y_lower;
+  reg         y_carry;
+
+  wire [33:0] x_operand = x_subtract ? ~x_right : x_right;
+  wire [33:0] y_operand = y_subtract ? ~y_right : y_right;
+  wire [17:0] x_low_sum = {1'b0, x_left[16:0]} + {1'b0, x_operand[16:0]} + {17'd0, x_subtract};
+  wire [17:0] y_low_sum = {1'b0, y_left[16:0]} + {1'b0, y_operand[16:0]} + {17'd0, y_subtract};
+  wire [16:0] x_high_sum = x_left[33:17] + x_operand[33:17] + {16'd0, x_carry};
+  wire [16:0] y_high_sum = y_left[33:17] + y_operand[33:17] + {16'd0, y_carry};
+  wire signed [33:0] x_result = {x_high_sum, x_lower};
+  wire signed [33:0] y_result = {y_high_sum, y_lower};
+
+  // Timing step and saturation
+  wire        step_up = x_result[33];     // t - e < 0
+  wire        step_down = y_result[33];   // e + t < 0
+  wire [7:0]  timing_old = timing_state[engine_carrier];
+  wire [7:0]  timing_up = (timing_old[7] | (timing_old < 8'd56)) ? timing_old + 8'd1 : 8'd56;
+  wire [7:0]  timing_down = (~timing_old[7] | (timing_old > 8'hC8)) ? timing_old - 8'd1 : 8'hC8;
+  wire [31:0] fcorr_saturated = (x_result[33:31] == 3'b000) | (x_result[33:31] == 3'b111) ? x_result[31:0] :
+                                x_result[33] ? 32'h80000000 : 32'h7FFFFFFF;
+
+  wire [7:0]  waiting = update_request;
+  wire [2:0]  waiting_first = waiting[0] ? 3'd0 : waiting[1] ? 3'd1 : waiting[2] ? 3'd2 :
+                              waiting[3] ? 3'd3 : waiting[4] ? 3'd4 : waiting[5] ? 3'd5 :
+                              waiting[6] ? 3'd6 : 3'd7;
+
+  always @(*) begin
+    engine_take = (engine_state == ENGINE_IDLE) & (|waiting);
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      engine_state   <= ENGINE_IDLE;
+      engine_high    <= 1'b0;
+      engine_second  <= 1'b0;
+      engine_index   <= 4'd0;
+      engine_carrier <= 3'd0;
+      engine_x       <= 34'sd0;
+      engine_y       <= 34'sd0;
+      engine_z       <= 17'sd0;
+      engine_mag_b   <= 34'd0;
+      engine_timing  <= 8'd0;
+      x_lower        <= 17'd0;
+      x_carry        <= 1'b0;
+      y_lower        <= 17'd0;
+      y_carry        <= 1'b0;
+      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+        timing_state[carrier] <= 8'd0;
+        fcorr_state[carrier]  <= 32'd0;
+      end
+    end else begin
+      x_lower     <= x_low_sum[16:0];
+      x_carry     <= x_low_sum[17];
+      y_lower     <= y_low_sum[16:0];
+      y_carry     <= y_low_sum[17];
+      engine_high <= ~engine_high & (engine_state != ENGINE_IDLE) & (engine_state != ENGINE_VECTOR_LOAD) &
+                     (engine_state != ENGINE_STORE);
+      case (engine_state)
+        ENGINE_IDLE: begin
+          if (engine_take) begin
+            engine_carrier <= waiting_first;
+            engine_second  <= 1'b0;
+            engine_x       <= {{2{sum_b_re[waiting_first][31]}}, sum_b_re[waiting_first]};
+            engine_y       <= {{2{sum_b_im[waiting_first][31]}}, sum_b_im[waiting_first]};
+            engine_state   <= ENGINE_ABS;
+          end
+        end
+        ENGINE_ABS: begin
+          if (engine_high) begin
+            if (engine_x[33])
+              engine_x <= x_result;
+            if (engine_y[33])
+              engine_y <= y_result;
+            engine_state <= ENGINE_ORDER;
+          end
+        end
+        ENGINE_ORDER: begin
+          if (engine_high) begin
+            if (x_result[33]) begin
+              engine_x <= engine_y;
+              engine_y <= engine_x;
+            end
+            engine_state <= ENGINE_MAG;
+          end
+        end
+        ENGINE_MAG: begin
+          if (engine_high) begin
+            if (engine_second) begin
+              engine_x     <= x_result;
+              engine_state <= ENGINE_ERROR;
+            end else begin
+              engine_mag_b  <= x_result;
+              engine_second <= 1'b1;
+              engine_x      <= {{2{sum_a_re[engine_carrier][31]}}, sum_a_re[engine_carrier]};
+              engine_y      <= {{2{sum_a_im[engine_carrier][31]}}, sum_a_im[engine_carrier]};
+              engine_state  <= ENGINE_ABS;
+            end
+          end
+        end
+        ENGINE_ERROR: begin
+          if (engine_high) begin
+            engine_x     <= x_result;
+            engine_y     <= {2'b00, engine_mag_b[33:2]};
+            engine_state <= ENGINE_COMPARE;
+          end
+        end
+        ENGINE_COMPARE: begin
+          if (engine_high) begin
+            if (step_up)
+              engine_timing <= timing_up;
+            else if (step_down)
+              engine_timing <= timing_down;
+            else
+              engine_timing <= timing_old;
+            engine_state <= ENGINE_VECTOR_LOAD;
+          end
+        end
+        ENGINE_VECTOR_LOAD: begin
+          engine_x     <= {{2{sum_f_re[engine_carrier][31]}}, sum_f_re[engine_carrier]};
+          engine_y     <= {{2{sum_f_im[engine_carrier][31]}}, sum_f_im[engine_carrier]};
+          engine_z     <= 17'sd0;
+          engine_index <= 4'd0;
+          engine_state <= ENGINE_VECTOR_SIGN;
+        end
+        ENGINE_VECTOR_SIGN: begin
+          if (engine_high) begin
+            if (engine_x[33]) begin
+              engine_x <= x_result;
+              engine_y <= y_result;
+              engine_z <= 17'sd32768;
+            end
+            engine_state <= ENGINE_VECTOR_STEP;
+          end
+        end
+        ENGINE_VECTOR_STEP: begin
+          if (engine_high) begin
+            engine_x     <= x_result;
+            engine_y     <= y_result;
+            engine_z     <= y_negative ? engine_z - arctangent(engine_index) : engine_z + arctangent(engine_index);
+            engine_index <= engine_index + 4'd1;
+            if (engine_index == 4'd15)
+              engine_state <= ENGINE_FCORR;
+          end
+        end
+        ENGINE_FCORR: begin
+          if (engine_high) begin
+            engine_x     <= {{2{fcorr_saturated[31]}}, fcorr_saturated};
+            engine_state <= ENGINE_STORE;
+          end
+        end
+        default: begin
+          timing_state[engine_carrier] <= engine_timing;
+          fcorr_state[engine_carrier]  <= engine_x[31:0];
+          engine_state                 <= ENGINE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // OUTPUTS
+  genvar output_carrier;
+  generate
+    for (output_carrier = 0; output_carrier < 8; output_carrier = output_carrier + 1) begin : outputs
+      assign loop_timing[output_carrier * 8 +: 8] = timing_state[output_carrier];
+      assign loop_fcorr[output_carrier * 32 +: 32] = fcorr_state[output_carrier];
+    end
+  endgenerate
+
+endmodule
