@@ -204,7 +204,6 @@ class Result:
     late: list                   # lines of late activations
     activations: list            # (carrier, line, slot named, late)
     starts: list                 # (carrier, line, symbol) of every symbol start processed
-    uncertain: list = field(default_factory=list)
 
 
 class Model:

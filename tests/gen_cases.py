@@ -160,7 +160,7 @@ class Case:
 
     # model run
 
-    def run(self, mask=None):
+    def run(self):
         word, kflag, lock, mode = self.lines
         timeline = core.Timeline(mode)
         cpri_resets = [line for kind, line, _ in self.events if kind in (CPRI_RESET, BOTH_RESETS)]
@@ -174,8 +174,7 @@ class Case:
         self.rx, self.result, self.expected, self.gated = rx, result, expected, gated
         self.timeline = timeline
 
-        checked = set(CHECKED) if mask is None else set(mask)
-        checked -= self.skip
+        checked = CHECKED - self.skip
         for report in (x for x in expected if x.kind == "report"):
             clash = checked & report.uncertain
             if clash:
@@ -268,7 +267,7 @@ def plain_plans(case, carriers, anchor, delays, still=False, offsets=None, rms=N
     return sets
 
 
-def stream_end(case, last_symbol_start, margin=32):
+def stream_end(last_symbol_start, margin=32):
     """Frames up to just after the last window plus a margin."""
     last = last_symbol_start + 128 + dp.FFT_SIZE + margin
     return last // 8 + 1
@@ -286,7 +285,7 @@ def workload():
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 2)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     delays = [12, 20, 8, 33, 47, 64, 16, 25]
     sets = plain_plans(case, range(8), slot, delays)
     case.build()
@@ -307,7 +306,7 @@ def mode_a():
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 2)
-    case.segment(mode_b=0, first_frame=first, frames=stream_end(case, last) - first, lane=2, gap_lines=7680)
+    case.segment(mode_b=0, first_frame=first, frames=stream_end(last) - first, lane=2, gap_lines=7680)
     delays = [40, 9, 22, 57]
     sets = plain_plans(case, range(4), slot, delays)
     case.build()
@@ -335,7 +334,7 @@ def loop():
     first = global_frame(bfn, hfn) - 2
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 4)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=1)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1)
     # carrier: delay of the set, true delay, frequency error in hertz
     errors = {0: (24, 24, 800.0), 1: (30, 35, -1500.0), 2: (8, 3, 0.0), 3: (64, 70, 0.0),
               4: (40, 36, 300.0), 5: (16, 16, 2500.0), 6: (50, 50, 0.0), 7: (20, 23, -600.0)}
@@ -362,7 +361,7 @@ def cpri_faults():
     slip = (slot + 5 * 2048) // 8
     assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
     last = symbol_start(slot, 6)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=1,
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1,
                  low=[(lost, lost + 20)], slips=[slip])
     delays = [10, 18, 26, 34, 42, 50, 58, 14]
     sets = plain_plans(case, range(8), slot, delays, still=True)
@@ -384,7 +383,7 @@ def reset_core():
     slot = global_frame(bfn, hfn + 4) * 8
     assert symbol_start(slot_before, 11) > (first + 4) * 8
     last = symbol_start(slot, 1)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     delays = [30, 12, 44, 20, 8, 61, 35, 27]
     sets = []
     for carrier in range(8):
@@ -417,7 +416,7 @@ def reset_cpri():
     tails = [1, 4, 7, 11]
     both = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 0) + 2190
     last = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 3)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     sets = []
     for carrier in range(8):
         poly = doppler(case.rng, slot, still=True)
@@ -446,7 +445,7 @@ def poly_swap():
     slot = global_frame(bfn, hfn + 1) * 8
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
     last = symbol_start(slot2, 1)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=3)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=3)
     delays = [14, 22, 30, 38, 46, 54, 62, 9]
     new_delays = {0: 26, 1: 11, 2: 48}
     sets, changes = [], []
@@ -487,7 +486,7 @@ def twiddle():
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 5)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(case, last) - first, lane=2)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=2)
     delays = [33, 17, 8, 52]
     sets = plain_plans(case, range(8), slot, delays + [20, 20, 20, 20])
     case.build()
@@ -524,7 +523,7 @@ def rate_switch():
         first = slot_frame - cpri.FRAMES_PER_HYPERFRAME - 3
         slot = slot_frame * 8
         last = symbol_start(slot, 1)
-        stop = stream_end(case, last)
+        stop = stream_end(last)
         gap = int(gap_time * 1e3 / core.LINE_NS[mode]) if number else 7680
         case.segment(mode_b=mode, first_frame=first, frames=stop - first, lane=number, gap_lines=gap)
         stretches.append((slot, last, stop))
@@ -562,7 +561,7 @@ RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri
 
 def build_case(run):
     case = run()
-    case.run(getattr(case, "checked", None))
+    case.run()
     return case
 
 
