@@ -1,0 +1,113 @@
+DESIGN  := privet_ulc
+LANES   ?= 4
+THREADS ?= 6
+BUILD   ?= build/$(DESIGN)
+KIT     ?= build/kit
+
+include tools/tools.mk
+
+STAGE = python3 scripts/stage.py
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+export THREADS BUILD KIT LANES PLATFORM_DIR
+
+.PHONY: all synth floorplan place cts route final early check-floorplan check-floorplan-fails \
+        picture sim bench test clean kit
+
+all: place
+
+# KIT
+# Run-time copies of the slow-corner Liberty, unpacked once.
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_ORDER := LVT SLVT RVT
+CELL_LIBS := $(foreach vt,$(VT_ORDER), \
+  $(KIT)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib \
+  $(KIT)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(KIT)/fakeram7_2048x39.lib $(KIT)/fakeram7_256x32.lib
+export SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(KIT)
+	zcat $< > $@.part && mv $@.part $@
+
+$(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(KIT)
+	cp $< $@
+
+kit: $(SLOW_LIBS)
+
+# SYNTHESIS
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+export TOP := $(DESIGN)
+export RTL_FILES
+export SYNTH_LIBS := $(SLOW_LIBS)
+export SYNTH_PARAMETERS := LANES=$(LANES)
+export SYNTH_SDC := constraints/mode_b.sdc
+export SYNTH_EFFORT ?= medium
+export SYNTH_DONT_USE := DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+export SYNTH_NETLIST := $(BUILD)/1_synth.v
+export REPORTS := $(BUILD)/reports
+
+synth: kit
+	@mkdir -p $(REPORTS)
+	$(STAGE) 1_synth --build $(BUILD) --inputs $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(SLOW_LIBS) \
+	  --values "$(SYNTH_PARAMETERS)" "$(SYNTH_DONT_USE)" "$(SYNTH_EFFORT)" \
+	  --outputs $(SYNTH_NETLIST) -- $(SYNTH_RUN)
+
+# LAYOUT
+FLOW_SETUP := flow/config.tcl flow/setup.tcl $(SDC_FILES) $(TOOL_FILES)
+
+floorplan: synth
+	$(STAGE) 2_floorplan --build $(BUILD) \
+	  --inputs $(BUILD)/1_synth.v $(FLOW_SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+	  --outputs $(BUILD)/2_floorplan.odb -- $(PNR_RUN) flow/floorplan.tcl
+
+place: floorplan
+	$(STAGE) 3_place --build $(BUILD) \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl \
+	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_RUN) flow/place.tcl
+
+cts: place
+	$(STAGE) 4_cts --build $(BUILD) \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl \
+	  --outputs $(BUILD)/4_cts.odb -- $(PNR_RUN) flow/cts.tcl
+
+route: cts
+	$(STAGE) 5_route --build $(BUILD) \
+	  --inputs $(BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl \
+	  --outputs $(BUILD)/5_route.odb -- $(PNR_RUN) flow/route.tcl
+
+final: route
+	$(STAGE) 6_final --build $(BUILD) \
+	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl \
+	  --outputs $(BUILD)/6_final.def $(BUILD)/6_final.gds -- $(PNR_RUN) flow/final.tcl
+
+# CHECKS
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+
+check-floorplan: place
+	$(VIEW_RUN) scripts/check_floorplan.tcl
+
+# The check must reject a placed DEF with one buffer SRAM turned.
+check-floorplan-fails: place
+	python3 scripts/turn_macro.py $(BUILD)/3_place.def $(BUILD)/turned.def
+	! CHECK_DEF=$(BUILD)/turned.def $(VIEW_RUN) scripts/check_floorplan.tcl
+
+picture: place
+	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) -gui scripts/picture.tcl
+
+# SIMULATION
+sim bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+test: bench
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,56 @@
+# RUN
+set design privet_ulc
+set build $::env(BUILD)
+set threads $::env(THREADS)
+set reports $build/reports
+
+# PLATFORM
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram7_2048x39.lef \
+  $platform_dir/lef/fakeram7_256x32.lef]
+set slow_libs $::env(SLOW_LIBS)
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# MODES
+set modes {mode_b mode_a}
+set main_mode mode_b
+
+# FLOORPLAN
+set core_utilization 0.63
+set core_aspect 1.5
+set core_space 1.08
+set buffer_master fakeram7_2048x39
+set twiddle_master fakeram7_256x32
+set pin_channel 11.34                ;# between the pin edges of a ping-pong pair
+set pair_gap 1.08                    ;# between pairs that stand back to back
+set twiddle_gap 21.6
+set macro_halo {1.08 1.08}           ;# rows kept clear of every macro, x and y
+set channel_open 24.3                ;# free rows at the band end of each pin channel
+set tap_distance 25
+
+# POWER
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M5-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# SCAN
+set scan_chains 8
+set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# PLACEMENT
+set place_density 0.70
