@@ -93,12 +93,16 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
 
 check-floorplan: place
-	$(VIEW_RUN) scripts/check_floorplan.tcl
+	$(PNR_RUN) scripts/check_floorplan.tcl
 
-# The check must reject a placed DEF with one buffer SRAM turned.
+# The check must reject the placed DEF once one buffer SRAM is turned.
 check-floorplan-fails: place
 	python3 scripts/turn_macro.py $(BUILD)/3_place.def $(BUILD)/turned.def
-	! CHECK_DEF=$(BUILD)/turned.def $(VIEW_RUN) scripts/check_floorplan.tcl
+	if CHECK_DEF=$(BUILD)/turned.def $(PNR_RUN) scripts/check_floorplan.tcl; then \
+	  echo "The floorplan check passed a turned SRAM"; exit 1; \
+	else \
+	  echo "The floorplan check rejected the turned SRAM, as it must"; \
+	fi
 
 picture: place
 	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) -gui scripts/picture.tcl
