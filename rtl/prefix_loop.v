@@ -137,104 +137,86 @@ module prefix_loop (
 
   // ACCUMULATION
   // Each 32-bit sum takes two cycles, low half first: re at ADD_STEP, im two cycles later.
-  reg  [31:0] sum_a_re [0:7];
-  reg  [31:0] sum_a_im [0:7];
-  reg  [31:0] sum_b_re [0:7];
-  reg  [31:0] sum_b_im [0:7];
-  reg  [31:0] sum_f_re [0:7];
-  reg  [31:0] sum_f_im [0:7];
+  // The sums are kept as 16-bit halves indexed by {carrier, im, upper half}.
+  reg  [15:0] half_a [0:31];
+  reg  [15:0] half_b [0:31];
+  reg  [15:0] half_f [0:31];
   reg  [2:0]  add_carry;
+  reg  [4:0]  add_index;
+  reg         add_to_a;
+  reg         add_to_b;
+  reg         add_to_f;
+  reg         add_active;
 
-  wire [2:0]  add_carrier = step_carrier[ADD_STEP];
-  wire        add_re_low = step_valid[ADD_STEP];
-  wire        add_re_high = step_valid[ADD_STEP + 1];
-  wire        add_im_low = step_valid[ADD_STEP + 2];
-  wire        add_im_high = step_valid[ADD_STEP + 3];
-  wire        add_a = step_in_a[ADD_STEP];
-  wire        add_b = step_in_b[ADD_STEP];
-  wire        add_f = step_in_f[ADD_STEP];
-  wire        add_high = add_re_high | add_im_high;
+  wire        add_high = add_index[0];
   wire [15:0] add_value = add_high ? {{7{pair_value[24]}}, pair_value[24:16]} : pair_value[15:0];
-  wire [2:0]  add_carrier_now = add_re_low ? add_carrier :
-                                add_re_high ? step_carrier[ADD_STEP + 1] :
-                                add_im_low ? step_carrier[ADD_STEP + 2] : step_carrier[ADD_STEP + 3];
-  wire        add_to_a = add_re_low ? add_a : add_re_high ? step_in_a[ADD_STEP + 1] :
-                         add_im_low ? step_in_a[ADD_STEP + 2] : step_in_a[ADD_STEP + 3];
-  wire        add_to_b = add_re_low ? add_b : add_re_high ? step_in_b[ADD_STEP + 1] :
-                         add_im_low ? step_in_b[ADD_STEP + 2] : step_in_b[ADD_STEP + 3];
-  wire        add_to_f = add_re_low ? add_f : add_re_high ? step_in_f[ADD_STEP + 1] :
-                         add_im_low ? step_in_f[ADD_STEP + 2] : step_in_f[ADD_STEP + 3];
-  wire        add_any = add_re_low | add_re_high | add_im_low | add_im_high;
-  wire        add_im = add_im_low | add_im_high;
-
-  wire [31:0] old_a = add_im ? sum_a_im[add_carrier_now] : sum_a_re[add_carrier_now];
-  wire [31:0] old_b = add_im ? sum_b_im[add_carrier_now] : sum_b_re[add_carrier_now];
-  wire [31:0] old_f = add_im ? sum_f_im[add_carrier_now] : sum_f_re[add_carrier_now];
-  wire [15:0] half_a = add_high ? old_a[31:16] : old_a[15:0];
-  wire [15:0] half_b = add_high ? old_b[31:16] : old_b[15:0];
-  wire [15:0] half_f = add_high ? old_f[31:16] : old_f[15:0];
-  wire [16:0] new_a = {1'b0, half_a} + {1'b0, add_value} + {16'd0, add_high & add_carry[0]};
-  wire [16:0] new_b = {1'b0, half_b} + {1'b0, add_value} + {16'd0, add_high & add_carry[1]};
-  wire [16:0] new_f = {1'b0, half_f} + {1'b0, add_value} + {16'd0, add_high & add_carry[2]};
+  wire [16:0] new_a = {1'b0, half_a[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[0]};
+  wire [16:0] new_b = {1'b0, half_b[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[1]};
+  wire [16:0] new_f = {1'b0, half_f[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[2]};
 
   wire        start_seen = wr_valid & wr_start;
+  wire        add_begins = step_valid[ADD_STEP - 1];
 
-  integer carrier;
   always @(posedge clk) begin
     if (rst) begin
-      add_carry <= 3'd0;
-      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
-        sum_a_re[carrier] <= 32'd0;
-        sum_a_im[carrier] <= 32'd0;
-        sum_b_re[carrier] <= 32'd0;
-        sum_b_im[carrier] <= 32'd0;
-        sum_f_re[carrier] <= 32'd0;
-        sum_f_im[carrier] <= 32'd0;
-      end
+      add_carry  <= 3'd0;
+      add_index  <= 5'd0;
+      add_to_a   <= 1'b0;
+      add_to_b   <= 1'b0;
+      add_to_f   <= 1'b0;
+      add_active <= 1'b0;
     end else begin
       add_carry <= {new_f[16], new_b[16], new_a[16]};
-      if (add_any & add_to_a) begin
-        if (add_im & add_high)
-          sum_a_im[add_carrier_now][31:16] <= new_a[15:0];
-        else if (add_im)
-          sum_a_im[add_carrier_now][15:0] <= new_a[15:0];
-        else if (add_high)
-          sum_a_re[add_carrier_now][31:16] <= new_a[15:0];
-        else
-          sum_a_re[add_carrier_now][15:0] <= new_a[15:0];
-      end
-      if (add_any & add_to_b) begin
-        if (add_im & add_high)
-          sum_b_im[add_carrier_now][31:16] <= new_b[15:0];
-        else if (add_im)
-          sum_b_im[add_carrier_now][15:0] <= new_b[15:0];
-        else if (add_high)
-          sum_b_re[add_carrier_now][31:16] <= new_b[15:0];
-        else
-          sum_b_re[add_carrier_now][15:0] <= new_b[15:0];
-      end
-      if (add_any & add_to_f) begin
-        if (add_im & add_high)
-          sum_f_im[add_carrier_now][31:16] <= new_f[15:0];
-        else if (add_im)
-          sum_f_im[add_carrier_now][15:0] <= new_f[15:0];
-        else if (add_high)
-          sum_f_re[add_carrier_now][31:16] <= new_f[15:0];
-        else
-          sum_f_re[add_carrier_now][15:0] <= new_f[15:0];
-      end
-      if (start_seen) begin
-        sum_a_re[wr_carrier] <= 32'd0;
-        sum_a_im[wr_carrier] <= 32'd0;
-        sum_b_re[wr_carrier] <= 32'd0;
-        sum_b_im[wr_carrier] <= 32'd0;
-        sum_f_re[wr_carrier] <= 32'd0;
-        sum_f_im[wr_carrier] <= 32'd0;
+      if (add_begins) begin
+        add_index  <= {step_carrier[ADD_STEP - 1], 2'b00};
+        add_to_a   <= step_in_a[ADD_STEP - 1];
+        add_to_b   <= step_in_b[ADD_STEP - 1];
+        add_to_f   <= step_in_f[ADD_STEP - 1];
+        add_active <= 1'b1;
+      end else if (add_active) begin
+        add_index  <= add_index + 5'd1;
+        add_active <= (add_index[1:0] != 2'd3);
       end
     end
   end
 
+  integer half;
+  always @(posedge clk) begin
+    if (rst) begin
+      for (half = 0; half < 32; half = half + 1) begin
+        half_a[half] <= 16'd0;
+        half_b[half] <= 16'd0;
+        half_f[half] <= 16'd0;
+      end
+    end else begin
+      if (add_active & add_to_a)
+        half_a[add_index] <= new_a[15:0];
+      if (add_active & add_to_b)
+        half_b[add_index] <= new_b[15:0];
+      if (add_active & add_to_f)
+        half_f[add_index] <= new_f[15:0];
+      if (start_seen) begin
+        for (half = 0; half < 4; half = half + 1) begin
+          half_a[{wr_carrier, half[1:0]}] <= 16'd0;
+          half_b[{wr_carrier, half[1:0]}] <= 16'd0;
+          half_f[{wr_carrier, half[1:0]}] <= 16'd0;
+        end
+      end
+    end
+  end
+
+  // Sums of one carrier for the loop engine, widened to 34 bits
+  function [33:0] widened;
+    input [15:0] upper;
+    input [15:0] lower;
+    begin
+      widened = {{2{upper[15]}}, upper, lower};
+    end
+  endfunction
+
   // COMPLETION
+  integer carrier;
+
   wire [2:0] park_carrier = step_carrier[PARK_STEP];
   wire [2:0] last_carrier = step_carrier[LAST_STEP];
   wire       last_done = step_valid[LAST_STEP] & step_last[LAST_STEP];
@@ -445,8 +427,8 @@ module prefix_loop (
           if (engine_take) begin
             engine_carrier <= waiting_first;
             engine_second  <= 1'b0;
-            engine_x       <= {{2{sum_b_re[waiting_first][31]}}, sum_b_re[waiting_first]};
-            engine_y       <= {{2{sum_b_im[waiting_first][31]}}, sum_b_im[waiting_first]};
+            engine_x       <= widened(half_b[{waiting_first, 2'b01}], half_b[{waiting_first, 2'b00}]);
+            engine_y       <= widened(half_b[{waiting_first, 2'b11}], half_b[{waiting_first, 2'b10}]);
             engine_state   <= ENGINE_ABS;
           end
         end
@@ -476,8 +458,8 @@ module prefix_loop (
             end else begin
               engine_mag_b  <= x_result;
               engine_second <= 1'b1;
-              engine_x      <= {{2{sum_a_re[engine_carrier][31]}}, sum_a_re[engine_carrier]};
-              engine_y      <= {{2{sum_a_im[engine_carrier][31]}}, sum_a_im[engine_carrier]};
+              engine_x      <= widened(half_a[{engine_carrier, 2'b01}], half_a[{engine_carrier, 2'b00}]);
+              engine_y      <= widened(half_a[{engine_carrier, 2'b11}], half_a[{engine_carrier, 2'b10}]);
               engine_state  <= ENGINE_ABS;
             end
           end
@@ -501,8 +483,8 @@ module prefix_loop (
           end
         end
         ENGINE_VECTOR_LOAD: begin
-          engine_x     <= {{2{sum_f_re[engine_carrier][31]}}, sum_f_re[engine_carrier]};
-          engine_y     <= {{2{sum_f_im[engine_carrier][31]}}, sum_f_im[engine_carrier]};
+          engine_x     <= widened(half_f[{engine_carrier, 2'b01}], half_f[{engine_carrier, 2'b00}]);
+          engine_y     <= widened(half_f[{engine_carrier, 2'b11}], half_f[{engine_carrier, 2'b10}]);
           engine_z     <= 17'sd0;
           engine_index <= 4'd0;
           engine_state <= ENGINE_VECTOR_SIGN;
