@@ -79,7 +79,6 @@
       "+test=rate_switch",
       "+test=cpri_faults",
       "+test=reset_core",
-      "+test=reset_core +seed=2",
       "+test=reset_cpri",
       "+test=reset_cpri +seed=2",
       "+test=poly_swap",

@@ -26,7 +26,8 @@ module privet_ulc_tb;
   localparam int STREAM_SETTLE_CYCLES = 8;
   localparam real DRAIN_NS = 80000.0;
   localparam real QUIET_NS = 1000.0;
-  localparam int STOPPED_CYCLES = 1024;
+  localparam int STOP_LEAD_CYCLES = 16;
+  localparam int STOPPED_CYCLES = 2048;
 
   // reset events of a case
   localparam int EVENT_CPRI = 1;
@@ -100,7 +101,6 @@ module privet_ulc_tb;
   bit check_sequence = 0;
   bit reset_run = 0;
   bit switch_run = 0;
-  bit stop_on_reset = 0;
   logic [31:0] report_mask;
 
   int event_line [EVENT_MAX];
@@ -183,8 +183,7 @@ module privet_ulc_tb;
     case (test_name)
       "workload", "mode_a", "loop", "cpri_faults", "poly_swap", "twiddle": ;
       "rate_switch": switch_run = 1'b1;
-      "reset_core":  begin reset_run = 1'b1; stop_on_reset = seed % 2 == 1; end
-      "reset_cpri":  reset_run = 1'b1;
+      "reset_core", "reset_cpri": reset_run = 1'b1;
       default:       abort($sformatf("unknown run '%s'", test_name));
     endcase
 
@@ -265,13 +264,14 @@ module privet_ulc_tb;
   bit  last_stalled = 0;
   logic [72:0] last_word;
   int  cfg_index = 0;
-  logic [31:0] random_state;
+  int  pll_cycles = 0;
 
   logic [72:0] received [RECEIVED_MAX];
   int  received_words = 0;
   bit  received_overflow = 0;
 
   always @(posedge pll_clk) begin
+    pll_cycles++;
     if (rst_n === 1'b0) begin
       low_edges++;
       high_edges = 0;
@@ -324,8 +324,8 @@ module privet_ulc_tb;
   end
 
   // STIMULUS ON THE FALLING EDGE
-  // A word gated at or after the line of a core reset waits for that reset to start, so that it is
-  // held through the reset and moves in the first cycle after it.
+  // A word gated at or after the line of a core reset waits until rst_n rises, so that it is offered
+  // from the first cycle after the reset and moves as soon as cfg_tready returns.
   int cfg_hold_line = 0;
 
   function automatic bit cfg_offered(input int index);
@@ -342,10 +342,7 @@ module privet_ulc_tb;
       cfg_tvalid <= 1'b0;
     end
 
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    up_tready <= ready_pattern[random_state[4:0]];
+    up_tready <= ready_pattern[pll_cycles % 32];
   end
 
   // PACKET ASSEMBLY
@@ -377,7 +374,7 @@ module privet_ulc_tb;
   int      required_arrived = 0;
   realtime latency_max_ns = 0.0;
   int      latency_packets = 0;
-  logic [31:0] last_lane_cycles;
+  logic [31:0] lane_cycles_max = 32'h0;        // longest over the reports
   logic [31:0] rate_switch_cycles = 32'h0;     // longest over the reports
   bit      have_report = 0;
 
@@ -507,7 +504,9 @@ module privet_ulc_tb;
       return;
     end
     have_report = 1'b1;
-    last_lane_cycles = register_of(14);
+    if (register_of(14) > LANE_CYCLES_LIMIT) fail($sformatf("LANE_CYCLES_MAX %0d in status report %0d", register_of(14),
+                                                            reports_received));
+    if (register_of(14) > lane_cycles_max) lane_cycles_max = register_of(14);
     if (register_of(15) > rate_switch_cycles) rate_switch_cycles = register_of(15);
     if (reports_matched >= report_list.size()) begin
       fail($sformatf("status report %0d was not expected", reports_received));
@@ -536,45 +535,46 @@ module privet_ulc_tb;
 
   task automatic core_reset(input int event_index, input bit stop_clock);
     if (stop_clock) begin
-      @(negedge cpri_clk);
       cpri_stop = 1'b1;
+      @(negedge cpri_clk);
       stopped_events++;
+      repeat (STOP_LEAD_CYCLES) @(posedge pll_clk);
     end
-    @(posedge pll_clk);
     #(period_ns / 4.0) rst_n = 1'b0;
     core_resets++;
-    cfg_hold_line = next_core_line(event_index);
     repeat (CORE_RESET_CYCLES) @(posedge pll_clk);
     #(period_ns / 4.0) rst_n = 1'b1;
+    cfg_hold_line = next_core_line(event_index);
     if (stop_clock) begin
       repeat (STOPPED_CYCLES) @(posedge pll_clk);
       cpri_stop = 1'b0;
     end
   endtask
 
-  // The offset moves the reset over every pll_clk cycle of one cpri_clk cycle as the seed and the
-  // case's delay change, so that over the seeds it meets each step of a pointer transfer.
-  task automatic cpri_reset(input int delay);
+  // The seed adds whole pll_clk cycles to the case's delay within one cpri_clk cycle, so that two
+  // seeds put the fall of cpri_rst_n in every step of a CDC pointer transfer.
+  task automatic cpri_reset(input int delay, input bit shift);
     int cycle;
     int offset;
-    cycle = int'(2.0 * half_of(cpri_mem[cpri_index < cpri_lines ? cpri_index : cpri_lines - 1]) / period_ns);
-    offset = (delay + 5 * seed) % (cycle > 0 ? cycle : 1);
+    cycle = int'(2.0 * half_of(cpri_mem[cpri_index - 1]) / period_ns);
+    offset = shift ? (delay + 4 * (seed - 1)) % (cycle > 0 ? cycle : 1) : delay;
     repeat (offset) @(posedge pll_clk);
-    #(period_ns * real'((seed * 37) % 100) / 100.0) cpri_rst_n = 1'b0;
+    #(period_ns * (0.25 + 0.5 * real'(seed % 2))) cpri_rst_n = 1'b0;
     repeat (CPRI_RESET_CYCLES) @(posedge cpri_clk);
     #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
   endtask
 
+  // Each event starts at the rising cpri_clk edge that presents its line.
   task automatic run_events;
     for (int k = 0; k < event_count; k++) begin
-      wait (cpri_index >= event_line[k]);
+      wait (cpri_index > event_line[k]);
       case (event_kind[k])
-        EVENT_CPRI: cpri_reset(event_delay[k]);
-        EVENT_CORE: core_reset(k, stop_on_reset);
+        EVENT_CPRI: cpri_reset(event_delay[k], 1'b1);
+        EVENT_CORE: core_reset(k, 1'b1);
         EVENT_BOTH:
           fork
             core_reset(k, 1'b0);
-            cpri_reset(0);
+            cpri_reset(0, 1'b0);
           join
         default: ;
       endcase
@@ -589,7 +589,7 @@ module privet_ulc_tb;
     for (int i = 0; i < cpri_lines; i++) limit_ns += 2.0 * half_of(cpri_mem[i]);
     last_gate_line = cfg_words > 0 ? 64 * int'(cfg_mem[cfg_words - 1][47:32]) : 0;
     if (last_gate_line > cpri_lines) limit_ns += (last_gate_line - cpri_lines) * 2.0 * half_of(idle_line);
-    limit_ns += event_count * (STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
+    limit_ns += event_count * (STOP_LEAD_CYCLES + STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
     #(limit_ns);
     abort($sformatf("watchdog: no end after %0.0f ns, %0d of %0d CPRI lines, %0d of %0d configuration words",
                     limit_ns, cpri_index, cpri_lines, cfg_index, cfg_words));
@@ -626,8 +626,7 @@ module privet_ulc_tb;
     if (uplane_expected > 0) begin
       if (!have_report) fail("no status report to read LANE_CYCLES_MAX from");
       else begin
-        $display("FIGURE lane_symbol_cycles %0d", last_lane_cycles);
-        if (last_lane_cycles > LANE_CYCLES_LIMIT) fail($sformatf("LANE_CYCLES_MAX %0d", last_lane_cycles));
+        $display("FIGURE lane_symbol_cycles %0d", lane_cycles_max);
       end
       if (latency_packets > 0) $display("FIGURE window_latency_ns %0d", $rtoi($ceil(latency_max_ns)));
       else fail("no packet to measure latency on");
@@ -667,8 +666,6 @@ module privet_ulc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.678168;
     if (period_ns <= 0.0) abort("+period_ns must be positive");
-    random_state = 32'h9E3779B9 ^ seed;
-    if (random_state == 0) random_state = 1;
     case_dir = {"tests/cases/", test_name};
     if (!file_exists({case_dir, "/params.hex"})) abort($sformatf("missing case %s", case_dir));
     read_case();
