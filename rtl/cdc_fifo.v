@@ -19,6 +19,7 @@ module cdc_fifo (
   reg         wr_busy;        // write side in reset, seen by the read side
   reg         wr_ack;         // write side has seen the read side's reset
   reg         wr_clear_done;
+  reg  [3:0]  wr_reset_age;   // a one for each write cycle spent in reset
   reg  [55:0] memory [0:15];
 
   // READ SIDE STATE
@@ -27,6 +28,7 @@ module cdc_fifo (
   reg         rd_busy;        // read side in reset, seen by the write side
   reg         rd_ack;         // read side has seen the write side's reset
   reg         rd_clear_done;
+  reg  [23:0] rd_reset_age;   // a one for each read cycle spent in reset
 
   // CROSSINGS
   wire [4:0]  rd_gray_at_wr;
@@ -84,8 +86,11 @@ module cdc_fifo (
 
   // WRITE SIDE
   // A side clears its pointer only once the other side is masked: after the other side
-  // acknowledged this side's reset, or while the other side is itself in reset.
-  wire       wr_clear = (wr_busy & rd_ack_at_wr) | rd_busy_at_wr;
+  // acknowledged this side's reset, while the other side is itself in reset, or late
+  // enough in its own reset. Four write cycles and 24 read cycles are each at least
+  // three cycles of the other clock in both modes, so the pointers are also defined
+  // at the end of a reset while the other clock is stopped.
+  wire       wr_clear = (wr_busy & rd_ack_at_wr) | rd_busy_at_wr | wr_reset_age[3];
   wire       wr_open = ~wr_busy & ~wr_ack & ~rd_busy_at_wr & ~rd_ack_at_wr;
 
   wire       wr_full = (wr_gray == {~rd_gray_at_wr[4:3], rd_gray_at_wr[2:0]});
@@ -113,6 +118,13 @@ module cdc_fifo (
   end
 
   always @(posedge wr_clk) begin
+    if (wr_rst)
+      wr_reset_age <= {wr_reset_age[2:0], 1'b1};
+    else
+      wr_reset_age <= 4'd0;
+  end
+
+  always @(posedge wr_clk) begin
     if (wr_rst) begin
       wr_busy         <= 1'b1;
       wr_ack          <= 1'b0;
@@ -129,7 +141,7 @@ module cdc_fifo (
   end
 
   // READ SIDE
-  wire       rd_clear = (rd_busy & wr_ack_at_rd) | wr_busy_at_rd;
+  wire       rd_clear = (rd_busy & wr_ack_at_rd) | wr_busy_at_rd | rd_reset_age[23];
   wire       rd_open = ~rd_busy & ~rd_ack & ~wr_busy_at_rd & ~wr_ack_at_rd;
   wire       rd_empty = (rd_gray == wr_gray_at_rd);
   wire       rd_load = rd_open & ~rd_empty & (~rd_valid | rd_ready);
@@ -145,6 +157,13 @@ module cdc_fifo (
       rd_bin  <= rd_bin_next;
       rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
     end
+  end
+
+  always @(posedge rd_clk) begin
+    if (rd_rst)
+      rd_reset_age <= {rd_reset_age[22:0], 1'b1};
+    else
+      rd_reset_age <= 24'd0;
   end
 
   always @(posedge rd_clk) begin
