@@ -1,4 +1,4 @@
-// CPRI receiver: byte alignment, hyperframe lock, and tagged IQ samples for the CDC FIFO.
+// CPRI receiver that aligns the bytes, holds hyperframe lock and tags every IQ sample.
 module cpri_rx (
   input  wire        clk,
   input  wire        rst,

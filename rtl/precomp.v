@@ -30,7 +30,7 @@ module precomp (
   output reg           abandon_all
 );
 
-  // Stages from the state read: the update, the phase, then the rotation.
+  // Cycles from the state read to the write port
   localparam ROTATE_LATENCY = 18;
   localparam WRITE_DELAY = ROTATE_LATENCY + 1;
 
@@ -57,7 +57,7 @@ module precomp (
         intake_wait <= 2'd0;
       else if (intake_wait != 2'd0)
         intake_wait <= intake_wait - 2'd1;
-      // Writes already past the state read drain while the bank ignores them.
+      // Writes already past the state read drain while the bank ignores them
       if (flushing)
         drain_count <= WRITE_DELAY + 3;
       else if (drain_count != 5'd0)
@@ -174,7 +174,7 @@ module precomp (
   wire [7:0] kept_delay = delay_state[slot_carrier];
   wire [7:0] loaded_delay = pend_delay[slot_carrier * 8 +: 8];
 
-  // Window start w = clamp(D + T, 8, 64) + 64.
+  // Window start w = clamp(D + T, 8, 64) + 64
   function [7:0] window_start;
     input [7:0] delay;
     input [7:0] timing;
@@ -241,7 +241,7 @@ module precomp (
   wire [31:0]  theta_old = theta_state[pick_carrier];
   wire [31:0]  fcorr_used = pick_start ? pick_fcorr : fcorr_state[pick_carrier];
 
-  // Sums in 20-bit chunks, each with its carry out; the carries ripple in the next stage.
+  // Sums in 20-bit chunks with their carries out, which ripple in the next stage
   reg  [83:0] phase_partial;
   reg  [83:0] first_partial;
   reg  [83:0] second_partial;
@@ -379,8 +379,8 @@ module precomp (
         if (write_end)
           filling[pick_carrier] <= 1'b0;
       end
-      // Only one symbol start is in flight at a time: starts of two carriers are
-      // eight samples, so at least 32 cycles, apart.
+      // One meta register is enough, because starts of two carriers are eight samples
+      // (at least 32 cycles) apart and the write delay is shorter.
       if (pick_start & enabled)
         start_meta <= {pick_frame, pick_subframe, pick_slot, pick_symbol, window_new};
     end

@@ -19,7 +19,7 @@ module prefix_loop (
   output wire [255:0] loop_fcorr
 );
 
-  // Steps after the write of a prefix pair.
+  // Cycles after the write of a prefix pair
   localparam PARK_STEP = 3;
   localparam PRODUCT_STEP = 8;
   localparam ADD_STEP = 11;
@@ -69,7 +69,7 @@ module prefix_loop (
   end
 
   // PRODUCTS
-  // The four products of conj(a) * b pass one multiplier on successive cycles.
+  // The four products of conj(a) * b pass one multiplier on successive cycles
   reg  [17:0] park_i;
   reg  [17:0] park_q;
   reg  [17:0] tail_i;
@@ -105,7 +105,7 @@ module prefix_loop (
   );
 
   // PAIR SUMS
-  // re = P0 + P1 and im = P2 - P3, then >>> 12, with the low 12 bits first.
+  // re = P0 + P1 and im = P2 - P3, shifted right by 12 after the carry of the low 12 bits
   reg  [35:0] product_held;
   reg  [23:0] upper_first;
   reg  [23:0] upper_second;
@@ -136,7 +136,7 @@ module prefix_loop (
   end
 
   // ACCUMULATION
-  // Each 32-bit sum takes two cycles, low half first: re at ADD_STEP, im two cycles later.
+  // Each 32-bit sum takes two cycles, low half first, and im follows re by two cycles.
   // The sums are kept as 16-bit halves indexed by {carrier, im, upper half}.
   reg  [15:0] half_a [0:31];
   reg  [15:0] half_b [0:31];
@@ -223,6 +223,10 @@ module prefix_loop (
 
   reg        engine_take;
   reg  [2:0] engine_carrier;
+  wire [7:0] waiting = update_request;
+  wire [2:0] waiting_first = waiting[0] ? 3'd0 : waiting[1] ? 3'd1 : waiting[2] ? 3'd2 :
+                             waiting[3] ? 3'd3 : waiting[4] ? 3'd4 : waiting[5] ? 3'd5 :
+                             waiting[6] ? 3'd6 : 3'd7;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -250,7 +254,7 @@ module prefix_loop (
   end
 
   // LOOP ENGINE
-  // One carrier at a time, on two 34-bit adders that take two cycles each, low half first.
+  // One carrier at a time, on two 34-bit adders that take two cycles each, low half first
   localparam ENGINE_IDLE = 4'd0;
   localparam ENGINE_ABS = 4'd1;
   localparam ENGINE_ORDER = 4'd2;
@@ -385,11 +389,6 @@ module prefix_loop (
   wire [7:0]  timing_down = (~timing_old[7] | (timing_old > 8'hC8)) ? timing_old - 8'd1 : 8'hC8;
   wire [31:0] fcorr_saturated = (x_result[33:31] == 3'b000) | (x_result[33:31] == 3'b111) ? x_result[31:0] :
                                 x_result[33] ? 32'h80000000 : 32'h7FFFFFFF;
-
-  wire [7:0]  waiting = update_request;
-  wire [2:0]  waiting_first = waiting[0] ? 3'd0 : waiting[1] ? 3'd1 : waiting[2] ? 3'd2 :
-                              waiting[3] ? 3'd3 : waiting[4] ? 3'd4 : waiting[5] ? 3'd5 :
-                              waiting[6] ? 3'd6 : 3'd7;
 
   always @(*) begin
     engine_take = (engine_state == ENGINE_IDLE) & (|waiting);
