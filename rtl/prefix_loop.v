@@ -4,12 +4,14 @@ module prefix_loop (
   input  wire         rst,
   input  wire         wr_valid,
   input  wire [2:0]   wr_carrier,
-  input  wire [6:0]   wr_pair_index,
+  input  wire [10:0]  wr_addr,
   input  wire [35:0]  wr_data,
   input  wire         wr_pair,
   input  wire         wr_start,
   input  wire         wr_end,
-  input  wire [7:0]   wr_window,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [29:0]  wr_meta,          // only w is needed
+  /* verilator lint_on UNUSEDSIGNAL */
   input  wire         wr_abort,
   input  wire         abandon_all,
   input  wire         park_valid,
@@ -30,7 +32,7 @@ module prefix_loop (
   reg  [7:0] complete;
   reg  [7:0] update_request;
 
-  wire [7:0] pair_offset = {1'b0, wr_pair_index} + 8'd72 - window[wr_carrier];
+  wire [11:0] pair_offset = {1'b0, wr_addr} + 12'd72 - {4'd0, window[wr_carrier]};
 
   // PAIR STEPS
   reg  [LAST_STEP:1] step_valid;
@@ -56,9 +58,9 @@ module prefix_loop (
         step_carrier[step] <= 3'd0;
     end else begin
       step_valid  <= {step_valid[LAST_STEP - 1:1], pair_seen};
-      step_in_a   <= {step_in_a[LAST_STEP - 1:1], pair_offset < 8'd16};
-      step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 8'd16) & (pair_offset < 8'd32)};
-      step_in_f   <= {step_in_f[LAST_STEP - 1:1], (pair_offset >= 8'd16) & (pair_offset < 8'd72)};
+      step_in_a   <= {step_in_a[LAST_STEP - 1:1], pair_offset < 12'd16};
+      step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd32)};
+      step_in_f   <= {step_in_f[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd72)};
       step_last   <= {step_last[LAST_STEP - 1:1], wr_end};
       step_carrier[1] <= wr_carrier;
       for (step = 2; step <= LAST_STEP; step = step + 1)
@@ -246,7 +248,7 @@ module prefix_loop (
       if (start_seen) begin
         complete[wr_carrier]       <= 1'b1;
         update_request[wr_carrier] <= 1'b0;
-        window[wr_carrier]         <= wr_window;
+        window[wr_carrier]         <= wr_meta[7:0];
       end
       if (abandon_all)
         complete <= 8'd0;
