@@ -207,12 +207,7 @@ module privet_ulc_tb;
 
   // CLOCKS
   task automatic run_pll_clock;
-    realtime edge_time;
-    edge_time = 0.0;
-    forever begin
-      edge_time += period_ns / 2.0;
-      #(edge_time - $realtime) pll_clk = ~pll_clk;
-    end
+    forever #(period_ns / 2.0) pll_clk = ~pll_clk;
   endtask
 
   task automatic run_scan_clock;
@@ -321,9 +316,10 @@ module privet_ulc_tb;
       last_stalled = up_tvalid === 1'b1 && !up_tready && low_edges == 0;
       last_word = {up_tlast, up_tkeep, up_tdata};
     end
+    drive_inputs();
   end
 
-  // STIMULUS ON THE FALLING EDGE
+  // STIMULUS
   // A word gated at or after the line of a core reset waits until rst_n rises, so that it is offered
   // from the first cycle after the reset and moves as soon as cfg_tready returns.
   int cfg_hold_line = 0;
@@ -334,16 +330,16 @@ module privet_ulc_tb;
     return cpri_index >= gate_line && gate_line < cfg_hold_line;
   endfunction
 
-  always @(negedge pll_clk) begin
+  // Inputs change after the edge that moved the last word, so that every process has seen it.
+  task automatic drive_inputs;
     if (judging && cfg_index < cfg_words && cfg_offered(cfg_index)) begin
       cfg_tvalid <= 1'b1;
       cfg_tdata <= cfg_mem[cfg_index][31:0];
     end else begin
       cfg_tvalid <= 1'b0;
     end
-
     up_tready <= ready_pattern[pll_cycles % 32];
-  end
+  endtask
 
   // PACKET ASSEMBLY
   task automatic take_word;
