@@ -1,5 +1,5 @@
 DESIGN  := privet_ulc
-LANES   ?= 4
+LANES   ?= 2
 THREADS ?= 6
 BUILD   ?= build/$(DESIGN)
 KIT     ?= build/kit
@@ -17,7 +17,7 @@ export THREADS BUILD KIT LANES PLATFORM_DIR
 all: place
 
 # KIT
-# Run-time copies of the slow-corner Liberty, unpacked once.
+# Run-time copies of the slow and fast Liberty, unpacked once. The SRAMs have one view for both.
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 VT_ORDER := LVT SLVT RVT
 CELL_LIBS := $(foreach vt,$(VT_ORDER), \
@@ -26,8 +26,15 @@ CELL_LIBS := $(foreach vt,$(VT_ORDER), \
   $(KIT)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
   $(KIT)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib \
   $(KIT)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_CELL_LIBS := $(foreach vt,$(VT_ORDER), \
+  $(KIT)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib \
+  $(KIT)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib \
+  $(KIT)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 MACRO_LIBS := $(KIT)/fakeram7_2048x39.lib $(KIT)/fakeram7_256x32.lib
 export SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+export FAST_LIBS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 
 $(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(KIT)
@@ -37,7 +44,7 @@ $(KIT)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(KIT)
 	cp $< $@
 
-kit: $(SLOW_LIBS)
+kit: $(SLOW_LIBS) $(FAST_LIBS)
 
 # SYNTHESIS
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))

@@ -15,13 +15,15 @@ set macro_lefs [list \
   $platform_dir/lef/fakeram7_2048x39.lef \
   $platform_dir/lef/fakeram7_256x32.lef]
 set slow_libs $::env(SLOW_LIBS)
+set fast_libs $::env(FAST_LIBS)
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# MODES
+# MODES AND CORNERS
 set modes {mode_b mode_a}
 set main_mode mode_b
+set hold_modes {mode_b mode_a scan_shift}
 
 # FLOORPLAN
 set core_utilization 0.63
@@ -54,3 +56,9 @@ set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # PLACEMENT
 set place_density 0.70
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 5

@@ -62,12 +62,16 @@ proc stitch_scan_chains {} {
 
   set_mode $main_mode
   set domains {}
+  set skipped {}
   foreach inst [$block getInsts] {
     set base [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
     if {$base ni $twins} continue
     set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"] clocks]
     set domain [lsort [lmap clock $clocks { get_name $clock }]]
-    if {$domain ni {pll_clk core_clk cpri_clk}} continue
+    if {$domain ni {pll_clk core_clk cpri_clk}} {
+      lappend skipped "[$inst getName] ($domain)"
+      continue
+    }
     lassign [$inst getLocation] x y
     dict lappend domains $domain [list $x $y $inst]
   }
@@ -145,13 +149,7 @@ proc stitch_scan_chains {} {
 
   # Buffers that placement hung on the tie net now drive nothing.
   remove_dead_buffers $tie_net
-  set left 0
-  foreach pin [$tie_net getITerms] {
-    if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "SI"} {
-      incr left
-    }
-  }
-  puts "$left scan flops outside the three domains stay off the chains"
+  puts "[llength $skipped] scan flops outside the three domains stay off the chains: [lrange $skipped 0 9]"
 }
 
 # Remove the buffers behind a net that lead to no load, and count the loads left.

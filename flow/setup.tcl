@@ -1,5 +1,9 @@
 source flow/config.tcl
 
+if {![info exists with_fast_corner]} {
+  set with_fast_corner 0
+}
+
 set_thread_count $threads
 file mkdir $reports
 
@@ -11,20 +15,32 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $slow_libs {
   read_liberty $lib
 }
+if {$with_fast_corner} {
+  foreach lib $fast_libs {
+    if {$lib ni $slow_libs} {
+      read_liberty $lib
+    }
+  }
+}
 
 # Settings that only the present router understands stay with the tools.
 if {[file exists tools/pnr_hooks.tcl]} {
   source tools/pnr_hooks.tcl
 }
 
-# Each functional mode gets its own scene at the slow corner.
+# Each functional mode gets a scene at the slow corner. Once hold counts, every mode, scan
+# shift too, also gets one at the fast corner.
 proc read_constraints {} {
-  global modes slow_libs
-  foreach mode $modes {
+  global modes hold_modes slow_libs fast_libs with_fast_corner
+  set all_modes [expr {$with_fast_corner ? $hold_modes : $modes}]
+  foreach mode $all_modes {
     read_sdc -mode $mode constraints/$mode.sdc
   }
-  foreach mode $modes {
+  foreach mode $all_modes {
     define_scene ss_$mode -mode $mode -liberty $slow_libs
+    if {$with_fast_corner} {
+      define_scene ff_$mode -mode $mode -liberty $fast_libs
+    }
   }
 }
 
@@ -42,7 +58,7 @@ proc load_stage {database} {
 }
 
 proc report_stage {stage} {
-  global reports modes
+  global reports modes hold_modes with_fast_corner
   foreach mode $modes {
     set scene ss_$mode
     set wns [worst_slack -max -scene $scene]
@@ -50,6 +66,16 @@ proc report_stage {stage} {
     puts [format "%s %s: worst slack %.1f ps, total negative slack %.1f ps" $stage $mode $wns $tns]
     report_checks -path_delay max -scenes $scene -group_path_count 20 -format end > $reports/${stage}_${mode}_ends.rpt
     report_checks -path_delay max -scenes $scene -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/${stage}_${mode}_paths.rpt
+  }
+  if {$with_fast_corner} {
+    foreach mode $hold_modes {
+      foreach corner {ss ff} {
+        set scene ${corner}_$mode
+        puts [format "%s %s: worst hold slack %.1f ps, total %.1f ps" $stage $scene \
+          [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+      }
+      report_checks -path_delay min -scenes ff_$mode -group_path_count 10 -format end > $reports/${stage}_${mode}_hold.rpt
+    }
   }
   report_design_area
 }
