@@ -117,10 +117,10 @@ module privet_ulc_tb;
   int packets_optional = 0;
   int reports_received = 0;
   int packets_cut = 0;
-  int resets_checked = 0;
   int first_accesses = 0;
   int cfg_accepted = 0;
   int core_resets = 0;
+  int cpri_resets = 0;
   int stopped_events = 0;
   int stopped_accepts = 0;
 
@@ -271,7 +271,6 @@ module privet_ulc_tb;
       low_edges++;
       high_edges = 0;
     end else begin
-      if (low_edges > 0) resets_checked++;
       if (low_edges > 0 && low_edges < CORE_RESET_CYCLES) fail($sformatf("rst_n held for %0d edges only", low_edges));
       low_edges = 0;
       high_edges++;
@@ -556,6 +555,7 @@ module privet_ulc_tb;
     offset = shift ? (delay + 4 * (seed - 1)) % (cycle > 0 ? cycle : 1) : delay;
     repeat (offset) @(posedge pll_clk);
     #(period_ns * (0.25 + 0.5 * real'(seed % 2))) cpri_rst_n = 1'b0;
+    cpri_resets++;
     repeat (CPRI_RESET_CYCLES) @(posedge cpri_clk);
     #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
   endtask
@@ -640,8 +640,9 @@ module privet_ulc_tb;
     $display("CHECKS %s seed %0d: %0d of %0d required packets, %0d optional, %0d reports, %0d words, %0d cut",
              test_name, seed, packets_matched + reports_matched, required, packets_optional, reports_received,
              words_received, packets_cut);
-    $display("CHECKS %s seed %0d: %0d configuration words, %0d resets, %0d first-cycle accesses, %0d edges judged, %0d failed",
-             test_name, seed, cfg_accepted, resets_checked, first_accesses, edges_judged, failures);
+    $display("CHECKS %s seed %0d: %0d configuration words, %0d rst_n and %0d cpri_rst_n pulses after start-up, %0d first-cycle accesses",
+             test_name, seed, cfg_accepted, core_resets, cpri_resets, first_accesses);
+    $display("CHECKS %s seed %0d: %0d pll_clk edges judged, %0d failed", test_name, seed, edges_judged, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
     $finish;
