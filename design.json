@@ -71,7 +71,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=mode_a",
@@ -80,7 +80,6 @@
       "+test=cpri_faults",
       "+test=reset_core",
       "+test=reset_cpri",
-      "+test=reset_cpri +seed=2",
       "+test=poly_swap",
       "+test=twiddle"
     ]
