@@ -49,13 +49,18 @@ reason = "set before a test and held for all of it, low in operation"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*lock_loss_toggle*", "*overflow_toggle*", "*locked*"]
+from = ["u_cpri_rx.lock_loss_toggle", "u_cdc_fifo.overflow_toggle", "u_cpri_rx.locked"]
 reason = "status toggles and the lock level from the cpri_clk side, counted in the pll_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc_fifo.*gray*"]
+from = ["u_cdc_fifo.wr_gray*", "u_cdc_fifo.rd_gray*"]
 reason = "Gray-coded write and read pointers of the CDC FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_fifo.wr_busy", "u_cdc_fifo.rd_busy", "u_cdc_fifo.wr_ack", "u_cdc_fifo.rd_ack"]
+reason = "reset handshake of the CDC FIFO, so the read side waits until the cpri_clk side has seen rst_n"
 
 [[crossing]]
 scheme = "qualified"
