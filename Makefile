@@ -49,6 +49,7 @@ kit: $(SLOW_LIBS) $(FAST_LIBS)
 # SYNTHESIS
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SYNTH_SDC_FILES := constraints/mode_b.sdc constraints/functional.sdc constraints/electrical.sdc
 export TOP := $(DESIGN)
 export RTL_FILES
 export SYNTH_LIBS := $(SLOW_LIBS)
@@ -61,12 +62,12 @@ export REPORTS := $(BUILD)/reports
 
 synth: kit
 	@mkdir -p $(REPORTS)
-	$(STAGE) 1_synth --build $(BUILD) --inputs $(RTL_FILES) $(SDC_FILES) $(TOOL_FILES) $(SLOW_LIBS) \
+	$(STAGE) 1_synth --build $(BUILD) --inputs $(RTL_FILES) $(SYNTH_SDC_FILES) $(TOOL_FILES) $(SLOW_LIBS) \
 	  --values "$(SYNTH_PARAMETERS)" "$(SYNTH_DONT_USE)" "$(SYNTH_EFFORT)" \
 	  --outputs $(SYNTH_NETLIST) -- $(SYNTH_RUN)
 
 # LAYOUT
-FLOW_SETUP := flow/config.tcl flow/setup.tcl $(SDC_FILES) $(TOOL_FILES)
+FLOW_SETUP := flow/config.tcl flow/setup.tcl $(TOOL_FILES)
 
 floorplan: synth
 	$(STAGE) 2_floorplan --build $(BUILD) \
@@ -75,22 +76,22 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) 3_place --build $(BUILD) \
-	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SETUP) flow/place.tcl flow/scan.tcl \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SETUP) $(SDC_FILES) flow/place.tcl flow/scan.tcl \
 	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_RUN) flow/place.tcl
 
 cts: place
 	$(STAGE) 4_cts --build $(BUILD) \
-	  --inputs $(BUILD)/3_place.odb $(FLOW_SETUP) flow/cts.tcl \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_RUN) flow/cts.tcl
 
 route: cts
 	$(STAGE) 5_route --build $(BUILD) \
-	  --inputs $(BUILD)/4_cts.odb $(FLOW_SETUP) flow/route.tcl \
+	  --inputs $(BUILD)/4_cts.odb $(FLOW_SETUP) $(SDC_FILES) flow/route.tcl \
 	  --outputs $(BUILD)/5_route.odb -- $(PNR_RUN) flow/route.tcl
 
 final: route
 	$(STAGE) 6_final --build $(BUILD) \
-	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) flow/final.tcl \
+	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl \
 	  --outputs $(BUILD)/6_final.def $(BUILD)/6_final.gds -- $(PNR_RUN) flow/final.tcl
 
 # CHECKS
@@ -112,7 +113,7 @@ check-floorplan-fails: place
 	fi
 
 picture: place
-	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) -gui scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) scripts/picture.tcl
 
 # SIMULATION
 sim bench:

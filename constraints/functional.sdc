@@ -26,9 +26,11 @@ set_clock_uncertainty -hold 8 [get_clocks {pll_clk pll_half_clk core_clk cpri_cl
 set_clock_uncertainty -setup [expr {ceil(2.5 * $cpri_period) / 100.0}] [get_clocks cpri_clk]
 
 # TEST PINS
-# Functional operation keeps the scan clock out of the roots and never shifts.
+# Functional operation keeps the scan clock out of the roots and never shifts. The tester holds
+# the scan inputs still outside test.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/electrical.sdc
 
@@ -49,14 +51,11 @@ set fabric_outputs [get_ports {up_tdata[*] up_tkeep[*] up_tlast up_tvalid cfg_tr
 set_output_delay {*}$outside -min 0 $fabric_outputs
 set_output_delay {*}$outside -max 300 $fabric_outputs
 
-# SCAN PORTS
-# Unused in a functional mode, where scan_en holds every flop on its data input.
-set_input_delay -clock pll_clk 0 [get_ports {scan_in[*]}]
-set_output_delay -clock pll_clk 0 [get_ports {scan_out[*]}]
-
 # CPRI CROSSINGS
 set core_side [get_clocks {core_clk pll_clk pll_half_clk}]
-set synchronizers [get_pins *stage1*/D]
+# The first flop of a synchronizer is a lone register named stage1, unlike the indexed stage1
+# registers of the multiplier pipelines.
+set synchronizers [get_pins -regexp {.*\.stage1(\$\w+)?/D}]
 
 # Gray pointers, reset handshakes and status levels enter a two-flop synchronizer. The bound keeps
 # the bits of a pointer within one core clock period of each other, and hold has no meaning
