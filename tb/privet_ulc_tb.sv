@@ -216,7 +216,6 @@ module privet_ulc_tb;
 
   // CPRI STREAM
   int      cpri_index = 0;        // lines the receiver has sampled
-  int      cpri_cycles = 0;       // every cpri_clk rising edge
   bit      cpri_stop = 0;
   bit      stream_on = 0;
   logic [39:0] idle_line;
@@ -242,7 +241,6 @@ module privet_ulc_tb;
       cpri_rx_data = line[31:0];
       edge_time += half_of(line);
       #(edge_time - $realtime) cpri_clk = 1'b1;
-      cpri_cycles++;
       if (stream_on) begin
         if (cpri_index < CPRI_MAX) line_time[cpri_index] = $realtime;
         cpri_index++;
