@@ -53,6 +53,7 @@ set pin_layer_vertical M5
 # SCAN
 set scan_chains 8
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_unchained {u_clock_ctrl.u_core_mux.enable_a*}   ;# on the divided clock, which scan_clk does not drive
 
 # PLACEMENT
 set place_density 0.70

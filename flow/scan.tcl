@@ -56,16 +56,14 @@ proc port_net {block name} {
 # of the chains by its flop count, and each chain runs in a serpentine through its flops. A
 # chain must never end on the first stage of a synchronizer.
 proc stitch_scan_chains {} {
-  global scan_chains scan_pairs main_mode
+  global scan_chains main_mode
   set block [ord::get_db_block]
-  set twins [dict values $scan_pairs]
 
   set_mode $main_mode
   set domains {}
   set skipped {}
   foreach inst [$block getInsts] {
-    set base [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]
-    if {$base ni $twins} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"] clocks]
     set domain [lsort [lmap clock $clocks { get_name $clock }]]
     if {$domain ni {pll_clk core_clk cpri_clk}} {

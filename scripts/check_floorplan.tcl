@@ -355,9 +355,15 @@ if {$ports_ok} {
   }
 }
 set scan_flops 0
+set allowed 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     incr scan_flops
+    foreach pattern $scan_unchained {
+      if {[string match $pattern [$inst getName]]} {
+        incr allowed
+      }
+    }
   }
 }
 set plain_flops 0
@@ -368,6 +374,9 @@ foreach inst [$block getInsts] {
 }
 verdict scan_flops [expr {$scan_flops > 0 && !$plain_flops}] "$scan_flops scan flops, $plain_flops flops without scan"
 if {$stitched} {
+  if {$chained + $allowed != $scan_flops} {
+    lappend chain_faults "[expr {$scan_flops - $chained - $allowed}] flops left off the chains"
+  }
   verdict scan_chains [expr {[llength $chain_report] == $scan_chains && ![llength $chain_faults]}] \
     "lengths $chain_report, $chained of $scan_flops flops chained[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
 } else {
