@@ -53,7 +53,9 @@ set pin_layer_vertical M5
 # SCAN
 set scan_chains 8
 set scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set scan_unchained {u_clock_ctrl.u_core_mux.enable_a*}   ;# on the divided clock, which scan_clk does not drive
+# The divider is a clock source at the root of the tree, and the mode A enable flop runs on its
+# output, so neither can shift with the chains.
+set scan_unchained {u_clock_ctrl.half_q* u_clock_ctrl.u_core_mux.enable_a*}
 
 # PLACEMENT
 set place_density 0.70

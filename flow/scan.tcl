@@ -43,6 +43,16 @@ proc swap_scan_flops {} {
   puts "Swapped $count flops for their scan twins"
 }
 
+proc unchained {name} {
+  global scan_unchained
+  foreach pattern $scan_unchained {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc port_net {block name} {
   foreach bterm [$block getBTerms] {
     if {[string map {\\ ""} [$bterm getName]] eq $name} {
@@ -56,7 +66,7 @@ proc port_net {block name} {
 # of the chains by its flop count, and each chain runs in a serpentine through its flops. A
 # chain must never end on the first stage of a synchronizer.
 proc stitch_scan_chains {} {
-  global scan_chains main_mode
+  global scan_chains main_mode scan_unchained
   set block [ord::get_db_block]
 
   set_mode $main_mode
@@ -64,6 +74,10 @@ proc stitch_scan_chains {} {
   set skipped {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[unchained [$inst getName]]} {
+      lappend skipped "[$inst getName] (kept off)"
+      continue
+    }
     set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"] clocks]
     set domain [lsort [lmap clock $clocks { get_name $clock }]]
     if {$domain ni {pll_clk core_clk cpri_clk}} {
@@ -101,7 +115,7 @@ proc stitch_scan_chains {} {
     set length [expr {int(ceil(double([llength $ordered]) / $count))}]
     for {set part 0} {$part < $count} {incr part} {
       set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
-      if {[string match *stage1* [[lindex $members end] getName]]} {
+      if {[regexp {\.stage1(\$\w+)?$} [[lindex $members end] getName]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
       }
       set previous [port_net $block "scan_in\[$chain\]"]

@@ -336,7 +336,7 @@ if {$ports_ok} {
       if {[dict size $roots] != 1} {
         lappend chain_faults "chain $index crosses clock roots [dict keys $roots]"
       }
-      if {[string match *stage1* [$last getName]]} {
+      if {[regexp {\.stage1(\$\w+)?$} [$last getName]]} {
         lappend chain_faults "chain $index ends on [$last getName]"
       }
       set reaches 0
