@@ -1,0 +1,7 @@
+id,run,stage reached,WNS mode_b (ps),WNS mode_a (ps),TNS mode_b (ps),hold (ps),overflow,DRC count,area (um2),cells
+R01,synthesis LANES=4,1_synth,-54 (estimate),,,,,,70373,105856
+R02,synthesis LANES=3,1_synth,+3 (estimate),,,,,,68809,97601
+R03,synthesis LANES=2,1_synth,-59 (estimate),,,,,,67175,88905
+R04,layout LANES=2,3_place,+15.6,+71.6,0,,,,70994,102194
+R05,layout LANES=2 first clock tree,4_cts,-12.9,-12.9,-16.5,-408.6 (SS) -254.1 (FF),,,71703,
+R06,floorplan check on a turned SRAM,3_place,,,,,,,,
