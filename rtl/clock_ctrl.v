@@ -103,8 +103,20 @@ module clock_ctrl (
   wire b_release = rst_hold[3];
 
   // CORE CLOCK MUX
+  reg want_a;
   reg open_a;
   reg open_b;
+
+  // open_a changes only where pll_half_clk falls, so the mode A enable flop never samples it on
+  // the edge that launches it. That edge is also where the divided clock would race it in
+  // simulation.
+  always @(posedge pll_root) begin
+    if (rst_pll) begin
+      open_a <= 1'b0;
+    end else if (half_q) begin
+      open_a <= want_a;
+    end
+  end
 
   clock_mux_glitch_free u_core_mux (
     .clk_a     (pll_half_clk),
@@ -149,7 +161,7 @@ module clock_ctrl (
       state              <= RUN;
       target_b           <= 1'b1;
       mode_b             <= 1'b1;
-      open_a             <= 1'b0;
+      want_a             <= 1'b0;
       open_b             <= 1'b1;
       switching          <= 1'b0;
       restart            <= 1'b0;
@@ -162,7 +174,7 @@ module clock_ctrl (
         RUN: begin
           if (mode_b_request != mode_b) begin
             target_b    <= mode_b_request;
-            open_a      <= 1'b0;
+            want_a      <= 1'b0;
             open_b      <= 1'b0;
             switching   <= 1'b1;
             restart     <= 1'b1;
@@ -177,7 +189,7 @@ module clock_ctrl (
           if (a_on | b_on) begin
             quiet_count <= 3'd0;
           end else if (quiet_count == QUIET_CYCLES - 3'd1) begin
-            open_a <= ~target_b;
+            want_a <= ~target_b;
             open_b <= target_b;
             mode_b <= target_b;
             state  <= OPEN;

@@ -22,6 +22,8 @@ module clock_mux_glitch_free (
     .clk_out (clk_b_delayed)
   );
 
+  // This flop's clock lags the pll_root flops that drive it by the delay cell, so its inputs rely
+  // on hold repair.
   always @(posedge clk_b_delayed) begin
     if (rst) begin
       enable_b <= b_release;
