@@ -14,7 +14,6 @@ TWIDDLE_WRITE_LINES = 128
 LOSS_BEFORE_RESET = 32
 LOSS_AFTER_RESET = 256
 GATE_LINES = 64
-LANES = 4
 
 
 class ModelError(Exception):
@@ -58,7 +57,7 @@ class Config:
     packets: list
 
 
-def parse_config(config, core_resets, timeline):
+def parse_config(config, core_resets, timeline, lanes=pk.LANES):
     """Effects of the configuration words with the line window in which each lands."""
     effects, malformed, packets = [], [], []
     ready_lo = ready_hi = 0
@@ -79,7 +78,7 @@ def parse_config(config, core_resets, timeline):
         ready_lo, ready_hi = lo, hi
 
         if payload is None:
-            length = pk.header_length(word)
+            length = pk.header_length(word, lanes)
             if length is None:
                 malformed.append(lo)
                 continue
@@ -207,9 +206,10 @@ class Result:
 
 
 class Model:
-    def __init__(self, config, timeline, core_resets=(), cpri_resets=()):
+    def __init__(self, config, timeline, core_resets=(), cpri_resets=(), lanes=pk.LANES):
         self.config = config
         self.timeline = timeline
+        self.lanes = lanes
         self.core_resets = sorted(core_resets)
         self.cpri_resets = sorted(cpri_resets)
 
@@ -229,6 +229,8 @@ class Model:
                 value = effect.value
             elif effect.lo <= line and check:
                 raise ModelError("register 0x%02x written around line %d" % (address, line))
+        if address == pk.CARRIER_ENABLE:
+            value &= pk.enable_mask(self.lanes)
         return value
 
     def poly_writes(self, carrier):
@@ -240,7 +242,7 @@ class Model:
         windows, traces, late, activations, starts = [], [], [], [], []
         resets = [(line, "core") for line in self.core_resets] + [(line, "cpri") for line in self.cpri_resets]
         resets.sort()
-        for carrier in range(8):
+        for carrier in range(2 * self.lanes):
             select = rx.carrier == carrier
             if not np.any(select):
                 continue
@@ -427,7 +429,7 @@ class Model:
         reset = self.last_reset(lo)
         after = lambda line: reset <= line < lo
         uncertain = {pk.LANE_CYCLES_MAX}
-        values = {pk.ID: pk.CHIP_ID | (LANES << 8)}
+        values = {pk.ID: pk.chip_id(self.lanes)}
         values[pk.CARRIER_ENABLE] = self.register(pk.CARRIER_ENABLE, lo)
         values[pk.EAXC_BASE] = self.register(pk.EAXC_BASE, lo)
 

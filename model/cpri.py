@@ -2,6 +2,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from .packets import LANES
+
 K28_5 = 0xBC
 FRAMES_PER_HYPERFRAME = 256
 HYPERFRAMES_PER_FRAME = 150
@@ -10,11 +12,15 @@ SAMPLES_PER_BASIC_FRAME = 8
 SAMPLE_BITS = 30
 CARRIER_BITS = SAMPLE_BITS * SAMPLES_PER_BASIC_FRAME
 
-# words a basic frame, control words, carriers
+# words a basic frame, control words, AxC containers
 LAYOUT = {1: (64, 4, 8), 0: (32, 2, 4)}
 
 CPRI_RESET_LINES = 16
 RESET_SETTLE_LINES = 8
+
+
+def carrier_count(mode_b, lanes=LANES):
+    return 2 * lanes if mode_b else lanes
 
 
 def frame_time(global_frame):
@@ -88,7 +94,7 @@ class Received:
     locks: list = field(default_factory=list)       # (K28.5 line, first line after the lock)
 
 
-def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False):
+def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lanes=LANES):
     """Hyperframe lock and sample delivery as the receiver sees the line stream."""
     lines = len(word)
     data = np.asarray(word, dtype=np.uint32).view(np.uint8).reshape(-1)
@@ -111,7 +117,8 @@ def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False):
             break
         start = int(found[0])
         line = start // 4
-        words, control, carriers = LAYOUT[int(mode_b[line])]
+        words, control, _ = LAYOUT[int(mode_b[line])]
+        carriers = carrier_count(int(mode_b[line]), lanes)
         frame_bytes = 4 * words
 
         # end of lock: lock falls, a reset, a missing K28.5 or the end of the stream

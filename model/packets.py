@@ -6,6 +6,7 @@ UPLANE_BYTES = 2986
 REPORT_BYTES = 136
 REPORT_REGISTERS = 32
 CHIP_ID = 0x50550001
+LANES = 4
 
 # register addresses
 ID, CARRIER_ENABLE, EAXC_BASE, RATE, LINK = 0x00, 0x01, 0x02, 0x03, 0x04
@@ -54,7 +55,7 @@ def status_request():
     return [header(STATUS_REQUEST, 0, 0)]
 
 
-def header_length(word):
+def header_length(word, lanes=LANES):
     """Payload length of a valid header, or None."""
     if word >> 24 != MARKER:
         return None
@@ -64,7 +65,7 @@ def header_length(word):
     if kind == REGISTER_WRITE:
         valid = 1 <= length <= 16 and parameter + length - 1 <= 0x1F
     elif kind == POLYNOMIAL_SET:
-        valid = length == 13 and parameter < 8
+        valid = length == 13 and parameter < 2 * lanes
     elif kind == TWIDDLE_LOAD:
         valid = length == 256
     elif kind in (RATE_CHANGE, STATUS_REQUEST):
@@ -80,6 +81,14 @@ def decode_set(payload):
         low, middle, high = payload[1 + 3 * k:4 + 3 * k]
         values.append(low | (middle << 32) | ((high & 0xFFFF) << 64))
     return payload[0] & 0xFFF, (payload[0] >> 16) & 0xFF, values
+
+
+def chip_id(lanes=LANES):
+    return CHIP_ID | (lanes << 8)
+
+
+def enable_mask(lanes=LANES):
+    return (1 << (2 * lanes)) - 1
 
 
 # EGRESS PACKETS

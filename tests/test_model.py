@@ -77,8 +77,8 @@ def test_vector_angle():
 
 def test_cpri_round_trip():
     rng = np.random.default_rng(5)
-    for mode_b, lane in ((1, 3), (0, 1)):
-        carriers = cpri.LAYOUT[mode_b][2]
+    for mode_b, lane, lanes in ((1, 3, 4), (0, 1, 4), (1, 2, 3), (0, 0, 3), (1, 1, 2), (0, 3, 2)):
+        carriers = cpri.carrier_count(mode_b, lanes)
         first = (0x3FF * 150 + 149) * 256 + 250
         frames = 300
         i = rng.integers(-16384, 16384, (8, frames * 8))
@@ -86,8 +86,9 @@ def test_cpri_round_trip():
         data, kflag = cpri.build_frames(mode_b, first, frames, i, q)
         word, k = cpri.to_lines(data, kflag, lane)
         lock = np.ones(len(word), dtype=bool)
-        rx = cpri.receive(word, k, lock, np.full(len(word), mode_b))
+        rx = cpri.receive(word, k, lock, np.full(len(word), mode_b), lanes=lanes)
         assert len(rx.locks) == 1 and not rx.losses
+        assert np.all(rx.carrier < carriers)
         # lock at the K28.5 six frames in, samples four frames later
         delivered = (frames - 10) * 8
         for carrier in range(carriers):
@@ -119,6 +120,23 @@ def test_packet_layout():
     assert pk.header_length(pk.header(pk.REGISTER_WRITE, 0x1F, 2)) is None
     assert pk.header_length(pk.header(pk.POLYNOMIAL_SET, 8, 13)) is None
     assert pk.header_length(pk.header(pk.STATUS_REQUEST, 0, 1)) is None
+
+
+def test_lane_count_rules():
+    assert pk.chip_id(3) == 0x50550301 and pk.chip_id() == 0x50550401
+    for lanes in (2, 3, 4):
+        assert pk.header_length(pk.header(pk.POLYNOMIAL_SET, 2 * lanes - 1, 13), lanes) == 13
+        assert pk.header_length(pk.header(pk.POLYNOMIAL_SET, 2 * lanes, 13), lanes) is None
+
+    # a set for carrier 6 is one malformed word, and enable bits 6 and up read 0
+    words = pk.register_write(pk.CARRIER_ENABLE, 0x1C5)
+    words += [pk.header(pk.POLYNOMIAL_SET, 6, 13)]
+    words += pk.polynomial_set(5, 0, 20, 0, 0, 0, 1)
+    timeline = core.Timeline(np.ones(4096, dtype=np.int64))
+    config = core.parse_config([(0, w) for w in words], [], timeline, lanes=3)
+    assert len(config.malformed) == 1 and [e.carrier for e in config.effects if e.kind == "poly"] == [5]
+    model = core.Model(config, timeline, lanes=3)
+    assert model.register(pk.CARRIER_ENABLE, 2000) == 0x05
 
 
 def test_loop_converges():
