@@ -65,9 +65,10 @@ class Segment:
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes):
         self.name = name
         self.seed = seed
+        self.lanes = lanes
         self.rng = np.random.default_rng(seed)
         self.segments = []
         self.plans = {}
@@ -81,6 +82,12 @@ class Case:
 
     def segment(self, **kwargs):
         self.segments.append(Segment(**kwargs))
+
+    def carriers(self, mode_b=1):
+        return range(cpri.carrier_count(mode_b, self.lanes))
+
+    def all_enabled(self, mode_b=1):
+        return (1 << len(self.carriers(mode_b))) - 1
 
     def send(self, line, words):
         line = max([line] + [earlier for earlier, _ in self.config[-1:]])
@@ -124,6 +131,10 @@ class Case:
             signal_i[carrier], signal_q[carrier] = ch.carrier_signal(plan, first, stop,
                                                                      self.seed * 16 + carrier)
 
+        # Containers past the lane count carry traffic too, which the receiver must ignore.
+        containers = max(cpri.LAYOUT[seg.mode_b][2] for seg in self.segments)
+        assert all(np.any(signal_i[c]) for c in range(containers))
+
         words, flags, lock, mode = [], [], [], []
         line = 0
         for number, seg in enumerate(self.segments):
@@ -165,10 +176,10 @@ class Case:
         timeline = core.Timeline(mode)
         cpri_resets = [line for kind, line, _ in self.events if kind in (CPRI_RESET, BOTH_RESETS)]
         core_resets = [line for kind, line, _ in self.events if kind in (CORE_RESET, BOTH_RESETS)]
-        rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True)
+        rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True, lanes=self.lanes)
         gated = [(math.ceil(line / core.GATE_LINES), w) for line, w in self.config]
-        config = core.parse_config(gated, core_resets, timeline)
-        model = core.Model(config, timeline, core_resets, cpri_resets)
+        config = core.parse_config(gated, core_resets, timeline, self.lanes)
+        model = core.Model(config, timeline, core_resets, cpri_resets, self.lanes)
         result = model.run(rx)
         expected = model.outputs(result, rx)
         self.rx, self.result, self.expected, self.gated = rx, result, expected, gated
@@ -218,6 +229,7 @@ class Case:
         (folder / "packets.hex").write_text("".join(index))
 
         events = [(kind << 28) | ((delay & 0xF) << 24) | line for kind, line, delay in self.events]
+        assert len(events) <= 7
         params = [len(word), len(self.gated), len(lines), len(timed), self.start_mode,
                   self.carriers_enabled, self.ready, int(self.sequence_predictable()), self.mask]
         params += events + [0] * (16 - len(params) - len(events))
@@ -279,8 +291,8 @@ def window_end(symbol_start_sample):
     return symbol_start_sample + 128 + dp.FFT_SIZE
 
 
-def workload():
-    case = Case("workload", 11)
+def workload(lanes):
+    case = Case("workload", 11, lanes)
     bfn, hfn = 0x1C5, 59
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
@@ -289,8 +301,8 @@ def workload():
     delays = [12, 20, 8, 33, 47, 64, 16, 25]
     sets = plain_plans(case, range(8), slot, delays)
     case.build()
-    setup_words(case, 0, sets, 0x0240, 0xFF)
-    case.carriers_enabled = 0xFF
+    setup_words(case, 0, sets[:len(case.carriers())], 0x0240, case.all_enabled())
+    case.carriers_enabled = case.all_enabled()
     case.status(window_end(last))
     return case
 
@@ -299,8 +311,8 @@ def swapped_twiddles():
     return [(sin, cos) for cos, sin in dp.standard_twiddles()]
 
 
-def mode_a():
-    case = Case("mode_a", 12)
+def mode_a(lanes):
+    case = Case("mode_a", 12, lanes)
     case.start_mode = 0
     bfn, hfn = 0x0A3, 14
     first = global_frame(bfn, hfn) - 3
@@ -310,26 +322,30 @@ def mode_a():
     delays = [40, 9, 22, 57]
     sets = plain_plans(case, range(4), slot, delays)
     case.build()
-    setup_words(case, 0, sets, 0x1F00, 0x0F, mode_b=0)
-    case.carriers_enabled = 0x0F
+    enabled = case.all_enabled(0)
+    setup_words(case, 0, sets[:lanes], 0x1F00, enabled, mode_b=0)
+    case.carriers_enabled = enabled
     case.ready = 0xB5AD6B5A
     case.skip = {pk.RATE_SWITCH}
 
     middle = case.sample_line(symbol_start(slot, 0) + 1000)
     case.send(middle, [0x12345678])
     case.send(middle, [pk.header(pk.REGISTER_WRITE, 0x1F, 2)])
-    case.send(middle, [pk.header(pk.POLYNOMIAL_SET, 9, 13)])
+    case.send(middle, [pk.header(pk.POLYNOMIAL_SET, 2 * lanes, 13)])
     case.send(middle, [pk.header(6, 0, 0), pk.header(pk.STATUS_REQUEST, 0, 1)])
     case.send(middle, pk.register_write(pk.ID, 0xDEADBEEF))
     case.send(middle, pk.register_write(0x1E, 0x5))
-    case.send(middle, pk.register_write(pk.CARRIER_ENABLE, 0x0B))
-    case.send(case.sample_line(symbol_start(slot, 1) + 1200), pk.register_write(pk.CARRIER_ENABLE, 0x0F, 0x1F00))
+    case.send(middle, pk.register_write(pk.CARRIER_ENABLE, enabled & ~(1 << (lanes - 1))))
+
+    # The enable bit at 2 x LANES names no carrier and must read back as 0.
+    again = enabled | (1 << (2 * lanes))
+    case.send(case.sample_line(symbol_start(slot, 1) + 1200), pk.register_write(pk.CARRIER_ENABLE, again, 0x1F00))
     case.status(window_end(last))
     return case
 
 
-def loop():
-    case = Case("loop", 13)
+def loop(lanes):
+    case = Case("loop", 13, lanes)
     bfn, hfn = 0x7E2, 134
     first = global_frame(bfn, hfn) - 2
     slot = global_frame(bfn, hfn + 1) * 8
@@ -344,16 +360,17 @@ def loop():
         case.plans[carrier] = ch.CarrierPlan([ch.Path(0, true_delay, poly, hertz)],
                                              rms=case.rng.uniform(2000, 3000),
                                              modulation="qpsk" if carrier % 2 else "qam16")
-        sets.append((carrier, slot_of(slot), delay, poly, slot))
+        if carrier in case.carriers():
+            sets.append((carrier, slot_of(slot), delay, poly, slot))
     case.build()
-    setup_words(case, 0, sets, 0x0100, 0xFF)
-    case.carriers_enabled = 0xFF
+    setup_words(case, 0, sets, 0x0100, case.all_enabled())
+    case.carriers_enabled = case.all_enabled()
     case.status(window_end(last))
     return case
 
 
-def cpri_faults():
-    case = Case("cpri_faults", 14)
+def cpri_faults(lanes):
+    case = Case("cpri_faults", 14, lanes)
     bfn, hfn = 0x300, 29
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
@@ -366,16 +383,17 @@ def cpri_faults():
     delays = [10, 18, 26, 34, 42, 50, 58, 14]
     sets = plain_plans(case, range(8), slot, delays, still=True)
     case.build()
-    setup_words(case, 0, sets, 0x0800, 0x5A)
-    case.carriers_enabled = 0x5A
+    enabled = 0x5A & case.all_enabled()
+    setup_words(case, 0, sets[:len(case.carriers())], 0x0800, enabled)
+    case.carriers_enabled = enabled
     case.send(case.sample_line(symbol_start(slot, 3) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
-    case.send(case.sample_line(slip * 8 + 300), pk.register_write(pk.CARRIER_ENABLE, 0x5A))
+    case.send(case.sample_line(slip * 8 + 300), pk.register_write(pk.CARRIER_ENABLE, enabled))
     case.status(window_end(last))
     return case
 
 
-def reset_core():
-    case = Case("reset_core", 15)
+def reset_core(lanes):
+    case = Case("reset_core", 15, lanes)
     case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
     bfn, hfn = 0x051, 71
     first = global_frame(bfn, hfn) - 3
@@ -394,8 +412,8 @@ def reset_core():
         if carrier < 4:
             sets.append((carrier, slot_of(slot), delays[carrier], after, slot))
     case.build()
-    setup_words(case, 0, [], 0x0400, 0xFF)
-    case.carriers_enabled = 0xFF
+    setup_words(case, 0, [], 0x0400, case.all_enabled())
+    case.carriers_enabled = case.all_enabled()
     case.send(case.sample_line(symbol_start(slot_before, 12) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
 
     reset = case.sample_line(symbol_start(slot_before, 13) + 120)
@@ -406,16 +424,15 @@ def reset_core():
     return case
 
 
-def reset_cpri():
-    case = Case("reset_cpri", 16)
+def reset_cpri(lanes):
+    case = Case("reset_cpri", 16, lanes)
     case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED, pk.LOCK_LOSSES}
     bfn, hfn = 0x9C4, 44
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     delays = [20, 28, 12, 36, 16, 24, 44, 40]
-    tails = [1, 4, 7, 11]
-    both = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 0) + 2190
-    last = symbol_start(slot + ch.SAMPLES_PER_SUBFRAME, 3)
+    both = symbol_start(slot, 8) + 2190
+    last = symbol_start(slot, 11)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     sets = []
     for carrier in range(8):
@@ -425,63 +442,68 @@ def reset_cpri():
                                              rms=case.rng.uniform(2000, 3000))
         sets.append((carrier, slot_of(slot), delays[carrier], poly, slot))
     case.build()
-    setup_words(case, 0, sets, 0x0C00, 0x0F)
+    setup_words(case, 0, sets[:len(case.carriers())], 0x0C00, 0x0F)
     case.carriers_enabled = 0x0F
-    for offset, symbol in enumerate(tails):
-        line = case.frame_line((symbol_start(slot, symbol) + 2176) // 8) + offset
-        case.events.append((CPRI_RESET, line, offset))
+
+    # One cpri_rst_n in the tail of each of symbols 0 to 5, the delay stepping through the six pll_clk
+    # cycles of a cpri_clk cycle. Each one costs the next symbol, and symbol 7 is the first whole one
+    # after the last.
+    for delay in range(6):
+        line = case.frame_line((symbol_start(slot, delay) + 2176) // 8) + delay
+        case.events.append((CPRI_RESET, line, delay))
     line = case.frame_line(both // 8)
     line -= line % core.GATE_LINES
     case.events.append((BOTH_RESETS, line, 0))
-    setup_words(case, line, [], 0x0C80, 0x3C)
+    setup_words(case, line, [], 0x0C80, 0x3C & case.all_enabled())
     case.status(window_end(last))
     return case
 
 
-def poly_swap():
-    case = Case("poly_swap", 17)
+def poly_swap(lanes):
+    case = Case("poly_swap", 17, lanes)
     bfn, hfn = 0x222, 104
-    first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
+
+    # Lock three hyperframes ahead of the second slot, so symbols 12 and 13 of the first are the
+    # first whole ones. They run without a set at a true delay of 8.
+    first = slot2 // 8 - 3 * cpri.FRAMES_PER_HYPERFRAME - 3
+    assert (first + 3 + 4) * 8 < symbol_start(slot, 12) and (first + 3) * 8 > symbol_start(slot, 11)
     last = symbol_start(slot2, 1)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=3)
     delays = [14, 22, 30, 38, 46, 54, 62, 9]
-    new_delays = {0: 26, 1: 11, 2: 48}
-    sets, changes = [], []
+    sets, changes = [], {}
     for carrier in range(8):
-        poly = doppler(case.rng, slot)
-        paths = [ch.Path(0, delays[carrier], poly)]
-        if carrier in new_delays:
+        paths = [ch.Path(0, 8, doppler(case.rng, slot, still=True))]
+        if carrier != 3:
             fresh = doppler(case.rng, slot2)
-            paths.append(ch.Path(slot2 - 200, new_delays[carrier], fresh))
-            changes.append((carrier, new_delays[carrier], fresh))
+            paths.append(ch.Path(slot2 - 200, delays[carrier], fresh))
+            changes[carrier] = (delays[carrier], fresh)
         case.plans[carrier] = ch.CarrierPlan(paths, rms=case.rng.uniform(2000, 3000),
                                              modulation="qpsk" if carrier % 2 else "qam16")
-        sets.append((carrier, slot_of(slot), delays[carrier], poly, slot))
+        if carrier >= 4 and carrier in case.carriers():
+            sets.append((carrier, slot_of(slot2), delays[carrier], fresh, slot2))
     case.build()
-    setup_words(case, 0, sets, 0x2200, 0xFF)
-    case.carriers_enabled = 0xFF
+    setup_words(case, 0, sets, 0x2200, case.all_enabled())
+    case.carriers_enabled = case.all_enabled()
 
     wrong = ch.Polynomial(slot2, 0x123456789ABCDEF, 0x3FFFFFFFFFFFF, 5, 1)
-    during = case.sample_line(symbol_start(slot, 0) + 900)
-    carrier, delay, fresh = changes[0]
-    send_sets(case, during, [(carrier, slot_of(slot2), delay, fresh, slot2)])
-    carrier, delay, fresh = changes[1]
-    send_sets(case, during, [(carrier, slot_of(slot2), 40, wrong, slot2),
-                             (carrier, slot_of(slot2), delay, fresh, slot2)])
-    later = case.sample_line(symbol_start(slot, 1) + 700)
-    carrier, delay, fresh = changes[2]
-    send_sets(case, later, [(carrier, slot_of(slot), delay, fresh, slot2),
-                            (3, slot_of(slot2 + ch.SAMPLES_PER_SUBFRAME), 17, wrong, slot2)])
-    case.send(later, pk.register_write(pk.CARRIER_ENABLE, 0))
-    case.send(case.sample_line(symbol_start(slot, 13) + 900), pk.register_write(pk.CARRIER_ENABLE, 0xFF))
+    during = case.sample_line(symbol_start(slot, 12) + 900)
+    later = case.sample_line(symbol_start(slot, 13) + 700)
+    swaps = [(during, [(0, slot_of(slot2), changes[0][0], changes[0][1], slot2)]),
+             (during, [(1, slot_of(slot2), 40, wrong, slot2),
+                       (1, slot_of(slot2), changes[1][0], changes[1][1], slot2)]),
+             (later, [(2, slot_of(slot), changes[2][0], changes[2][1], slot2),
+                      (3, slot_of(slot2 + ch.SAMPLES_PER_SUBFRAME), 17, wrong, slot2)])]
+    for line, batch in swaps:
+        assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + batch)
+        send_sets(case, line, batch)
     case.status(window_end(last))
     return case
 
 
-def twiddle():
-    case = Case("twiddle", 18)
+def twiddle(lanes):
+    case = Case("twiddle", 18, lanes)
     bfn, hfn = 0x6B1, 74
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
@@ -502,8 +524,8 @@ def twiddle():
     return case
 
 
-def rate_switch():
-    case = Case("rate_switch", 19)
+def rate_switch(lanes):
+    case = Case("rate_switch", 19, lanes)
     case.start_mode = 0
     case.ready = 0x7BDEF7BD
     case.skip = {pk.RATE_SWITCH, pk.PACKETS_SENT}
@@ -540,10 +562,10 @@ def rate_switch():
     def stretch_sets(number):
         slot = stretches[number][0]
         return [(c, slot_of(slot), delays[number][c], case.plans[c].paths[number].doppler, slot)
-                for c in range(len(delays[number]))]
+                for c in case.carriers(modes[number])]
 
-    setup_words(case, 0, stretch_sets(0), 0x3300, 0x0F, mode_b=0)
-    case.carriers_enabled = 0x0F
+    setup_words(case, 0, stretch_sets(0), 0x3300, case.all_enabled(0), mode_b=0)
+    case.carriers_enabled = case.all_enabled(0)
     for number in (1, 2):
         slot, last, stop = stretches[number - 1]
         request = case.line_after(case.sample_line(window_end(last)), 2.0)
@@ -551,7 +573,7 @@ def rate_switch():
         case.send(request, pk.status_request())
         settled = case.line_after(request, core.SWITCH_ALLOWANCE_US + 1.0)
         send_sets(case, settled, stretch_sets(number))
-        case.send(settled, pk.register_write(pk.CARRIER_ENABLE, 0xFF if modes[number] else 0x0F))
+        case.send(settled, pk.register_write(pk.CARRIER_ENABLE, case.all_enabled(modes[number])))
     case.status(window_end(stretches[-1][1]))
     return case
 
@@ -559,36 +581,46 @@ def rate_switch():
 RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri, poly_swap, twiddle]
 
 
-def build_case(run):
-    case = run()
+def build_case(run, lanes):
+    case = run(lanes)
     case.run()
     return case
 
 
+def compare(fresh, kept, runs):
+    different = []
+    for run in runs:
+        for name in ("params.hex", "cpri.hex", "cfg.hex", "expected.hex", "packets.hex"):
+            ours, theirs = fresh / run.__name__ / name, kept / run.__name__ / name
+            if not theirs.exists() or not filecmp.cmp(ours, theirs, shallow=False):
+                different.append("%s/%s" % (run.__name__, name))
+    return different
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
+    parser.add_argument("--lanes", type=int, choices=(2, 3, 4), required=True,
+                        help="LANES of the design under test")
+    parser.add_argument("--cases", type=Path, default=CASES, help="case folder to write or to check")
     parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
     parser.add_argument("--only", nargs="*", help="runs to write")
     args = parser.parse_args()
 
     runs = [r for r in RUNS if not args.only or r.__name__ in args.only]
-    target = Path(tempfile.mkdtemp(prefix="cases-")) if args.check else CASES
-    for run in runs:
-        case = build_case(run)
-        case.write(target / case.name)
-        print(case.summary())
-
-    if args.check:
-        different = []
+    with tempfile.TemporaryDirectory(prefix="cases-") as scratch:
+        target = Path(scratch) if args.check else args.cases
         for run in runs:
-            for name in ("params.hex", "cpri.hex", "cfg.hex", "expected.hex", "packets.hex"):
-                fresh, kept = target / run.__name__ / name, CASES / run.__name__ / name
-                if not kept.exists() or not filecmp.cmp(fresh, kept, shallow=False):
-                    different.append("%s/%s" % (run.__name__, name))
-        if different:
-            print("differ from the committed cases: " + ", ".join(different))
-            return 1
-        print("all cases match")
+            case = build_case(run, args.lanes)
+            case.write(target / case.name)
+            print(case.summary())
+
+        if args.check:
+            different = compare(target, args.cases, runs)
+            if different:
+                print("differ from the cases in %s for LANES = %d: %s" %
+                      (args.cases, args.lanes, ", ".join(different)))
+                return 1
+            print("all cases match for LANES = %d" % args.lanes)
     return 0
 
 
