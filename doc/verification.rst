@@ -15,7 +15,7 @@ value a line.
 
 ``params.hex``
   32-bit words: [0] CPRI lines, [1] configuration words, [2] expected words, [3] expected packets,
-  [4] starting mode (1 = B), [5] carriers enabled, [6] to [15] free for the case.
+  [4] starting mode (1 = B), [5] ``CARRIER_ENABLE`` at start-up, [6] to [15] free for the case.
 
 ``cpri.hex``
   One 40-bit line for each ``cpri_clk`` cycle from the start of the stream: bit 39 selects the
@@ -67,9 +67,37 @@ Cases
 -----
 
 We generate every case with ``tests/gen_cases.py`` from fixed seeds, so a rerun writes the same files
-byte for byte. ``python3 tests/gen_cases.py --check`` rebuilds them in a scratch folder and fails on
-any difference, and ``python3 tests/test_model.py`` checks the model's arithmetic against floating
-point. The cases assume ``LANES`` = 4.
+byte for byte. The generator has no default lane count and must be given the design's ``LANES``, as in
+``python3 tests/gen_cases.py --lanes 3``. With ``--check`` it rebuilds the cases for that count in a
+scratch folder and fails on any difference, so a check run with the wrong count fails as well.
+``--cases`` names another folder to write or to check, which is how cases for another lane count are
+kept out of ``tests/cases``. ``python3 tests/test_model.py`` checks the model's arithmetic against
+floating point. The committed cases are for ``LANES`` = 3.
+
+====================================== ============ ============
+``LANES``                              3            any
+====================================== ============ ============
+carriers in mode B                     0 to 5       0 to 2 x ``LANES`` - 1
+carriers in mode A                     0 to 2       0 to ``LANES`` - 1
+buffers (carrier c uses 2c and 2c + 1) 12           4 x ``LANES``
+``ID``                                 0x50550301   0x50550001 with ``LANES`` in bits 11:8
+====================================== ============ ============
+
+Lane count
+~~~~~~~~~~
+
+The CPRI IQ block keeps its 8 AxC containers in mode B and 4 in mode A whatever the lane count. The
+generator fills every container with traffic, including those above the last carrier (containers 6
+and 7 in mode B and 3 in mode A for ``LANES`` = 3). The receiver must ignore them, and the model
+produces no packet for them, so a bench run fails if the block lets them through.
+
+``CARRIER_ENABLE`` bits at or above 2 x ``LANES`` read 0 and enable nothing, so the model masks every
+value it predicts for the register, including word [5] of ``params.hex``. A polynomial set that names
+a carrier at or above 2 x ``LANES`` is a malformed header. It counts in ``MALFORMED`` and is discarded
+like any invalid header, and the parser goes on with the next word.
+
+The buffers are not seen at the ports. Each carrier keeps its own pair whatever the lane count, so
+the margins below hold for every count.
 
 Stimulus
 ~~~~~~~~
@@ -88,6 +116,20 @@ polynomial sets of the start-up configuration apply to it. The start-up configur
 twiddle table, then the sets, ``EAXC_BASE`` and ``CARRIER_ENABLE``. A run that starts in mode A puts a
 rate packet first and holds ``cpri_rx_lock`` low for the first 7,680 lines.
 
+Bench timing
+~~~~~~~~~~~~
+
+The bench holds ``rst_n`` low for 96 ``pll_clk`` cycles and ``cpri_rst_n`` low for 24 ``cpri_clk``
+cycles, both from time 0, with ``cpri_clk`` at the period of line 0. It then runs 8 more ``cpri_clk``
+cycles with ``cpri_rx_lock``, the K flags and the data low before it presents line 0. Each event
+starts at the rising ``cpri_clk`` edge that presents its line, and its delay counts from that edge.
+
+After the last line of ``cpri.hex`` the bench keeps ``cpri_clk`` running at the last line's period,
+drives ``cpri_rx_lock``, the K flags and the data low, and goes on counting lines for the gates of
+``cfg.hex``. The fall of ``cpri_rx_lock`` there is a lock loss and the final report counts it. The
+last status request of every run is gated 74 us after the end of the last window, so that every
+packet has left before it.
+
 Case parameters
 ~~~~~~~~~~~~~~~
 
@@ -96,7 +138,7 @@ The words of ``params.hex`` after the first five:
 ====== ===============================================================================
 word   content
 ====== ===============================================================================
-[5]    ``CARRIER_ENABLE`` of the start-up configuration
+[5]    ``CARRIER_ENABLE`` of the start-up configuration, as it reads back
 [6]    ``up_tready`` pattern, bit k for ``pll_clk`` cycle k mod 32, all ones when always ready
 [7]    bit 0: byte 6 (sequence number) of U-plane packets is compared
 [8]    registers compared in status reports, bit r for register r
@@ -121,23 +163,20 @@ Configuration words gated at or after the line of a kind 2 or 3 event are held b
 rises and are offered from the first ``pll_clk`` cycle after it. Such a gate is always exactly the
 event's line, so a stopped ``cpri_clk`` never holds it back.
 
-After the last line of ``cpri.hex`` the bench keeps ``cpri_clk`` running at the last line's period,
-drives ``cpri_rx_lock``, the K flags and the data low, and goes on counting lines for the gates of
-``cfg.hex``. The fall of ``cpri_rx_lock`` there is a lock loss and the final report counts it. The
-last status request of every run is gated 74 us after the end of the last window, so that every
-packet has left before it.
-
 Packets and reports
 ~~~~~~~~~~~~~~~~~~~
 
 A packet is required unless a reset or a rate switch falls between the end of its window and 72 us
-later. Such a packet may be cut or lost, but one that arrives complete must still match. A packet cut
-by ``rst_n`` (no ``up_tlast``) is ignored. Byte 6 is compared only in runs where no packet of a
-carrier can be lost ahead of a later one of the same carrier since the last ``rst_n``.
+later. Such a packet may be cut or lost, but one that arrives complete must still match. Only
+required packets are held to the 72 us latency limit. A packet cut by ``rst_n`` (no ``up_tlast``) is
+ignored. Byte 6 is compared only in runs where no packet of a carrier can be lost ahead of a later
+one of the same carrier since the last ``rst_n``.
 
-Every report is compared in bytes 0 to 7, its sequence number counting from 0 after ``rst_n``, and
-in the registers of word [8]. ``LANE_CYCLES_MAX`` is never compared with the model, but must be at
-most 50,000 in every report. The model predicts the registers from these rules:
+Status reports are matched to the expected ones in order of arrival. Every report is compared in
+bytes 0 to 7, byte 6 included, its sequence number counting from 0 after ``rst_n``, and in the
+registers of word [8]. ``LANE_CYCLES_MAX`` is never compared with the model, but must be at most
+50,000 in every report. ``FIGURE rate_switch_ns`` is the largest ``RATE_SWITCH`` over the reports of
+the run. The model predicts the registers from these rules:
 
 - ``CONFIG_PACKETS`` includes the status request that the report answers.
 - ``LINK`` is 0 in a final report, since the stream has ended.
@@ -152,44 +191,52 @@ checks that no symbol start, slot start, twiddle load or report lies inside thes
 What each run requires
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The table describes the cases for ``LANES`` = 3.
+
 ============== ==================================================================================
 run            content and requirement
 ============== ==================================================================================
-workload       Symbols 0 to 2 of one slot on eight carriers, every packet required.
-mode_a         Four carriers, symbols 0 to 2, aligned byte 0 in lane 2. During symbol 0 five
-               malformed words (a bad marker, a register write past 0x1F, a set for carrier 9,
+workload       Symbols 0 to 2 of one slot on all six carriers, every packet required.
+mode_a         Three carriers, symbols 0 to 2, aligned byte 0 in lane 2. During symbol 0 five
+               malformed words (a bad marker, a register write past 0x1F, a set for carrier 6,
                type 6, a status request of length 1), writes to ``ID`` and to 0x1E, and
-               ``CARRIER_ENABLE`` = 0x0B, so carrier 2 sends nothing for symbol 1. A two-word write
-               at 0x01 enables it again for symbol 2. ``MALFORMED`` = 5.
-loop           Eight carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, true delays off by
+               ``CARRIER_ENABLE`` = 0x03, so carrier 2 sends nothing for symbol 1. A two-word write
+               at 0x01 enables it again for symbol 2 with 0x47, and the report reads 0x07, since
+               bit 6 names no carrier. ``MALFORMED`` = 5.
+loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, true delays off by
                up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
                moving. Every packet is required.
-rate_switch    Symbols 0 and 1 of one slot in mode A, then in B with eight carriers, then in A.
-               ``cpri_rx_lock`` falls after each symbol 1, the rate packet follows 2 us after its
+rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
+               A. ``cpri_rx_lock`` falls after each symbol 1, the rate packet follows 2 us after its
                window and a status request right behind it. The new stream starts 72 us after the
-               old one ends, with fresh sets for its slot. Packets of symbol 1 are not required. ``PACKETS_SENT`` and
-               byte 6 are not compared.
-cpri_faults    Carriers 1, 3, 4 and 6, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
+               old one ends, with fresh sets for its slot. Packets of symbol 1 are not required.
+               ``PACKETS_SENT`` and byte 6 are not compared.
+cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
                after the window of symbol 1, and the receiver locks again at the next hyperframe.
                One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
                Lock is lost at that word and taken again at once on the K28.5 in it, so frames 0 to
                3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Every
                packet is required and ``LOCK_LOSSES`` = 3.
-reset_core     Symbols 11 and 12 on eight carriers without sets, symbol 13 disabled, then ``rst_n``
+reset_core     Symbols 11 and 12 on six carriers without sets, symbol 13 disabled, then ``rst_n``
                (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
                new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0
                and 1 are required. Symbol 11 is required, symbol 12 is not.
-reset_cpri     Four carriers, constant phase. ``cpri_rst_n`` (kind 1) in the tails of symbols 1,
-               4, 7 and 11 at delays of 0 to 3 cycles and at successive lines, then both resets
-               (kind 3) in the tail of symbol 0 of the next slot. Each reset loses lock until the
-               next K28.5. After the double reset the configuration comes again without sets, and
-               carriers 2 to 5 send symbols 2 and 3. ``LOCK_LOSSES``, ``SYMBOLS_DROPPED``,
-               ``CDC_OVERFLOW`` and byte 6 are not compared.
-poly_swap      Eight carriers, symbols 0 and 1 of two slots with symbols 2 to 13 disabled between.
-               During the first slot carrier 0 gets a set for the second slot, carrier 1 two sets
-               back to back of which the second counts, carrier 2 a set naming the first slot
+reset_cpri     Carriers 0 to 3, constant phase. ``cpri_rst_n`` (kind 1) falls in the tails of
+               symbols 0 to 5 at delays of 0 to 5 cycles and at successive lines, which covers the
+               six ``pll_clk`` cycles of a mode B ``cpri_clk`` cycle. Each reset loses lock until
+               the next K28.5 and with it the next symbol. Symbol 7 is whole and required, which
+               shows that the sets survive. Both resets (kind 3) follow in the tail of symbol 8,
+               the configuration comes again without sets, and carriers 2 to 5 send symbols 10 and
+               11. ``LOCK_LOSSES``, ``SYMBOLS_DROPPED``, ``CDC_OVERFLOW`` and byte 6 are not
+               compared.
+poly_swap      Six carriers. The stream locks three hyperframes before the second slot, so
+               symbols 12 and 13 of the first slot are the first whole ones, sent without a set at a
+               true delay of 8. During them carrier 0 gets a set for the second slot, carrier 1 two
+               sets back to back of which the second counts, carrier 2 a set naming the first slot
                (late, applied at the second, ``POLY_LATE`` = 1) and carrier 3 a set for the third
-               slot, which stays pending.
+               slot, which stays pending. Carriers 4 and 5 get sets for the second slot with the
+               start-up configuration. Every set has a nonzero third difference. Symbols 0 and 1 of
+               the second slot follow, and every packet is required.
 twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABLE`` falls during
                symbol 1 and a load 75 us after its window is accepted. This table swaps the cosine
                and sine of every entry, so the symbols after it, 4 and 5, show that it took
@@ -198,3 +245,25 @@ twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABL
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
 packets do not depend on exactly which samples were lost around the event, and the loop stays still.
+Because a set is made active only at the start of a slot, no carrier in ``poly_swap`` has an active
+set before the swap. The run shows which set is taken and when, but not the replacement of a running
+set.
+
+With ``LANES`` = 3 the generator writes these cases:
+
+============== ============ =================== ================== =======
+run            CPRI lines   stream length (us)  packets (required) reports
+============== ============ =================== ================== =======
+workload       69,504       282.8               18 (18)            1
+mode_a         42,433       345.3               8 (8)              1
+loop           104,513      425.3               30 (30)            1
+rate_switch    138,159      840.9               24 (15)            3
+cpri_faults    139,649      568.2               15 (15)            1
+reset_core     101,120      411.5               20 (14)            1
+reset_cpri     227,456      925.5               20 (12)            1
+poly_swap      84,737       344.8               24 (24)            1
+twiddle        122,113      496.9               16 (16)            1
+============== ============ =================== ================== =======
+
+The streams last 4.64 ms together. For ``LANES`` = 2 and 4 the streams have the same length, and the
+runs that use every carrier carry fewer or more packets.
