@@ -85,6 +85,7 @@ module uplane_framer #(
   wire         take_prb  = want_prb && offered[lane_sel];
 
   integer k;
+  integer sequence_index;
 
   always @(*) begin
     for (k = 0; k < LANES; k = k + 1) begin
@@ -157,7 +158,11 @@ module uplane_framer #(
           hold_count <= 6'd18;
           taken      <= 7'd0;
           state      <= UPLANE;
-          sequence_numbers[carrier*8 +: 8] <= carrier_sequence + 8'd1;
+          for (sequence_index = 0; sequence_index < 8; sequence_index = sequence_index + 1) begin
+            if (carrier == sequence_index[2:0]) begin
+              sequence_numbers[sequence_index*8 +: 8] <= carrier_sequence + 8'd1;
+            end
+          end
         end
 
         UPLANE: begin
