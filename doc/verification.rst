@@ -45,17 +45,18 @@ Runs
 ============== ================================================================================
 run            what it shows
 ============== ================================================================================
-workload       mode B, eight carriers, three symbols, fabric always ready; prints
+workload       mode B, all 2 x ``LANES`` carriers, three symbols, fabric always ready; prints
                ``FIGURE lane_symbol_cycles``, ``FIGURE window_latency_ns``
-mode_a         mode A, four carriers, fabric backpressure, configuration and malformed packets
+mode_a         mode A, ``LANES`` carriers, fabric backpressure, configuration and malformed packets
 loop           injected frequency and timing error, convergence, window start at both limits
 rate_switch    A to B and back under configuration and U-plane traffic with backpressure;
                prints ``FIGURE rate_switch_ns``
 cpri_faults    lock loss and K28.5 misalignment in mid-traffic
 reset_core     ``rst_n`` alone in mid-traffic at minimum length, with ``cpri_clk`` stopped, an
                access in the first cycle after release
-reset_cpri     ``cpri_rst_n`` alone in each cycle of a CDC pointer transfer, both resets together
-poly_swap      polynomial sets mid-stream, two back to back, a late set
+reset_cpri     ``cpri_rst_n`` alone at each of the six ``pll_clk`` phases of a ``cpri_clk``
+               cycle, both resets together
+poly_swap      polynomial sets mid-stream, two back to back, a late set, one left pending
 twiddle        a twiddle load refused during traffic and accepted after it
 ============== ================================================================================
 
