@@ -23,6 +23,30 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# HOLD BY HAND
+# The divider flop is a clock source, so the tree buffers its output, and repair leaves the data
+# paths that read it behind the clock buffers. A delay cell goes in front of the first logic gate
+# of each such path that still misses hold, which leaves the register's other paths alone.
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      if {[regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict set pins [get_full_name $pin] 1
+      break
+    }
+  }
+  if {![dict size $pins]} break
+  puts "Hold round $round: delay cells before [dict keys $pins]"
+  foreach pin [dict keys $pins] {
+    insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] -buffer_name hold_delay -net_name hold_delay
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 # RESULTS

@@ -45,6 +45,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 # BUFFER SRAMS
 # Two rows of eight, flush with the north and south core edges. Clock, address and control pins
 # face the middle band, and the two buffers of a carrier face each other across a pin channel.
+# Each macro may move by part of a track so that its M4 pins lie on tracks, or the router
+# finds no access to them.
 proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
@@ -90,7 +92,7 @@ foreach buffer $buffers {
     set y $south_y
     set orientation [expr {$east ? "R0" : "MY"}]
   }
-  place_macro -macro_name [$buffer getName] -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name [$buffer getName] -location [list $x $y] -orientation $orientation
   if {$east} {
     lappend channels [list [expr {$x - $pin_channel}] $x $north]
   }
@@ -109,7 +111,7 @@ set twiddle_x [snap [expr {$core_x0 + ($core_width - $twiddle_span) / 2}] $site_
 set twiddle_y [snap [expr {($band_y0 + $band_y1 - $twiddle_height) / 2}] $row_height]
 foreach twiddle $twiddles {
   set orientation [expr {$twiddle_x < $core_x0 + $core_width / 2 ? "R0" : "MY"}]
-  place_macro -macro_name [$twiddle getName] -location [list $twiddle_x $twiddle_y] -orientation $orientation -exact
+  place_macro -macro_name [$twiddle getName] -location [list $twiddle_x $twiddle_y] -orientation $orientation
   set twiddle_x [snap [expr {$twiddle_x + $twiddle_width + $twiddle_gap}] $site_width]
 }
 

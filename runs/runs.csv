@@ -5,3 +5,4 @@ R03,synthesis LANES=2,1_synth,-59 (estimate),,,,,,67175,88905
 R04,layout LANES=2,3_place,+15.6,+71.6,0,,,,70994,102194
 R05,layout LANES=2 first clock tree,4_cts,-12.9,-12.9,-16.5,-408.6 (SS) -254.1 (FF),,,71703,
 R06,floorplan check on a turned SRAM,3_place,,,,,,,,
+R07,layout LANES=2 clock tree without the divider on a chain,4_cts,+0.8,+3.3,0,-54.9 (SS) -71.5 (FF),,,71629,

@@ -70,6 +70,9 @@ proc macro_index {inst} {
   regexp {\[(\d+)\\?\][^\[]*$} [regsub {\.u_(sram|ram|twiddle).*$} [$inst getName] ""] -> index
   return $index
 }
+# A macro is flush when it lies within one M4 track of the core edge, since its pins must sit on
+# tracks.
+set track_slack [expr {round(0.048 * $dbu)}]
 set buffers {}
 set twiddles {}
 foreach inst [$block getInsts] {
@@ -91,7 +94,8 @@ for {set index 0} {$index < 16} {incr index} {
   set north [expr {$index < 8}]
   set east [expr {$index % 2}]
   set wanted [expr {$north ? ($east ? "MX" : "R180") : ($east ? "R0" : "MY")}]
-  set flush [expr {$north ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+  set flush [expr {$north ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
+  set flush [expr {$flush >= 0 && $flush < $track_slack}]
   if {[$inst getOrient] ne $wanted || !$flush} {
     lappend wrong "$index [$inst getOrient]"
   }
