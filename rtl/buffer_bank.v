@@ -1,44 +1,47 @@
-// Sixteen symbol buffers with their ownership table, the write port and the lane read selects.
+// Symbol buffers, two a carrier, with their ownership table, the write port and the lane read selects.
 module buffer_bank #(
-  parameter LANES = 4
+  parameter LANES = 4,
+  parameter BUFFER_BITS = (LANES > 2) ? 4 : 3
 ) (
-  input  wire                 clk,
-  input  wire                 rst,
-  input  wire                 restart,
-  input  wire                 wr_valid,
-  input  wire [2:0]           wr_carrier,
-  input  wire [10:0]          wr_addr,
-  input  wire [35:0]          wr_data,
-  input  wire                 wr_pair,
-  input  wire                 wr_start,
-  input  wire                 wr_end,
-  input  wire [29:0]          wr_meta,
-  input  wire                 wr_abort,
-  input  wire                 abandon_all,
-  output reg                  park_valid,
-  output reg                  park_ok,
-  output reg  [35:0]          park_data,
-  output reg                  ready_valid,
-  output reg  [3:0]           ready_buffer,
-  input  wire                 grant_valid,
-  input  wire [1:0]           grant_lane,
-  input  wire [3:0]           grant_buffer,
-  input  wire [LANES-1:0]     lane_release,
-  output reg  [LANES-1:0]     lane_start,
-  output reg  [LANES*33-1:0]  lane_info,
-  input  wire [LANES-1:0]     lane_mem_ce,
-  input  wire [LANES-1:0]     lane_mem_we,
-  input  wire [LANES*11-1:0]  lane_mem_addr,
-  input  wire [LANES*36-1:0]  lane_mem_wdata,
-  output wire [LANES*36-1:0]  lane_mem_rdata,
-  output reg  [15:0]          symbols_dropped,
-  output reg                  buffers_idle
+  input  wire                   clk,
+  input  wire                   rst,
+  input  wire                   restart,
+  input  wire                   wr_valid,
+  input  wire [2:0]             wr_carrier,
+  input  wire [10:0]            wr_addr,
+  input  wire [35:0]            wr_data,
+  input  wire                   wr_pair,
+  input  wire                   wr_start,
+  input  wire                   wr_end,
+  input  wire [29:0]            wr_meta,
+  input  wire                   wr_abort,
+  input  wire                   abandon_all,
+  output reg                    park_valid,
+  output reg                    park_ok,
+  output reg  [35:0]            park_data,
+  output reg                    ready_valid,
+  output reg  [BUFFER_BITS-1:0] ready_buffer,
+  input  wire                   grant_valid,
+  input  wire [1:0]             grant_lane,
+  input  wire [BUFFER_BITS-1:0] grant_buffer,
+  input  wire [LANES-1:0]       lane_release,
+  output reg  [LANES-1:0]       lane_start,
+  output reg  [LANES*33-1:0]    lane_info,
+  input  wire [LANES-1:0]       lane_mem_ce,
+  input  wire [LANES-1:0]       lane_mem_we,
+  input  wire [LANES*11-1:0]    lane_mem_addr,
+  input  wire [LANES*36-1:0]    lane_mem_wdata,
+  output wire [LANES*36-1:0]    lane_mem_rdata,
+  output reg  [15:0]            symbols_dropped,
+  output reg                    buffers_idle
 );
 
   localparam FREE    = 2'd0;
   localparam FILLING = 2'd1;
   localparam READY   = 2'd2;
   localparam OWNED   = 2'd3;
+
+  localparam BUFFERS = 4 * LANES;
 
   // LANE PORTS, WIDENED TO FOUR
   wire [3:0]   release_wide;
@@ -67,16 +70,17 @@ module buffer_bank #(
   endgenerate
 
   // OWNERSHIP TABLE
-  reg [1:0]  state [0:15];
-  reg [1:0]  owner [0:15];
-  reg [29:0] meta  [0:15];
-  reg [3:0]  lane_buffer [0:LANES-1];
+  reg [1:0]  state [0:BUFFERS-1];
+  reg [1:0]  owner [0:BUFFERS-1];
+  reg [29:0] meta  [0:BUFFERS-1];
+  reg [BUFFER_BITS-1:0] lane_buffer [0:LANES-1];
   integer    b;
   integer    k;
 
   // WRITE DECODE
-  wire [3:0] lower = {wr_carrier, 1'b0};
-  wire [3:0] upper = {wr_carrier, 1'b1};
+  wire [BUFFER_BITS-2:0] carrier = wr_carrier[BUFFER_BITS-2:0];
+  wire [BUFFER_BITS-1:0] lower = {carrier, 1'b0};
+  wire [BUFFER_BITS-1:0] upper = {carrier, 1'b1};
   wire       lower_open = (state[lower] == FREE) | (state[lower] == FILLING);
   wire       upper_open = (state[upper] == FREE) | (state[upper] == FILLING);
   wire       lower_filling = state[lower] == FILLING;
@@ -85,19 +89,19 @@ module buffer_bank #(
   wire       found = wr_start ? (lower_open | upper_open) : (lower_filling | upper_filling);
   wire       target_valid = accept & found;
   wire       target_lower = wr_start ? lower_open : lower_filling;
-  wire [3:0] target = target_lower ? lower : upper;
+  wire [BUFFER_BITS-1:0] target = target_lower ? lower : upper;
   wire       dropped = accept & wr_start & ~found;
 
   always @(posedge clk) begin
     if (rst) begin
-      for (b = 0; b < 16; b = b + 1) begin
+      for (b = 0; b < BUFFERS; b = b + 1) begin
         state[b] <= FREE;
         owner[b] <= 2'd0;
         meta[b] <= 30'd0;
       end
     end else begin
-      for (b = 0; b < 16; b = b + 1) begin
-        if (grant_valid & (grant_buffer == b[3:0])) begin
+      for (b = 0; b < BUFFERS; b = b + 1) begin
+        if (grant_valid & (grant_buffer == b[BUFFER_BITS-1:0])) begin
           state[b] <= OWNED;
           owner[b] <= grant_lane;
         end else if (state[b] == OWNED) begin
@@ -109,7 +113,7 @@ module buffer_bank #(
         end else if (abandon_all & (state[b] == FILLING)) begin
           state[b] <= FREE;
         end else if (accept & (wr_carrier == b[3:1])) begin
-          if (target_valid & (target == b[3:0])) begin
+          if (target_valid & (target == b[BUFFER_BITS-1:0])) begin
             if (wr_start) begin
               state[b] <= FILLING;
               meta[b] <= wr_meta;
@@ -131,7 +135,7 @@ module buffer_bank #(
 
   always @(*) begin
     all_free = 1'b1;
-    for (b = 0; b < 16; b = b + 1) begin
+    for (b = 0; b < BUFFERS; b = b + 1) begin
       if (state[b] != FREE) begin
         all_free = 1'b0;
       end
@@ -141,7 +145,7 @@ module buffer_bank #(
   always @(posedge clk) begin
     if (rst) begin
       ready_valid <= 1'b0;
-      ready_buffer <= 4'd0;
+      ready_buffer <= {BUFFER_BITS{1'b0}};
       symbols_dropped <= 16'd0;
       buffers_idle <= 1'b1;
     end else begin
@@ -155,19 +159,21 @@ module buffer_bank #(
   end
 
   // LANE GRANTS
+  wire [2:0] grant_carrier = {{(4 - BUFFER_BITS){1'b0}}, grant_buffer[BUFFER_BITS-1:1]};
+
   always @(posedge clk) begin
     if (rst) begin
       lane_start <= {LANES{1'b0}};
       lane_info <= {LANES*33{1'b0}};
       for (k = 0; k < LANES; k = k + 1) begin
-        lane_buffer[k] <= 4'd0;
+        lane_buffer[k] <= {BUFFER_BITS{1'b0}};
       end
     end else begin
       lane_start <= {LANES{1'b0}};
       for (k = 0; k < LANES; k = k + 1) begin
         if (grant_valid & (grant_lane == k[1:0])) begin
           lane_start[k] <= 1'b1;
-          lane_info[k*33 +: 33] <= {grant_buffer[3:1], meta[grant_buffer]};
+          lane_info[k*33 +: 33] <= {grant_carrier, meta[grant_buffer]};
           lane_buffer[k] <= grant_buffer;
         end
       end
@@ -177,24 +183,24 @@ module buffer_bank #(
   // PAIR READS
   // The tail sample is written one cycle after the parked word is read, from these registers.
   reg        pending_valid;
-  reg [3:0]  pending_buffer;
+  reg [BUFFER_BITS-1:0] pending_buffer;
   reg [10:0] pending_addr;
   reg [35:0] pending_data;
   reg [1:0]  pair_valid;
   reg [1:0]  pair_ok;
-  reg [3:0]  pair_buffer_1;
-  reg [3:0]  pair_buffer_2;
+  reg [BUFFER_BITS-1:0] pair_buffer_1;
+  reg [BUFFER_BITS-1:0] pair_buffer_2;
 
   always @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
-      pending_buffer <= 4'd0;
+      pending_buffer <= {BUFFER_BITS{1'b0}};
       pending_addr <= 11'd0;
       pending_data <= 36'd0;
       pair_valid <= 2'd0;
       pair_ok <= 2'd0;
-      pair_buffer_1 <= 4'd0;
-      pair_buffer_2 <= 4'd0;
+      pair_buffer_1 <= {BUFFER_BITS{1'b0}};
+      pair_buffer_2 <= {BUFFER_BITS{1'b0}};
     end else begin
       pending_valid <= target_valid & wr_pair;
       pending_buffer <= target;
@@ -208,11 +214,11 @@ module buffer_bank #(
   end
 
   // BUFFERS
-  wire [38:0] ram_rdata [0:15];
+  wire [38:0] ram_rdata [0:BUFFERS-1];
 
   genvar i;
   generate
-    for (i = 0; i < 16; i = i + 1) begin : u_buf
+    for (i = 0; i < BUFFERS; i = i + 1) begin : u_buf
       reg        front_ce;
       reg        front_we;
       reg [10:0] front_addr;

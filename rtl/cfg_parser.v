@@ -1,5 +1,7 @@
 // Configuration packet parser: header checks, register writes, polynomial sets, twiddle loads and rate changes.
-module cfg_parser (
+module cfg_parser #(
+  parameter LANES = 4
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire [31:0]  word,
@@ -41,6 +43,8 @@ module cfg_parser (
   localparam RATE_DATA = 3'd6;
   localparam RATE_WAIT = 3'd7;
 
+  localparam CARRIERS = 2 * LANES;
+
   reg [2:0] state;
   reg [2:0] state_next;
   reg [8:0] count;          // payload words taken
@@ -59,7 +63,7 @@ module cfg_parser (
 
   wire reg_ok    = header_type == 4'd1 && header_param[7:5] == 3'd0 && header_length != 12'd0 &&
                    header_length <= 12'd16 && reg_end <= 6'd32;
-  wire poly_ok   = header_type == 4'd2 && header_param[7:3] == 5'd0 && header_length == 12'd13;
+  wire poly_ok   = header_type == 4'd2 && header_param < CARRIERS[7:0] && header_length == 12'd13;
   wire tw_ok     = header_type == 4'd3 && param_zero && header_length == 12'd256;
   wire rate_ok   = header_type == 4'd4 && param_zero && header_length == 12'd1;
   wire status_ok = header_type == 4'd5 && param_zero && header_length == 12'd0;

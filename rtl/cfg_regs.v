@@ -25,15 +25,17 @@ module cfg_regs #(
   input  wire          packet_valid,
   output wire          tw_busy,
   output wire          rate_busy,
-  output reg  [7:0]    carrier_enable,
+  output wire [7:0]    carrier_enable,
   output reg  [15:0]   eaxc_base,
-  output reg  [7:0]    pend_valid,
-  output reg  [7:0]    pend_gen,
-  output reg  [95:0]   pend_slot,
-  output reg  [63:0]   pend_delay,
-  output reg  [2559:0] pend_coef,
-  input  wire [7:0]    take_toggle,
+  output wire [7:0]    pend_valid,
+  output wire [7:0]    pend_gen,
+  output wire [95:0]   pend_slot,
+  output wire [63:0]   pend_delay,
+  output wire [2559:0] pend_coef,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [7:0]    take_toggle,     // bits of absent carriers are 0
   input  wire [7:0]    take_gen,
+  /* verilator lint_on UNUSEDSIGNAL */
   output reg           tw_req,
   output reg  [7:0]    tw_addr,
   output reg  [31:0]   tw_data,
@@ -56,17 +58,19 @@ module cfg_regs #(
 );
 
   localparam [31:0] ID_VALUE = 32'h50550001 | (LANES << 8);
-
-  integer c;
+  localparam CARRIERS = 2 * LANES;
 
   // WRITABLE REGISTERS
+  // Enable bits of absent carriers are dropped on write and read back as 0.
+  reg [CARRIERS-1:0] enable_bits;
+
   always @(posedge clk) begin
     if (rst) begin
-      carrier_enable <= 8'd0;
-      eaxc_base      <= 16'd0;
+      enable_bits <= {CARRIERS{1'b0}};
+      eaxc_base   <= 16'd0;
     end else if (reg_write) begin
       if (reg_address == 5'h01) begin
-        carrier_enable <= reg_data[7:0];
+        enable_bits <= reg_data[CARRIERS-1:0];
       end
       if (reg_address == 5'h02) begin
         eaxc_base <= reg_data[15:0];
@@ -77,31 +81,55 @@ module cfg_regs #(
   // PENDING POLYNOMIAL SETS
   // A take clears a set only when the core read its current generation, and a set written in the
   // same cycle wins over the take.
-  reg [7:0] take_seen;
+  genvar c;
+  generate
+    for (c = 0; c < 8; c = c + 1) begin : g_set
+      if (c < CARRIERS) begin : present
+        reg         take_seen;
+        reg         valid;
+        reg         generation;
+        reg [11:0]  slot;
+        reg [7:0]   delay;
+        reg [319:0] coef;
 
-  always @(posedge clk) begin
-    if (rst) begin
-      take_seen  <= 8'd0;
-      pend_valid <= 8'd0;
-      pend_gen   <= 8'd0;
-      pend_slot  <= 96'd0;
-      pend_delay <= 64'd0;
-      pend_coef  <= 2560'd0;
-    end else begin
-      take_seen <= take_toggle;
-      for (c = 0; c < 8; c = c + 1) begin
-        if (poly_write && poly_carrier == c[2:0]) begin
-          pend_valid[c]            <= 1'b1;
-          pend_gen[c]              <= ~pend_gen[c];
-          pend_slot[12*c +: 12]    <= poly_slot;
-          pend_delay[8*c +: 8]     <= poly_delay;
-          pend_coef[320*c +: 320]  <= poly_coef;
-        end else if (take_toggle[c] != take_seen[c] && take_gen[c] == pend_gen[c]) begin
-          pend_valid[c] <= 1'b0;
+        always @(posedge clk) begin
+          if (rst) begin
+            take_seen  <= 1'b0;
+            valid      <= 1'b0;
+            generation <= 1'b0;
+            slot       <= 12'd0;
+            delay      <= 8'd0;
+            coef       <= 320'd0;
+          end else begin
+            take_seen <= take_toggle[c];
+            if (poly_write && poly_carrier == c) begin
+              valid      <= 1'b1;
+              generation <= ~generation;
+              slot       <= poly_slot;
+              delay      <= poly_delay;
+              coef       <= poly_coef;
+            end else if (take_toggle[c] != take_seen && take_gen[c] == generation) begin
+              valid <= 1'b0;
+            end
+          end
         end
+
+        assign carrier_enable[c]       = enable_bits[c];
+        assign pend_valid[c]           = valid;
+        assign pend_gen[c]             = generation;
+        assign pend_slot[12*c +: 12]   = slot;
+        assign pend_delay[8*c +: 8]    = delay;
+        assign pend_coef[320*c +: 320] = coef;
+      end else begin : absent
+        assign carrier_enable[c]       = 1'b0;
+        assign pend_valid[c]           = 1'b0;
+        assign pend_gen[c]             = 1'b0;
+        assign pend_slot[12*c +: 12]   = 12'd0;
+        assign pend_delay[8*c +: 8]    = 8'd0;
+        assign pend_coef[320*c +: 320] = 320'd0;
       end
     end
-  end
+  endgenerate
 
   // TWIDDLE WRITES
   assign tw_busy = tw_req ^ tw_ack;

@@ -1,5 +1,7 @@
 // CPRI receiver that aligns the bytes, holds hyperframe lock and tags every IQ sample.
-module cpri_rx (
+module cpri_rx #(
+  parameter LANES = 4
+) (
   input  wire        clk,
   input  wire        rst,
   input  wire        mode_b,
@@ -26,6 +28,12 @@ module cpri_rx (
 
   wire [5:0] last_word = mode_b_sync ? 6'd63 : 6'd31;
   wire [5:0] control_words = mode_b_sync ? 6'd4 : 6'd2;
+
+  // Containers above the last carrier are read and dropped.
+  localparam MODE_B_CARRIERS = 2 * LANES;
+  localparam MODE_A_CARRIERS = LANES;
+
+  wire [3:0] carriers = mode_b_sync ? MODE_B_CARRIERS[3:0] : MODE_A_CARRIERS[3:0];
 
   // INPUT REGISTERS
   reg  [31:0] next_data;
@@ -341,7 +349,7 @@ module cpri_rx (
       pick_subframe <= 4'd0;
       pick_symbol   <= 4'd0;
     end else begin
-      pick_valid    <= out_active;
+      pick_valid    <= out_active & ({1'b0, out_sample[5:3]} < carriers);
       pick_sample   <= out_sample;
       pick_start    <= (tag_position == 9'd0) & (out_sample[2:0] == 3'd0);
       pick_bfn      <= tag_bfn;

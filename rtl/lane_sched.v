@@ -1,37 +1,40 @@
 // Lane scheduler: grants ready buffers to free lanes, gates lane clocks and broadcasts twiddle writes.
 module lane_sched #(
-  parameter LANES = 4
+  parameter LANES = 4,
+  parameter BUFFER_BITS = (LANES > 2) ? 4 : 3
 ) (
-  input  wire             clk,
-  input  wire             rst,
-  input  wire             restart,
-  input  wire             ready_valid,
-  input  wire [3:0]       ready_buffer,
-  output reg              grant_valid,
-  output reg  [1:0]       grant_lane,
-  output reg  [3:0]       grant_buffer,
-  input  wire [LANES-1:0] lane_done,
-  output reg  [LANES-1:0] lane_release,
-  output wire [LANES-1:0] lane_clock_enable,
-  output reg  [15:0]      lane_cycles_max,
-  input  wire             twiddle_active,
-  input  wire             tw_req,
-  input  wire [7:0]       tw_addr,
-  input  wire [31:0]      tw_data,
-  output reg              tw_ack,
-  output reg              tw_write,
-  output reg  [7:0]       tw_write_addr,
-  output reg  [31:0]      tw_write_data
+  input  wire                   clk,
+  input  wire                   rst,
+  input  wire                   restart,
+  input  wire                   ready_valid,
+  input  wire [BUFFER_BITS-1:0] ready_buffer,
+  output reg                    grant_valid,
+  output reg  [1:0]             grant_lane,
+  output reg  [BUFFER_BITS-1:0] grant_buffer,
+  input  wire [LANES-1:0]       lane_done,
+  output reg  [LANES-1:0]       lane_release,
+  output wire [LANES-1:0]       lane_clock_enable,
+  output reg  [15:0]            lane_cycles_max,
+  input  wire                   twiddle_active,
+  input  wire                   tw_req,
+  input  wire [7:0]             tw_addr,
+  input  wire [31:0]            tw_data,
+  output reg                    tw_ack,
+  output reg                    tw_write,
+  output reg  [7:0]             tw_write_addr,
+  output reg  [31:0]            tw_write_data
 );
 
   localparam SPACING = 11'd1300;
 
   // READY QUEUE
   wire       head_valid;
-  wire [3:0] head_buffer;
+  wire [BUFFER_BITS-1:0] head_buffer;
   wire       grant;
 
-  ready_queue u_queue (
+  ready_queue #(
+    .LANES (LANES)
+  ) u_queue (
     .clk         (clk),
     .rst         (rst),
     .flush       (restart),
@@ -66,7 +69,7 @@ module lane_sched #(
     if (rst) begin
       grant_valid <= 1'b0;
       grant_lane <= 2'd0;
-      grant_buffer <= 4'd0;
+      grant_buffer <= {BUFFER_BITS{1'b0}};
       busy <= {LANES{1'b0}};
       lane_release <= {LANES{1'b0}};
       since_grant <= SPACING;

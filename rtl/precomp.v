@@ -1,5 +1,7 @@
 // Doppler precompensation of every carrier and the writes of its symbols to the buffer bank.
-module precomp (
+module precomp #(
+  parameter LANES = 4
+) (
   input  wire          clk,
   input  wire          rst,
   input  wire          restart,
@@ -33,6 +35,9 @@ module precomp (
   // Cycles from the state read to the write port
   localparam ROTATE_LATENCY = 18;
   localparam WRITE_DELAY = ROTATE_LATENCY + 1;
+
+  localparam CARRIERS = 2 * LANES;
+  localparam CARRIER_BITS = (CARRIERS > 4) ? 3 : 2;
 
   // INTAKE
   reg        flushing;
@@ -103,7 +108,7 @@ module precomp (
     end
   end
 
-  // SLOT DISTANCE
+  // SLOT DISTANCE AND PENDING SET
   reg         slot_valid;
   reg   [2:0] slot_carrier;
   reg  [14:0] slot_i;
@@ -114,9 +119,31 @@ module precomp (
   reg   [5:0] slot_slot;
   reg   [3:0] slot_symbol;
   reg  [12:0] slot_distance;   // current slot minus the pending set's, -4095 to 2559
+  reg         set_valid;
+  reg         set_gen;
+  reg   [7:0] set_delay;
+  reg [319:0] set_coef;
 
   wire [12:0] current_slot = {2'b00, entry_frame, 3'b000} + {4'b0000, entry_frame, 1'b0} + {9'd0, entry_subframe};
   wire [11:0] named_slot = pend_slot[entry_carrier * 12 +: 12];
+  wire        slot_begins = entry_valid & entry_start & (entry_symbol == 4'd0);
+
+  // The pending set is copied whole in the cycle its slot is read, because the configuration
+  // side may replace it at any time. The copy holds until the next entry, at least four cycles
+  // later, so the coefficient read one stage on still sees it.
+  always @(posedge clk) begin
+    if (rst) begin
+      set_valid <= 1'b0;
+      set_gen   <= 1'b0;
+      set_delay <= 8'd0;
+      set_coef  <= 320'd0;
+    end else if (slot_begins) begin
+      set_valid <= pend_valid[entry_carrier];
+      set_gen   <= pend_gen[entry_carrier];
+      set_delay <= pend_delay[entry_carrier * 8 +: 8];
+      set_coef  <= pend_coef[entry_carrier * 320 +: 320];
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -145,7 +172,7 @@ module precomp (
   end
 
   // ACTIVATION AND WINDOW CHOICE
-  reg  [7:0] delay_state [0:7];
+  reg  [7:0] delay_state [0:CARRIERS - 1];
 
   reg         pick_valid;
   reg   [2:0] pick_carrier;
@@ -168,11 +195,12 @@ module precomp (
                  ((distance >= -13'sd2560) & (distance < -13'sd1280)) |
                  (distance < -13'sd3840);
   wire on_time = (distance == 13'sd0) | (distance == -13'sd2560);
-  wire activate = slot_start & (slot_symbol == 4'd0) & pend_valid[slot_carrier] & in_time;
+  wire activate = slot_start & (slot_symbol == 4'd0) & set_valid & in_time;
 
+  wire [CARRIER_BITS - 1:0] slot_index = slot_carrier[CARRIER_BITS - 1:0];
   wire signed [7:0] loop_t = loop_timing[slot_carrier * 8 +: 8];
-  wire [7:0] kept_delay = delay_state[slot_carrier];
-  wire [7:0] loaded_delay = pend_delay[slot_carrier * 8 +: 8];
+  wire [7:0] kept_delay = delay_state[slot_index];
+  wire [7:0] loaded_delay = set_delay;
 
   // Window start w = clamp(D + T, 8, 64) + 64
   function [7:0] window_start;
@@ -225,21 +253,22 @@ module precomp (
   end
 
   // CARRIER STATE READ
-  reg  [79:0] phase_state [0:7];
-  reg  [79:0] first_state [0:7];
-  reg  [79:0] second_state [0:7];
-  reg  [79:0] third_state [0:7];
-  reg  [31:0] theta_state [0:7];
-  reg  [31:0] fcorr_state [0:7];
+  reg  [79:0] phase_state [0:CARRIERS - 1];
+  reg  [79:0] first_state [0:CARRIERS - 1];
+  reg  [79:0] second_state [0:CARRIERS - 1];
+  reg  [79:0] third_state [0:CARRIERS - 1];
+  reg  [31:0] theta_state [0:CARRIERS - 1];
+  reg  [31:0] fcorr_state [0:CARRIERS - 1];
 
+  wire [CARRIER_BITS - 1:0] pick_index = pick_carrier[CARRIER_BITS - 1:0];
   wire         read_valid = pick_valid & ~flushing;
-  wire [319:0] loaded_coef = pend_coef[pick_carrier * 320 +: 320];
-  wire [79:0]  phase_old = pick_activate ? loaded_coef[79:0] : phase_state[pick_carrier];
-  wire [79:0]  first_old = pick_activate ? loaded_coef[159:80] : first_state[pick_carrier];
-  wire [79:0]  second_old = pick_activate ? loaded_coef[239:160] : second_state[pick_carrier];
-  wire [79:0]  third_old = pick_activate ? loaded_coef[319:240] : third_state[pick_carrier];
-  wire [31:0]  theta_old = theta_state[pick_carrier];
-  wire [31:0]  fcorr_used = pick_start ? pick_fcorr : fcorr_state[pick_carrier];
+  wire [319:0] loaded_coef = set_coef;
+  wire [79:0]  phase_old = pick_activate ? loaded_coef[79:0] : phase_state[pick_index];
+  wire [79:0]  first_old = pick_activate ? loaded_coef[159:80] : first_state[pick_index];
+  wire [79:0]  second_old = pick_activate ? loaded_coef[239:160] : second_state[pick_index];
+  wire [79:0]  third_old = pick_activate ? loaded_coef[319:240] : third_state[pick_index];
+  wire [31:0]  theta_old = theta_state[pick_index];
+  wire [31:0]  fcorr_used = pick_start ? pick_fcorr : fcorr_state[pick_index];
 
   // Sums in 20-bit chunks with their carries out, which ripple in the next stage
   reg  [83:0] phase_partial;
@@ -303,7 +332,7 @@ module precomp (
   integer carrier;
   always @(posedge clk) begin
     if (rst) begin
-      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+      for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
         phase_state[carrier]  <= 80'd0;
         first_state[carrier]  <= 80'd0;
         second_state[carrier] <= 80'd0;
@@ -313,71 +342,97 @@ module precomp (
         delay_state[carrier]  <= 8'd0;
       end
     end else begin
-      if (update_valid) begin
-        phase_state[update_carrier]  <= resolve(phase_partial);
-        first_state[update_carrier]  <= resolve(first_partial);
-        second_state[update_carrier] <= resolve(second_partial);
-        theta_state[update_carrier]  <= theta_new;
+      for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
+        if (update_valid & (update_carrier == carrier[2:0])) begin
+          phase_state[carrier]  <= resolve(phase_partial);
+          first_state[carrier]  <= resolve(first_partial);
+          second_state[carrier] <= resolve(second_partial);
+          theta_state[carrier]  <= theta_new;
+        end
+        if (read_valid & pick_activate & (pick_carrier == carrier[2:0])) begin
+          third_state[carrier] <= loaded_coef[319:240];
+          delay_state[carrier] <= set_delay;
+        end
+        if (read_valid & pick_start & (pick_carrier == carrier[2:0]))
+          fcorr_state[carrier] <= pick_fcorr;
       end
-      if (read_valid & pick_activate) begin
-        third_state[pick_carrier] <= loaded_coef[319:240];
-        delay_state[pick_carrier] <= pend_delay[pick_carrier * 8 +: 8];
-      end
-      if (read_valid & pick_start)
-        fcorr_state[pick_carrier] <= pick_fcorr;
     end
   end
 
   // POLYNOMIAL SET HANDSHAKE
+  // The generation returned is the one copied with the set, so a set written after the copy
+  // stays pending.
+  reg [CARRIERS - 1:0] take_flip;
+  reg [CARRIERS - 1:0] take_read;
+
   always @(posedge clk) begin
     if (rst) begin
-      take_toggle     <= 8'd0;
-      take_gen        <= 8'd0;
+      take_flip       <= {CARRIERS{1'b0}};
+      take_read       <= {CARRIERS{1'b0}};
       poly_late_count <= 16'd0;
     end else if (read_valid & pick_activate) begin
-      take_toggle[pick_carrier] <= ~take_toggle[pick_carrier];
-      take_gen[pick_carrier]    <= pend_gen[pick_carrier];
+      for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
+        if (pick_carrier == carrier[2:0]) begin
+          take_flip[carrier] <= ~take_flip[carrier];
+          take_read[carrier] <= set_gen;
+        end
+      end
       if (pick_late & (poly_late_count != 16'hFFFF))
         poly_late_count <= poly_late_count + 16'd1;
     end
   end
 
+  integer bit_index;
+  always @(*) begin
+    take_toggle = 8'd0;
+    take_gen    = 8'd0;
+    for (bit_index = 0; bit_index < CARRIERS; bit_index = bit_index + 1) begin
+      take_toggle[bit_index] = take_flip[bit_index];
+      take_gen[bit_index]    = take_read[bit_index];
+    end
+  end
+
   // SYMBOL POSITIONS
-  reg   [7:0] filling;                  // a symbol is being written
-  reg  [11:0] position [0:7];           // position of the last sample written
-  reg   [6:0] last_pair [0:7];          // w - 1
+  reg  [CARRIERS - 1:0] filling;        // a symbol is being written
+  reg  [11:0] position [0:CARRIERS - 1];  // position of the last sample written
+  reg   [6:0] last_pair [0:CARRIERS - 1]; // w - 1
   reg  [29:0] start_meta;
 
-  wire [11:0] next_position = position[pick_carrier] + 12'd1;
+  wire [11:0] next_position = position[pick_index] + 12'd1;
   wire [7:0]  window_new = pick_activate ? pick_window_loaded : pick_window_kept;
   wire        enabled = carrier_enable[pick_carrier];
-  wire        continuing = read_valid & ~pick_start & filling[pick_carrier];
+  wire        pick_filling = filling[pick_index];
+  wire        continuing = read_valid & ~pick_start & pick_filling;
 
   wire        write_now = (read_valid & pick_start & enabled) | continuing;
-  wire        abort_now = read_valid & pick_start & ~enabled & filling[pick_carrier];
+  wire        abort_now = read_valid & pick_start & ~enabled & pick_filling;
   wire        write_pair = ~pick_start & next_position[11];
-  wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair[pick_carrier]});
+  wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair[pick_index]});
   wire [10:0] write_addr = pick_start ? 11'd0 : next_position[10:0];
 
   always @(posedge clk) begin
     if (rst) begin
-      filling    <= 8'd0;
+      filling    <= {CARRIERS{1'b0}};
       start_meta <= 30'd0;
-      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
+      for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
         position[carrier]   <= 12'd0;
         last_pair[carrier]  <= 7'd0;
       end
     end else if (flushing) begin
-      filling <= 8'd0;
+      filling <= {CARRIERS{1'b0}};
     end else if (read_valid) begin
-      if (pick_start) begin
-        filling[pick_carrier]    <= enabled;
-        position[pick_carrier]   <= 12'd0;
-        last_pair[pick_carrier]  <= window_new[6:0] - 7'd1;
-      end else if (filling[pick_carrier]) begin
-        position[pick_carrier] <= next_position;
-        if (write_end)
-          filling[pick_carrier] <= 1'b0;
+      for (carrier = 0; carrier < CARRIERS; carrier = carrier + 1) begin
+        if (pick_carrier == carrier[2:0]) begin
+          if (pick_start) begin
+            filling[carrier]   <= enabled;
+            position[carrier]  <= 12'd0;
+            last_pair[carrier] <= window_new[6:0] - 7'd1;
+          end else if (filling[carrier]) begin
+            position[carrier] <= next_position;
+            if (write_end)
+              filling[carrier] <= 1'b0;
+          end
+        end
       end
       // One meta register is enough, because starts of two carriers are eight samples
       // (at least 32 cycles) apart and the write delay is shorter.

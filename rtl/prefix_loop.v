@@ -1,5 +1,7 @@
 // Cyclic prefix correlation of every carrier and the loop update of its timing and frequency corrections.
-module prefix_loop (
+module prefix_loop #(
+  parameter LANES = 4
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         wr_valid,
@@ -27,16 +29,21 @@ module prefix_loop (
   localparam ADD_STEP = 11;
   localparam LAST_STEP = 15;
 
-  // SYMBOL STATE
-  reg  [7:0] window [0:7];
-  reg  [7:0] complete;
-  reg  [7:0] update_request;
+  localparam CARRIERS = 2 * LANES;
+  localparam CARRIER_BITS = (CARRIERS > 4) ? 3 : 2;
+  localparam HALVES = 4 * CARRIERS;
 
-  wire [11:0] pair_offset = {1'b0, wr_addr} + 12'd72 - {4'd0, window[wr_carrier]};
+  // SYMBOL STATE
+  reg  [7:0] window [0:CARRIERS - 1];
+  reg  [CARRIERS - 1:0] complete;
+  reg  [CARRIERS - 1:0] update_request;
+
+  wire [CARRIER_BITS - 1:0] wr_index = wr_carrier[CARRIER_BITS - 1:0];
+  wire [11:0] pair_offset = {1'b0, wr_addr} + 12'd72 - {4'd0, window[wr_index]};
 
   // PAIR STEPS
   reg  [LAST_STEP:1] step_valid;
-  reg  [2:0]  step_carrier [1:LAST_STEP];
+  reg  [CARRIER_BITS - 1:0] step_carrier [1:LAST_STEP];
   reg  [LAST_STEP:1] step_in_a;
   reg  [LAST_STEP:1] step_in_b;
   reg  [LAST_STEP:1] step_in_f;
@@ -55,14 +62,14 @@ module prefix_loop (
       step_last   <= {LAST_STEP{1'b0}};
       tail_sample <= 36'd0;
       for (step = 1; step <= LAST_STEP; step = step + 1)
-        step_carrier[step] <= 3'd0;
+        step_carrier[step] <= {CARRIER_BITS{1'b0}};
     end else begin
       step_valid  <= {step_valid[LAST_STEP - 1:1], pair_seen};
       step_in_a   <= {step_in_a[LAST_STEP - 1:1], pair_offset < 12'd16};
       step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd32)};
       step_in_f   <= {step_in_f[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd72)};
       step_last   <= {step_last[LAST_STEP - 1:1], wr_end};
-      step_carrier[1] <= wr_carrier;
+      step_carrier[1] <= wr_index;
       for (step = 2; step <= LAST_STEP; step = step + 1)
         step_carrier[step] <= step_carrier[step - 1];
       if (pair_seen)
@@ -140,11 +147,11 @@ module prefix_loop (
   // ACCUMULATION
   // Each 32-bit sum takes two cycles, low half first, and im follows re by two cycles.
   // The sums are kept as 16-bit halves indexed by {carrier, im, upper half}.
-  reg  [15:0] half_a [0:31];
-  reg  [15:0] half_b [0:31];
-  reg  [15:0] half_f [0:31];
+  reg  [15:0] half_a [0:HALVES - 1];
+  reg  [15:0] half_b [0:HALVES - 1];
+  reg  [15:0] half_f [0:HALVES - 1];
   reg  [2:0]  add_carry;
-  reg  [4:0]  add_index;
+  reg  [CARRIER_BITS + 1:0] add_index;
   reg         add_to_a;
   reg         add_to_b;
   reg         add_to_f;
@@ -162,7 +169,7 @@ module prefix_loop (
   always @(posedge clk) begin
     if (rst) begin
       add_carry  <= 3'd0;
-      add_index  <= 5'd0;
+      add_index  <= {(CARRIER_BITS + 2){1'b0}};
       add_to_a   <= 1'b0;
       add_to_b   <= 1'b0;
       add_to_f   <= 1'b0;
@@ -176,32 +183,34 @@ module prefix_loop (
         add_to_f   <= step_in_f[ADD_STEP - 1];
         add_active <= 1'b1;
       end else if (add_active) begin
-        add_index  <= add_index + 5'd1;
+        add_index  <= add_index + 1'b1;
         add_active <= (add_index[1:0] != 2'd3);
       end
     end
   end
 
+  // A start clears its carrier's sums even when an add to them lands in the same cycle.
   integer half;
   always @(posedge clk) begin
     if (rst) begin
-      for (half = 0; half < 32; half = half + 1) begin
+      for (half = 0; half < HALVES; half = half + 1) begin
         half_a[half] <= 16'd0;
         half_b[half] <= 16'd0;
         half_f[half] <= 16'd0;
       end
     end else begin
-      if (add_active & add_to_a)
-        half_a[add_index] <= new_a[15:0];
-      if (add_active & add_to_b)
-        half_b[add_index] <= new_b[15:0];
-      if (add_active & add_to_f)
-        half_f[add_index] <= new_f[15:0];
-      if (start_seen) begin
-        for (half = 0; half < 4; half = half + 1) begin
-          half_a[{wr_carrier, half[1:0]}] <= 16'd0;
-          half_b[{wr_carrier, half[1:0]}] <= 16'd0;
-          half_f[{wr_carrier, half[1:0]}] <= 16'd0;
+      for (half = 0; half < HALVES; half = half + 1) begin
+        if (start_seen & (wr_carrier == half[4:2])) begin
+          half_a[half] <= 16'd0;
+          half_b[half] <= 16'd0;
+          half_f[half] <= 16'd0;
+        end else if (add_active & ({{(4 - CARRIER_BITS){1'b0}}, add_index} == half[5:0])) begin
+          if (add_to_a)
+            half_a[half] <= new_a[15:0];
+          if (add_to_b)
+            half_b[half] <= new_b[15:0];
+          if (add_to_f)
+            half_f[half] <= new_f[15:0];
         end
       end
     end
@@ -219,39 +228,49 @@ module prefix_loop (
   // COMPLETION
   integer carrier;
 
-  wire [2:0] park_carrier = step_carrier[PARK_STEP];
-  wire [2:0] last_carrier = step_carrier[LAST_STEP];
+  wire [CARRIER_BITS - 1:0] park_carrier = step_carrier[PARK_STEP];
+  wire [CARRIER_BITS - 1:0] last_carrier = step_carrier[LAST_STEP];
   wire       last_done = step_valid[LAST_STEP] & step_last[LAST_STEP];
 
   reg        engine_take;
-  reg  [2:0] engine_carrier;
-  wire [7:0] waiting = update_request;
-  wire [2:0] waiting_first = waiting[0] ? 3'd0 : waiting[1] ? 3'd1 : waiting[2] ? 3'd2 :
-                             waiting[3] ? 3'd3 : waiting[4] ? 3'd4 : waiting[5] ? 3'd5 :
-                             waiting[6] ? 3'd6 : 3'd7;
+  reg  [CARRIER_BITS - 1:0] engine_carrier;
+  reg  [CARRIER_BITS - 1:0] waiting_first;
+  wire [CARRIERS - 1:0] waiting = update_request;
 
+  // Lowest waiting carrier first
+  always @(*) begin
+    waiting_first = {CARRIER_BITS{1'b0}};
+    for (carrier = CARRIERS - 1; carrier >= 0; carrier = carrier - 1) begin
+      if (waiting[carrier])
+        waiting_first = carrier[CARRIER_BITS - 1:0];
+    end
+  end
+
+  integer flag;
   always @(posedge clk) begin
     if (rst) begin
-      complete       <= 8'd0;
-      update_request <= 8'd0;
-      for (carrier = 0; carrier < 8; carrier = carrier + 1)
-        window[carrier] <= 8'd0;
+      complete       <= {CARRIERS{1'b0}};
+      update_request <= {CARRIERS{1'b0}};
+      for (flag = 0; flag < CARRIERS; flag = flag + 1)
+        window[flag] <= 8'd0;
     end else begin
-      if (parked & ~(park_valid & park_ok))
-        complete[park_carrier] <= 1'b0;
-      if (last_done & complete[last_carrier])
-        update_request[last_carrier] <= 1'b1;
-      if (engine_take)
-        update_request[waiting_first] <= 1'b0;
-      if (wr_abort)
-        complete[wr_carrier] <= 1'b0;
-      if (start_seen) begin
-        complete[wr_carrier]       <= 1'b1;
-        update_request[wr_carrier] <= 1'b0;
-        window[wr_carrier]         <= wr_meta[7:0];
+      for (flag = 0; flag < CARRIERS; flag = flag + 1) begin
+        if (parked & ~(park_valid & park_ok) & (park_carrier == flag[CARRIER_BITS - 1:0]))
+          complete[flag] <= 1'b0;
+        if (last_done & complete[flag] & (last_carrier == flag[CARRIER_BITS - 1:0]))
+          update_request[flag] <= 1'b1;
+        if (engine_take & (waiting_first == flag[CARRIER_BITS - 1:0]))
+          update_request[flag] <= 1'b0;
+        if (wr_abort & (wr_carrier == flag[2:0]))
+          complete[flag] <= 1'b0;
+        if (start_seen & (wr_carrier == flag[2:0])) begin
+          complete[flag]       <= 1'b1;
+          update_request[flag] <= 1'b0;
+          window[flag]         <= wr_meta[7:0];
+        end
+        if (abandon_all)
+          complete[flag] <= 1'b0;
       end
-      if (abandon_all)
-        complete <= 8'd0;
     end
   end
 
@@ -302,8 +321,8 @@ module prefix_loop (
   reg  signed [16:0] engine_z;
   reg  [33:0] engine_mag_b;
   reg  [7:0]  engine_timing;
-  reg  [7:0]  timing_state [0:7];
-  reg  [31:0] fcorr_state [0:7];
+  reg  [7:0]  timing_state [0:CARRIERS - 1];
+  reg  [31:0] fcorr_state [0:CARRIERS - 1];
 
   // Operands of the two adders
   reg  [33:0] x_left;
@@ -402,7 +421,7 @@ module prefix_loop (
       engine_high    <= 1'b0;
       engine_second  <= 1'b0;
       engine_index   <= 4'd0;
-      engine_carrier <= 3'd0;
+      engine_carrier <= {CARRIER_BITS{1'b0}};
       engine_x       <= 34'sd0;
       engine_y       <= 34'sd0;
       engine_z       <= 17'sd0;
@@ -412,9 +431,9 @@ module prefix_loop (
       x_carry        <= 1'b0;
       y_lower        <= 17'd0;
       y_carry        <= 1'b0;
-      for (carrier = 0; carrier < 8; carrier = carrier + 1) begin
-        timing_state[carrier] <= 8'd0;
-        fcorr_state[carrier]  <= 32'd0;
+      for (flag = 0; flag < CARRIERS; flag = flag + 1) begin
+        timing_state[flag] <= 8'd0;
+        fcorr_state[flag]  <= 32'd0;
       end
     end else begin
       x_lower     <= x_low_sum[16:0];
@@ -517,9 +536,13 @@ module prefix_loop (
           end
         end
         default: begin
-          timing_state[engine_carrier] <= engine_timing;
-          fcorr_state[engine_carrier]  <= engine_x[31:0];
-          engine_state                 <= ENGINE_IDLE;
+          for (flag = 0; flag < CARRIERS; flag = flag + 1) begin
+            if (engine_carrier == flag[CARRIER_BITS - 1:0]) begin
+              timing_state[flag] <= engine_timing;
+              fcorr_state[flag]  <= engine_x[31:0];
+            end
+          end
+          engine_state <= ENGINE_IDLE;
         end
       endcase
     end
@@ -529,8 +552,13 @@ module prefix_loop (
   genvar output_carrier;
   generate
     for (output_carrier = 0; output_carrier < 8; output_carrier = output_carrier + 1) begin : outputs
-      assign loop_timing[output_carrier * 8 +: 8] = timing_state[output_carrier];
-      assign loop_fcorr[output_carrier * 32 +: 32] = fcorr_state[output_carrier];
+      if (output_carrier < CARRIERS) begin : present
+        assign loop_timing[output_carrier * 8 +: 8] = timing_state[output_carrier];
+        assign loop_fcorr[output_carrier * 32 +: 32] = fcorr_state[output_carrier];
+      end else begin : absent
+        assign loop_timing[output_carrier * 8 +: 8] = 8'd0;
+        assign loop_fcorr[output_carrier * 32 +: 32] = 32'd0;
+      end
     end
   endgenerate
 

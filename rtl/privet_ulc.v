@@ -1,6 +1,6 @@
 // Uplink CPRI to O-RAN 7.2 converter slice with Doppler precompensation.
 module privet_ulc #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input  wire        pll_clk,
   input  wire        rst_n,
@@ -65,7 +65,9 @@ module privet_ulc #(
   wire        cpri_locked;
   wire        lock_loss_toggle;
 
-  cpri_rx u_cpri_rx (
+  cpri_rx #(
+    .LANES (LANES)
+  ) u_cpri_rx (
     .clk              (cpri_root),
     .rst              (rst_cpri),
     .mode_b           (mode_b),
@@ -143,7 +145,9 @@ module privet_ulc #(
   wire          malformed;
   wire          packet_valid;
 
-  cfg_parser u_cfg_parser (
+  cfg_parser #(
+    .LANES (LANES)
+  ) u_cfg_parser (
     .clk              (pll_root),
     .rst              (rst_pll),
     .word             (cfg_word),
@@ -269,7 +273,9 @@ module privet_ulc #(
   wire         park_ok;
   wire [35:0]  park_data;
 
-  precomp u_precomp (
+  precomp #(
+    .LANES (LANES)
+  ) u_precomp (
     .clk             (core_clk),
     .rst             (rst_core),
     .restart         (restart),
@@ -300,7 +306,9 @@ module privet_ulc #(
     .abandon_all     (abandon_all)
   );
 
-  prefix_loop u_prefix_loop (
+  prefix_loop #(
+    .LANES (LANES)
+  ) u_prefix_loop (
     .clk         (core_clk),
     .rst         (rst_core),
     .wr_valid    (wr_valid),
@@ -321,24 +329,26 @@ module privet_ulc #(
   );
 
   // BUFFERS AND SCHEDULER
-  wire                 ready_valid;
-  wire [3:0]           ready_buffer;
-  wire                 grant_valid;
-  wire [1:0]           grant_lane;
-  wire [3:0]           grant_buffer;
-  wire [LANES-1:0]     lane_release;
-  wire [LANES-1:0]     lane_start;
-  wire [LANES*33-1:0]  lane_info;
-  wire [LANES-1:0]     lane_mem_ce;
-  wire [LANES-1:0]     lane_mem_we;
-  wire [LANES*11-1:0]  lane_mem_addr;
-  wire [LANES*36-1:0]  lane_mem_wdata;
-  wire [LANES*36-1:0]  lane_mem_rdata;
-  wire [LANES-1:0]     lane_done;
-  wire [LANES-1:0]     lane_clock_enable;
-  wire                 lane_tw_write;
-  wire [7:0]           lane_tw_addr;
-  wire [31:0]          lane_tw_data;
+  localparam BUFFER_BITS = (LANES > 2) ? 4 : 3;
+
+  wire                   ready_valid;
+  wire [BUFFER_BITS-1:0] ready_buffer;
+  wire                   grant_valid;
+  wire [1:0]             grant_lane;
+  wire [BUFFER_BITS-1:0] grant_buffer;
+  wire [LANES-1:0]       lane_release;
+  wire [LANES-1:0]       lane_start;
+  wire [LANES*33-1:0]    lane_info;
+  wire [LANES-1:0]       lane_mem_ce;
+  wire [LANES-1:0]       lane_mem_we;
+  wire [LANES*11-1:0]    lane_mem_addr;
+  wire [LANES*36-1:0]    lane_mem_wdata;
+  wire [LANES*36-1:0]    lane_mem_rdata;
+  wire [LANES-1:0]       lane_done;
+  wire [LANES-1:0]       lane_clock_enable;
+  wire                   lane_tw_write;
+  wire [7:0]             lane_tw_addr;
+  wire [31:0]            lane_tw_data;
 
   buffer_bank #(
     .LANES (LANES)

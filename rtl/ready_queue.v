@@ -1,46 +1,58 @@
-// Sixteen-entry queue of ready buffers in the order their windows ended.
-module ready_queue (
-  input  wire       clk,
-  input  wire       rst,
-  input  wire       flush,
-  input  wire       push,
-  input  wire [3:0] push_buffer,
-  input  wire       pop,
-  output wire       head_valid,
-  output wire [3:0] head_buffer
+// Queue of ready buffers in the order their windows ended.
+module ready_queue #(
+  parameter LANES = 4,
+  parameter BUFFER_BITS = (LANES > 2) ? 4 : 3
+) (
+  input  wire                   clk,
+  input  wire                   rst,
+  input  wire                   flush,
+  input  wire                   push,
+  input  wire [BUFFER_BITS-1:0] push_buffer,
+  input  wire                   pop,
+  output wire                   head_valid,
+  output wire [BUFFER_BITS-1:0] head_buffer
 );
 
-  reg [3:0] entry [0:15];
-  reg [3:0] head;
-  reg [3:0] tail;
-  reg [4:0] count;
-  integer   e;
+  localparam BUFFERS = 4 * LANES;
+  localparam LAST_ENTRY = BUFFERS - 1;
 
-  assign head_valid = count != 5'd0;
+  reg [BUFFER_BITS-1:0] entry [0:BUFFERS-1];
+  reg [BUFFER_BITS-1:0] head;
+  reg [BUFFER_BITS-1:0] tail;
+  reg [BUFFER_BITS:0]   count;
+  integer e;
+
+  wire pop_head = pop & head_valid;
+
+  assign head_valid = count != {(BUFFER_BITS + 1){1'b0}};
   assign head_buffer = entry[head];
 
-  // Each buffer is queued at most once, so sixteen entries never overflow.
+  // Each buffer is queued at most once, so one entry a buffer never overflows.
   always @(posedge clk) begin
     if (rst) begin
-      for (e = 0; e < 16; e = e + 1) begin
-        entry[e] <= 4'd0;
+      for (e = 0; e < BUFFERS; e = e + 1) begin
+        entry[e] <= {BUFFER_BITS{1'b0}};
       end
-      head <= 4'd0;
-      tail <= 4'd0;
-      count <= 5'd0;
+      head <= {BUFFER_BITS{1'b0}};
+      tail <= {BUFFER_BITS{1'b0}};
+      count <= {(BUFFER_BITS + 1){1'b0}};
     end else if (flush) begin
-      head <= 4'd0;
-      tail <= 4'd0;
-      count <= 5'd0;
+      head <= {BUFFER_BITS{1'b0}};
+      tail <= {BUFFER_BITS{1'b0}};
+      count <= {(BUFFER_BITS + 1){1'b0}};
     end else begin
       if (push) begin
-        entry[tail] <= push_buffer;
-        tail <= tail + 4'd1;
+        for (e = 0; e < BUFFERS; e = e + 1) begin
+          if (tail == e[BUFFER_BITS-1:0]) begin
+            entry[e] <= push_buffer;
+          end
+        end
+        tail <= (tail == LAST_ENTRY[BUFFER_BITS-1:0]) ? {BUFFER_BITS{1'b0}} : tail + 1'b1;
       end
-      if (pop & head_valid) begin
-        head <= head + 4'd1;
+      if (pop_head) begin
+        head <= (head == LAST_ENTRY[BUFFER_BITS-1:0]) ? {BUFFER_BITS{1'b0}} : head + 1'b1;
       end
-      count <= count + {4'd0, push} - {4'd0, pop & head_valid};
+      count <= count + {{BUFFER_BITS{1'b0}}, push} - {{BUFFER_BITS{1'b0}}, pop_head};
     end
   end
 
