@@ -154,8 +154,9 @@ unit                       clock              function
                                               18 bits, window placement, buffer writes and prefix pairs
 ``prefix_loop``            ``core_clk``       per carrier: prefix correlation in the sums A, B and F, timing
                                               and frequency corrections for the next symbol
-``buffer_bank``            ``core_clk``       16 buffers, ownership (filling, ready, owned by a lane), a
-                                              register in front of every SRAM, a 16:1 read select for each lane
+``buffer_bank``            ``core_clk``       4 x ``LANES`` buffers, ownership (filling, ready, owned by a lane),
+                                              a register in front of every SRAM, a 4 x ``LANES``:1 read select
+                                              for each lane
 ``lane_sched``             ``core_clk``       ready buffers to free lanes, oldest first, lane starts at least
                                               one read-out apart, clock gates of idle lanes
 ``fft_lane`` x ``LANES``   gated ``core_clk`` in-place 2048-point FFT in 11 passes with block scaling, twiddles
@@ -325,7 +326,7 @@ CDC FIFO entry, 56 bits:
 ============ ======== ==================================================
 bits         field    meaning
 ============ ======== ==================================================
-55:53        carrier  0 to 7
+55:53        carrier  0 to 2 x ``LANES`` - 1
 52:38        i        15-bit I
 37:23        q        15-bit Q
 22           start    first sample (position 0) of a symbol
@@ -383,12 +384,13 @@ paths): ``carrier_enable`` [7:0], ``eaxc_base`` [15:0], the pending sets (``pend
 ``pend_gen`` [7:0], ``pend_slot`` 8 x 12, ``pend_delay`` 8 x 8, ``pend_coef`` 8 x 320 with P in bits
 79:0, D1 in 159:80, D2 in 239:160 and D3 in 319:240), and the twiddle write (``tw_req`` toggle,
 ``tw_addr`` [7:0] for entry ``tw_addr`` + 1, ``tw_data`` [31:0], answered by the ``tw_ack`` toggle
-from the core). The core takes a pending set by flipping ``take_toggle`` [c] and returning the
-``pend_gen`` [c] it read as ``take_gen`` [c]. The configuration side clears ``pend_valid`` [c] on a
-flip only when ``take_gen`` [c] equals its current ``pend_gen`` [c], and a new set written in the
-same cycle wins. ``restart`` (level, from ``clock_ctrl``) is high from a rate request until four
-core cycles after the new clock runs. ``buffers_idle`` (core to configuration) is high when no
-buffer is filling, ready or owned by a lane.
+from the core). The buses keep one entry for each of eight carriers, and the entries of carriers at
+or above 2 x ``LANES`` are tied to 0. The core takes a pending set by flipping ``take_toggle`` [c]
+and returning the ``pend_gen`` [c] it read as ``take_gen`` [c]. The configuration side clears
+``pend_valid`` [c] on a flip only when ``take_gen`` [c] equals its current ``pend_gen`` [c], and a
+new set written in the same cycle wins. ``restart`` (level, from ``clock_ctrl``) is high from a rate
+request until four core cycles after the new clock runs. ``buffers_idle`` (core to configuration)
+is high when no buffer is filling, ready or owned by a lane.
 
 Toggles from the ``cpri_clk`` side (``lock_loss_toggle``, ``overflow_toggle``) and the ``locked``
 level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted.
