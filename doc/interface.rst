@@ -9,7 +9,8 @@ packet formats, and the outcome wherever two requests meet on one address or res
 Ports
 -----
 
-The top module is ``privet_ulc`` with the parameter ``LANES`` (4, accepted 2 to 4).
+The top module is ``privet_ulc`` with the parameter ``LANES`` (3, accepted 2 to 4). A slice carries
+``LANES`` carriers in mode A and 2 x ``LANES`` in mode B, and holds two buffers for each of them.
 
 ================== ===== ===== ============ =========================================================
 port               dir   width clock        function
@@ -77,7 +78,9 @@ IQ block
   The words after the control words form the IQ block, bit b in aligned word b/32, bit b mod 32.
   Carrier c occupies bits 240c to 240c+239, and its sample s (0 to 7) bits 240c+30s to 240c+30s+29,
   with I in the low 15 bits and Q in the high 15, both two's complement, least significant bit first.
-  Mode B carries 8 carriers (1,920 bits in 60 words), mode A 4 (960 bits in 30 words).
+  Mode B carries 8 containers (1,920 bits in 60 words), mode A 4 (960 bits in 30 words). The
+  receiver delivers the carriers below 2 x ``LANES`` in mode B and below ``LANES`` in mode A, and
+  skips the other containers.
 
 Lock
   Hyperframe lock is gained at the first K28.5 while ``cpri_rx_lock`` is high: the receiver takes
@@ -125,7 +128,7 @@ type      name           parameter payload length         payload
 ========= ============== ========= ====================== ====================================
 
 A header is valid when its marker, type and length match a row of this table, a register write's
-addresses lie within 0x00 to 0x1F, and a polynomial set names a carrier below 8. The parser checks
+addresses lie within 0x00 to 0x1F, and a polynomial set names a carrier below 2 x ``LANES``. The parser checks
 every word that is not inside a packet. A word that is not a valid header is discarded and counted in
 ``MALFORMED``, and the parser goes on with the next word. After a reset the parser starts outside any
 packet. A packet cut short is not detected, since the port has no last flag: its remaining words are
@@ -169,7 +172,8 @@ are ignored. Counters are 16 bits, saturate, and clear only on ``rst_n``.
 address name                 kind function
 ======= ==================== ==== ============================================================
 0x00    ``ID``               RO   0x50550001 with ``LANES`` in bits 11:8
-0x01    ``CARRIER_ENABLE``   RW   bit c enables carrier c, sampled at each symbol's first sample
+0x01    ``CARRIER_ENABLE``   RW   bit c enables carrier c, sampled at each symbol's first sample;
+                                  bits at or above 2 x ``LANES`` read 0
 0x02    ``EAXC_BASE``        RW   bits 15:0, eAxC identifier of carrier 0; carrier c uses base + c
 0x03    ``RATE``             RO   bit 0 current mode (1 = B), bit 1 switch in progress
 0x04    ``LINK``             RO   bit 0 hyperframe lock
