@@ -25,6 +25,7 @@ module uplane_framer #(
   localparam UPLANE = 2'd2;
   localparam STATUS = 2'd3;
 
+  localparam CARRIERS = 2 * LANES;
   localparam [6:0] PRBS      = 7'd106;
   localparam [1:0] LAST_LANE  = LANES[1:0] - 2'd1;
   localparam [2:0] LANE_COUNT = LANES[2:0];
@@ -35,7 +36,7 @@ module uplane_framer #(
   reg [271:0] hold;          // bytes waiting to leave, byte 0 first
   reg [5:0]   hold_count;
   reg [6:0]   taken;
-  reg [63:0]  sequence_numbers;   // one byte a carrier
+  reg [CARRIERS*8-1:0] sequence_numbers;   // one byte a carrier
   reg [7:0]   report_sequence;
   reg [4:0]   status_index;
 
@@ -135,7 +136,7 @@ module uplane_framer #(
       hold            <= 272'd0;
       hold_count      <= 6'd0;
       taken           <= 7'd0;
-      sequence_numbers <= 64'd0;
+      sequence_numbers <= {CARRIERS*8{1'b0}};
       report_sequence <= 8'd0;
       status_index    <= 5'd0;
       status_ack      <= 1'b0;
@@ -158,7 +159,7 @@ module uplane_framer #(
           hold_count <= 6'd18;
           taken      <= 7'd0;
           state      <= UPLANE;
-          for (sequence_index = 0; sequence_index < 8; sequence_index = sequence_index + 1) begin
+          for (sequence_index = 0; sequence_index < CARRIERS; sequence_index = sequence_index + 1) begin
             if (carrier == sequence_index[2:0]) begin
               sequence_numbers[sequence_index*8 +: 8] <= carrier_sequence + 8'd1;
             end
