@@ -1,5 +1,5 @@
 DESIGN  := privet_ulc
-LANES   ?= 2
+LANES   ?= 3
 THREADS ?= 6
 BUILD   ?= build/$(DESIGN)
 KIT     ?= build/kit
@@ -92,7 +92,9 @@ route: cts
 final: route
 	$(STAGE) 6_final --build $(BUILD) \
 	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl \
-	  --outputs $(BUILD)/6_final.def $(BUILD)/6_final.gds -- $(PNR_RUN) flow/final.tcl
+	  --outputs $(BUILD)/6_final.def -- $(PNR_RUN) flow/final.tcl
+	$(STAGE) 6_gds --build $(BUILD) --inputs $(BUILD)/6_final.def scripts/gds_merge.py \
+	  --outputs $(BUILD)/6_final.gds -- python3 scripts/gds_merge.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 # CHECKS
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

@@ -65,11 +65,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
 set hold_margin 5
-set hold_delay_cell HB2xp67_ASAP7_75t_L
+set hold_delay_cell HB4xp67_ASAP7_75t_L
 
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 
 # FINISH
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each flavour's own fillers, since a gap between two cells takes the implant of its neighbours.
+set fill_cells [concat {*}[lmap flavour {L SL R} {
+  list FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour DECAPx1_ASAP7_75t_$flavour \
+    DECAPx2_ASAP7_75t_$flavour DECAPx4_ASAP7_75t_$flavour DECAPx6_ASAP7_75t_$flavour DECAPx10_ASAP7_75t_$flavour
+}]]

@@ -28,10 +28,10 @@ detailed_placement
 # The divider flop is a clock source, so the tree buffers its output, and repair leaves the data
 # paths that read it behind the clock buffers. A delay cell goes in front of the first logic gate
 # of each such path that still misses hold, which leaves the register's other paths alone.
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 8] {
     foreach point [lrange [get_property $path points] 1 end] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "input"} continue

@@ -43,7 +43,8 @@ initialize_floorplan -site $site \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # BUFFER SRAMS
-# Two rows of eight, flush with the north and south core edges. Clock, address and control pins
+# Two rows, flush with the north and south core edges, the lower half of the carriers in the
+# north row. Clock, address and control pins
 # face the middle band, and the two buffers of a carrier face each other across a pin channel.
 # Each macro may move by part of a track so that its M4 pins lie on tracks, or the router
 # finds no access to them.
@@ -70,8 +71,9 @@ set buffers [macros_of $buffer_master]
 set buffer_master_db [[ord::get_db] findMaster $buffer_master]
 set buffer_width [expr {[$buffer_master_db getWidth] / double($dbu)}]
 set buffer_height [expr {[$buffer_master_db getHeight] / double($dbu)}]
+set row_pairs [expr {[llength $buffers] / 4}]
 set pair_width [expr {2 * $buffer_width + $pin_channel}]
-set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set row_width [expr {$row_pairs * $pair_width + ($row_pairs - 1) * $pair_gap}]
 set row_x0 [snap [expr {$core_x0 + ($core_width - $row_width) / 2}] $site_width]
 set north_y [expr {$core_y1 - $buffer_height}]
 set south_y $core_y0
@@ -81,9 +83,9 @@ set band_y1 $north_y
 set channels {}
 foreach buffer $buffers {
   set index [macro_index $buffer]
-  set pair [expr {($index / 2) % 4}]
+  set pair [expr {($index / 2) % $row_pairs}]
   set east [expr {$index % 2}]
-  set north [expr {$index < 8}]
+  set north [expr {$index < 2 * $row_pairs}]
   set x [snap [expr {$row_x0 + $pair * ($pair_width + $pair_gap) + $east * ($buffer_width + $pin_channel)}] $site_width]
   if {$north} {
     set y $north_y
@@ -99,20 +101,38 @@ foreach buffer $buffers {
 }
 
 # TWIDDLE SRAMS
-# A row in the middle of the band, each beside the lane that reads it. The west two face west
-# and the east two face east, so their pins open towards their own lanes.
+# A row in the middle of the band, each beside the lane that reads it, with the pins of the
+# west half facing west and those of the east half facing east. Where the band is too low for
+# them they stand in the strips beside the buffer rows instead, alternately west and east.
 set twiddles [macros_of $twiddle_master]
 set twiddle_master_db [[ord::get_db] findMaster $twiddle_master]
 set twiddle_width [expr {[$twiddle_master_db getWidth] / double($dbu)}]
 set twiddle_height [expr {[$twiddle_master_db getHeight] / double($dbu)}]
 set twiddle_count [llength $twiddles]
-set twiddle_span [expr {$twiddle_count * $twiddle_width + ($twiddle_count - 1) * $twiddle_gap}]
-set twiddle_x [snap [expr {$core_x0 + ($core_width - $twiddle_span) / 2}] $site_width]
 set twiddle_y [snap [expr {($band_y0 + $band_y1 - $twiddle_height) / 2}] $row_height]
-foreach twiddle $twiddles {
-  set orientation [expr {$twiddle_x < $core_x0 + $core_width / 2 ? "R0" : "MY"}]
-  place_macro -macro_name [$twiddle getName] -location [list $twiddle_x $twiddle_y] -orientation $orientation
-  set twiddle_x [snap [expr {$twiddle_x + $twiddle_width + $twiddle_gap}] $site_width]
+if {$band_y1 - $band_y0 >= $twiddle_height + 2 * $twiddle_gap} {
+  set twiddle_span [expr {$twiddle_count * $twiddle_width + ($twiddle_count - 1) * $twiddle_gap}]
+  set twiddle_x [snap [expr {$core_x0 + ($core_width - $twiddle_span) / 2}] $site_width]
+  foreach twiddle $twiddles {
+    set orientation [expr {$twiddle_x < $core_x0 + $core_width / 2 ? "R0" : "MY"}]
+    place_macro -macro_name [$twiddle getName] -location [list $twiddle_x $twiddle_y] -orientation $orientation
+    set twiddle_x [snap [expr {$twiddle_x + $twiddle_width + $twiddle_gap}] $site_width]
+  }
+} else {
+  puts [format "Band %.1f um is too low for the twiddle SRAMs, which go beside the rows" [expr {$band_y1 - $band_y0}]]
+  set strip [expr {$row_x0 - $core_x0}]
+  foreach twiddle $twiddles {
+    set index [macro_index $twiddle]
+    set west [expr {$index % 2 == 0}]
+    set step [expr {($index / 2) * ($twiddle_height + $twiddle_gap)}]
+    set y [snap [expr {$twiddle_y + ($index / 2 % 2 ? -1 : 1) * $step}] $row_height]
+    if {$west} {
+      set x [snap [expr {$row_x0 - $strip / 2 - $twiddle_width / 2}] $site_width]
+    } else {
+      set x [snap [expr {$row_x0 + $row_width + $strip / 2 - $twiddle_width / 2}] $site_width]
+    }
+    place_macro -macro_name [$twiddle getName] -location [list $x $y] -orientation [expr {$west ? "MY" : "R0"}]
+  }
 }
 
 # ROWS AND TAPS

@@ -2,9 +2,14 @@ Lane count
 ==========
 
 The block takes ``LANES`` from 2 to 4, and the plan sizes it at about 85,000 cells. We synthesized
-the full RTL once at each lane count, with the same script and constraints (mode B, 678.168 ps,
-slow corner, registers kept under their RTL names, no scan yet). Cells include registers and the
-SRAMs, and the area includes the SRAMs (54,900 um2 of them with two lanes).
+the full RTL at each lane count, with the same script and constraints (mode B, 678.168 ps, slow
+corner, registers kept under their RTL names, no scan yet). Cells include registers and the
+SRAMs, and so does the area.
+
+First count
+-----------
+
+The RTL first had sixteen buffers and eight carriers whatever the lane count.
 
 ======== ======== ========= ============ ==========================
 LANES    cells    registers area (um2)   slack by the estimate (ps)
@@ -14,17 +19,32 @@ LANES    cells    registers area (um2)   slack by the estimate (ps)
 2        88,905   20,835    67,175       -59
 ======== ======== ========= ============ ==========================
 
-Each lane costs about 8,500 cells. Two lanes come nearest 85,000, so the Makefile sets
-``LANES = 2``. A slice then carries two carriers in mode A and four in mode B.
+Two lanes came nearest 85,000, and runs R04 to R07 used them.
 
-The estimate's slack moves by tens of picoseconds between builds and is not a reason for the
-choice. Placement of the two-lane netlist met both modes (run R04).
+Second count
+------------
 
-Open points
------------
+The RTL then sized the carriers (2 x ``LANES``) and buffers (4 x ``LANES``) by the lane count,
+so a lane now brings its two carriers' state and four buffers along.
 
-- Registers are a fifth of the cells. The CDC FIFO (896 bits), the pending polynomial sets
-  (8 x 320 bits) and the prefix sums make up much of that.
-- The testbench and the RTL default keep ``LANES = 4``. Sign-off runs the testbench on the RTL
-  and on ``build/privet_ulc/1_synth.v``, so the netlist and the bench must agree on the lane count
-  before the gate-level runs mean anything. This was not run.
+======== ======== ========= ============ ======== ==========================
+LANES    cells    registers area (um2)   buffers  slack by the estimate (ps)
+======== ======== ========= ============ ======== ==========================
+4        107,911  24,124    70,586       16       -30
+3        87,539   20,285    54,050       12       -46
+2        69,940   16,411    37,687       8        -36
+======== ======== ========= ============ ======== ==========================
+
+Three lanes come nearest 85,000, so the Makefile now sets ``LANES = 3``, which is also the RTL's
+default and the lane count of the testbench cases. The estimate's slack moves by tens of
+picoseconds between builds and is not a reason for the choice.
+
+Consequence for the floorplan
+-----------------------------
+
+With twelve buffers the two rows stand 158 um wide, and the core shrinks with the area. At the
+63% starting utilization and the 1.5 aspect ratio it is about 240 x 361 um, so the band between
+the rows, whose height is the core less two buffers (333.2 um), is only about 28 um. The
+twiddle SRAMs (42 um tall) no longer fit in it and stand in the strips beside the rows. The
+plan's band of 68 to 72 um rests on sixteen buffers, and the floorplan check holds the layout to
+it, so that rule fails at three lanes (run R08).

@@ -80,18 +80,19 @@ foreach inst [$block getInsts] {
     $buffer_master { dict set buffers [macro_index $inst] $inst } \
     $twiddle_master { dict set twiddles [macro_index $inst] $inst }
 }
-verdict macro_count [expr {[dict size $buffers] == 16 && [dict size $twiddles] >= 2}] \
-  "[dict size $buffers] buffers, [dict size $twiddles] twiddle SRAMs"
+set buffer_count [dict size $buffers]
+verdict macro_count [expr {$buffer_count == 4 * [dict size $twiddles] && $buffer_count >= 8}] \
+  "$buffer_count buffers, [dict size $twiddles] twiddle SRAMs, four buffers to a lane"
 
 set wrong {}
 set row_left {}
 set row_right {}
 set band_bottom [$core yMin]
 set band_top [$core yMax]
-for {set index 0} {$index < 16} {incr index} {
+for {set index 0} {$index < $buffer_count} {incr index} {
   set inst [dict get $buffers $index]
   set box [$inst getBBox]
-  set north [expr {$index < 8}]
+  set north [expr {$index < $buffer_count / 2}]
   set east [expr {$index % 2}]
   set wanted [expr {$north ? ($east ? "MX" : "R180") : ($east ? "R0" : "MY")}]
   set flush [expr {$north ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
@@ -108,11 +109,11 @@ for {set index 0} {$index < 16} {incr index} {
   dict lappend row_right $north [$box xMax]
 }
 verdict buffer_rows [expr {![llength $wrong]}] \
-  [expr {[llength $wrong] ? "wrong orientation or row: $wrong" : "north 0 to 7 in R180/MX, south 8 to 15 in MY/R0, flush with the core"}]
+  [expr {[llength $wrong] ? "wrong orientation or row: $wrong" : "north 0 to [expr {$buffer_count / 2 - 1}] in R180/MX, south [expr {$buffer_count / 2}] to [expr {$buffer_count - 1}] in MY/R0, flush with the core"}]
 
 set channels {}
 set east_of_pair {}
-for {set index 0} {$index < 16} {incr index 2} {
+for {set index 0} {$index < $buffer_count} {incr index 2} {
   set west [[dict get $buffers $index] getBBox]
   set east [[dict get $buffers [expr {$index + 1}]] getBBox]
   lappend channels [format %.2f [um [expr {[$east xMin] - [$west xMax]}]]]

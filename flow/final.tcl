@@ -1,0 +1,22 @@
+set with_fast_corner 1
+set clock_tree_built 1
+source flow/setup.tcl
+load_stage $build/5_route.odb
+foreach mode $hold_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 6_final
+
+# RESULTS
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
