@@ -6,3 +6,5 @@ R04,layout LANES=2,3_place,+15.6,+71.6,0,,,,70994,102194
 R05,layout LANES=2 first clock tree,4_cts,-12.9,-12.9,-16.5,-408.6 (SS) -254.1 (FF),,,71703,
 R06,floorplan check on a turned SRAM,3_place,,,,,,,,
 R07,layout LANES=2 clock tree without the divider on a chain,4_cts,+0.8,+3.3,0,-54.9 (SS) -71.5 (FF),,,71629,
+R08,layout LANES=3 (12 buffers),3_place,+21.0,+88.4,0,,,,57513,100347
+R09,layout LANES=2 (16 buffers) routed and extracted,6_final,+20.6,+20.6,0,-68.5 (SS) -45.9 (FF),none left after global route,0,72018,
