@@ -1,0 +1,82 @@
+# CHECKS OF OUR OWN
+# What sign-off does not measure. Each check prints one PASS or FAIL line, and each has a target
+# that builds a bad input and expects the check to fail on it.
+include tools/sim.mk
+
+CHECKS ?= build/checks
+CHECK_ENV = SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" BUILD=$(BUILD) CHECKS=$(CHECKS) LANES=$(LANES) \
+  THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
+
+# The newest layout, routed ahead of placed, unless CHECK_DB names one. It is fixed once, so that a
+# stage the flow finishes meanwhile does not change it halfway.
+CHECK_DB := $(or $(CHECK_DB),$(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb)))
+CHECK_NETLIST := $(CHECKS)/layout/$(basename $(notdir $(CHECK_DB))).v
+
+# Extracted parasitics are used only with the final layout they come from.
+SPEF := $(or $(SPEF),$(if $(filter %/6_final.odb,$(CHECK_DB)),$(firstword $(wildcard build/signoff/$(DESIGN)/*/*.spef build/signoff/$(DESIGN)/*/*/*.spef))))
+
+.PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
+        check-vt-fails check-clocks check-clocks-fails check-layout
+
+checks: check-reset check-scan check-vt check-clocks
+
+checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails
+
+check-layout:
+	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no layout database in $(BUILD)"; exit 1; }
+
+$(CHECK_NETLIST): $(CHECK_DB) scripts/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	LAYOUT_DB=$(CHECK_DB) LAYOUT_NETLIST=$@.part $(PNR_RUN) scripts/write_netlist.tcl > $@.log 2>&1
+	mv $@.part $@
+
+check-reset:
+	$(CHECK_ENV) scripts/four_state_reset
+
+check-scan: check-layout $(CHECK_NETLIST)
+	$(CHECK_ENV) scripts/scan_flush $(CHECK_NETLIST)
+
+check-vt: check-layout $(CHECK_NETLIST)
+	$(CHECK_ENV) scripts/vt_share $(CHECK_NETLIST)
+
+check-clocks: check-layout kit
+	$(CHECK_ENV) SPEF="$(SPEF)" scripts/clock_report $(CHECK_DB)
+
+# BAD INPUTS
+# The output register of up_tvalid loses its reset. With the fabric stalled it stays unknown.
+check-reset-fails:
+	rm -rf $(CHECKS)/bad_reset && mkdir -p $(CHECKS)/bad_reset && cp -r rtl $(CHECKS)/bad_reset/rtl
+	sed -i '/if (rst) begin/,/end else/{/up_tvalid <= 1.b0;/d}' $(CHECKS)/bad_reset/rtl/egress_port.v
+	! cmp -s rtl/egress_port.v $(CHECKS)/bad_reset/rtl/egress_port.v
+	if $(CHECK_ENV) scripts/four_state_reset $(CHECKS)/bad_reset/rtl $(CHECKS)/bad_reset; then \
+	  echo "four_state_reset passed a register without reset"; exit 1; \
+	else \
+	  echo "four_state_reset rejected the register without reset, as it must"; \
+	fi
+
+# The middle flop of chain 2 takes its scan input from the middle of chain 5.
+check-scan-fails: check-layout $(CHECK_NETLIST)
+	python3 scripts/cut_chain.py $(CHECK_NETLIST) $(CHECKS)/cut_chain.v --models $(CHECK_MODELS)
+	if $(CHECK_ENV) scripts/scan_flush $(CHECKS)/cut_chain.v $(CHECKS)/bad_scan; then \
+	  echo "scan_flush passed a cut chain"; exit 1; \
+	else \
+	  echo "scan_flush rejected the cut chain, as it must"; \
+	fi
+
+# Every RVT cell of the layout becomes its SLVT twin.
+check-vt-fails: check-layout $(CHECK_NETLIST)
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $(CHECK_NETLIST) > $(CHECKS)/all_slvt.v
+	if $(CHECK_ENV) scripts/vt_share $(CHECKS)/all_slvt.v; then \
+	  echo "vt_share passed a netlist of SLVT cells"; exit 1; \
+	else \
+	  echo "vt_share rejected the netlist of SLVT cells, as it must"; \
+	fi
+
+# A skew limit of 1 ps, which no tree meets.
+check-clocks-fails: check-layout kit
+	if $(CHECK_ENV) SPEF="$(SPEF)" SKEW_MAX=1 scripts/clock_report $(CHECK_DB) $(CHECKS)/tight_clocks; then \
+	  echo "clock_report passed a skew limit of 1 ps"; exit 1; \
+	else \
+	  echo "clock_report failed the skew limit of 1 ps, as it must"; \
+	fi
