@@ -1,6 +1,4 @@
-# CHECKS OF OUR OWN
-# What sign-off does not measure. Each check prints one PASS or FAIL line, and each has a target
-# that builds a bad input and expects the check to fail on it.
+# OWN CHECKS
 include tools/sim.mk
 
 CHECKS ?= build/checks
