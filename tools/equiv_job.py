@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+# Findings of the reference run under which an x of the RTL must be free to take any value.
+X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
+
+# Flops of these units hold data path words.
+DATA_UNITS = ("u_lane[", "u_prefix_loop", "u_precomp")
+
+INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def remove_ports(text, ports):
+    header = re.search(r"module (\S+) \((.*?)\);", text, re.S)
+    kept = [port.strip() for port in header.group(2).split(",") if port.strip() not in ports]
+    body = text[header.end():]
+    for port in ports:
+        body, count = re.subn(r"^ output (\[\d+:\d+\] )?%s;" % re.escape(port), r" wire \g<1>%s;" % port,
+                              body, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"equiv_job: the netlist has no output {port}")
+    ports_text = ",\n    ".join(kept)
+    return f"{text[:header.start()]}module {header.group(1)} ({ports_text});{body}"
+
+
+# Turn one AND2 that loads a data path flop into an OR2 of the same drive.
+def mutate(text):
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        if match.group(1).startswith("AND2x2_"):
+            pins = dict(PIN.findall(match.group(3)))
+            drivers[pins.get("Y", "").strip()] = match
+    for match in INSTANCE.finditer(text):
+        name = match.group(2).strip().lstrip("\\")
+        if not match.group(1).startswith(("SDFH", "DFFH")) or not name.startswith(DATA_UNITS):
+            continue
+        data = dict(PIN.findall(match.group(3))).get("D", "").strip()
+        if data in drivers:
+            gate = drivers[data]
+            changed = gate.group(1).replace("AND2x2_", "OR2x2_", 1)
+            print(f"equiv_job: {gate.group(2).strip()} ({gate.group(1)}) becomes {changed}, "
+                  f"before {name}")
+            return text[:gate.start(1)] + changed + text[gate.end(1):]
+    sys.exit("equiv_job: no AND2 gate loads a data path flop")
+
+
+def quoted(items):
+    return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--libs", nargs="+", required=True)
+    parser.add_argument("--clocks", nargs="+", required=True)
+    parser.add_argument("--constants", nargs="*", default=[])
+    parser.add_argument("--remove-ports", nargs="*", default=[])
+    parser.add_argument("--budget", type=int, required=True)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--mutate", action="store_true")
+    args = parser.parse_args()
+
+    folder = os.path.realpath(args.folder)
+    inputs = os.path.join(folder, "inputs")
+    findings = os.path.join(inputs, "reference.findings")
+    kinds = set()
+    if os.path.exists(findings):
+        kinds = {line.split()[0] for line in open(findings) if line.strip()}
+
+    # CANDIDATE
+    with open(args.netlist) as handle:
+        text = handle.read()
+    text = remove_ports(text, args.remove_ports)
+    if args.mutate:
+        text = mutate(text)
+    candidate = os.path.join("inputs", f"{args.name}.v")
+    with open(os.path.join(folder, candidate), "w") as handle:
+        handle.write(text)
+
+    # JOB
+    constants = ", ".join(f"{name}: {value}" for name, value in
+                          (item.split("=") for item in args.constants))
+    lines = [
+        "input_paths:",
+        "  - ['inputs/reference.v', 'inputs/reference.v.boxes']",
+        f"  - ['{candidate}', 'inputs/reference.v.boxes']",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.libs)}",
+        "mode: replace",
+        "golden_x: " + ("dont_care" if kinds & X_FINDINGS else "free"),
+        "coarse_cells: true",
+        f"clock: {quoted(args.clocks)}",
+        "hints: ['inputs/stages']",
+        f"report_json: {args.name}.json",
+        f"log_file: {args.name}.log",
+        f"trace_vcd: {args.name}.vcd",
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+    ]
+    # The checker's pulse rule takes one clock. The crossings are checked by the timing constraints.
+    if len(args.clocks) > 1:
+        lines.append("control_rule: off")
+    if constants:
+        lines.append(f"constants: {{{constants}}}")
+    with open(os.path.join(folder, f"{args.name}.yaml"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"equiv_job: wrote {args.name}.yaml and {candidate} in {folder}")
+
+
+if __name__ == "__main__":
+    main()
