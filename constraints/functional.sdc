@@ -60,10 +60,10 @@ set synchronizers [get_pins -regexp {.*\.stage1(\$\w+)?/D}]
 # Gray pointers, reset handshakes and status levels enter a two-flop synchronizer. The bound keeps
 # the bits of a pointer within one core clock period of each other, and hold has no meaning
 # between asynchronous clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -through $synchronizers -to $core_side 678.168
-set_false_path -hold -from [get_clocks cpri_clk] -through $synchronizers -to $core_side
-set_max_delay -ignore_clock_latency -from $core_side -through $synchronizers -to [get_clocks cpri_clk] 678.168
-set_false_path -hold -from $core_side -through $synchronizers -to [get_clocks cpri_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -to $synchronizers 678.168
+set_false_path -hold -from [get_clocks cpri_clk] -to $synchronizers
+set_max_delay -ignore_clock_latency -from $core_side -to $synchronizers 678.168
+set_false_path -hold -from $core_side -to $synchronizers
 
 # The FIFO words are written at least two core cycles before the read side sees the pointer
 # that covers them, so a path one period long from the storage to the read register is safe.

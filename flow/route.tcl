@@ -25,6 +25,21 @@ estimate_parasitics -global_routing
 report_stage 5_global_route
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 0
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 0
+
+# HOLD ON EXTRACTED WIRES
+# Extracted wires are faster than the estimates at the fast corner, so hold is repaired once
+# more and the changed nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 0
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 5_route
 write_db $build/5_route.odb
