@@ -8,3 +8,5 @@ R06,floorplan check on a turned SRAM,3_place,,,,,,,,
 R07,layout LANES=2 clock tree without the divider on a chain,4_cts,+0.8,+3.3,0,-54.9 (SS) -71.5 (FF),,,71629,
 R08,layout LANES=3 (12 buffers),3_place,+21.0,+88.4,0,,,,57513,100347
 R09,layout LANES=2 (16 buffers) routed and extracted,6_final,+20.6,+20.6,0,-68.5 (SS) -45.9 (FF),none left after global route,0,72018,
+R10,layout LANES=3 through routing (5_route extracted),5_route,+3.8,+4.0,0,+19.6 (SS) +6.2 (FF),76 gcell edges over adjusted capacity,0,58423,
+R11,layout LANES=3 final with fill (6_final extracted),6_final,-15.5,-15.5,-15.5,-86.4 (SS) -51.7 (FF),,0,58423,
