@@ -3,7 +3,8 @@ Three lanes through the flow
 
 Runs R10 and R11 took the three-lane RTL (88,636 cells after synthesis, 12 buffers, 3 twiddle
 SRAMs) from synthesis to the final DEF and GDS with ``make final``. The floorplan put the twiddle
-SRAMs beside the buffer rows, because the band between the rows is 31.8 um, as the lane count record explains.
+SRAMs beside the buffer rows, because the band between the rows is 31.8 um, as the lane count
+record explains.
 
 ============================ ========= ========= =============== ===============
 stage                        mode_b    mode_a    hold SS (ps)    hold FF (ps)
@@ -27,3 +28,17 @@ match the route stage's own extraction of the same wires. The misses it shows ar
 The cause of the difference between the two extractions was not found. The SRAM inputs need
 their hold margin, and the scan paths need repair in their own mode, before the next run.
 Sign-off's whole run was not made on this layout, and no DRC or LVS was run on the GDS.
+
+Early sign-off
+--------------
+
+``make early`` on the three-lane placement passes lock, placement, exceptions and sdc. Holding the
+divider's output still by case analysis in scan_shift gave the mode A enable flop a defined clock
+pin, so one failure is left::
+
+    FAIL  constrained  25 of 26 items passed
+          fail output_delay/scan_shift: 75 outputs have no set_output_delay: cfg_tready, up_tdata[0], ...
+
+The locked limits give the fabric ports no budget in scan_shift, and a port delay without one
+fails the sdc check, so this needs the RTL to hold those outputs low in test mode, or a budget in
+the limits.
