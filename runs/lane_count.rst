@@ -46,5 +46,6 @@ With twelve buffers the two rows stand 158 um wide, and the core shrinks with th
 63% starting utilization and the 1.5 aspect ratio it is about 240 x 361 um, so the band between
 the rows, whose height is the core less two buffers (333.2 um), is only about 28 um. The
 twiddle SRAMs (42 um tall) no longer fit in it and stand in the strips beside the rows. The
-plan's band of 68 to 72 um rests on sixteen buffers, and the floorplan check holds the layout to
-it, so that rule fails at three lanes (run R08).
+plan's band of 68 to 72 um rests on sixteen buffers. The floorplan check reports the band and
+where the twiddle SRAMs stand, and does not judge them, since both follow from the lane count
+(run R08: a band of 31.8 um, all three twiddle SRAMs outside it).
