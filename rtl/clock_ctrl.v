@@ -91,6 +91,16 @@ module clock_ctrl (
     .clk_out (pll_half_clk)
   );
 
+  // DIVIDER PHASE
+  // half_q sits near the root of the clock tree, about 250 ps ahead of the registers that read its
+  // phase. They read a copy clocked among them instead, so only the copy's input needs hold delay.
+  reg  half_seen;   // half_q before the last edge, so always its complement
+  wire half_phase = ~half_seen;
+
+  always @(posedge pll_root) begin
+    half_seen <= half_q;
+  end
+
   // RESET HOLD FOR THE B GATE
   // A reset pipeline without a reset of its own. In reset the B gate opens only after four cycles,
   // by which time a running A gate has delivered its last pulse.
@@ -113,7 +123,7 @@ module clock_ctrl (
   always @(posedge pll_root) begin
     if (rst_pll) begin
       open_a <= 1'b0;
-    end else if (half_q) begin
+    end else if (half_phase) begin
       open_a <= want_a;
     end
   end
@@ -135,7 +145,7 @@ module clock_ctrl (
   reg a_on;
   reg b_on;
 
-  wire a_on_next = half_q ? a_on : open_a;
+  wire a_on_next = half_phase ? a_on : open_a;
 
   always @(posedge pll_root) begin
     if (rst_pll) begin
@@ -145,7 +155,7 @@ module clock_ctrl (
     end else begin
       a_on       <= a_on_next;
       b_on       <= open_b;
-      core_phase <= open_b | (a_on_next & half_q);
+      core_phase <= open_b | (a_on_next & half_phase);
     end
   end
 
