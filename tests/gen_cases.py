@@ -490,11 +490,17 @@ def poly_swap(lanes):
     wrong = ch.Polynomial(slot2, 0x123456789ABCDEF, 0x3FFFFFFFFFFFF, 5, 1)
     during = case.sample_line(symbol_start(slot, 12) + 900)
     later = case.sample_line(symbol_start(slot, 13) + 700)
+
+    # Carrier 4 (0 with two lanes) gets its set again, named eight slots early, so that it is late by
+    # a distance with a single bit set and POLY_LATE reads 2.
+    eighth = 4 if 4 in case.carriers() else 0
+    eight_late = (slot_of(slot2) - 8) % 2560
     swaps = [(during, [(0, slot_of(slot2), changes[0][0], changes[0][1], slot2)]),
              (during, [(1, slot_of(slot2), 40, wrong, slot2),
                        (1, slot_of(slot2), changes[1][0], changes[1][1], slot2)]),
              (later, [(2, slot_of(slot), changes[2][0], changes[2][1], slot2),
-                      (3, slot_of(slot2 + ch.SAMPLES_PER_SUBFRAME), 17, wrong, slot2)])]
+                      (3, slot_of(slot2 + ch.SAMPLES_PER_SUBFRAME), 17, wrong, slot2),
+                      (eighth, eight_late, changes[eighth][0], changes[eighth][1], slot2)])]
     for line, batch in swaps:
         assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + batch)
         send_sets(case, line, batch)
@@ -578,7 +584,20 @@ def rate_switch(lanes):
     return case
 
 
-RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri, poly_swap, twiddle]
+def scan_mode(lanes):
+    case = Case("scan_mode", 20, lanes)
+    # In test mode the receiver and the core share scan_clk, so the CDC FIFO overflows.
+    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
+    bfn, hfn = 0x155, 7
+    first = global_frame(bfn, hfn) - 3
+    case.segment(mode_b=1, first_frame=first, frames=27, lane=1)
+    plain_plans(case, range(8), first * 8, [8] * 8, still=True)
+    case.build()
+    case.send(case.frame_line(first + 8), pk.status_request())
+    return case
+
+
+RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri, poly_swap, twiddle, scan_mode]
 
 
 def build_case(run, lanes):
