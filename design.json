@@ -81,7 +81,8 @@
       "+test=reset_core",
       "+test=reset_cpri",
       "+test=poly_swap",
-      "+test=twiddle"
+      "+test=twiddle",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -28,6 +28,7 @@ module privet_ulc_tb;
   localparam real QUIET_NS = 1000.0;
   localparam int STOP_LEAD_CYCLES = 16;
   localparam int STOPPED_CYCLES = 2048;
+  localparam int TEST_ENTRY_CYCLES = 32;
 
   // reset events of a case
   localparam int EVENT_CPRI = 1;
@@ -101,6 +102,7 @@ module privet_ulc_tb;
   bit check_sequence = 0;
   bit reset_run = 0;
   bit switch_run = 0;
+  bit scan_run = 0;
   logic [31:0] report_mask;
 
   int event_line [EVENT_MAX];
@@ -184,6 +186,7 @@ module privet_ulc_tb;
       "workload", "mode_a", "loop", "cpri_faults", "poly_swap", "twiddle": ;
       "rate_switch": switch_run = 1'b1;
       "reset_core", "reset_cpri": reset_run = 1'b1;
+      "scan_mode":   scan_run = 1'b1;
       default:       abort($sformatf("unknown run '%s'", test_name));
     endcase
 
@@ -203,12 +206,18 @@ module privet_ulc_tb;
       event_count++;
     end
     if (reset_run && event_count == 0) abort("the case defines no reset");
+    if (scan_run && event_count > 0) abort("the scan run takes no reset events");
   endtask
 
   // CLOCKS
+  bit pll_stop = 0;
+
   task automatic run_pll_clock;
-    forever #(period_ns / 2.0) pll_clk = ~pll_clk;
+    forever #(period_ns / 2.0) pll_clk = ~pll_clk & ~pll_stop;
   endtask
+
+  // In test mode scan_clk takes the place of pll_clk at the fabric ports, as it does at the roots.
+  wire port_clk = test_mode ? scan_clk : pll_clk;
 
   task automatic run_scan_clock;
     forever #(SCAN_HALF_NS) scan_clk = ~scan_clk;
@@ -222,6 +231,10 @@ module privet_ulc_tb;
 
   function automatic real half_of(input logic [39:0] line);
     return line[39] ? HALF_B_NS : HALF_A_NS;
+  endfunction
+
+  function automatic real line_ns(input logic [39:0] line);
+    return scan_run ? 2.0 * SCAN_HALF_NS : 2.0 * half_of(line);
   endfunction
 
   task automatic run_cpri;
@@ -250,6 +263,21 @@ module privet_ulc_tb;
     end
   endtask
 
+  // Lines change on the falling scan_clk edge, half a period clear of the edge that samples them.
+  task automatic run_scan_stream;
+    logic [39:0] line;
+    forever begin
+      @(negedge scan_clk);
+      line = cpri_index < cpri_lines ? cpri_mem[cpri_index] : idle_line;
+      cpri_rx_lock = line[36];
+      cpri_rx_k = line[35:32];
+      cpri_rx_data = line[31:0];
+      @(posedge scan_clk);
+      if (cpri_index < CPRI_MAX) line_time[cpri_index] = $realtime;
+      cpri_index++;
+    end
+  endtask
+
   // RESET AND OUTPUT MONITOR
   int  low_edges = 0;            // rising edges sampled with rst_n low
   int  high_edges = 0;           // rising edges sampled with rst_n high
@@ -263,7 +291,7 @@ module privet_ulc_tb;
   int  received_words = 0;
   bit  received_overflow = 0;
 
-  always @(posedge pll_clk) begin
+  always @(posedge port_clk) begin
     pll_cycles++;
     if (rst_n === 1'b0) begin
       low_edges++;
@@ -278,7 +306,7 @@ module privet_ulc_tb;
     if (judging) begin
       edges_judged++;
       if ($isunknown({up_tvalid, cfg_tready})) fail("up_tvalid or cfg_tready is unknown");
-      if (scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
+      if (!test_mode && scan_out !== 8'h00) fail($sformatf("scan_out is %h in functional mode", scan_out));
 
       // outputs held low through reset
       if (low_edges >= 4 || (high_edges >= 1 && high_edges <= 3)) begin
@@ -575,14 +603,31 @@ module privet_ulc_tb;
     end
   endtask
 
+  // TEST MODE
+  // The functional clocks stop low and test_mode rises while scan_clk is low, so that no root sees a
+  // short pulse. Scan shift stays off, so every flop captures as in functional mode.
+  task automatic enter_test_mode;
+    repeat (TEST_ENTRY_CYCLES) @(posedge cpri_clk);
+    cpri_stop = 1'b1;
+    @(negedge cpri_clk);
+    pll_stop = 1'b1;
+    #(period_ns);
+    @(negedge scan_clk);
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    fork
+      run_scan_stream();
+    join_none
+  endtask
+
   // WATCHDOG
   task automatic run_watchdog;
     realtime limit_ns;
     int last_gate_line;
     limit_ns = 2000.0 + QUIET_NS + 2.0 * DRAIN_NS;
-    for (int i = 0; i < cpri_lines; i++) limit_ns += 2.0 * half_of(cpri_mem[i]);
+    for (int i = 0; i < cpri_lines; i++) limit_ns += line_ns(cpri_mem[i]);
     last_gate_line = cfg_words > 0 ? 64 * int'(cfg_mem[cfg_words - 1][47:32]) : 0;
-    if (last_gate_line > cpri_lines) limit_ns += (last_gate_line - cpri_lines) * 2.0 * half_of(idle_line);
+    if (last_gate_line > cpri_lines) limit_ns += (last_gate_line - cpri_lines) * line_ns(idle_line);
     limit_ns += event_count * (STOP_LEAD_CYCLES + STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
     #(limit_ns);
     abort($sformatf("watchdog: no end after %0.0f ns, %0d of %0d CPRI lines, %0d of %0d configuration words",
@@ -687,9 +732,10 @@ module privet_ulc_tb;
         repeat (START_CPRI_RESET_CYCLES) @(posedge cpri_clk);
         #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
         repeat (STREAM_SETTLE_CYCLES) @(posedge cpri_clk);
-        stream_on = 1'b1;
+        if (!scan_run) stream_on = 1'b1;
       end
     join
+    if (scan_run) enter_test_mode();
 
     fork
       run_events();
@@ -700,7 +746,7 @@ module privet_ulc_tb;
     wait (cfg_index >= cfg_words);
     drain_end = $realtime + DRAIN_NS;
     while (required_arrived < required_total && $realtime < drain_end)
-      repeat (64) @(posedge pll_clk);
+      repeat (64) @(posedge port_clk);
     #(QUIET_NS);
     judge();
   end
