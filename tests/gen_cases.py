@@ -76,6 +76,7 @@ class Case:
         self.events = []
         self.ready = ALWAYS_READY
         self.skip = set()
+        self.overrides = {}         # carrier: {absolute sample: (I, Q)}
         self.carriers_enabled = 0
         self.start_mode = 1
         self.lines = None
@@ -130,6 +131,9 @@ class Case:
         for carrier, plan in sorted(self.plans.items()):
             signal_i[carrier], signal_q[carrier] = ch.carrier_signal(plan, first, stop,
                                                                      self.seed * 16 + carrier)
+        for carrier, samples in self.overrides.items():
+            for sample, (i, q) in samples.items():
+                signal_i[carrier, sample - first], signal_q[carrier, sample - first] = i, q
 
         # Containers past the lane count carry traffic too, which the receiver must ignore.
         containers = max(cpri.LAYOUT[seg.mode_b][2] for seg in self.segments)
@@ -279,6 +283,81 @@ def plain_plans(case, carriers, anchor, delays, still=False, offsets=None, rms=N
     return sets
 
 
+def threshold_pairs(seed, symbol_first, poly, start):
+    """Prefix pairs that put the timing error of the symbol at `symbol_first` one above its threshold.
+
+    The set `poly` becomes active at that symbol with the loop at rest, so its window starts at
+    `start`. Every pair of the B range has re within 32 above a multiple of 4096 and all other
+    values keep clear of such a carry, so a sum that is off in a low bit changes the decision.
+    """
+    rng = np.random.default_rng(seed)
+    state = core.Carrier()
+    state.phi, state.d1, state.d2, state.d3 = poly.at(symbol_first)
+    phase = state.phases(dp.FFT_SIZE + start + 24)
+    cordic_gain = 1.6468
+
+    def candidates(q, size, count):
+        turn_a, turn_b = phase[q] / 65536.0, phase[q + dp.FFT_SIZE] / 65536.0
+        value = size / cordic_gain * (1 + 0.02 * rng.standard_normal(count)) * \
+            np.exp(2j * np.pi * (rng.random(count) + turn_a))
+        a_i, a_q = np.round(value.real).astype(np.int64), np.round(value.imag).astype(np.int64)
+        moved = value * np.exp(2j * np.pi * (turn_b - turn_a))
+        b_i = np.round(moved.real).astype(np.int64) + rng.integers(-2, 3, count)
+        b_q = np.round(moved.imag).astype(np.int64) + rng.integers(-2, 3, count)
+        x_a, y_a = dp.rotate(a_i, a_q, np.full(count, phase[q]))
+        x_b, y_b = dp.rotate(b_i, b_q, np.full(count, phase[q + dp.FFT_SIZE]))
+        re, im = x_a * x_b + y_a * y_b, x_a * y_b - y_a * x_b
+        return a_i, a_q, b_i, b_q, re, im
+
+    def clear(value):
+        return (value % 4096 >= 64) & (value % 4096 < 4032)
+
+    def pick(q, size, wanted):
+        while True:
+            a_i, a_q, b_i, b_q, re, im = candidates(q, size, 4096)
+            hits = np.flatnonzero(wanted(re, im))
+            if len(hits):
+                k = hits[0]
+                return (int(a_i[k]), int(a_q[k])), (int(b_i[k]), int(b_q[k])), int(re[k]) >> 12, int(im[k]) >> 12
+
+    pairs = {}
+    sums_b = [0, 0]
+    magnitude_b = 0
+    for q in range(start + 8, start + 24):
+        while True:
+            a, b, pr, pi = pick(q, 5000, lambda re, im: (re % 4096 < 32) & clear(im))
+            trial = dp.magnitude(sums_b[0] + pr, sums_b[1] + pi)
+            # The last pair leaves mag(B) - t - 1 even and mag(B) not a multiple of 4.
+            if q < start + 23 or ((trial - (trial >> 2) - 1) % 2 == 0 and trial % 4):
+                break
+        pairs[q] = (a, b)
+        sums_b = [sums_b[0] + pr, sums_b[1] + pi]
+        magnitude_b = trial
+    wanted_a = (magnitude_b - (magnitude_b >> 2) - 1) // 2
+
+    sums_a = [0, 0]
+    for q in range(start - 8, start + 7):
+        a, b, pr, pi = pick(q, 3060, lambda re, im: clear(re) & clear(im))
+        pairs[q] = (a, b)
+        sums_a = [sums_a[0] + pr, sums_a[1] + pi]
+    q = start + 7
+    rest = wanted_a - sums_a[0]
+    size = math.sqrt(max(rest, 1) * 4096)
+
+    def exact(re, im):
+        total_re, total_im = sums_a[0] + (re >> 12), sums_a[1] + (im >> 12)
+        low, high = np.minimum(abs(total_re), abs(total_im)), np.maximum(abs(total_re), abs(total_im))
+        return clear(re) & clear(im) & (high + (low >> 1) == wanted_a)
+    a, b, pr, pi = pick(q, size, exact)
+    pairs[q] = (a, b)
+
+    samples = {}
+    for q, (a, b) in pairs.items():
+        samples[symbol_first + q] = a
+        samples[symbol_first + q + dp.FFT_SIZE] = b
+    return samples
+
+
 def stream_end(last_symbol_start, margin=32):
     """Frames up to just after the last window plus a margin."""
     last = last_symbol_start + 128 + dp.FFT_SIZE + margin
@@ -362,6 +441,9 @@ def loop(lanes):
                                              modulation="qpsk" if carrier % 2 else "qam16")
         if carrier in case.carriers():
             sets.append((carrier, slot_of(slot), delay, poly, slot))
+
+    # Carrier 0 starts with its timing error one above the threshold, so T steps to 1 for symbol 1.
+    case.overrides[0] = threshold_pairs(case.seed * 16 + 8, slot, case.plans[0].paths[0].doppler, 24)
     case.build()
     setup_words(case, 0, sets, 0x0100, case.all_enabled())
     case.carriers_enabled = case.all_enabled()
