@@ -56,8 +56,10 @@ reset_core     ``rst_n`` alone in mid-traffic at minimum length, with ``cpri_clk
                access in the first cycle after release
 reset_cpri     ``cpri_rst_n`` alone at each of the six ``pll_clk`` phases of a ``cpri_clk``
                cycle, both resets together
-poly_swap      polynomial sets mid-stream, two back to back, a late set, one left pending
+poly_swap      polynomial sets mid-stream, two back to back, two late sets, one left pending
 twiddle        a twiddle load refused during traffic and accepted after it
+scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the clock roots, hyperframe
+               lock and a status report on ``scan_clk``
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -128,8 +130,29 @@ starts at the rising ``cpri_clk`` edge that presents its line, and its delay cou
 After the last line of ``cpri.hex`` the bench keeps ``cpri_clk`` running at the last line's period,
 drives ``cpri_rx_lock``, the K flags and the data low, and goes on counting lines for the gates of
 ``cfg.hex``. The fall of ``cpri_rx_lock`` there is a lock loss and the final report counts it. The
-last status request of every run is gated 74 us after the end of the last window, so that every
-packet has left before it.
+last status request of every run with traffic is gated 74 us after the end of the last window, so
+that every packet has left before it.
+
+Test mode
+~~~~~~~~~
+
+The scan_mode run starts with the same resets in functional mode but presents no line. 32
+``cpri_clk`` cycles after the 8 settling cycles the bench stops ``cpri_clk`` and then ``pll_clk``,
+both low, and raises ``test_mode`` while ``scan_clk`` is low, with ``scan_en`` held low. From then
+on ``scan_clk`` (10 ns) stands for both clocks:
+
+- a line of ``cpri.hex`` is presented at each falling ``scan_clk`` edge and sampled at the next
+  rising one, and bit 39 is ignored,
+- the fabric ports are driven and checked at the rising ``scan_clk`` edges, and configuration
+  gates count these lines,
+- ``scan_out`` is not checked.
+
+The receiver and the core then run at one rate. A mode B basic frame of 64 lines carries
+16 x ``LANES`` samples, at least half a sample a cycle, while ``precomp`` takes one every four
+cycles at most. The CDC FIFO overflows, so the report of this run does not compare
+``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED``. A report with ``LINK`` = 1 shows that both test
+muxes pass ``scan_clk``, the one at the ``cpri_clk`` root for the receiver and the one at the
+``pll_clk`` root for the core and the fabric ports.
 
 Case parameters
 ~~~~~~~~~~~~~~~
@@ -206,7 +229,9 @@ mode_a         Three carriers, symbols 0 to 2, aligned byte 0 in lane 2. During 
                bit 6 names no carrier. ``MALFORMED`` = 5.
 loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, true delays off by
                up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
-               moving. Every packet is required.
+               moving. In symbol 0 of carrier 0 the 32 pairs of the A and B ranges are chosen so
+               that e is exactly t + 1 and re of every B pair lies less than 32 above a multiple of
+               4096, so T steps to 1 and stays there. Every packet is required.
 rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
                A. ``cpri_rx_lock`` falls after each symbol 1, the rate packet follows 2 us after its
                window and a status request right behind it. The new stream starts 72 us after the
@@ -234,14 +259,21 @@ poly_swap      Six carriers. The stream locks three hyperframes before the secon
                symbols 12 and 13 of the first slot are the first whole ones, sent without a set at a
                true delay of 8. During them carrier 0 gets a set for the second slot, carrier 1 two
                sets back to back of which the second counts, carrier 2 a set naming the first slot
-               (late, applied at the second, ``POLY_LATE`` = 1) and carrier 3 a set for the third
-               slot, which stays pending. Carriers 4 and 5 get sets for the second slot with the
-               start-up configuration. Every set has a nonzero third difference. Symbols 0 and 1 of
+               (late, applied at the second) and carrier 3 a set for the third slot, which stays
+               pending. Carriers 4 and 5 get sets for the second slot with the start-up
+               configuration, and carrier 4 gets its set again during symbol 13, now naming the
+               slot eight slots before the second. Both late sets are applied at the second slot
+               and ``POLY_LATE`` = 2. Every set has a nonzero third difference. Symbols 0 and 1 of
                the second slot follow, and every packet is required.
 twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABLE`` falls during
                symbol 1 and a load 75 us after its window is accepted. This table swaps the cosine
                and sine of every entry, so the symbols after it, 4 and 5, show that it took
                effect. ``TWIDDLE_REFUSED`` = 1 and ``TWIDDLE_LOADS`` = 2.
+scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third, no start-up
+               configuration and one status request gated at line 512, after samples flow. The
+               report reads ``ID``, ``LINK`` = 1, ``RATE`` = 1, ``CONFIG_PACKETS`` = 1 and 0 in
+               every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
+               compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
@@ -264,7 +296,9 @@ reset_core     101,120      411.5               20 (14)            1
 reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
+scan_mode      1,729        17.3                0                  1
 ============== ============ =================== ================== =======
 
-The streams last 4.64 ms together. For ``LANES`` = 2 and 4 the streams have the same length, and the
-runs that use every carrier carry fewer or more packets.
+The scan_mode stream is given at 10 ns a line. The streams last 4.66 ms together. For ``LANES`` = 2
+and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
+packets.
