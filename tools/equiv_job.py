@@ -7,9 +7,6 @@ import sys
 # Findings of the reference run under which an x of the RTL must be free to take any value.
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
-# Flops of these units hold data path words.
-DATA_UNITS = ("u_lane[", "u_prefix_loop", "u_precomp")
-
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 
@@ -27,25 +24,35 @@ def remove_ports(text, ports):
     return f"{text[:header.start()]}module {header.group(1)} ({ports_text});{body}"
 
 
-# Turn one AND2 that loads a data path flop into an OR2 of the same drive.
+# Turn into an OR2 the first AND2 found behind the write data of the buffer SRAMs, looking back
+# through inverters, buffers and flops. A flip there must reach the SRAM pins, which are compared.
 def mutate(text):
     drivers = {}
     for match in INSTANCE.finditer(text):
-        if match.group(1).startswith("AND2x2_"):
-            pins = dict(PIN.findall(match.group(3)))
-            drivers[pins.get("Y", "").strip()] = match
+        pins = dict(PIN.findall(match.group(3)))
+        for pin in ("Y", "QN", "Q"):
+            if pin in pins:
+                drivers[pins[pin].strip()] = (match, pins)
+    nets = []
     for match in INSTANCE.finditer(text):
-        name = match.group(2).strip().lstrip("\\")
-        if not match.group(1).startswith(("SDFH", "DFFH")) or not name.startswith(DATA_UNITS):
+        if match.group(1).startswith("fakeram7_2048x39"):
+            data = dict(PIN.findall(match.group(3))).get("wd_in", "")
+            nets += [net.strip() for net in data.strip("{} \n").split(",")]
+    seen = set()
+    while nets:
+        net = nets.pop(0)
+        if net in seen or net not in drivers:
             continue
-        data = dict(PIN.findall(match.group(3))).get("D", "").strip()
-        if data in drivers:
-            gate = drivers[data]
-            changed = gate.group(1).replace("AND2x2_", "OR2x2_", 1)
-            print(f"equiv_job: {gate.group(2).strip()} ({gate.group(1)}) becomes {changed}, "
-                  f"before {name}")
+        seen.add(net)
+        gate, pins = drivers[net]
+        cell = gate.group(1)
+        if cell.startswith("AND2x2_"):
+            changed = cell.replace("AND2x2_", "OR2x2_", 1)
+            print(f"equiv_job: {gate.group(2).strip()} ({cell}) becomes {changed}")
             return text[:gate.start(1)] + changed + text[gate.end(1):]
-    sys.exit("equiv_job: no AND2 gate loads a data path flop")
+        if cell.startswith(("INV", "BUF", "SDFH", "DFFH")):
+            nets += [pins[pin].strip() for pin in ("A", "D") if pin in pins]
+    sys.exit("equiv_job: no AND2 gate lies behind the write data of the buffer SRAMs")
 
 
 def quoted(items):
