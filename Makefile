@@ -12,7 +12,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS BUILD KIT LANES PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route final early check-floorplan check-floorplan-fails \
-        picture sim bench test clean kit
+        picture sim bench test model-check layout-check signoff clean kit
 
 all: place
 
@@ -118,10 +118,33 @@ picture: place
 	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) scripts/picture.tcl
 
 # SIMULATION
-sim bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+SIGNOFF_JOBS ?= $(THREADS)
 
-test: bench
+model-check:
+	python3 tests/test_model.py
+	python3 tests/gen_cases.py --lanes $(LANES) --check
+
+sim bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS)
+
+# The test command: the model, the cases, the testbench with its coverage and mutants.
+test: model-check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+
+# LAYOUT CHECKS
+# The routed layout's constraints, macros, supplies, wiring and slack, held to the open items.
+layout-check: final
+	signoff run $(SIGNOFF_CONFIG) --only lock,macros,grid,routing,constrained,sdc,exceptions,slack -j $(SIGNOFF_JOBS) --out build/signoff/layout_check
+
+# SIGN-OFF
+# Every stage from a clean build folder to GDS, the whole sign-off, then the project's own checks.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	$(MAKE) checks; checks=$$?; \
+	test $$status -eq 0 -a $$checks -eq 0
 
 clean:
 	rm -rf $(BUILD)
+
+include scripts/checks.mk
+include tools/equiv.mk
