@@ -54,16 +54,20 @@ set_output_delay {*}$outside -max 300 $fabric_outputs
 # CPRI CROSSINGS
 set core_side [get_clocks {core_clk pll_clk pll_half_clk}]
 # The first flop of a synchronizer is a lone register named stage1, unlike the indexed stage1
-# registers of the multiplier pipelines.
-set synchronizers [get_pins -regexp {.*\.stage1(\$\w+)?/D}]
+# registers of the multiplier pipelines. They are split by the domain they sample into, so that no
+# exception reaches a path from a register of their own domain (their synchronous reset).
+set cpri_synchronizers [get_pins -regexp \
+  {u_cdc_fifo\.(gray_sync\[\d+\]\.u_rd_gray|u_rd_busy|u_rd_ack)\.stage1(\$\w+)?/D|u_cpri_rx\.u_mode_sync\.stage1(\$\w+)?/D}]
+set core_synchronizers [get_pins -regexp \
+  {u_cdc_fifo\.(gray_sync\[\d+\]\.u_wr_gray|u_wr_busy|u_wr_ack)\.stage1(\$\w+)?/D|u_cfg_regs\.u_\w+_sync\.stage1(\$\w+)?/D}]
 
 # Gray pointers, reset handshakes and status levels enter a two-flop synchronizer. The bound keeps
 # the bits of a pointer within one core clock period of each other, and hold has no meaning
 # between asynchronous clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -to $synchronizers 678.168
-set_false_path -hold -from [get_clocks cpri_clk] -to $synchronizers
-set_max_delay -ignore_clock_latency -from $core_side -to $synchronizers 678.168
-set_false_path -hold -from $core_side -to $synchronizers
+set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -to $core_synchronizers 678.168
+set_false_path -hold -from [get_clocks cpri_clk] -to $core_synchronizers
+set_max_delay -ignore_clock_latency -from $core_side -to $cpri_synchronizers 678.168
+set_false_path -hold -from $core_side -to $cpri_synchronizers
 
 # The FIFO words are written at least two core cycles before the read side sees the pointer
 # that covers them, so a path one period long from the storage to the read register is safe.
