@@ -25,7 +25,8 @@ def remove_ports(text, ports):
 
 
 # Turn into an OR2 the first AND2 found behind the write data of the buffer SRAMs, looking back
-# through inverters, buffers and flops. A flip there must reach the SRAM pins, which are compared.
+# through gates and flops. An AND2 straight at a flop's D is passed over, because those are the
+# hold gates of the bits that the RTL ties to zero. The SRAM pins are compared by the checker.
 def mutate(text):
     drivers = {}
     for match in INSTANCE.finditer(text):
@@ -37,8 +38,9 @@ def mutate(text):
     for match in INSTANCE.finditer(text):
         if match.group(1).startswith("fakeram7_2048x39"):
             data = dict(PIN.findall(match.group(3))).get("wd_in", "")
-            nets += [net.strip() for net in data.strip("{} \n").split(",")]
+            nets += [net.strip() for net in reversed(data.strip("{} \n").split(","))]
     seen = set()
+    flop_data = set()
     while nets:
         net = nets.pop(0)
         if net in seen or net not in drivers:
@@ -46,12 +48,15 @@ def mutate(text):
         seen.add(net)
         gate, pins = drivers[net]
         cell = gate.group(1)
-        if cell.startswith("AND2x2_"):
+        if cell.startswith("AND2x2_") and pins["Y"].strip() not in flop_data:
             changed = cell.replace("AND2x2_", "OR2x2_", 1)
             print(f"equiv_job: {gate.group(2).strip()} ({cell}) becomes {changed}")
             return text[:gate.start(1)] + changed + text[gate.end(1):]
-        if cell.startswith(("INV", "BUF", "SDFH", "DFFH")):
-            nets += [pins[pin].strip() for pin in ("A", "D") if pin in pins]
+        if cell.startswith(("SDFH", "DFFH")):
+            flop_data.add(pins["D"].strip())
+            nets.append(pins["D"].strip())
+        else:
+            nets += [net.strip() for pin, net in pins.items() if pin not in ("Y", "QN", "Q")]
     sys.exit("equiv_job: no AND2 gate lies behind the write data of the buffer SRAMs")
 
 
