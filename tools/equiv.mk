@@ -9,8 +9,12 @@ EQUIV_REMOVED_PORTS ?= scan_out
 EQUIV_BUDGET_S ?= 3600
 EQUIV_THREADS ?= 4
 
-# The newest of the layout databases, unless EQUIV_STAGE names one (3_place, 4_cts, 5_route, 6_final).
-EQUIV_STAGE ?= $(basename $(notdir $(firstword $(shell ls -t $(wildcard $(BUILD)/[3-6]_*.odb) 2>/dev/null))))
+# The newest layout database, unless EQUIV_STAGE names one. A later stage left from an older run is
+# older than the stage that was run again, so it is passed over.
+EQUIV_DATABASES := $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(BUILD)/$(stage).odb))
+ifndef EQUIV_STAGE
+EQUIV_STAGE := $(if $(EQUIV_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(EQUIV_DATABASES))))))
+endif
 EQUIV_DB = $(BUILD)/$(EQUIV_STAGE).odb
 EQUIV_NETLIST = $(EQUIV_BUILD)/$(EQUIV_STAGE).v
 
