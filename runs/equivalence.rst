@@ -70,10 +70,10 @@ or behaviour, but found no trace from power-up that shows a difference at a port
     one
 
 The target counts exit status 1 or 2 as a catch, and only after the unchanged netlist has passed
-in the same call. The whole target took 13 min 37 s (2,637 s CPU, 2.9 GB). A first choice, an
-AND2 that holds bit 38 of ``u_buf[0].front_wdata`` (a bit the RTL ties to zero), and a second,
-before ``u_lane[0].u_fft.in_flight[0]``, were stopped after 13 and 5 minutes without an answer
-and replaced by the gate above. Neither run gave exit status 1, and no changed netlist did.
+in the same call. The whole target took 13 min 37 s (2,637 s CPU, 2.9 GB). Two earlier choices, an
+AND2 before ``u_lane[0].u_fft.in_flight[0]`` and one that holds bit 38 of
+``u_buf[0].front_wdata`` (a bit the RTL ties to zero), were stopped without an answer after 5
+and 13 minutes and replaced by the gate above. Neither run gave exit status 1, and no changed netlist did.
 
 Not checked
 -----------
