@@ -26,11 +26,3 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
-
-# FUNCTIONAL OUTPUTS
-# The fabric ignores these while the chains shift, but the scan flops behind them still toggle.
-# They get the scan ports' budget so that no output is left untimed in this mode.
-set functional_outputs [get_ports {up_tdata[*] up_tkeep[*] up_tlast up_tvalid cfg_tready}]
-set_output_delay {*}$outside -min 0 $functional_outputs
-set_output_delay {*}$outside -max 4000 $functional_outputs
-

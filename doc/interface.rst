@@ -39,7 +39,8 @@ port               dir   width clock        function
 
 Both streams follow the usual valid/ready rule: a word moves on a rising ``pll_clk`` edge at which
 valid and ready are both high, and a valid word is held unchanged until it moves.
-``scan_out`` is driven low in functional mode.
+``scan_out`` is driven low in functional mode. The fabric outputs (``up_*`` and ``cfg_tready``) are
+held low while ``scan_en`` is high, so the fabric never takes shift data as a word or a ready.
 
 Rate modes
 ----------

@@ -101,6 +101,7 @@ module privet_ulc #(
   );
 
   // CONFIGURATION
+  wire          port_cfg_tready;
   wire [31:0]   cfg_word;
   wire          cfg_word_valid;
   wire          cfg_word_ready;
@@ -112,7 +113,7 @@ module privet_ulc #(
     .rst             (rst_pll),
     .cfg_tdata       (cfg_tdata),
     .cfg_tvalid      (cfg_tvalid),
-    .cfg_tready      (cfg_tready),
+    .cfg_tready      (port_cfg_tready),
     .hold            (cfg_hold),
     .hold_after_word (cfg_hold_after_word),
     .word            (cfg_word),
@@ -479,6 +480,10 @@ module privet_ulc #(
     .out_ready    (frame_ready)
   );
 
+  wire [63:0] port_tdata;
+  wire [7:0]  port_tkeep;
+  wire        port_tlast;
+  wire        port_tvalid;
   wire [72:0] egress_data;
   wire        egress_valid;
   wire        egress_ready;
@@ -502,12 +507,21 @@ module privet_ulc #(
     .fifo_data  (egress_data),
     .fifo_valid (egress_valid),
     .fifo_ready (egress_ready),
-    .up_tdata   (up_tdata),
-    .up_tkeep   (up_tkeep),
-    .up_tlast   (up_tlast),
-    .up_tvalid  (up_tvalid),
+    .up_tdata   (port_tdata),
+    .up_tkeep   (port_tkeep),
+    .up_tlast   (port_tlast),
+    .up_tvalid  (port_tvalid),
     .up_tready  (up_tready)
   );
+
+  // FABRIC OUTPUTS IN SHIFT
+  // The port registers sit on the scan chains. Their outputs are held low while the chains shift,
+  // so the fabric never takes a word or a ready from shift data.
+  assign up_tdata   = port_tdata & {64{~scan_en}};
+  assign up_tkeep   = port_tkeep & {8{~scan_en}};
+  assign up_tlast   = port_tlast & ~scan_en;
+  assign up_tvalid  = port_tvalid & ~scan_en;
+  assign cfg_tready = port_cfg_tready & ~scan_en;
 
   // SCAN
   // Chains are stitched in the layout; the outputs stay low until then.

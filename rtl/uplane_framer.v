@@ -62,14 +62,20 @@ module uplane_framer #(
   end
 
   // HEADER
-  wire [24:0]  meta     = lane_meta[lane_sel*25 +: 25];
+  // Lane and carrier tables are widened to the largest counts with zeros, so that no select
+  // reaches past the end of a bus when LANES is below 4.
+  wire [99:0]  meta_table     = lane_meta;
+  wire [895:0] record_table   = prb_data;
+  wire [63:0]  sequence_table = sequence_numbers;
+
+  wire [24:0]  meta     = meta_table[lane_sel*25 +: 25];
   wire [2:0]   carrier  = meta[24:22];
   wire [7:0]   frame    = meta[21:14];
   wire [3:0]   subframe = meta[13:10];
   wire [5:0]   slot     = meta[9:4];
   wire [3:0]   symbol   = meta[3:0];
   wire [15:0]  eaxc     = eaxc_base + {13'd0, carrier};
-  wire [7:0]   carrier_sequence = sequence_numbers[carrier*8 +: 8];
+  wire [7:0]   carrier_sequence = sequence_table[carrier*8 +: 8];
 
   wire [143:0] header = {
     8'h00, 8'h91, 8'd106, 8'h00,                       // bytes 17 to 14
@@ -80,7 +86,7 @@ module uplane_framer #(
   };
 
   // RECORDS
-  wire [223:0] record    = prb_data[lane_sel*224 +: 224];
+  wire [223:0] record    = record_table[lane_sel*224 +: 224];
   wire         have_word = hold_count >= 6'd8;
   wire         want_prb  = state == UPLANE && !have_word && taken != PRBS;
   wire         take_prb  = want_prb && offered[lane_sel];
