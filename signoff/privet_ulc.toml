@@ -43,6 +43,11 @@ from = ["rst_n", "cpri_rst_n"]
 reason = "asynchronous resets, each synchronized by two flip-flops into every clock domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl.mode_b"]
+reason = "the rate mode level, read by the CPRI receiver through a two-flop synchronizer"
+
+[[crossing]]
 scheme = "static"
 from = ["test_mode"]
 reason = "set before a test and held for all of it, low in operation"
@@ -66,3 +71,10 @@ reason = "reset handshake of the CDC FIFO, so the read side waits until the cpri
 scheme = "qualified"
 from = ["u_cdc_fifo.*"]
 reason = "CDC FIFO entries, read only where the synchronized write pointer shows them written"
+
+# POWER
+[power]
+# Feed points on the M9 straps, one a bump, each rail's bumps on a 50 um pitch.
+# Written by scripts/power_sources.py from the final DEF.
+sources.VDD = [["M9", 29.280, 25.000], ["M9", 69.280, 25.000], ["M9", 129.280, 25.000], ["M9", 169.280, 25.000], ["M9", 229.280, 25.000], ["M9", 29.280, 75.000], ["M9", 69.280, 75.000], ["M9", 129.280, 75.000], ["M9", 169.280, 75.000], ["M9", 229.280, 75.000], ["M9", 29.280, 125.000], ["M9", 69.280, 125.000], ["M9", 129.280, 125.000], ["M9", 169.280, 125.000], ["M9", 229.280, 125.000], ["M9", 29.280, 175.000], ["M9", 69.280, 175.000], ["M9", 129.280, 175.000], ["M9", 169.280, 175.000], ["M9", 229.280, 175.000], ["M9", 29.280, 225.000], ["M9", 69.280, 225.000], ["M9", 129.280, 225.000], ["M9", 169.280, 225.000], ["M9", 229.280, 225.000], ["M9", 29.280, 275.000], ["M9", 69.280, 275.000], ["M9", 129.280, 275.000], ["M9", 169.280, 275.000], ["M9", 229.280, 275.000], ["M9", 29.280, 325.000], ["M9", 69.280, 325.000], ["M9", 129.280, 325.000], ["M9", 169.280, 325.000], ["M9", 229.280, 325.000]]
+sources.VSS = [["M9", 46.080, 50.000], ["M9", 106.080, 50.000], ["M9", 146.080, 50.000], ["M9", 206.080, 50.000], ["M9", 46.080, 100.000], ["M9", 106.080, 100.000], ["M9", 146.080, 100.000], ["M9", 206.080, 100.000], ["M9", 46.080, 150.000], ["M9", 106.080, 150.000], ["M9", 146.080, 150.000], ["M9", 206.080, 150.000], ["M9", 46.080, 200.000], ["M9", 106.080, 200.000], ["M9", 146.080, 200.000], ["M9", 206.080, 200.000], ["M9", 46.080, 250.000], ["M9", 106.080, 250.000], ["M9", 146.080, 250.000], ["M9", 206.080, 250.000], ["M9", 46.080, 300.000], ["M9", 106.080, 300.000], ["M9", 146.080, 300.000], ["M9", 206.080, 300.000], ["M9", 46.080, 350.000], ["M9", 106.080, 350.000], ["M9", 146.080, 350.000], ["M9", 206.080, 350.000]]
