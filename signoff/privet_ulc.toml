@@ -1,10 +1,13 @@
 include = "signoff/privet_ulc.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/privet_ulc"
+
 [files]
-synth = "build/privet_ulc/1_synth.v"
-def = "build/privet_ulc/6_final.def"
-gds = "build/privet_ulc/6_final.gds"
+synth = "$build/1_synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
