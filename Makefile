@@ -11,7 +11,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 export THREADS BUILD KIT LANES PLATFORM_DIR
 
-.PHONY: all synth floorplan place cts route final early check-floorplan check-floorplan-fails \
+.PHONY: all synth floorplan place cts route eco final early check-floorplan check-floorplan-fails \
         picture sim bench test model-check layout-check signoff clean kit
 
 all: place
@@ -81,7 +81,7 @@ place: floorplan
 
 cts: place
 	$(STAGE) 4_cts --build $(BUILD) \
-	  --inputs $(BUILD)/3_place.odb $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl \
+	  --inputs $(BUILD)/3_place.odb $(FLOW_SETUP) $(SDC_FILES) flow/cts.tcl flow/clock_tree.tcl flow/scan.tcl \
 	  --outputs $(BUILD)/4_cts.odb -- $(PNR_RUN) flow/cts.tcl
 
 route: cts
@@ -89,9 +89,16 @@ route: cts
 	  --inputs $(BUILD)/4_cts.odb $(FLOW_SETUP) $(SDC_FILES) flow/route.tcl \
 	  --outputs $(BUILD)/5_route.odb -- $(PNR_RUN) flow/route.tcl
 
-final: route
+# The ECO repairs what is left on the routed, extracted layout, and passes it on unchanged when
+# nothing fails.
+eco: route
+	$(STAGE) 5_eco --build $(BUILD) \
+	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl \
+	  --outputs $(BUILD)/5_eco.odb -- $(PNR_RUN) flow/eco.tcl
+
+final: eco
 	$(STAGE) 6_final --build $(BUILD) \
-	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl \
+	  --inputs $(BUILD)/5_eco.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl \
 	  --outputs $(BUILD)/6_final.def -- $(PNR_RUN) flow/final.tcl
 	$(STAGE) 6_gds --build $(BUILD) --inputs $(BUILD)/6_final.def scripts/gds_merge.py \
 	  --outputs $(BUILD)/6_final.gds -- python3 scripts/gds_merge.py $(BUILD)/6_final.def $(BUILD)/6_final.gds
@@ -114,7 +121,7 @@ check-floorplan-fails: place
 	  echo "The floorplan check rejected the turned SRAM, as it must"; \
 	fi
 
-picture: place
+picture: final
 	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) scripts/picture.tcl
 
 # SIMULATION

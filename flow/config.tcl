@@ -63,7 +63,12 @@ set place_density 0.70
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew 30
+set clock_max_skew 60
+set divider_master SDFHx4_ASAP7_75t_L
+set mode_match 5                     ;# between the gates of the clock mux
+set mode_match_buffer BUFx2_ASAP7_75t_L
+set trunk_lead 20                    ;# pll_clk registers ahead of the core register mean
+set trunk_step 25                    ;# about one buffer of the chain
 set hold_margin 5
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 

@@ -1,6 +1,41 @@
 set with_fast_corner 1
 source flow/setup.tcl
+source flow/scan.tcl
+source flow/clock_tree.tcl
 load_stage $build/3_place.odb
+set block [ord::get_db_block]
+
+# ROOT NETS
+set pll_root [net_of_pin u_clock_ctrl.u_pll_test_mux.u_mux/Y]
+set mode_b_root [net_of_pin u_clock_ctrl.u_core_mux.u_delay.u_dly_short/Y]
+set mode_a_root [net_of_pin u_clock_ctrl.u_half_buf.u_buf/Y]
+set root_pins {
+  u_clock_ctrl.u_core_mux.u_delay.u_dly_long/A
+  u_clock_ctrl.half_q$_DFF_P_/CLK
+}
+
+# SRAM CLOCKS
+# The tree builder puts the SRAMs on a macro tree of their own, clocked well apart from the
+# registers. Their clock pins come off the nets now and go back on the register tree below.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend srams [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# PLL TRUNK
+# The pll_clk registers hang on a buffer of their own, so that the root net keeps only the
+# divider and the mode B delay, and the builder delays the registers on the trunk side alone.
+set trunk_loads {}
+foreach pin [$pll_root getITerms] {
+  if {![$pin isInputSignal]} continue
+  if {[$pin getName] in $root_pins} continue
+  lappend trunk_loads [get_pins [$pin getName]]
+}
+insert_buffer -buffer_cell $clock_root_buffer -load_pins $trunk_loads \
+  -buffer_name pll_trunk -net_name pll_trunk
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the tree is routed, and not with the platform's average.
@@ -17,17 +52,120 @@ foreach mode $hold_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
+set_mode $main_mode
+
+# CLOCK WIRES
+# Double width and spacing on M5 to M7, where the router puts clock nets. The balance below is
+# judged with the rule already on.
+create_ndr -name clock_double -width {M5:M7 *2} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_double -all_clocks
+estimate_parasitics -placement
+
+# ROOT
+# The builder buffers the root nets as if the divider, the mode B delay and the gates of the
+# clock mux were registers, which put about 140 ps in front of the whole core tree. These pins
+# go back on the nets that drive them.
+foreach pin $root_pins {
+  move_pin [inst_pin $pin] $pll_root
+}
+# The enable flop of each gate takes the gate's own clock, since it times against the gate.
+foreach pin {u_gate_b.u_icg/CLK enable_b$_DFF_P_/CLK} {
+  move_pin [inst_pin u_clock_ctrl.u_core_mux.$pin] $mode_b_root
+}
+foreach pin {u_gate_a.u_icg/CLK enable_a$_DFF_P_/CLK} {
+  move_pin [inst_pin u_clock_ctrl.u_core_mux.$pin] $mode_a_root
+}
+foreach net [list $pll_root $mode_b_root $mode_a_root] {
+  remove_dead_buffers $net
+}
+estimate_parasitics -placement
+
+# MODE A AND MODE B
+# The divider flop becomes a strong LVT flop, as clock cells are, and the faster branch of the
+# clock mux gets buffers until both gates see the edge within a few ps of each other.
+set divider [$block findInst {u_clock_ctrl.half_q$_DFF_P_}]
+$divider swapMaster [[ord::get_db] findMaster $divider_master]
+estimate_parasitics -placement
+set gate_a u_clock_ctrl.u_core_mux.u_gate_a.u_icg/CLK
+set gate_b u_clock_ctrl.u_core_mux.u_gate_b.u_icg/CLK
+for {set round 0} {$round < 4} {incr round} {
+  set difference [expr {[pin_arrival $gate_a] - [pin_arrival $gate_b]}]
+  puts [format "Mode A gate %.1f ps after the mode B gate" $difference]
+  if {abs($difference) <= $mode_match} break
+  set late_pin [expr {$difference > 0 ? $gate_b : $gate_a}]
+  insert_buffer -buffer_cell $mode_match_buffer -load_pins [get_pins $late_pin] \
+    -buffer_name mode_match -net_name mode_match
+  estimate_parasitics -placement
+}
+
+# TRUNK DELAY
+# The builder delays the pll_clk registers with a chain of buffers on the root net. The head of
+# the chain is taken out, a buffer at a time, until these registers lead the core registers by a
+# little, so that the fabric-port registers stay under their insertion limit.
+set core_root [net_of_pin u_clock_ctrl.u_core_mux.u_or/Y]
+for {set round 0} {$round < 8} {incr round} {
+  set head {}
+  foreach pin [$pll_root getITerms] {
+    if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+      set head [$pin getInst]
+    }
+  }
+  if {$head eq ""} break
+  set core_mean [register_mean $core_root]
+  set pll_mean [register_mean [[$head findITerm Y] getNet]]
+  set excess [expr {$pll_mean - $core_mean + $trunk_lead}]
+  puts [format "Trunk: core registers at %.1f ps, pll_clk registers at %.1f ps" $core_mean $pll_mean]
+  if {$excess < $trunk_step / 2.0} break
+  set below [[$head findITerm Y] getNet]
+  foreach pin [$below getITerms] {
+    if {[$pin isInputSignal]} {
+      move_pin $pin $pll_root
+    }
+  }
+  remove_dead_buffers $pll_root
+  estimate_parasitics -placement
+}
+
+# SRAM CLOCKS BACK
+# Each SRAM takes the input net of a tree buffer near its clock pin whose arrival lies about
+# 30 ps ahead of the registers of its tree.
+set sram_lead 30
+foreach entry $srams {
+  lassign $entry pin root
+  lassign [tree_below $root] buffers sinks
+  set wanted [expr {[mean_arrival $sinks] - $sram_lead}]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_cost 1e12
+  foreach buffer $buffers {
+    set input [$buffer findITerm A]
+    set error [expr {abs([pin_arrival [$input getName]] - $wanted)}]
+    lassign [$buffer getLocation] bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / 1000.0}]
+    # About 0.34 ps a micron of clock wire, so distance and arrival error are weighed alike.
+    set cost [expr {$error + 0.34 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $input
+    }
+  }
+  $pin connect [$best getNet]
+  puts [format "SRAM %s on %s, wanted at %.1f ps" [[$pin getInst] getName] [[$best getNet] getName] $wanted]
+}
+estimate_parasitics -placement
+report_clock_latency
 
 # TIMING REPAIR
-estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # HOLD BY HAND
-# The divider flop is a clock source, so the tree buffers its output, and repair leaves the data
-# paths that read it behind the clock buffers. A delay cell goes in front of the first logic gate
-# of each such path that still misses hold, which leaves the register's other paths alone.
+# half_seen samples the divider, which sits at the clock root some 300 ps ahead of it, and
+# repair leaves that end missing (RSZ-0064). A delay cell goes in front of the first logic gate of
+# each path that still misses hold, which leaves the register's other paths alone.
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set pins {}

@@ -1,7 +1,7 @@
 set with_fast_corner 1
 set clock_tree_built 1
 source flow/setup.tcl
-load_stage $build/5_route.odb
+load_stage $build/5_eco.odb
 foreach mode $hold_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
@@ -13,7 +13,15 @@ global_connect
 check_placement -verbose
 
 # EXTRACTED TIMING
+# The extraction reaches the timer only through the SPEF file. It is read for every scene, as
+# sign-off reads it for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach mode $hold_modes {
+  foreach corner {ss ff} {
+    read_spef -corner ${corner}_$mode $build/6_final.spef
+  }
+}
 report_stage 6_final
 
 # RESULTS

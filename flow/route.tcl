@@ -31,15 +31,18 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $botto
   -top_routing_layer $top_layer -verbose 0
 
 # HOLD ON EXTRACTED WIRES
-# Extracted wires are faster than the estimates at the fast corner, so hold is repaired once
-# more and the changed nets are routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction reaches the timer only with -for_timing (or through a SPEF file), and extracted
+# wires are faster than the estimates at the fast corner. Hold is repaired on them and the
+# changed nets are routed again.
+set extraction_rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+report_stage 5_route_extracted
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 0
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_stage 5_route
 write_db $build/5_route.odb

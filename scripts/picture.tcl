@@ -4,12 +4,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $build/3_place.def
+read_def $build/6_final.def
 
 # VIEW
-# Supply straps on M8 and M9 would cover the cells, so nets and layers are left out and only
-# cells, macros, blockages and pins are drawn.
-set hidden {"Nets/Power" "Nets/Ground" "Instances/Physical/*" "Misc/Instances/Names"}
+# Of the wiring only the clock nets are drawn, so that the tree shows over the cells. Supply
+# straps and signal wires would cover everything, and fillers would hide the gaps.
+set hidden {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Reset" "Nets/Tie" "Instances/Physical/*"
+  "Misc/Instances/Names"}
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
 
 file mkdir doc/images

@@ -1,0 +1,95 @@
+proc block_net {name} {
+  [ord::get_db_block] findNet $name
+}
+
+proc inst_pin {name} {
+  [ord::get_db_block] findITerm $name
+}
+
+proc net_of_pin {name} {
+  [inst_pin $name] getNet
+}
+
+proc move_pin {pin net} {
+  $pin disconnect
+  $pin connect $net
+}
+
+# Rising arrival at a pin in the first scene, midway between early and late.
+proc pin_arrival {name} {
+  set pin [get_pins $name]
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc is_tree_buffer {inst} {
+  regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
+
+# The buffers and the sinks below a clock net, down to the next clock gate.
+proc tree_below {net} {
+  set buffers {}
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach pin [$current getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[is_tree_buffer $inst]} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } else {
+          lappend sinks $pin
+        }
+      }
+    }
+    set frontier $next
+  }
+  list $buffers $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[[[$pin getInst] getMaster] isBlock]} continue
+    if {[string match ICG* [[[$pin getInst] getMaster] getName]]} continue
+    set sum [expr {$sum + [pin_arrival [$pin getName]]}]
+    incr count
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+proc register_mean {net} {
+  mean_arrival [lindex [tree_below $net] 1]
+}
+
+# Walks up the buffer chain in front of a pin and moves the pin to the chain net whose arrival is
+# nearest to the wanted one. The buffers left without loads are removed.
+proc retap {pin_name wanted stop_net} {
+  set pin [inst_pin $pin_name]
+  set best [$pin getNet]
+  set best_error 1e9
+  set net $best
+  while {1} {
+    set driver [$net getFirstOutput]
+    set arrival [expr {$driver eq "NULL" ? 0.0 : [pin_arrival [$driver getName]]}]
+    if {$driver eq "NULL"} {
+      set arrival [pin_arrival $pin_name]
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    if {$net eq $stop_net || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set old [$pin getNet]
+  if {$best ne $old} {
+    move_pin $pin $best
+    remove_dead_buffers $best
+  }
+  return [$best getName]
+}

@@ -1,0 +1,81 @@
+set with_fast_corner 1
+set clock_tree_built 1
+source flow/setup.tcl
+load_stage $build/5_route.odb
+foreach mode $hold_modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+set bottom_layer [lindex [split $signal_layers -] 0]
+set top_layer [lindex [split $signal_layers -] 1]
+
+proc worst {side} {
+  global modes hold_modes
+  set scenes {}
+  if {$side eq "max"} {
+    foreach mode $modes {
+      lappend scenes ss_$mode
+    }
+  } else {
+    foreach mode $hold_modes {
+      lappend scenes ss_$mode ff_$mode
+    }
+  }
+  set slack 1e9
+  foreach scene $scenes {
+    set slack [expr {min($slack, [worst_slack -$side -scene $scene])}]
+  }
+  return $slack
+}
+
+# The hold ends that repair leaves, by the first logic input of their worst path.
+proc hold_pins {} {
+  global hold_modes
+  set scenes {}
+  foreach mode $hold_modes {
+    lappend scenes ss_$mode ff_$mode
+  }
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -scenes $scenes -slack_max 0 -group_path_count 200 -endpoint_path_count 4] {
+    foreach point [lrange [get_property $path points] 1 end] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "input"} continue
+      if {[regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+      dict set pins [get_full_name $pin] 1
+      break
+    }
+  }
+  dict keys $pins
+}
+
+# ROUNDS
+# Each round repairs on extracted wires, places the new cells, routes the changed nets again
+# and extracts once more. A round runs only while some check still fails.
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [worst max]
+  set hold [worst min]
+  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} break
+  global_route -start_incremental
+  if {$setup < 0} {
+    repair_timing -setup -skip_pin_swap
+  }
+  if {$hold < 0} {
+    repair_timing -hold -hold_margin 0
+    foreach pin [hold_pins] {
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -verbose 0
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
+
+# RESULTS
+report_stage 5_eco
+write_db $build/5_eco.odb
