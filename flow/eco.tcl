@@ -6,7 +6,6 @@ foreach mode $hold_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-set extraction_rules $platform_dir/rcx_patterns.rules
 set bottom_layer [lindex [split $signal_layers -] 0]
 set top_layer [lindex [split $signal_layers -] 1]
 
@@ -52,7 +51,7 @@ proc hold_pins {} {
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_wires $build/5_eco.spef
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst max]
   set hold [worst min]
@@ -73,7 +72,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 0
-  extract_parasitics -ext_model_file $extraction_rules -for_timing
+  extract_wires $build/5_eco.spef
 }
 
 # RESULTS

@@ -13,15 +13,7 @@ global_connect
 check_placement -verbose
 
 # EXTRACTED TIMING
-# The extraction reaches the timer only through the SPEF file. It is read for every scene, as
-# sign-off reads it for each corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_final.spef
-foreach mode $hold_modes {
-  foreach corner {ss ff} {
-    read_spef -corner ${corner}_$mode $build/6_final.spef
-  }
-}
+extract_wires $build/6_final.spef
 report_stage 6_final
 
 # RESULTS

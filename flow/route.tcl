@@ -31,11 +31,9 @@ detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $botto
   -top_routing_layer $top_layer -verbose 0
 
 # HOLD ON EXTRACTED WIRES
-# Extraction reaches the timer only with -for_timing (or through a SPEF file), and extracted
-# wires are faster than the estimates at the fast corner. Hold is repaired on them and the
-# changed nets are routed again.
-set extraction_rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+# Extracted wires are faster than the estimates at the fast corner. Hold is repaired on them and
+# the changed nets are routed again.
+extract_wires $build/5_route.spef
 report_stage 5_route_extracted
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
@@ -43,6 +41,6 @@ detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 0
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_wires $build/5_route.spef
 report_stage 5_route
 write_db $build/5_route.odb

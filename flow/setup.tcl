@@ -49,6 +49,19 @@ proc set_wire_values {} {
   source $platform_dir/setRC.tcl
 }
 
+# The extraction reaches the timer through a SPEF file, read for every scene as sign-off reads it
+# for each corner.
+proc extract_wires {spef} {
+  global platform_dir hold_modes modes with_fast_corner
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach mode [expr {$with_fast_corner ? $hold_modes : $modes}] {
+    foreach corner [expr {$with_fast_corner ? {ss ff} : {ss}}] {
+      read_spef -corner ${corner}_$mode $spef
+    }
+  }
+}
+
 proc load_stage {database} {
   global dont_use
   read_db $database
