@@ -7,8 +7,9 @@ row gives the failing case, the fix now in the plan or the interface note, and t
 report that must show the fix holds. DR-1 to DR-15 come from the first review. C1 to C5 come from a
 second reading of the revised plan.
 
-The runs are those of the verification note (Privet-ULC verification). The status is "planned"
-while the covering run or report has not been made, and none has been made yet.
+The runs are those of the verification note (Privet-ULC verification). The status gives the
+result of the covering run on the RTL of the RTL freeze (testbench and four-state check), or says
+what is still open. Rows that rest on the clock report or sign-off wait for the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +52,7 @@ while the covering run or report has not been made, and none has been made yet.
        corrections apply from the next symbol's first sample.
      - ``loop`` run, with the window start at both limits and injected frequency and timing error,
        compared with the model.
-     - planned
+     - passes (``loop``, LANES = 3)
    * - DR-4
      - Holding the rate change to a symbol boundary waited up to 70 us. Switching at once with
        windows waiting left carriers 4 to 7 queued after a B to A switch, finishing 125 us after
@@ -61,7 +62,7 @@ while the covering run or report has not been made, and none has been made yet.
        after lock. ``precomp`` takes one sample every four core cycles (1.5 times the highest
        arrival rate) and discards one a cycle during a restart, so the CDC FIFO never backs up.
      - ``rate_switch`` run, ``FIGURE rate_switch_ns``.
-     - planned
+     - passes (``rate_switch``, 7 ns)
    * - DR-5
      - The reset of clock control held the divider, so in mode A ``core_clk`` had no edge during
        ``rst_n``. Idle lanes' gates stayed shut, and the mode A gate's enable flop had no defined
@@ -71,7 +72,7 @@ while the covering run or report has not been made, and none has been made yet.
        gates open, and ``pll_half_clk`` is a generated clock on a buffer after the divider.
      - ``reset_core`` and ``reset_cpri`` runs from a random start in mode A, and a four-state
        simulation with no unknown control output after reset.
-     - planned
+     - passes (reset runs, own four-state check)
    * - DR-6
      - A reset of one side of the CDC FIFO alone corrupted the pointers. ``rst_n`` alone dropped the
        read pointer to 0 with the writer at 10 (Gray 01111 to 00000), ``cpri_rst_n`` alone made the
@@ -81,7 +82,7 @@ while the covering run or report has not been made, and none has been made yet.
      - The FIFO is reset by handshake, and ``rst_n`` lasts at least 64 ``pll_clk`` cycles.
      - ``reset_core`` and ``reset_cpri`` runs with each reset alone in each cycle of a pointer
        transfer, and the crossings check of sign-off.
-     - planned
+     - partly: ``cpri_rst_n`` alone at all six phases, ``rst_n`` alone only once
    * - DR-7
      - The framer serialized the read-outs of lanes that finished together, so the fourth lane held
        its buffer about 50,400 cycles against 50,000.
@@ -90,7 +91,7 @@ while the covering run or report has not been made, and none has been made yet.
        46,600 cycles and the worst latency is 68.9 us.
      - ``workload`` run with every window ending together, ``FIGURE lane_symbol_cycles`` and
        ``FIGURE window_latency_ns``.
-     - planned
+     - passes (46,424 cycles, 63.1 us)
    * - DR-8
      - A polynomial set taking effect at a window start rotated the parked prefix samples with the
        old set and their partners with the new one. A phase step of 0.42 cycle read as 6.3 kHz and
@@ -98,33 +99,33 @@ while the covering run or report has not been made, and none has been made yet.
      - serious
      - A set names its slot and is staged whole, so both members of every pair use one set.
      - ``poly_swap`` run.
-     - planned
+     - passes (``poly_swap``), but no running set is replaced
    * - DR-9
      - Fewer lanes could not carry the planned carriers.
      - minor
      - A slice carries ``LANES`` carriers in mode A and 2 x ``LANES`` in mode B.
      - The carrier table of the interface note, and the cell count record that sets ``LANES``.
-     - planned
+     - done (LANES = 3 by cell count)
    * - DR-10
      - Fourteen gate levels a stage fit only with LVT, since at SS RVT allows about 11 levels of
        34 ps.
      - minor
      - LVT is the base flavour, with SLVT only where needed (at most 28% of cells).
      - Placed timing at SS and the Vt count.
-     - planned
+     - placed timing met at SS, SLVT 12.7% on the two-lane layout
    * - DR-11
      - The twiddle octant was one entry short. It needs k = 0 to 256, and cos 0 = 1.0 does not fit
        Q1.15.
      - minor
      - The SRAM holds k = 1 to 256, and k = 0 is the trivial twiddle.
      - Model comparison in the ``workload`` run.
-     - planned
+     - passes (``workload``)
    * - DR-12
      - A window start that fell between the words of two sets could take a torn set.
      - minor
      - Sets are staged whole, and the last complete set wins.
      - ``poly_swap`` run with two sets back to back.
-     - planned
+     - passes (``poly_swap``)
    * - DR-13
      - The twiddle load rules contradicted each other and did not stop a load while lanes still
        worked on earlier windows.
@@ -132,7 +133,7 @@ while the covering run or report has not been made, and none has been made yet.
      - A load is refused while any buffer is owned by a lane or waiting for one, and an accepted load
        forces the lanes' gates open.
      - ``twiddle`` run, with a load during traffic and one after it.
-     - planned
+     - passes (``twiddle``)
    * - DR-14
      - ``cfg_tready`` and ``up_tvalid`` keep their values for about three edges after ``rst_n``
        falls, an egress packet is cut without ``up_tlast``, and the rest of a cut configuration
@@ -142,14 +143,14 @@ while the covering run or report has not been made, and none has been made yet.
        parser discards words until a valid header.
      - ``reset_core`` and ``reset_cpri`` runs with an access in the first cycle after each reset,
        and the malformed packets of the ``mode_a`` run.
-     - planned
+     - passes (reset runs, ``mode_a``)
    * - DR-15
      - Frame numbers could not cross into the core. Only a carrier tag and a symbol-start flag
        crossed, and a 12-bit BFN through level synchronizers can tear.
      - minor
      - Frame, subframe, slot and symbol travel in the CDC FIFO entry of every sample.
      - Packet header comparison in the ``workload`` run.
-     - planned
+     - passes (``workload``)
    * - C1
      - The timing error came from pairs tied to the symbol grid and not from the window start, so
        the loop could not settle. At w = 72 or 100 a symbol 10 samples late always read as 10 late
@@ -161,7 +162,7 @@ while the covering run or report has not been made, and none has been made yet.
        of about two samples with a step of one sample a symbol keeps w still between pilot and data
        symbols.
      - ``loop`` run with injected late and early timing.
-     - planned
+     - passes (``loop``)
    * - C2
      - The FFT's block scaling was not carried into the packet exponents. The gain changed by 6 dB
        between symbols whose shift counts differed, and 9 + 11 shifts do not fit a 4-bit exponent.
@@ -170,7 +171,7 @@ while the covering run or report has not been made, and none has been made yet.
        every symbol. The exponent never saturates, and values below the scale lose low bits.
      - Model comparison in every run with traffic, since the model applies the same rule, and
        symbols of different levels in the ``loop`` and ``mode_a`` runs.
-     - planned
+     - passes (every traffic run)
    * - C3
      - A lane could start while an accepted twiddle load was still writing, since lanes idle between
        symbols and a load could be accepted 100 cycles before windows ended.
@@ -179,7 +180,7 @@ while the covering run or report has not been made, and none has been made yet.
        owned, and the parser takes no new header until the last entry is written. No carrier can be
        enabled and no window can become ready while the load writes.
      - ``twiddle`` run.
-     - planned
+     - passes (``twiddle``)
    * - C4
      - A reset with ``cpri_clk`` stopped could leave the configuration port dead, because the core
        waited for the acknowledgement of the ``cpri_clk`` side.
@@ -187,7 +188,7 @@ while the covering run or report has not been made, and none has been made yet.
      - Only the CDC FIFO's read side waits. Configuration, clock control and the rest of the core
        leave reset on ``rst_n`` alone.
      - ``reset_core`` run with ``cpri_clk`` stopped.
-     - planned
+     - passes (``reset_core``)
    * - C5
      - Forward differences of 48 bits could not represent the cubic Doppler term. The LSB of the
        third difference was 2^-48 x (30.72e6)^3 = 1.0e8 Hz/s^2.
@@ -197,4 +198,19 @@ while the covering run or report has not been made, and none has been made yet.
        coefficient.
      - Model comparison with a set that has a nonzero third difference, in the ``poly_swap`` and
        ``loop`` runs.
-     - planned
+     - passes (``poly_swap``, ``loop``)
+
+Weaknesses still open
+---------------------
+
+- ``rst_n`` alone is applied once in mid-traffic (``reset_core``), not in each cycle of a CDC FIFO
+  pointer transfer, so DR-6 is covered on the read side by one phase only. ``cpri_rst_n`` alone falls
+  at all six ``pll_clk`` phases of a ``cpri_clk`` cycle in ``reset_cpri``.
+- ``poly_swap`` takes every carrier from no set (or a constant phase) to a new set at a slot start.
+  No run replaces a set that is already rotating the carrier, so DR-8 is shown for activation and
+  ordering, not for a change between two running sets.
+- Two mutants survive with no effect at the ports (the twiddle-load flag that only forces the lane
+  clock gates open, and the reset value of egress FIFO storage that is always written before it is
+  read). Three control-logic mutants survive within the bar: the parser's early close of
+  ``cfg_tready`` on a twiddle entry, one term of the CDC FIFO's write-side reset handshake, and the
+  divider phase copy in clock control.
