@@ -88,7 +88,7 @@ $divider swapMaster [[ord::get_db] findMaster $divider_master]
 estimate_parasitics -placement
 set gate_a u_clock_ctrl.u_core_mux.u_gate_a.u_icg/CLK
 set gate_b u_clock_ctrl.u_core_mux.u_gate_b.u_icg/CLK
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set difference [expr {[pin_arrival $gate_a] - [pin_arrival $gate_b]}]
   puts [format "Mode A gate %.1f ps after the mode B gate" $difference]
   if {abs($difference) <= $mode_match} break

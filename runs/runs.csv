@@ -10,3 +10,5 @@ R08,layout LANES=3 (12 buffers),3_place,+21.0,+88.4,0,,,,57513,100347
 R09,layout LANES=2 (16 buffers) routed and extracted,6_final,+20.6,+20.6,0,-68.5 (SS) -45.9 (FF),none left after global route,0,72018,
 R10,layout LANES=3 through routing (5_route extracted),5_route,+3.8,+4.0,0,+19.6 (SS) +6.2 (FF),76 gcell edges over adjusted capacity,0,58423,
 R11,layout LANES=3 final with fill (6_final extracted),6_final,-15.5,-15.5,-15.5,-86.4 (SS) -51.7 (FF),,0,58423,
+R12,layout LANES=3 hand-built clock root and timing on extracted wires (build/ulc_run1),6_final,+1.7,+2.2,0,+19.8 (SS) +6.9 (FF),79 gcell edges over adjusted capacity,0,58587,
+R13,layout LANES=3 as R12 with the clock mux enable flops on their gates clocks (build/privet_ulc),6_final,+2.5,+8.5,0,+20.8 (SS) +7.1 (FF),121 gcell edges over adjusted capacity,0,58271,

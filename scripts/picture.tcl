@@ -9,8 +9,7 @@ read_def $build/6_final.def
 # VIEW
 # Of the wiring only the clock nets are drawn, so that the tree shows over the cells. Supply
 # straps and signal wires would cover everything, and fillers would hide the gaps.
-set hidden {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Reset" "Nets/Tie" "Instances/Physical/*"
-  "Misc/Instances/Names"}
+set hidden {"Nets/Signal" "Nets/Power" "Nets/Ground" "Instances/Physical/*" "Misc/Instances/Names"}
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
 
 file mkdir doc/images
