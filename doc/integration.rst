@@ -2,29 +2,41 @@ Privet-ULC integration notes
 ============================
 
 Privet-ULC is one uplink slice of the NTN gateway chip, and the gateway places one copy for each of
-its six CPRI ports. Each copy is a flat hard block in ASAP7, about 270 by 405 um, with the CPRI port
-on its west edge and the fabric, clock, reset and test ports on its east edge. The gateway sees it
-through the views below and balances its clocks to the insertion targets given here. The design is
-described in the plan (Privet-ULC plan) and its ports in the interface note (Privet-ULC interface).
+its six CPRI ports. Each copy is a flat hard block in ASAP7 with the CPRI port on its west edge and
+the fabric, clock, reset and test ports on its east edge. It is built with three FFT lanes, so it
+carries six carriers in mode B and three in mode A, and it holds 12 buffer SRAMs
+(fakeram7_2048x39) and 3 twiddle SRAMs (fakeram7_256x32). The gateway sees it through the views
+below and balances its clocks to the insertion targets given here. The design is described in the
+plan (Privet-ULC plan) and its ports in the interface note (Privet-ULC interface).
+
+The outline follows the synthesized area at 63% starting utilization and an aspect ratio of 1.5, so
+it moves by a fraction of a micron from one build to the next. Run R12 gave a die of 245.6 by
+367.5 um around a core of 243.5 by 365.3 um. The four-lane plan had foreseen about 270 by 405 um.
 
 Hand-off views
 --------------
 
-============== =================================================================== =================
-view           content                                                             status
-============== =================================================================== =================
-GDS            the routed block with the SRAM layouts merged                       not yet built
-LEF            abstract with outline, pins, obstructions and supply pins            not yet built
-Liberty        one timing model for each mode (``mode_b``, ``mode_a``,              not yet built
+============== ============================================================ ===================================
+view           content                                                      status
+============== ============================================================ ===================================
+GDS            the routed block with the kit's cell layouts merged, the     written by run R12, no DRC or LVS
+               SRAMs as their abstracts                                     run on it
+LEF            abstract with outline, pins, obstructions and supply pins    not yet written by the flow
+Liberty        one timing model for each mode (``mode_b``, ``mode_a``,      not yet written by the flow
                ``scan_shift``) at the sign-off corners
-SDC            the constraints of each mode, as signed off                         not yet built
-SPEF           parasitics of the routed block                                      not yet built
-netlist        the routed netlist with scan chains                                 not yet built
-clock report   routed insertion delay and skew of each mode, for each sink group   not yet built
-============== =================================================================== =================
+SDC            the constraints of each mode, as signed off                  written, not yet signed off
+SPEF           parasitics of the routed block                               written by run R12 from the
+                                                                            router's own extraction
+netlist        the routed netlist with scan chains                          written by run R12, equivalence
+                                                                            not checked on it
+clock report   routed insertion delay and skew of each mode, for each sink  run on R12, 12 of 34 rows fail
+               group
+============== ============================================================ ===================================
 
-Nothing has been routed yet, so none of these views exists. When they do, every timing figure that
-rests on the SRAMs will carry the 10% derate of their single Liberty view and remain an estimate.
+Run R12 took the three-lane RTL from synthesis to GDS. None of its views has passed sign-off, and
+the kit gives the SRAMs no drawn layout, so the GDS cannot be checked for DRC or LVS inside them.
+Every timing figure that rests on the SRAMs carries the 10% derate of their single Liberty view and
+remains an estimate.
 
 Clocks
 ------
@@ -47,7 +59,20 @@ the fabric-port registers at 380 ps no core sink is later than 440 ps. ``core_cl
 differs by less than 10 ps between the modes. ``cpri_clk`` is asynchronous to ``pll_clk`` and needs
 no balancing against it. In scan shift ``scan_clk`` reaches every sink through the ``pll_clk`` and
 ``cpri_clk`` roots. The derivation is in the plan, under Clock tree plan, and the routed figures
-will be in the clock report.
+come from the clock report.
+
+The routed block does not meet these figures yet. The clock report of run R12 at SS in ``mode_b``
+gives:
+
+=================================== ============== ===========
+sinks                               insertion (ps) target (ps)
+=================================== ============== ===========
+fabric-port registers               477 to 484     380
+core registers                      491 to 550     450
+``cpri_clk`` registers              346 to 361     450
+=================================== ============== ===========
+
+The targets in the first table stand, and the block's tree is to change until it meets them.
 
 Port budgets
 ------------
@@ -75,6 +100,10 @@ port timing. The CPRI budget is referred to the block's ``cpri_clk`` pin, so the
 ``cpri_clk`` insertion lies inside it, and the CPRI input paths are padded for hold by about that
 insertion.
 
+The fabric outputs (``up_tdata``, ``up_tkeep``, ``up_tlast``, ``up_tvalid`` and ``cfg_tready``) are
+held low while ``scan_en`` is high, so the fabric never takes shift data as a word or a ready. They
+have no budget in ``scan_shift``.
+
 Supply and IR drop
 ------------------
 
@@ -82,15 +111,26 @@ The block's grid has the cell rails on M1 and M2, straps on M5 across the SRAMs 
 on M8 and M9. Signals use M1 to M7 only. The gateway routes no signal across the block, since M8 and
 M9 carry its mesh.
 
-We feed the grid at points on M9 on a 50 um pitch for each rail, as a model of the gateway's bumps.
+We feed the grid at points on M9 as a model of the gateway's bumps. Each rail has a bump every 50 um
+in x and y, the VSS bumps sit 25 um off the VDD bumps in both directions, and each feed point lies
+on the nearest M9 strap of its rail. On the die of run R12 that gives 35 VDD and 28 VSS points.
+They are written from the final layout into the sign-off configuration.
+
+====== ================== ============================= ======
+rail   first bump (um)    pitch                         points
+====== ================== ============================= ======
+VDD    (25, 25)           50 um in x and y              35
+VSS    (50, 50)           50 um in x and y              28
+====== ================== ============================= ======
+
 This is an assumption, because the gateway's bump plan has not been given to us. If its bumps or
 feed points differ in pitch or position, the IR-drop analysis must be run again with them.
 
 The block's static IR drop is held to 3% per rail, 21 mV at the nominal 0.7 V, at the workload's
 power. The drops of the block and the gateway add, so the block takes 3% per rail and the gateway's
 own drop from its bumps to the block's feed points comes on top of it. We estimate the block's power
-at about 140 mW, of which 60 mW are the SRAMs, or 200 mA per rail. The power of the placed design
-will replace that estimate.
+at about 133 mW, of which 45 mW are the SRAMs (12 x 3.5 mW and 3 x 1 mW), or 190 mA per rail. The
+power of the placed design will replace that estimate, and no IR-drop analysis has been run yet.
 
 Resets
 ------
@@ -128,8 +168,8 @@ The fabric switches the rate with a configuration packet, and the fabric ports k
 3. ``core_clk`` runs at the new rate within 100 ns of the request. ``RATE_SWITCH`` gives the
    ``pll_clk`` cycles the last switch took.
 4. The PHY moves to the new line rate (option 7 for mode B, option 5 for mode A). Carriers start
-   again once the receiver has hyperframe lock at that rate. In mode A the link carries carriers
-   0 to 3 only.
+   again once the receiver has hyperframe lock at that rate. In mode A the block takes carriers
+   0 to 2 only and skips the link's fourth container.
 
 Packets of symbols that had reached a lane before the switch complete on the egress port. Symbols
 whose windows had not reached a lane are lost, with no packet, and the 72 us latency limit does not
@@ -150,15 +190,29 @@ port                    use
 
 The block has 8 chains, each in one clock domain, with lockup latches where a chain changes tree.
 The scan flops are of the SDFH family, whose output inverts, so the polarity of each chain follows
-from its length. With ``test_mode`` high, ``scan_clk`` drives every sink and ``pll_clk`` and
-``cpri_clk`` are not used. Scan has not been inserted yet, so the chain lengths and the domain of
-each chain will come with the netlist.
+from the netlist. With ``test_mode`` high, ``scan_clk`` drives every sink and ``pll_clk`` and
+``cpri_clk`` are not used. The divider flop and the mode A enable flop of the clock mux stay off
+the chains, and every other flop is chained. While ``scan_en`` is high the fabric outputs are held
+low (see Port budgets). The routed netlist of run R12 has these chains:
+
+========== ============ =======================
+chains     domain       flops a chain
+========== ============ =======================
+0 to 4     ``core_clk`` 2,331
+5          ``core_clk`` 2,328
+6          ``cpri_clk`` 3,505
+7          ``pll_clk``  2,780
+========== ============ =======================
+
+The lengths follow the synthesized netlist and will move with it.
 
 Not yet available
 -----------------
 
-- Every view of the hand-off table, since the block has not been routed.
-- The routed insertion delay and skew, which the clock report will give for each mode.
-- The scan chain lengths and their order.
-- The power of the placed design and the IR-drop result. The 140 mW above is an estimate.
+- The LEF and Liberty views, which the flow does not write yet.
+- Signed-off versions of the GDS, SDC, SPEF and netlist. Run R12 wrote them, but no sign-off, DRC,
+  LVS or equivalence check has run on that layout.
+- A clock tree that meets the insertion and skew targets. The clock report of run R12 fails 12 of
+  its 34 rows.
+- The power of the placed design and the IR-drop result. The 133 mW above is an estimate.
 - Any figure that rests on the SRAMs stays an estimate, since their only view is one Liberty file.

@@ -2,12 +2,20 @@ Privet-ULC plan
 ===============
 
 Privet-ULC is one uplink slice of the NTN gateway chip. It takes one CPRI port from the PHY on its
-west side, removes the satellite Doppler and delay from up to eight 20 MHz NR carriers, transforms
-each 2048-sample window and sends O-RAN 7.2 U-plane packets with 9-bit block floating point to the
-fabric on its east side. The block is flat, in ASAP7, with about 85,000 cells, 16 buffer SRAMs and
-``LANES`` twiddle SRAMs, and runs at 1474.56 MHz in two rate modes on one layout. What is seen at the
-ports is specified in the interface note (Privet-ULC interface). The data path arithmetic is given
-here exactly, so that the reference model and the RTL agree bit for bit.
+west side, removes the satellite Doppler and delay from up to six 20 MHz NR carriers, transforms
+each 2048-sample window in one of three FFT lanes and sends O-RAN 7.2 U-plane packets with 9-bit
+block floating point to the fabric on its east side. The block is flat, in ASAP7, with 12 buffer
+SRAMs and 3 twiddle SRAMs, and runs at 1474.56 MHz in two rate modes on one layout. What is seen at
+the ports is specified in the interface note (Privet-ULC interface). The data path arithmetic is
+given here exactly, so that the reference model and the RTL agree bit for bit.
+
+This plan was first sized for four lanes, that is eight carriers, 16 buffer SRAMs, 4 twiddle SRAMs
+and a core of 270 by 405 um for about 85,000 cells. The RTL takes ``LANES`` from 2 to 4 and scales
+the carriers (2 x ``LANES``) and the buffers (4 x ``LANES``) with it, and the block is built with
+the lane count whose synthesized cell count comes nearest the 85,000 planned. Synthesis gave 69,940
+cells with two lanes, 87,539 with three and 107,911 with four, so ``LANES`` = 3. The figures below
+are for three lanes wherever they do not name ``LANES``, and the runs are in the cell count record
+(Lane count, second count).
 
 Numerology
 ----------
@@ -22,16 +30,17 @@ cyclic prefix of 144 samples, or 160 for symbols 0 and 7 of each slot. It lasts
 figure                                   mode A       mode B
 ======================================== ============ ============
 ``core_clk``                             737.28 MHz   1474.56 MHz
-carriers, with ``LANES`` = 4             4 (0 to 3)   8 (0 to 7)
+carriers, with ``LANES`` = 3             3 (0 to 2)   6 (0 to 5)
 core cycles a sample of one carrier      24           48
 core cycles a symbol of 2192 samples     52,608       105,216
-core cycles between samples, on average  6            6
+core cycles between samples, on average  8            8
 ======================================== ============ ============
 
 The core cycles follow from 737.28 / 30.72 = 24 and 1474.56 / 30.72 = 48, and 24 x 2192 = 52,608.
-With four carriers in mode A and eight in mode B a sample of some carrier arrives every
-24 / 4 = 48 / 8 = 6 core cycles on average, so one time-shared data path serves every carrier in
-both modes. The CPRI side of each mode is given in the interface note, under Rate modes.
+With three carriers in mode A and six in mode B a sample of some carrier arrives every
+24 / 3 = 48 / 6 = 8 core cycles on average, and every 24 / 4 = 48 / 8 = 6 with four lanes, so one
+time-shared data path serves every carrier in both modes at any lane count. The CPRI side of each
+mode is given in the interface note, under Rate modes.
 
 Clocks, modes and resets
 ------------------------
@@ -173,14 +182,14 @@ unit                       clock              function
 ``clock_ctrl``             ``pll_clk``        divider, clock mux, test muxes, rate switch, reset synchronizers
 ========================== ================== ===================================================================
 
-A sample of some carrier leaves the CDC FIFO every 6 core cycles on average, and ``precomp`` takes
-one every four cycles at most, 1.5 times that rate. It rotates the sample and writes it at its
-symbol position modulo 2048 into the carrier's filling buffer, so a prefix sample and its tail
-partner share an address whatever the window start. When the partner arrives the parked sample is
-read for the prefix loop and then overwritten. Once the window's last sample is written the buffer
-is ready, and ``lane_sched`` gives it to a free lane, which adds w to every address, transforms the
-window in place and streams its PRB records to the framer. The lane then releases the buffer to the
-carrier's ping-pong pair.
+A sample of some carrier leaves the CDC FIFO every 8 core cycles on average (6 with four lanes), and
+``precomp`` takes one every four cycles at most, twice that rate (1.5 times with four lanes). It
+rotates the sample and writes it at its symbol position modulo 2048 into the carrier's filling
+buffer, so a prefix sample and its tail partner share an address whatever the window start. When the
+partner arrives the parked sample is read for the prefix loop and then overwritten. Once the
+window's last sample is written the buffer is ready, and ``lane_sched`` gives it to a free lane,
+which adds w to every address, transforms the window in place and streams its PRB records to the
+framer. The lane then releases the buffer to the carrier's ping-pong pair.
 
 Data path arithmetic
 --------------------
@@ -359,10 +368,11 @@ signal            width meaning
 
 Writes to a carrier whose symbol found no free buffer are ignored and count once in
 ``SYMBOLS_DROPPED``. ``precomp`` takes at most one entry from the CDC FIFO every four core cycles,
-1.5 times the highest arrival rate in either mode (one sample every six core cycles on average), so
-the FIFO never backs up, and every per-carrier recurrence has four cycles to complete. While
-``restart`` is high or the FIFO reports a reset of its write side it discards one entry a cycle.
-So writes of one carrier are at least four core cycles apart.
+at least 1.5 times the highest arrival rate in either mode at any lane count (one sample every six
+core cycles on average with four lanes, every eight with three), so the FIFO never backs up, and
+every per-carrier recurrence has four cycles to complete. While ``restart`` is high or the FIFO
+reports a reset of its write side it discards one entry a cycle. So writes of one carrier are at
+least four core cycles apart.
 
 Lane output, ``fft_lane`` k to ``uplane_framer`` (core_clk), as flat buses of ``LANES`` entries:
 
@@ -398,18 +408,19 @@ level pass two-flop synchronizers into the ``pll_clk`` domain, where they are co
 Memories
 --------
 
-================================ ================ ========= ================ ========================================
-instances                        macro            count     size (um)        word
-================================ ================ ========= ================ ========================================
-``u_buffer_bank.u_buf[0..15]``   fakeram7_2048x39 16        20.33 x 166.6    ``{3'b0, Q[17:0], I[17:0]}``
-``u_lane[k].u_twiddle``          fakeram7_256x32  ``LANES`` 8.36 x 42.0      entry k + 1 at address k, sin in bits
-                                                                             31:16, cos in bits 15:0
-================================ ================ ========= ================ ========================================
+=========================================== ================ ===== ============= ===================================
+instances                                   macro            count size (um)     word
+=========================================== ================ ===== ============= ===================================
+``u_buffer_bank.u_buf[0..11].u_sram.u_ram`` fakeram7_2048x39 12    20.33 x 166.6 ``{3'b0, Q[17:0], I[17:0]}``
+``u_lane[0..2].u_fft.u_twiddle.u_ram``      fakeram7_256x32  3     8.36 x 42.0   entry k + 1 at address k, sin in
+                                                                                 bits 31:16, cos in bits 15:0
+=========================================== ================ ===== ============= ===================================
 
-Buffers 2c and 2c + 1 form the ping-pong pair of carrier c. One holds the window of the symbol that
-is filling while the other waits for a lane or is in one. A buffer holds exactly one window, and the
-prefix shares it, since every sample is written at its position modulo 2048. Every SRAM is single
-ported, so a buffer serves one access a cycle.
+The bank holds 4 x ``LANES`` buffers and each lane its own twiddle SRAM, so the counts are for
+``LANES`` = 3. Buffers 2c and 2c + 1 form the ping-pong pair of carrier c. One holds the window of
+the symbol that is filling while the other waits for a lane or is in one. A buffer holds exactly one
+window, and the prefix shares it, since every sample is written at its position modulo 2048. Every
+SRAM is single ported, so a buffer serves one access a cycle.
 
 Every SRAM sits behind a wrapper with a simulation model of our own, because the kit's model ORs the
 write data into the stored word. The only view of these macros is one Liberty file with no corners,
@@ -431,24 +442,31 @@ clocks                                                     setup uncertainty    
 ========================================================== ========================== ===========
 
 The one fixed single-cycle path is the buffer read, from a buffer's clock pin through the SRAM, back
-down its pin channel and through the lane's 16:1 select into the lane register.
+down its pin channel and through the lane's 12:1 select into the lane register.
 
 ======================================================================================= ======
 buffer read, mode B, SS                                                                 ps
 ======================================================================================= ======
 SRAM clock ahead of the lane register                                                   -30
 access, 218 ps with the 10% derate                                                      240
-wire from the SRAM pin, up to 170 um in the channel and 110 um along the band, buffered 130
-16:1 select                                                                             100
+wire from the SRAM pin, up to 170 um in the channel and 160 um along the band, buffered 155
+12:1 select                                                                             100
 setup and uncertainty                                                                   45
 5% OCV on the data path                                                                 25
-total, against 678                                                                      510
+total, against 678                                                                      535
 ======================================================================================= ======
 
-The access is 218 x 1.1 = 240 ps. The OCV line is 5% of the 470 ps of access, wire and select,
-rounded up. The setup line is the 20 ps of uncertainty and about 25 ps of setup at the lane
-register. The path keeps 168 ps of slack, which covers the wire estimate until the placed design
-gives real lengths.
+The access is 218 x 1.1 = 240 ps. The wire is rated at the 0.46 ps/um of the four-lane estimate,
+which gave 130 ps for 280 um. Twelve buffers make the rows 158 um wide instead of about 210, but
+the twiddle SRAMs now stand at the ends of the band (see Floorplan). A lane drawn toward its twiddle
+SRAM at one end may read a buffer at the other, so we take the whole row width along the band
+instead of half of it, and the wire grows from 280 to 330 um. The 12:1 select has four levels of
+2:1, as the 16:1 select had, and keeps its 100 ps. The OCV line is 5% of the 495 ps of access, wire
+and select, rounded up. The setup line is the 20 ps of uncertainty and about 25 ps of setup at the
+lane register. The path keeps 143 ps of slack, 25 ps less than with four lanes.
+
+Run R12 met setup in mode B on its routed and extracted layout with a worst slack of +1.7 ps over
+every path, so the buffer reads met there too, although they were not reported on their own.
 
 Every other path is pipelined to about 14 LVT gate levels a stage. Once clock-to-output, setup,
 uncertainty, OCV and local wire are taken off, we estimate about 375 ps of a cycle for gates at SS.
@@ -477,37 +495,51 @@ total                                                   about 46,600
 
 That is below the specification's 50,000 cycles by about 3,400 (7%). In mode A a lane takes one
 window a symbol, 46,600 of 52,608 cycles. In mode B it takes two, 93,200 of 105,216 cycles, so both
-modes keep each lane 89% busy and four lanes carry four carriers in mode A and eight in mode B. With
-fewer lanes a slice carries ``LANES`` carriers in mode A and 2 x ``LANES`` in mode B.
+modes keep each lane 89% busy, and three lanes carry three carriers in mode A and six in mode B. In
+general a slice carries ``LANES`` carriers in mode A and 2 x ``LANES`` in mode B.
 
 The framer takes a lane's 106 records before it looks at another lane, and a section streams at the
 read-out rate. So ``lane_sched`` starts lanes at least one read-out (1,300 cycles) apart, and lanes
-that finish together never queue at the framer. With four lanes the last one starts at most
-3 x 1,300 = 3,900 cycles after the first.
+that finish together never queue at the framer. With three lanes the last one starts at most
+2 x 1,300 = 2,600 cycles after the first.
 
 The latency is measured from the end of a window at the CPRI port to the last word of its packet.
-The worst case in mode A is four windows that end together:
+The worst case in mode A is three windows that end together:
 
 =============================================================== ================== =========
 step                                                            core cycles        us
 =============================================================== ================== =========
 last sample into the buffer (receiver, CDC FIFO, ``precomp``)                      0.1
-staggered start                                                 up to 3,900        5.3
+staggered start                                                 up to 2,600        3.5
 lane                                                            46,600             63.2
 tail of the last packet at the egress port                                         0.3
-total, against 72 us                                                               68.9
+total, against 72 us                                                               67.1
 =============================================================== ================== =========
 
-At 737.28 MHz, 3,900 + 46,600 = 50,500 core cycles take 68.5 us. The packet tail covers the 374
+At 737.28 MHz, 2,600 + 46,600 = 49,200 core cycles take 66.7 us. The packet tail covers the 374
 words of the last packet (0.25 us at 1474.56 MHz) and the egress FIFO.
 
-In mode B the worst case is eight windows that end together on four lanes. The last lane starts its
-first window 3,900 cycles after the first lane and finishes its second at
-3,900 + 2 x 46,600 = 97,100 cycles, which we budget as 97,200 core cycles (65.9 us). The latency is
-then 0.1 + 65.9 + 0.3 = 66.3 us. Each buffer must also return before its carrier's symbol after
-next begins. That symbol starts at least (144 - 128) + 2192 + 1 = 2209 samples (71.9 us) after the
-window's last sample, with w at its largest, so each buffer returns 71.9 - 66.0 = 5.9 us before it
-is needed.
+In mode B the worst case is six windows that end together on three lanes. The last lane starts its
+first window 2,600 cycles after the first lane and finishes its second at
+2,600 + 2 x 46,600 = 95,800 cycles (65.0 us). The latency is then 0.1 + 65.0 + 0.3 = 65.4 us,
+against 66.3 us with four lanes, and mode A sets the worst case as it did with four lanes (68.9 us
+then). Each buffer must also return before its carrier's symbol after next begins. That symbol
+starts at least (144 - 128) + 2192 + 1 = 2209 samples (71.9 us) after the window's last sample,
+with w at its largest. A buffer returns at most 0.1 + 65.0 = 65.1 us after that sample in mode B
+and 0.1 + 66.7 = 66.8 us after it in mode A, so 6.8 us and 5.1 us before it is needed.
+
+The testbench measures the lane time and the latency on the RTL (Privet-ULC verification). The
+runs on the RTL of commit 55c5531 gave:
+
+=========================================== ============== =======================
+figure                                      derived        measured
+=========================================== ============== =======================
+core cycles a symbol in a lane              about 46,600   46,424 (``workload``)
+latency, six windows ending together (B)    65.4 us        63.1 us (``workload``)
+latency, worst of every run                 67.1 us (A)    66.1 us
+=========================================== ============== =======================
+
+The ``workload`` run is mode B on all six carriers with every window ending together.
 
 The prefix loop has one symbol's turnaround. Its last pair, q = w - 1, arrives at position
 2047 + w, and the next symbol begins after position 2191. With w at most 128 that leaves 16 samples
@@ -518,42 +550,55 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as tall as it is wide, sized so that the placed cells and all
-macros fill 63% of the core.
+macros fill 63% of the core. The floorplan computes it from the synthesized netlist, with every flop
+counted as the scan flop that replaces it.
 
-======================= ================================================== ==================
-quantity                derivation                                         value
-======================= ================================================== ==================
-macro area              16 x 20.33 x 166.6 + 4 x 8.36 x 42.0               55,600 um2
-cell area               estimate for 85,000 cells                          14,000 um2
-core area               (55,600 + 14,000) / 0.63                           110,500 um2
-core width              sqrt(110,500 / 1.5)                                271, taken as 270 um
-core height             1.5 x 270                                          405 um
-buffer row width        8 x 20.33 + 4 channels of 10 to 12 um              203 to 211 um
-band between the rows   405 - 2 x 166.6, less a 2 um halo on each row      71.8, about 68 um
-side strips             (270 - 210) / 2 on each side of the rows           30 um
-======================= ================================================== ==================
+======================= ========================================================== ==================
+quantity                derivation                                                 value
+======================= ========================================================== ==================
+macro area              12 x 20.33 x 166.6 + 3 x 8.36 x 42.0                       41,697 um2
+cell area               12,353 um2 after synthesis, 14,256 um2 with the scan flops 14,256 um2
+core area               (41,697 + 14,256) / 0.63                                   88,814 um2
+core width              sqrt(88,814 / 1.5)                                         243.3 um
+core height             1.5 x 243.3                                                365.0 um
+buffer row width        6 x 20.33 + 3 channels of 11.34 + 2 gaps of 1.08 um        158.2 um
+band between the rows   365.0 - 2 x 166.6                                          31.8 um
+side strips             (243.3 - 158.2) / 2 on each side of the rows               42.6 um
+======================= ========================================================== ==================
 
-At 270 by 405 um the starting utilization is 69,600 / 109,350, about 64%.
+The synthesized area is the 54,050 um2 of the cell count record less the SRAMs, and the scan flop
+area is that of run R08, whose floorplan made the core 243.32 by 365.04 um. The floorplan check of
+that run measured rows 158.1 um wide, pin channels of 11.31 um and a band of 31.8 um. Run R12 had
+a little more cell area and got a core of 243.49 by 365.31 um. The four-lane plan came to 270 by
+405 um with a band of 71.8 um.
 
 Data flow from west to east along the middle band. The CPRI pins are on the west edge, and the
 fabric, clock, reset and test pins on the east edge.
 
-- The 16 buffers stand upright in two rows flush with the north and south core edges, carriers 0 to 3
-  in the north row and 4 to 7 in the south row. Their clock, address and control pins face the band
-  and their read-data pins lie at the far end, with the north row in MX and R180 and the south row in
-  R0 and MY.
-- Each ping-pong pair faces across a pin channel of 10 to 12 um, and pairs stand back to back. A row
-  is about 210 um wide and centred.
+- The 12 buffers stand upright in two rows of six flush with the north and south core edges,
+  carriers 0 to 2 (buffers 0 to 5) in the north row and carriers 3 to 5 (buffers 6 to 11) in the
+  south row. Their clock, address and control pins face the band and their read-data pins lie at
+  the far end, with the north row in MX and R180 and the south row in R0 and MY.
+- Each ping-pong pair faces across a pin channel of 10 to 12 um, and pairs stand back to back
+  1.08 um apart. A row is about 158 um wide and centred.
+- The twiddle SRAMs stand in the strips beside the rows, because at 42 um they are taller than the
+  31.8 um band. The floorplan keeps them in the band only when it is at least 42 + 2 x 21.6 = 85 um
+  high. Lanes 0 and 2 have theirs in the west strip and lane 1 in the east strip. Those of lanes 0
+  and 1 stand level with the band, and that of lane 2 stands one SRAM height and 21.6 um lower.
 - The band holds, from west to east, ``cpri_rx`` and ``cdc_fifo``, ``precomp`` and
-  ``prefix_loop``, the lanes with their twiddle SRAMs in the centre, then ``uplane_framer``, the
-  egress FIFO, the configuration logic and ``clock_ctrl`` by the east pins.
+  ``prefix_loop``, the lanes, then ``uplane_framer``, the egress FIFO, the configuration logic and
+  ``clock_ctrl`` by the east pins. These are the intended places, and no region holds a unit to
+  them.
 - The register in front of each buffer and its hold buffers sit at the band end of the pin channel,
-  beside the address and clock pins. Read data run back down the channel to the band, where the
-  first 2:1 stage of each lane's select can sit.
+  beside the address and clock pins, where 24.3 um of each channel are left open to the placer.
+  Read data run back down the channel to the band, where the first 2:1 stage of each lane's select
+  can sit.
 
-The band alone has about 270 x 68 - 1,400 = 17,000 um2 for cells, which the 14,000 um2 of logic
-would fill to 83%. The strips west and east of the rows add about 2 x 30 x 333 = 20,000 um2 and take the
-spill-over.
+The band has about 243 x 31.8 = 7,700 um2, so it holds only about half of the 14,300 um2 of cells,
+where with four lanes it held all of them. The strips beside the rows add about
+2 x 42.6 x 333.2 - 1,050 = 27,300 um2 after the twiddle SRAMs and take the rest. The lanes and the
+clock tree therefore reach farther than the four-lane plan assumed, as the buffer read budget and
+the clock tree plan show.
 
 Clock tree plan
 ---------------
@@ -579,11 +624,16 @@ later than 440 ps, so the 450 ps cap does not bind.
 
 We estimate the ``core_clk`` root (test mux, divider or matched delay, gate and OR) at 255 to 320 ps
 at SS, and the buffered tree at about 0.34 ps/um. The trunk leaves ``clock_ctrl`` by the east pins
-and runs west along the band. The farthest core sink, at the west end of the band, lies about 260 um
-west of the root and 34 um off the trunk, so it arrives at 320 + 0.34 x 294 = 420 ps at most,
-20 ps inside the window. The leaves reach the SRAM clock pins at the band ends of the channels, so
-no branch climbs the rows. A clock pin at the far end of a buffer would add 166 um, or about 56 ps,
-and break the window.
+and runs west along the band, with branches up and down the strips. In the four-lane floorplan the
+farthest core sink lay at the west end of the band, about 260 um west of the root and 34 um off the
+trunk, and arrived at 320 + 0.34 x 294 = 420 ps at most. With three lanes the band is 31.8 um high
+and about half of the logic sits in the strips, which run the whole height of the core. A register
+in a corner of the west strip lies about 240 um west of the root and 180 um off the trunk, and
+arrives at 320 + 0.34 x 420 = 463 ps, 23 ps past the window. The window therefore holds only if
+the root takes at most 440 - 0.34 x 420 = 297 ps, or if the registers in the strips stay within
+about 110 um of the band. The leaves reach the buffer clock pins at the band ends of the channels,
+so no branch climbs the rows. A clock pin at the far end of a buffer would add 166 um, or about
+56 ps, and break the window. The twiddle SRAMs' clock pins are among the strip sinks.
 
 The SRAM clock pins arrive about 30 ps ahead of the register mean. That is the -30 ps of the
 read budget, and on the write side it covers 30 ps of the SRAM's 50 ps input hold. Delay cells in
@@ -592,7 +642,8 @@ the channels cover the remaining 20 ps and the 8 ps of hold uncertainty.
 In scan shift every sink belongs to ``scan_clk``, and the same 60 ps holds. ``scan_clk`` reaches the
 ``pll_clk`` and ``core_clk`` sinks through the shared ``pll_clk`` root, and the ``cpri_clk`` sinks
 through the delayed input of their own test mux. Clock wires route on M5 to M7 with double width and
-spacing.
+spacing. The routed insertion and skew of each mode come from the clock report of the routed layout,
+and no routed tree has met these targets yet.
 
 Power grid
 ----------
@@ -607,9 +658,13 @@ M8, M9       main mesh
 M1 to M7     signals (no signal routes on M8 or M9)
 ============ ===============================================================
 
-The supply is fed at points on M9 that model the gateway's bumps, on a 50 um pitch for each rail,
-about 40 points a rail over the core. The gateway's bump plan has not been given to us, so this is an
-assumption, and the integration notes say so.
+The supply is fed at points on M9 that model the gateway's bumps. Each rail has a bump every 50 um
+in x and y, and the VSS bumps are offset by 25 um in both directions so that they fall between the
+VDD bumps. Each feed point lies on the M9 strap of its rail nearest the bump. On the three-lane die
+(245.6 by 367.5 um in run R12) that gives 35 VDD points and 28 VSS points, since the offset grid
+fits one column fewer. ``scripts/power_sources.py`` writes them from the final DEF into the power
+section of the sign-off configuration. The gateway's bump plan has not been given to us, so this is
+an assumption, and the integration notes say so.
 
 Static IR drop is held to 3% per rail at the workload's power, with the SRAMs' power added as fixed
 figures. The current rests on this estimate:
@@ -617,18 +672,19 @@ figures. The current rests on this estimate:
 ========================================== ===========
 part                                       power
 ========================================== ===========
-16 buffers x 3.5 mW                        56 mW
-4 twiddle SRAMs x 1 mW                     4 mW
-logic, estimated at about 1 uW a cell      80 mW
-total                                      140 mW
+12 buffers x 3.5 mW                        42 mW
+3 twiddle SRAMs x 1 mW                     3 mW
+logic, 87,539 cells at about 1 uW a cell   88 mW
+total                                      133 mW
 ========================================== ===========
 
-We take the nominal supply of 0.7 V for the check. Each rail then carries 140 mW / 0.7 V = 200 mA,
-about 5 mA a feed point, and may drop 3% x 0.7 V = 21 mV, so the grid from the feed points to the
-farthest cell must stay below 21 mV / 200 mA = 0.105 ohm in effect. The choice of supply hardly
-matters, because dynamic current scales with the supply as the limit does. At 0.63 V the current
-would be about 180 mA against 18.9 mV. The estimate for the logic will be replaced by the power of
-the placed design with the workload run's activity.
+We take the nominal supply of 0.7 V for the check. Each rail then carries 133 mW / 0.7 V = 190 mA,
+about 5.4 mA a feed point on VDD and 6.8 mA on VSS, and may drop 3% x 0.7 V = 21 mV, so the grid
+from the feed points to the farthest cell must stay below 21 mV / 190 mA = 0.11 ohm in effect. The
+choice of supply hardly matters, because dynamic current scales with the supply as the limit does.
+At 0.63 V the current would be about 171 mA against 18.9 mV. The estimate for the logic will be
+replaced by the power of the placed design with the workload run's activity. With four lanes the
+estimate was 140 mW, or 200 mA a rail.
 
 The drops of the block and of the gateway add. The block takes 3% per rail, 6% of the supply across
 VDD and VSS, and the gateway's own drop from its bumps to our feed points comes on top. If the SS
@@ -638,9 +694,16 @@ the regulator and the gateway's grid.
 Scan and test
 -------------
 
-- Full scan with SDFH flops, whose output inverts, in 8 chains that each stay in one clock domain.
+- Full scan with SDFH flops, whose output inverts, in 8 chains that each stay in one clock domain
+  (six on ``core_clk`` and one each on ``cpri_clk`` and ``pll_clk``). With three lanes the chains
+  hold about 20,000 flops, 20,267 of 20,269 in run R08, between 2,328 and 3,505 flops a chain.
+- The divider flop and the mode A enable flop stay off the chains. The tree treats the divider as a
+  clock source at the root, and the enable flop runs on the divided clock, which stands still in
+  shift. Every other flop is chained.
 - A lockup latch sits wherever a chain must change tree.
 - No chain ends on the first stage of a synchronizer.
+- The functional outputs (``up_*`` and ``cfg_tready``) are held low while ``scan_en`` is high, so
+  the fabric never takes shift data and those outputs need no budget in ``scan_shift``.
 - The lanes' clock gates are ICG cells with ``scan_en`` on the test enable, so they are open during
   shift.
 - ``test_mode`` holds every internal reset inactive, selects ``scan_clk`` at the ``pll_clk`` and
@@ -663,15 +726,17 @@ interface note. The flow adds its own checks:
 - the cell count record, which sets ``LANES``.
 
 The block is done when sign-off passes in all three modes on one layout, the routed insertion delay
-and skew meet the clock tree plan in each mode, and the rate switch run passes. None of these has
-run yet.
+and skew meet the clock tree plan in each mode, and the rate switch run passes. The rate switch run
+passes (7 ns against 100 ns). The clock report of the routed three-lane layout of run R12 fails 12
+of its 34 rows, and no recorded run has made the whole sign-off on a three-lane layout.
 
 Risks
 -----
 
-- The sixteen 167 um buffers stretch the lanes' reach, yet a buffer read must reach a lane register
-  in one cycle.
-- The insertion cap fights the same blockage.
+- The twelve 167 um buffers, with the twiddle SRAMs at the ends of the band, stretch the lanes'
+  reach, yet a buffer read must reach a lane register in one cycle.
+- The low band pushes about half of the logic into the strips, and the insertion cap fights the
+  longer tree that follows.
 - Mode A's 2:1 paths between ``pll_clk`` and ``core_clk`` fight hold.
 - The loop's turnaround of one symbol is fixed, and its update must finish within 16 samples of the
   carrier.
