@@ -26,8 +26,9 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 
 # SINKS
-# Cells that drive a clock are part of the tree, not its sinks. These are the clock gates and
-# the divider, whose output reaches its generated clock through a register arc.
+# Cells that drive a clock are part of the tree, not its sinks. These are the clock gates, the
+# divider, whose output reaches its generated clock through a register arc, and the enable flops
+# of the core clock mux.
 proc drives_clock {cell} {
   global dividers
   if {[dict exists $dividers [get_full_name $cell]]} {
@@ -46,6 +47,15 @@ set dividers {}
 foreach clock [all_clocks] {
   if {[get_property $clock is_generated]} {
     foreach cell [get_fanin -to [get_property $clock sources] -startpoints_only -only_cells] {
+      dict set dividers [get_full_name $cell] 1
+    }
+  }
+}
+# The enable flops of the core clock mux gates belong to the mux as the divider does. Each is
+# clocked by the source that its gate passes, ahead of the tree below the gate.
+foreach gate [get_cells -hierarchical *u_core_mux*u_icg] {
+  foreach cell [get_fanin -to [get_pins -of_objects $gate -filter "direction == input"] -startpoints_only -only_cells] {
+    if {[string match *u_core_mux.enable_* [get_full_name $cell]]} {
       dict set dividers [get_full_name $cell] 1
     }
   }
