@@ -60,7 +60,8 @@ what is still open. Rows that rest on the clock report or sign-off wait for the 
      - serious
      - The rate register applies at once, a switch restarts the data path, and carriers restart
        after lock. ``precomp`` takes one sample every four core cycles (1.5 times the highest
-       arrival rate) and discards one a cycle during a restart, so the CDC FIFO never backs up.
+       arrival rate with four lanes, twice that with three) and discards one a cycle during a
+       restart, so the CDC FIFO never backs up.
      - ``rate_switch`` run, ``FIGURE rate_switch_ns``.
      - passes (``rate_switch``, 7 ns)
    * - DR-5
@@ -88,7 +89,7 @@ what is still open. Rows that rest on the clock report or sign-off wait for the 
        its buffer about 50,400 cycles against 50,000.
      - serious
      - Lanes start at least one read-out (1,300 cycles) apart. A lane holds its buffer about
-       46,600 cycles and the worst latency is 68.9 us.
+       46,600 cycles and the worst latency is 68.9 us with four lanes (67.1 us derived for three).
      - ``workload`` run with every window ending together, ``FIGURE lane_symbol_cycles`` and
        ``FIGURE window_latency_ns``.
      - passes (46,424 cycles, 63.1 us)
