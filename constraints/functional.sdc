@@ -56,10 +56,14 @@ set core_side [get_clocks {core_clk pll_clk pll_half_clk}]
 # The first flop of a synchronizer is a lone register named stage1, unlike the indexed stage1
 # registers of the multiplier pipelines. They are split by the domain they sample into, so that no
 # exception reaches a path from a register of their own domain (their synchronous reset).
-set cpri_synchronizers [get_pins -regexp \
-  {u_cdc_fifo\.(gray_sync\[\d+\]\.u_rd_gray|u_rd_busy|u_rd_ack)\.stage1(\$\w+)?/D|u_cpri_rx\.u_mode_sync\.stage1(\$\w+)?/D}]
-set core_synchronizers [get_pins -regexp \
-  {u_cdc_fifo\.(gray_sync\[\d+\]\.u_wr_gray|u_wr_busy|u_wr_ack)\.stage1(\$\w+)?/D|u_cfg_regs\.u_\w+_sync\.stage1(\$\w+)?/D}]
+# Each pattern keeps its alternatives inside a group, because the sign-off timer applies a
+# top-level alternative to the last branch alone and found only that branch's pins.
+set cpri_synchronizers [concat \
+  [get_pins -regexp {u_cdc_fifo\.(gray_sync\[\d+\]\.u_rd_gray|u_rd_busy|u_rd_ack)\.stage1(\$\w+)?/D}] \
+  [get_pins -regexp {u_cpri_rx\.u_mode_sync\.stage1(\$\w+)?/D}]]
+set core_synchronizers [concat \
+  [get_pins -regexp {u_cdc_fifo\.(gray_sync\[\d+\]\.u_wr_gray|u_wr_busy|u_wr_ack)\.stage1(\$\w+)?/D}] \
+  [get_pins -regexp {u_cfg_regs\.u_\w+_sync\.stage1(\$\w+)?/D}]]
 
 # Gray pointers, reset handshakes and status levels enter a two-flop synchronizer. The bound keeps
 # the bits of a pointer within one core clock period of each other, and hold has no meaning
