@@ -72,6 +72,10 @@ set trunk_step 25                    ;# about one buffer of the chain
 set hold_margin 5
 set hold_delay_cell HB4xp67_ASAP7_75t_L
 
+# ECO
+# Sign-off allows 150 ps of transition. Extraction there read a clock pin 0.3 ps below the flow.
+set clock_slew_limit 145
+
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 

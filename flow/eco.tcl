@@ -48,6 +48,25 @@ proc hold_pins {} {
   dict keys $pins
 }
 
+# Tree buffers whose slowest load edge comes within the margin of the transition limit. Repair
+# leaves clock nets alone, and the tree's own slew target is judged on estimated wires.
+proc slow_clock_drivers {limit} {
+  global clock_buffers
+  set drivers {}
+  foreach inst [get_cells clkbuf_*] {
+    set master [get_property $inst ref_name]
+    if {[lsearch $clock_buffers $master] < 0 || $master eq [lindex $clock_buffers end]} continue
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+        lappend drivers $inst
+        break
+      }
+    }
+  }
+  return $drivers
+}
+
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
@@ -55,9 +74,17 @@ extract_wires $build/5_eco.spef
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst max]
   set hold [worst min]
-  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} break
+  set slow [slow_clock_drivers $clock_slew_limit]
+  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets" \
+    $round $setup $hold [llength $slow]]
+  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0} break
   global_route -start_incremental
+  foreach inst $slow {
+    set master [get_property $inst ref_name]
+    set stronger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] + 1}]]
+    puts "ECO: [get_full_name $inst] $master to $stronger"
+    replace_cell $inst $stronger
+  }
   if {$setup < 0} {
     repair_timing -setup -skip_pin_swap
   }
