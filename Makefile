@@ -132,11 +132,12 @@ model-check:
 	python3 tests/gen_cases.py --lanes $(LANES) --check
 
 sim bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 # The test command: the model, the cases, the testbench with its coverage and mutants.
 test: model-check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/test
 
 # LAYOUT CHECKS
 # The routed layout's constraints, macros, supplies, wiring and slack, held to the open items.
