@@ -69,18 +69,23 @@ set core_synchronizers [concat \
 # the bits of a pointer within one core clock period of each other, and hold has no meaning
 # between asynchronous clocks.
 set_max_delay -ignore_clock_latency -from [get_clocks cpri_clk] -to $core_synchronizers 678.168
+# No hold check from cpri_clk into the core synchronizers
 set_false_path -hold -from [get_clocks cpri_clk] -to $core_synchronizers
+# The same bound towards the cpri_clk synchronizers
 set_max_delay -ignore_clock_latency -from $core_side -to $cpri_synchronizers 678.168
+# No hold check from the core clocks into the cpri_clk synchronizers
 set_false_path -hold -from $core_side -to $cpri_synchronizers
 
 # The FIFO words are written at least two core cycles before the read side sees the pointer
 # that covers them, so a path one period long from the storage to the read register is safe.
 set fifo_storage [get_cells u_cdc_fifo.memory*]
 set_max_delay -ignore_clock_latency -from $fifo_storage -to [get_clocks core_clk] 678.168
+# The storage holds still for two core cycles around each read, so hold cannot fail
 set_false_path -hold -from $fifo_storage -to [get_clocks core_clk]
 
 # RESETS
 # rst_n and cpri_rst_n are asynchronous and enter reset synchronizers. The bound keeps their
 # wires short.
 set_max_delay -from [get_ports {rst_n cpri_rst_n}] 678.168
+# The reset inputs are asynchronous, so hold against any clock has no meaning
 set_false_path -hold -from [get_ports {rst_n cpri_rst_n}]
