@@ -98,3 +98,147 @@ Open points
   nothing fails under that row now. The row in ``signoff/pending`` must go.
 - 94, 95 and 106 have no test aimed at them. The control bar holds without one.
 - The hand checks used RTL copies with the change written in, not the check's own mutated netlist.
+
+Third run
+---------
+
+We took the five survivors of the second run one at a time. For each we wrote the change into a
+copy of its RTL file under ``build/mutcheck``, built the bench around the copy and ran the runs that
+reach the changed logic. A second copy of the bench there printed the registers of every report,
+the cycles that ``cfg_tready`` stays low and the fabric outputs shortly after ``rst_n``. Neither
+copy is committed. The draw numbers are those of this run, in which the egress FIFO survivor is 19
+(18 in the second run).
+
+No test was added, and the bench and the cases are unchanged. Every survivor either changes
+something that the interface note and the plan leave open, or changes nothing at the ports for any
+input that they allow. A check written against the current RTL would only freeze its timing, so we
+list the open questions below instead.
+
+====== ===================================== ================================= =======================
+number change                                seen at the ports                 outcome
+====== ===================================== ================================= =======================
+94     ``hold_after_word`` always 1          ``cfg_tready`` low for one cycle  open, the port's rate
+                                             after every accepted word         is not specified
+95     ``wr_busy`` falls at the first        nothing within the reset          equivalent for every
+       ``cpri_clk`` edge after reset         lengths of the interface note     allowed reset
+106    ``half_phase`` on the other phase     ``RATE_SWITCH`` and the           open, neither count is
+                                             ``cfg_tready`` wait of a switch   tied to a port edge
+                                             one cycle shorter
+1      ``twiddle_active`` never falls        nothing, idle lanes stay clocked  equivalent at the ports
+19     bit 0 of the storage's reset value    ``up_tdata[0]`` high while        open, data is not
+                                             ``up_tvalid`` is low after reset  specified without valid
+====== ===================================== ================================= =======================
+
+94, the parser's early close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the comparison stuck at 1, ``cfg_port`` drops ``cfg_tready`` for one cycle after every word it
+takes, so the port moves at most one word every second cycle. Twiddle entries and the rate payload
+already close the port, and they close it in the same way as before. Words still move in order and
+none is lost. In ``mode_a`` the port fell after 257 of 320 accepted words on the RTL and after all
+320 with the change, and in ``twiddle`` after 512 of 836 against 836. Both runs pass.
+
+The interface note gives ``cfg_tready`` the valid/ready rule and names the waits of a twiddle load,
+a rate change and ``rst_n``. It gives no rate for the port, and the 512-line margin of the cases is
+an assumption of the generator, not a requirement. A check that ``cfg_tready`` stays high between
+words would need that rule first.
+
+95, the CDC FIFO's write-side handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the condition inverted, ``wr_busy`` is high during the write side's reset and falls at the
+first ``cpri_clk`` edge after it, instead of waiting for ``rd_ack_at_wr`` and ``wr_clear_done``. The
+change can matter only between that edge and the one where ``wr_busy`` falls in the RTL. We checked
+the two cases that the minimum length of ``cpri_rst_n`` (16 ``cpri_clk`` cycles) leaves:
+
+- The read side runs through the write side's reset. ``wr_reset_age[3]`` clears the write pointer
+  after four cycles in reset, and the read side sees ``wr_busy`` within a few ``core_clk`` cycles,
+  clears its own pointer and raises ``rd_ack``. At release ``rd_ack_at_wr`` is still 0 for one cycle,
+  because its synchronizer was in reset, so the write side is open for that cycle. ``cpri_rx`` left
+  reset in the same cycle and has no sample, so nothing is pushed. Once ``rd_ack_at_wr`` rises the
+  write side stays shut until the read side has stopped clearing.
+- The read side is in reset for the whole write-side reset. ``rd_busy_at_wr`` takes two cycles to
+  rise after release, and in those the write side is open with no sample, as above. ``rd_busy`` then
+  holds the write side shut and clears its pointer, and ``wr_ack`` releases the read side after it
+  has cleared its own. ``rd_ack`` never rises, which the handshake does not need.
+
+In both cases both pointers are 0 before the first sample, and each side opens only after the other
+has stopped clearing, so every later sample takes the same path. The two designs differ only for a
+write-side reset shorter than four cycles, where nothing clears the write pointer during reset. That
+is below the interface note's minimum. We ran ``reset_cpri`` with pulses of two ``cpri_clk`` cycles
+on both, and both passed, so the difference was not seen in simulation either. The sign-off's proof
+did not decide it, so the mutant stays a survivor.
+
+106, the divider phase copy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``half_seen`` read as it is, ``open_a`` changes at the edges where ``pll_half_clk`` rises, and
+``core_phase`` marks the ``pll_clk`` edges where the mode A ``core_clk`` falls instead of those where
+it rises. The mode A enable flop then takes ``open_a`` on the edge that launches it. A zero-delay
+simulation resolves that race in one way, and the hold hazard that the divider phase copy avoids
+is not seen. What changes at the ports is one cycle in the rate switch:
+
+======================= ================= ================= ==============================
+switch                  ``RATE_SWITCH``   ``RATE_SWITCH``   ``cfg_tready`` low, RTL/change
+                        RTL               change
+======================= ================= ================= ==============================
+B to A at start-up      10                9                 21 / 20
+A to B                  9                 8                 16 / 15
+B to A                  10                9                 21 / 20
+======================= ================= ================= ==============================
+
+The rows are the three switches of ``rate_switch``, and the report of ``mode_a`` reads 10 and 9.
+``cfg_tready`` counts the cycles from the acceptance of the rate payload. The interface note defines
+``RATE_SWITCH`` from the last rate request to the first ``core_clk`` edge at the new rate, but ties
+the request to no port edge, and ``core_clk`` is not seen at the ports. The plan estimates about ten
+cycles and the limit is 100 ns. Both designs meet that, and the wait of ``cfg_tready`` moves with
+the count, so the shift cannot be judged from the ports.
+
+1 and 19
+~~~~~~~~
+
+Survivor 1 keeps ``twiddle_active`` high after the first accepted load, so every lane's clock gate
+stays open. ``tw_accept`` reads ``CARRIER_ENABLE`` and ``buffers_idle`` only, so later loads,
+carrier enables and ``TWIDDLE_LOADS`` and ``TWIDDLE_REFUSED`` are as before. On a running clock an
+idle lane loads only ``read_data`` from the buffer read select and the twiddle SRAM's read register,
+which the memory model makes unknown while it is not enabled. Its other registers already hold the
+values that more edges would give them, since the lane ran for its whole read-out. In both designs
+the lane is clocked on the edge that sees ``start``, and that edge loads ``read_data`` before the
+first butterfly reads it. The twiddle register is read only after a fetch. The change costs power
+and nothing else. An assertion on ``twiddle_active`` would have to reach inside the design, which
+the sign-off bars for the bench.
+
+Survivor 19 sets bit 0 of every egress FIFO entry on reset. ``egress_port`` loads ``up_tdata`` from
+the FIFO whenever the fabric side is ready, valid or not, so ``up_tdata[0]`` reads 1 with
+``up_tvalid`` low from the third edge after ``rst_n`` until the first word. The bench read
+``0000000000000001`` there with the change and 0 on the RTL. Every entry is written before it is
+read as a valid word. The interface note gives ``up_tdata`` no value while ``up_tvalid`` is low, and
+the RTL shows stale words of earlier packets there too.
+
+Results
+~~~~~~~
+
+We ran ``--only lock,design,bench``, ``--only mutants`` and ``--only coverage`` once each on the RTL
+and bench of commit 0279584, which this record leaves unchanged. All ten runs pass with
+``BENCH PASS`` and took 26.8 s of simulation together (``rtl_simulation_s``), on a machine shared
+with other runs. The mutant check took 19 minutes.
+
+====================== ============= ============= ============= =====
+draw                   first run     second run    third run     bar
+====================== ============= ============= ============= =====
+all modules            24 of 30      28 of 30      28 of 30      26
+control logic          18 of 20      17 of 20      17 of 20      14
+====================== ============= ============= ============= =====
+
+The check proved 3 mutants of the first draw and 1 of the second equivalent and drew others in
+their place. The survivors are 1, 19, 94, 95 and 106 as above. Coverage reached 98.6% of lines
+(1,736 of 1,761) and 97.0% of branches (714 of 736).
+
+Still open
+~~~~~~~~~~
+
+- The interface note should say whether the configuration port takes a word in every cycle outside
+  the waits it names. If it does, a bench check on ``cfg_tready`` catches 94.
+- ``RATE_SWITCH`` has no port edge to start from, so no bench can check its value to the cycle.
+- 95 and 1 stay as survivors until a proof on a smaller part of the design shows them equivalent.
+- The hand checks used RTL copies with the change written in, not the check's own mutated netlist.
