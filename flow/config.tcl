@@ -41,8 +41,10 @@ set tap_distance 25
 # POWER
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
-set strap_m8 {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
-set strap_m9 {-width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0}
+# M8 and M9 carry no signals, so half of each is mesh. At a 20 um pitch the mesh alone dropped
+# about 12 mV next to a bump.
+set strap_m8 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0}
+set strap_m9 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0}
 
 # ROUTING LAYERS
 set signal_layers M2-M7

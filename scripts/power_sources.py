@@ -5,6 +5,8 @@ import sys
 
 PITCH = 50.0       # bump pitch of each rail, um
 STAGGER = 25.0     # VSS bumps sit between the VDD bumps
+PAD = 16.0         # bump pad, um square
+STEP = 2.0         # feed points along a strap under the pad, um
 
 
 def straps(path):
@@ -38,15 +40,21 @@ def straps(path):
     return die, found
 
 
+# A bump feeds every strap of its rail that runs under its pad, over the pad's length.
 def points(die, lines, offset):
     chosen = []
     y = offset + PITCH / 2
     while y < die[1]:
         x = offset + PITCH / 2
         while x < die[0]:
-            strap = min(lines, key=lambda line: abs(line[0] - x))
-            if strap[1] <= y <= strap[2]:
-                chosen.append((strap[0], y))
+            for strap in lines:
+                if abs(strap[0] - x) > PAD / 2:
+                    continue
+                along = y - PAD / 2 + STEP / 2
+                while along < y + PAD / 2:
+                    if strap[1] <= along <= strap[2]:
+                        chosen.append((strap[0], along))
+                    along += STEP
             x += PITCH
         y += PITCH
     return chosen
@@ -54,7 +62,7 @@ def points(die, lines, offset):
 
 def main():
     die, found = straps(sys.argv[1])
-    print("# Feed points on the M9 straps, one a bump, each rail's bumps on a 50 um pitch.")
+    print("# Feed points on the M9 straps under 16 um bump pads, each rail's bumps on a 50 um pitch.")
     print("# Written by scripts/power_sources.py from the final DEF.")
     for net, offset in (("VDD", 0.0), ("VSS", STAGGER)):
         listed = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points(die, found[net], offset))
