@@ -146,8 +146,9 @@ layout-check: final
 
 # SIGN-OFF
 # Every stage from a clean build folder to GDS, the whole sign-off, then the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) checks; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
 
