@@ -1,11 +1,10 @@
 Privet-ULC design review
 ========================
 
-The plan was reviewed against the requirements by readers who had no part in it. They worked
-concrete cases through it, recomputed its budgets and reported only faults they could show. Each
-row gives the failing case, the fix now in the plan or the interface note, and the run or flow
-report that must show the fix holds. DR-1 to DR-15 come from the first review. C1 to C5 come from a
-second reading of the revised plan.
+The design review of the plan worked concrete cases through it against the requirements and
+recomputed its budgets. Each row gives the failing case, the fix now in the plan or the interface
+note, and the run or flow report that must show the fix holds. DR-1 to DR-15 come from the first
+review. C1 to C5 come from a second reading of the revised plan.
 
 The runs are those of the verification note (Privet-ULC verification). The status gives the
 result of the covering run on the RTL of the RTL freeze (testbench and four-state check), or says
