@@ -111,26 +111,28 @@ The block's grid has the cell rails on M1 and M2, straps on M5 across the SRAMs 
 on M8 and M9. Signals use M1 to M7 only. The gateway routes no signal across the block, since M8 and
 M9 carry its mesh.
 
-We feed the grid at points on M9 as a model of the gateway's bumps. Each rail has a bump every 50 um
-in x and y, the VSS bumps sit 25 um off the VDD bumps in both directions, and each feed point lies
-on the nearest M9 strap of its rail. On the die of run R12 that gives 35 VDD and 28 VSS points.
-They are written from the final layout into the sign-off configuration.
+We feed the grid on M9 as a model of the gateway's bumps. Each rail has a bump every 50 um in x
+and y, and the VSS bumps sit 25 um off the VDD bumps in both directions. A bump is taken as a 16 um
+square pad, and it feeds every M9 strap of its rail that runs under the pad, at points 2 um apart
+along the pad's length. The mesh on M8 and M9 has 1.6 um straps of each rail every 6.4 um, so a pad
+covers two or three straps of its rail. The points are written from the final layout into the
+sign-off configuration by ``scripts/power_sources.py``.
 
-====== ================== ============================= ======
-rail   first bump (um)    pitch                         points
-====== ================== ============================= ======
-VDD    (25, 25)           50 um in x and y              35
-VSS    (50, 50)           50 um in x and y              28
-====== ================== ============================= ======
+====== ================== ============================= ============= ==================
+rail   first bump (um)    pitch                         bumps (R16)   feed points (R16)
+====== ================== ============================= ============= ==================
+VDD    (25, 25)           50 um in x and y              35            672
+VSS    (50, 50)           50 um in x and y              28            504
+====== ================== ============================= ============= ==================
 
-This is an assumption, because the gateway's bump plan has not been given to us. If its bumps or
-feed points differ in pitch or position, the IR-drop analysis must be run again with them.
+This is an assumption, because the gateway's bump plan has not been given to us. If its bumps,
+pads or feed points differ, the IR-drop analysis must be run again with them.
 
 The block's static IR drop is held to 3% per rail, 21 mV at the nominal 0.7 V, at the workload's
 power. The drops of the block and the gateway add, so the block takes 3% per rail and the gateway's
-own drop from its bumps to the block's feed points comes on top of it. We estimate the block's power
-at about 133 mW, of which 45 mW are the SRAMs (12 x 3.5 mW and 3 x 1 mW), or 190 mA per rail. The
-power of the placed design will replace that estimate, and no IR-drop analysis has been run yet.
+own drop from its bumps to the block's feed points comes on top of it. Sign-off put the power of the
+routed R13 layout at 146 mW on the workload. With one feed point a bump and a mesh pitch of 20 um,
+R13 dropped 5.6% on VDD and 8.5% on VSS. The figures of the layout of record are in the README.
 
 Resets
 ------

@@ -658,13 +658,20 @@ M8, M9       main mesh
 M1 to M7     signals (no signal routes on M8 or M9)
 ============ ===============================================================
 
-The supply is fed at points on M9 that model the gateway's bumps. Each rail has a bump every 50 um
-in x and y, and the VSS bumps are offset by 25 um in both directions so that they fall between the
-VDD bumps. Each feed point lies on the M9 strap of its rail nearest the bump. On the three-lane die
-(245.6 by 367.5 um in run R12) that gives 35 VDD points and 28 VSS points, since the offset grid
-fits one column fewer. ``scripts/power_sources.py`` writes them from the final DEF into the power
-section of the sign-off configuration. The gateway's bump plan has not been given to us, so this is
-an assumption, and the integration notes say so.
+The supply is fed on M9 through pads that model the gateway's bumps. Each rail has a bump every
+50 um in x and y, and the VSS bumps are offset by 25 um in both directions so that they fall between
+the VDD bumps. A bump is a 16 um square pad over two or three M9 straps of its rail. The mesh has
+1.6 um straps of each rail every 6.4 um on M8 and M9, which carry no signals. On the three-lane die
+(245.6 by 367.5 um in run R12) that gives 35 VDD bumps and 28 VSS bumps, since the offset grid fits
+one column fewer. ``scripts/power_sources.py`` writes the feed points from the final DEF into the
+power section of the sign-off configuration. The gateway's bump plan has not been given to us, so
+this is an assumption, and the integration notes say so.
+
+The mesh pitch follows from the drop. With the M9 sheet resistance of 0.4 ohm a square, a 20 um
+pitch gives the mesh about 2.5 ohm a square, and a bump's 6 mA spreading from one 1.6 um point over
+a 25 um radius then drops about 8 mV before the current reaches the lower layers. At a 6.4 um pitch
+and with the pad's width the same spreading costs about 1 mV, which leaves the 21 mV budget to the
+M5 straps and the rails under the band.
 
 Static IR drop is held to 3% per rail at the workload's power, with the SRAMs' power added as fixed
 figures. The current rests on this estimate:

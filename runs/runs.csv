@@ -12,3 +12,6 @@ R10,layout LANES=3 through routing (5_route extracted),5_route,+3.8,+4.0,0,+19.6
 R11,layout LANES=3 final with fill (6_final extracted),6_final,-15.5,-15.5,-15.5,-86.4 (SS) -51.7 (FF),,0,58423,
 R12,layout LANES=3 hand-built clock root and timing on extracted wires (build/ulc_run1),6_final,+1.7,+2.2,0,+19.8 (SS) +6.9 (FF),79 gcell edges over adjusted capacity,0,58587,
 R13,layout LANES=3 as R12 with the clock mux enable flops on their gates clocks (build/privet_ulc),6_final,+2.5,+8.5,0,+20.8 (SS) +7.1 (FF),121 gcell edges over adjusted capacity,0,58271,
+R14,layout LANES=3 with the synchronizer patterns grouped and a clock slew ECO (build/r14),6_final,+15.1,+16.4,0,+21.6 (SS) +5.1 (FF),186 gcell edges over adjusted capacity (all with free tracks),0,58525,
+R15,as R14 with reasons on the hold false paths (build/r15),6_final,+15.1,+16.4,0,+21.6 (SS) +5.1 (FF),same layout as R14,0,58525,
+R16,layout LANES=3 with 16 um bump pads and a 6.4 um M8/M9 mesh (build/r16),6_final,+21.7,+23.0,0,+20.8 (SS) +8.3 (FF),457 gcell edges over adjusted capacity (all with free tracks),0,58244,
