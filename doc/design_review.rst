@@ -8,7 +8,7 @@ review. C1 to C5 come from a second reading of the revised plan.
 
 The runs are those of the verification note (Privet-ULC verification). The status gives the
 result of the covering run on the RTL of the RTL freeze (testbench and four-state check), or says
-what is still open. Rows that rest on the clock report or sign-off wait for the routed layout.
+what is still open. Rows that rest on the clock report give the routed layout of run R16.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,9 @@ what is still open. Rows that rest on the clock report or sign-off wait for the 
        mode B gate open and the mode A gate shut.
      - Routed skew in ``scan_shift`` from the clock report, and the pulse width and clock gating
        checks of sign-off in ``scan_shift``.
-     - planned
+     - open: routed skew in ``scan_shift`` is 104 ps at SS and 68 ps at FF against 60 (clock
+       report, R16), the functional tree's spread seen through the ``scan_clk`` roots. Sign-off's
+       pulse width and clock gating checks pass in ``scan_shift``.
    * - DR-2
      - SRAM clock pins at the far end of the rows (y = 164.7 of 166.6 um) sat about 405 um of tree
        from the root, so with a root of 255 to 320 ps and 0.34 ps/um they arrived at 420 to 480 ps
@@ -40,7 +42,9 @@ what is still open. Rows that rest on the clock report or sign-off wait for the 
        510 ps with up to 170 um in the channel, and clock cells are LVT.
      - Routed insertion and skew of each mode from the clock report, and placed setup slack of the
        buffer read paths at SS.
-     - planned
+     - open: the SRAM clock pins lead the core registers as planned (393 ps against 398 to
+       498 ps at SS in mode_b), but insertion and skew miss their limits (clock report, R16). The
+       buffer read paths meet setup at SS on the routed layout (+21.7 ps worst in mode_b).
    * - DR-3
      - With the window start equal to the whole prefix, the last pair completed on the symbol's last
        sample. The next symbol's first prefix sample, 6 core cycles later, needed an address that
