@@ -7,6 +7,8 @@ KIT     ?= build/kit
 include tools/tools.mk
 
 STAGE = python3 scripts/stage.py
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 export THREADS BUILD KIT LANES PLATFORM_DIR
