@@ -11,8 +11,9 @@ CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
 CHECK_DB := $(or $(CHECK_DB),$(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb)))
 CHECK_NETLIST := $(CHECKS)/layout/$(basename $(notdir $(CHECK_DB))).v
 
-# Extracted parasitics are used only with the final layout they come from.
-SPEF := $(or $(SPEF),$(if $(filter %/6_final.odb,$(CHECK_DB)),$(firstword $(wildcard build/signoff/$(DESIGN)/*/*.spef build/signoff/$(DESIGN)/*/*/*.spef))))
+# Extracted parasitics are used only with the final layout they come from: sign-off's where a
+# sign-off run has made them, else the final stage's own.
+SPEF := $(or $(SPEF),$(if $(filter %/6_final.odb,$(CHECK_DB)),$(firstword $(wildcard build/signoff/$(DESIGN)/*/*.spef build/signoff/$(DESIGN)/*/*/*.spef $(BUILD)/6_final.spef))))
 
 .PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
         check-vt-fails check-clocks check-clocks-fails check-layout
