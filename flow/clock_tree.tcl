@@ -15,10 +15,30 @@ proc move_pin {pin net} {
   $pin connect $net
 }
 
-# Rising arrival at a pin in the first scene, midway between early and late.
+# A cell moved by hand keeps the wire estimates of its old place until its nets change, so its
+# pins are connected again.
+proc place_cell {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      move_pin $pin $net
+    }
+  }
+}
+
+# Rising arrival at a pin at the slow corner, midway between early and late, as the clock report
+# takes it. The pin properties mix the slow and fast scenes, which hid a 70 ps difference between
+# the gates of the clock mux. The scene is that of the main mode unless arrival_scene names another.
 proc pin_arrival {name} {
-  set pin [get_pins $name]
-  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+  global main_mode arrival_scene
+  set scene [expr {[info exists arrival_scene] ? $arrival_scene : "ss_$main_mode"}]
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $name]}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival at $name in $scene"
+  }
+  expr {($early + $late) / 2.0}
 }
 
 proc is_tree_buffer {inst} {
@@ -83,7 +103,8 @@ proc retap {pin_name wanted stop_net} {
       set best $net
       set best_error $error
     }
-    if {$net eq $stop_net || $driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+    # An inverter ends the walk, since a pin above it would take the other edge.
+    if {$net eq $stop_net || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
   set old [$pin getNet]

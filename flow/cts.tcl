@@ -80,20 +80,76 @@ foreach net [list $pll_root $mode_b_root $mode_a_root] {
 }
 estimate_parasitics -placement
 
-# MODE A AND MODE B
-# The divider flop becomes a strong LVT flop, as clock cells are, and the faster branch of the
-# clock mux gets buffers until both gates see the edge within a few ps of each other.
+# DIVIDER BRANCH
+# The builder buffers the divider's output net, which also carries its data loads, and the mode A
+# branch sat behind that buffer. The branch now takes the divider's output directly.
+set pin [inst_pin u_clock_ctrl.u_half_buf.u_buf/A]
+while {1} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} break
+  set inst [$driver getInst]
+  if {[string match clkbuf_* [$inst getName]]} {
+    move_pin $pin [[$inst findITerm A] getNet]
+  } elseif {[is_tree_buffer $inst]} {
+    set pin [$inst findITerm A]
+  } else {
+    break
+  }
+}
+
+# PLL TEST MUX
+# The mux stood 30 um from the divider and the mode B delay, which it drives alone.
+set test_mux [$block findInst u_clock_ctrl.u_pll_test_mux.u_mux]
 set divider [$block findInst {u_clock_ctrl.half_q$_DFF_P_}]
-$divider swapMaster [[ord::get_db] findMaster $divider_master]
+place_cell $test_mux [$divider getLocation]
 estimate_parasitics -placement
+
+# MODE A AND MODE B
+# The divider flop becomes a strong LVT flop, as clock cells are. The mode B delay cells then
+# take the pair of masters that brings core_clk within a few ps in both modes, and if none does,
+# the earlier gate gets buffers.
+$divider swapMaster [[ord::get_db] findMaster $divider_master]
+set core_clock_pin u_clock_ctrl.u_core_mux.u_or/Y
+proc mode_difference {} {
+  global core_clock_pin arrival_scene
+  set arrival_scene ss_mode_a
+  set mode_a [pin_arrival $core_clock_pin]
+  set arrival_scene ss_mode_b
+  set mode_b [pin_arrival $core_clock_pin]
+  unset arrival_scene
+  expr {$mode_a - $mode_b}
+}
+
+set delay_cells [lmap name {u_dly_long u_dly_short} {$block findInst u_clock_ctrl.u_core_mux.u_delay.$name}]
+set best_pair {}
+set best_error 1e9
+foreach first $mode_b_delay_masters {
+  foreach second $mode_b_delay_masters {
+    foreach cell $delay_cells master [list $first $second] {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set error [expr {abs([mode_difference])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_pair [list $first $second]
+    }
+  }
+}
+foreach cell $delay_cells master $best_pair {
+  $cell swapMaster [[ord::get_db] findMaster $master]
+}
+estimate_parasitics -placement
+puts "Mode B delay cells: $best_pair"
+
 set gate_a u_clock_ctrl.u_core_mux.u_gate_a.u_icg/CLK
 set gate_b u_clock_ctrl.u_core_mux.u_gate_b.u_icg/CLK
 for {set round 0} {$round < 8} {incr round} {
-  set difference [expr {[pin_arrival $gate_a] - [pin_arrival $gate_b]}]
-  puts [format "Mode A gate %.1f ps after the mode B gate" $difference]
+  set difference [mode_difference]
+  puts [format "core_clk %.1f ps later in mode A than in mode B" $difference]
   if {abs($difference) <= $mode_match} break
-  set late_pin [expr {$difference > 0 ? $gate_b : $gate_a}]
-  insert_buffer -buffer_cell $mode_match_buffer -load_pins [get_pins $late_pin] \
+  set early_gate [expr {$difference > 0 ? $gate_b : $gate_a}]
+  insert_buffer -buffer_cell $mode_match_buffer -load_pins [get_pins $early_gate] \
     -buffer_name mode_match -net_name mode_match
   estimate_parasitics -placement
 }
@@ -126,17 +182,38 @@ for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# A whole buffer of the chain is about 20 ps, so the head then takes the size that brings the
+# lead closest.
+set head {}
+foreach pin [$pll_root getITerms] {
+  if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+    set head [$pin getInst]
+  }
+}
+if {$head ne ""} {
+  set best_master [[$head getMaster] getName]
+  set best_error 1e9
+  foreach master $trunk_head_masters {
+    $head swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs([register_mean [[$head findITerm Y] getNet]] - [register_mean $core_root] + $trunk_lead)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  $head swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  puts [format "Trunk head %s: core registers at %.1f ps, pll_clk registers at %.1f ps" $best_master \
+    [register_mean $core_root] [register_mean [[$head findITerm Y] getNet]]]
+}
+
 # SRAM CLOCKS BACK
-# Each SRAM takes the input net of a tree buffer near its clock pin whose arrival lies about
-# 30 ps ahead of the registers of its tree.
-set sram_lead 30
-foreach entry $srams {
-  lassign $entry pin root
-  lassign [tree_below $root] buffers sinks
-  set wanted [expr {[mean_arrival $sinks] - $sram_lead}]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# Each SRAM clock pin gets a buffer of its own beside a tree buffer near the pin, on that
+# buffer's input net. Hung on the net directly, the pin and its long wire slowed every leaf below
+# the net by up to 130 ps. The tap is picked so that the pin lies about 30 ps ahead of the
+# registers of its tree, and picked again with the delay that the buffer and its wire then show.
+proc nearest_tap {buffers x y wanted} {
   set best {}
   set best_cost 1e12
   foreach buffer $buffers {
@@ -151,9 +228,69 @@ foreach entry $srams {
       set best $input
     }
   }
-  $pin connect [$best getNet]
-  puts [format "SRAM %s on %s, wanted at %.1f ps" [[$pin getInst] getName] [[$best getNet] getName] $wanted]
+  return $best
 }
+
+set sram_lead 30
+set register_means {}
+foreach entry $srams {
+  lassign $entry pin root
+  lassign [tree_below $root] buffers sinks
+  if {![dict exists $register_means $root]} {
+    dict set register_means $root [mean_arrival $sinks]
+  }
+  set wanted [expr {[dict get $register_means $root] - $sram_lead}]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set delay $sram_buffer_delay
+  set driver {}
+  set best {}
+  for {set round 0} {$round < 3} {incr round} {
+    set tap [nearest_tap $buffers $x $y [expr {$wanted - $delay}]]
+    if {$driver eq ""} {
+      $pin connect [$tap getNet]
+      insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$pin getName]] \
+        -buffer_name sram_clock -net_name sram_clock
+      set driver [[[$pin getNet] getFirstOutput] getInst]
+    } else {
+      move_pin [$driver findITerm A] [$tap getNet]
+    }
+    place_cell $driver [[$tap getInst] getLocation]
+    estimate_parasitics -placement
+    set arrival [pin_arrival [$pin getName]]
+    set delay [expr {$arrival - [pin_arrival [[$driver findITerm A] getName]]}]
+    if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 0] - $wanted)} {
+      set best [list $arrival $tap]
+    }
+    if {abs($arrival - $wanted) <= $sram_tolerance} break
+  }
+  lassign $best arrival tap
+  if {[[$driver findITerm A] getNet] ne [$tap getNet]} {
+    move_pin [$driver findITerm A] [$tap getNet]
+    place_cell $driver [[$tap getInst] getLocation]
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM %s at %.1f ps, wanted at %.1f ps" [[$pin getInst] getName] [pin_arrival [$pin getName]] $wanted]
+}
+
+# SCAN SHIFT
+# The builder delays scan_clk to the cpri_clk test mux as if that mux were a register, which put
+# the cpri_clk registers about 100 ps after the others in shift. The mux input moves up that chain
+# until the cpri_clk registers meet the core registers.
+set arrival_scene ss_scan_shift
+set scan_pin u_clock_ctrl.u_cpri_test_mux.u_mux/B1
+set cpri_root [net_of_pin u_clock_ctrl.u_cpri_test_mux.u_mux/Y]
+set excess [expr {[register_mean $cpri_root] - [register_mean $core_root]}]
+puts [format "Shift: cpri_clk registers %.1f ps after the core registers" $excess]
+retap $scan_pin [expr {[pin_arrival $scan_pin] - $excess}] NULL
+estimate_parasitics -placement
+puts [format "Shift: cpri_clk registers %.1f ps after the core registers" \
+  [expr {[register_mean $cpri_root] - [register_mean $core_root]}]]
+unset arrival_scene
+
+# The nets made since the tree take the clock wire rule too.
+assign_ndr -ndr clock_double -all_clocks
 estimate_parasitics -placement
 report_clock_latency
 
