@@ -74,6 +74,7 @@ set trunk_lead 35                    ;# pll_clk registers ahead of the core regi
 set trunk_step 25                    ;# about one buffer of the chain
 set trunk_head_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set sram_buffer_delay 25            ;# estimated, with its wire to the pin
 set sram_tolerance 5
 set hold_margin 5

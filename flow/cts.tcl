@@ -209,10 +209,16 @@ if {$head ne ""} {
 }
 
 # SRAM CLOCKS BACK
-# Each SRAM clock pin gets a buffer of its own beside a tree buffer near the pin, on that
-# buffer's input net. Hung on the net directly, the pin and its long wire slowed every leaf below
+# Each SRAM clock pin gets a buffer of its own, halfway between the pin and a nearby tree buffer,
+# on that buffer's input net. Hung on the net directly, the pin and its long wire slowed every leaf below
 # the net by up to 130 ps. The tap is picked so that the pin lies about 30 ps ahead of the
 # registers of its tree, and picked again with the delay that the buffer and its wire then show.
+proc halfway {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
 proc nearest_tap {buffers x y wanted} {
   set best {}
   set best_cost 1e12
@@ -256,7 +262,7 @@ foreach entry $srams {
     } else {
       move_pin [$driver findITerm A] [$tap getNet]
     }
-    place_cell $driver [[$tap getInst] getLocation]
+    place_cell $driver [halfway [[$tap getInst] getLocation] [list $x $y]]
     estimate_parasitics -placement
     set arrival [pin_arrival [$pin getName]]
     set delay [expr {$arrival - [pin_arrival [[$driver findITerm A] getName]]}]
@@ -268,9 +274,21 @@ foreach entry $srams {
   lassign $best arrival tap
   if {[[$driver findITerm A] getNet] ne [$tap getNet]} {
     move_pin [$driver findITerm A] [$tap getNet]
-    place_cell $driver [[$tap getInst] getLocation]
-    estimate_parasitics -placement
+    place_cell $driver [halfway [[$tap getInst] getLocation] [list $x $y]]
   }
+
+  # The tap nets lie some 20 ps apart, so the buffer then takes the size that comes closest.
+  set best {}
+  foreach master $sram_clock_masters {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set error [expr {abs([pin_arrival [$pin getName]] - $wanted)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error]
+    }
+  }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  estimate_parasitics -placement
   puts [format "SRAM %s at %.1f ps, wanted at %.1f ps" [[$pin getInst] getName] [pin_arrival [$pin getName]] $wanted]
 }
 
