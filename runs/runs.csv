@@ -15,3 +15,6 @@ R13,layout LANES=3 as R12 with the clock mux enable flops on their gates clocks 
 R14,layout LANES=3 with the synchronizer patterns grouped and a clock slew ECO (build/r14),6_final,+15.1,+16.4,0,+21.6 (SS) +5.1 (FF),186 gcell edges over adjusted capacity (all with free tracks),0,58525,
 R15,as R14 with reasons on the hold false paths (build/r15),6_final,+15.1,+16.4,0,+21.6 (SS) +5.1 (FF),same layout as R14,0,58525,
 R16,layout LANES=3 with 16 um bump pads and a 6.4 um M8/M9 mesh (build/r16),6_final,+21.7,+23.0,0,+20.8 (SS) +8.3 (FF),457 gcell edges over adjusted capacity (all with free tracks),0,58244,
+R17,layout LANES=3 clock tree timed by the slow scene with own SRAM clock buffers and scan_clk matched in shift,6_final,+12.6,+15.2,0,+21.0 (SS) +7.0 (FF),119 gcell edges over adjusted capacity,0,58029,
+R18,layout LANES=3 as R17 with the SRAM clock buffers halfway to their pins and sized,6_final,+4.2,+28.4,0,+18.5 (SS) +7.0 (FF),130 gcell edges over adjusted capacity,0,58083,
+R19,layout LANES=3 as R18 with a 30 ps trunk lead (stopped in the tree stage),4_cts,,,,,,,,

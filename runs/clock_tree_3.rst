@@ -1,0 +1,132 @@
+Third clock tree
+================
+
+Runs R17 and R18 rebuilt the clock tree stage of the three-lane layout and took it through routing
+to the final layout with ``make final THREADS=8``. Floorplan and placement were run again because
+the flow settings are an input of every stage, and the placed DEF came out byte for byte as R13's.
+Each final layout was judged with ``make check-clocks`` on its own SPEF. The R13 figures below come
+from the flow at the commit before these changes, rebuilt on the same machine, and its final timing
+equals the recorded one.
+
+Causes
+------
+
+We read the clock paths of the R13 final layout on its SPEF and the tree-stage database with the
+clock report's own estimates. Four faults made almost all of the excess:
+
+- The tree stage judged arrivals by the pin properties ``arrival_min_rise`` and
+  ``arrival_max_rise``. With slow and fast scenes loaded, these mix the two corners. At the gates
+  of the clock mux the properties read 228 and 224 ps while the slow scene read 283 and 211 ps, so
+  the matching loop put four buffers in front of the mode A gate that it did not need. That is the
+  68 ps by which mode_a core registers trailed mode_b. The trunk and SRAM targets, and the 70 ps
+  "shortfall" of the estimate against extraction in the R12 record, came from the same mix. The
+  clock report's own placement estimate of the R13 tree stage (core registers at most 531 ps) was
+  in fact 29 ps above the extracted figure.
+- Each SRAM clock pin was hung directly on a tree net near it. The pin and up to 80 um of wire then
+  loaded a BUFx8 whose other loads are leaf buffers, and every register below it arrived up to
+  130 ps late. The core registers' spread of 79 ps and the latest core register (503 ps) came from
+  these nets.
+- The mode B delay cells took 118 ps behind a slow edge from the test mux, and the mode A branch
+  went through a buffer that the builder had put on the divider output for its data loads. The
+  root to the OR output took 259 ps (tree-stage estimate).
+- The builder delays scan_clk to the cpri_clk test mux as if that mux were a register, through
+  nine BUFx4. In shift the cpri_clk registers arrived about 70 ps after the core registers.
+
+The tree below the OR itself was not the problem once the SRAM loads were gone: with the same
+builder settings the core registers spread over 21 ps.
+
+Fix
+---
+
+``flow/clock_tree.tcl`` reads every arrival from ``report_arrival`` in the slow scene of a named
+mode, midway between early and late, as the clock report does. ``flow/cts.tcl`` then does the
+following after the tree:
+
+- The mode A branch takes the divider output ahead of the builder's buffer, and the pll test mux is
+  placed beside the divider and the mode B delay that it drives.
+- The two mode B delay cells take the pair of masters (BUFx2 or HB1 to HB4) that brings core_clk
+  closest in both modes, judged at the OR output in the slow scenes of mode_a and mode_b. The
+  buffer loop stays as a fallback and was not needed. The pair chosen was HB1xp67 and HB3xp67.
+- The pll_clk registers lead the core register mean by ``trunk_lead`` (35 ps). After whole
+  buffers of the chain are removed, the head takes the size that comes closest.
+- Each SRAM clock pin gets a buffer of its own on a tap net picked for an arrival 30 ps ahead of
+  the registers of its tree. From R18 the buffer stands halfway between tap and pin and takes the
+  size (BUFx2 to BUFx16f) that comes closest.
+- The cpri_clk mux input moves up the builder's scan_clk chain until the cpri_clk registers meet
+  the core registers in shift. Inverters end that walk.
+- Nets made after the tree get the double-width clock rule too.
+
+Tree buffers may now also be BUFx16f and BUFx24, with a BUFx16f root. ``scripts/checks.mk`` now
+gives the clock report the final stage's SPEF when no sign-off SPEF exists. Before, the report on
+a fresh ``make final`` timed placement estimates.
+
+Lines from the tree stage of R18::
+
+    Mode B delay cells: HB1xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
+    core_clk -0.1 ps later in mode A than in mode B
+    Trunk head BUFx4_ASAP7_75t_L: core registers at 387.1 ps, pll_clk registers at 350.0 ps
+    SRAM u_lane\[1\].u_fft.u_twiddle.u_ram at 375.4 ps, wanted at 362.7 ps
+    Shift: cpri_clk registers -0.0 ps after the core registers
+
+Results
+-------
+
+Clock report of the final layout on its SPEF, SS, in ps:
+
+=================================== ======== ======== ======== ==========
+row                                 R13      R17      R18      limit
+=================================== ======== ======== ======== ==========
+fabric-port registers, max          437.2    369.6    363.8    380
+core registers, max, mode_b         502.5    416.1    414.1    450
+core registers, max, mode_a         570.3    417.4    413.8    450
+core_clk sinks, skew                87.9     63.0     54.5     60
+pll_clk and core_clk sinks, skew    87.9     63.0     60.6     60
+same, mode_a                        149.8    63.0     60.3     60
+same, mode_a, FF                    79.1     41.6     43.0     60
+scan_shift, skew                    95.9     63.0     60.7     60
+scan_shift, skew, FF                64.9     41.6     42.6     60
+rows over their limit (of 30)       11       5        3
+=================================== ======== ======== ======== ==========
+
+Timing and routing of the final layouts (extracted, worst slack in ps):
+
+=============================== ======== ======== ========
+figure                          R13      R17      R18
+=============================== ======== ======== ========
+setup mode_b                    +2.5     +12.6    +4.2
+setup mode_a                    +8.5     +15.2    +28.4
+hold SS (every mode)            +20.8    +21.0    +18.5
+hold FF (every mode)            +7.1     +7.0     +7.0
+router violations               0        0        0
+gcell edges over adjusted cap.  121      119      130
+design area (um2)               58,271   58,029   58,083
+=============================== ======== ======== ========
+
+Every over-capacity gcell edge had free tracks, as in R13, and the ECO stage had nothing to repair.
+Mode A and mode B now agree within 1.3 ps. At FF every row passes. The three rows that still fail
+at SS do so by less than 1 ps::
+
+    mode_b     ss     pll_clk and core_clk sinks  16777  353.5   414.1   60.6    skew <= 60   FAIL
+    mode_a     ss     pll_clk and core_clk sinks  16777  353.5   413.8   60.3    skew <= 60   FAIL
+    scan_shift ss     scan_clk sinks              20282  462.3   523.0   60.7    skew <= 60   FAIL
+
+Their earliest sinks are pll_clk registers, which lead the core mean by 35 ps while the core
+registers spread over 35 ps after extraction (25 ps in the tree-stage estimate of R17). By the
+estimate, a lead of about 30 ps would pass them and leave the fabric-port registers near 370 ps. Run R19 tried that with a
+sized buffer in front of the chain head, but the chain moves in steps of about 24 ps and no size of
+the head or of a buffer before it landed closer than the R18 state, so R19 was stopped in the tree
+stage, since it would have repeated R18. That change was not kept.
+
+What was not checked
+--------------------
+
+Sign-off, DRC beyond the router's own, LVS and equivalence were not run on these layouts. The
+mode B delay cells and the SRAM clock buffers change masters by hand, which leaves the function
+unchanged but was not proved by the equivalence check. The SRAM read and write paths were timed
+by the stage reports only. The plan's early edge for the SRAMs was kept at 30 ps, and two buffer
+SRAMs (10 and 11) came out about 24 ps later than that target in the tree-stage estimate. An own
+trunk along the band with taps at the channel ends was not built, since the builder's tree met the
+insertion limits once its loads were mended. The clock report's estimate of the R17 tree stage
+came within 5 ps of extraction in insertion (fabric-port registers 374 against 370 ps, core
+registers 418 against 416 ps), against 19 to 29 ps in R13, but read the skew rows 13 ps high. The
+tree stage of R18 was not measured by the report.
