@@ -29,7 +29,7 @@ SPEF           parasitics of the routed block                               writ
                                                                             router's own extraction
 netlist        the routed netlist with scan chains                          written by run R12, equivalence
                                                                             not checked on it
-clock report   routed insertion delay and skew of each mode, for each sink  run on R12, 12 of 34 rows fail
+clock report   routed insertion delay and skew of each mode, for each sink  run on R20, all 30 rows pass
                group
 ============== ============================================================ ===================================
 

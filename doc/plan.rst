@@ -642,8 +642,9 @@ the channels cover the remaining 20 ps and the 8 ps of hold uncertainty.
 In scan shift every sink belongs to ``scan_clk``, and the same 60 ps holds. ``scan_clk`` reaches the
 ``pll_clk`` and ``core_clk`` sinks through the shared ``pll_clk`` root, and the ``cpri_clk`` sinks
 through the delayed input of their own test mux. Clock wires route on M5 to M7 with double width and
-spacing. The routed insertion and skew of each mode come from the clock report of the routed layout,
-and no routed tree has met these targets yet.
+spacing. The routed insertion and skew of each mode come from the clock report of the routed layout.
+The routed tree of run R20 meets these targets in every mode, with the fabric-port registers 3 ps
+under their limit (run record "Third clock tree").
 
 Power grid
 ----------
@@ -734,8 +735,8 @@ interface note. The flow adds its own checks:
 
 The block is done when sign-off passes in all three modes on one layout, the routed insertion delay
 and skew meet the clock tree plan in each mode, and the rate switch run passes. The rate switch run
-passes (7 ns against 100 ns). The clock report of the routed three-lane layout of run R12 fails 12
-of its 34 rows, and no recorded run has made the whole sign-off on a three-lane layout.
+passes (7 ns against 100 ns). The clock report of the routed three-lane layout of run R20 passes
+all 30 of its rows, and no recorded run has made the whole sign-off on a three-lane layout.
 
 Risks
 -----

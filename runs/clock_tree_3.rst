@@ -1,9 +1,10 @@
 Third clock tree
 ================
 
-Runs R17 and R18 rebuilt the clock tree stage of the three-lane layout and took it through routing
-to the final layout with ``make final THREADS=8``. Floorplan and placement were run again because
-the flow settings are an input of every stage, and the placed DEF came out byte for byte as R13's.
+Runs R17, R18 and R20 rebuilt the clock tree stage of the three-lane layout and took it through
+routing to the final layout with ``make final THREADS=8``, and R19 was stopped in the tree stage.
+Floorplan and placement were run again because the flow settings are an input of every stage, and
+the placed DEF came out byte for byte as R13's.
 Each final layout was judged with ``make check-clocks`` on its own SPEF. The R13 figures below come
 from the flow at the commit before these changes, rebuilt on the same machine, and its final timing
 equals the recorded one.
@@ -47,8 +48,9 @@ following after the tree:
 - The two mode B delay cells take the pair of masters (BUFx2 or HB1 to HB4) that brings core_clk
   closest in both modes, judged at the OR output in the slow scenes of mode_a and mode_b. The
   buffer loop stays as a fallback and was not needed. The pair chosen was HB1xp67 and HB3xp67.
-- The pll_clk registers lead the core register mean by ``trunk_lead`` (35 ps). After whole
-  buffers of the chain are removed, the head takes the size that comes closest.
+- The pll_clk registers lead the core register mean by ``trunk_lead`` (35 ps in R17 and R18,
+  30 ps in R20). After whole buffers of the chain are removed, the head takes the master that
+  comes closest, a buffer or, from R20, an HB1xp67 or HB2xp67 delay cell.
 - Each SRAM clock pin gets a buffer of its own on a tap net picked for an arrival 30 ps ahead of
   the registers of its tree. From R18 the buffer stands halfway between tap and pin and takes the
   size (BUFx2 to BUFx16f) that comes closest.
@@ -68,43 +70,50 @@ Lines from the tree stage of R18::
     SRAM u_lane\[1\].u_fft.u_twiddle.u_ram at 375.4 ps, wanted at 362.7 ps
     Shift: cpri_clk registers -0.0 ps after the core registers
 
+and from that of R20::
+
+    Trunk head HB2xp67_ASAP7_75t_L: core registers at 386.8 ps, pll_clk registers at 359.8 ps
+
 Results
 -------
 
 Clock report of the final layout on its SPEF, SS, in ps:
 
-=================================== ======== ======== ======== ==========
-row                                 R13      R17      R18      limit
-=================================== ======== ======== ======== ==========
-fabric-port registers, max          437.2    369.6    363.8    380
-core registers, max, mode_b         502.5    416.1    414.1    450
-core registers, max, mode_a         570.3    417.4    413.8    450
-core_clk sinks, skew                87.9     63.0     54.5     60
-pll_clk and core_clk sinks, skew    87.9     63.0     60.6     60
-same, mode_a                        149.8    63.0     60.3     60
-same, mode_a, FF                    79.1     41.6     43.0     60
-scan_shift, skew                    95.9     63.0     60.7     60
-scan_shift, skew, FF                64.9     41.6     42.6     60
-rows over their limit (of 30)       11       5        3
-=================================== ======== ======== ======== ==========
+=================================== ======== ======== ======== ======== ==========
+row                                 R13      R17      R18      R20      limit
+=================================== ======== ======== ======== ======== ==========
+fabric-port registers, max          437.2    369.6    363.8    377.0    380
+core registers, max, mode_b         502.5    416.1    414.1    414.4    450
+core registers, max, mode_a         570.3    417.4    413.8    415.7    450
+core_clk sinks, skew                87.9     63.0     54.5     54.7     60
+pll_clk and core_clk sinks, skew    87.9     63.0     60.6     54.7     60
+same, mode_a                        149.8    63.0     60.3     54.7     60
+same, mode_a, FF                    79.1     41.6     43.0     42.8     60
+scan_shift, skew                    95.9     63.0     60.7     54.7     60
+scan_shift, skew, FF                64.9     41.6     42.6     42.8     60
+rows over their limit (of 30)       11       5        3        0
+=================================== ======== ======== ======== ======== ==========
 
 Timing and routing of the final layouts (extracted, worst slack in ps):
 
-=============================== ======== ======== ========
-figure                          R13      R17      R18
-=============================== ======== ======== ========
-setup mode_b                    +2.5     +12.6    +4.2
-setup mode_a                    +8.5     +15.2    +28.4
-hold SS (every mode)            +20.8    +21.0    +18.5
-hold FF (every mode)            +7.1     +7.0     +7.0
-router violations               0        0        0
-gcell edges over adjusted cap.  121      119      130
-design area (um2)               58,271   58,029   58,083
-=============================== ======== ======== ========
+=============================== ======== ======== ======== ========
+figure                          R13      R17      R18      R20
+=============================== ======== ======== ======== ========
+setup mode_b                    +2.5     +12.6    +4.2     +0.6
+setup mode_a                    +8.5     +15.2    +28.4    +0.6
+hold SS (every mode)            +20.8    +21.0    +18.5    +18.4
+hold FF (every mode)            +7.1     +7.0     +7.0     +6.9
+router violations               0        0        0        0
+gcell edges over adjusted cap.  121      119      130      159
+design area (um2)               58,271   58,029   58,083   58,074
+=============================== ======== ======== ======== ========
 
-Every over-capacity gcell edge had free tracks, as in R13, and the ECO stage had nothing to repair.
-Mode A and mode B now agree within 1.3 ps. At FF every row passes. The three rows that still fail
-at SS do so by less than 1 ps::
+Every over-capacity gcell edge had free tracks, as in R13. Mode A and mode B agree within 1.3 ps
+in every run. In R17 and R18 the ECO stage had nothing to repair. R20 came out of routing at
+-6.7 ps (mode_b) and -0.1 ps (mode_a) on its first extraction, and the ECO stage closed it in two
+rounds by resizing eight cells, so its final setup margin is thinner than R13's.
+
+R18 failed three rows at SS, by less than 1 ps::
 
     mode_b     ss     pll_clk and core_clk sinks  16777  353.5   414.1   60.6    skew <= 60   FAIL
     mode_a     ss     pll_clk and core_clk sinks  16777  353.5   413.8   60.3    skew <= 60   FAIL
@@ -112,10 +121,16 @@ at SS do so by less than 1 ps::
 
 Their earliest sinks are pll_clk registers, which lead the core mean by 35 ps while the core
 registers spread over 35 ps after extraction (25 ps in the tree-stage estimate of R17). By the
-estimate, a lead of about 30 ps would pass them and leave the fabric-port registers near 370 ps. Run R19 tried that with a
-sized buffer in front of the chain head, but the chain moves in steps of about 24 ps and no size of
-the head or of a buffer before it landed closer than the R18 state, so R19 was stopped in the tree
-stage, since it would have repeated R18. That change was not kept.
+estimate, a lead of about 30 ps would pass them and leave the fabric-port registers below 380 ps.
+The chain moves in steps of about 24 ps. Run R19 tried a sized buffer in front of the chain head,
+but no buffer size landed closer than the R18 state, so R19 was stopped in the tree stage and that
+change was not kept. R20 let the head be a delay cell instead. HB2xp67 gave a lead of 27 ps by the
+estimate, and every row passes::
+
+    mode_b     ss     fabric-port registers       145    365.2   377.0   11.8    max <= 380   pass
+    mode_b     ss     pll_clk and core_clk sinks  16777  359.7   414.4   54.7    skew <= 60   pass
+    scan_shift ss     scan_clk sinks              20282  467.4   522.1   54.7    skew <= 60   pass
+    PASS clock_report: 30 rows, 0 over their limit, parasitics extracted, build/privet_ulc/6_final.spef
 
 What was not checked
 --------------------

@@ -18,3 +18,4 @@ R16,layout LANES=3 with 16 um bump pads and a 6.4 um M8/M9 mesh (build/r16),6_fi
 R17,layout LANES=3 clock tree timed by the slow scene with own SRAM clock buffers and scan_clk matched in shift,6_final,+12.6,+15.2,0,+21.0 (SS) +7.0 (FF),119 gcell edges over adjusted capacity,0,58029,
 R18,layout LANES=3 as R17 with the SRAM clock buffers halfway to their pins and sized,6_final,+4.2,+28.4,0,+18.5 (SS) +7.0 (FF),130 gcell edges over adjusted capacity,0,58083,
 R19,layout LANES=3 as R18 with a 30 ps trunk lead (stopped in the tree stage),4_cts,,,,,,,,
+R20,layout LANES=3 as R18 with a 30 ps trunk lead and a delay cell at the chain head; clock report passes all 30 rows,6_final,+0.6,+0.6,0,+18.4 (SS) +6.9 (FF),159 gcell edges over adjusted capacity,0,58074,
