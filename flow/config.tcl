@@ -70,7 +70,7 @@ set divider_master SDFHx4_ASAP7_75t_L
 set mode_match 5                     ;# between the gates of the clock mux
 set mode_match_buffer BUFx2_ASAP7_75t_L
 set mode_b_delay_masters {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set trunk_lead 30                    ;# pll_clk registers ahead of the core register mean
+set trunk_lead 22                    ;# pll_clk registers ahead of the core register mean
 set trunk_step 25                    ;# about one buffer of the chain
 set trunk_head_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
@@ -79,6 +79,7 @@ set sram_buffer_delay 25            ;# estimated, with its wire to the pin
 set sram_tolerance 5
 set hold_margin 5
 set hold_delay_cell HB4xp67_ASAP7_75t_L
+set port_buffer BUFx4_ASAP7_75t_R
 
 # ECO
 # Sign-off allows 150 ps of transition. Extraction there read a clock pin 0.3 ps below the flow.

@@ -237,7 +237,7 @@ proc nearest_tap {buffers x y wanted} {
   return $best
 }
 
-set sram_lead 30
+set sram_lead 24
 set register_means {}
 foreach entry $srams {
   lassign $entry pin root
@@ -311,6 +311,34 @@ unset arrival_scene
 assign_ndr -ndr clock_double -all_clocks
 estimate_parasitics -placement
 report_clock_latency
+
+# SCAN PORTS AND SCAN ENABLE
+# The functional modes hold the test inputs by case analysis, so port buffering and repair at
+# placement pass over the scan ports and the scan enable tree, whose slews sign-off still judges.
+# They are mended here, after the tree, so that the placement the tree was built on stays.
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set pins [get_pins -of_objects [get_nets -of_objects $port]]
+  set masters [lsort -unique [lmap pin $pins { get_property [get_cells -of_objects $pin] ref_name }]]
+  if {[llength $pins] == 1 && [string match BUF* [lindex $masters 0]]} continue
+  if {[get_property $port direction] eq "input"} {
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -buffer_name scan_port -net_name scan_port
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name scan_port -net_name scan_port
+  }
+}
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+foreach mode $modes {
+  set_mode $mode
+  unset_case_analysis $test_inputs
+}
+estimate_parasitics -placement
+repair_design
+foreach mode $modes {
+  set_mode $mode
+  set_case_analysis 0 $test_inputs
+}
+set_mode $main_mode
+detailed_placement
 
 # TIMING REPAIR
 repair_timing -setup
