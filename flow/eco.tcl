@@ -67,6 +67,30 @@ proc slow_clock_drivers {limit} {
   return $drivers
 }
 
+# Slew violations with the test inputs free. The functional modes hold them by case analysis,
+# which hides the scan enable tree and the scan ports from repair, while sign-off judges their
+# slews as well.
+set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
+proc free_test_inputs {free} {
+  global modes main_mode test_inputs
+  foreach mode $modes {
+    set_mode $mode
+    if {$free} {
+      unset_case_analysis $test_inputs
+    } else {
+      set_case_analysis 0 $test_inputs
+    }
+  }
+  set_mode $main_mode
+}
+
+proc slew_violations {} {
+  free_test_inputs 1
+  set count [sta::max_slew_violation_count]
+  free_test_inputs 0
+  return $count
+}
+
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
@@ -75,10 +99,16 @@ for {set round 1} {$round <= 3} {incr round} {
   set setup [worst max]
   set hold [worst min]
   set slow [slow_clock_drivers $clock_slew_limit]
-  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets" \
-    $round $setup $hold [llength $slow]]
-  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0} break
+  set slews [slew_violations]
+  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations" \
+    $round $setup $hold [llength $slow] $slews]
+  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0 && $slews == 0} break
   global_route -start_incremental
+  if {$slews > 0} {
+    free_test_inputs 1
+    repair_design
+    free_test_inputs 0
+  }
   foreach inst $slow {
     set master [get_property $inst ref_name]
     set stronger [lindex $clock_buffers [expr {[lsearch $clock_buffers $master] + 1}]]
