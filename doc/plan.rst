@@ -447,13 +447,13 @@ down its pin channel and through the lane's 12:1 select into the lane register.
 ======================================================================================= ======
 buffer read, mode B, SS                                                                 ps
 ======================================================================================= ======
-SRAM clock ahead of the lane register                                                   -30
+SRAM clock ahead of the lane register                                                   -24
 access, 218 ps with the 10% derate                                                      240
 wire from the SRAM pin, up to 170 um in the channel and 160 um along the band, buffered 155
 12:1 select                                                                             100
 setup and uncertainty                                                                   45
 5% OCV on the data path                                                                 25
-total, against 678                                                                      535
+total, against 678                                                                      541
 ======================================================================================= ======
 
 The access is 218 x 1.1 = 240 ps. The wire is rated at the 0.46 ps/um of the four-lane estimate,
@@ -463,7 +463,7 @@ SRAM at one end may read a buffer at the other, so we take the whole row width a
 instead of half of it, and the wire grows from 280 to 330 um. The 12:1 select has four levels of
 2:1, as the 16:1 select had, and keeps its 100 ps. The OCV line is 5% of the 495 ps of access, wire
 and select, rounded up. The setup line is the 20 ps of uncertainty and about 25 ps of setup at the
-lane register. The path keeps 143 ps of slack, 25 ps less than with four lanes.
+lane register. The path keeps 137 ps of slack, 31 ps less than with four lanes.
 
 Run R12 met setup in mode B on its routed and extracted layout with a worst slack of +1.7 ps over
 every path, so the buffer reads met there too, although they were not reported on their own.
@@ -615,7 +615,7 @@ core registers (``core_clk``)       450 ps at most, and 440 ps at most    60 ps 
                                     380 ps
 ``cpri_clk`` registers              450 ps at most                        own domain, 60 ps skew within it
 SRAM clock pins                     early edge of the window, about       time for the read, part of the
-                                    30 ps ahead of the register mean      SRAM's 50 ps input hold
+                                    24 ps ahead of the register mean      SRAM's 50 ps input hold
 =================================== ===================================== ==================================
 
 Skew is at most 60 ps within each domain over every sink, SRAM clock pins included, and between the
@@ -635,9 +635,12 @@ about 110 um of the band. The leaves reach the buffer clock pins at the band end
 so no branch climbs the rows. A clock pin at the far end of a buffer would add 166 um, or about
 56 ps, and break the window. The twiddle SRAMs' clock pins are among the strip sinks.
 
-The SRAM clock pins arrive about 30 ps ahead of the register mean. That is the -30 ps of the
-read budget, and on the write side it covers 30 ps of the SRAM's 50 ps input hold. Delay cells in
-the channels cover the remaining 20 ps and the 8 ps of hold uncertainty.
+The SRAM clock pins arrive 24 ps ahead of the register mean. That is the -24 ps of the read
+budget, and on the write side it covers 24 ps of the SRAM's 50 ps input hold. Delay cells in the
+channels cover the remaining 26 ps and the 8 ps of hold uncertainty. The lead is smaller than the
+30 ps first planned because the latest registers of the routed tree trail the mean by about 25 ps,
+and the SRAM pins and the ``pll_clk`` registers, which lead the mean by 22 ps, must stay within
+60 ps of them.
 
 In scan shift every sink belongs to ``scan_clk``, and the same 60 ps holds. ``scan_clk`` reaches the
 ``pll_clk`` and ``core_clk`` sinks through the shared ``pll_clk`` root, and the ``cpri_clk`` sinks

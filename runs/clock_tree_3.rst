@@ -3,6 +3,8 @@ Third clock tree
 
 Runs R17, R18 and R20 rebuilt the clock tree stage of the three-lane layout and took it through
 routing to the final layout with ``make final THREADS=8``, and R19 was stopped in the tree stage.
+They branched from commit ``0279584``, before the sign-off fixes of R14 to R16 (run record "First
+sign-off on the routed layout"). R21 to R24 bring both together.
 Floorplan and placement were run again because the flow settings are an input of every stage, and
 the placed DEF came out byte for byte as R13's.
 Each final layout was judged with ``make check-clocks`` on its own SPEF. The R13 figures below come
@@ -145,3 +147,37 @@ insertion limits once its loads were mended. The clock report's estimate of the 
 came within 5 ps of extraction in insertion (fabric-port registers 374 against 370 ps, core
 registers 418 against 416 ps), against 19 to 29 ps in R13, but read the skew rows 13 ps high. The
 tree stage of R18 was not measured by the report.
+
+With the sign-off fixes
+-----------------------
+
+R21 joined the tree of R20 with the fixes of R14 to R16 (grouped synchronizer patterns, the clock
+slew ECO and the 6.4 um mesh). Synthesis then reads the CDC exceptions too, so placement and the
+tree came out differently. R21 closed at +3.9 ps (mode_b) and +24.5 ps (mode_a), and the clock
+report failed five skew rows by 1 to 5 ps. The latest sinks were the gated registers of lane 1
+(about 416 ps, 26 ps after the core mean), and the earliest were the ``pll_clk`` registers of
+``cfg_regs`` (354 ps, 30 ps lead) and the buffer SRAMs (355 ps, 30 ps lead). With the latest
+registers that far behind the mean, a 30 ps lead leaves no room in 60 ps. R22 took the
+``pll_clk`` lead to 22 ps and the SRAM lead to 24 ps, and every row passed with 9 to 13 ps to
+spare.
+
+A sign-off run of R21's electrical checks found 556 pins over the 150 ps transition limit at SS,
+nearly all on the scan enable tree and at the scan ports, and nine scan ports with no buffer. The
+functional modes hold ``test_mode``, ``scan_en`` and ``scan_in`` by case analysis, so port
+buffering and repair had passed over those nets, and only the timing repair of earlier trees had
+happened to rebuffer them. R23 buffered and repaired them at placement with the case analysis
+lifted. That changed the placement under the tree, and seven clock report rows failed again (core
+registers up to 441 ps). R24 does the same after the tree instead, in the tree stage, so the
+placement of R22 stays.
+
+=============================== ======== ======== ======== ========
+figure                          R21      R22      R23      R24
+=============================== ======== ======== ======== ========
+setup mode_b                    +3.9     +28.9    +5.8     +26.0
+setup mode_a                    +24.5    +34.4    +10.9    +40.5
+hold SS (every mode)            +20.6    +20.7    +20.3    +20.6
+hold FF (every mode)            +6.9     +6.9     +5.1     +6.9
+clock report rows over (of 30)  5        0        7        0
+=============================== ======== ======== ======== ========
+
+Slacks are in ps on the final stage's extraction, and every layout routed with no violation.

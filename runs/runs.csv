@@ -19,3 +19,7 @@ R17,layout LANES=3 clock tree timed by the slow scene with own SRAM clock buffer
 R18,layout LANES=3 as R17 with the SRAM clock buffers halfway to their pins and sized,6_final,+4.2,+28.4,0,+18.5 (SS) +7.0 (FF),130 gcell edges over adjusted capacity,0,58083,
 R19,layout LANES=3 as R18 with a 30 ps trunk lead (stopped in the tree stage),4_cts,,,,,,,,
 R20,layout LANES=3 as R18 with a 30 ps trunk lead and a delay cell at the chain head; clock report passes all 30 rows,6_final,+0.6,+0.6,0,+18.4 (SS) +6.9 (FF),159 gcell edges over adjusted capacity,0,58074,
+R21,layout LANES=3 with the tree of R20 and the sign-off fixes of R14 to R16 (build/r21),6_final,+3.9,+24.5,0,+20.6 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
+R22,as R21 with a 22 ps pll_clk lead and a 24 ps SRAM lead; clock report passes all 30 rows (build/r22),6_final,+28.9,+34.4,0,+20.7 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
+R23,as R22 with the scan ports and scan enable repaired at placement (build/r23),6_final,+5.8,+10.9,0,+20.3 (SS) +5.1 (FF),535 gcell edges over adjusted capacity (all with free tracks),0,,
+R24,as R22 with the scan ports and scan enable repaired after the tree (build/r24),6_final,+26.0,+40.5,0,+20.6 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
