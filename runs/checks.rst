@@ -14,8 +14,39 @@ target              script                               bad input (``-fails`` t
 ``check-clocks``    ``scripts/clock_report``             the same layout against a skew limit of 1 ps
 =================== ==================================== ===================================================
 
-Results
--------
+Results on R24
+--------------
+
+We ran ``make checks`` and ``make checks-fail`` with ``BUILD=build/r24`` on the routed layout of run
+R24, the layout of record, with the clock report on the final stage's own SPEF. The netlist checks
+read a netlist written from the layout without taps, fillers and decaps, and the reset check
+simulated the RTL.
+
+=================== ========================================================= ========================
+check               R24                                                       bad input
+=================== ========================================================= ========================
+four_state_reset    PASS, 600 ``pll_clk`` cycles, no control output unknown   FAIL, ``up_tvalid`` x in
+                                                                              all 600 cycles
+scan_flush          PASS, 8 chains, 20,268 flops on chains, 9,380 bits        FAIL, 682 wrong bits and
+                    compared                                                  chain 2 starts at
+                                                                              ``scan_in[5]``
+vt_share            PASS, SLVT 17.8%, LVT 12.8%, RVT 69.4% of 106,417 cells   FAIL, SLVT 87.2%
+clock_report        PASS, 30 rows, none over its limit                        FAIL, 18 of 30 rows
+=================== ========================================================= ========================
+
+The main rows of the clock report at SS in ``mode_b``::
+
+    fabric-port registers       145    363.1   372.7   9.7     max <= 380   pass
+    core registers              13983  371.7   411.8   40.2    max <= 450   pass
+    pll_clk and core_clk sinks  16777  361.3   411.8   50.5    skew <= 60   pass
+    core_clk sinks              13998  369.4   411.8   42.4    skew <= 60   pass
+    scan_clk sinks (scan_shift) 20282  400.6   451.2   50.5    skew <= 60   pass
+
+In ``mode_a`` the core registers arrive 4.6 ps later than in ``mode_b``, and the ``pll_clk`` and
+``core_clk`` sinks spread over 55.1 ps.
+
+Results on the two-lane build
+-----------------------------
 
 The layout was ``build/privet_ulc/6_final.odb``, the routed layout of the two-lane build, and the
 netlist checks read a netlist written from it without taps, fillers and decaps. The reset check
