@@ -1,5 +1,8 @@
 include = "signoff/privet_ulc.limits.toml"
 design = "design.json"
+# The final netlist holds about 106,000 cells, and one run of rate_switch on it took over the
+# 20 minutes that a simulation may take by default.
+patience = 3
 
 [vars]
 build = "build/privet_ulc"
