@@ -30,7 +30,8 @@ what is still open. Rows that rest on the clock report give the routed layout of
      - Routed skew in ``scan_shift`` from the clock report, and the pulse width and clock gating
        checks of sign-off in ``scan_shift``.
      - passes: routed skew in ``scan_shift`` is 50.5 ps at SS and 42.9 ps at FF (clock report,
-       R24).
+       R24), and sign-off's pulse width items pass in ``scan_shift`` (+4.89 ns at SS). Sign-off
+       has no item of its own for clock gating checks.
    * - DR-2
      - SRAM clock pins at the far end of the rows (y = 164.7 of 166.6 um) sat about 405 um of tree
        from the root, so with a root of 255 to 320 ps and 0.34 ps/um they arrived at 420 to 480 ps

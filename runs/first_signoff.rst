@@ -65,11 +65,11 @@ run                                       setup b   setup a   hold SS  hold FF  
 ========================================= ========= ========= ======== ======== ======= ===========
 R13 (``0279584``)                         +2.5      +8.5      +20.8    +7.1     0       none
 R14, synchronizer patterns, clock ECO     +15.1     +16.4     +21.6    +5.1     0       3 buffers
-R15, reasons on the hold false paths      same layout as R14, to the bit
+R15, reasons on the hold false paths      +15.1     +16.4     +21.6    +5.1     0       3 buffers
 R16, 16 um pads, 6.4 um mesh              +21.7     +23.0     +20.8    +8.3     0       none needed
 ========================================= ========= ========= ======== ======== ======= ===========
 
-Slacks are in ps on the final stage's extraction. The denser mesh takes more of M6 and M7 for its
+Slacks are in ps on the final stage's extraction, and R15 is the layout of R14 to the bit. The denser mesh takes more of M6 and M7 for its
 via stacks. Global route in R16 put 457 gcell edges over the adjusted capacity (186 in R14), all
 with free tracks, and detailed routing left no violation. The clock report on R16 still fails 14 of
 30 rows (``runs/checks.rst``).
