@@ -13,8 +13,8 @@ Why the final stage disagreed
 The router's ``extract_parasitics`` hands nothing to the timer. Its result reaches timing only
 through ``write_spef`` and ``read_spef``. So the final stage timed the filled layout with no wire
 parasitics at all, and the figures that the route stage printed after its extraction were still
-the global-route estimates. Fill had nothing to do with it. We timed the earlier routed database
-of the lead's run (``build/lead_flow/5_route.odb``) both ways in one session:
+the global-route estimates. Fill had nothing to do with it. We timed the routed database of the
+previous three-lane run (R10, ``5_route.odb``) both ways in one session:
 
 =============================== ============ ================= =================
 parasitics                      setup mode_b hold SS (mode_b)  hold FF (mode_b)
@@ -48,7 +48,7 @@ pll_clk registers on a chain of a dozen buffers. ``flow/cts.tcl`` now does the f
   30 ps ahead of the registers of its own tree.
 - Every clock net gets double width and spacing on M5 to M7.
 
-The tree stage then inserted 2,032 hold buffers, against about 8,400 in the lead's run. The hand
+The tree stage then inserted 2,032 hold buffers, against about 8,400 in R10. The hand
 loop still puts seven delay cells in front of ``half_seen``, which samples the divider at the root.
 
 Results

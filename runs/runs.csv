@@ -23,3 +23,4 @@ R21,layout LANES=3 with the tree of R20 and the sign-off fixes of R14 to R16 (bu
 R22,as R21 with a 22 ps pll_clk lead and a 24 ps SRAM lead; clock report passes all 30 rows (build/r22),6_final,+28.9,+34.4,0,+20.7 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
 R23,as R22 with the scan ports and scan enable repaired at placement (build/r23),6_final,+5.8,+10.9,0,+20.3 (SS) +5.1 (FF),535 gcell edges over adjusted capacity (all with free tracks),0,,
 R24,as R22 with the scan ports and scan enable repaired after the tree (build/r24),6_final,+26.0,+40.5,0,+20.6 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
+R24 record,make signoff on a fresh clone of 5713921 (whole sign-off: SIGNOFF FAIL on drc and gatesim),6_final,+32.8 (sign-off),+39.4 (sign-off),0,+20.5 (SS) +6.9 (FF) (sign-off),,0 router markers; 595 DRC markers of M6.W.2,58265,
