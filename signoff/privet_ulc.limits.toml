@@ -100,3 +100,11 @@ max = 72000
 [[goal]]
 figure = "bench_rate_switch_ns"
 max = 100
+
+# OUTLINE
+# The 1.5:1 outline that 63% starting utilization gives the frozen RTL (cells with their scan
+# twins and every SRAM): a 243 x 365 um core with its ring, 90,162 um2 of die. The bar leaves
+# 0.6% for a change of synthesis after the freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 90700
