@@ -11,9 +11,14 @@ CHECK_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
 CHECK_DB := $(or $(CHECK_DB),$(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/5_route.odb $(BUILD)/4_cts.odb $(BUILD)/3_place.odb)))
 CHECK_NETLIST := $(CHECKS)/layout/$(basename $(notdir $(CHECK_DB))).v
 
-# Extracted parasitics are used only with the final layout they come from: sign-off's where a
-# sign-off run has made them, else the final stage's own.
-SPEF := $(or $(SPEF),$(if $(filter %/6_final.odb,$(CHECK_DB)),$(firstword $(wildcard build/signoff/$(DESIGN)/*/*.spef build/signoff/$(DESIGN)/*/*/*.spef $(BUILD)/6_final.spef))))
+# Extracted parasitics of each corner are used only with the final layout they come from:
+# sign-off's where a sign-off run has made them, else the final stage's own for both corners. A
+# file named here that does not exist fails the check that reads it.
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+FINAL_SPEF = $(if $(filter %/6_final.odb,$(CHECK_DB)),$(BUILD)/6_final.spef)
+SPEF_SS := $(or $(SPEF_SS),$(if $(FINAL_SPEF),$(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/SS.spef) $(FINAL_SPEF))))
+SPEF_FF := $(or $(SPEF_FF),$(if $(FINAL_SPEF),$(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/FF.spef) $(FINAL_SPEF))))
+SPEF_ENV = SPEF_SS="$(SPEF_SS)" SPEF_FF="$(SPEF_FF)"
 
 .PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
         check-vt-fails check-clocks check-clocks-fails check-layout
@@ -40,7 +45,7 @@ check-vt: check-layout $(CHECK_NETLIST)
 	$(CHECK_ENV) scripts/vt_share $(CHECK_NETLIST)
 
 check-clocks: check-layout kit
-	$(CHECK_ENV) SPEF="$(SPEF)" scripts/clock_report $(CHECK_DB)
+	$(CHECK_ENV) $(SPEF_ENV) scripts/clock_report $(CHECK_DB)
 
 # BAD INPUTS
 # The output register of up_tvalid loses its reset. With the fabric stalled it stays unknown.
@@ -74,7 +79,7 @@ check-vt-fails: check-layout $(CHECK_NETLIST)
 
 # A skew limit of 1 ps, which no tree meets.
 check-clocks-fails: check-layout kit
-	if $(CHECK_ENV) SPEF="$(SPEF)" SKEW_MAX=1 scripts/clock_report $(CHECK_DB) $(CHECKS)/tight_clocks; then \
+	if $(CHECK_ENV) $(SPEF_ENV) SKEW_MAX=1 scripts/clock_report $(CHECK_DB) $(CHECKS)/tight_clocks; then \
 	  echo "clock_report passed a skew limit of 1 ps"; exit 1; \
 	else \
 	  echo "clock_report failed the skew limit of 1 ps, as it must"; \

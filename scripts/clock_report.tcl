@@ -17,9 +17,12 @@ foreach mode $hold_modes {
   set_mode $mode
   set_propagated_clock [all_clocks]
 }
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-  set parasitics "extracted, $::env(SPEF)"
+if {$::env(SPEF_SS) ne ""} {
+  foreach mode $hold_modes {
+    read_spef -corner ss_$mode $::env(SPEF_SS)
+    read_spef -corner ff_$mode $::env(SPEF_FF)
+  }
+  set parasitics "extracted, $::env(SPEF_SS) at SS and $::env(SPEF_FF) at FF"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
