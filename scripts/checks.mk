@@ -21,11 +21,11 @@ SPEF_FF := $(or $(SPEF_FF),$(if $(FINAL_SPEF),$(firstword $(wildcard $(SIGNOFF_R
 SPEF_ENV = SPEF_SS="$(SPEF_SS)" SPEF_FF="$(SPEF_FF)"
 
 .PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
-        check-vt-fails check-clocks check-clocks-fails check-layout
+        check-vt-fails check-clocks check-clocks-fails check-gating check-gating-fails check-layout
 
-checks: check-reset check-scan check-vt check-clocks
+checks: check-reset check-scan check-vt check-clocks check-gating
 
-checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails
+checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails check-gating-fails
 
 check-layout:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no layout database in $(BUILD)"; exit 1; }
@@ -46,6 +46,9 @@ check-vt: check-layout $(CHECK_NETLIST)
 
 check-clocks: check-layout kit
 	$(CHECK_ENV) $(SPEF_ENV) scripts/clock_report $(CHECK_DB)
+
+check-gating: check-layout kit
+	$(CHECK_ENV) $(SPEF_ENV) scripts/gating_report $(CHECK_DB)
 
 # BAD INPUTS
 # The output register of up_tvalid loses its reset. With the fabric stalled it stays unknown.
@@ -84,3 +87,24 @@ check-clocks-fails: check-layout kit
 	else \
 	  echo "clock_report failed the skew limit of 1 ps, as it must"; \
 	fi
+
+# Six delay cells in front of the enable of the lane 1 clock gate, whose setup check must then fail
+# at SS in both functional modes. A missing FF file must fail as well.
+LATE_ENABLE := $(CHECKS)/late_enable
+check-gating-fails: check-layout kit
+	rm -rf $(LATE_ENABLE) && mkdir -p $(LATE_ENABLE)
+	LAYOUT_DB=$(CHECK_DB) LATE_ENABLE_DB=$(LATE_ENABLE)/late_enable.odb $(PNR_RUN) scripts/late_enable.tcl \
+	  > $(LATE_ENABLE)/write.log 2>&1
+	if $(CHECK_ENV) $(SPEF_ENV) scripts/gating_report $(LATE_ENABLE)/late_enable.odb $(LATE_ENABLE) \
+	    > $(LATE_ENABLE)/report.txt; then \
+	  echo "gating_report passed a late lane enable"; exit 1; \
+	fi
+	for mode in mode_b mode_a; do \
+	  grep -E "^$$mode +ss +u_lane\[1\]\.u_gate\.u_icg +ENA +core_clk +-[0-9.]+ .* FAIL" $(LATE_ENABLE)/report.txt \
+	    || { echo "gating_report failed, but not on the late lane enable in $$mode"; exit 1; }; \
+	done
+	if $(CHECK_ENV) SPEF_SS="$(SPEF_SS)" SPEF_FF=$(LATE_ENABLE)/missing.spef scripts/gating_report $(CHECK_DB) \
+	    $(LATE_ENABLE)/no_spef; then \
+	  echo "gating_report passed without FF parasitics"; exit 1; \
+	fi
+	echo "gating_report rejected the late lane enable and the missing FF parasitics, as it must"
