@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Four short checks cover what sign-off does not measure. Each prints one PASS or FAIL line and exits
+Five short checks cover what sign-off does not measure. Each prints one PASS or FAIL line and exits
 non-zero on failure, and each has a make target that builds a bad input and expects the check to
 fail on it (``make checks`` and ``make checks-fail``).
 
@@ -12,7 +12,17 @@ target              script                               bad input (``-fails`` t
 ``check-scan``      ``scripts/scan_flush``               netlist copy whose chain 2 shifts from chain 5
 ``check-vt``        ``scripts/vt_share``                 netlist copy with every RVT cell swapped to SLVT
 ``check-clocks``    ``scripts/clock_report``             the same layout against a skew limit of 1 ps
+``check-gating``    ``scripts/gating_report``            layout copy with six delay cells before the lane 1
+                                                         gate enable, and a missing FF SPEF
 =================== ==================================== ===================================================
+
+The clock report and the gating check read each corner's extraction from its own file, named by
+``SPEF_SS`` and ``SPEF_FF``. They default to ``parasitics/SS.spef`` and ``parasitics/FF.spef`` of
+the sign-off run (``SIGNOFF_RUN``, by default ``build/signoff/privet_ulc``) where it exists, and
+else to the final stage's ``6_final.spef`` for both. A file that is named but missing fails the
+check. The clock report of a layout before the final stage names neither and is timed on
+estimates from placement, while the gating check always needs both files. The run record "Clock
+gating checks" gives the gating results on R24.
 
 Results on R24
 --------------
@@ -44,6 +54,87 @@ The main rows of the clock report at SS in ``mode_b``::
 
 In ``mode_a`` the core registers arrive 4.6 ps later than in ``mode_b``, and the ``pll_clk`` and
 ``core_clk`` sinks spread over 55.1 ps.
+
+Clock report with each corner's extraction
+------------------------------------------
+
+Sign-off writes its extraction as ``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` in its run
+folder, and no SPEF under ``timing/``. Before, the clock report read the first SPEF that a
+wildcard found there, ``FF.spef``, for both corners. On ASAP7 the three files are the same file
+byte for byte, since the kit has one set of extraction rules, so naming each corner changes no
+figure on R24. We ran::
+
+    make check-clocks BUILD=/var/cache/privet-rec/privet_ulc \
+      SPEF_SS=/var/cache/privet-rec/signoff/privet_ulc/parasitics/SS.spef \
+      SPEF_FF=/var/cache/privet-rec/signoff/privet_ulc/parasitics/FF.spef THREADS=2
+
+and every one of the 30 rows passed with the same values as the record run. In ps:
+
+=================================== ======== ======== ======== ======== ======
+row                                 mode_b   mode_b   mode_a   mode_a   limit
+                                    SS       FF       SS       FF
+=================================== ======== ======== ======== ======== ======
+fabric-port registers, max          371.7    217.1    371.7    217.1    380
+core registers, max                 414.4    256.8    419.4    261.1    450
+``cpri_clk`` registers, max         355.8    238.2    355.8    238.2    450
+``pll_clk`` and ``core_clk`` skew   54.6     46.5     59.6     50.8     60
+``core_clk`` sinks, skew            43.3     37.3     43.3     37.3     60
+``pll_clk`` sinks, skew             12.7     9.9      12.7     9.9      60
+``cpri_clk`` sinks, skew            8.8      9.0      8.8      9.0      60
+=================================== ======== ======== ======== ======== ======
+
+In ``scan_shift`` the ``scan_clk`` sinks spread over 54.7 ps at SS and 46.5 ps at FF. The tightest
+rows::
+
+    mode_a     ss     pll_clk and core_clk sinks  16777  359.8   419.4   59.6    skew <= 60   pass
+    scan_shift ss     scan_clk sinks              20282  398.1   452.7   54.7    skew <= 60   pass
+    mode_b     ss     pll_clk and core_clk sinks  16777  359.8   414.4   54.6    skew <= 60   pass
+
+The 59.6 ps row
+~~~~~~~~~~~~~~~
+
+We read the arrival of every ``pll_clk`` and ``core_clk`` sink of R24 in the same way as the clock
+report, on sign-off's extraction. Both ends of the row lie within 40 um of each other in the east
+half of the die at mid-height, beside the clock root (test mux and core clock mux at about
+x = 215, y = 185 um):
+
+- The earliest sinks are ``pll_clk`` core registers of ``cfg_regs``, the twiddle write port
+  (``tw_addr``, ``tw_data``, ``tw_req``), on one leaf buffer of the ``pll_clk`` trunk at
+  x = 174 to 208, y = 165 to 188 um. ``tw_addr[5]`` arrives at 359.8 ps at SS and 210.3 ps at FF in
+  both modes. The next leaves of the trunk start at 361.6 ps, and the fabric-port registers at
+  362.1 ps.
+- The latest sinks are the twiddle write registers of lane 1 (``u_lane[1].u_fft.tw_wdata``), on
+  two leaves of the lane 1 gated tree at x = 177 to 213, y = 178 to 193 um. ``tw_wdata[13]``
+  arrives at 419.4 ps at SS and 261.1 ps at FF in ``mode_a``, and at 414.4 ps at SS in ``mode_b``.
+  The lane 1 gate is placed at x = 72 um, so their clock runs west from the root to the gate and
+  back east to them. Lane 1's gated registers average 407.0 ps against 399.5 and 402.9 ps for
+  lanes 0 and 2, and the next latest sinks off lane 1 are on a lane 2 leaf at 417.5 ps.
+- The SRAM clock pins (376.1 to 399.5 ps) and the mode B delay cells set neither end.
+
+Every ``core_clk`` sink arrives 5.0 ps later in ``mode_a`` than in ``mode_b`` at SS (4.3 ps at
+FF), and the ``pll_clk`` sinks arrive at the same time in both. At SS the mode A input of the OR
+of the core clock mux arrives at 158.3 ps, 6.5 ps after the mode B input, and its output 5.0 ps
+later in ``mode_a``. That is all that separates the ``mode_a`` row from the ``mode_b`` row
+(54.6 ps).
+
+Pulling in the lane 1 branch alone is not enough, since the lane 2 leaf at 417.5 ps would leave
+57.7 ps. Two tree changes bring every row at least 3 ps inside its limit:
+
+- Speed up the mode A branch between the divider and the OR by about 5 ps, so that ``core_clk``
+  arrives in ``mode_a`` when it does in ``mode_b``, and leave the mode B delay cells as they are.
+  In the timer on R24 with sign-off's extraction, a BUFx6f_ASAP7_75t_L in place of the BUFx4 of
+  ``u_half_buf`` moved the OR output in ``mode_a`` 9.6 ps earlier at SS (5.7 ps at FF), so the
+  ``mode_a`` row would fall to about 50 ps. No other row moves, the tightest row is then
+  ``scan_shift`` at 54.7 ps, and worst setup and hold in ``mode_a`` stayed at +42.7 and +20.5 ps
+  at SS and +6.9 ps hold at FF.
+- Reduce the ``pll_clk`` lead (``trunk_lead``) from 22 to about 18 ps, which moves every ``pll_clk``
+  sink about 4 ps later. The ``mode_a`` row becomes about 55.6 ps and the fabric-port registers
+  arrive at up to about 375.7 ps, 4.3 ps inside their 380 ps limit. The lead is set on the tree
+  stage's estimate, which has come within a few ps of extraction, so the margin is thinner.
+
+We recommend the first, because it leaves the fabric-port registers and the ``pll_clk`` tree as
+they are. The swap was timed on the routed wires of R24 without legalizing the larger cell, and
+neither change was built, routed or extracted.
 
 Results on the two-lane build
 -----------------------------
