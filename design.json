@@ -82,7 +82,9 @@
       "+test=reset_cpri",
       "+test=poly_swap",
       "+test=twiddle",
-      "+test=scan_mode"
+      "+test=scan_mode",
+      "+test=sweep_b",
+      "+test=sweep_a"
     ]
   },
   "spec": "doc/plan.rst",

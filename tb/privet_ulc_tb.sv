@@ -103,6 +103,7 @@ module privet_ulc_tb;
   bit reset_run = 0;
   bit switch_run = 0;
   bit scan_run = 0;
+  bit sweep_run = 0;
   logic [31:0] report_mask;
 
   int event_line [EVENT_MAX];
@@ -187,6 +188,7 @@ module privet_ulc_tb;
       "rate_switch": switch_run = 1'b1;
       "reset_core", "reset_cpri": reset_run = 1'b1;
       "scan_mode":   scan_run = 1'b1;
+      "sweep_b", "sweep_a": sweep_run = 1'b1;
       default:       abort($sformatf("unknown run '%s'", test_name));
     endcase
 
@@ -603,6 +605,82 @@ module privet_ulc_tb;
     end
   endtask
 
+  // RESET SWEEP
+  // sweep.hex holds the number of resets, then one reset a line: kind in bits 35:32, an offset in
+  // pll_clk cycles in bits 31:24 and the line in bits 23:0. Each reset falls (offset + 0.5) pll_clk cycles after the rising
+  // cpri_clk edge that presents its line, measured in sixths (mode B) or twelfths (mode A) of that
+  // line's period. The fall then lies in a fixed cpri_clk cycle, which the case needs to know,
+  // while the pll_clk edges slide under it from one reset to the next.
+  localparam int SWEEP_MAX = 256;
+
+  logic [35:0] sweep_mem [SWEEP_MAX];
+  int          sweep_count = 0;
+  int          sweep_done = 0;
+  int          sweep_kinds [4];
+
+  task automatic read_sweep;
+    string path;
+    path = {case_dir, "/sweep.hex"};
+    if (!file_exists(path)) abort($sformatf("missing case file %s", path));
+    $readmemh(path, sweep_mem);
+    sweep_count = int'(sweep_mem[0]);
+    if (sweep_count < 1 || sweep_count >= SWEEP_MAX) abort($sformatf("sweep.hex gives %0d resets", sweep_count));
+    for (int k = 0; k < sweep_count; k++) sweep_mem[k] = sweep_mem[k + 1];
+    for (int k = 0; k < sweep_count; k++) begin
+      if (!(sweep_mem[k][35:32] inside {EVENT_CPRI, EVENT_CORE, EVENT_BOTH}))
+        abort($sformatf("sweep reset %0d has unknown kind %0d", k, sweep_mem[k][35:32]));
+      if (k > 0 && sweep_mem[k][23:0] <= sweep_mem[k - 1][23:0]) abort("sweep resets are not in line order");
+      if (int'(sweep_mem[k][23:0]) >= cpri_lines) abort($sformatf("sweep reset %0d lies past the stream", k));
+    end
+  endtask
+
+  function automatic int sweep_core_line(input int after);
+    for (int k = after + 1; k < sweep_count; k++)
+      if (sweep_mem[k][35:32] != EVENT_CPRI) return int'(sweep_mem[k][23:0]);
+    return CPRI_MAX * 2;
+  endfunction
+
+  task automatic sweep_core(input int index);
+    rst_n = 1'b0;
+    core_resets++;
+    repeat (CORE_RESET_CYCLES) @(posedge pll_clk);
+    #(period_ns / 4.0) rst_n = 1'b1;
+    cfg_hold_line = sweep_core_line(index);
+  endtask
+
+  task automatic sweep_cpri;
+    cpri_rst_n = 1'b0;
+    cpri_resets++;
+    repeat (CPRI_RESET_CYCLES) @(posedge cpri_clk);
+    #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
+  endtask
+
+  task automatic run_sweep;
+    int kind;
+    int offset;
+    real line_period;
+    int cycle;
+    for (int k = 0; k < sweep_count; k++) begin
+      wait (cpri_index > int'(sweep_mem[k][23:0]));
+      kind = sweep_mem[k][35:32];
+      offset = sweep_mem[k][31:24];
+      line_period = 2.0 * half_of(cpri_mem[cpri_index - 1]);
+      cycle = line_period > 6.0 ? 12 : 6;
+      #((real'(offset) + 0.5) * line_period / real'(cycle));
+      case (kind)
+        EVENT_CPRI: sweep_cpri();
+        EVENT_CORE: sweep_core(k);
+        default:
+          fork
+            sweep_core(k);
+            sweep_cpri();
+          join
+      endcase
+      sweep_kinds[kind]++;
+      sweep_done++;
+    end
+  endtask
+
   // TEST MODE
   // The functional clocks stop low and test_mode rises while scan_clk is low, so that no root sees a
   // short pulse. Scan shift stays off, so every flop captures as in functional mode.
@@ -629,6 +707,7 @@ module privet_ulc_tb;
     last_gate_line = cfg_words > 0 ? 64 * int'(cfg_mem[cfg_words - 1][47:32]) : 0;
     if (last_gate_line > cpri_lines) limit_ns += (last_gate_line - cpri_lines) * line_ns(idle_line);
     limit_ns += event_count * (STOP_LEAD_CYCLES + STOPPED_CYCLES + 4 * CORE_RESET_CYCLES) * period_ns;
+    limit_ns += sweep_count * 4 * CORE_RESET_CYCLES * period_ns;
     #(limit_ns);
     abort($sformatf("watchdog: no end after %0.0f ns, %0d of %0d CPRI lines, %0d of %0d configuration words",
                     limit_ns, cpri_index, cpri_lines, cfg_index, cfg_words));
@@ -685,6 +764,11 @@ module privet_ulc_tb;
              words_received, packets_cut);
     $display("CHECKS %s seed %0d: %0d configuration words, %0d rst_n and %0d cpri_rst_n pulses after start-up, %0d first-cycle accesses",
              test_name, seed, cfg_accepted, core_resets, cpri_resets, first_accesses);
+    if (sweep_run) begin
+      if (sweep_done < sweep_count) fail($sformatf("%0d of %0d sweep resets applied", sweep_done, sweep_count));
+      $display("CHECKS %s seed %0d: sweep of %0d cpri_rst_n, %0d rst_n and %0d joint resets", test_name, seed,
+               sweep_kinds[EVENT_CPRI], sweep_kinds[EVENT_CORE], sweep_kinds[EVENT_BOTH]);
+    end
     $display("CHECKS %s seed %0d: %0d pll_clk edges judged, %0d failed", test_name, seed, edges_judged, failures);
     if (failures == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
@@ -711,6 +795,10 @@ module privet_ulc_tb;
     read_case();
     set_run();
     cfg_hold_line = next_core_line(-1);
+    if (sweep_run) begin
+      read_sweep();
+      cfg_hold_line = sweep_core_line(-1);
+    end
     index_packets();
     for (int p = 0; p < PACKET_MAX; p++) packet_seen[p] = 1'b0;
     idle_line = {cpri_mem[cpri_lines - 1][39], 39'h0};
@@ -740,6 +828,10 @@ module privet_ulc_tb;
     fork
       run_events();
     join_none
+    if (sweep_run)
+      fork
+        run_sweep();
+      join_none
 
     // stream, configuration and drain
     wait (cpri_index >= cpri_lines);

@@ -62,6 +62,7 @@ class Segment:
     low: list = field(default_factory=list)      # (first frame, frame after) with lock low
     slips: list = field(default_factory=list)    # frames preceded by one extra byte
     line0: int = 0
+    cut: int = 0                # lines dropped from the end, where a reset cuts the segment short
 
 
 class Case:
@@ -160,6 +161,8 @@ class Case:
                 data = np.insert(data, at, 0x55)
                 kflag = np.insert(kflag, at, 0)
             word, k = cpri.to_lines(data, kflag, seg.lane)
+            if seg.cut:
+                word, k = word[:-seg.cut], k[:-seg.cut]
             high = np.ones(len(word), dtype=bool)
             if seg.rise_frame is not None:
                 high[:self.frame_line(seg.rise_frame) - line] = False
@@ -682,6 +685,218 @@ def scan_mode(lanes):
 RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri, poly_swap, twiddle, scan_mode]
 
 
+# RESET SWEEP AND RUNNING SET
+
+# reset kinds in sweep.hex
+SWEEP_CPRI, SWEEP_CORE, SWEEP_BOTH = 1, 2, 3
+
+# pll_clk cycles in one cpri_clk cycle
+PLL_CYCLES = {1: 6, 0: 12}
+
+# The sweep runs take the model's margins down to what the RTL needs with the fabric idle, so that a
+# reset can follow the last one within a few basic frames. A cpri_rst_n of 16 cycles is released
+# after the 16th edge, the receiver's synchronizer takes two more, and the line presented at the
+# third edge is the first that the receiver samples.
+SWEEP_MARGIN_NS = 520.0
+SWEEP_SWITCH_US = 0.5
+SWEEP_SETTLE_LINES = 3
+SWEEP_STEP_LINES = 128
+
+
+class SweepCase(Case):
+    """A case whose resets sit in sweep.hex, each at a given pll_clk offset after its line."""
+
+    def __init__(self, name, seed, lanes, mode_b):
+        super().__init__(name, seed, lanes)
+        self.mode_b = mode_b
+        self.start_mode = mode_b
+        self.words = cpri.LAYOUT[mode_b][0]
+        self.cycle = PLL_CYCLES[mode_b]
+        self.sweep = []             # (kind, line, delay)
+        self.next_line = 0
+
+    def add(self, first_frame, frames, gap=0):
+        """Append a segment in this case's mode and return the line of its first word."""
+        self.segment(mode_b=self.mode_b, first_frame=first_frame, frames=frames, gap_lines=gap)
+        self.segments[-1].line0 = self.next_line + gap
+        self.next_line += gap + frames * self.words
+        return self.segments[-1].line0
+
+    def cut_at(self, line):
+        """End the last segment just before `line`."""
+        seg = self.segments[-1]
+        seg.cut = self.next_line - line
+        assert seg.cut >= 0
+        self.next_line = line
+
+    def reset_lines(self):
+        cpri_lines = [line + delay // self.cycle for kind, line, delay in self.sweep
+                      if kind in (SWEEP_CPRI, SWEEP_BOTH)]
+        core_lines = [line for kind, line, _ in self.sweep if kind in (SWEEP_CORE, SWEEP_BOTH)]
+        return cpri_lines, core_lines
+
+    def run(self):
+        saved = core.EFFECT_MARGIN_LINES, core.SWITCH_ALLOWANCE_US, cpri.RESET_SETTLE_LINES
+        core.EFFECT_MARGIN_LINES = int(SWEEP_MARGIN_NS / core.LINE_NS[self.mode_b])
+        core.SWITCH_ALLOWANCE_US = SWEEP_SWITCH_US
+        cpri.RESET_SETTLE_LINES = SWEEP_SETTLE_LINES
+        try:
+            return self._run()
+        finally:
+            core.EFFECT_MARGIN_LINES, core.SWITCH_ALLOWANCE_US, cpri.RESET_SETTLE_LINES = saved
+
+    def _run(self):
+        word, kflag, lock, mode = self.lines
+        timeline = core.Timeline(mode)
+        cpri_resets, core_resets = self.reset_lines()
+        rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True, lanes=self.lanes)
+        gated = [(math.ceil(line / core.GATE_LINES), w) for line, w in self.config]
+        config = core.parse_config(gated, core_resets, timeline, self.lanes)
+        model = core.Model(config, timeline, core_resets, cpri_resets, self.lanes)
+        result = model.run(rx)
+        expected = model.outputs(result, rx)
+        self.rx, self.result, self.expected, self.gated = rx, result, expected, gated
+        self.timeline = timeline
+
+        # No symbol starts near a reset and the FIFO never fills, so these two stay 0 and are
+        # compared although the model leaves them open after any reset.
+        zero = {pk.SYMBOLS_DROPPED, pk.CDC_OVERFLOW}
+        checked = CHECKED - self.skip
+        for report in (x for x in expected if x.kind == "report"):
+            report.uncertain -= zero
+            clash = checked & report.uncertain
+            if clash:
+                raise core.ModelError("%s: report fields %s are not predictable" %
+                                      (self.name, sorted(pk.REGISTER_NAMES[r] for r in clash)))
+        self.mask = sum(1 << r for r in checked)
+        return expected
+
+    def write(self, folder):
+        super().write(folder)
+        assert len(self.sweep) < 256
+        lines = ["%09x\n" % len(self.sweep)]
+        lines += ["%09x\n" % ((kind << 32) | (delay << 24) | line) for kind, line, delay in self.sweep]
+        (folder / "sweep.hex").write_text("".join(lines))
+
+
+def no_symbol_start(first_frame, frames):
+    n = np.arange((first_frame + 4) * 8, (first_frame + frames) * 8) % ch.SAMPLES_PER_RADIO_FRAME
+    return not np.any(core.symbol_tags(n)[1] == 0)
+
+
+def sweep_case(name, seed, lanes, mode_b):
+    """Every reset kind at every pll_clk offset of a cpri_clk cycle, then a running set replaced."""
+    case = SweepCase(name, seed, lanes, mode_b)
+    case.skip = {pk.LOCK_LOSSES} | ({pk.RATE_SWITCH} if not mode_b else set())
+    words, cycle = case.words, case.cycle
+    carriers = case.carriers(mode_b)
+    enabled = case.all_enabled(mode_b)
+    hyperframe = cpri.FRAMES_PER_HYPERFRAME
+    subframe_frames = 15 * hyperframe
+
+    # Each sweep segment is a fresh hyperframe with no symbol start among its samples. Samples
+    # cross the FIFO from frame 5 on, so a reset after that meets traffic.
+    frames = (5 * words + 8 + 64 + 19 + words - 1) // words + 1
+    start_hf = global_frame(0x3A7, 16) // hyperframe
+
+    def fresh_hyperframe(after):
+        number = after + 1
+        while not no_symbol_start(number * hyperframe, frames):
+            number += 1
+        return number
+
+    def rate_back(line):
+        if not mode_b:
+            case.send(line, pk.rate_change(0))
+
+    number = fresh_hyperframe(start_hf)
+    gap = 0 if mode_b else 256
+    line0 = case.add(number * hyperframe - 3, frames + 3, gap) + 3 * words
+    if not mode_b:
+        case.send(0, pk.rate_change(0))
+    case.send(0, pk.register_write(pk.EAXC_BASE, 0x0500 + 0x80 * (1 - mode_b)))
+    case.send(0, pk.register_write(pk.CARRIER_ENABLE, enabled))
+    case.carriers_enabled = enabled
+
+    # cpri_rst_n alone, then both resets, at every pll_clk offset over three cpri_clk cycles from a
+    # write edge: the write, the read side's two stages and read, and the write side's two stages
+    # that take the read pointer and the handshake flags back
+    offsets = range(3 * cycle)
+    margin = int(SWEEP_MARGIN_NS / core.LINE_NS[mode_b])
+    switch = 0 if mode_b else int(SWEEP_SWITCH_US * 1e3 / core.LINE_NS[mode_b]) + 1
+
+    def gate(line):
+        return -(-line // core.GATE_LINES) * core.GATE_LINES
+
+    plan = [(SWEEP_CPRI, d) for d in offsets] + [(SWEEP_BOTH, d) for d in offsets]
+    report = 0
+    for step, (kind, delay) in enumerate(plan):
+        line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+        case.sweep.append((kind, line, delay))
+        relock = line + 19 + delay // cycle
+        case.cut_at(relock)
+        if kind == SWEEP_BOTH:
+            rate_back(line)
+            case.send(line, pk.register_write(pk.EAXC_BASE, 0x0600 + step))
+        number = fresh_hyperframe(number)
+        last = step == len(plan) - 1
+        if last:
+            slot_hf = -(-(number + 1) // 15) * 15
+            number = slot_hf - 1
+        line0 = case.add(number * hyperframe, hyperframe + 16 if last else frames)
+        assert line0 == relock
+        report = gate(max(relock + 8, line + switch + margin + 1))
+        case.send(report, pk.status_request())
+
+    # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration
+    slot = slot_hf * hyperframe * 8
+    slot2 = slot + ch.SAMPLES_PER_SUBFRAME
+    line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+    for delay in offsets:
+        case.sweep.append((SWEEP_CORE, line, delay))
+        rate_back(line)
+        case.send(line, pk.status_request())
+        line += SWEEP_STEP_LINES
+
+    delays = [18, 33, 9, 52, 27, 41, 60, 14]
+    sets, changes = [], []
+    for carrier in range(8):
+        running = doppler(case.rng, slot)
+        fresh = doppler(case.rng, slot2)
+        case.plans[carrier] = ch.CarrierPlan([ch.Path(0, 8, doppler(case.rng, slot, still=True)),
+                                              ch.Path(slot2 - 200, delays[carrier], fresh)],
+                                             rms=case.rng.uniform(2000, 3000),
+                                             modulation="qpsk" if carrier % 2 else "qam16")
+        if carrier in carriers:
+            sets.append((carrier, slot_of(slot), 8 + 3 * carrier, running, slot))
+            changes.append((carrier, slot_of(slot2), delays[carrier], fresh, slot2))
+    assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + changes)
+    setup_words(case, line, sets, 0x0700 + 0x80 * (1 - mode_b), 0)
+
+    # Lock falls 16 frames into the first slot, where every set is running, and comes back one
+    # hyperframe ahead of the second slot, where the replacements and the enables take effect.
+    last = symbol_start(slot2, 1)
+    first = slot2 // 8 - hyperframe
+    line0 = case.add(first, stream_end(last) - first, gap=16)
+    case.send(line0 + 8 * words, [w for c in changes for w in pk.polynomial_set(c[0], c[1], c[2], *c[3].at(c[4]))])
+    case.send(line0 + 8 * words, pk.register_write(pk.CARRIER_ENABLE, enabled))
+
+    case.build()
+    case.status(window_end(last))
+    return case
+
+
+def sweep_b(lanes):
+    return sweep_case("sweep_b", 21, lanes, 1)
+
+
+def sweep_a(lanes):
+    return sweep_case("sweep_a", 22, lanes, 0)
+
+
+RUNS += [sweep_b, sweep_a]
+
+
 def build_case(run, lanes):
     case = run(lanes)
     case.run()
@@ -695,6 +910,9 @@ def compare(fresh, kept, runs):
             ours, theirs = fresh / run.__name__ / name, kept / run.__name__ / name
             if not theirs.exists() or not filecmp.cmp(ours, theirs, shallow=False):
                 different.append("%s/%s" % (run.__name__, name))
+        ours, theirs = fresh / run.__name__ / "sweep.hex", kept / run.__name__ / "sweep.hex"
+        if ours.exists() and (not theirs.exists() or not filecmp.cmp(ours, theirs, shallow=False)):
+            different.append("%s/sweep.hex" % run.__name__)
     return different
 
 
