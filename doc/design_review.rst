@@ -84,9 +84,10 @@ what is still open. Rows that rest on the clock report give the routed layout of
        cycles.
      - serious
      - The FIFO is reset by handshake, and ``rst_n`` lasts at least 64 ``pll_clk`` cycles.
-     - ``reset_core`` and ``reset_cpri`` runs with each reset alone in each cycle of a pointer
-       transfer, and the crossings check of sign-off.
-     - partly: ``cpri_rst_n`` alone at all six phases, ``rst_n`` alone only once
+     - ``sweep_b`` and ``sweep_a`` runs with each reset alone and both together in each
+       ``pll_clk`` cycle of a pointer transfer, ``reset_core`` and ``reset_cpri``, and the
+       crossings check of sign-off.
+     - passes (``sweep_b``, ``sweep_a``: 18 and 36 offsets for each of the three kinds)
    * - DR-7
      - The framer serialized the read-outs of lanes that finished together, so the fourth lane held
        its buffer about 50,400 cycles against 50,000.
@@ -102,8 +103,9 @@ what is still open. Rows that rest on the clock report give the routed layout of
        lost the next window.
      - serious
      - A set names its slot and is staged whole, so both members of every pair use one set.
-     - ``poly_swap`` run.
-     - passes (``poly_swap``), but no running set is replaced
+     - ``poly_swap`` run, and ``sweep_b`` and ``sweep_a``, which replace a running set at a slot
+       start and compare the next symbol with the loop's result from the new set's pairs.
+     - passes (``poly_swap``, ``sweep_b``, ``sweep_a``)
    * - DR-9
      - Fewer lanes could not carry the planned carriers.
      - minor
@@ -202,17 +204,29 @@ what is still open. Rows that rest on the clock report give the routed layout of
        coefficient.
      - Model comparison with a set that has a nonzero third difference, in the ``poly_swap`` and
        ``loop`` runs.
-     - passes (``poly_swap``, ``loop``)
+     - passes (``loop``). Over the two symbols after a set is taken the third difference moves
+       the angle by less than one step, so ``poly_swap`` and the sweep runs would not see it lost.
 
 Weaknesses still open
 ---------------------
 
-- ``rst_n`` alone is applied once in mid-traffic (``reset_core``), not in each cycle of a CDC FIFO
-  pointer transfer, so DR-6 is covered on the read side by one phase only. ``cpri_rst_n`` alone falls
-  at all six ``pll_clk`` phases of a ``cpri_clk`` cycle in ``reset_cpri``.
-- ``poly_swap`` takes every carrier from no set (or a constant phase) to a new set at a slot start.
-  No run replaces a set that is already rotating the carrier, so DR-8 is shown for activation and
-  ordering, not for a change between two running sets.
+- In the sweep runs no symbol starts and no window is open near a reset, as the interface note
+  lets the core discard the partial symbol. A FIFO fault that only repeats or drops a few entries
+  right after a reset therefore does not show at the ports. A fault shows when it holds the FIFO
+  or the handshake, reaches a counter or lasts until the replaced sets' symbols.
+- The sweep runs take the model's margins down to 520 ns for a configuration word and 0.5 us for a
+  rate switch. They hold at the ports only while the fabric is idle, which it is during the sweep.
+- ``sweep_b`` and ``sweep_a`` simulate 413 us and 472 us, about three times what gate-level
+  simulation can afford per run, because a replaced set needs two slot starts and each costs a
+  hyperframe after lock. They have not been run on a netlist.
+- Only ``loop`` would see a polynomial set's third difference lost, since over two symbols it moves
+  the angle by less than one step (C5).
+- In mode A ``rst_n`` returns the rate to mode B, and the receiver, which is not reset, frames in
+  mode B until the rate packet after the reset has reached it. With the fall up to 28 words into a
+  basic frame it keeps lock. From about 30 words it loses lock and ``LINK`` reads 0 in the next
+  reports (seen in a scratch copy of ``sweep_a`` with every ``rst_n`` alone moved later). The
+  interface note does not say what the receiver does here, and the model does not predict it, so
+  ``sweep_a`` places ``rst_n`` alone 11 words into a frame and only there.
 - Two mutants survive with no effect at the ports (the twiddle-load flag that only forces the lane
   clock gates open, and the reset value of egress FIFO storage that is always written before it is
   read). Three control-logic mutants survive within the bar: the parser's early close of

@@ -60,6 +60,11 @@ poly_swap      polynomial sets mid-stream, two back to back, two late sets, one 
 twiddle        a twiddle load refused during traffic and accepted after it
 scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the clock roots, hyperframe
                lock and a status report on ``scan_clk``
+sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
+               each ``pll_clk`` cycle of three ``cpri_clk`` cycles after a FIFO write, in
+               mid-traffic, with a status report after each reset and a K28.5 in the first line
+               that the receiver samples; then a running polynomial set replaced at a slot start
+sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -187,6 +192,34 @@ Configuration words gated at or after the line of a kind 2 or 3 event are held b
 rises and are offered from the first ``pll_clk`` cycle after it. Such a gate is always exactly the
 event's line, so a stopped ``cpri_clk`` never holds it back.
 
+Reset sweep
+~~~~~~~~~~~
+
+The sweep runs need more resets than ``params.hex`` has room for, so their resets are listed in
+``sweep.hex``. Its first line gives the number of resets, and each following 36-bit line holds the
+kind (1 to 3, as for events) in bits 35:32, an offset of 0 to 255 ``pll_clk`` cycles in bits 31:24
+and a CPRI line in bits 23:0. A reset falls (offset + 0.5) sixths (mode B) or twelfths (mode A)
+of the line period after the rising ``cpri_clk`` edge that presents its line. The fall therefore lies
+in a known ``cpri_clk`` cycle, offset / 6 or offset / 12 cycles after that edge, while the
+``pll_clk`` edges, which run 6 or 12 times as fast give or take a few parts per million, slide under
+it from one reset to the next. Offsets 0 to 17 (mode B) or 0 to 35 (mode A) put the fall in every
+``pll_clk`` cycle of three ``cpri_clk`` cycles from the write at the line's edge. These cover the write,
+the read side's two synchronizer stages and its read, and the write side's two stages that carry the
+read pointer and the busy and acknowledge flags of the handshake back.
+
+Each reset is exactly at its minimum length: ``rst_n`` rises a quarter ``pll_clk`` period after the
+64th edge that it was low for, and ``cpri_rst_n`` 1.02 ns after the 16th ``cpri_clk`` edge. Its
+two-flop synchronizer releases the receiver at the 18th edge, so the line presented at the 19th edge
+after the fall's cycle is the first that the receiver samples. In the sweep runs every
+``cpri_rst_n`` ends its segment of the stream there, and a new hyperframe starts in that line with
+K28.5 in byte lane 0. The model searches from that line and no earlier. Configuration words gated at
+the line of a reset with ``rst_n`` are held until ``rst_n`` rises, as for events.
+
+These runs also take the model's margins down, because a reset follows the last one within a few
+basic frames: a configuration word takes effect within 520 ns of its gate (128 lines in mode B, 63
+in mode A) and a rate switch finishes within 0.5 us. The fabric carries nothing but status
+reports during the sweep, so every word lands within a few cycles.
+
 Packets and reports
 ~~~~~~~~~~~~~~~~~~~
 
@@ -205,7 +238,8 @@ the run. The model predicts the registers from these rules:
 - ``CONFIG_PACKETS`` includes the status request that the report answers.
 - ``LINK`` is 0 in a final report, since the stream has ended.
 - ``RATE_SWITCH`` is 0 in runs that send no rate packet.
-- ``SYMBOLS_DROPPED`` and ``CDC_OVERFLOW`` are 0 in runs without resets.
+- ``SYMBOLS_DROPPED`` and ``CDC_OVERFLOW`` are 0 in runs without resets, and in the sweep runs,
+  where no symbol starts near a reset and the FIFO never fills.
 
 The cases also rely on three timing margins. A configuration word is accepted and has taken effect
 within 512 lines of its gate (128 more after a twiddle load), a rate switch finishes within 60 us of
@@ -274,13 +308,36 @@ scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third,
                report reads ``ID``, ``LINK`` = 1, ``RATE`` = 1, ``CONFIG_PACKETS`` = 1 and 0 in
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
+sweep_b        Mode B. The stream locks, and after five basic frames of traffic ``cpri_rst_n`` falls
+               at offsets 0 to 17 in turn, then both resets at offsets 0 to 17. Each such reset
+               ends the stream's hyperframe, and a fresh one with no symbol start starts in the
+               first line that the receiver samples. A status report follows each reset with
+               ``LINK`` = 1, the configuration kept by ``cpri_rst_n`` and, after both resets, only
+               the ``EAXC_BASE`` written in the first cycle after ``rst_n``. The last hyperframe
+               precedes the first slot. In it ``rst_n`` alone falls at offsets 0 to 17, 128 lines
+               apart, each with a status request offered in the first cycle after it, whose report
+               shows the configuration cleared and its sequence number back at 0. The start-up
+               configuration follows, with a set for the first slot on every carrier and all
+               carriers disabled. Lock falls 16 frames into that slot, where every set is running,
+               and is taken again one hyperframe ahead of the next slot. There a second set for
+               every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of the second
+               slot are required. Symbol 0 shows the new set loaded over the running one, symbol 1
+               the loop's result from the prefix pairs of symbol 0. All four sets have a nonzero
+               third difference. ``LOCK_LOSSES`` is not compared.
+sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The run starts with a
+               rate packet and 256 lines without lock. Each ``rst_n`` returns the block to mode B,
+               so the configuration word in the first cycle after it is a rate packet for mode A,
+               and the report behind it reads ``RATE`` = 0. Each ``rst_n`` alone falls 11 words into
+               a basic frame. The receiver frames in mode B from shortly after the fall until the
+               rate packet has passed its synchronizer, and that must end before the word count
+               reaches 31, where the two framings part. ``LOCK_LOSSES`` and ``RATE_SWITCH`` are not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
 packets do not depend on exactly which samples were lost around the event, and the loop stays still.
-Because a set is made active only at the start of a slot, no carrier in ``poly_swap`` has an active
-set before the swap. The run shows which set is taken and when, but not the replacement of a running
-set.
+The sweep runs keep every reset ahead of the first set. Because a set is made active only at the
+start of a slot, no carrier in ``poly_swap`` has an active set before the swap. The sweep runs
+replace running sets.
 
 With ``LANES`` = 3 the generator writes these cases:
 
@@ -297,8 +354,10 @@ reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
+sweep_b        83,237       338.7               12 (12)            55
+sweep_a        48,837       397.4               6 (6)              109
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 4.66 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 5.40 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.

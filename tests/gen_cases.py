@@ -853,6 +853,10 @@ def sweep_case(name, seed, lanes, mode_b):
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
     line = gate(max(line0 + 5 * words + 8, report + margin + 1))
     for delay in offsets:
+        # In mode A the receiver frames in mode B from two cycles after the fall until the rate
+        # packet after rst_n has passed its synchronizer, some ten cycles. That must end before
+        # the word count reaches 31, where the two framings part.
+        assert mode_b or (line - line0) % words + delay // cycle <= 16
         case.sweep.append((SWEEP_CORE, line, delay))
         rate_back(line)
         case.send(line, pk.status_request())
