@@ -17,8 +17,11 @@ add_pdn_stripe -grid core -layer M9 {*}$strap_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Default via arrays above M6 break the cut spacing rules, so these take a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# Default via arrays above M6 break the cut spacing rules, so these take a wider cut pitch. A full
+# stack under an M8 strap leaves M6 pads as tall as the strap, past the 640 nm that M6 may be wide
+# across its direction, so the stack keeps eight rows of cuts (614 nm of M6). Seven rows would leave
+# a 512 nm pad edge, an even multiple of the minimum width, which the deck refuses as well.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
