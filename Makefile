@@ -95,7 +95,7 @@ route: cts
 # nothing fails.
 eco: route
 	$(STAGE) 5_eco --build $(BUILD) \
-	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl \
+	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl flow/clock_tree.tcl \
 	  --outputs $(BUILD)/5_eco.odb -- $(PNR_RUN) flow/eco.tcl
 
 final: eco

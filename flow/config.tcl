@@ -84,6 +84,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 # ECO
 # Sign-off allows 150 ps of transition. Extraction there read a clock pin 0.3 ps below the flow.
 set clock_slew_limit 145
+set mode_match_routed 2              ;# core_clk between the modes, on extracted wires
+set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}

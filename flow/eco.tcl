@@ -91,6 +91,40 @@ proc slew_violations {} {
   return $count
 }
 
+# MODE MATCH
+# The tree matches the two inputs of the core clock mux on placement estimates, and the routed
+# wires have left every core register a few ps later in mode A than in mode B. The divider's
+# buffer takes the size that brings core_clk closest in both modes on extracted wires.
+source flow/clock_tree.tcl
+set core_clock_pin u_clock_ctrl.u_core_mux.u_or/Y
+set mode_a_buffer u_clock_ctrl.u_half_buf.u_buf
+
+proc mode_difference {} {
+  global core_clock_pin arrival_scene
+  set arrival_scene ss_mode_a
+  set mode_a [pin_arrival $core_clock_pin]
+  set arrival_scene ss_mode_b
+  set mode_b [pin_arrival $core_clock_pin]
+  unset arrival_scene
+  expr {$mode_a - $mode_b}
+}
+
+proc match_modes {} {
+  global mode_a_buffer mode_a_buffer_masters
+  set best_master [get_property [get_cells $mode_a_buffer] ref_name]
+  set best_error [expr {abs([mode_difference])}]
+  foreach master $mode_a_buffer_masters {
+    replace_cell [get_cells $mode_a_buffer] $master
+    set error [expr {abs([mode_difference])}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_master $master
+    }
+  }
+  replace_cell [get_cells $mode_a_buffer] $best_master
+  puts [format "ECO: %s to %s, core_clk %.1f ps later in mode A" $mode_a_buffer $best_master [mode_difference]]
+}
+
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
@@ -100,10 +134,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set hold [worst min]
   set slow [slow_clock_drivers $clock_slew_limit]
   set slews [slew_violations]
-  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations" \
-    $round $setup $hold [llength $slow] $slews]
-  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0 && $slews == 0} break
+  set mismatch [mode_difference]
+  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations, core_clk %.1f ps later in mode A" \
+    $round $setup $hold [llength $slow] $slews $mismatch]
+  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0 && $slews == 0 && abs($mismatch) <= $mode_match_routed} break
   global_route -start_incremental
+  if {abs($mismatch) > $mode_match_routed} {
+    match_modes
+  }
   if {$slews > 0} {
     free_test_inputs 1
     repair_design
