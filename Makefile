@@ -158,4 +158,5 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include scripts/views.mk
 include tools/equiv.mk
