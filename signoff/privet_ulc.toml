@@ -78,6 +78,29 @@ scheme = "qualified"
 from = ["u_cdc_fifo.*"]
 reason = "CDC FIFO entries, read only where the synchronized write pointer shows them written"
 
+# HAND-OFF VIEWS
+# make views writes them from the final layout. The large ones (GDS, netlists, SPEF) are not
+# committed, and the manifest holds their checksums.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/clocks.rpt"
+built = "build/views/clocks.rpt"
+
+[[rebuilt]]
+committed = "views/manifest.sha256"
+built = "build/views/manifest.sha256"
+
 # POWER
 [power]
 # Feed points on the M9 straps under 16 um bump pads, each rail's bumps on a 50 um pitch.

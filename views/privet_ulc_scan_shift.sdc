@@ -1,0 +1,58 @@
+# Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
+# sources, for layout R24. It reads no file and names none.
+
+# Corner of the arrivals below: SS or FF
+if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
+  error "set timing_corner to SS or FF before reading this file"
+}
+
+# SCAN CLOCK
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 20 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# TEST PINS
+# Shift mode: scan_clk drives every root and each flop takes its scan input. The PHY and the
+# fabric hold the functional inputs still while the chains shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n cpri_rst_n}]
+set_case_analysis 0 [get_ports {cpri_rx_data[*] cpri_rx_k[*] cpri_rx_lock up_tready cfg_tdata[*] cfg_tvalid}]
+
+# The divider flop stays off the chains with its scan input tied low, so in shift it holds and
+# the mode A clock stands still.
+set_case_analysis 1 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# The SRAMs have a single Liberty view, so their own delays carry 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DESIGN RULES
+set_max_fanout 32 [current_design]
+set_max_transition 150 [current_design]
+
+# SCAN PORTS
+# The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
+# tree, taken from layout R24 (6_final.def, sha256 259a1d717ef27d527b810d861180735fffb410d1e55673b63a878e44f4f0e776) with the
+# sign-off extraction. Register, early and late arrival in ps:
+#   SS  u_prefix_loop.half_a[4][10]$_DFFE_PP_/CLK  390.269  459.514
+#   FF  u_buffer_bank.meta[7][5]$_DFFE_PP_/CLK  230.829  269.020
+# A -max budget adds the late arrival, a -min budget the early one.
+set outside_arrival [dict get {SS {390.269 459.514} FF {230.829 269.020}} $timing_corner]
+
+set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
+set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
+set_output_delay -clock scan_clk -min [expr {0 - [lindex $outside_arrival 0]}] [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -max [expr {4000 - [lindex $outside_arrival 1]}] [get_ports {scan_out[*]}]
+
+# ROUTED TREE
+set_propagated_clock [all_clocks]
