@@ -11,7 +11,7 @@ parser.add_argument("--layout", required=True)
 parser.add_argument("--def-digest", required=True)
 args = parser.parse_args()
 
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_SDC = "/opt/signoff/sdc.tcl"
 
 
 def fail(text):
@@ -41,7 +41,7 @@ def expand(path, depth=0):
             found = re.match(r"\s*source\s+(\S+)\s*$", line)
             if not found:
                 lines.append(line.rstrip("\n"))
-            elif found.group(1) == HELPER:
+            elif found.group(1) == SIGNOFF_SDC:
                 continue
             elif found.group(1).startswith("constraints/"):
                 lines.extend(expand(found.group(1), depth + 1))
