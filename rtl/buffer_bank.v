@@ -42,6 +42,26 @@ module buffer_bank #(
   localparam OWNED   = 2'd3;
 
   localparam BUFFERS = 4 * LANES;
+  localparam ENTRIES = 1 << BUFFER_BITS;
+
+  // An index past the last entry reads the entry that a tree of 2:1 selects reaches when it skips
+  // every index bit with no entry above it. The read is then defined and costs no logic.
+  function integer tree_entry;
+    input integer index;
+    input integer entries;
+    input integer bits;
+    integer entry;
+    integer level;
+    begin
+      entry = index;
+      for (level = bits - 1; level >= 0; level = level - 1)
+        if ((entry >> level) % 2 == 1 && ((entry >> level) << level) >= entries)
+          entry = entry - (1 << level);
+      tree_entry = entry;
+    end
+  endfunction
+
+  genvar read_entry;
 
   // LANE PORTS, WIDENED TO FOUR
   wire [3:0]   release_wide;
@@ -77,14 +97,24 @@ module buffer_bank #(
   integer    b;
   integer    k;
 
+  wire [1:0]  state_read [0:ENTRIES-1];
+  wire [29:0] meta_read [0:ENTRIES-1];
+  generate
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_table_read
+      localparam SOURCE = tree_entry(read_entry, BUFFERS, BUFFER_BITS);
+      assign state_read[read_entry] = state[SOURCE];
+      assign meta_read[read_entry] = meta[SOURCE];
+    end
+  endgenerate
+
   // WRITE DECODE
   wire [BUFFER_BITS-2:0] carrier = wr_carrier[BUFFER_BITS-2:0];
   wire [BUFFER_BITS-1:0] lower = {carrier, 1'b0};
   wire [BUFFER_BITS-1:0] upper = {carrier, 1'b1};
-  wire       lower_open = (state[lower] == FREE) | (state[lower] == FILLING);
-  wire       upper_open = (state[upper] == FREE) | (state[upper] == FILLING);
-  wire       lower_filling = state[lower] == FILLING;
-  wire       upper_filling = state[upper] == FILLING;
+  wire       lower_open = (state_read[lower] == FREE) | (state_read[lower] == FILLING);
+  wire       upper_open = (state_read[upper] == FREE) | (state_read[upper] == FILLING);
+  wire       lower_filling = state_read[lower] == FILLING;
+  wire       upper_filling = state_read[upper] == FILLING;
   wire       accept = wr_valid & ~abandon_all & ~restart;
   wire       found = wr_start ? (lower_open | upper_open) : (lower_filling | upper_filling);
   wire       target_valid = accept & found;
@@ -173,7 +203,7 @@ module buffer_bank #(
       for (k = 0; k < LANES; k = k + 1) begin
         if (grant_valid & (grant_lane == k[1:0])) begin
           lane_start[k] <= 1'b1;
-          lane_info[k*33 +: 33] <= {grant_carrier, meta[grant_buffer]};
+          lane_info[k*33 +: 33] <= {grant_carrier, meta_read[grant_buffer]};
           lane_buffer[k] <= grant_buffer;
         end
       end
@@ -267,10 +297,17 @@ module buffer_bank #(
   endgenerate
 
   // READ SELECTS
+  wire [38:0] rdata_read [0:ENTRIES-1];
+  generate
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_rdata_read
+      assign rdata_read[read_entry] = ram_rdata[tree_entry(read_entry, BUFFERS, BUFFER_BITS)];
+    end
+  endgenerate
+
   genvar j;
   generate
     for (j = 0; j < LANES; j = j + 1) begin : g_lane_read
-      assign lane_mem_rdata[j*36 +: 36] = ram_rdata[lane_buffer[j]][35:0];
+      assign lane_mem_rdata[j*36 +: 36] = rdata_read[lane_buffer[j]][35:0];
     end
   endgenerate
 
@@ -282,7 +319,7 @@ module buffer_bank #(
     end else begin
       park_valid <= pair_valid[1];
       park_ok <= pair_ok[1];
-      park_data <= pair_ok[1] ? ram_rdata[pair_buffer_2][35:0] : 36'd0;
+      park_data <= pair_ok[1] ? rdata_read[pair_buffer_2][35:0] : 36'd0;
     end
   end
 

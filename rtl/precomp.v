@@ -38,6 +38,24 @@ module precomp #(
 
   localparam CARRIERS = 2 * LANES;
   localparam CARRIER_BITS = (CARRIERS > 4) ? 3 : 2;
+  localparam ENTRIES = 1 << CARRIER_BITS;
+
+  // An index past the last entry reads the entry that a tree of 2:1 selects reaches when it skips
+  // every index bit with no entry above it. The read is then defined and costs no logic.
+  function integer tree_entry;
+    input integer index;
+    input integer entries;
+    input integer bits;
+    integer entry;
+    integer level;
+    begin
+      entry = index;
+      for (level = bits - 1; level >= 0; level = level - 1)
+        if ((entry >> level) % 2 == 1 && ((entry >> level) << level) >= entries)
+          entry = entry - (1 << level);
+      tree_entry = entry;
+    end
+  endfunction
 
   // INTAKE
   reg        flushing;
@@ -199,7 +217,8 @@ module precomp #(
 
   wire [CARRIER_BITS - 1:0] slot_index = slot_carrier[CARRIER_BITS - 1:0];
   wire signed [7:0] loop_t = loop_timing[slot_carrier * 8 +: 8];
-  wire [7:0] kept_delay = delay_state[slot_index];
+  wire [7:0] delay_read [0:ENTRIES - 1];
+  wire [7:0] kept_delay = delay_read[slot_index];
   wire [7:0] loaded_delay = set_delay;
 
   // Window start w = clamp(D + T, 8, 64) + 64
@@ -263,12 +282,18 @@ module precomp #(
   wire [CARRIER_BITS - 1:0] pick_index = pick_carrier[CARRIER_BITS - 1:0];
   wire         read_valid = pick_valid & ~flushing;
   wire [319:0] loaded_coef = set_coef;
-  wire [79:0]  phase_old = pick_activate ? loaded_coef[79:0] : phase_state[pick_index];
-  wire [79:0]  first_old = pick_activate ? loaded_coef[159:80] : first_state[pick_index];
-  wire [79:0]  second_old = pick_activate ? loaded_coef[239:160] : second_state[pick_index];
-  wire [79:0]  third_old = pick_activate ? loaded_coef[319:240] : third_state[pick_index];
-  wire [31:0]  theta_old = theta_state[pick_index];
-  wire [31:0]  fcorr_used = pick_start ? pick_fcorr : fcorr_state[pick_index];
+  wire [79:0]  phase_read [0:ENTRIES - 1];
+  wire [79:0]  first_read [0:ENTRIES - 1];
+  wire [79:0]  second_read [0:ENTRIES - 1];
+  wire [79:0]  third_read [0:ENTRIES - 1];
+  wire [31:0]  theta_read [0:ENTRIES - 1];
+  wire [31:0]  fcorr_read [0:ENTRIES - 1];
+  wire [79:0]  phase_old = pick_activate ? loaded_coef[79:0] : phase_read[pick_index];
+  wire [79:0]  first_old = pick_activate ? loaded_coef[159:80] : first_read[pick_index];
+  wire [79:0]  second_old = pick_activate ? loaded_coef[239:160] : second_read[pick_index];
+  wire [79:0]  third_old = pick_activate ? loaded_coef[319:240] : third_read[pick_index];
+  wire [31:0]  theta_old = theta_read[pick_index];
+  wire [31:0]  fcorr_used = pick_start ? pick_fcorr : fcorr_read[pick_index];
 
   // Sums in 20-bit chunks with their carries out, which ripple in the next stage
   reg  [83:0] phase_partial;
@@ -398,16 +423,37 @@ module precomp #(
   reg   [6:0] last_pair [0:CARRIERS - 1]; // w - 1
   reg  [29:0] start_meta;
 
-  wire [11:0] next_position = position[pick_index] + 12'd1;
+  wire [ENTRIES - 1:0] filling_read;
+  wire [11:0] position_read [0:ENTRIES - 1];
+  wire  [6:0] last_pair_read [0:ENTRIES - 1];
+
+  genvar read_entry;
+  generate
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_read
+      localparam SOURCE = tree_entry(read_entry, CARRIERS, CARRIER_BITS);
+      assign delay_read[read_entry]     = delay_state[SOURCE];
+      assign phase_read[read_entry]     = phase_state[SOURCE];
+      assign first_read[read_entry]     = first_state[SOURCE];
+      assign second_read[read_entry]    = second_state[SOURCE];
+      assign third_read[read_entry]     = third_state[SOURCE];
+      assign theta_read[read_entry]     = theta_state[SOURCE];
+      assign fcorr_read[read_entry]     = fcorr_state[SOURCE];
+      assign filling_read[read_entry]   = filling[SOURCE];
+      assign position_read[read_entry]  = position[SOURCE];
+      assign last_pair_read[read_entry] = last_pair[SOURCE];
+    end
+  endgenerate
+
+  wire [11:0] next_position = position_read[pick_index] + 12'd1;
   wire [7:0]  window_new = pick_activate ? pick_window_loaded : pick_window_kept;
   wire        enabled = carrier_enable[pick_carrier];
-  wire        pick_filling = filling[pick_index];
+  wire        pick_filling = filling_read[pick_index];
   wire        continuing = read_valid & ~pick_start & pick_filling;
 
   wire        write_now = (read_valid & pick_start & enabled) | continuing;
   wire        abort_now = read_valid & pick_start & ~enabled & pick_filling;
   wire        write_pair = ~pick_start & next_position[11];
-  wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair[pick_index]});
+  wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair_read[pick_index]});
   wire [10:0] write_addr = pick_start ? 11'd0 : next_position[10:0];
 
   always @(posedge clk) begin

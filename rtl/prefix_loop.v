@@ -32,14 +32,41 @@ module prefix_loop #(
   localparam CARRIERS = 2 * LANES;
   localparam CARRIER_BITS = (CARRIERS > 4) ? 3 : 2;
   localparam HALVES = 4 * CARRIERS;
+  localparam ENTRIES = 1 << CARRIER_BITS;
+
+  // An index past the last entry reads the entry that a tree of 2:1 selects reaches when it skips
+  // every index bit with no entry above it. The read is then defined and costs no logic.
+  function integer tree_entry;
+    input integer index;
+    input integer entries;
+    input integer bits;
+    integer entry;
+    integer level;
+    begin
+      entry = index;
+      for (level = bits - 1; level >= 0; level = level - 1)
+        if ((entry >> level) % 2 == 1 && ((entry >> level) << level) >= entries)
+          entry = entry - (1 << level);
+      tree_entry = entry;
+    end
+  endfunction
+
+  genvar read_entry;
 
   // SYMBOL STATE
   reg  [7:0] window [0:CARRIERS - 1];
   reg  [CARRIERS - 1:0] complete;
   reg  [CARRIERS - 1:0] update_request;
 
+  wire [7:0] window_read [0:ENTRIES - 1];
+  generate
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_window_read
+      assign window_read[read_entry] = window[tree_entry(read_entry, CARRIERS, CARRIER_BITS)];
+    end
+  endgenerate
+
   wire [CARRIER_BITS - 1:0] wr_index = wr_carrier[CARRIER_BITS - 1:0];
-  wire [11:0] pair_offset = {1'b0, wr_addr} + 12'd72 - {4'd0, window[wr_index]};
+  wire [11:0] pair_offset = {1'b0, wr_addr} + 12'd72 - {4'd0, window_read[wr_index]};
 
   // PAIR STEPS
   reg  [LAST_STEP:1] step_valid;
@@ -150,6 +177,17 @@ module prefix_loop #(
   reg  [15:0] half_a [0:HALVES - 1];
   reg  [15:0] half_b [0:HALVES - 1];
   reg  [15:0] half_f [0:HALVES - 1];
+  wire [15:0] half_a_read [0:4 * ENTRIES - 1];
+  wire [15:0] half_b_read [0:4 * ENTRIES - 1];
+  wire [15:0] half_f_read [0:4 * ENTRIES - 1];
+  generate
+    for (read_entry = 0; read_entry < 4 * ENTRIES; read_entry = read_entry + 1) begin : g_half_read
+      localparam SOURCE = tree_entry(read_entry, HALVES, CARRIER_BITS + 2);
+      assign half_a_read[read_entry] = half_a[SOURCE];
+      assign half_b_read[read_entry] = half_b[SOURCE];
+      assign half_f_read[read_entry] = half_f[SOURCE];
+    end
+  endgenerate
   reg  [2:0]  add_carry;
   reg  [CARRIER_BITS + 1:0] add_index;
   reg         add_to_a;
@@ -159,9 +197,9 @@ module prefix_loop #(
 
   wire        add_high = add_index[0];
   wire [15:0] add_value = add_high ? {{7{pair_value[24]}}, pair_value[24:16]} : pair_value[15:0];
-  wire [16:0] new_a = {1'b0, half_a[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[0]};
-  wire [16:0] new_b = {1'b0, half_b[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[1]};
-  wire [16:0] new_f = {1'b0, half_f[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[2]};
+  wire [16:0] new_a = {1'b0, half_a_read[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[0]};
+  wire [16:0] new_b = {1'b0, half_b_read[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[1]};
+  wire [16:0] new_f = {1'b0, half_f_read[add_index]} + {1'b0, add_value} + {16'd0, add_high & add_carry[2]};
 
   wire        start_seen = wr_valid & wr_start;
   wire        add_begins = step_valid[ADD_STEP - 1];
@@ -235,14 +273,20 @@ module prefix_loop #(
   reg        engine_take;
   reg  [CARRIER_BITS - 1:0] engine_carrier;
   reg  [CARRIER_BITS - 1:0] waiting_first;
+  reg  [63:0] waiting_halves;
   wire [CARRIERS - 1:0] waiting = update_request;
 
-  // Lowest waiting carrier first
+  // Lowest waiting carrier first. Its halves are chosen by the same priority and not read at
+  // waiting_first, which the equivalence reference takes as an index that can pass the last carrier.
   always @(*) begin
-    waiting_first = {CARRIER_BITS{1'b0}};
+    waiting_first  = {CARRIER_BITS{1'b0}};
+    waiting_halves = {half_b[3], half_b[2], half_b[1], half_b[0]};
     for (carrier = CARRIERS - 1; carrier >= 0; carrier = carrier - 1) begin
-      if (waiting[carrier])
-        waiting_first = carrier[CARRIER_BITS - 1:0];
+      if (waiting[carrier]) begin
+        waiting_first  = carrier[CARRIER_BITS - 1:0];
+        waiting_halves = {half_b[4 * carrier + 3], half_b[4 * carrier + 2], half_b[4 * carrier + 1],
+                          half_b[4 * carrier]};
+      end
     end
   end
 
@@ -323,6 +367,15 @@ module prefix_loop #(
   reg  [7:0]  engine_timing;
   reg  [7:0]  timing_state [0:CARRIERS - 1];
   reg  [31:0] fcorr_state [0:CARRIERS - 1];
+  wire [7:0]  timing_read [0:ENTRIES - 1];
+  wire [31:0] fcorr_read [0:ENTRIES - 1];
+  generate
+    for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_state_read
+      localparam SOURCE = tree_entry(read_entry, CARRIERS, CARRIER_BITS);
+      assign timing_read[read_entry] = timing_state[SOURCE];
+      assign fcorr_read[read_entry]  = fcorr_state[SOURCE];
+    end
+  endgenerate
 
   // Operands of the two adders
   reg  [33:0] x_left;
@@ -336,7 +389,7 @@ module prefix_loop #(
   wire signed [33:0] x_shifted = engine_x >>> engine_index;
   wire        y_negative = engine_y[33];
   wire [15:0] angle = engine_z[15:0];
-  wire [31:0] fcorr_old = fcorr_state[engine_carrier];
+  wire [31:0] fcorr_old = fcorr_read[engine_carrier];
 
   always @(*) begin
     x_left     = engine_x;
@@ -405,7 +458,7 @@ module prefix_loop #(
   // Timing step and saturation
   wire        step_up = x_result[33];     // t - e < 0
   wire        step_down = y_result[33];   // e + t < 0
-  wire [7:0]  timing_old = timing_state[engine_carrier];
+  wire [7:0]  timing_old = timing_read[engine_carrier];
   wire [7:0]  timing_up = (timing_old[7] | (timing_old < 8'd56)) ? timing_old + 8'd1 : 8'd56;
   wire [7:0]  timing_down = (~timing_old[7] | (timing_old > 8'hC8)) ? timing_old - 8'd1 : 8'hC8;
   wire [31:0] fcorr_saturated = (x_result[33:31] == 3'b000) | (x_result[33:31] == 3'b111) ? x_result[31:0] :
@@ -447,8 +500,8 @@ module prefix_loop #(
           if (engine_take) begin
             engine_carrier <= waiting_first;
             engine_second  <= 1'b0;
-            engine_x       <= widened(half_b[{waiting_first, 2'b01}], half_b[{waiting_first, 2'b00}]);
-            engine_y       <= widened(half_b[{waiting_first, 2'b11}], half_b[{waiting_first, 2'b10}]);
+            engine_x       <= widened(waiting_halves[31:16], waiting_halves[15:0]);
+            engine_y       <= widened(waiting_halves[63:48], waiting_halves[47:32]);
             engine_state   <= ENGINE_ABS;
           end
         end
@@ -478,8 +531,8 @@ module prefix_loop #(
             end else begin
               engine_mag_b  <= x_result;
               engine_second <= 1'b1;
-              engine_x      <= widened(half_a[{engine_carrier, 2'b01}], half_a[{engine_carrier, 2'b00}]);
-              engine_y      <= widened(half_a[{engine_carrier, 2'b11}], half_a[{engine_carrier, 2'b10}]);
+              engine_x      <= widened(half_a_read[{engine_carrier, 2'b01}], half_a_read[{engine_carrier, 2'b00}]);
+              engine_y      <= widened(half_a_read[{engine_carrier, 2'b11}], half_a_read[{engine_carrier, 2'b10}]);
               engine_state  <= ENGINE_ABS;
             end
           end
@@ -503,8 +556,8 @@ module prefix_loop #(
           end
         end
         ENGINE_VECTOR_LOAD: begin
-          engine_x     <= widened(half_f[{engine_carrier, 2'b01}], half_f[{engine_carrier, 2'b00}]);
-          engine_y     <= widened(half_f[{engine_carrier, 2'b11}], half_f[{engine_carrier, 2'b10}]);
+          engine_x     <= widened(half_f_read[{engine_carrier, 2'b01}], half_f_read[{engine_carrier, 2'b00}]);
+          engine_y     <= widened(half_f_read[{engine_carrier, 2'b11}], half_f_read[{engine_carrier, 2'b10}]);
           engine_z     <= 17'sd0;
           engine_index <= 4'd0;
           engine_state <= ENGINE_VECTOR_SIGN;
