@@ -147,9 +147,9 @@ layout-check: final
 	signoff run $(SIGNOFF_CONFIG) --only lock,macros,grid,routing,constrained,sdc,exceptions,slack -j $(SIGNOFF_JOBS) --out build/signoff/layout_check
 
 # SIGN-OFF
-# Every stage from a clean build folder to GDS, the whole sign-off, then the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: final
+# Every stage from a clean build folder to GDS and the hand-off views, the whole sign-off, then the
+# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) checks; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0

@@ -23,9 +23,9 @@ SPEF_ENV = SPEF_SS="$(SPEF_SS)" SPEF_FF="$(SPEF_FF)"
 .PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
         check-vt-fails check-clocks check-clocks-fails check-gating check-gating-fails check-layout
 
-checks: check-reset check-scan check-vt check-clocks check-gating
+checks: check-reset check-scan check-vt check-clocks check-gating check-views
 
-checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails check-gating-fails
+checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails check-gating-fails check-views-fails
 
 check-layout:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no layout database in $(BUILD)"; exit 1; }
