@@ -1,7 +1,8 @@
 include = "signoff/privet_ulc.limits.toml"
 design = "design.json"
-# The final netlist holds about 106,000 cells, and one run of rate_switch on it took over the
-# 20 minutes that a simulation may take by default.
+# On R24's final netlist the simulator ran 0.70 us of design time a second (rate_switch, 915 us,
+# in 1,303 s), a quarter of its rate on the synthesized netlist, so reset_cpri (1,000 us) needs
+# about 24 minutes unloaded, past the 20 that a simulation may take by default.
 patience = 3
 
 [vars]
