@@ -39,6 +39,15 @@ port               dir   width clock        function
 
 Both streams follow the usual valid/ready rule: a word moves on a rising ``pll_clk`` edge at which
 valid and ready are both high, and a valid word is held unchanged until it moves.
+
+The configuration port takes one word a cycle. ``cfg_tready`` is high at every edge except in three
+waits: through ``rst_n`` (see Resets), after an entry of an accepted twiddle load until the entry
+is written, and after the payload word of a rate packet until the switch has finished. A rate
+packet for the current mode closes the port for two cycles, and a refused load does not close it.
+
+From the third rising edge after ``rst_n`` falls until the first word after its release,
+``up_tdata``, ``up_tkeep`` and ``up_tlast`` read 0. At other times they carry no meaning while
+``up_tvalid`` is low, and they can show words of earlier packets.
 ``scan_out`` is driven low in functional mode. The fabric outputs (``up_*`` and ``cfg_tready``) are
 held low while ``scan_en`` is high, so the fabric never takes shift data as a word or a ready.
 
@@ -159,6 +168,18 @@ Rate change
   A change to the current mode does nothing. Otherwise the switch starts when the payload word is
   accepted, and the parser holds ``cfg_tready`` low until the switch has finished.
 
+  ``RATE_SWITCH`` counts the ``pll_clk`` cycles from the second rising edge after the edge at which
+  the payload word moves to the edge at which ``core_clk`` first rises at the new rate. A switch
+  therefore takes ``RATE_SWITCH`` + 2 cycles from the request, and this must stay below 100 ns
+  (147 cycles). The divider that makes the mode A ``core_clk`` runs free, so in both directions the
+  new clock starts at an edge where the mode A ``core_clk`` rises or would rise. The count is 9 when
+  it starts between two such edges. When it starts on one, it is 10 for a switch to mode A and 8 for
+  a switch to mode B.
+
+  ``core_clk`` is not a port, but its phase in mode A shows at the egress port. There ``up_tvalid``
+  rises only at the ``pll_clk`` edge that follows a rising ``core_clk`` edge, so a fabric sampling
+  at ``pll_clk`` sees every rise at edges of one parity.
+
 Status request
   A status report packet is sent on the egress port after the packet that is leaving, if any.
   Requests that arrive before the report starts are served by that one report.
@@ -185,8 +206,8 @@ address name                 kind function
 0x0C    ``LOCK_LOSSES``      RO   losses of hyperframe lock
 0x0D    ``PACKETS_SENT``     RO   U-plane packets sent
 0x0E    ``LANE_CYCLES_MAX``  RO   longest time a lane held a buffer, in core cycles
-0x0F    ``RATE_SWITCH``      RO   ``pll_clk`` cycles from the last rate request to the first
-                                  ``core_clk`` edge at the new rate
+0x0F    ``RATE_SWITCH``      RO   ``pll_clk`` cycles of the last rate switch, counted as given
+                                  under Rate change
 0x10    ``CDC_OVERFLOW``     RO   samples lost at a full CDC FIFO
 0x11    ``TWIDDLE_LOADS``    RO   twiddle loads accepted
 0x12    ``CONFIG_PACKETS``   RO   valid configuration packets

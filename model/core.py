@@ -8,7 +8,7 @@ from .channel import SAMPLES_PER_HALF, SAMPLES_PER_SUBFRAME, LONG_PREFIX, SHORT_
 
 LINE_NS = {1: 1e3 / 245.76, 0: 1e3 / 122.88}
 PACKET_DEADLINE_US = 72.0
-SWITCH_ALLOWANCE_US = 60.0
+SWITCH_ALLOWANCE_US = 4.0
 EFFECT_MARGIN_LINES = 512
 TWIDDLE_WRITE_LINES = 128
 LOSS_BEFORE_RESET = 32
@@ -480,3 +480,25 @@ class Expected:
     scaled: int = 0
     uncertain: set = field(default_factory=set)
     registers: dict = field(default_factory=dict)
+
+
+# RATE SWITCH
+# RATE_SWITCH counts pll_clk cycles from the second edge after the rate payload moves on the
+# configuration port to the first core_clk rise at the new rate. The divider runs free and is never
+# reset, so the count depends on where the count starts against the mode A core_clk, which only the
+# run itself shows. The model gives the rule and the cases leave the register out of the reports.
+SWITCH_START_EDGES = 2
+SWITCH_LIMIT_NS = 100.0
+PLL_PERIOD_NS = 1e3 / 1474.56
+
+
+def rate_switch_cycles(to_mode_b, on_core_edge):
+    """RATE_SWITCH of one switch. on_core_edge: the count starts at an edge where mode A core_clk rises."""
+    if not on_core_edge:
+        return 9
+    return 8 if to_mode_b else 10
+
+
+def rate_switch_ns(to_mode_b, on_core_edge):
+    """Time from the edge at which the payload moves to the first core_clk rise at the new rate."""
+    return (rate_switch_cycles(to_mode_b, on_core_edge) + SWITCH_START_EDGES) * PLL_PERIOD_NS

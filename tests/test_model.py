@@ -161,6 +161,17 @@ def test_loop_converges():
     assert len(result.windows) >= 9
 
 
+def test_rate_switch_rule():
+    # The new clock starts in step with the divider, so the count ends where mode A core_clk rises
+    # in both directions, and the whole switch stays below 100 ns from the request.
+    for to_mode_b in (0, 1):
+        for on_core_edge in (0, 1):
+            cycles = core.rate_switch_cycles(to_mode_b, on_core_edge)
+            assert (cycles + (0 if on_core_edge else 1)) % 2 == 0, (to_mode_b, on_core_edge, cycles)
+            assert core.rate_switch_ns(to_mode_b, on_core_edge) < core.SWITCH_LIMIT_NS
+            assert core.rate_switch_ns(to_mode_b, on_core_edge) * 1e-3 < core.SWITCH_ALLOWANCE_US
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
