@@ -634,6 +634,221 @@ module privet_ulc_tb;
                     limit_ns, cpri_index, cpri_lines, cfg_index, cfg_words));
   endtask
 
+  // PORT RULES
+  // The configuration port takes a word in every cycle outside its waits, the egress data outputs
+  // read 0 from reset until the first word, and each RATE_SWITCH is held to the edge at which its
+  // request moved and to the mode A core_clk phase that the egress port shows.
+  localparam int SWITCH_START_EDGES = 2;   // from the edge that moves the rate payload
+  localparam int SETTLED_EDGES = 64;       // after a switch, before egress timing shows the phase
+  localparam int SWITCH_MAX = 8;
+
+  int  rule_edges = 0;
+  int  rule_low = 0;
+  int  rule_high = 0;
+  bit  rule_judging = 0;
+  int  case_lanes = 0;
+
+  bit  cfg_in_packet = 0;
+  int  cfg_type = 0;
+  int  cfg_left = 0;
+  bit  cfg_wait = 0;              // a closing word moved, cfg_tready may stay low until it rises
+  int  tready_misses = 0;
+
+  bit  egress_idle = 0;           // no word since the reset acted
+  int  idle_misses = 0;
+  int  egress_words = 0;          // words of the packet on the port
+  bit  egress_report = 0;
+  bit  last_valid = 0;
+
+  bit  mode_b_now = 1;
+  bit  switch_open = 0;           // from the request until cfg_tready rises again
+  int  switch_end_edge = -SETTLED_EDGES;
+  int  switch_start [SWITCH_MAX]; // edge at which the count starts
+  bit  switch_to_b [SWITCH_MAX];
+  bit  switch_busy [SWITCH_MAX];  // a packet was leaving at the request
+  int  switch_count = 0;
+  int  switches_since_reset = 0;
+  int  requested_after = 0;       // switches since reset when the last status request moved
+  int  straddled [2];             // packets leaving at a request that completed, by new mode
+
+  int  core_phase_seen = -1;      // parity of the edges at which up_tvalid rises in mode A
+  int  phase_misses = 0;
+
+  int  read_switch [$];           // the switch that each report read RATE_SWITCH from
+  int  read_value [$];
+
+  function automatic int lanes_of_case();
+    for (int p = 0; p < packet_count; p++)
+      if (packet_mem[p][49]) return int'(expected_register(int'(packet_mem[p][23:0]), 0)) >> 8 & 15;
+    return 0;
+  endfunction
+
+  // Payload length of a valid header, -1 for a word that the parser discards.
+  function automatic int header_length(input logic [31:0] word);
+    int kind;
+    int field;
+    int length;
+    kind = int'(word[23:20]);
+    field = int'(word[19:12]);
+    length = int'(word[11:0]);
+    if (word[31:24] != 8'hA5) return -1;
+    case (kind)
+      1: return (field < 32 && length >= 1 && length <= 16 && field + length <= 32) ? length : -1;
+      2: return (field < 2 * case_lanes && length == 13) ? length : -1;
+      3: return (field == 0 && length == 256) ? length : -1;
+      4: return (field == 0 && length == 1) ? length : -1;
+      5: return (field == 0 && length == 0) ? 0 : -1;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic take_cfg_word(input logic [31:0] word);
+    int length;
+    if (!cfg_in_packet) begin
+      length = header_length(word);
+      if (length > 0) begin
+        cfg_in_packet = 1'b1;
+        cfg_type = int'(word[23:20]);
+        cfg_left = length;
+      end else if (length == 0) begin
+        requested_after = switches_since_reset;
+      end
+      return;
+    end
+    cfg_left--;
+    if (cfg_left == 0) cfg_in_packet = 1'b0;
+    if (cfg_type == 3 || cfg_type == 4) cfg_wait = 1'b1;
+    if (cfg_type == 4 && word[0] != mode_b_now) begin
+      mode_b_now = word[0];
+      switch_open = 1'b1;
+      if (switch_count < SWITCH_MAX) begin
+        switch_start[switch_count] = rule_edges + SWITCH_START_EDGES;
+        switch_to_b[switch_count] = word[0];
+        switch_busy[switch_count] = egress_words > 0 && !egress_report;
+      end
+      switch_count++;
+      switches_since_reset++;
+    end
+  endtask
+
+  always @(posedge port_clk) begin
+    rule_edges++;
+    if (rst_n === 1'b0) begin
+      rule_low++;
+      rule_high = 0;
+    end else begin
+      rule_low = 0;
+      rule_high++;
+    end
+    if (rule_low == 4) rule_judging = 1'b1;
+    if (case_lanes == 0) case_lanes = lanes_of_case();
+
+    if (rule_low > 0) begin
+      cfg_in_packet = 1'b0;
+      cfg_wait = 1'b0;
+      mode_b_now = 1'b1;
+      switch_open = 1'b0;
+      switches_since_reset = 0;
+      requested_after = 0;
+    end
+    if (rule_low == 4) begin
+      egress_idle = 1'b1;
+      egress_words = 0;
+    end
+
+    if (rule_judging) begin
+      // configuration port rate
+      if (cfg_wait && cfg_tready === 1'b1) begin
+        cfg_wait = 1'b0;
+        if (switch_open) begin
+          switch_open = 1'b0;
+          switch_end_edge = rule_edges;
+        end
+      end
+      if (rule_low == 0 && rule_high > 3 && !cfg_wait && cfg_tready !== 1'b1) begin
+        tready_misses++;
+        fail("cfg_tready low outside the waits of a twiddle load, a rate change and rst_n");
+      end
+      if (cfg_tvalid && cfg_tready === 1'b1) take_cfg_word(cfg_tdata);
+
+      // egress data outputs from reset to the first word
+      if (up_tvalid === 1'b1 && rule_low == 0 && rule_high > 3) egress_idle = 1'b0;
+      if (egress_idle && (rule_low >= 4 || rule_high > 0) && {up_tlast, up_tkeep, up_tdata} !== 73'h0) begin
+        idle_misses++;
+        fail($sformatf("up_tdata %h, up_tkeep %h, up_tlast %b with up_tvalid low before the first word after rst_n",
+                       up_tdata, up_tkeep, up_tlast));
+      end
+
+      // mode A core_clk phase, from the edges at which up_tvalid rises
+      if (up_tvalid === 1'b1 && !last_valid && rule_low == 0 && rule_high > 4 && !mode_b_now && !switch_open &&
+          rule_edges - switch_end_edge >= SETTLED_EDGES) begin
+        if (core_phase_seen < 0) core_phase_seen = rule_edges % 2;
+        else if (core_phase_seen != rule_edges % 2) begin
+          phase_misses++;
+          fail("up_tvalid rose at both phases of core_clk in mode A");
+        end
+      end
+      last_valid = up_tvalid === 1'b1;
+
+      // packets on the port, and the RATE_SWITCH of each report
+      if (up_tvalid === 1'b1 && up_tready && rule_low == 0) begin
+        if (egress_words == 0) egress_report = up_tdata[47:32] == 16'hFFFF;
+        if (egress_report && egress_words == 8 && requested_after > 0) begin
+          read_switch.push_back(switch_count - 1);
+          read_value.push_back(int'({up_tdata[39:32], up_tdata[47:40], up_tdata[55:48], up_tdata[63:56]}));
+        end
+        egress_words++;
+        if (up_tlast === 1'b1) begin
+          for (int k = 0; k < switch_count && k < SWITCH_MAX; k++)
+            if (switch_busy[k] && rule_edges > switch_start[k]) begin
+              straddled[switch_to_b[k]]++;
+              switch_busy[k] = 1'b0;
+            end
+          egress_words = 0;
+        end
+      end
+    end
+  end
+
+  task automatic judge_port_rules;
+    int expected;
+    int cycles;
+    int k;
+    int longest [2];
+    longest = '{0, 0};
+    for (int r = 0; r < read_switch.size(); r++) begin
+      k = read_switch[r];
+      if (k >= SWITCH_MAX) continue;
+      cycles = read_value[r];
+      if (core_phase_seen < 0) begin
+        fail("no mode A traffic to read the core_clk phase from");
+        break;
+      end
+      // The count ends where mode A core_clk rises: 9 cycles from an edge between two rises, and
+      // from a rise 10 into mode A or 8 into mode B.
+      if (switch_start[k] % 2 != core_phase_seen) expected = 9;
+      else expected = switch_to_b[k] ? 8 : 10;
+      if (cycles != expected)
+        fail($sformatf("RATE_SWITCH %0d after the switch to mode %s, expected %0d", cycles, switch_to_b[k] ? "B" : "A",
+                       expected));
+      if (cycles + SWITCH_START_EDGES > longest[switch_to_b[k]]) longest[switch_to_b[k]] = cycles + SWITCH_START_EDGES;
+      if (real'(cycles + SWITCH_START_EDGES) * period_ns >= RATE_SWITCH_LIMIT_NS)
+        fail($sformatf("rate switch took %0d pll_clk cycles from the request", cycles + SWITCH_START_EDGES));
+    end
+    if (switch_run) begin
+      for (int b = 0; b < 2; b++) begin
+        if (longest[b] == 0) fail($sformatf("no report read RATE_SWITCH after a switch to mode %s", b ? "B" : "A"));
+        if (straddled[b] == 0)
+          fail($sformatf("no packet was leaving at a request for mode %s and completed", b ? "B" : "A"));
+      end
+      $display("CHECKS %s seed %0d: rate switch to A %0d and to B %0d pll_clk cycles from the request (%0.2f and %0.2f ns), %0d and %0d packets across it",
+               test_name, seed, longest[0], longest[1], real'(longest[0]) * period_ns, real'(longest[1]) * period_ns,
+               straddled[0], straddled[1]);
+    end
+    $display("CHECKS %s seed %0d: %0d rate switches, %0d RATE_SWITCH read, core_clk phase %0d, %0d cfg_tready, %0d idle data and %0d phase misses",
+             test_name, seed, switch_count, read_value.size(), core_phase_seen, tready_misses, idle_misses, phase_misses);
+  endtask
+
   // JUDGEMENT
   task automatic judge;
     int missing;
@@ -673,12 +888,14 @@ module privet_ulc_tb;
     if (switch_run) begin
       if (!have_report) fail("no status report to read RATE_SWITCH from");
       else begin
-        rate_switch_ns = real'(rate_switch_cycles) * period_ns;
+        rate_switch_ns = real'(rate_switch_cycles + SWITCH_START_EDGES) * period_ns;
         $display("FIGURE rate_switch_ns %0d", $rtoi($ceil(rate_switch_ns)));
         if (rate_switch_cycles == 0 || rate_switch_ns >= RATE_SWITCH_LIMIT_NS)
-          fail($sformatf("rate switch took %0d pll_clk cycles", rate_switch_cycles));
+          fail($sformatf("rate switch took %0d pll_clk cycles from the request", rate_switch_cycles + SWITCH_START_EDGES));
       end
     end
+
+    judge_port_rules();
 
     $display("CHECKS %s seed %0d: %0d of %0d required packets, %0d optional, %0d reports, %0d words, %0d cut",
              test_name, seed, packets_matched + reports_matched, required, packets_optional, reports_received,

@@ -617,9 +617,13 @@ def rate_switch(lanes):
     case.start_mode = 0
     case.ready = 0x7BDEF7BD
     case.skip = {pk.RATE_SWITCH, pk.PACKETS_SENT}
-    gap_time = core.SWITCH_ALLOWANCE_US + 12.0
     frame_ns = 1e3 / 3.84
     subframe_frames = 15 * cpri.FRAMES_PER_HYPERFRAME
+
+    # The request falls inside the first packet of symbol 1 on the fabric. That packet leaves about
+    # 60 us (mode A) or 29 us (mode B) after the latest window end, which is a latency of the RTL and
+    # not of the model, so the bench checks that a packet was leaving at the request.
+    request_after_us = {0: 60.2, 1: 29.3}
 
     # three stretches of traffic in modes A, B and A
     modes = (0, 1, 0)
@@ -627,6 +631,7 @@ def rate_switch(lanes):
     slot_frame = global_frame(0x4D2, 30)
     stretches = []
     for number, mode in enumerate(modes):
+        gap_time = request_after_us[modes[number - 1]] + core.SWITCH_ALLOWANCE_US + 12.0 if number else 0
         if number:
             earliest = stretches[-1][2] + int(gap_time * 1e3 / frame_ns) + 2 * cpri.FRAMES_PER_HYPERFRAME
             slot_frame = -(-earliest // subframe_frames) * subframe_frames
@@ -652,15 +657,17 @@ def rate_switch(lanes):
         return [(c, slot_of(slot), delays[number][c], case.plans[c].paths[number].doppler, slot)
                 for c in case.carriers(modes[number])]
 
+    # The sets of the next stretch go ahead of the rate packet, so its packets show that pending sets
+    # survive the switch. The report right behind it reads the registers back at the new rate.
     setup_words(case, 0, stretch_sets(0), 0x3300, case.all_enabled(0), mode_b=0)
     case.carriers_enabled = case.all_enabled(0)
     for number in (1, 2):
         slot, last, stop = stretches[number - 1]
-        request = case.line_after(case.sample_line(window_end(last)), 2.0)
+        request = case.line_after(case.sample_line(window_end(last)), request_after_us[modes[number - 1]])
+        send_sets(case, request, stretch_sets(number))
         case.send(request, pk.rate_change(modes[number]))
         case.send(request, pk.status_request())
         settled = case.line_after(request, core.SWITCH_ALLOWANCE_US + 1.0)
-        send_sets(case, settled, stretch_sets(number))
         case.send(settled, pk.register_write(pk.CARRIER_ENABLE, case.all_enabled(modes[number])))
     case.status(window_end(stretches[-1][1]))
     return case
