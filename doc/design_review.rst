@@ -66,7 +66,7 @@ what is still open. Rows that rest on the clock report give the routed layout of
        arrival rate with four lanes, twice that with three) and discards one a cycle during a
        restart, so the CDC FIFO never backs up.
      - ``rate_switch`` run, ``FIGURE rate_switch_ns``.
-     - passes (``rate_switch``, 7 ns)
+     - passes (``rate_switch``, 8.1 ns from the request)
    * - DR-5
      - The reset of clock control held the divider, so in mode A ``core_clk`` had no edge during
        ``rst_n``. Idle lanes' gates stayed shut, and the mode A gate's enable flop had no defined

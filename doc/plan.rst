@@ -110,8 +110,9 @@ against the 100 ns allowed. The switch then runs as follows:
 1. ``restart`` rises. The core stops granting windows and releases every filling and waiting
    window, and ``precomp`` discards one CDC FIFO entry a cycle, so the FIFO never backs up.
 2. The clock controller closes the running gate, waits two cycles of the slower source and opens the
-   other. This takes about 10 ``pll_clk`` cycles (6.8 ns) against the 100 ns, or 147 cycles, that
-   the specification allows.
+   other. This takes 10 to 12 ``pll_clk`` cycles (6.8 to 8.1 ns) from the request, depending on the
+   phase of the free-running divider, against the 100 ns, or 147 cycles, that the specification
+   allows.
 3. Lanes that were running finish at the new clock and their packets complete. ``restart`` falls
    four core cycles after the new clock runs.
 4. Carriers start again once ``cpri_rx`` reports hyperframe lock at the new line rate.
@@ -738,7 +739,7 @@ interface note. The flow adds its own checks:
 
 The block is done when sign-off passes in all three modes on one layout, the routed insertion delay
 and skew meet the clock tree plan in each mode, and the rate switch run passes. The rate switch run
-passes (7 ns against 100 ns). The clock report of the routed three-lane layout of run R20 passes
+passes (8.1 ns from the request against 100 ns). The clock report of the routed three-lane layout of run R20 passes
 all 30 of its rows, and no recorded run has made the whole sign-off on a three-lane layout.
 
 Risks

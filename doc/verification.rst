@@ -49,8 +49,8 @@ workload       mode B, all 2 x ``LANES`` carriers, three symbols, fabric always 
                ``FIGURE lane_symbol_cycles``, ``FIGURE window_latency_ns``
 mode_a         mode A, ``LANES`` carriers, fabric backpressure, configuration and malformed packets
 loop           injected frequency and timing error, convergence, window start at both limits
-rate_switch    A to B and back under configuration and U-plane traffic with backpressure;
-               prints ``FIGURE rate_switch_ns``
+rate_switch    A to B and back, each switch requested while a U-plane packet is leaving, with
+               backpressure; prints ``FIGURE rate_switch_ns``
 cpri_faults    lock loss and K28.5 misalignment in mid-traffic
 reset_core     ``rst_n`` alone in mid-traffic at minimum length, with ``cpri_clk`` stopped, an
                access in the first cycle after release
@@ -65,6 +65,22 @@ scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
 (``LANE_CYCLES_MAX`` in a status report) and that no packet left more than 72 us after the end of
 its window at the CPRI port.
+
+Every run also checks the port rules of the interface note at each ``pll_clk`` edge once the first
+reset has acted:
+
+- ``cfg_tready`` is high outside its waits. The bench follows the packets in the words it sends, and
+  a wait starts when the payload word of a rate packet or an entry of a twiddle load moves and ends
+  at the next edge with ``cfg_tready`` high. The bench cannot tell a refused load, so its entries
+  are allowed a wait as well.
+- ``up_tdata``, ``up_tkeep`` and ``up_tlast`` are 0 from the fourth edge into ``rst_n`` until the
+  first word after it.
+- In mode A, at least 64 edges after a switch has ended, every rise of ``up_tvalid`` is seen at
+  edges of one parity. This parity is the phase of the mode A ``core_clk``.
+- Every status report requested after a rate switch holds the ``RATE_SWITCH`` that the interface
+  note gives for the edge at which the count started and that phase, and the switch took less than
+  100 ns from the edge at which its payload word moved. The bench reads the lane count for the
+  header checks from ``ID`` in the expected reports.
 
 Cases
 -----
@@ -200,7 +216,9 @@ Status reports are matched to the expected ones in order of arrival. Every repor
 bytes 0 to 7, byte 6 included, its sequence number counting from 0 after ``rst_n``, and in the
 registers of word [8]. ``LANE_CYCLES_MAX`` is never compared with the model, but must be at most
 50,000 in every report. ``FIGURE rate_switch_ns`` is the largest ``RATE_SWITCH`` over the reports of
-the run. The model predicts the registers from these rules:
+the run plus the two cycles from the request, in ns. ``RATE_SWITCH`` depends on the phase of the
+free-running divider, which differs between simulation starts, so the model gives only its rule and
+the reports leave it out. The model predicts the registers from these rules:
 
 - ``CONFIG_PACKETS`` includes the status request that the report answers.
 - ``LINK`` is 0 in a final report, since the stream has ended.
@@ -208,7 +226,7 @@ the run. The model predicts the registers from these rules:
 - ``SYMBOLS_DROPPED`` and ``CDC_OVERFLOW`` are 0 in runs without resets.
 
 The cases also rely on three timing margins. A configuration word is accepted and has taken effect
-within 512 lines of its gate (128 more after a twiddle load), a rate switch finishes within 60 us of
+within 512 lines of its gate (128 more after a twiddle load), a rate switch finishes within 4 us of
 its request, and every lane has released its buffer 72 us after the end of its window. The generator
 checks that no symbol start, slot start, twiddle load or report lies inside these margins.
 
@@ -233,10 +251,14 @@ loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, tru
                that e is exactly t + 1 and re of every B pair lies less than 32 above a multiple of
                4096, so T steps to 1 and stays there. Every packet is required.
 rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
-               A. ``cpri_rx_lock`` falls after each symbol 1, the rate packet follows 2 us after its
-               window and a status request right behind it. The new stream starts 72 us after the
-               old one ends, with fresh sets for its slot. Packets of symbol 1 are not required.
-               ``PACKETS_SENT`` and byte 6 are not compared.
+               A. ``cpri_rx_lock`` falls after each symbol 1. The sets of the next stretch, the rate
+               packet and a status request follow 60.2 us (from A) or 29.3 us (from B) after the
+               latest window end, inside the first packet of symbol 1 on the fabric, and
+               ``CARRIER_ENABLE`` 5 us later. The new stream starts about 16 us after the request. The
+               report reads ``EAXC_BASE``, ``CARRIER_ENABLE`` and ``RATE`` back at the new rate,
+               and the packets of the new stretch show that the pending sets and the twiddle table
+               survived. The packet leaving at each request must complete. Packets of symbol 1 are
+               not required. ``RATE_SWITCH``, ``PACKETS_SENT`` and byte 6 are not compared.
 cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
                after the window of symbol 1, and the receiver locks again at the next hyperframe.
                One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
@@ -290,7 +312,7 @@ run            CPRI lines   stream length (us)  packets (required) reports
 workload       69,504       282.8               18 (18)            1
 mode_a         42,433       345.3               8 (8)              1
 loop           104,513      425.3               30 (30)            1
-rate_switch    138,159      840.9               24 (15)            3
+rate_switch    135,910      818.4               24 (15)            3
 cpri_faults    139,649      568.2               15 (15)            1
 reset_core     101,120      411.5               20 (14)            1
 reset_cpri     227,456      925.5               20 (12)            1
@@ -299,6 +321,29 @@ twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 4.66 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 4.64 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.
+
+Rate switch
+~~~~~~~~~~~
+
+The placement of the requests rests on the latency of the RTL, not on the model. The first packet
+of symbol 1 leaves about 60 us after its window in mode A and 29 us after it in mode B, and the
+request is placed inside it. If the lanes' timing changes, the bench fails with "no packet was
+leaving at a request" and the two offsets in the generator must follow.
+
+On the RTL the bench starts every register at 0, so the divider starts at one phase. The figures of
+``rate_switch`` at that phase, from the edge at which the payload word moved:
+
+======== ================= ======================== ================================
+switch   ``RATE_SWITCH``   from the request         packets leaving at the request
+======== ================= ======================== ================================
+B to A   10                12 cycles, 8.14 ns       1, completed in mode A
+A to B   9                 11 cycles, 7.46 ns       1, completed in mode B
+======== ================= ======================== ================================
+
+``FIGURE rate_switch_ns`` is 9, against 100. At the other divider phase the counts are 9 and 8
+(7.46 and 6.78 ns), as the interface note gives. The start-up switch from B to A is read in the
+final report of ``mode_a``. In ``rate_switch`` the A to B switch overwrites it before the first
+report.
