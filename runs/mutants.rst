@@ -242,3 +242,81 @@ Still open
 - ``RATE_SWITCH`` has no port edge to start from, so no bench can check its value to the cycle.
 - 95 and 1 stay as survivors until a proof on a smaller part of the design shows them equivalent.
 - The hand checks used RTL copies with the change written in, not the check's own mutated netlist.
+
+Fourth run
+----------
+
+The open questions of the third run are now settled in the interface note, and each survivor that
+changes something at the ports has a check aimed at it. The RTL is unchanged. The new checks run in
+every run of the bench, so no run was added:
+
+- 94: the configuration port takes a word in every cycle outside the waits of an accepted twiddle
+  entry, a rate switch and ``rst_n``. The bench follows the packets in the words it sends and fails
+  on ``cfg_tready`` low outside those waits.
+- 106: ``RATE_SWITCH`` counts from the second edge after the payload word moves to the first
+  ``core_clk`` rise at the new rate, and the interface note gives its value for each direction and
+  divider phase. The bench reads that phase from the edges at which ``up_tvalid`` rises in mode A
+  and compares every report that follows a switch.
+- 19: ``up_tdata``, ``up_tkeep`` and ``up_tlast`` read 0 from the third edge into ``rst_n`` until
+  the first word, and the bench checks it.
+
+Before the mutant check we wrote each of the three changes into a copy of its RTL file outside the
+repository, built the bench around it and ran the runs that reach it. Each failed on its new check:
+
+.. code-block:: text
+
+   BENCH FAIL mode_a: cfg_tready low outside the waits of a twiddle load, a rate change and rst_n (at 68.139 ns)
+   BENCH FAIL rate_switch: RATE_SWITCH 8 after the switch to mode B, expected 9 (at 892809.673 ns)
+   BENCH FAIL mode_a: RATE_SWITCH 9 after the switch to mode A, expected 10 (at 420051.799 ns)
+   BENCH FAIL workload: up_tdata 0000000000000001, up_tkeep 00, up_tlast 0 with up_tvalid low before the first word after rst_n (at 67.461 ns)
+
+We then ran ``--only lock,design,bench,mutants -j 3`` once on commit f25463a. All ten runs pass
+(``rtl_simulation_s`` 27.6 s, rate_switch 893 us of simulated time against 915 us before). The mutant
+check took 18 minutes and caught the three with the check's own mutated netlist:
+
+.. code-block:: text
+
+   94,control,caught,test=scan_mode,"rtl/cfg_parser.v:137: 'state_next == TW_DATA' stuck at 1, ..."
+   106,control,caught,test=mode_a,"rtl/clock_ctrl.v:98: u_clock_ctrl.half_seen inverted in '~half_seen', ..."
+   19,all,caught,test=scan_mode,"rtl/egress_fifo.v:31: bit 0 of a constant inverted in 'if (wr_rst) begin', ..."
+
+====================== ============= ============= ============= ============= =====
+draw                   first run     second run    third run     fourth run    bar
+====================== ============= ============= ============= ============= =====
+all modules            24 of 30      28 of 30      28 of 30      29 of 30      26
+control logic          18 of 20      17 of 20      17 of 20      19 of 20      14
+====================== ============= ============= ============= ============= =====
+
+As before, the check proved 3 mutants of the first draw and 1 of the second equivalent and drew
+others in their place.
+
+Survivors
+~~~~~~~~~
+
+1, the twiddle-load flag that holds the lane clock gates open
+  The gating is the specified behaviour, but nothing at the ports depends on it, as the third run
+  found. An assertion on the lane gate would have to name a signal inside the design. Sign-off's
+  bench rules fail any reference into ``dut``, and its gate-level simulation flattens the
+  synthesized and final netlists into numbered nets, where only macro instances keep a name. Such a
+  probe would therefore fail in both places, so the bench has none and the mutant stays a survivor.
+  The gate can be seen only in power, which no bench run judges.
+
+95, the CDC FIFO's write-side handshake
+  No test within the interface note can see it. The change lets ``wr_busy`` fall at the first
+  ``cpri_clk`` edge after the write side's reset. After a reset of at least four cycles the write
+  pointer has been cleared, and the receiver delivers no sample until it has locked again (K28.5
+  and frames 1 to 3, at least 128 lines), by which time both designs have both pointers at 0 and
+  both sides open. With ``rst_n`` held well past ``cpri_rst_n`` both designs keep the write side
+  shut through ``rd_busy``, and they open it a few cycles apart after ``rst_n``. The samples of
+  those cycles lie in the time after a reset in which the interface note promises no sample, and
+  the model counts them as lost. Only a write-side reset shorter than four cycles, below the
+  minimum of 16, separates the two designs.
+
+Still open
+~~~~~~~~~~
+
+- The placement of the two requests in ``rate_switch`` rests on the RTL's lane latency, which the
+  model does not give. The bench fails if no packet was leaving at a request.
+- The check on the divider phase was run on the RTL from zeros and, by hand, from random starts
+  (``+verilator+rand+reset+2``, seeds 2 and 4, both phases). The gate-level simulation of sign-off
+  was not run.
