@@ -213,8 +213,6 @@ Weaknesses still open
 - ``poly_swap`` takes every carrier from no set (or a constant phase) to a new set at a slot start.
   No run replaces a set that is already rotating the carrier, so DR-8 is shown for activation and
   ordering, not for a change between two running sets.
-- Two mutants survive with no effect at the ports (the twiddle-load flag that only forces the lane
-  clock gates open, and the reset value of egress FIFO storage that is always written before it is
-  read). Three control-logic mutants survive within the bar: the parser's early close of
-  ``cfg_tready`` on a twiddle entry, one term of the CDC FIFO's write-side reset handshake, and the
-  divider phase copy in clock control.
+- Two mutants survive, both without an effect that the interface note lets a test see: the
+  twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
+  write-side reset handshake, which differs only for a reset below the minimum length.

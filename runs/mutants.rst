@@ -270,7 +270,8 @@ repository, built the bench around it and ran the runs that reach it. Each faile
    BENCH FAIL mode_a: RATE_SWITCH 9 after the switch to mode A, expected 10 (at 420051.799 ns)
    BENCH FAIL workload: up_tdata 0000000000000001, up_tkeep 00, up_tlast 0 with up_tvalid low before the first word after rst_n (at 67.461 ns)
 
-We then ran ``--only lock,design,bench,mutants -j 3`` once on commit f25463a. All ten runs pass
+We then ran ``--only lock,design,bench,mutants -j 3`` once on commit 0263d69, whose RTL, bench and
+cases the later commits leave unchanged. All ten runs pass
 (``rtl_simulation_s`` 27.6 s, rate_switch 893 us of simulated time against 915 us before). The mutant
 check took 18 minutes and caught the three with the check's own mutated netlist:
 
