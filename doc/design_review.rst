@@ -66,7 +66,7 @@ what is still open. Rows that rest on the clock report give the routed layout of
        arrival rate with four lanes, twice that with three) and discards one a cycle during a
        restart, so the CDC FIFO never backs up.
      - ``rate_switch`` run, ``FIGURE rate_switch_ns``.
-     - passes (``rate_switch``, 7 ns)
+     - passes (``rate_switch``, 8.1 ns from the request)
    * - DR-5
      - The reset of clock control held the divider, so in mode A ``core_clk`` had no edge during
        ``rst_n``. Idle lanes' gates stayed shut, and the mode A gate's enable flop had no defined
@@ -227,8 +227,6 @@ Weaknesses still open
   reports (seen in a scratch copy of ``sweep_a`` with every ``rst_n`` alone moved later). The
   interface note does not say what the receiver does here, and the model does not predict it, so
   ``sweep_a`` places ``rst_n`` alone 11 words into a frame and only there.
-- Two mutants survive with no effect at the ports (the twiddle-load flag that only forces the lane
-  clock gates open, and the reset value of egress FIFO storage that is always written before it is
-  read). Three control-logic mutants survive within the bar: the parser's early close of
-  ``cfg_tready`` on a twiddle entry, one term of the CDC FIFO's write-side reset handshake, and the
-  divider phase copy in clock control.
+- Two mutants survive, both without an effect that the interface note lets a test see: the
+  twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
+  write-side reset handshake, which differs only for a reset below the minimum length.
