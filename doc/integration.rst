@@ -1,220 +1,472 @@
 Privet-ULC integration notes
 ============================
 
-Privet-ULC is one uplink slice of the NTN gateway chip, and the gateway places one copy for each of
-its six CPRI ports. Each copy is a flat hard block in ASAP7 with the CPRI port on its west edge and
-the fabric, clock, reset and test ports on its east edge. It is built with three FFT lanes, so it
-carries six carriers in mode B and three in mode A, and it holds 12 buffer SRAMs
-(fakeram7_2048x39) and 3 twiddle SRAMs (fakeram7_256x32). The gateway sees it through the views
-below and balances its clocks to the insertion targets given here. The design is described in the
-plan (Privet-ULC plan) and its ports in the interface note (Privet-ULC interface).
+Privet-ULC is one uplink slice of the NTN gateway chip, and the gateway places one copy for each
+CPRI port. Each copy is a flat hard block in ASAP7 that takes one CPRI port on its west edge,
+removes the satellite Doppler and delay from its carriers and sends O-RAN 7.2 U-plane packets to
+the fabric on its east edge. The clock, reset and test pins are on the east edge too. The block is
+built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode A, and it holds
+12 buffer SRAMs (fakeram7_2048x39) and 3 twiddle SRAMs (fakeram7_256x32). Its ports, registers and
+packets are specified in the interface note (Privet-ULC interface) and its design in the plan
+(Privet-ULC plan).
 
-The outline follows the synthesized area at 63% starting utilization and an aspect ratio of 1.5, so
-it moves by a fraction of a micron from one build to the next. Run R12 gave a die of 245.6 by
-367.5 um around a core of 243.5 by 365.3 um. The four-lane plan had foreseen about 270 by 405 um.
+The block is not signed off yet. The record sign-off of the layout of record failed on one DRC rule
+at the via stacks of the supply grid and on the gate-level runs of the final netlist, which timed
+out (run record "Record sign-off on R24"). The views and figures in these notes are those of that
+layout.
+
+Layout of record
+----------------
+
+================================ ==================================================================
+item                             value
+================================ ==================================================================
+layout                           run R24, final DEF sha256 ``259a1d71...`` (first line of the
+                                 manifest)
+record run                       sign-off of commit ``5713921``, SIGNOFF FAIL on drc (rule M6.W.2,
+                                 595 markers) and gatesim, 26 checks passed
+views                            ``make views`` on the final layout of R24
+die                              245.538 by 367.2 um
+power on the workload at TT      146.9 mW
+crossings check                  11 of 11 items pass
+rate switch in the testbench     7 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
+================================ ==================================================================
+
+Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24"), and the views
+of R24 (run record "Hand-off views of R24").
+
+A later run will replace R24 as the layout of record. Every figure that follows from the layout
+stands once, in a table of these notes, and the line under the table names its run. The text refers
+to the tables and repeats none of their figures. Note that the flow has changed since R24 (the cut
+rows of the grid's via stacks and the buffer of the mode A clock branch), and so has the RTL where
+a carrier or buffer index reads past the last entry. The next layout will therefore move most of
+these figures, and its views must not be mixed with those of R24.
 
 Hand-off views
 --------------
 
-============== ============================================================ ===================================
-view           content                                                      status
-============== ============================================================ ===================================
-GDS            the routed block with the kit's cell layouts merged, the     written by run R12, no DRC or LVS
-               SRAMs as their abstracts                                     run on it
-LEF            abstract with outline, pins, obstructions and supply pins    not yet written by the flow
-Liberty        one timing model for each mode (``mode_b``, ``mode_a``,      not yet written by the flow
-               ``scan_shift``) at the sign-off corners
-SDC            the constraints of each mode, as signed off                  written, not yet signed off
-SPEF           parasitics of the routed block                               written by run R12 from the
-                                                                            router's own extraction
-netlist        the routed netlist with scan chains                          written by run R12, equivalence
-                                                                            not checked on it
-clock report   routed insertion delay and skew of each mode, for each sink  run on R20, all 30 rows pass
-               group
-============== ============================================================ ===================================
+================================ ==================================================================
+file                             content
+================================ ==================================================================
+``privet_ulc.gds``               routed block with the kit's drawn cells merged. The SRAMs stay as
+                                 their abstracts, since the kit has no drawn SRAM layout.
+``privet_ulc.lef``               abstract with the outline, the signal pins on M4, VDD and VSS on
+                                 the M9 straps, and every layer from M1 to M9 blocked over the die
+``privet_ulc_MODE_CORNER.lib``   timing model of ``mode_b``, ``mode_a`` or ``scan_shift`` at SS
+                                 (0.63 V, 100 C) or FF (0.77 V, 0 C), six in all
+``privet_ulc.v``, ``.pg.v``      final netlist with the scan chains, without and with supply pins
+``privet_ulc_CORNER.spef``       parasitics of the final layout as sign-off extracts them, for SS
+                                 and FF
+``privet_ulc_MODE.sdc``          the constraints of one mode in a single file, with the reference
+                                 arrivals of the port budgets written in as numbers
+``clocks.rpt``                   insertion and skew per sink group, mode and corner on the view
+                                 SPEF
+``manifest.sha256``              checksums of the final DEF and of the large views, which are not
+                                 committed (GDS, both netlists, SPEF)
+================================ ==================================================================
 
-Run R12 took the three-lane RTL from synthesis to GDS. None of its views has passed sign-off, and
-the kit gives the SRAMs no drawn layout, so the GDS cannot be checked for DRC or LVS inside them.
-Every timing figure that rests on the SRAMs carries the 10% derate of their single Liberty view and
-remains an estimate.
+The abstract, the models, the SDC, the clock report and the manifest are committed with the block.
+The others are built by ``make views`` from the final layout and must match the manifest. A second
+build gives the same bytes, and sign-off compares the committed views with a fresh build, so none
+of them may be edited by hand.
+
+How to read them
+~~~~~~~~~~~~~~~~
+
+- The block enters the top as a hardened block. Its RTL stays in the top's design, instantiated
+  with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
+  SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
+- Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
+  The record run of R24 failed, so a top built on these views cannot pass that check yet.
+- A model stands for the whole block, so the top times only the paths to and from its ports. The
+  models hold the clock insertion from each clock port in their arcs, including a minimum and a
+  maximum clock tree path for each clock port of the mode. They were written
+  without ``set_driving_cell``, because the writer counts a driving cell on a clock port into every
+  arc. The top drives the clock ports from its own tree and must not add a driving cell in the
+  model's place.
+- Each SDC stops unless ``timing_corner`` is set to ``SS`` or ``FF`` before it is read. It
+  sources no other file.
+- Both SPEF files are the same extraction, since the kit has one set of extraction rules, and they
+  equal sign-off's extraction but for the date line.
+- For a flat run the top reads the netlist, links it in the top, and reads the SPEF with
+  ``-path`` set to the block's instance. The block's exceptions in the SDC (crossings and resets)
+  must then be applied under the same instance path.
+- The clock report gives each time in ps from the clock's source port, midway between early and
+  late arrival. Each row gives the sink count, the earliest and latest arrival and their spread,
+  the limit of the clock tree plan, and the sinks at both ends.
+
+Pins
+----
+
+All signal pins are on M4 at the die edge, each 0.084 um deep and 0.024 um wide, and the two edges
+hold their pins near mid-height.
+
+================ ===== ===== ============ ===== ================================
+pin              dir   width clock        edge  y on M4 (um)
+================ ===== ===== ============ ===== ================================
+``pll_clk``      in    1                  east  195.26
+``rst_n``        in    1     async        east  181.54
+``cpri_clk``     in    1                  west  196.22
+``cpri_rst_n``   in    1     async        west  197.09
+``scan_clk``     in    1                  east  195.17
+``test_mode``    in    1     static       east  178.18
+``scan_en``      in    1     scan_clk     east  178.27
+``scan_in``      in    8     scan_clk     east  167.71 to 178.10
+``scan_out``     out   8     scan_clk     east  176.45 to 177.62
+``cpri_rx_data`` in    32    cpri_clk     west  196.42 to 199.51
+``cpri_rx_k``    in    4     cpri_clk     west  195.94 to 196.34
+``cpri_rx_lock`` in    1     cpri_clk     west  195.84
+``up_tdata``     out   64    pll_clk      east  193.25 to 199.51
+``up_tkeep``     out   8     pll_clk      east  192.48 to 193.18
+``up_tlast``     out   1     pll_clk      east  192.38
+``up_tvalid``    out   1     pll_clk      east  192.19
+``up_tready``    in    1     pll_clk      east  192.29
+``cfg_tdata``    in    32    pll_clk      east  178.37 to 181.37
+``cfg_tvalid``   in    1     pll_clk      east  181.44
+``cfg_tready``   out   1     pll_clk      east  186.43
+``VDD``          inout 1                        M9, 37 straps 1.6 um wide, full height
+``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
+================ ===== ===== ============ ===== ================================
+
+Source: the abstract of R24 (``privet_ulc.lef``), checked against the DEF and the GDS with 169
+signal pins, 2 supply pins and 244 shapes (run record "Hand-off views of R24").
+
+The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
+abstract blocks every routing layer. What each pin carries is given in the interface note, under
+Ports.
 
 Clocks
 ------
 
-The gateway balances its six slices and the fabric to these figures at SS, in both functional modes.
+============ ============================ ====================== ==============================
+clock        source                       frequency              sinks
+============ ============================ ====================== ==============================
+``pll_clk``  east pin, gateway PLL        1474.56 MHz            fabric ports, configuration,
+                                                                 clock control
+``core_clk`` clock mux inside the block   1474.56 MHz (mode B),  core, lanes on gated branches
+                                          737.28 MHz (mode A)
+``cpri_clk`` west pin, PHY word clock     245.76 MHz (mode B),   receiver, CDC FIFO write side
+                                          122.88 MHz (mode A)
+``scan_clk`` east pin, beside ``pll_clk`` 100 MHz                every sink in ``scan_shift``
+============ ============================ ====================== ==============================
 
-============== ===================== ====================== =================================================
-clock          port                  frequency              insertion delay and skew
-============== ===================== ====================== =================================================
-``pll_clk``    east                  1474.56 MHz            380 ps to the fabric-port registers
-``core_clk``   made inside from      1474.56 MHz (mode B),  450 ps at most to core registers, and within 60 ps
-               ``pll_clk``           737.28 MHz (mode A)    of the fabric-port registers
-``cpri_clk``   west                  245.76 or 122.88 MHz   450 ps at most, skew 60 ps within the domain
-``scan_clk``   east, beside          100 MHz                skew 60 ps over every sink in scan shift
-               ``pll_clk``
-============== ===================== ====================== =================================================
+``core_clk`` is made from ``pll_clk`` and has no pin. ``cpri_clk`` is asynchronous to ``pll_clk``
+and needs no balancing against it.
 
-Skew is at most 60 ps within each domain and between the ``pll_clk`` and ``core_clk`` sinks, so with
-the fabric-port registers at 380 ps no core sink is later than 440 ps. ``core_clk`` insertion
-differs by less than 10 ps between the modes. ``cpri_clk`` is asynchronous to ``pll_clk`` and needs
-no balancing against it. In scan shift ``scan_clk`` reaches every sink through the ``pll_clk`` and
-``cpri_clk`` roots. The derivation is in the plan, under Clock tree plan, and the routed figures
-come from the clock report.
+What the top balances to
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed block does not meet these figures yet. The clock report of run R12 at SS in ``mode_b``
-gives:
+The fabric and scan budgets count from the clock arrival at the block's register nearest the mean
+of its tree. The gateway must therefore clock its registers at the far end of the fabric ports at
+that arrival, and the test logic behind the scan ports likewise. The CPRI budget counts from the
+block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree.
 
-=================================== ============== ===========
-sinks                               insertion (ps) target (ps)
-=================================== ============== ===========
-fabric-port registers               477 to 484     380
-core registers                      491 to 550     450
-``cpri_clk`` registers              346 to 361     450
-=================================== ============== ===========
+============== ============ ================== ===================== =====================
+port group     clock        reference          SS early, late (mid)  FF early, late (mid)
+============== ============ ================== ===================== =====================
+fabric ports   ``pll_clk``  nearest the mean   337.3, 393.1 (365.2)  200.8, 232.0 (216.4)
+CPRI ports     ``cpri_clk`` the block's pin    0                     0
+scan ports     ``scan_clk`` nearest the mean   390.3, 459.5 (424.9)  230.8, 269.0 (249.9)
+============== ============ ================== ===================== =====================
 
-The targets in the first table stand, and the block's tree is to change until it meets them.
+Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
+``-min`` budget the early one. Source: the standalone SDC of R24 on sign-off's extraction (run
+record "Hand-off views of R24"). The plan's limit of 380 ps at the fabric-port registers still
+holds, and the block meets it (table below), but the figure the top balances to is the reference
+above.
 
-Port budgets
-------------
+Insertion in the block
+~~~~~~~~~~~~~~~~~~~~~~
 
-================= ================================================ ======== ============ ===================================
-interface         ports                                            side     clock        budget
-================= ================================================ ======== ============ ===================================
-CPRI receive      ``cpri_rx_data[31:0]``, ``cpri_rx_k[3:0]``,      west     ``cpri_clk`` input 0 to 50% of the period,
-                  ``cpri_rx_lock``                                                       against the clock pin
-U-plane egress    ``up_tdata[63:0]``, ``up_tkeep[7:0]``,           east     ``pll_clk``  output 300 ps, ``up_tready`` input
-                  ``up_tlast``, ``up_tvalid``, ``up_tready``                             270 ps
-configuration     ``cfg_tdata[31:0]``, ``cfg_tvalid``,             east     ``pll_clk``  input 270 ps, output 300 ps
-                  ``cfg_tready``
-clocks, resets    ``pll_clk``, ``rst_n``, ``scan_clk``             east                  resets asynchronous
-clock, reset      ``cpri_clk``, ``cpri_rst_n``                     west                  reset asynchronous
-test              ``test_mode``, ``scan_en``, ``scan_in[7:0]``,    east     ``scan_clk`` 0 to 40% of the period in
-                  ``scan_out[7:0]``                                                      ``scan_shift``
-================= ================================================ ======== ============ ===================================
+==================================== ============ ================ ======= ================ =======
+sinks                                mode         SS min to max    SS skew FF min to max    FF skew
+==================================== ============ ================ ======= ================ =======
+fabric-port registers                both         362.1 to 371.7   9.6     211.3 to 217.1   5.8
+``cpri_clk`` registers               both         347.0 to 355.8   8.8     229.3 to 238.2   9.0
+core registers                       ``mode_b``   372.6 to 414.4   41.8    219.5 to 256.8   37.3
+core registers                       ``mode_a``   377.6 to 419.4   41.8    223.8 to 261.1   37.3
+``core_clk`` sinks                   ``mode_b``   371.1 to 414.4 * 43.3 *  219.5 to 256.8   37.3
+``core_clk`` sinks                   ``mode_a``   376.1 to 419.4 * 43.3 *  223.8 to 261.1   37.3
+``pll_clk`` sinks                    both         359.8 to 372.5   12.7    210.3 to 220.3   9.9
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   359.8 to 414.4   54.6    210.3 to 256.8   46.5
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   359.8 to 419.4   59.6    210.3 to 261.1   50.8
+``scan_clk`` sinks                   scan_shift   398.1 to 452.7   54.7    227.4 to 273.9   46.5
+==================================== ============ ================ ======= ================ =======
 
-``scan_clk`` sits beside ``pll_clk``, and the test ports sit below the fabric ports. Every input is
-driven by a BUFx4_ASAP7_75t_R and every output sees 10 fF. The fabric budgets are the delays outside
-the block, referred to ``pll_clk`` at the gateway's registers, which are balanced to the block's
-380 ps. Every fabric port is on ``pll_clk`` in both modes, so a rate switch does not change the
-port timing. The CPRI budget is referred to the block's ``cpri_clk`` pin, so the block's own
-``cpri_clk`` insertion lies inside it, and the CPRI input paths are padded for hold by about that
-insertion.
+Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
+registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
+below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
+earliest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock pins and the core
+registers do not. Source: R24, clock report on sign-off's extraction of the record run of commit
+``5713921`` (``clocks.rpt``, and run record "Own checks", Clock report with each corner's
+extraction).
 
-The fabric outputs (``up_tdata``, ``up_tkeep``, ``up_tlast``, ``up_tvalid`` and ``cfg_tready``) are
-held low while ``scan_en`` is high, so the fabric never takes shift data as a word or a ready. They
-have no budget in ``scan_shift``.
+The core has no pin and the top does not balance to it. Its rows show the window that the block
+keeps between ``pll_clk`` and ``core_clk``. The tightest row is that window in ``mode_a`` at SS,
+because every ``core_clk`` sink arrives later in ``mode_a`` than in ``mode_b``.
+
+Port timing and hold margin
+---------------------------
+
+=============== ========================================== ====================== ==================
+interface       ports                                      reference              budget, min to max
+=============== ========================================== ====================== ==================
+CPRI receive    ``cpri_rx_data``, ``cpri_rx_k``,           ``cpri_clk`` at the    input 0 to 50% of
+                ``cpri_rx_lock``                           pin                    the period
+fabric inputs   ``up_tready``, ``cfg_tdata``,              ``pll_clk`` reference  input 0 to 270 ps
+                ``cfg_tvalid``
+fabric outputs  ``up_tdata``, ``up_tkeep``, ``up_tlast``,  ``pll_clk`` reference  output 0 to 300 ps
+                ``up_tvalid``, ``cfg_tready``
+scan            ``scan_in``, ``scan_out``                  ``scan_clk`` reference 0 to 4000 ps in
+                                                                                  ``scan_shift``
+resets          ``rst_n``, ``cpri_rst_n``                  none                   at most 678.168 ps
+                                                                                  from the pin, no
+                                                                                  hold check
+=============== ========================================== ====================== ==================
+
+The budgets are the delays outside the block. They assume that every input is driven by a
+BUFx4_ASAP7_75t_R and every output sees 10 fF, with at most 150 ps of transition, a setup
+uncertainty of 20 ps on ``pll_clk`` and 2.5% of the period on ``cpri_clk``, and a hold uncertainty
+of 8 ps. Every fabric port stays on ``pll_clk`` in both modes, so a rate switch does not change the
+port timing. The CPRI budget counts from the pin, so it contains the block's ``cpri_clk`` insertion,
+and the CPRI input paths are padded for hold by about that insertion. The fabric outputs are held
+low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
+
+==================================================== ================ ================
+hold figure                                          SS (ps)          FF (ps)
+==================================================== ================ ================
+worst hold slack of the block, every path and mode   +20.5            +6.9
+model minus flat, ``mode_b`` and ``mode_a``          -10.88 to +3.28  -4.41 to +0.69
+model minus flat, ``scan_shift``                     -0.45 to +3.66   -0.62 to +3.13
+hold slack of each port                              not recorded     not recorded
+==================================================== ================ ================
+
+Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24", Worst paths),
+and the model check on the views of R24 (run record "Hand-off views of R24", Timing models against
+flat timing). A negative difference means that the model reads the port worse than flat timing.
+
+The worst hold path of the block is an internal scan path, and sign-off times the port paths with
+the others, so no port reads less than the first row. The slack of each port is not yet in the
+records. Flat timing at the top may read a few ps worse than the block alone. 4 to 6 ps has been
+seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the
+top to keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is
+timed with the models must keep 10 ps, because the view check lets a model read a port up to 4 ps
+better than flat timing.
 
 Supply and IR drop
 ------------------
 
-The block's grid has the cell rails on M1 and M2, straps on M5 across the SRAMs and its main mesh
-on M8 and M9. Signals use M1 to M7 only. The gateway routes no signal across the block, since M8 and
-M9 carry its mesh.
+The block's grid has the cell rails on M1 and M2, straps on M5 across the SRAMs, and a mesh on M8
+and M9 of 1.6 um straps of each rail every 6.4 um. Signals use M1 to M7 only. The supply enters on
+the M9 straps, which are the supply pins of the abstract.
 
-We feed the grid on M9 as a model of the gateway's bumps. Each rail has a bump every 50 um in x
-and y, and the VSS bumps sit 25 um off the VDD bumps in both directions. A bump is taken as a 16 um
-square pad, and it feeds every M9 strap of its rail that runs under the pad, at points 2 um apart
-along the pad's length. The mesh on M8 and M9 has 1.6 um straps of each rail every 6.4 um, so a pad
-covers two or three straps of its rail. The points are written from the final layout into the
-sign-off configuration by ``scripts/power_sources.py``.
+Bumps and feed points
+~~~~~~~~~~~~~~~~~~~~~
 
-====== ================== ============================= ============= ==================
-rail   first bump (um)    pitch                         bumps (R16)   feed points (R16)
-====== ================== ============================= ============= ==================
-VDD    (25, 25)           50 um in x and y              35            672
-VSS    (50, 50)           50 um in x and y              28            504
-====== ================== ============================= ============= ==================
+We model the gateway's bumps as 16 um square pads on M9, with the bumps of each rail on a 50 um
+pitch in x and y and the VSS bumps 25 um off the VDD bumps in both directions. A pad feeds every
+M9 strap of its rail that runs under it, at points 2 um apart along the pad, which gives two or
+three straps a pad. The feed points are written from the final DEF into the power section of the
+sign-off configuration.
 
-This is an assumption, because the gateway's bump plan has not been given to us. If its bumps,
-pads or feed points differ, the IR-drop analysis must be run again with them.
+====== ================= ======= =============
+rail   first bump (um)   bumps   feed points
+====== ================= ======= =============
+VDD    (25, 25)          35      672
+VSS    (50, 50)          28      504
+====== ================= ======= =============
 
-The block's static IR drop is held to 3% per rail, 21 mV at the nominal 0.7 V, at the workload's
-power. The drops of the block and the gateway add, so the block takes 3% per rail and the gateway's
-own drop from its bumps to the block's feed points comes on top of it. Sign-off put the power of the
-routed R13 layout at 146 mW on the workload. With one feed point a bump and a mesh pitch of 20 um,
-R13 dropped 5.6% on VDD and 8.5% on VSS. The figures of the layout of record are in the README.
+Source: the feed points of the sign-off configuration, as read by the record run of commit
+``5713921`` on R24.
+
+This is our assumption and not a given, because the gateway's bump plan has not been given to us.
+If the gateway's bumps, pads or feed points differ, the block's IR-drop analysis must be run again
+with them.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop is held to 3% per rail at the workload's power, which is 21 mV at the nominal
+0.7 V. The drops of the gateway and of the block add, so the gateway's drop from its bumps to
+our feed points must stay within what the block leaves of the 3%.
+
+====== ============== ============== ==================
+rail   limit          block (R24)    left to the top
+====== ============== ============== ==================
+VDD    3% (21 mV)     1.70% (11.9)   1.30% (9.1 mV)
+VSS    3% (21 mV)     2.39% (16.7)   0.61% (4.3 mV)
+====== ============== ============== ==================
+
+Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24", Checks), at the
+power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power
+comes from their typical views.
 
 Resets
 ------
 
-============== ========================= ================== =======================================
-reset          minimum length            clock that runs    clears
-============== ========================= ================== =======================================
-``rst_n``      64 ``pll_clk`` cycles     ``pll_clk``        ``pll_clk`` and ``core_clk`` domains
-``cpri_rst_n`` 16 ``cpri_clk`` cycles    ``cpri_clk``       ``cpri_clk`` domain
-============== ========================= ================== =======================================
+============== ============================================= ======================== ==============
+reset          clears                                        minimum length           clock to run
+============== ============================================= ======================== ==============
+``rst_n``      the ``pll_clk`` and ``core_clk`` domains      64 ``pll_clk`` cycles    ``pll_clk``
+               (configuration, registers and counters, clock (43.4 ns)
+               control, data path, egress port, CDC FIFO
+               read side), and the rate returns to mode B
+``cpri_rst_n`` the ``cpri_clk`` domain (receiver, CDC FIFO   16 ``cpri_clk`` cycles   ``cpri_clk``
+               write side), and the core discards every      (65.1 ns in mode B,
+               partial symbol and keeps its configuration    130.2 ns in mode A)
+============== ============================================= ======================== ==============
 
-Both resets are asynchronous and active low, and each is synchronized inside the block. The gateway
-must keep the named clock running for the whole length of each reset.
+Both resets are asynchronous and active low, and each passes a two-flop synchronizer into each of
+its domains. Every register has a synchronous reset, so the named clock must run for the whole
+length of the reset. ``test_mode`` must be low in operation, since it holds every internal reset
+inactive.
 
-- ``rst_n`` works with ``cpri_clk`` stopped. The configuration port and the core leave reset on
-  ``rst_n`` alone, and only the CDC FIFO's read side waits until the ``cpri_clk`` side has seen the
-  reset.
-- ``rst_n`` can cut an egress packet without ``up_tlast``, so the gateway resets its fabric ports
-  with ``rst_n``. The edges at which ``cfg_tready`` and ``up_tvalid`` fall and return are given in
-  the interface note, under Resets.
-- The block is usable once both resets have been released and the receiver has hyperframe lock.
-- ``rst_n`` returns the block to mode B. With the PHY on CPRI option 5, the fabric must send a rate
-  packet for mode A after each ``rst_n``.
-- ``test_mode`` must be low in operation, since it holds every internal reset inactive.
+At power-up:
+
+1. Hold ``test_mode``, ``scan_en`` and ``scan_in`` low, start ``pll_clk`` and ``cpri_clk``, and
+   assert both resets.
+2. Release each reset after at least its minimum length, in either order. The block leaves reset
+   in mode B. ``cfg_tready`` and ``up_tvalid`` stay low until the third rising ``pll_clk`` edge
+   after ``rst_n`` rises.
+3. Configure the block. The testbench loads the twiddle table, then the polynomial sets,
+   ``EAXC_BASE`` and ``CARRIER_ENABLE``, and with the PHY on CPRI option 5 it sends a rate packet
+   for mode A first.
+4. The block carries traffic once ``LINK`` bit 0 reads 1 (hyperframe lock).
+
+``rst_n`` alone works with ``cpri_clk`` stopped. ``cfg_tready`` and ``up_tvalid`` fall at the third
+rising ``pll_clk`` edge after ``rst_n`` falls, so a packet leaving at that moment is cut without
+``up_tlast`` and the fabric must discard it. After each ``rst_n`` in mode A the fabric must send the
+rate packet for mode A again. The receiver is not reset by ``rst_n`` and frames in mode B until that
+packet reaches it, and an ``rst_n`` that falls late in a mode A basic frame (about 30 words in) was
+seen to lose lock. The interface note does not cover this case (design review, Weaknesses still
+open). We suggest that the gateway resets a mode A slice with both resets together and sends the
+rate packet in the first ``pll_clk`` cycle after ``rst_n`` rises, which is the case that the
+``sweep_a`` run covers.
+
+``cpri_rst_n`` alone keeps the configuration and the polynomial sets. The receiver loses lock until
+the next K28.5, and with it the symbol in progress.
+
+The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
+transfer, in both modes (Privet-ULC verification, Reset sweep). The reset runs have not been
+simulated on the final netlist.
 
 Rate switch
 -----------
 
-The fabric switches the rate with a configuration packet, and the fabric ports keep running.
+The fabric switches the rate with a configuration packet while the fabric ports keep running on
+``pll_clk``.
 
-1. The fabric sends a rate change packet whose payload selects mode B (bit 0 = 1) or mode A
-   (bit 0 = 0). A packet for the current mode does nothing.
-2. Once the payload word is accepted, ``cfg_tready`` stays low until the switch has finished. Words
-   offered in that time wait, and none is dropped.
-3. ``core_clk`` runs at the new rate within 100 ns of the request. ``RATE_SWITCH`` gives the
-   ``pll_clk`` cycles the last switch took.
+1. The fabric sends a rate change packet, header ``0xA5400001`` and one payload word with bit 0 at
+   1 for mode B or 0 for mode A. A packet for the current mode does nothing.
+2. From the payload word on, ``cfg_tready`` stays low until the switch has finished. Words offered
+   meanwhile wait and none is dropped. ``RATE`` bit 1 reads 1 during the switch, and
+   ``RATE_SWITCH`` gives the ``pll_clk`` cycles the last switch took.
+3. ``core_clk`` runs at the new rate within 100 ns of the request. The testbench figure is given
+   under Layout of record.
 4. The PHY moves to the new line rate (option 7 for mode B, option 5 for mode A). Carriers start
    again once the receiver has hyperframe lock at that rate. In mode A the block takes carriers
-   0 to 2 only and skips the link's fourth container.
+   0 to 2 and skips the link's fourth container.
 
-Packets of symbols that had reached a lane before the switch complete on the egress port. Symbols
-whose windows had not reached a lane are lost, with no packet, and the 72 us latency limit does not
-apply to symbols that straddle the switch.
+The ``rate_switch`` run drops ``cpri_rx_lock`` before the rate packet, starts the new stream 72 us
+after the old one ends and sends fresh polynomial sets for its first slot. That is the order we
+have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
+whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
+apply to symbols that straddle the switch. The run passed on the RTL and the synthesized netlist,
+and it timed out on the final netlist in the record run.
 
-Scan
-----
+Clock-domain crossings
+----------------------
 
-======================= ============================================================
-port                    use
-======================= ============================================================
-``test_mode``           static, high for scan, selects ``scan_clk`` at the clock roots
-``scan_clk``            100 MHz shift clock
-``scan_en``             shift enable
-``scan_in[7:0]``        chain inputs
-``scan_out[7:0]``       chain outputs, driven low in functional mode
-======================= ============================================================
+Each port belongs to one clock, as the pin table gives. Towards the top:
 
-The block has 8 chains, each in one clock domain, with lockup latches where a chain changes tree.
-The scan flops are of the SDFH family, whose output inverts, so the polarity of each chain follows
-from the netlist. With ``test_mode`` high, ``scan_clk`` drives every sink and ``pll_clk`` and
-``cpri_clk`` are not used. The divider flop and the mode A enable flop of the clock mux stay off
-the chains, and every other flop is chained. While ``scan_en`` is high the fabric outputs are held
-low (see Port budgets). The routed netlist of run R12 has these chains:
+- ``cpri_clk`` and ``pll_clk`` are asynchronous. The top must time no path between them, and every
+  crossing between the two lies inside the block.
+- The resets are asynchronous. The top need only deliver a clean level of at least the minimum
+  length, since their bound inside the block is set by the block's SDC.
+- ``test_mode`` is static. It is set before a test, held for all of it, and low in operation.
+- The scan ports are timed only in ``scan_shift``. In the functional modes ``test_mode``,
+  ``scan_en`` and ``scan_in`` are held at 0.
 
-========== ============ =======================
-chains     domain       flops a chain
-========== ============ =======================
-0 to 4     ``core_clk`` 2,331
-5          ``core_clk`` 2,328
-6          ``cpri_clk`` 3,505
-7          ``pll_clk``  2,780
-========== ============ =======================
+Inside the block:
 
-The lengths follow the synthesized netlist and will move with it.
+================================ ================= =============================================
+crossing                         scheme            constraint
+================================ ================= =============================================
+CDC FIFO pointers                Gray code, two    at most 678.168 ps, clock latency ignored, no
+                                 flops             hold check
+CDC FIFO reset handshake         two flops         as the pointers
+CDC FIFO storage                 qualified by the  at most 678.168 ps to ``core_clk``, clock
+                                 write pointer     latency ignored, no hold check
+lock, lock loss and overflow     two flops         as the pointers
+rate mode into the receiver      two flops         as the pointers
+``rst_n``, ``cpri_rst_n``        two flops         at most 678.168 ps from the pin, no hold check
+``test_mode``                    static            case analysis in every mode
+================================ ================= =============================================
 
-Not yet available
------------------
+Sign-off's crossings check passes on R24 (Layout of record). The design of the FIFO and its reset
+handshake is given in the plan, under Clocks, modes and resets.
 
-- The LEF and Liberty views, which the flow does not write yet.
-- Signed-off versions of the GDS, SDC, SPEF and netlist. Run R12 wrote them, but no sign-off, DRC,
-  LVS or equivalence check has run on that layout.
-- A clock tree that meets the insertion and skew targets. The clock report of run R12 fails 12 of
-  its 34 rows.
-- The power of the placed design and the IR-drop result. The 133 mW above is an estimate.
-- Any figure that rests on the SRAMs stays an estimate, since their only view is one Liberty file.
+Scan and test
+-------------
+
+The block has full scan with SDFH flops in 8 chains, each within one clock domain (six on
+``core_clk`` and one each on ``cpri_clk`` and ``pll_clk``). A lockup latch sits wherever a chain
+changes tree, and no chain ends on the first stage of a synchronizer. The divider flop and the
+mode A enable flop of the clock mux stay off the chains. The order, length and polarity of each
+chain are read from the netlist, since the SDFH output inverts.
+
+============================================= ================================
+figure                                        R24
+============================================= ================================
+flops on the chains                           20,268
+scan flush on the netlist                     pass, 9,380 bits compared
+worst setup in ``scan_shift`` at SS           +5.41 ns
+============================================= ================================
+
+Source: R24, the project's checks (run record "Own checks", Results on R24) and record run of commit
+``5713921`` (run record "Record sign-off on R24", Worst paths).
+
+The test protocol for shift:
+
+1. With ``pll_clk``, ``cpri_clk`` and ``scan_clk`` stopped low, raise ``test_mode``. It selects
+   ``scan_clk`` at the ``pll_clk`` and ``cpri_clk`` roots, holds every internal reset inactive,
+   and forces the mode B gate of the clock mux open and the mode A gate shut.
+2. Hold ``rst_n`` and ``cpri_rst_n`` high and the functional inputs (``cpri_rx_*``,
+   ``up_tready``, ``cfg_tdata``, ``cfg_tvalid``) still.
+3. Raise ``scan_en`` and shift with ``scan_clk`` at up to 100 MHz. ``scan_in`` and ``scan_out``
+   are timed at 0 to 40% of the period from the reference arrival (Clocks). While ``scan_en`` is
+   high the fabric outputs are held low, and in functional mode ``scan_out`` is driven low.
+4. Begin with a flush. The divider has no reset, so in a four-state simulation the first four bits
+   of each chain are unknown.
+
+The block has no capture mode in its constraints. Capture with ``scan_en`` low, the change of
+``scan_en`` at the lane clock gates between shift and capture, and any change of ``test_mode`` or
+``scan_en`` while a clock runs are not timed. The ``scan_mode`` run shows the block working on
+``scan_clk`` alone with ``scan_en`` low, on the RTL only. The equivalence proof holds ``scan_en``
+at 0 and leaves out ``scan_out``, so the chains are checked by the scan flush alone.
+
+Estimates and open figures
+--------------------------
+
+The SRAMs have only a typical view, which is used at SS and FF with a derate of 10% in place of 5%.
+Every figure that rests on it is an estimate:
+
+- the SRAM delays at every corner, and with them the slack of the SRAM read and write paths,
+- the minimum period and pulse width arcs of the models, which include the SRAM paths,
+- the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
+- the figures of the insertion table marked \*,
+- any model arc whose path passes through an SRAM. No port path of R24 does in sign-off's worst
+  paths, but the model writer does not say so for each arc, and such an arc carries 5% and not 10%,
+- the SRAMs' share of the power, and with it of the IR drop.
+
+Not yet measured:
+
+- the hold and setup slack of each port in the records,
+- the models read at a top, and a top timed flat against the block,
+- the IR drop with the gateway's bump plan, and any dynamic drop,
+- LVS of the views (the netlists and the GDS are checked by their checksums and the abstract check)
+  and DRC beyond the 185 of 925 windows that sign-off draws, with rule M6.W.2 open,
+- the final netlist in the rate switch and reset runs,
+- capture timing in test,
+- a router that refuses pins under an obstruction of their own layer, which the abstract has on M4
+  and M9.
