@@ -24,3 +24,5 @@ R22,as R21 with a 22 ps pll_clk lead and a 24 ps SRAM lead; clock report passes 
 R23,as R22 with the scan ports and scan enable repaired at placement (build/r23),6_final,+5.8,+10.9,0,+20.3 (SS) +5.1 (FF),535 gcell edges over adjusted capacity (all with free tracks),0,,
 R24,as R22 with the scan ports and scan enable repaired after the tree (build/r24),6_final,+26.0,+40.5,0,+20.6 (SS) +6.9 (FF),all over-capacity edges with free tracks,0,,
 R24 record,make signoff on a fresh clone of 5713921 (whole sign-off: SIGNOFF FAIL on drc and gatesim),6_final,+32.8 (sign-off),+39.4 (sign-off),0,+20.5 (SS) +6.9 (FF) (sign-off),,0 router markers; 595 DRC markers of M6.W.2,58265,
+R25,R24 with the grid's M5-to-M8 via stacks cut to eight rows (build/r25),6_final,+16.4,+21.0,0,+19.1 (SS) +8.2 (FF),all over-capacity edges with free tracks,0,58132,
+R26,R25 with every read by carrier or buffer index defined past the last entry (RTL) and core_clk matched between the modes in the ECO (build/r26),6_final,+1.6,+14.6,0,+19.2 (SS) +5.7 (FF),all over-capacity edges with free tracks,0,58146,
