@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-# Findings of the reference run under which an x of the RTL must be free to take any value.
+# Findings of the reference run that tell of an x in the RTL.
 X_FINDINGS = {"x", "undriven", "full_case", "parallel_case"}
 
 INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\S+) \((.*?)\);", re.M | re.S)
@@ -86,6 +86,11 @@ def main():
     if os.path.exists(findings):
         kinds = {line.split()[0] for line in open(findings) if line.strip()}
 
+    # An x of the RTL stays free, so the netlist must agree whatever value it takes. That is the
+    # stronger claim, and an x that reaches a compare point fails the proof rather than passing it.
+    for kind in sorted(kinds & X_FINDINGS):
+        print(f"equiv_job: the reference findings name {kind}, which the proof takes as free")
+
     # CANDIDATE
     with open(args.netlist) as handle:
         text = handle.read()
@@ -107,7 +112,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(os.path.realpath(lib) for lib in args.libs)}",
         "mode: replace",
-        "golden_x: " + ("dont_care" if kinds & X_FINDINGS else "free"),
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(args.clocks)}",
         "hints: ['inputs/stages']",
