@@ -23,7 +23,7 @@ EQUIV_JOB = python3 tools/equiv_job.py --folder $(EQUIV_BUILD) --top $(DESIGN) -
   --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
 EQUIV_RUN = cd $$(realpath $(EQUIV_BUILD)) && eqcheck --config
 
-.PHONY: equiv equiv-reference equiv-netlist equiv-fails
+.PHONY: equiv equiv-reference equiv-netlist equiv-fails equiv-fails-port
 
 # Synthesis again, with the stages kept as hints. Its netlist must match the flow's, or the hints
 # describe another netlist. The RTL ties scan_out low and the layout drives it from the chains, so
@@ -75,4 +75,19 @@ equiv-fails: equiv
 	  1) echo "equiv: the changed netlist was found unequal";; \
 	  2) echo "equiv: the checker gave no answer on the changed netlist, so it does not pass";; \
 	  *) echo "equiv: the changed netlist ended with exit status $$status"; exit 1;; \
+	esac
+
+# A netlist whose output port driver is swapped for its opposite must be refuted with a trace. The
+# port follows a register that the reset clears, so the checker finds the difference within a few
+# cycles of power-up, and only exit status 1 passes.
+EQUIV_INVERTED_PORT ?= up_tvalid
+
+equiv-fails-port: equiv
+	$(EQUIV_JOB) --budget $(EQUIV_FAILS_BUDGET_S) --name $(EQUIV_STAGE)_port --netlist $(EQUIV_NETLIST) \
+	  --invert-port $(EQUIV_INVERTED_PORT)
+	$(EQUIV_RUN) $(EQUIV_STAGE)_port.yaml > $(EQUIV_STAGE)_port.out 2>&1; \
+	status=$$?; tail -n 20 $(EQUIV_STAGE)_port.out; \
+	case $$status in \
+	  1) echo "equiv: the netlist with $(EQUIV_INVERTED_PORT) inverted was refuted";; \
+	  *) echo "equiv: the netlist with $(EQUIV_INVERTED_PORT) inverted ended with exit status $$status, not 1"; exit 1;; \
 	esac

@@ -60,6 +60,34 @@ def mutate(text):
     sys.exit("equiv_job: no AND2 gate lies behind the write data of the buffer SRAMs")
 
 
+# Swap the buffer or inverter that drives an output port for its opposite, of the same drive where
+# the library has one. The port then holds the complement of its register, which a reset shows.
+def invert_port(text, port, cells):
+    for match in INSTANCE.finditer(text):
+        pins = dict(PIN.findall(match.group(3)))
+        if pins.get("Y", "").strip() != port:
+            continue
+        cell = match.group(1)
+        kind = re.match(r"(BUF|INV)x(\w+?)_(ASAP7_\w+)$", cell)
+        if not kind:
+            sys.exit(f"equiv_job: {port} is driven by {cell}, not by a buffer or an inverter")
+        other = "INV" if kind.group(1) == "BUF" else "BUF"
+        changed = f"{other}x{kind.group(2)}_{kind.group(3)}"
+        if changed not in cells:
+            changed = f"{other}x2_{kind.group(3)}"
+        print(f"equiv_job: {match.group(2).strip()} ({cell}) before {port} becomes {changed}")
+        return text[:match.start(1)] + changed + text[match.end(1):]
+    sys.exit(f"equiv_job: no cell drives the output {port} through its Y pin")
+
+
+def library_cells(libs):
+    cells = set()
+    for lib in libs:
+        with open(lib) as handle:
+            cells |= set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", handle.read(), re.M))
+    return cells
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -77,6 +105,7 @@ def main():
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--mutate", action="store_true")
+    parser.add_argument("--invert-port")
     args = parser.parse_args()
 
     folder = os.path.realpath(args.folder)
@@ -97,6 +126,8 @@ def main():
     text = remove_ports(text, args.remove_ports)
     if args.mutate:
         text = mutate(text)
+    if args.invert_port:
+        text = invert_port(text, args.invert_port, library_cells(args.libs))
     candidate = os.path.join("inputs", f"{args.name}.v")
     with open(os.path.join(folder, candidate), "w") as handle:
         handle.write(text)
