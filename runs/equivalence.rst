@@ -1,85 +1,136 @@
 Equivalence of the placed netlist
 =================================
 
-We proved the placed two-lane netlist equal to its RTL with ``make equiv``, and checked that a
-netlist with one changed gate does not pass (``make equiv-fails``). Every run used 4 threads.
+We proved the placed netlist of the three-lane design (``LANES = 3``, 6 carriers, 12 buffers,
+15 SRAMs) equal to its RTL with ``make equiv``, with every x of the RTL left free, and ran two
+netlists with one changed gate that must not pass. The layout is our own copy, synthesized and
+placed from the RTL of commit ``fc34496`` with the equivalence targets of ``f6f4590``, and
+every run used 4 threads::
 
-Setup
+    make place BUILD=$BUILD THREADS=4
+    make equiv BUILD=$BUILD EQUIV_BUILD=$EQUIV_BUILD EQUIV_THREADS=4 THREADS=4
+    make equiv-fails-port BUILD=$BUILD EQUIV_BUILD=$EQUIV_BUILD EQUIV_THREADS=4 THREADS=4
+    make equiv-fails BUILD=$BUILD EQUIV_BUILD=$EQUIV_BUILD EQUIV_THREADS=4 THREADS=4
+
+Floorplan and placement took 67 s, with synthesis (14 s) run before.
+
+The checker's own verdict lines are kept in the tools notes on equivalence, section Log
+excerpts.
+
+Reads past the end of an array
+------------------------------
+
+The reference of the RTL at the freeze (``55c5531``) named 20 reads that can pass the end of an
+array, and 8 x findings: ``Index``, ``Const`` and six signals fed by such reads
+(``kept_delay``, ``theta_old``, ``pick_filling``, ``fcorr_old``, ``timing_old`` and the queue's
+``head_buffer``). At three lanes the carrier state, symbol positions,
+windows, loop halves and loop state have 6 or 24 entries, and the buffer state, meta, read data
+and ready queue have 12, all on indexes of 3, 5 or 4 bits. Simulation gives x past the end and
+the netlist any value, so the earlier proof had to let an x of the RTL match anything.
+
+Each of these reads now goes through a table of 2^n entries. An index past the end reads the
+entry that a tree of 2:1 selects reaches when it skips the index bit with no entry above it, so
+6 and 7 read carriers 4 and 5, and 12 to 15 read buffers 8 to 11. That adds no select. The
+halves of the first waiting carrier in ``prefix_loop.v`` are chosen by the same priority as
+``waiting_first``, because the reference knows that index to stay below 6 and still writes its
+read with an x above it. Reads at an index in range are unchanged, and the bench passed all 15
+items on the new RTL.
+
+======================================== ================ ================
+reference findings                       RTL of 55c5531   RTL of fc34496
+======================================== ================ ================
+reads that can pass the end of an array  20               0
+x findings                               8                1
+warnings in all                          815              795
+======================================== ================ ================
+
+The x finding left is ``Const``. The reference writes the select of a register that a ``case``
+or an ``if`` chain on one signal holds as a multiplexer with an x default, and the hold masks
+that default, so it cannot reach a register. A nine-line module with one ``case`` and an empty
+``default`` gives the same finding. The job generator therefore no longer lets an x match
+anything, whatever the findings say, and an x that could reach a compare point would fail the
+proof.
+
+==================================== ================ ================
+LANES = 3                            RTL of 55c5531   RTL of fc34496
+==================================== ================ ================
+cells after synthesis                88,603           87,923
+area after synthesis                 54,073.5 um2     54,041.8 um2
+synthesis estimate of the clock miss 21 ps            69 ps
+placed worst slack, mode_b           +22.7 ps         +21.8 ps
+placed worst slack, mode_a           +90.2 ps         +56.5 ps
+placed area                          57,576 um2       57,555 um2
+==================================== ================ ================
+
+The synthesis estimate puts the latest path from ``pick_carrier`` into the carrier state sums,
+which placement does not bear out. After placement the worst paths in mode_b are the loop
+multiplier and ``engine_timing`` in both builds. The worst placed slack in mode_b from each
+read index is:
+
+=================================== ============== ==============
+path from                           RTL of 55c5531 RTL of fc34496
+=================================== ============== ==============
+``u_precomp.pick_carrier``          +33.0 ps       +34.2 ps
+``u_precomp.slot_carrier``          +56.8 ps       +62.5 ps
+``u_precomp.wr_carrier``            +39.9 ps       +47.8 ps
+``u_prefix_loop.engine_carrier``    +48.4 ps       +39.6 ps
+``u_prefix_loop.add_index``         +66.1 ps       +55.6 ps
+``u_prefix_loop.update_request``    +73.1 ps       +71.6 ps
+``u_lane_sched.grant_buffer``       +88.1 ps       +120.7 ps
+``u_buffer_bank.lane_buffer``       +150.1 ps      +136.3 ps
+``u_lane_sched.u_queue.head``       +226.8 ps      +208.2 ps
+=================================== ============== ==============
+
+In mode_a the worst endpoints moved from ``slot_distance`` to the ``up_tdata`` outputs (+112 ps
+before), which the change does not touch.
+
+Proof
 -----
 
-The RTL and the lane count changed in the working tree while the shared build was being placed,
-so the placed database there was made from an RTL state that was never committed, and no
-reference could be written for it. We therefore laid out our own copy, with the RTL of commit
-``0a66f56`` at ``LANES = 2`` and the flow scripts of the working tree::
+The placed netlist passed (exit status 0) with x free, registers not paired one to one,
+``scan_en`` held at 0 and glitches on clocks and resets not looked for.
 
-    make place BUILD=build/equiv/layout LANES=2 RTL_FILES="<rtl of 0a66f56>"
-    make equiv BUILD=build/equiv/layout LANES=2 RTL_FILES="<rtl of 0a66f56>"
-
-Synthesis, floorplan and placement took 70 s. The hints came from a synthesis whose netlist
-matched the laid-out one byte for byte.
-
-Result
-------
-
-The checker passed the placed netlist::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
-    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0;
-    the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden may
-    be any value); control_rule: off (glitches on clocks and resets are not looked for); boxes,
-    compared at their pins alone: 18
-
-================================= ===================
+================================= =====================================
 figure                            value
-================================= ===================
-register bits, RTL / netlist      20,882 / 20,840
-compare points in the RTL         1,021 (75 outputs, 934 SRAM pins, 12 other)
-SRAM boxes                        18
-checker wall time                 16.2 s (37.8 s CPU)
-checker peak memory               2.3 GB
+================================= =====================================
+register bits, RTL / netlist      20,317 / 20,275
+compare points                    855 (75 outputs, 765 SRAM pins, 15 other)
+SRAM boxes                        15
+checker wall time                 16.4 s (37.7 s CPU)
+checker peak memory               1.9 GB
 whole target, stages cached       17.8 s
-whole target, from scratch        33 s
-================================= ===================
+================================= =====================================
 
-A later run, after the constraints had changed (commit ``a6e4020``), passed the same netlist in
-20.7 s with hints from a synthesis that no longer matched it.
+The hints came from a synthesis whose netlist matched the laid-out one byte for byte.
 
-X in the RTL
-------------
+Changed netlists
+----------------
 
-The reference findings name two reads that can pass the end of a vector in ``uplane_framer.v``
-(``lane_meta`` at line 64 and ``prb_data`` at line 82). The RTL gives x there and the netlist some
-value. With ``golden_x: free`` the job ended without an answer after 15 min 56 s::
+=========================== ======================================== =========== ===========
+target                      change                                   exit status checker time
+=========================== ======================================== =========== ===========
+``make equiv-fails-port``   port buffer of ``up_tvalid`` (BUFx2)     1           104 s
+                            turned into an inverter (INVx2)
+``make equiv-fails``        AND2 ``_146612_`` behind the buffer      2           800 s
+                            write data turned into an OR2
+=========================== ======================================== =========== ===========
 
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The inverted port was refuted with a trace of 6 frames from power-up that ends with
+``up_tvalid`` different. The whole target, with the unchanged proof before it, took 2 min 6 s.
 
-With ``dont_care``, which the job generator now sets whenever the findings name x, the proof took
-16 s. Bounding those two reads in the RTL would let the job drop ``dont_care``.
-
-Changed netlist
----------------
-
-``make equiv-fails`` turned AND2 ``_130055_`` into an OR2. It is a select term of the write data
-and address muxes of buffer 11 and reaches all 36 data bits and 11 address bits of
-``u_buffer_bank.u_buf[11]``'s front registers. The checker did not pass it. It ran out of its
-900 s budget at 784 s of search, with 64 points that differ once registers are paired by name
-or behaviour, but found no trace from power-up that shows a difference at a port::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share
-    at 784 s; no-proof no relation between the registers was found; name the reset, if there is
-    one
-
-The target counts exit status 1 or 2 as a catch, and only after the unchanged netlist has passed
-in the same call. The whole target took 13 min 37 s (2,637 s CPU, 2.9 GB). Two earlier choices, an
-AND2 before ``u_lane[0].u_fft.in_flight[0]`` and one that holds bit 38 of
-``u_buf[0].front_wdata`` (a bit the RTL ties to zero), were stopped without an answer after 5
-and 13 minutes and replaced by the gate above. Neither run gave exit status 1, and no changed netlist did.
+The AND2 is a select term of the address and write data muxes of buffer 2 and reaches 50 of
+its front register bits. The checker found registers that differ once paired by name or
+behaviour, but no trace from power-up that shows a difference at a port, and its budget ran
+out at 800 s (2,661 s CPU, 2.3 GB). The target counts that as a catch, because the changed
+netlist did not pass, and it took 13 min 42 s in all. Exit status 2 is no refutation, so this
+case only shows that the gate is not proved equal. The inverted port is the case that the
+checker refutes.
 
 Not checked
 -----------
 
-- The shared build's own placed database, for the reason above, and the clock tree, routed and
-  final netlists. ``make equiv`` takes the newest database by itself once the flow writes them.
-- ``LANES = 3``. Nothing in the targets depends on the lane count.
-- Glitches on clocks and resets, and the clock domain crossings (``control_rule: off``).
+- The clock tree, routed and final netlists of this RTL, which were not laid out here.
 - The scan chains, since ``scan_en`` is held at 0 and ``scan_out`` is taken off both sides.
+- Glitches on clocks and resets, and the clock domain crossings.
+- Coverage and the mutants of the bench on the new RTL, and the sign-off's own ``equiv`` and
+  ``rtl`` checks.
