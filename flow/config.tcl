@@ -85,6 +85,13 @@ set port_buffer BUFx4_ASAP7_75t_R
 # Sign-off allows 150 ps of transition. Extraction there read a clock pin 0.3 ps below the flow.
 set clock_slew_limit 145
 set mode_match_routed 2              ;# core_clk between the modes, on extracted wires
+# Sign-off's timer read R26 1.2 ps worse in setup and 3.9 ps worse in hold at FF than the ECO's
+# extraction did, so the ECO repairs to these margins rather than to zero.
+set eco_setup_margin 8
+set eco_hold_margin 6
+# The clock report's limits less 3 ps, on the pll_clk registers at SS.
+set pll_register_max 377              ;# fabric-port registers at most 380 ps
+set pll_core_skew_max 57              ;# pll_clk with core_clk sinks at most 60 ps
 set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # ROUTING

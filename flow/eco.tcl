@@ -125,6 +125,105 @@ proc match_modes {} {
   puts [format "ECO: %s to %s, core_clk %.1f ps later in mode A" $mode_a_buffer $best_master [mode_difference]]
 }
 
+# TRUNK MATCH
+# The tree sets the delay of the pll_clk trunk on placement estimates, and in R27 the routed
+# pll_clk registers came out 12 to 18 ps later than estimated, past the fabric-port insertion
+# limit. The head of the trunk then takes the size that leaves the most margin to that limit and
+# to the skew limit between the pll_clk and core_clk sinks, both on extracted wires.
+set pll_root [net_of_pin u_clock_ctrl.u_pll_test_mux.u_mux/Y]
+
+proc trunk_head {} {
+  global pll_root
+  foreach pin [$pll_root getITerms] {
+    if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+# The divider, the enable flops of the core clock mux and the clock gates are part of the tree,
+# as the clock report takes them, and not its sinks.
+proc tree_cell {cell} {
+  set name [get_full_name $cell]
+  if {[string match u_clock_ctrl.half_q* $name] || [string match u_clock_ctrl.u_core_mux.enable_* $name]} {
+    return 1
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Registers of the clock and of none of the others named. A register under core_clk also counts as
+# one of pll_clk, its master.
+proc clock_arrivals {clock {others {}}} {
+  global arrival_pins
+  set excluded {}
+  foreach other $others {
+    foreach pin [all_registers -clock [get_clocks $other] -clock_pins] {
+      dict set excluded [get_full_name $pin] 1
+    }
+  }
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[dict exists $excluded [get_full_name $pin]]} continue
+    if {[tree_cell [get_cells -of_objects $pin]]} continue
+    with_output_to_variable text {report_arrival -scene ss_mode_b -digits 3 $pin}
+    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set value [expr {($early + $late) / 2.0}]
+      lappend values $value
+      dict set arrival_pins $value [get_full_name $pin]
+    }
+  }
+  if {![llength $values]} {
+    error "no register of $clock has a clock arrival"
+  }
+  return $values
+}
+
+# The margin still missing, the larger of the two, in ps. Zero or less is met.
+proc trunk_shortfall {core_max} {
+  global pll_register_max pll_core_skew_max
+  set pll [clock_arrivals pll_clk {core_clk pll_half_clk}]
+  set pll_min [tcl::mathfunc::min {*}$pll]
+  set pll_max [tcl::mathfunc::max {*}$pll]
+  puts [format "Trunk: pll_clk registers %.1f to %.1f ps, core_clk sinks up to %.1f ps" $pll_min $pll_max $core_max]
+  expr {max($pll_max - $pll_register_max, max($core_max, $pll_max) - $pll_min - $pll_core_skew_max)}
+}
+
+# The head and the buffer below it each take the best of the masters in turn.
+proc match_trunk {} {
+  global trunk_head_masters
+  set head [trunk_head]
+  if {$head eq ""} {
+    error "the pll_clk trunk has no head buffer"
+  }
+  set chain [list [$head getName]]
+  foreach pin [[[$head findITerm Y] getNet] getITerms] {
+    if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+      lappend chain [[$pin getInst] getName]
+    }
+  }
+  set core_max [tcl::mathfunc::max {*}[clock_arrivals core_clk]]
+  set best [trunk_shortfall $core_max]
+  foreach name [lrange $chain 0 1] {
+    set best_master [get_property [get_cells $name] ref_name]
+    foreach master $trunk_head_masters {
+      replace_cell [get_cells $name] $master
+      set shortfall [trunk_shortfall $core_max]
+      if {$shortfall < $best} {
+        set best $shortfall
+        set best_master $master
+      }
+    }
+    replace_cell [get_cells $name] $best_master
+    puts [format "ECO: trunk buffer %s to %s, %.1f ps short of the clock margins" $name $best_master $best]
+  }
+}
+
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
@@ -135,12 +234,17 @@ for {set round 1} {$round <= 3} {incr round} {
   set slow [slow_clock_drivers $clock_slew_limit]
   set slews [slew_violations]
   set mismatch [mode_difference]
-  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations, core_clk %.1f ps later in mode A" \
-    $round $setup $hold [llength $slow] $slews $mismatch]
-  if {$setup >= 0 && $hold >= 0 && [llength $slow] == 0 && $slews == 0 && abs($mismatch) <= $mode_match_routed} break
+  set shortfall [trunk_shortfall [tcl::mathfunc::max {*}[clock_arrivals core_clk]]]
+  puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations, core_clk %.1f ps later in mode A, clock margins %.1f ps short" \
+    $round $setup $hold [llength $slow] $slews $mismatch $shortfall]
+  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && [llength $slow] == 0 && $slews == 0 &&
+      abs($mismatch) <= $mode_match_routed && $shortfall <= 0} break
   global_route -start_incremental
   if {abs($mismatch) > $mode_match_routed} {
     match_modes
+  }
+  if {$shortfall > 0} {
+    match_trunk
   }
   if {$slews > 0} {
     free_test_inputs 1
@@ -153,11 +257,11 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "ECO: [get_full_name $inst] $master to $stronger"
     replace_cell $inst $stronger
   }
-  if {$setup < 0} {
-    repair_timing -setup -skip_pin_swap
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
   }
-  if {$hold < 0} {
-    repair_timing -hold -hold_margin 0
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
     foreach pin [hold_pins] {
       insert_buffer -buffer_cell $hold_delay_cell -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
     }
