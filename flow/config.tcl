@@ -40,9 +40,7 @@ set tap_distance 25
 
 # POWER
 set rail_width 0.018
-# The M5 straps feed the rails and carry them to the M8 mesh through stacks of eight cut rows. At a
-# 10.8 um pitch R25 dropped 3.12% on VSS, at 7.2 um the same design 1.74%.
-set strap_m5 {-width 0.12 -spacing 0.072 -pitch 7.2 -offset 0.3}
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
 # M8 and M9 carry no signals, so half of each is mesh. At a 20 um pitch the mesh alone dropped
 # about 12 mV next to a bump.
 set strap_m8 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0}
