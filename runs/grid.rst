@@ -38,10 +38,18 @@ R28, 8-row stacks, M5 at 7.2 um           1.20%      1.74%      not run
 R29, 8-row stacks, M5 at 5.4 um           1.34%      1.91%      not run
 ========================================= ========== ========== ========================
 
-The 7.2 um pitch was kept. It takes 3.3% of M5 for supply straps (2.2% before) and leaves the via
-shapes as they were, so the deck sees only more of the shapes that R25 passed with. The 5.4 um pitch
-gave no further gain on these placements. DRC and the drop of the layout of record are in its
-sign-off record.
+The 7.2 um pitch was taken first. It leaves the via shapes as they were, so the deck sees only more
+of the shapes that R25 passed with, and the 5.4 um pitch gave no further gain on these placements.
+It did not hold. In R30, the 7.2 um grid with the ECO that sets the pll_clk trunk, the clock tree
+came out 16 ps later than in R27 already at the tree stage (core registers at 409 ps on average
+against 393), and on the routed layout the pll_clk registers sat at 398 to 411 ps against the
+380 ps limit of the fabric-port registers, with the latest core_clk sink at 436 ps. No size of the
+trunk's buffers can then keep both the fabric-port limit and the 60 ps skew between the pll_clk and
+core_clk sinks. The 5.4 um trial (R29) had its fabric-port registers at 385 to 390 ps.
+
+We went back to the 10.8 um pitch with the eight-row stacks, which R26 passed at 2.67% and 2.61%.
+That leaves 0.3% of margin, and R25 shows that a placement can use it up, so the drop stays a risk
+to watch in every new layout. DRC and the drop of the layout of record are in its sign-off record.
 
 Not checked
 -----------

@@ -26,6 +26,7 @@ R24,as R22 with the scan ports and scan enable repaired after the tree (build/r2
 R24 record,make signoff on a fresh clone of 5713921 (whole sign-off: SIGNOFF FAIL on drc and gatesim),6_final,+32.8 (sign-off),+39.4 (sign-off),0,+20.5 (SS) +6.9 (FF) (sign-off),,0 router markers; 595 DRC markers of M6.W.2,58265,
 R25,R24 with the grid's M5-to-M8 via stacks cut to eight rows (build/r25),6_final,+16.4,+21.0,0,+19.1 (SS) +8.2 (FF),all over-capacity edges with free tracks,0,58132,
 R26,R25 with every read by carrier or buffer index defined past the last entry (RTL) and core_clk matched between the modes in the ECO (build/r26),6_final,+1.6,+14.6,0,+19.2 (SS) +5.7 (FF),all over-capacity edges with free tracks,0,58146,
-R27,R26 with the ECO repairing to 8 ps of setup and 6 ps of hold (build/r27),6_final,+8.4,+14.6,0,+6.7 (FF),all over-capacity edges with free tracks,0,,
+R27,R26 with the ECO repairing to 8 ps of setup and 6 ps of hold (build/r27),6_final,+8.4,+14.6,0,+6.7 (FF),all over-capacity edges with free tracks,0,58157,
 R28,R26 with the M5 supply straps on a 7.2 um pitch (trial of the grid),6_final,+0.2,+0.2,0,+7.2 (FF),all over-capacity edges with free tracks,0,58143,
 R29,R26 with the M5 supply straps on a 5.4 um pitch (trial of the grid),6_final,+2.5,+30.7,0,+7.0 (FF),all over-capacity edges with free tracks,0,58121,
+R30,R27 with the M5 supply straps at 7.2 um and the ECO setting the pll_clk trunk (build/r30); fabric-port registers 398 to 411 ps against 380,6_final,+8.1,+9.1,0,+7.2 (FF),all over-capacity edges with free tracks,0,58143,
