@@ -2,7 +2,7 @@
 # Everything is built from the final layout in $(BUILD); none of the flow's stages is run again.
 VIEWS ?= build/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_LAYOUT ?= R30
+VIEW_LAYOUT ?= R31
 VIEW_MODES := mode_b mode_a scan_shift
 VIEW_CORNERS := SS FF
 VIEW_DB := $(BUILD)/6_final.odb
@@ -97,9 +97,9 @@ $(VIEW_WORK)/model_%.sdc: $(VIEWS)/privet_ulc_%.sdc
 
 # CLOCK REPORT
 # The project's clock report on the view SPEF, with the build's paths cut from its title.
-$(VIEWS)/clocks.rpt: $(VIEW_DB) $(VIEWS)/privet_ulc_SS.spef $(SLOW_LIBS) $(FAST_LIBS) $(SDC_FILES) $(FLOW_SETUP) \
+$(VIEWS)/clocks.rpt: $(VIEW_DB) $(VIEWS)/privet_ulc_SS.spef $(VIEWS)/privet_ulc_FF.spef $(SLOW_LIBS) $(FAST_LIBS) $(SDC_FILES) $(FLOW_SETUP) \
     scripts/clock_report scripts/clock_report.tcl
-	$(CHECK_ENV) SPEF=$(VIEWS)/privet_ulc_SS.spef nice -n 5 scripts/clock_report $(VIEW_DB) $(VIEW_WORK)/clock_report \
+	$(CHECK_ENV) SPEF_SS=$(VIEWS)/privet_ulc_SS.spef SPEF_FF=$(VIEWS)/privet_ulc_FF.spef nice -n 5 scripts/clock_report $(VIEW_DB) $(VIEW_WORK)/clock_report \
 	  > $(VIEW_WORK)/clock_report.log 2>&1 || { tail -n 5 $(VIEW_WORK)/clock_report.log; exit 1; }
 	sed -e 's#$(VIEW_DB)#6_final.odb of layout $(VIEW_LAYOUT)#g' -e 's#$(VIEWS)/##g' \
 	  $(VIEW_WORK)/clock_report/clocks.rpt > $@.part
