@@ -94,12 +94,6 @@ set pll_register_max 377              ;# fabric-port registers at most 380 ps
 set pll_core_skew_max 57              ;# pll_clk with core_clk sinks at most 60 ps
 set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
-# EXTRACTION
-# The technology LEF gives the vias no resistance, and the extraction then left every clock and
-# data path a few ps faster than sign-off's, which takes these ohms a cut (R31: the fabric-port
-# registers 4.7 ps later there).
-set via_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
 

@@ -52,10 +52,7 @@ proc set_wire_values {} {
 # The extraction reaches the timer through a SPEF file, read for every scene as sign-off reads it
 # for each corner.
 proc extract_wires {spef} {
-  global platform_dir hold_modes modes with_fast_corner via_resistance
-  foreach {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  global platform_dir hold_modes modes with_fast_corner
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
   foreach mode [expr {$with_fast_corner ? $hold_modes : $modes}] {
