@@ -91,16 +91,21 @@ route: cts
 	  --inputs $(BUILD)/4_cts.odb $(FLOW_SETUP) $(SDC_FILES) flow/route.tcl \
 	  --outputs $(BUILD)/5_route.odb -- $(PNR_RUN) flow/route.tcl
 
+# The ECO and the final stage read their wires from sign-off's extraction (flow/extract.tcl).
+EXTRACT_FILES := flow/extract.tcl scripts/views/extract.tcl
+export EXTRACT_RUN
+export EXTRACT_LEFS = $(VIEW_LEFS)
+
 # The ECO repairs what is left on the routed, extracted layout, and passes it on unchanged when
 # nothing fails.
 eco: route
 	$(STAGE) 5_eco --build $(BUILD) \
-	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl flow/clock_tree.tcl \
+	  --inputs $(BUILD)/5_route.odb $(FLOW_SETUP) $(SDC_FILES) flow/eco.tcl flow/clock_tree.tcl $(EXTRACT_FILES) \
 	  --outputs $(BUILD)/5_eco.odb -- $(PNR_RUN) flow/eco.tcl
 
 final: eco
 	$(STAGE) 6_final --build $(BUILD) \
-	  --inputs $(BUILD)/5_eco.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl \
+	  --inputs $(BUILD)/5_eco.odb $(FLOW_SETUP) $(SDC_FILES) flow/final.tcl $(EXTRACT_FILES) \
 	  --outputs $(BUILD)/6_final.def -- $(PNR_RUN) flow/final.tcl
 	$(STAGE) 6_gds --build $(BUILD) --inputs $(BUILD)/6_final.def scripts/gds_merge.py \
 	  --outputs $(BUILD)/6_final.gds -- python3 scripts/gds_merge.py $(BUILD)/6_final.def $(BUILD)/6_final.gds

@@ -96,6 +96,7 @@ proc slew_violations {} {
 # wires have left every core register a few ps later in mode A than in mode B. The divider's
 # buffer takes the size that brings core_clk closest in both modes on extracted wires.
 source flow/clock_tree.tcl
+source flow/extract.tcl
 set core_clock_pin u_clock_ctrl.u_core_mux.u_or/Y
 set mode_a_buffer u_clock_ctrl.u_half_buf.u_buf
 
@@ -227,7 +228,7 @@ proc match_trunk {} {
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
 # and extracts once more. A round runs only while some check still fails.
-extract_wires $build/5_eco.spef
+signoff_wires $build/5_eco.spef
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst max]
   set hold [worst min]
@@ -271,7 +272,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $reports/5_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 0
-  extract_wires $build/5_eco.spef
+  signoff_wires $build/5_eco.spef
 }
 
 # RESULTS

@@ -1,6 +1,7 @@
 set with_fast_corner 1
 set clock_tree_built 1
 source flow/setup.tcl
+source flow/extract.tcl
 load_stage $build/5_eco.odb
 foreach mode $hold_modes {
   set_mode $mode
@@ -13,7 +14,7 @@ global_connect
 check_placement -verbose
 
 # EXTRACTED TIMING
-extract_wires $build/6_final.spef
+signoff_wires $build/6_final.spef
 report_stage 6_final
 
 # RESULTS
