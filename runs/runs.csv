@@ -30,3 +30,7 @@ R27,R26 with the ECO repairing to 8 ps of setup and 6 ps of hold (build/r27),6_f
 R28,R26 with the M5 supply straps on a 7.2 um pitch (trial of the grid),6_final,+0.2,+0.2,0,+7.2 (FF),all over-capacity edges with free tracks,0,58143,
 R29,R26 with the M5 supply straps on a 5.4 um pitch (trial of the grid),6_final,+2.5,+30.7,0,+7.0 (FF),all over-capacity edges with free tracks,0,58121,
 R30,R27 with the M5 supply straps at 7.2 um and the ECO setting the pll_clk trunk (build/r30); fabric-port registers 398 to 411 ps against 380,6_final,+8.1,+9.1,0,+7.2 (FF),all over-capacity edges with free tracks,0,58143,
+R31,R27 with the ECO setting the pll_clk trunk (build/r31); on sign-off's extraction the fabric-port registers reach 382.5 ps against 380,6_final,+8.4,+14.0,0,+6.7 (FF),all over-capacity edges with free tracks,0,58166,
+R32,R31 with via resistances in the router's extraction (build/r32); its SPEF equal to R31's byte for byte,6_final,+8.4,+14.0,0,+6.7 (FF),all over-capacity edges with free tracks,0,58166,
+R33,R31 with the ECO and the final stage on sign-off's extraction (build/r31 from routing on); clock report passes every row with skew 59.0 ps against 60,6_final,+8.5,+16.8,0,+7.9 (FF),all over-capacity edges with free tracks,0,58181,
+R34,R31 with each lane clock gate moved to the middle of its registers before the tree (trial); latest core_clk sink 424.7 ps against 420.6 on the router's extraction,6_final,+7.9,+17.8,0,+6.2 (FF),all over-capacity edges with free tracks,0,58257,

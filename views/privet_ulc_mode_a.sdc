@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/mode_a.sdc and the files it
-# sources, for layout R24. It reads no file and names none.
+# sources, for layout R33. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -66,12 +66,12 @@ set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
 
 # FABRIC PORTS
 # The pll_clk budgets count from the pll_clk arrival at the register nearest the mean of its
-# tree, taken from layout R24 (6_final.def, sha256 259a1d717ef27d527b810d861180735fffb410d1e55673b63a878e44f4f0e776) with the
+# tree, taken from layout R33 (6_final.def, sha256 0a5e8ea70757ad7d7b66ee651cff425a202fdd07bbcd10ec90ba88e64deb5bbe) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_cfg_regs.g_set[5].present.coef[33]$_DFFE_PP_/CLK  337.265  393.079
-#   FF  u_cfg_regs.g_set[5].present.coef[162]$_DFFE_PP_/CLK  200.848  232.044
+#   SS  u_cfg_regs.g_set[0].present.delay[3]$_DFFE_PP_/CLK  344.124  399.910
+#   FF  u_cfg_port.skid_word[0]$_DFFE_PP_/CLK  219.568  253.362
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {337.265 393.079} FF {200.848 232.044}} $timing_corner]
+set outside_arrival [dict get {SS {344.124 399.910} FF {219.568 253.362}} $timing_corner]
 
 set fabric_inputs [get_ports {up_tready cfg_tdata[*] cfg_tvalid}]
 set_input_delay -clock pll_clk -min [expr {0 + [lindex $outside_arrival 0]}] $fabric_inputs

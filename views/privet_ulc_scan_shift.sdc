@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R24. It reads no file and names none.
+# sources, for layout R33. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -42,12 +42,12 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R24 (6_final.def, sha256 259a1d717ef27d527b810d861180735fffb410d1e55673b63a878e44f4f0e776) with the
+# tree, taken from layout R33 (6_final.def, sha256 0a5e8ea70757ad7d7b66ee651cff425a202fdd07bbcd10ec90ba88e64deb5bbe) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_prefix_loop.half_a[4][10]$_DFFE_PP_/CLK  390.269  459.514
-#   FF  u_buffer_bank.meta[7][5]$_DFFE_PP_/CLK  230.829  269.020
+#   SS  u_cdc_fifo.rd_data[43]$_DFFE_PP_/CLK  434.750  512.767
+#   FF  u_lane[2].u_fft.mem_wdata[27]$_DFFE_PP_/CLK  259.186  304.566
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {390.269 459.514} FF {230.829 269.020}} $timing_corner]
+set outside_arrival [dict get {SS {434.750 512.767} FF {259.186 304.566}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
