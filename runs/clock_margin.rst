@@ -1,0 +1,68 @@
+Clock tree margin
+=================
+
+The record run on R24 left the clock report's tightest row at 59.6 ps against its 60 ps limit (skew
+between the ``pll_clk`` and ``core_clk`` sinks, mode_a, sign-off's extraction). The target is every
+row at least 3 ps inside its limit. Two limits pull against each other here: the fabric-port
+registers, which are ``pll_clk`` sinks, may arrive at 380 ps at most, and the latest ``core_clk``
+sink may come at most 60 ps after the earliest ``pll_clk`` sink. The ``pll_clk`` registers spread
+over 8 to 9 ps among themselves, so the window left for them is the 60 ps of skew less the
+distance from 380 ps to the latest core sink.
+
+What set the row
+----------------
+
+On R24 the earliest sinks were the twiddle-write registers of ``cfg_regs`` on one ``pll_clk`` leaf,
+and the latest were lane 1's gated registers (``u_lane[1].u_fft.tw_wdata``), whose clock runs west
+to the lane's gate and back. Every ``core_clk`` sink arrived 5 ps later in mode_a than in mode_b,
+because the routed mode A input of the core clock mux trailed the mode B input by 6.5 ps, while the
+tree stage had matched the two on placement estimates (runs/checks.rst).
+
+Attempts
+--------
+
+1. Mode match on extracted wires (R26). The ECO gives the divider's buffer the size that brings
+   ``core_clk`` within 2 ps in both modes. It took BUFx10 and left 0.4 ps between the modes, so
+   mode_a no longer reads worse than mode_b.
+2. Trunk sizing in the ECO (R27, R31). The first two buffers of the ``pll_clk`` trunk take the
+   sizes that leave the most margin to both limits. On the router's own extraction R31 met both
+   with 0.7 ps to spare. On sign-off's extraction the same layout put the fabric-port registers at
+   382.5 ps, past the limit, because the router's extractor gives the vias no resistance (adding
+   it changed nothing, R32) and reads every path a few ps fast.
+3. The ECO on sign-off's extraction (R33). The ECO and the final stage now read wires extracted
+   as sign-off extracts them. The trunk search ended 2 ps short of its targets after three rounds,
+   and every row passes its limit.
+
+A trial that moved each lane's clock gate to the middle of its registers before the tree (R34)
+made the latest ``core_clk`` sink later (424.7 against 420.6 ps on the router's extraction), and
+was not kept. Denser M5 supply straps (R30) made the whole tree 16 ps later and are not kept
+either (runs/grid.rst).
+
+Results
+-------
+
+Clock report rows at SS on sign-off's extraction, in ps.
+
+=================================== ============ ============ =========== =====
+row                                 R24          R31          R33         limit
+=================================== ============ ============ =========== =====
+fabric-port registers, max          371.7        382.5        377.5       380
+pll_clk with core_clk sinks, mode_b 54.6         56.1         59.0        60
+pll_clk with core_clk sinks, mode_a 59.6         56.5         58.6        60
+scan_clk sinks, scan_shift          54.7         56.2         59.0        60
+core registers, max (mode_a)        419.4        429.9        427.1       450
+=================================== ============ ============ =========== =====
+
+R24's figures are from the clock report on its record run's extraction, R31's and R33's from the
+clock report on the view SPEF of ``make views``, which is extracted as sign-off extracts. The rows
+pass, but three of them are 1 to 2.5 ps inside their limits rather than 3, so the margin stays open
+in ``signoff/pending``.
+
+What limits it
+--------------
+
+On R33 lane 1's gated registers (``u_lane[1].u_fft.read_data``) arrive at 427.5 ps, so the earliest
+``pll_clk`` sink may come no earlier than 370.5 ps for 3 ps of margin, and the fabric-port
+registers, 7.9 ps apart, would then reach 378.4 ps against the 377 ps that 3 ps of margin allows.
+The next step is a shorter ``core_clk`` tree to the lanes, which means reworking the gated
+branches at the tree stage. It was not run.
