@@ -994,6 +994,8 @@ module privet_ulc_tb;
 
   // MAIN SEQUENCE
   realtime drain_end = 0.0;
+  bit core_started = 0;
+  bit cpri_started = 0;
 
   initial begin
     rst_n = 1'b0;
@@ -1028,27 +1030,35 @@ module privet_ulc_tb;
     join_none
 
     // start-up resets
+    // The two releases run as separate processes joined by flags: the coverage build of the
+    // simulator fails to compile a fork that waits for both here.
     fork
       begin
         repeat (START_RESET_CYCLES) @(posedge pll_clk);
         #(period_ns / 4.0) rst_n = 1'b1;
+        core_started = 1'b1;
       end
+    join_none
+    fork
       begin
         repeat (START_CPRI_RESET_CYCLES) @(posedge cpri_clk);
         #(HALF_B_NS / 2.0) cpri_rst_n = 1'b1;
         repeat (STREAM_SETTLE_CYCLES) @(posedge cpri_clk);
         if (!scan_run) stream_on = 1'b1;
+        cpri_started = 1'b1;
       end
-    join
+    join_none
+    wait (core_started && cpri_started);
     if (scan_run) enter_test_mode();
 
     fork
       run_events();
     join_none
-    if (sweep_run)
+    if (sweep_run) begin
       fork
         run_sweep();
       join_none
+    end
 
     // stream, configuration and drain
     wait (cpri_index >= cpri_lines);
