@@ -8,7 +8,7 @@ review. C1 to C5 come from a second reading of the revised plan.
 
 The runs are those of the verification note (Privet-ULC verification). The status gives the
 result of the covering run on the RTL of the RTL freeze (testbench and four-state check), or says
-what is still open. Rows that rest on the clock report give the routed layout of run R24.
+what is still open. Rows that rest on the clock report give the routed layout of run R33 on sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +29,10 @@ what is still open. Rows that rest on the clock report give the routed layout of
        mode B gate open and the mode A gate shut.
      - Routed skew in ``scan_shift`` from the clock report, and the pulse width and clock gating
        checks of sign-off in ``scan_shift``.
-     - passes: routed skew in ``scan_shift`` is 50.5 ps at SS and 42.9 ps at FF (clock report,
-       R24), and sign-off's pulse width items pass in ``scan_shift`` (+4.89 ns at SS). Sign-off
-       has no item of its own for clock gating checks.
+     - passes: routed skew in ``scan_shift`` is 59.0 ps at SS and 33.8 ps at FF (clock report,
+       R33), and sign-off's pulse width items pass in ``scan_shift``. Sign-off has no item of its
+       own for clock gating checks, and the project's gating check passes at every gate in every
+       mode and corner (runs/clock_gating.rst).
    * - DR-2
      - SRAM clock pins at the far end of the rows (y = 164.7 of 166.6 um) sat about 405 um of tree
        from the root, so with a root of 255 to 320 ps and 0.34 ps/um they arrived at 420 to 480 ps
@@ -42,9 +43,11 @@ what is still open. Rows that rest on the clock report give the routed layout of
        510 ps with up to 170 um in the channel, and clock cells are LVT.
      - Routed insertion and skew of each mode from the clock report, and placed setup slack of the
        buffer read paths at SS.
-     - passes: insertion at SS is 363 to 373 ps at the fabric-port registers and at most 412 ps
-       (mode_b) and 416 ps (mode_a) at the core registers, with 42 ps of core_clk skew, the SRAM
-       clock pins included (clock report, R24). Setup holds at SS on the routed layout (+26.0 ps).
+     - passes: insertion at SS is 369.6 to 377.5 ps at the fabric-port registers and at most
+       427.5 ps (mode_b) and 427.1 ps (mode_a) at the core registers, with 43.2 ps of core_clk
+       skew, the SRAM clock pins included (clock report, R33). Setup holds at SS in sign-off
+       (+9.5 ps). The 3 ps margin asked for each row is not reached on three rows
+       (runs/clock_margin.rst).
    * - DR-3
      - With the window start equal to the whole prefix, the last pair completed on the symbol's last
        sample. The next symbol's first prefix sample, 6 core cycles later, needed an address that
