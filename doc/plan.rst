@@ -647,8 +647,9 @@ In scan shift every sink belongs to ``scan_clk``, and the same 60 ps holds. ``sc
 ``pll_clk`` and ``core_clk`` sinks through the shared ``pll_clk`` root, and the ``cpri_clk`` sinks
 through the delayed input of their own test mux. Clock wires route on M5 to M7 with double width and
 spacing. The routed insertion and skew of each mode come from the clock report of the routed layout.
-The routed tree of run R20 meets these targets in every mode, with the fabric-port registers 3 ps
-under their limit (run record "Third clock tree").
+The routed tree of run R33 meets these targets in every mode on sign-off's extraction, with the
+fabric-port registers 2.5 ps and the skew between the ``pll_clk`` and ``core_clk`` sinks 1 ps under
+their limits (run record "Clock tree margin").
 
 Power grid
 ----------
@@ -739,8 +740,9 @@ interface note. The flow adds its own checks:
 
 The block is done when sign-off passes in all three modes on one layout, the routed insertion delay
 and skew meet the clock tree plan in each mode, and the rate switch run passes. The rate switch run
-passes (8.1 ns from the request against 100 ns). The clock report of the routed three-lane layout of run R20 passes
-all 30 of its rows, and no recorded run has made the whole sign-off on a three-lane layout.
+passes (8.1 ns from the request against 100 ns). The clock report of the routed three-lane layout of run R33 passes
+all 30 of its rows. The whole sign-off of R33 failed only on the coverage build of the testbench,
+which has since been fixed (run record "Sign-off of R33").
 
 Risks
 -----
