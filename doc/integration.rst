@@ -10,10 +10,10 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The block is not signed off yet. The record sign-off of the layout of record failed on one DRC rule
-at the via stacks of the supply grid and on the gate-level runs of the final netlist, which timed
-out (run record "Record sign-off on R24"). The views and figures in these notes are those of that
-layout.
+The block is not signed off yet. The record sign-off of the layout of record passed 28 checks and
+failed one: the coverage build of the testbench did not compile. Commit ``6ce633e`` fixed the
+testbench and coverage passed again on its own, but no whole run has been made since (run record
+"Sign-off of R33"). The views and figures in these notes are those of that layout.
 
 Layout of record
 ----------------
@@ -21,26 +21,26 @@ Layout of record
 ================================ ==================================================================
 item                             value
 ================================ ==================================================================
-layout                           run R24, final DEF sha256 ``259a1d71...`` (first line of the
+layout                           run R33, final DEF sha256 ``0a5e8ea7...`` (first line of the
                                  manifest)
-record run                       sign-off of commit ``5713921``, SIGNOFF FAIL on drc (rule M6.W.2,
-                                 595 markers) and gatesim, 26 checks passed
-views                            ``make views`` on the final layout of R24
-die                              245.538 by 367.2 um
-power on the workload at TT      146.9 mW
+record run                       sign-off of a fresh clone of commit ``05201c3``, SIGNOFF FAIL on
+                                 coverage (the coverage build did not compile, fixed in commit
+                                 ``6ce633e``), 28 checks passed
+views                            ``make views`` on the final layout of R33, rebuilt byte for byte
+                                 by the record run (12 of 12 items)
+die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2
+power on the workload at TT      147.1 mW
 crossings check                  11 of 11 items pass
-rate switch in the testbench     7 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
+rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24"), and the views
-of R24 (run record "Hand-off views of R24").
+Source: R33, record run of commit ``05201c3`` (run record "Sign-off of R33", Checks), and the
+committed views of R33 (``views/manifest.sha256``).
 
-A later run will replace R24 as the layout of record. Every figure that follows from the layout
-stands once, in a table of these notes, and the line under the table names its run. The text refers
-to the tables and repeats none of their figures. Note that the flow has changed since R24 (the cut
-rows of the grid's via stacks and the buffer of the mode A clock branch), and so has the RTL where
-a carrier or buffer index reads past the last entry. The next layout will therefore move most of
-these figures, and its views must not be mixed with those of R24.
+R33 replaced R24 as the layout of record. Every figure that follows from the layout stands once, in
+a table of these notes, and the line under the table names its run. The text refers to the tables
+and repeats none of their figures. The flow and the RTL have changed since R24, so the views of R33
+must not be mixed with those of R24 or of any other run.
 
 Hand-off views
 --------------
@@ -77,7 +77,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  The record run of R24 failed, so a top built on these views cannot pass that check yet.
+  The record run of R33 failed, so a top built on these views cannot pass that check yet.
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written
@@ -104,32 +104,34 @@ hold their pins near mid-height.
 ================ ===== ===== ============ ===== ================================
 pin              dir   width clock        edge  y on M4 (um)
 ================ ===== ===== ============ ===== ================================
-``pll_clk``      in    1                  east  195.26
-``rst_n``        in    1     async        east  181.54
-``cpri_clk``     in    1                  west  196.22
-``cpri_rst_n``   in    1     async        west  197.09
-``scan_clk``     in    1                  east  195.17
-``test_mode``    in    1     static       east  178.18
+``pll_clk``      in    1                  east  184.51
+``rst_n``        in    1     async        east  181.44
+``cpri_clk``     in    1                  west  184.42
+``cpri_rst_n``   in    1     async        west  183.46
+``scan_clk``     in    1                  east  184.80
+``test_mode``    in    1     static       east  177.89
 ``scan_en``      in    1     scan_clk     east  178.27
-``scan_in``      in    8     scan_clk     east  167.71 to 178.10
-``scan_out``     out   8     scan_clk     east  176.45 to 177.62
-``cpri_rx_data`` in    32    cpri_clk     west  196.42 to 199.51
-``cpri_rx_k``    in    4     cpri_clk     west  195.94 to 196.34
-``cpri_rx_lock`` in    1     cpri_clk     west  195.84
-``up_tdata``     out   64    pll_clk      east  193.25 to 199.51
-``up_tkeep``     out   8     pll_clk      east  192.48 to 193.18
-``up_tlast``     out   1     pll_clk      east  192.38
-``up_tvalid``    out   1     pll_clk      east  192.19
-``up_tready``    in    1     pll_clk      east  192.29
-``cfg_tdata``    in    32    pll_clk      east  178.37 to 181.37
-``cfg_tvalid``   in    1     pll_clk      east  181.44
-``cfg_tready``   out   1     pll_clk      east  186.43
+``scan_in``      in    8     scan_clk     east  167.71 to 177.60
+``scan_out``     out   8     scan_clk     east  177.22 to 178.18
+``cpri_rx_data`` in    32    cpri_clk     west  196.51 to 199.49
+``cpri_rx_k``    in    4     cpri_clk     west  196.13 to 196.42
+``cpri_rx_lock`` in    1     cpri_clk     west  196.03
+``up_tdata``     out   64    pll_clk      east  178.37 to 199.49
+``up_tkeep``     out   8     pll_clk      east  196.70 to 197.66
+``up_tlast``     out   1     pll_clk      east  196.51
+``up_tvalid``    out   1     pll_clk      east  194.78
+``up_tready``    in    1     pll_clk      east  194.50
+``cfg_tdata``    in    32    pll_clk      east  184.22 to 191.23
+``cfg_tvalid``   in    1     pll_clk      east  183.74
+``cfg_tready``   out   1     pll_clk      east  183.17
 ``VDD``          inout 1                        M9, 37 straps 1.6 um wide, full height
 ``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
 ================ ===== ===== ============ ===== ================================
 
-Source: the abstract of R24 (``privet_ulc.lef``), checked against the DEF and the GDS with 169
-signal pins, 2 supply pins and 244 shapes (run record "Hand-off views of R24").
+Source: the abstract of R33 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
+pins, 2 supply pins and 244 shapes. The abstract check against the DEF and the GDS is not yet
+recorded for R33 (R24 passed it, run record "Hand-off views of R24", The abstract against the
+layout).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -164,14 +166,15 @@ block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree
 ============== ============ ================== ===================== =====================
 port group     clock        reference          SS early, late (mid)  FF early, late (mid)
 ============== ============ ================== ===================== =====================
-fabric ports   ``pll_clk``  nearest the mean   337.3, 393.1 (365.2)  200.8, 232.0 (216.4)
+fabric ports   ``pll_clk``  nearest the mean   344.1, 399.9 (372.0)  219.6, 253.4 (236.5)
 CPRI ports     ``cpri_clk`` the block's pin    0                     0
-scan ports     ``scan_clk`` nearest the mean   390.3, 459.5 (424.9)  230.8, 269.0 (249.9)
+scan ports     ``scan_clk`` nearest the mean   434.8, 512.8 (473.8)  259.2, 304.6 (281.9)
 ============== ============ ================== ===================== =====================
 
 Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
-``-min`` budget the early one. Source: the standalone SDC of R24 on sign-off's extraction (run
-record "Hand-off views of R24"). The plan's limit of 380 ps at the fabric-port registers still
+``-min`` budget the early one. Source: the standalone SDC of R33 on sign-off's extraction
+(``privet_ulc_mode_b.sdc``, ``privet_ulc_mode_a.sdc`` and ``privet_ulc_scan_shift.sdc``, Fabric
+ports and scan ports). The plan's limit of 380 ps at the fabric-port registers still
 holds, and the block meets it (table below), but the figure the top balances to is the reference
 above.
 
@@ -181,29 +184,31 @@ Insertion in the block
 ==================================== ============ ================ ======= ================ =======
 sinks                                mode         SS min to max    SS skew FF min to max    FF skew
 ==================================== ============ ================ ======= ================ =======
-fabric-port registers                both         362.1 to 371.7   9.6     211.3 to 217.1   5.8
-``cpri_clk`` registers               both         347.0 to 355.8   8.8     229.3 to 238.2   9.0
-core registers                       ``mode_b``   372.6 to 414.4   41.8    219.5 to 256.8   37.3
-core registers                       ``mode_a``   377.6 to 419.4   41.8    223.8 to 261.1   37.3
-``core_clk`` sinks                   ``mode_b``   371.1 to 414.4 * 43.3 *  219.5 to 256.8   37.3
-``core_clk`` sinks                   ``mode_a``   376.1 to 419.4 * 43.3 *  223.8 to 261.1   37.3
-``pll_clk`` sinks                    both         359.8 to 372.5   12.7    210.3 to 220.3   9.9
-``pll_clk`` and ``core_clk`` sinks   ``mode_b``   359.8 to 414.4   54.6    210.3 to 256.8   46.5
-``pll_clk`` and ``core_clk`` sinks   ``mode_a``   359.8 to 419.4   59.6    210.3 to 261.1   50.8
-``scan_clk`` sinks                   scan_shift   398.1 to 452.7   54.7    227.4 to 273.9   46.5
+fabric-port registers                both         369.6 to 377.5   7.9     232.8 to 239.2   6.5
+``cpri_clk`` registers               both         302.6 to 308.6   6.0     198.2 to 204.6   6.4
+core registers                       ``mode_b``   403.9 to 427.5   23.6    246.7 to 265.4   18.8
+core registers                       ``mode_a``   403.5 to 427.1   23.6    247.4 to 266.2   18.8
+``core_clk`` sinks                   ``mode_b``   384.3 to 427.5 * 43.2 *  234.2 to 265.4 * 31.2 *
+``core_clk`` sinks                   ``mode_a``   383.9 to 427.1 * 43.2 *  235.0 to 266.2 * 31.2 *
+``pll_clk`` sinks                    both         368.5 to 377.9   9.4     231.6 to 241.4   9.8
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   368.5 to 427.5   59.0    231.6 to 265.4   33.8
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   368.5 to 427.1   58.6    231.6 to 266.2   34.6
+``scan_clk`` sinks                   scan_shift   434.7 to 493.7   59.0    260.8 to 294.6   33.8
 ==================================== ============ ================ ======= ================ =======
 
 Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
 registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
 below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
 earliest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock pins and the core
-registers do not. Source: R24, clock report on sign-off's extraction of the record run of commit
-``5713921`` (``clocks.rpt``, and run record "Own checks", Clock report with each corner's
-extraction).
+registers do not. Source: R33, clock report on sign-off's extraction (``clocks.rpt`` of the views
+of R33), which the record run of commit ``05201c3`` also passed on sign-off's SS and FF parasitics
+(run record "Sign-off of R33", Project checks).
 
 The core has no pin and the top does not balance to it. Its rows show the window that the block
-keeps between ``pll_clk`` and ``core_clk``. The tightest row is that window in ``mode_a`` at SS,
-because every ``core_clk`` sink arrives later in ``mode_a`` than in ``mode_b``.
+keeps between ``pll_clk`` and ``core_clk``. The tightest rows are that window in ``mode_b`` at SS
+and the ``scan_clk`` sinks at SS, and next the fabric-port registers at SS against their 380 ps.
+The 3 ps of clock tree margin asked for is not met on these rows (run record "Clock tree margin",
+Results).
 
 Port timing and hold margin
 ---------------------------
@@ -232,26 +237,41 @@ port timing. The CPRI budget counts from the pin, so it contains the block's ``c
 and the CPRI input paths are padded for hold by about that insertion. The fabric outputs are held
 low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 
-==================================================== ================ ================
-hold figure                                          SS (ps)          FF (ps)
-==================================================== ================ ================
-worst hold slack of the block, every path and mode   +20.5            +6.9
-model minus flat, ``mode_b`` and ``mode_a``          -10.88 to +3.28  -4.41 to +0.69
-model minus flat, ``scan_shift``                     -0.45 to +3.66   -0.62 to +3.13
-hold slack of each port                              not recorded     not recorded
-==================================================== ================ ================
+==================================================== ================== ==================
+slack figure                                         SS (ps)            FF (ps)
+==================================================== ================== ==================
+worst setup slack of the block, ``mode_b``           +9.5               +172.2
+worst setup slack of the block, ``mode_a``           +14.0              +172.2
+worst hold slack of the block, every path and mode   +19.3              +7.9
+model minus flat, ``mode_b`` and ``mode_a``          FAIL: five         not yet measured
+                                                     ``cfg_tdata``      for R33
+                                                     slacks -13 to -24,
+                                                     tolerance -12
+model minus flat, ``scan_shift``                     FAIL: seven        not yet measured
+                                                     ``scan_in`` hold   for R33
+                                                     slacks +4.9 to
+                                                     +6.1, tolerance +4
+hold slack of each port                              not yet measured   not yet measured
+                                                     for R33            for R33
+==================================================== ================== ==================
 
-Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24", Worst paths),
-and the model check on the views of R24 (run record "Hand-off views of R24", Timing models against
-flat timing). A negative difference means that the model reads the port worse than flat timing.
+Source: R33, record run of commit ``05201c3`` (run record "Sign-off of R33", Worst paths), and the
+timing model check of the project's checks in the same call (run record "Sign-off of R33", Project
+checks), which failed at SS in every mode. The record gives only the ports past the tolerance, and
+no figures at FF. A negative difference means that the model reads the port worse than flat timing.
+The model check's full ranges in the run record "Hand-off views of R24" are those of R24's views
+and do not hold for R33.
 
 The worst hold path of the block is an internal scan path, and sign-off times the port paths with
-the others, so no port reads less than the first row. The slack of each port is not yet in the
+the others, so no port reads less than the hold row. The slack of each port is not yet in the
 records. Flat timing at the top may read a few ps worse than the block alone. 4 to 6 ps has been
 seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the
 top to keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is
 timed with the models must keep 10 ps, because the view check lets a model read a port up to 4 ps
-better than flat timing.
+better than flat timing. The models of R33 fail that check: at ``scan_in`` they read hold better
+than flat timing by more than the 4 ps, so the 10 ps does not cover those ports, and at
+``cfg_tdata`` they read worse by more than the check allows. The models are not yet fit for hold
+at those ports, and the cause is not yet diagnosed.
 
 Supply and IR drop
 ------------------
@@ -277,7 +297,8 @@ VSS    (50, 50)          28      504
 ====== ================= ======= =============
 
 Source: the feed points of the sign-off configuration, as read by the record run of commit
-``5713921`` on R24.
+``05201c3`` on R33. They have not changed since R24, and each lies on an M9 strap of R33's
+abstract.
 
 This is our assumption and not a given, because the gateway's bump plan has not been given to us.
 If the gateway's bumps, pads or feed points differ, the block's IR-drop analysis must be run again
@@ -291,15 +312,15 @@ The static drop is held to 3% per rail at the workload's power, which is 21 mV a
 our feed points must stay within what the block leaves of the 3%.
 
 ====== ============== ============== ==================
-rail   limit          block (R24)    left to the top
+rail   limit          block (R33)    left to the top
 ====== ============== ============== ==================
-VDD    3% (21 mV)     1.70% (11.9)   1.30% (9.1 mV)
-VSS    3% (21 mV)     2.39% (16.7)   0.61% (4.3 mV)
+VDD    3% (21 mV)     2.67% (18.7)   0.33% (2.3 mV)
+VSS    3% (21 mV)     2.61% (18.3)   0.39% (2.7 mV)
 ====== ============== ============== ==================
 
-Source: R24, record run of commit ``5713921`` (run record "Record sign-off on R24", Checks), at the
-power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power
-comes from their typical views.
+Source: R33, record run of commit ``05201c3`` (run record "Sign-off of R33", Checks), at the
+power given under Layout of record. Both rails drop most at the same point of the die. The
+millivolts are at 0.7 V. The SRAMs' share of the power comes from their typical views.
 
 Resets
 ------
@@ -347,8 +368,9 @@ rate packet in the first ``pll_clk`` cycle after ``rst_n`` rises, which is the c
 the next K28.5, and with it the symbol in progress.
 
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
-transfer, in both modes (Privet-ULC verification, Reset sweep). The reset runs have not been
-simulated on the final netlist.
+transfer, in both modes (Privet-ULC verification, Reset sweep). The record run of R33 passed
+every gate-level run, the reset runs among them, on the synthesized and the final netlist (run
+record "Sign-off of R33", Checks).
 
 Rate switch
 -----------
@@ -371,8 +393,8 @@ The ``rate_switch`` run drops ``cpri_rx_lock`` before the rate packet, starts th
 after the old one ends and sends fresh polynomial sets for its first slot. That is the order we
 have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
 whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
-apply to symbols that straddle the switch. The run passed on the RTL and the synthesized netlist,
-and it timed out on the final netlist in the record run.
+apply to symbols that straddle the switch. The run passed on the RTL, and on the synthesized and
+the final netlist in the record run of R33.
 
 Clock-domain crossings
 ----------------------
@@ -403,7 +425,7 @@ rate mode into the receiver      two flops         as the pointers
 ``test_mode``                    static            case analysis in every mode
 ================================ ================= =============================================
 
-Sign-off's crossings check passes on R24 (Layout of record). The design of the FIFO and its reset
+Sign-off's crossings check passes on R33 (Layout of record). The design of the FIFO and its reset
 handshake is given in the plan, under Clocks, modes and resets.
 
 Scan and test
@@ -416,15 +438,18 @@ mode A enable flop of the clock mux stay off the chains. The order, length and p
 chain are read from the netlist, since the SDFH output inverts.
 
 ============================================= ================================
-figure                                        R24
+figure                                        R33
 ============================================= ================================
-flops on the chains                           20,268
-scan flush on the netlist                     pass, 9,380 bits compared
-worst setup in ``scan_shift`` at SS           +5.41 ns
+flops on the chains                           not yet measured for R33 (R24:
+                                              20,268)
+scan flush on the netlist                     pass, 8 chains, 9,380 bits
+                                              compared
+worst setup in ``scan_shift`` at SS           +5.506 ns
 ============================================= ================================
 
-Source: R24, the project's checks (run record "Own checks", Results on R24) and record run of commit
-``5713921`` (run record "Record sign-off on R24", Worst paths).
+Source: R33, record run of commit ``05201c3`` and the project's checks in the same call (run record
+"Sign-off of R33", Worst paths and Project checks). That record does not give the flop count, so
+the R24 count is from the run record "Own checks", Results on R24.
 
 The test protocol for shift:
 
@@ -455,18 +480,21 @@ Every figure that rests on it is an estimate:
 - the minimum period and pulse width arcs of the models, which include the SRAM paths,
 - the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
 - the figures of the insertion table marked \*,
-- any model arc whose path passes through an SRAM. No port path of R24 does in sign-off's worst
-  paths, but the model writer does not say so for each arc, and such an arc carries 5% and not 10%,
+- any model arc whose path passes through an SRAM. No port path of R24 did in sign-off's worst
+  paths, and this is not yet measured for R33. The model writer does not say so for each arc, and
+  such an arc carries 5% and not 10%,
 - the SRAMs' share of the power, and with it of the IR drop.
 
 Not yet measured:
 
 - the hold and setup slack of each port in the records,
 - the models read at a top, and a top timed flat against the block,
+- the cause of the model check's misses at SS on R33 (Port timing and hold margin), and the model
+  check's figures at FF for R33,
 - the IR drop with the gateway's bump plan, and any dynamic drop,
 - LVS of the views (the netlists and the GDS are checked by their checksums and the abstract check)
-  and DRC beyond the 185 of 925 windows that sign-off draws, with rule M6.W.2 open,
-- the final netlist in the rate switch and reset runs,
+  and DRC beyond the 185 of 925 windows that sign-off draws,
+- the abstract check of R33 against its DEF and GDS,
 - capture timing in test,
 - a router that refuses pins under an obstruction of their own layer, which the abstract has on M4
   and M9.
