@@ -153,10 +153,11 @@ layout-check: final
 
 # SIGN-OFF
 # Every stage from a clean build folder to GDS and the hand-off views, the whole sign-off, then the
-# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# project's own checks, each on the layout and on its bad input; -k runs all of them past a
+# failure. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) checks; checks=$$?; \
+	$(MAKE) -k checks checks-fail; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0
 
 clean:

@@ -129,9 +129,8 @@ pin              dir   width clock        edge  y on M4 (um)
 ================ ===== ===== ============ ===== ================================
 
 Source: the abstract of R33 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
-pins, 2 supply pins and 244 shapes. The abstract check against the DEF and the GDS is not yet
-recorded for R33 (R24 passed it, run record "Hand-off views of R24", The abstract against the
-layout).
+pins, 2 supply pins and 244 shapes. The abstract check against the DEF and the GDS passes on R33
+(run record "Hand-off views of R33", The abstract against the layout).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -237,30 +236,27 @@ port timing. The CPRI budget counts from the pin, so it contains the block's ``c
 and the CPRI input paths are padded for hold by about that insertion. The fabric outputs are held
 low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 
-==================================================== ================== ==================
-slack figure                                         SS (ps)            FF (ps)
-==================================================== ================== ==================
-worst setup slack of the block, ``mode_b``           +9.5               +172.2
-worst setup slack of the block, ``mode_a``           +14.0              +172.2
-worst hold slack of the block, every path and mode   +19.3              +7.9
-model minus flat, ``mode_b`` and ``mode_a``          FAIL: five         not yet measured
-                                                     ``cfg_tdata``      for R33
-                                                     slacks -13 to -24,
-                                                     tolerance -12
-model minus flat, ``scan_shift``                     FAIL: seven        not yet measured
-                                                     ``scan_in`` hold   for R33
-                                                     slacks +4.9 to
-                                                     +6.1, tolerance +4
-hold slack of each port                              not yet measured   not yet measured
-                                                     for R33            for R33
-==================================================== ================== ==================
+================================================== ========================================= ===========================
+slack figure                                       SS (ps)                                   FF (ps)
+================================================== ========================================= ===========================
+worst setup slack of the block, ``mode_b``         +9.5                                      +172.2
+worst setup slack of the block, ``mode_a``         +14.0                                     +172.2
+worst hold slack of the block, every path and mode +19.3                                     +7.9
+model minus flat, ``mode_b`` and ``mode_a``, setup -0.09 to +2.28                            -0.29 to +0.76
+model minus flat, ``mode_b`` and ``mode_a``, hold  FAIL: -14.14 (``cfg_tdata[18]``) to +1.77 -6.94 to +0.71
+model minus flat, ``scan_shift``, setup            -1.52 to +0.92                            -1.82 to +0.08
+model minus flat, ``scan_shift``, hold             +0.24 to +3.44                            -0.11 to +2.73
+worst port hold slack, ``mode_b`` and ``mode_a``   +29.8 (``cfg_tvalid``)                    +10.8 (``cpri_rx_data[8]``)
+worst port hold slack, ``scan_shift``              +67.9 (``scan_in[1]``)                    +21.4 (``scan_in[1]``)
+worst port setup slack, ``mode_b`` and ``mode_a``  +14.0 (``cfg_tvalid``)                    +172.2 (``up_tready``)
+================================================== ========================================= ===========================
 
-Source: R33, record run of commit ``05201c3`` (run record "Sign-off of R33", Worst paths), and the
-timing model check of the project's checks in the same call (run record "Sign-off of R33", Project
-checks), which failed at SS in every mode. The record gives only the ports past the tolerance, and
-no figures at FF. A negative difference means that the model reads the port worse than flat timing.
-The model check's full ranges in the run record "Hand-off views of R24" are those of R24's views
-and do not hold for R33.
+Source: R33. The block's worst slacks are from the record run of commit ``05201c3`` (run record
+"Sign-off of R33", Worst paths). The model and port figures are from the view checks on the same
+layout and sign-off run (run record "Hand-off views of R33", Timing models against flat timing):
+the port slacks are each port's worst path in flat timing, read in the timer that sign-off runs,
+with the hand-off SPEF and the project's constraints. A negative difference means that the model
+reads the port worse than flat timing; the check allows -12 to +4 ps.
 
 The worst hold path of the block is an internal scan path, and sign-off times the port paths with
 the others, so no port reads less than the hold row. The slack of each port is not yet in the
@@ -268,10 +264,11 @@ records. Flat timing at the top may read a few ps worse than the block alone. 4 
 seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the
 top to keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is
 timed with the models must keep 10 ps, because the view check lets a model read a port up to 4 ps
-better than flat timing. The models of R33 fail that check: at ``scan_in`` they read hold better
-than flat timing by more than the 4 ps, so the 10 ps does not cover those ports, and at
-``cfg_tdata`` they read worse by more than the check allows. The models are not yet fit for hold
-at those ports, and the cause is not yet diagnosed.
+better than flat timing; the models of R33 read hold at most 3.44 ps better (``scan_in[6]`` at SS).
+One port is outside the check: at SS the models read the hold slack of ``cfg_tdata[18]`` 14.1 ps
+worse than flat timing (66.6 against 80.7 ps), because the router's timer, which writes the models,
+times one AO32x1 on that path 15 ps faster than sign-off's timer. A top timed with the models
+therefore pads that port for hold more than flat timing asks; flat timing at the top decides.
 
 Supply and IR drop
 ------------------
@@ -487,14 +484,10 @@ Every figure that rests on it is an estimate:
 
 Not yet measured:
 
-- the hold and setup slack of each port in the records,
 - the models read at a top, and a top timed flat against the block,
-- the cause of the model check's misses at SS on R33 (Port timing and hold margin), and the model
-  check's figures at FF for R33,
 - the IR drop with the gateway's bump plan, and any dynamic drop,
 - LVS of the views (the netlists and the GDS are checked by their checksums and the abstract check)
   and DRC beyond the 185 of 925 windows that sign-off draws,
-- the abstract check of R33 against its DEF and GDS,
 - capture timing in test,
 - a router that refuses pins under an obstruction of their own layer, which the abstract has on M4
   and M9.

@@ -1,16 +1,16 @@
-Hand-off views of R24
+Hand-off views of R33
 =====================
 
-We built the views for the gateway top from the routed layout of record, run R24 (``6_final.def``
-sha256 ``259a1d71...``), and checked the timing models and the abstract against it. The commands
-were::
+The views for the gateway top are built from the routed layout of record, run R33 (``6_final.def``
+sha256 ``0a5e8ea7...``), and the timing models and the abstract are checked against it. The views
+were first built and checked on R24; this file gives the R33 figures and keeps the R24 findings
+that still stand. The commands of the R33 run were::
 
-    make views BUILD=<R24 build> KIT=<kit folder> THREADS=1 -j2
-    make check-views check-views-fails BUILD=<R24 build> KIT=<kit folder> THREADS=1 \
-      SIGNOFF_RUN=<sign-off run on R24>
+    make views check-views check-views-fails BUILD=<R33 build> KIT=<kit folder> THREADS=1 -j 10 -k \
+      VIEWS=<scratch folder> SIGNOFF_RUN=<sign-off run on R33>
 
-``make views`` took 2 min 10 s of wall time from an empty views folder (2 min 13 s the second
-time), with at most two single-thread jobs at once.
+with the build and sign-off run of the record run of ``05201c3`` (runs/signoff.rst). ``make
+signoff`` runs the same checks after sign-off.
 
 What is built
 -------------
@@ -24,7 +24,7 @@ view                        source                                              
 ``privet_ulc_SS.spef``,     ``6_final.def`` extracted as sign-off extracts it,    manifest
 ``privet_ulc_FF.spef``      with the date line fixed
 ``privet_ulc_MODE.sdc``     ``constraints/MODE.sdc`` and its sourced files, with  yes
-                            the reference arrivals of R24 as numbers
+                            the reference arrivals of R33 as numbers
 ``privet_ulc_MODE_C.lib``   model per mode and corner, one session each           yes
 ``clocks.rpt``              ``scripts/clock_report`` on the SS view SPEF          yes
 =========================== ===================================================== ============
@@ -40,22 +40,28 @@ the date line, it equals sign-off's ``parasitics/SS.spef`` byte for byte. Sign-o
 files are the same extraction. The router's own extraction was tried first and gave 108,023
 nets against sign-off's 109,001, so it was not used.
 
-The reference arrivals of the port budgets are measured as sign-off measures them. The timing sessions
-load the kit Liberty with the ICG condition that sign-off also drops (10 arcs per file, our copies
-equal sign-off's byte for byte). The reference registers nearest the mean are nearly tied, so in
-four of the six cases our timer picked another register than sign-off did. The midway arrivals
-still agree within 0.2 ps:
+The reference arrivals of the port budgets are measured as sign-off measures them: in OpenROAD,
+the timer that sign-off runs, with the constraints' own ``at_mean_arrival``, on the hand-off SPEF
+and with the kit Liberty with the ICG condition that sign-off also drops (10 arcs per file, our
+copies equal sign-off's byte for byte). Until R33 they were read in the router's timer, which reads
+register arrivals a few tenths of a ps apart from OpenROAD. The registers nearest the mean are
+nearly tied, so in four of six cases it picked another register than sign-off did, and the early
+arrivals, which set the hold budgets, differed by up to 2.6 ps (scan_clk at SS: 434.750 ps at
+``u_cdc_fifo.rd_data[43]`` against 432.139 ps at sign-off's ``u_lane[2].u_fft.upper_out[1]``).
+On R33 the SDC now names sign-off's register in every mode and corner:
 
-========== ====== ================= ================
-mode       corner ours (ps)         sign-off (ps)
-========== ====== ================= ================
-mode_b     SS     365.172           365.356
-mode_b     FF     216.446           216.477
-scan_shift SS     424.892           424.900
-scan_shift FF     249.924           250.006
-========== ====== ================= ================
+========== ====== ============================================== ============ ============
+mode       corner register                                       early (ps)   late (ps)
+========== ====== ============================================== ============ ============
+mode_b     SS     ``u_cfg_regs.g_set[1].present.coef[115]``      343.411      400.584
+mode_b     FF     ``u_cfg_regs.g_set[1].present.coef[10]``       219.251      253.389
+scan_shift SS     ``u_lane[2].u_fft.upper_out[1]``               432.139      514.775
+scan_shift FF     ``u_buffer_bank.meta[9][13]``                  259.182      304.539
+========== ====== ============================================== ============ ============
 
-mode_a has the figures of mode_b.
+mode_a has the figures of mode_b. The midway arrivals (mean of early and late) equal the
+reference arrivals in sign-off's timing facts (0.371998 ns for mode_b at SS, 0.473457 ns for
+scan_shift at SS). The models do not depend on these numbers, and were unchanged by the move.
 
 The same bytes on a rebuild
 ---------------------------
@@ -71,34 +77,61 @@ Timing models against flat timing
 
 ``check-models`` instantiates the model in a wrapper with the block's ports, applies each mode
 SDC at the wrapper's ports (clocks, budgets, driving cells, loads, uncertainty), and compares the
-worst slack of every port with sign-off's flat slack of the same port. For an input, that is the
-worst of sign-off's rows that start at the port. A model may read a port at most 4 ps better and
-at most 12 ps worse than flat timing. ``rst_n`` and ``cpri_rst_n`` are bound by ``set_max_delay``
+worst slack of every port with its flat slack. A model may read a port at most 4 ps better and at
+most 12 ps worse than flat timing. ``rst_n`` and ``cpri_rst_n`` are bound by ``set_max_delay``
 with no clock and are not compared.
 
-========== ====== ====== =================================== ===================================
-mode       corner ports  worst setup difference              worst hold difference
-========== ====== ====== =================================== ===================================
-mode_b     SS     146    -3.09 (``up_tready``)               -10.88 (``cfg_tdata[29]``)
-                         +2.18 (``up_tdata[34]``)            +3.28 (``up_tdata[22]``)
-mode_b     FF     146    -1.69 (``up_tready``)               -4.41 (``up_tready``)
-                         +0.71 (``up_tdata[18]``)            +0.69 (``up_tdata[28]``)
-mode_a     SS     146    as mode_b SS                        as mode_b SS
-mode_a     FF     146    as mode_b FF                        as mode_b FF
-scan_shift SS     16     -0.93 (``scan_out[1]``)             -0.45 (``scan_out[6]``)
-                         +0.94 (``scan_in[2]``)              +3.66 (``scan_in[6]``)
-scan_shift FF     16     -1.09 (``scan_in[6]``)              -0.62 (``scan_out[2]``)
-                         +0.50 (``scan_in[2]``)              +3.13 (``scan_in[6]``)
-========== ====== ====== =================================== ===================================
+The flat slack of a port is the worst path from it (an input) or to it (an output) in a flat
+session of the final layout, one mode and corner a session, in OpenROAD with the hand-off SPEF
+and the project's constraints (``scripts/views/flat_ports.tcl``). Until R33 the check took the
+flat figure from sign-off's timing facts, which list the worst path to each end only. Where a
+port's worst path ends at a register whose own worst path starts elsewhere, sign-off has no row
+for it, and the figure taken was that of a better path. On R33 that made five cfg_tdata slacks
+read 13 to 24 ps worse in the model than "flat": for ``cfg_tdata[1]`` sign-off's row is the path
+to ``u_cfg_port.word[1]`` at 155.55 ps, while the port's worst path, to ``u_cfg_port.skid_word[1]``,
+is at 134.95 ps, and the model reads 136.36 ps. The check now also holds the flat session to
+sign-off: every sign-off row that is a port's worst path in the flat session must agree with it
+within 0.1 ps, and no sign-off row may read a port worse than the session's worst; otherwise the
+check fails. On R33, 286 to 289 of the 292 compared slacks of mode_b and mode_a and all 32 of
+scan_shift are sign-off rows, and all agree.
 
-Differences are model minus flat in ps, so a negative one is pessimistic.
+Figures of R33 (model minus flat, ps; a negative one is pessimistic):
 
-The pessimistic tail is not the model's. The router's timer reads the hold path from
-``cfg_tdata[29]`` to ``u_cfg_port.word[29]`` at 51.50 ps flat, where sign-off reads 65.58 ps. Most
-of the gap is one AO32x1 (``_127123_``), which the router times at 19.9 ps and sign-off at
-33.6 ps. The model follows the router's flat figure within 0.2 ps. ``up_tready`` behaves the
-same way through an OA332x1 (43.61 ps at sign-off, 37.85 ps flat in the router, 38.34 ps in the
-model).
+========== ====== ====== ================================== =================================== =======
+mode       corner ports  setup, lowest and highest          hold, lowest and highest            verdict
+========== ====== ====== ================================== =================================== =======
+mode_b     SS     146    -0.09 (``cfg_tready``)             -14.14 (``cfg_tdata[18]``)          FAIL
+                         +2.28 (``up_tdata[22]``)           +1.77 (``up_tdata[55]``)
+mode_b     FF     146    -0.29 (``up_tdata[42]``)           -6.94 (``cfg_tdata[18]``)           pass
+                         +0.76 (``up_tdata[62]``)           +0.71 (``up_tdata[62]``)
+mode_a     SS     146    as mode_b SS                       as mode_b SS                        FAIL
+mode_a     FF     146    as mode_b FF                       as mode_b FF                        pass
+scan_shift SS     16     -1.52 (``scan_in[1]``)             +0.24 (``scan_out[6]``)             pass
+                         +0.92 (``scan_in[3]``)             +3.44 (``scan_in[6]``)
+scan_shift FF     16     -1.82 (``scan_in[1]``)             -0.11 (``scan_out[6]``)             pass
+                         +0.08 (``scan_out[4]``)            +2.73 (``scan_in[0]``)
+========== ====== ====== ================================== =================================== =======
+
+One port fails, in mode_b and mode_a at SS: the model reads the hold slack of ``cfg_tdata[18]``
+at 66.58 ps, flat timing at 80.72 ps. The miss is the router's timer, not the model: the model
+equals the router's own flat figure (67.20 ps, path to ``u_cfg_port.word[18]``) within 0.1 ps. On
+that path the router times the A2-to-Y fall of AO32x1 ``_122418_`` at 26.1 ps and OpenROAD at
+41.2 ps, with the same input slew (45.7 ps) and load (0.41 fF); the cell's four A2 arcs in the SS
+Liberty give 45 to 52 ps at that slew and load before the early derate. No ``set_delay_calculator``
+setting changed the router's figure. The miss is on the pessimistic side: a top timed with the
+model repairs that port's hold for 14 ps that flat timing does not ask for. It stays open in
+signoff/pending (``model_slack``).
+
+Two other ways were tried. OpenROAD's own model writer, from the same SDC and layout, wrote scalar
+arcs with no slew or load tables; checked against sign-off's rows as the check then stood, 291 of
+294 port slacks of mode_b and all 32 of scan_shift at SS read 20 to 42 ps better than flat timing,
+so the router stays the model writer. Widening the tolerance to pass the port was not
+done.
+
+The scan_in hold slacks read up to 3.44 ps better in the model, inside the +4 ps tolerance. Before
+the SDC named sign-off's reference register they read up to 6.05 ps better; 2.61 ps of that was
+the early arrival of the other register. The rest is the router's timer, which reads those paths
+about 3 ps better than OpenROAD does.
 
 Two faults of the model writer were found on the way. It scales setup and hold checks by
 ``set_timing_derate`` but leaves clock-to-output arcs and clock tree paths underated, and
@@ -118,26 +151,32 @@ All 75 outputs fail on setup (up to +32.15 ps at ``up_tdata[1]``) and on hold (+
 The abstract against the layout
 -------------------------------
 
-``check-abstract`` compares the LEF with ``6_final.def`` and with the GDS view. It checks the size,
+``check-abstract`` passes on R33 (it was not reached in the record run of ``05201c3``, where the
+model check stopped ``make checks`` first; ``make signoff`` now runs every check with ``-k``). It
+compares the LEF with ``6_final.def`` and with the GDS view. It checks the size,
 the name, direction and use of each pin, and every pin shape with its layer, to the nanometre. In
 the GDS it checks the pin shapes on datatype 251 and a label on datatype 2 inside each pin::
 
     PASS abstract: 169 signal and 2 supply pins, 244 shapes on M4, M9, equal in the LEF, the DEF
-    and the GDS; size 245.538 x 367.2 um
+    and the GDS; size 245.484 x 367.2 um
 
-``check-abstract-fails`` moves ``pll_clk`` by 0.048 um in a copy of the LEF::
+``check-abstract-fails`` moves ``pll_clk`` by 0.048 um in a copy of the LEF (R33)::
 
-    pin pll_clk: LEF shapes [('M4', (245454, 195312, 245538, 195336))] against DEF [('M4', (245454,
-    195264, 245538, 195288))]
-    FAIL abstract: 3 differences between build/views/work/checks/moved_pin.lef, the DEF and the GDS
+    pin pll_clk: LEF shapes [('M4', (245400, 184560, 245484, 184584))] against DEF [('M4', (245400,
+    184512, 245484, 184536))]
+    pin pll_clk: GDS pin shapes on M4 [(245400, 184512, 245484, 184536)] against the LEF's [(245400,
+    184560, 245484, 184584)]
+    pin pll_clk: no GDS label on M4 inside its LEF shapes
+    FAIL abstract: 3 differences between <scratch folder>/work/checks/moved_pin.lef, the DEF and the GDS
 
 What was not checked
 --------------------
 
 - The models were not read at the top, and no top was timed flat against them.
-- Ports whose worst path in flat timing ends at a register whose own worst path starts elsewhere
-  are missing from sign-off's rows. The flat figure of such an input is then an upper bound, and a
-  model that reads worse there is not an error.
+- The flat session is held to sign-off's rows only where sign-off lists the same path (286 to 289
+  of 292 in mode_b and mode_a, 32 of 32 in scan_shift, on R33). The other ports' flat figures are OpenROAD's alone.
+- The router's timer and OpenROAD were compared in flat timing on mode_b and scan_shift at SS
+  only; on the inputs of mode_b they agree within about 1 ps apart from the AO32x1 paths above.
 - The reset ports, bound by ``set_max_delay`` alone, were not compared. The models hold a setup
   arc for them with no budget to apply it to.
 - The abstract blocks every used layer over the whole die, M4 and M9 included, where the pins lie.

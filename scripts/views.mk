@@ -66,9 +66,9 @@ $(VIEWS)/privet_ulc_%.spef: $(VIEW_WORK)/extracted.spef
 # For each mode and corner, in a session of its own: the reference arrivals of the port budgets
 # as sign-off reads them, then the model from the standalone SDC less its driving cells.
 define view_timing
-$(VIEW_WORK)/arrivals_$(1)_$(2).tsv: $(VIEW_DB) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(SDC_FILES) scripts/views/arrivals.tcl
-	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_WORK)/extracted.spef VIEW_MODE=$(1) \
-	  VIEW_ARRIVALS=$$@.part nice -n 5 $(PNR_RUN) scripts/views/arrivals.tcl > $(VIEW_WORK)/arrivals_$(1)_$(2).log 2>&1
+$(VIEW_WORK)/arrivals_$(1)_$(2).tsv: $(VIEW_DEF) $(VIEW_LEFS) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(SDC_FILES) scripts/views/arrivals.tcl
+	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_WORK)/extracted.spef VIEW_MODE=$(1) \
+	  VIEW_ARRIVALS=$$@.part nice -n 5 $(TIMER_RUN) scripts/views/arrivals.tcl > $(VIEW_WORK)/arrivals_$(1)_$(2).log 2>&1
 	mv $$@.part $$@
 
 $(VIEW_WORK)/privet_ulc_$(1)_$(2).raw.lib: $(VIEW_DB) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(VIEW_WORK)/model_$(1).sdc scripts/views/timing_model.tcl
@@ -128,17 +128,30 @@ $(VIEW_CHECKS)/wrapper.v: $(VIEWS)/privet_ulc.v scripts/views/wrapper.py
 	@mkdir -p $(VIEW_CHECKS)
 	python3 scripts/views/wrapper.py $< $@
 
+# Flat port slacks, each mode and corner in a session of its own: the worst path of every port,
+# which sign-off's rows (the worst path of every end) do not always hold.
+define flat_ports
+$(VIEW_CHECKS)/flat_$(1)_$(2).tsv: $(VIEW_DEF) $(VIEW_LEFS) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(SDC_FILES) scripts/views/flat_ports.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_DEF) VIEW_SPEF=$(VIEW_WORK)/extracted.spef VIEW_MODE=$(1) \
+	  VIEW_FLAT=$$@.part nice -n 5 $(TIMER_RUN) scripts/views/flat_ports.tcl > $(VIEW_CHECKS)/flat_$(1)_$(2).log 2>&1
+	mv $$@.part $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_ports,$(mode),$(corner)))))
+VIEW_FLATS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECKS)/flat_$(mode)_$(corner).tsv))
+
 # model_slack MODE CORNER MODEL LABEL
 model_slack = VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_MODEL=$(3) VIEW_WRAPPER=$(VIEW_CHECKS)/wrapper.v VIEW_CORNER=$(2) \
 	  VIEW_SDC=$(VIEWS)/privet_ulc_$(1).sdc VIEW_SLACKS=$(VIEW_CHECKS)/$(4).slacks \
 	  $(PNR_RUN) scripts/views/wrapper_timing.tcl > $(VIEW_CHECKS)/$(4).log 2>&1 && \
-	python3 scripts/views/compare_slacks.py --flat $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv \
+	python3 scripts/views/compare_slacks.py --flat $(VIEW_CHECKS)/flat_$(1)_$(2).tsv \
+	  --signoff $(SIGNOFF_RUN)/timing/$(1)/$(2)/sta.tsv \
 	  --model $(VIEW_CHECKS)/$(4).slacks --label "$(1) $(2)" --optimism $(MODEL_OPTIMISM_MAX) \
 	  --pessimism $(MODEL_PESSIMISM_MAX) --skip $(MODEL_UNCOMPARED) --table $(VIEW_CHECKS)/$(4).txt
 
 check-views: check-models check-abstract
 
-check-models: $(VIEW_SMALL) $(VIEW_CHECKS)/wrapper.v $(VIEW_LIBS_SS) $(VIEW_LIBS_FF)
+check-models: $(VIEW_SMALL) $(VIEW_CHECKS)/wrapper.v $(VIEW_FLATS) $(VIEW_LIBS_SS) $(VIEW_LIBS_FF)
 	@failed=0; \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	  $(call model_slack,$(mode),$(corner),$(VIEWS)/privet_ulc_$(mode)_$(corner).lib,$(mode)_$(corner)) || failed=1;)) \
@@ -153,7 +166,8 @@ check-views-fails: check-models-fails check-abstract-fails
 
 # The model as the writer leaves it, whose clock-to-output arcs lack the derates. It must fail on
 # its slacks, not for a missing input.
-check-models-fails: $(VIEW_WORK)/privet_ulc_mode_b_SS.raw.lib $(VIEWS)/privet_ulc_mode_b.sdc $(VIEW_CHECKS)/wrapper.v $(VIEW_LIBS_SS)
+check-models-fails: $(VIEW_WORK)/privet_ulc_mode_b_SS.raw.lib $(VIEWS)/privet_ulc_mode_b.sdc $(VIEW_CHECKS)/wrapper.v \
+    $(VIEW_CHECKS)/flat_mode_b_SS.tsv $(VIEW_LIBS_SS)
 	test -f $(SIGNOFF_RUN)/timing/mode_b/SS/sta.tsv
 	if $(call model_slack,mode_b,SS,$(VIEW_WORK)/privet_ulc_mode_b_SS.raw.lib,underated_mode_b_SS) \
 	    > $(VIEW_CHECKS)/underated.out; then \

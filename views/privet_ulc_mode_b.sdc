@@ -68,10 +68,10 @@ set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
 # The pll_clk budgets count from the pll_clk arrival at the register nearest the mean of its
 # tree, taken from layout R33 (6_final.def, sha256 0a5e8ea70757ad7d7b66ee651cff425a202fdd07bbcd10ec90ba88e64deb5bbe) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_cfg_regs.g_set[0].present.delay[3]$_DFFE_PP_/CLK  344.124  399.910
-#   FF  u_cfg_port.skid_word[0]$_DFFE_PP_/CLK  219.568  253.362
+#   SS  u_cfg_regs.g_set[1].present.coef[115]$_DFFE_PP_/CLK  343.411  400.584
+#   FF  u_cfg_regs.g_set[1].present.coef[10]$_DFFE_PP_/CLK  219.251  253.389
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {344.124 399.910} FF {219.568 253.362}} $timing_corner]
+set outside_arrival [dict get {SS {343.411 400.584} FF {219.251 253.389}} $timing_corner]
 
 set fabric_inputs [get_ports {up_tready cfg_tdata[*] cfg_tvalid}]
 set_input_delay -clock pll_clk -min [expr {0 + [lindex $outside_arrival 0]}] $fabric_inputs

@@ -44,10 +44,10 @@ set_max_transition 150 [current_design]
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
 # tree, taken from layout R33 (6_final.def, sha256 0a5e8ea70757ad7d7b66ee651cff425a202fdd07bbcd10ec90ba88e64deb5bbe) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_cdc_fifo.rd_data[43]$_DFFE_PP_/CLK  434.750  512.767
-#   FF  u_lane[2].u_fft.mem_wdata[27]$_DFFE_PP_/CLK  259.186  304.566
+#   SS  u_lane[2].u_fft.upper_out[1]$_DFFE_PP_/CLK  432.139  514.775
+#   FF  u_buffer_bank.meta[9][13]$_DFFE_PP_/CLK  259.182  304.539
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {434.750 512.767} FF {259.186 304.566}} $timing_corner]
+set outside_arrival [dict get {SS {432.139 514.775} FF {259.182 304.539}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]

@@ -1,7 +1,10 @@
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
-read_db $::env(VIEW_DB)
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEW_DEF)
 read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS AS SIGNED OFF
@@ -25,11 +28,16 @@ foreach clock [all_clocks] {
   }
   set pin [lindex $words $at+1]
   set rise [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  with_output_to_variable text {report_arrival -digits 4 $pin}
-  set head "($name ^) r "
-  set start [string first $head $text]
-  if {$start < 0 || [scan [string range $text $start+[string length $head] end] %f:%f early late] != 2} {
-    error "no rising arrival of $name at [get_full_name $pin]: $text"
+  # The timer's own arrival properties, which hold the rising edge of every clock that reaches
+  # the pin: the reference register must be reached by this clock alone.
+  set reaching [lmap other [get_property $pin clocks] { get_name $other }]
+  if {$reaching ne [list $name]} {
+    error "[get_full_name $pin] is reached by the clocks {$reaching}, not by $name alone"
+  }
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late]} {
+    error "no rising arrival of $name at [get_full_name $pin]: early '$early', late '$late'"
   }
   lappend lines [format "%s\t%s\t%.4f\t%.4f" $name [get_full_name $pin] \
     [expr {$early - $rise}] [expr {$late - $rise}]]
