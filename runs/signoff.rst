@@ -2,24 +2,18 @@ Sign-off of R33
 ===============
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
-``05201c3``. It rebuilt the layout of R33 byte for byte (the hand-off views and their manifest
-matched the committed ones, 12 of 12 rebuilt items) and ran the whole sign-off in 67 minutes.
-``runs/signoff.csv`` was written by that run.
+``f9c9034``, with an empty build folder. It rebuilt the layout of R33 byte for byte (the final DEF
+equals that of the earlier record run of ``05201c3``, and the hand-off views and their manifest
+matched the committed ones, 12 of 12 rebuilt items), and the sign-off itself took 88 minutes at
+14 jobs. ``runs/signoff.csv`` as written by that run equals the committed one.
 
 Verdict::
 
-    SIGNOFF FAIL privet_ulc (not signed off): 28 passed; failed: coverage; not applicable: frozen,
-    antenna, levels, faults, record
+    SIGNOFF PASS privet_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The one failure was the coverage build of the testbench, which did not compile::
-
-    error run: make exited with 2: Vbench___024root__0.cpp:1867:14: error: '__Vfork_2__sync' was
-    not declared in this scope
-
-The simulator's coverage build fails on the start-up fork of the testbench once the sweep runs'
-fork follows it. Commit ``6ce633e`` starts the two start-up resets as separate processes, and
-``signoff run --only lock,design,bench,coverage`` then passed: 98.8% of lines and 97.2% of
-branches. No whole run has been made since, so the design is not signed off.
+The record run of ``05201c3`` before it had failed only on the coverage build of the testbench
+(a fork at start-up that the simulator's coverage build did not compile), fixed in ``6ce633e``.
+The figures below are those of the run of ``f9c9034``; they equal those of the run of ``05201c3``.
 
 Checks
 ------
@@ -28,7 +22,7 @@ Checks
 check        result figures
 ============ ====== ===============================================================================
 bench        PASS   12 runs; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
-coverage     ERROR  coverage build did not compile (passes after ``6ce633e``, see above)
+coverage     PASS   98.8% of lines, 97.2% of branches
 mutants      PASS   29 of 30 and 19 of 20 caught
 gatesim      PASS   every run on the synthesized and final netlists, three random starts and all ones
 size         PASS   87,908 cells after synthesis
@@ -45,7 +39,7 @@ lvs          PASS
 slack        PASS   54 of 54 items
 clocks       PASS   21 of 21
 electrical   PASS   28 of 28
-sdc, constrained, exceptions, corners, parasitics  PASS
+others       PASS   sdc, constrained, exceptions, corners, parasitics, lock
 rebuilt      PASS   12 of 12
 goals        PASS   4 of 4
 ============ ====== ===============================================================================
@@ -67,10 +61,29 @@ scan_shift FF     +5,735    +7.9
 Project checks
 --------------
 
-``make checks`` ran after the sign-off in the same call. The reset, scan flush (8 chains, 9,380 bits),
-SLVT share (10.8%), clock report (30 rows, none over its limit, on sign-off's SS and FF parasitics)
-and clock gating check (84 rows) passed. The timing model check failed at SS in every mode: five
-``cfg_tdata`` port slacks of mode_b and mode_a differ from flat timing by 13 to 24 ps, past the
--12 ps tolerance, and seven ``scan_in`` hold slacks in scan_shift by 4.9 to 6.1 ps, past +4 ps. The
-models are therefore not yet fit for hold at those ports, and this stands open in
-``signoff/pending``.
+``make -k checks checks-fail`` ran after the sign-off in the same call, on the layout and then on
+each check's bad input. The whole call took 155 minutes and ended with exit status 2, from the
+timing model check alone.
+
+On the layout: the reset check (600 ``pll_clk`` cycles, no unknown control output), scan flush
+(8 chains, 9,380 bits), SLVT share (10.8%), clock report (30 rows, none over its limit, on
+sign-off's SS and FF parasitics), clock gating check (84 rows) and the abstract check (169 signal
+and 2 supply pins, 244 shapes, equal in the LEF, the DEF and the GDS) passed. The timing model
+check passed at FF in every mode and at SS in scan_shift, and failed at SS in mode_b and mode_a
+on one port::
+
+    FAIL model_slack mode_b SS: 1 of 294 port slacks off: cfg_tdata[18] (min) differs by -14.14 ps
+    PASS model_slack mode_b FF: 292 port slacks within -12.0 to +4.0 ps, max worst +0.76 ps at
+    up_tdata[62], min worst -6.94 ps at cfg_tdata[18]; 291 flat paths equal to sign-off's rows
+    PASS model_slack scan_shift SS: 32 port slacks within -12.0 to +4.0 ps, max worst -1.52 ps at
+    scan_in[1], min worst +3.44 ps at scan_in[6]; 32 flat paths equal to sign-off's rows
+
+The model reads that hold slack worse than flat timing because the router's timer, which writes
+the models, times one AO32x1 on the path 15 ps faster than the timer sign-off runs
+(``runs/views.rst``); it stays open in ``signoff/pending`` (``model_slack``).
+
+On the bad inputs every check failed, as it must: the register without reset (600 cycles with an
+unknown output), the cut scan chain (682 wrong bits), the all-SLVT netlist (84.5%), the 1 ps skew
+limit (18 rows over), the late lane enable and the missing FF parasitics, the model without
+derates on its output arcs (151 of 294 port slacks off) and the moved ``pll_clk`` pin (3
+differences).
