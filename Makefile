@@ -164,5 +164,6 @@ clean:
 	rm -rf $(BUILD)
 
 include scripts/checks.mk
+include tools/timer.mk
 include scripts/views.mk
 include tools/equiv.mk

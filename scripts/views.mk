@@ -71,7 +71,7 @@ $(VIEW_WORK)/arrivals_$(1)_$(2).tsv: $(VIEW_DEF) $(VIEW_LEFS) $(VIEW_WORK)/extra
 	  VIEW_ARRIVALS=$$@.part nice -n 5 $(TIMER_RUN) scripts/views/arrivals.tcl > $(VIEW_WORK)/arrivals_$(1)_$(2).log 2>&1
 	mv $$@.part $$@
 
-$(VIEW_WORK)/privet_ulc_$(1)_$(2).raw.lib: $(VIEW_DB) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(VIEW_WORK)/model_$(1).sdc scripts/views/timing_model.tcl
+$(VIEW_WORK)/privet_ulc_$(1)_$(2).raw.lib: $(VIEW_DB) $(VIEW_WORK)/extracted.spef $(VIEW_LIBS_$(2)) $(VIEW_WORK)/model_$(1).sdc scripts/views/timing_model.tcl $(TIMER_SETUP)
 	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_WORK)/extracted.spef VIEW_CORNER=$(2) \
 	  VIEW_SDC=$(VIEW_WORK)/model_$(1).sdc VIEW_LIBRARY=privet_ulc_$(1)_$(2) VIEW_MODEL=$$@.part \
 	  nice -n 5 $(PNR_RUN) scripts/views/timing_model.tcl > $(VIEW_WORK)/model_$(1)_$(2).log 2>&1

@@ -35,6 +35,9 @@ foreach line [split $text \n] {
   incr kept
 }
 puts "wrapper constraints: $kept commands kept, $skipped on the block's inside left out"
+if {[info exists ::env(TIMER_SETUP)] && $::env(TIMER_SETUP) ne ""} {
+  source $::env(TIMER_SETUP)
+}
 
 # PORT SLACKS
 # Inputs end at the model's pins, outputs at the wrapper's ports.
