@@ -243,7 +243,7 @@ worst setup slack of the block, ``mode_b``         +9.5                         
 worst setup slack of the block, ``mode_a``         +14.0                                     +172.2
 worst hold slack of the block, every path and mode +19.3                                     +7.9
 model minus flat, ``mode_b`` and ``mode_a``, setup -0.09 to +2.28                            -0.29 to +0.76
-model minus flat, ``mode_b`` and ``mode_a``, hold  FAIL: -14.14 (``cfg_tdata[18]``) to +1.77 -6.94 to +0.71
+model minus flat, ``mode_b`` and ``mode_a``, hold  +0.15 to +1.77                            +0.04 to +0.71
 model minus flat, ``scan_shift``, setup            -1.52 to +0.92                            -1.82 to +0.08
 model minus flat, ``scan_shift``, hold             +0.24 to +3.44                            -0.11 to +2.73
 worst port hold slack, ``mode_b`` and ``mode_a``   +29.8 (``cfg_tvalid``)                    +10.8 (``cpri_rx_data[8]``)
@@ -252,8 +252,9 @@ worst port setup slack, ``mode_b`` and ``mode_a``  +14.0 (``cfg_tvalid``)       
 ================================================== ========================================= ===========================
 
 Source: R33. The block's worst slacks are from the record run of commit ``f9c9034`` (run record
-"Sign-off of R33", Worst paths). The model and port figures are from the view checks on the same
-layout and sign-off run (run record "Hand-off views of R33", Timing models against flat timing):
+"Sign-off of R33", Worst paths). The model and port figures are from the view checks of the models
+of commit ``07745c6`` on the same layout (run record "Hand-off views of R33", Timing models against
+flat timing):
 the port slacks are each port's worst path in flat timing, read in the timer that sign-off runs,
 with the hand-off SPEF and the project's constraints. A negative difference means that the model
 reads the port worse than flat timing; the check allows -12 to +4 ps.
@@ -265,10 +266,10 @@ seen on ASAP7 at this size, and we have not measured it on this block. We theref
 top to keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is
 timed with the models must keep 10 ps, because the view check lets a model read a port up to 4 ps
 better than flat timing; the models of R33 read hold at most 3.44 ps better (``scan_in[6]`` at SS).
-One port is outside the check: at SS the models read the hold slack of ``cfg_tdata[18]`` 14.1 ps
-worse than flat timing (66.6 against 80.7 ps), because the router's timer, which writes the models,
-times one AO32x1 on that path 15 ps faster than sign-off's timer. A top timed with the models
-therefore pads that port for hold more than flat timing asks; flat timing at the top decides.
+Every port of every mode and corner is inside the check. Until commit ``07745c6`` the models read
+the hold slack of ``cfg_tdata[18]`` at SS 14.1 ps worse than flat timing, because the model writer
+timed two inputs of one AO32x1 that share a net as switching together, which sign-off's timer does
+not; the models are now written with those inputs timed one at a time.
 
 Supply and IR drop
 ------------------

@@ -12,6 +12,17 @@ that still stand. The commands of the R33 run were::
 with the build and sign-off run of the record run of ``05201c3`` (runs/signoff.rst). ``make
 signoff`` runs the same checks after sign-off.
 
+The timing model figures below are from commit ``07745c6``, which writes and times the models with
+the inputs of a gate that share a net timed one at a time. They were made on a build of ``make
+final THREADS=8`` (R33 again, ``6_final.def`` sha256 ``0a5e8ea7...``) with::
+
+    signoff run signoff/privet_ulc.toml --only lock,slack -j 8 --out build/signoff/privet_ulc
+    make views THREADS=1 -j 6
+    make check-models check-abstract check-views-fails THREADS=1 -j 6 -k
+
+The six models changed; the LEF, the SDC, the clock report and the large views were equal to the
+committed ones byte for byte.
+
 What is built
 -------------
 
@@ -95,16 +106,17 @@ within 0.1 ps, and no sign-off row may read a port worse than the session's wors
 check fails. On R33, 286 to 289 of the 292 compared slacks of mode_b and mode_a and all 32 of
 scan_shift are sign-off rows, and all agree.
 
-Figures of R33 (model minus flat, ps; a negative one is pessimistic):
+Figures of R33 with the models of ``07745c6`` (model minus flat, ps; a negative one is
+pessimistic):
 
 ========== ====== ====== ================================== =================================== =======
 mode       corner ports  setup, lowest and highest          hold, lowest and highest            verdict
 ========== ====== ====== ================================== =================================== =======
-mode_b     SS     146    -0.09 (``cfg_tready``)             -14.14 (``cfg_tdata[18]``)          FAIL
+mode_b     SS     146    -0.09 (``cfg_tready``)             +0.15 (``up_tdata[28]``)            pass
                          +2.28 (``up_tdata[22]``)           +1.77 (``up_tdata[55]``)
-mode_b     FF     146    -0.29 (``up_tdata[42]``)           -6.94 (``cfg_tdata[18]``)           pass
+mode_b     FF     146    -0.29 (``up_tdata[42]``)           +0.04 (``cfg_tdata[0]``)            pass
                          +0.76 (``up_tdata[62]``)           +0.71 (``up_tdata[62]``)
-mode_a     SS     146    as mode_b SS                       as mode_b SS                        FAIL
+mode_a     SS     146    as mode_b SS                       as mode_b SS                        pass
 mode_a     FF     146    as mode_b FF                       as mode_b FF                        pass
 scan_shift SS     16     -1.52 (``scan_in[1]``)             +0.24 (``scan_out[6]``)             pass
                          +0.92 (``scan_in[3]``)             +3.44 (``scan_in[6]``)
@@ -112,21 +124,32 @@ scan_shift FF     16     -1.82 (``scan_in[1]``)             -0.11 (``scan_out[6]
                          +0.08 (``scan_out[4]``)            +2.73 (``scan_in[0]``)
 ========== ====== ====== ================================== =================================== =======
 
-One port fails, in mode_b and mode_a at SS: the model reads the hold slack of ``cfg_tdata[18]``
-at 66.58 ps, flat timing at 80.72 ps. The miss is the router's timer, not the model: the model
-equals the router's own flat figure (67.20 ps, path to ``u_cfg_port.word[18]``) within 0.1 ps. On
-that path the router times the A2-to-Y fall of AO32x1 ``_122418_`` at 26.1 ps and OpenROAD at
-41.2 ps, with the same input slew (45.7 ps) and load (0.41 fF); the cell's four A2 arcs in the SS
-Liberty give 45 to 52 ps at that slew and load before the early derate. No ``set_delay_calculator``
-setting changed the router's figure. The miss is on the pessimistic side: a top timed with the
-model repairs that port's hold for 14 ps that flat timing does not ask for. It stays open in
-signoff/pending (``model_slack``).
+Each line of the check::
 
-Two other ways were tried. OpenROAD's own model writer, from the same SDC and layout, wrote scalar
-arcs with no slew or load tables; checked against sign-off's rows as the check then stood, 291 of
-294 port slacks of mode_b and all 32 of scan_shift at SS read 20 to 42 ps better than flat timing,
-so the router stays the model writer. Widening the tolerance to pass the port was not
-done.
+    PASS model_slack mode_b SS: 292 port slacks within -12.0 to +4.0 ps, max worst +2.28 ps at
+    up_tdata[22], min worst +1.77 ps at up_tdata[55]; 288 flat paths equal to sign-off's rows
+
+and likewise for the other five, with 291 (FF) and 32 (scan_shift) flat paths equal to sign-off's
+rows.
+
+The models of ``f9c9034`` failed in mode_b and mode_a at SS on one port: they read the hold slack
+of ``cfg_tdata[18]`` at 66.58 ps, flat timing at 80.72 ps (-14.14 ps; at FF -6.94 ps, inside the
+tolerance). The model equalled the router's own flat figure (67.20 ps, path to
+``u_cfg_port.word[18]``) within 0.1 ps. On that path the router timed the A2-to-Y fall of AO32x1
+``_122418_`` at 26.1 ps and OpenROAD at 41.2 ps. ``report_dcalc`` in both timers on the same
+layout showed the cause: the router's table value equals OpenROAD's, and the router then takes
+12.4 to 14.0 ps off it as "inputs that switch together", because A2 and A3 of that gate are on
+one net (``net17963``). Sign-off's timer takes a gate's inputs one at a time. The router's timer
+has a setting for this, and the model and wrapper sessions now set it (tools/README.rst); with it,
+``report_dcalc`` in the router gives OpenROAD's 41.54 ps for that arc on the placed layout. In the
+models of ``07745c6`` the hold slack of ``cfg_tdata[18]`` reads 81.05 ps at SS (+0.33 ps) and
+26.79 ps at FF (+0.08 ps). The tolerance was not changed.
+
+Two other ways had been tried before the cause was found. OpenROAD's own model writer, from the
+same SDC and layout, wrote scalar arcs with no slew or load tables; checked against sign-off's rows
+as the check then stood, 291 of 294 port slacks of mode_b and all 32 of scan_shift at SS read 20
+to 42 ps better than flat timing, so the router stays the model writer. Widening the tolerance to
+pass the port was not done.
 
 The scan_in hold slacks read up to 3.44 ps better in the model, inside the +4 ps tolerance. Before
 the SDC named sign-off's reference register they read up to 6.05 ps better; 2.61 ps of that was
@@ -142,11 +165,13 @@ derate step:
 
 ::
 
-    FAIL model_slack mode_b SS: 150 of 294 port slacks off: cfg_tready (max) differs by +27.78 ps;
-    up_tdata[0] (max) differs by +30.40 ps; ...
+    FAIL model_slack mode_b SS: 150 of 294 port slacks off: cfg_tready (max) differs by +29.55 ps;
+    up_tdata[0] (max) differs by +30.23 ps; ...
 
-All 75 outputs fail on setup (up to +32.15 ps at ``up_tdata[1]``) and on hold (+25.50 ps at
-``up_tdata[41]``).
+All 75 outputs fail on setup (up to +33.09 ps at ``up_tdata[36]``) and on hold (up to +30.71 ps at
+``up_tkeep[3]``), with the models of ``07745c6``. The models of ``f9c9034``, written with the
+router's default timing of shared inputs, are a second bad input that the check was seen to fail
+on (the ``cfg_tdata[18]`` miss above, in the record run of ``f9c9034``); it is not a make target.
 
 The abstract against the layout
 -------------------------------
@@ -176,7 +201,9 @@ What was not checked
 - The flat session is held to sign-off's rows only where sign-off lists the same path (286 to 289
   of 292 in mode_b and mode_a, 32 of 32 in scan_shift, on R33). The other ports' flat figures are OpenROAD's alone.
 - The router's timer and OpenROAD were compared in flat timing on mode_b and scan_shift at SS
-  only; on the inputs of mode_b they agree within about 1 ps apart from the AO32x1 paths above.
+  only, with the router's default timing of shared inputs; on the inputs of mode_b they agreed
+  within about 1 ps apart from the AO32x1 paths above. That flat comparison was not repeated with
+  the inputs timed one at a time; only ``report_dcalc`` of ``_122418_`` was.
 - The reset ports, bound by ``set_max_delay`` alone, were not compared. The models hold a setup
   arc for them with no budget to apply it to.
 - The abstract blocks every used layer over the whole die, M4 and M9 included, where the pins lie.
