@@ -10,10 +10,10 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The block is not signed off yet. The record sign-off of the layout of record passed 28 checks and
-failed one: the coverage build of the testbench did not compile. Commit ``6ce633e`` fixed the
-testbench and coverage passed again on its own, but no whole run has been made since (run record
-"Sign-off of R33"). The views and figures in these notes are those of that layout.
+The layout of record, R33, is signed off. ``make signoff`` with the sign-off in release mode on a
+fresh clone of commit ``08e51b8`` (release 1.0.2) rebuilt it and its views byte for byte and ended
+SIGNOFF PASS with 30 checks (run records "Sign-off of R33" and "Release runs"). The views and
+figures in these notes are those of that layout.
 
 Layout of record
 ----------------
@@ -23,9 +23,9 @@ item                             value
 ================================ ==================================================================
 layout                           run R33, final DEF sha256 ``0a5e8ea7...`` (first line of the
                                  manifest)
-record run                       ``make signoff`` on a fresh clone of commit ``f9c9034``, SIGNOFF
-                                 PASS with 29 checks passing; the project's timing model check
-                                 failed on one port at SS (Port timing and hold margin)
+record run                       ``make signoff`` with ``--release`` on a fresh clone of commit
+                                 ``08e51b8``, SIGNOFF PASS with 30 checks; the project's checks,
+                                 the timing model check included, pass on R33
 views                            ``make views`` on the final layout of R33, rebuilt byte for byte
                                  by the record run (12 of 12 items)
 die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2
@@ -34,8 +34,8 @@ crossings check                  11 of 11 items pass
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R33, record run of commit ``f9c9034`` (run record "Sign-off of R33", Checks), and the
-committed views of R33 (``views/manifest.sha256``).
+Source: R33, record runs of commits ``f9c9034`` and ``08e51b8``, whose figures are equal (run
+record "Sign-off of R33", Checks), and the committed views of R33 (``views/manifest.sha256``).
 
 R33 replaced R24 as the layout of record. Every figure that follows from the layout stands once, in
 a table of these notes, and the line under the table names its run. The text refers to the tables

@@ -1,6 +1,22 @@
 Release runs
 ============
 
+Release 1.0.2
+-------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+``08e51b8`` (tag ``v1.0.2``) with an empty build folder. It rebuilt R33 (final DEF sha256
+``0a5e8ea7...``) and the hand-off views, whose timing models are now written with the inputs of a
+gate that share a net timed one at a time (``07745c6``), and ran the sign-off in release mode. The
+sign-off took 171 minutes at 14 jobs::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed, rebuilt (12 of 12, the new models included), coverage, gatesim (24 of 24),
+mutants, drc and the record check (18 of 18 figures against ``runs/signoff.csv``) included. The
+project's own checks ran after it in the same call (``runs/signoff.rst``). The one open item of
+our own is the 3 ps clock margin on three rows (``signoff/pending``).
+
 Release 1.0.1
 -------------
 

@@ -1,19 +1,21 @@
 Sign-off of R33
 ===============
 
-``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` ran on a fresh clone of commit
-``f9c9034``, with an empty build folder. It rebuilt the layout of R33 byte for byte (the final DEF
-equals that of the earlier record run of ``05201c3``, and the hand-off views and their manifest
-matched the committed ones, 12 of 12 rebuilt items), and the sign-off itself took 88 minutes at
-14 jobs. ``runs/signoff.csv`` as written by that run equals the committed one.
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+``08e51b8``, with an empty build folder. It rebuilt the layout of R33 byte for byte (the final DEF
+equals that of the record runs of ``05201c3`` and ``f9c9034``), rebuilt the hand-off views, which
+matched the committed ones (12 of 12 rebuilt items, the timing models of ``07745c6`` included), and
+ran the sign-off in release mode, which took 171 minutes at 14 jobs. Its figures equal those of
+``runs/signoff.csv`` (record check 18 of 18), so the file was not renewed.
 
 Verdict::
 
-    SIGNOFF PASS privet_ulc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The record run of ``05201c3`` before it had failed only on the coverage build of the testbench
-(a fork at start-up that the simulator's coverage build did not compile), fixed in ``6ce633e``.
-The figures below are those of the run of ``f9c9034``; they equal those of the run of ``05201c3``.
+The record run of ``f9c9034`` before it (``SIGNOFF_ARGS=--record``, 29 checks passed, the record
+check not applicable while it wrote the file) gave the same figures, and its project checks failed
+only on the timing model check at SS. The record run of ``05201c3`` had failed only on the coverage
+build of the testbench, fixed in ``6ce633e``. The figures below are those of the run of ``08e51b8``.
 
 Checks
 ------
@@ -42,6 +44,7 @@ electrical   PASS   28 of 28
 others       PASS   sdc, constrained, exceptions, corners, parasitics, lock
 rebuilt      PASS   12 of 12
 goals        PASS   4 of 4
+record       PASS   18 of 18
 ============ ====== ===============================================================================
 
 Worst paths
@@ -61,29 +64,29 @@ scan_shift FF     +5,735    +7.9
 Project checks
 --------------
 
-``make -k checks checks-fail`` ran after the sign-off in the same call, on the layout and then on
-each check's bad input. The whole call took 155 minutes and ended with exit status 2, from the
-timing model check alone.
+``make -k -j 3 THREADS=1 checks checks-fail`` ran on the development build of the same layout
+(R33, the same final DEF, made by ``make final THREADS=8`` from ``07745c6``'s tree) with the
+models of ``07745c6``, on the layout and then on each check's bad input, and ended with status 0.
 
 On the layout: the reset check (600 ``pll_clk`` cycles, no unknown control output), scan flush
 (8 chains, 9,380 bits), SLVT share (10.8%), clock report (30 rows, none over its limit, on
-sign-off's SS and FF parasitics), clock gating check (84 rows) and the abstract check (169 signal
-and 2 supply pins, 244 shapes, equal in the LEF, the DEF and the GDS) passed. The timing model
-check passed at FF in every mode and at SS in scan_shift, and failed at SS in mode_b and mode_a
-on one port::
+sign-off's SS and FF parasitics), clock gating check (84 rows), the abstract check (169 signal and
+2 supply pins, 244 shapes, equal in the LEF, the DEF and the GDS) and the timing model check in
+every mode and corner passed::
 
-    FAIL model_slack mode_b SS: 1 of 294 port slacks off: cfg_tdata[18] (min) differs by -14.14 ps
-    PASS model_slack mode_b FF: 292 port slacks within -12.0 to +4.0 ps, max worst +0.76 ps at
-    up_tdata[62], min worst -6.94 ps at cfg_tdata[18]; 291 flat paths equal to sign-off's rows
-    PASS model_slack scan_shift SS: 32 port slacks within -12.0 to +4.0 ps, max worst -1.52 ps at
-    scan_in[1], min worst +3.44 ps at scan_in[6]; 32 flat paths equal to sign-off's rows
+    PASS model_slack mode_b SS: 292 port slacks within -12.0 to +4.0 ps, max worst +2.28 ps at
+    up_tdata[22], min worst +1.77 ps at up_tdata[55]; 288 flat paths equal to sign-off's rows
+    PASS model_slack scan_shift FF: 32 port slacks within -12.0 to +4.0 ps, max worst -1.82 ps at
+    scan_in[6], min worst +2.73 ps at scan_in[0]; 32 flat paths equal to sign-off's rows
 
-The model reads that hold slack worse than flat timing because the router's timer, which writes
-the models, times one AO32x1 on the path 15 ps faster than the timer sign-off runs
-(``runs/views.rst``); it stays open in ``signoff/pending`` (``model_slack``).
+In the record run of ``f9c9034`` the model check had failed at SS on ``cfg_tdata[18]`` hold
+(-14.14 ps), because the models were written with two inputs of one AO32x1 that share a net timed
+as switching together (``runs/views.rst``).
 
 On the bad inputs every check failed, as it must: the register without reset (600 cycles with an
 unknown output), the cut scan chain (682 wrong bits), the all-SLVT netlist (84.5%), the 1 ps skew
 limit (18 rows over), the late lane enable and the missing FF parasitics, the model without
-derates on its output arcs (151 of 294 port slacks off) and the moved ``pll_clk`` pin (3
+derates on its output arcs (150 of 294 port slacks off) and the moved ``pll_clk`` pin (3
 differences).
+
+The same checks also run at the end of the ``make signoff`` call on the fresh clone.
