@@ -64,8 +64,8 @@ scan_shift FF     +5,735    +7.9
 Project checks
 --------------
 
-``make -k -j 3 THREADS=1 checks checks-fail`` ran on the development build of the same layout
-(R33, the same final DEF, made by ``make final THREADS=8`` from ``07745c6``'s tree) with the
+``make -k -j 3 THREADS=1 checks checks-fail`` ran in the development checkout at ``9f8a77b``, whose
+build holds the same layout (R33, the same final DEF, made by ``make final THREADS=8``) and the
 models of ``07745c6``, on the layout and then on each check's bad input, and ended with status 0.
 
 On the layout: the reset check (600 ``pll_clk`` cycles, no unknown control output), scan flush
