@@ -14,7 +14,8 @@ sign-off took 171 minutes at 14 jobs::
 
 Every check passed, rebuilt (12 of 12, the new models included), coverage, gatesim (24 of 24),
 mutants, drc and the record check (18 of 18 figures against ``runs/signoff.csv``) included. The
-project's own checks ran after it in the same call (``runs/signoff.rst``). The one open item of
+project's own checks ran after it in the same call and were stopped before the model check
+finished; they ran in full in the development checkout on the same layout (``runs/signoff.rst``). The one open item of
 our own is the 3 ps clock margin on three rows (``signoff/pending``).
 
 Release 1.0.1

@@ -89,4 +89,8 @@ limit (18 rows over), the late lane enable and the missing FF parasitics, the mo
 derates on its output arcs (150 of 294 port slacks off) and the moved ``pll_clk`` pin (3
 differences).
 
-The same checks also run at the end of the ``make signoff`` call on the fresh clone.
+The ``make signoff`` call on the fresh clone ran the same checks after its sign-off, one at a
+time. Its reset, scan flush, SLVT share, clock report and clock gating checks passed on the layout,
+with the figures above. It was stopped while it timed the flat port slacks for the model check, so
+that call's model, abstract and bad-input checks did not finish and are covered only by the run in
+the development checkout above.
