@@ -221,7 +221,9 @@ Weaknesses still open
   rate switch. They hold at the ports only while the fabric is idle, which it is during the sweep.
 - ``sweep_b`` and ``sweep_a`` simulate 413 us and 472 us, about three times what gate-level
   simulation can afford per run, because a replaced set needs two slot starts and each costs a
-  hyperframe after lock. They have not been run on a netlist.
+  hyperframe after lock. Sign-off's whole runs make them on both netlists; in the release run of
+  ``08e51b8`` (release 1.0.2) each passed on the synthesized and the final netlist, with three
+  random starts and all ones (``runs/signoff.rst``).
 - Only ``loop`` would see a polynomial set's third difference lost, since over two symbols it moves
   the angle by less than one step (C5).
 - In mode A ``rst_n`` returns the rate to mode B, and the receiver, which is not reset, frames in

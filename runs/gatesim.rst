@@ -55,5 +55,9 @@ Not checked
 -----------
 
 - The final runs of ``poly_swap``, ``reset_core``, ``reset_cpri``, ``scan_mode``, ``twiddle`` and the
-  sweep runs were not run by hand. Sign-off's next whole run makes them.
+  sweep runs were not run by hand. Sign-off's whole runs made them later: in the release run of
+  ``08e51b8`` (release 1.0.2, ``runs/signoff.rst``) every run passed on both netlists, 24 of 24,
+  the final ``sweep_a`` run with seed 1 taking 1,180 s of wall time at 14 jobs. The longest were
+  the final ``rate_switch`` runs (893 us of design time), up to 2,944 s with seed 1, which is 82%
+  of the 3,600 s that ``patience = 3`` allows; a more heavily loaded machine could reach it.
 - The profile covers one run for 10 s.

@@ -78,7 +78,9 @@ and failed ``loop`` (one packet differs in 3 of 374 words).
 Not checked
 -----------
 
-- Gate-level simulation of the new runs, coverage and mutants were not run.
+- Gate-level simulation of the new runs, coverage and mutants were not run here. Sign-off's whole
+  runs made them later; in the release run of ``08e51b8`` (release 1.0.2, ``runs/signoff.rst``)
+  both runs passed on both netlists, and coverage and mutants passed.
 - The sweep runs reach no symbol start and no open window near a reset, so a FIFO fault that only
   repeats or drops a few entries just after a reset would not show at the ports.
 - ``rst_n`` alone in mode A is placed 11 words into a basic frame. A scratch copy of ``sweep_a``
