@@ -227,11 +227,15 @@ Weaknesses still open
 - Only ``loop`` would see a polynomial set's third difference lost, since over two symbols it moves
   the angle by less than one step (C5).
 - In mode A ``rst_n`` returns the rate to mode B, and the receiver, which is not reset, frames in
-  mode B until the rate packet after the reset has reached it. With the fall up to 28 words into a
-  basic frame it keeps lock. From about 30 words it loses lock and ``LINK`` reads 0 in the next
-  reports (seen in a scratch copy of ``sweep_a`` with every ``rst_n`` alone moved later). The
-  interface note does not say what the receiver does here, and the model does not predict it, so
-  ``sweep_a`` places ``rst_n`` alone 11 words into a frame and only there.
+  mode B until the rate packet after the reset has reached it. Privet-ULC interface, Resets, now
+  gives the rule (lock kept when ``rst_n`` falls in words 0 to 23 of a basic frame, lost at the
+  receiver's own basic frame 0 when it falls in words 26 to 29) and the host's procedure, and the
+  model follows it. ``sweep_a`` places 36 such resets 11 to 13 words into a frame and one 27 words
+  in, whose loss a report between it and the planned fall of lock shows as ``LINK`` = 0; the same
+  run with the model's rule taken out failed on that report. Still open: words 24, 25, 30 and 31,
+  where the outcome depends on the clocks' phase, are not run; ``LOCK_LOSSES`` is not compared in
+  ``sweep_a``; and the regain of lock after such a loss is not seen on its own, since the planned
+  fall of lock follows 16 frames later.
 - Two mutants survive, both without an effect that the interface note lets a test see: the
   twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
   write-side reset handshake, which differs only for a reset below the minimum length.

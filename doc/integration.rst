@@ -355,12 +355,15 @@ At power-up:
 ``rst_n`` alone works with ``cpri_clk`` stopped. ``cfg_tready`` and ``up_tvalid`` fall at the third
 rising ``pll_clk`` edge after ``rst_n`` falls, so a packet leaving at that moment is cut without
 ``up_tlast`` and the fabric must discard it. After each ``rst_n`` in mode A the fabric must send the
-rate packet for mode A again. The receiver is not reset by ``rst_n`` and frames in mode B until that
-packet reaches it, and an ``rst_n`` that falls late in a mode A basic frame (about 30 words in) was
-seen to lose lock. The interface note does not cover this case (design review, Weaknesses still
-open). We suggest that the gateway resets a mode A slice with both resets together and sends the
-rate packet in the first ``pll_clk`` cycle after ``rst_n`` rises, which is the case that the
-``sweep_a`` run covers.
+rate packet for mode A again, best in the first ``pll_clk`` cycle after ``rst_n`` rises. The
+receiver is not reset by ``rst_n`` and counts mode B basic frames until that packet reaches it. When
+``rst_n`` falls late in a mode A basic frame (words 26 to 29 for certain, with the packet sent at
+once) it counts past the frame's end, and it loses lock at its own next basic frame 0 and regains it
+one hyperframe later; Privet-ULC interface, Resets, gives the rule and the procedure: send the rate
+packet and the configuration with ``CARRIER_ENABLE`` at 0, request a status report at least 67 us
+later, and enable the carriers once a report shows ``LINK`` at 1. The ``sweep_a`` run covers both
+cases, 36 falls 11 to 13 words into a frame that keep lock and one at 27 words that loses it
+(Privet-ULC verification, Runs).
 
 ``cpri_rst_n`` alone keeps the configuration and the polynomial sets. The receiver loses lock until
 the next K28.5, and with it the symbol in progress.

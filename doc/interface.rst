@@ -267,6 +267,26 @@ register has a synchronous reset, so the clocks run during reset.
   with ``cpri_clk`` stopped. Only the CDC FIFO's read side waits until the ``cpri_clk`` side has seen
   the reset. The minimum length is 64 ``pll_clk`` cycles.
 
+  In mode A the receiver, which ``rst_n`` does not reset, keeps its lock while the rate returns to
+  mode B, and counts 64-word basic frames until the rate packet back to mode A has passed its
+  synchronizer. Counted in the words on the line, with the rate packet offered as the reset ends,
+  that covers the six words after the one in which ``rst_n`` falls, and the receiver counts in mode
+  A again from the seventh; the model allows either end one word earlier or later. If the receiver
+  counts word 31 of a basic frame in that time, it counts on past it and falls behind the line by
+  the words counted past word 31, or by a whole basic frame once it reaches word 63. At its own next
+  basic frame 0 it then finds no K28.5 and loses lock, which ``LOCK_LOSSES`` counts and ``LINK``
+  shows, and it regains lock at the next K28.5, one hyperframe (66.7 us) later, with samples from
+  basic frame 4 on. The samples that it delivers from the basic frame in which its framing changed
+  until the loss are misframed, and so, where lock is kept, may be those of that one frame; the
+  reset leaves ``CARRIER_ENABLE`` at 0, so they reach no packet unless the carriers are enabled
+  before the loss. With the rate packet offered at once, lock is kept when ``rst_n`` falls in the
+  first 24 words of a basic frame (words 0 to 23) and lost when it falls in words 26 to 29; in words
+  24, 25, 30 and 31 it depends on the phase of ``pll_clk`` against ``cpri_clk``.
+
+  A host that resets the core alone in mode A therefore sends the rate packet first and the
+  configuration with ``CARRIER_ENABLE`` at 0, requests a status report at least 67 us after the rate
+  packet, and enables the carriers once that report or a later one shows ``LINK`` at 1.
+
 ``cpri_rst_n``
   Clears the receiver and the write side of the CDC FIFO. The core discards the partial symbol of
   every carrier and keeps its configuration. The minimum length is 16 ``cpri_clk`` cycles.

@@ -64,7 +64,9 @@ sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at 
                each ``pll_clk`` cycle of three ``cpri_clk`` cycles after a FIFO write, in
                mid-traffic, with a status report after each reset and a K28.5 in the first line
                that the receiver samples; then a running polynomial set replaced at a slot start
-sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A
+sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
+               and one more ``rst_n`` alone late in a basic frame, after which the receiver loses
+               lock at its own basic frame 0
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -351,8 +353,13 @@ sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The
                so the configuration word in the first cycle after it is a rate packet for mode A,
                and the report behind it reads ``RATE`` = 0. Each ``rst_n`` alone falls 11 words into
                a basic frame. The receiver frames in mode B from shortly after the fall until the
-               rate packet has passed its synchronizer, and that must end before the word count
-               reaches 31, where the two framings part. ``LOCK_LOSSES`` and ``RATE_SWITCH`` are not compared.
+               rate packet has passed its synchronizer, and there that ends before the word count
+               reaches 31, where the two framings part. After them one more ``rst_n`` alone falls 27
+               words into a basic frame (Privet-ULC interface, Resets): the receiver counts past
+               word 31, falls behind the line and loses lock a few words after the first slot's
+               K28.5, at its own basic frame 0. A report requested 107 lines after that K28.5,
+               before lock falls 16 frames into the slot, reads ``LINK`` = 0. ``LOCK_LOSSES`` and
+               ``RATE_SWITCH`` are not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
@@ -377,7 +384,7 @@ poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
 sweep_b        83,237       338.7               12 (12)            55
-sweep_a        48,837       397.4               6 (6)              109
+sweep_a        48,837       397.4               6 (6)              110
 ============== ============ =================== ================== =======
 
 The scan_mode stream is given at 10 ns a line. The streams last 5.37 ms together. For ``LANES`` = 2

@@ -18,6 +18,13 @@ LAYOUT = {1: (64, 4, 8), 0: (32, 2, 4)}
 CPRI_RESET_LINES = 16
 RESET_SETTLE_LINES = 8
 
+# In mode A, rst_n alone returns the core's rate to mode B while the receiver keeps its lock, so the
+# receiver frames 64-word basic frames until the rate packet to mode A has reached it. With the
+# rate packet offered as the reset ends, mode B framing starts within the first range of words
+# counted after the word in which rst_n falls and ends within the second (the RTL gave 1 and 7).
+FRAMING_B_START = (0, 2)
+FRAMING_B_END = (6, 8)
+
 
 def carrier_count(mode_b, lanes=LANES):
     return 2 * lanes if mode_b else lanes
@@ -94,8 +101,36 @@ class Received:
     locks: list = field(default_factory=list)       # (K28.5 line, first line after the lock)
 
 
-def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lanes=LANES):
-    """Hyperframe lock and sample delivery as the receiver sees the line stream."""
+def framing_loss(words, first, stop):
+    """Aligned word, counted from a lock's K28.5, at which a receiver that frames in mode B from
+    word `first` up to word `stop` finds no K28.5 at its own basic frame 0, or None if its count
+    meets the line again."""
+    period = words * FRAMES_PER_HYPERFRAME
+    word, frame, j = first % words, (first // words) % FRAMES_PER_HYPERFRAME, first
+    while True:
+        last = 63 if j < stop else words - 1
+        if word >= last:
+            word, frame = 0, (frame + 1) % FRAMES_PER_HYPERFRAME
+        else:
+            word += 1
+        j += 1
+        if word:
+            continue
+        if j >= stop and j % words == 0 and frame == (j // words) % FRAMES_PER_HYPERFRAME:
+            return None
+        if frame == 0 and j % period:
+            return j
+        if j >= stop:
+            return j + ((FRAMES_PER_HYPERFRAME - frame) % FRAMES_PER_HYPERFRAME) * words
+
+
+def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lanes=LANES,
+            framing_b=()):
+    """Hyperframe lock and sample delivery as the receiver sees the line stream.
+
+    framing_b: (first lo, first hi, stop lo, stop hi) line ranges in which the receiver starts and
+    stops framing in mode B on a mode A line (FRAMING_B_START and FRAMING_B_END).
+    """
     lines = len(word)
     data = np.asarray(word, dtype=np.uint32).view(np.uint8).reshape(-1)
     kbits = ((np.asarray(kflag, dtype=np.uint32)[:, None] >> np.arange(4)) & 1).reshape(-1)
@@ -140,6 +175,30 @@ def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lan
             if not (data[head] == K28_5 and kbits[head]):
                 frames, counted, resume = k * FRAMES_PER_HYPERFRAME, True, head
                 end_line = head // 4
+                break
+
+        # mode B framing on a mode A line: a count that falls behind the line loses lock at its own
+        # basic frame 0, and the frames from the one in which it starts are misframed
+        if not int(mode_b[line]):
+            for first_lo, first_hi, stop_lo, stop_hi in framing_b:
+                if not line < first_lo < end_line:
+                    continue
+                to_word = lambda at: (4 * at - start) // 4
+                outcomes = {framing_loss(words, to_word(a), to_word(b))
+                            for a in (first_lo, first_hi) for b in (stop_lo, stop_hi)}
+                if None in outcomes and len(outcomes) > 1:
+                    raise ValueError("mode B framing from line %d may or may not lose lock" % first_lo)
+                if None in outcomes:
+                    continue
+                frames = min(frames, to_word(first_lo) // words)
+                if max(outcomes) - min(outcomes) > 16:
+                    raise ValueError("mode B framing from line %d loses lock at no one line" % first_lo)
+                loss = (start + 4 * max(outcomes)) // 4
+                if any(first_lo < other[0] < min(loss, end_line) for other in framing_b):
+                    raise ValueError("mode B framing again before the loss that the one from line %d "
+                                     "brings; the model follows one only" % first_lo)
+                if loss < end_line:
+                    end_line, counted, resume = loss, True, start + 4 * max(outcomes)
                 break
 
         if counted:

@@ -183,6 +183,10 @@ class Case:
         timeline = core.Timeline(mode)
         cpri_resets = [line for kind, line, _ in self.events if kind in (CPRI_RESET, BOTH_RESETS)]
         core_resets = [line for kind, line, _ in self.events if kind in (CORE_RESET, BOTH_RESETS)]
+        # The bench stops cpri_clk around rst_n alone; the receiver's mode B framing on a mode A
+        # line is modelled for the sweep's resets only.
+        if any(kind == CORE_RESET and not mode[line] for kind, line, _ in self.events):
+            raise core.ModelError("%s: rst_n alone on a mode A line is modelled in sweep runs only" % self.name)
         rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True, lanes=self.lanes)
         gated = [(math.ceil(line / core.GATE_LINES), w) for line, w in self.config]
         config = core.parse_config(gated, core_resets, timeline, self.lanes)
@@ -708,6 +712,7 @@ SWEEP_MARGIN_NS = 520.0
 SWEEP_SWITCH_US = 0.5
 SWEEP_SETTLE_LINES = 3
 SWEEP_STEP_LINES = 128
+LATE_WORD = 27
 
 
 class SweepCase(Case):
@@ -752,13 +757,33 @@ class SweepCase(Case):
         finally:
             core.EFFECT_MARGIN_LINES, core.SWITCH_ALLOWANCE_US, cpri.RESET_SETTLE_LINES = saved
 
+    def framing_b(self, config, core_resets):
+        """Lines in which the receiver frames in mode B on a mode A line after rst_n alone."""
+        mode = self.lines[3]
+        rates = [e for e in config.effects if e.kind == "rate"]
+        spans = []
+        for kind, line, delay in self.sweep:
+            if kind != SWEEP_CORE or mode[line]:
+                continue
+            reset = max(r for r in core_resets if r < line) if any(r < line for r in core_resets) else -1
+            before = [e.value for e in rates if reset <= e.lo < line]
+            if (before[-1] if before else 1):
+                continue
+            if not any(e.lo == line and e.value == 0 for e in rates):
+                raise core.ModelError("%s: no rate packet at the rst_n of line %d in mode A" % (self.name, line))
+            fall = line + delay // self.cycle
+            spans.append((fall + cpri.FRAMING_B_START[0], fall + cpri.FRAMING_B_START[1],
+                          fall + cpri.FRAMING_B_END[0], fall + cpri.FRAMING_B_END[1]))
+        return spans
+
     def _run(self):
         word, kflag, lock, mode = self.lines
         timeline = core.Timeline(mode)
         cpri_resets, core_resets = self.reset_lines()
-        rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True, lanes=self.lanes)
         gated = [(math.ceil(line / core.GATE_LINES), w) for line, w in self.config]
         config = core.parse_config(gated, core_resets, timeline, self.lanes)
+        rx = cpri.receive(word, kflag, lock, mode, cpri_resets, lock_after_end=True, lanes=self.lanes,
+                          framing_b=self.framing_b(config, core_resets))
         model = core.Model(config, timeline, core_resets, cpri_resets, self.lanes)
         result = model.run(rx)
         expected = model.outputs(result, rx)
@@ -869,6 +894,19 @@ def sweep_case(name, seed, lanes, mode_b):
         case.send(line, pk.status_request())
         line += SWEEP_STEP_LINES
 
+    # In mode A one more rst_n alone falls LATE_WORD words into a basic frame, where the receiver
+    # frames in mode B across the frame's word 31, falls behind the line and loses lock at its own
+    # basic frame 0, a few words after the first slot's K28.5. A report between that loss and the
+    # fall of lock 16 frames later reads LINK 0.
+    if not mode_b:
+        phase = (line - line0) % words
+        delay = (LATE_WORD - phase) * cycle + 5
+        assert 0 <= delay < 256
+        assert LATE_WORD + cpri.FRAMING_B_START[1] < words <= LATE_WORD + cpri.FRAMING_B_END[0]
+        case.sweep.append((SWEEP_CORE, line, delay))
+        rate_back(line)
+        line += SWEEP_STEP_LINES
+
     delays = [18, 33, 9, 52, 27, 41, 60, 14]
     sets, changes = [], []
     for carrier in range(8):
@@ -883,6 +921,8 @@ def sweep_case(name, seed, lanes, mode_b):
             changes.append((carrier, slot_of(slot2), delays[carrier], fresh, slot2))
     assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + changes)
     setup_words(case, line, sets, 0x0700 + 0x80 * (1 - mode_b), 0)
+    if not mode_b:
+        case.send(gate(line0 + hyperframe * words + core.GATE_LINES), pk.status_request())
 
     # Lock falls 16 frames into the first slot, where every set is running, and comes back one
     # hyperframe ahead of the second slot, where the replacements and the enables take effect.

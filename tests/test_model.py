@@ -172,6 +172,21 @@ def test_rate_switch_rule():
             assert core.rate_switch_ns(to_mode_b, on_core_edge) * 1e-3 < core.SWITCH_ALLOWANCE_US
 
 
+def test_mode_b_framing_rule():
+    # A receiver that frames in mode B on a mode A line keeps lock if mode A is back by the time it
+    # counts word 31 of the frame, and otherwise falls behind by the words counted past it (a whole
+    # frame once it wraps at word 63) and finds no K28.5 at its own basic frame 0, that many words
+    # after the next hyperframe's.
+    words, period = 32, 32 * cpri.FRAMES_PER_HYPERFRAME
+    assert cpri.framing_loss(words, 5 * words + 12, 5 * words + 31) is None
+    assert cpri.framing_loss(words, 5 * words + 2, 5 * words + 8) is None
+    for first, stop, slip in ((28, 34, 3), (31, 33, 2), (30, 51, 20), (12, 52, 21), (12, 72, 32)):
+        loss = cpri.framing_loss(words, 200 * words + first, 200 * words + stop)
+        assert loss == period + slip, (first, stop, loss)
+    # while it frames in mode B across its own frame 0, it loses lock there
+    assert cpri.framing_loss(words, period - 2, period + 200) == period + 32
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
