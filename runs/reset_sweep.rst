@@ -86,8 +86,10 @@ Not checked
 - ``rst_n`` alone in mode A is placed 11 words into a basic frame. A scratch copy of ``sweep_a``
   with every such reset moved 19 cycles later (about 30 words into the frame) failed: the receiver,
   framing in mode B until the rate packet reaches it, lost lock and ``LINK`` read 0 in nine
-  reports. Moved 17 cycles later it passed. The interface note does not say what the receiver does
-  in this case, so it is listed in the design review and not tested.
+  reports. Moved 17 cycles later it passed. The interface note did not say what the receiver does
+  in this case, so it was listed in the design review and not tested. It now gives the rule, and
+  ``sweep_a`` adds one ``rst_n`` alone 27 words into a frame that loses lock
+  (``runs/late_reset_a.rst``).
 - ``LOCK_LOSSES`` is not compared in either run, nor ``RATE_SWITCH`` in ``sweep_a``.
 - The first-cycle rule for ``cpri_rst_n`` (the line at the third edge after the release is the first
   one sampled) is our reading of the two-flop synchronizer in the interface note, which gives no
