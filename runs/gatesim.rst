@@ -60,4 +60,7 @@ Not checked
   the final ``sweep_a`` run with seed 1 taking 1,180 s of wall time at 14 jobs. The longest were
   the final ``rate_switch`` runs (893 us of design time), up to 2,944 s with seed 1, which is 82%
   of the 3,600 s that ``patience = 3`` allows; a more heavily loaded machine could reach it.
+  That happened in the release run of ``382d167`` (``runs/release.rst``): the final ``reset_cpri``
+  run from random start 2 had no verdict within 60 minutes, while its other starts took 2,529 to
+  3,200 s. ``patience`` is now 4, which gives every simulation 80 minutes.
 - The profile covers one run for 10 s.

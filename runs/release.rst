@@ -1,6 +1,36 @@
 Release runs
 ============
 
+Release run of 382d167 (failed on one time-out, not a release)
+--------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+``382d167``, which adds the late ``rst_n`` alone to ``sweep_a`` (``runs/late_reset_a.rst``). Its
+build folder was a copy of the one that release 1.0.2 had built from an empty folder, without that
+run's sign-off reports; every layout stage found its inputs unchanged by content and was not
+rerun, and the hand-off views were rebuilt. The sign-off took 185 minutes at 14 jobs::
+
+    SIGNOFF FAIL privet_ulc (not signed off): 29 passed; failed: gatesim; not applicable: frozen, antenna, levels, faults
+    FAIL  gatesim      23 of 24 items passed, 10691 s
+            fail final/test=reset_cpri: fails from seed2: no verdict after 20 minutes
+
+Every other check passed, rebuilt (12 of 12), bench (with the new ``sweep_a``), coverage (98.8% of
+lines, 97.2% of branches), mutants (29 of 30 and 19 of 20), drc, ir and the record check (18 of 18
+figures against ``runs/signoff.csv``). The failed run is ``reset_cpri`` (1,000 us of design time)
+on the final netlist from random start 2. With ``patience = 3`` a run may take 60 minutes; this
+one had run for 58 minutes 40 s at 09:55 and was stopped by about 10:02 without a verdict, while
+its other three starts took 2,529 s (all ones), 2,785 s (seed 1) and 3,200 s (seed 3) with 14 jobs
+side by side. In release 1.0.2 the slowest final run had taken 2,944 s. It is the time-out that
+``runs/gatesim.rst`` warned of, not a wrong output. The run was repeated by hand with its command
+line on the idle machine (below), ``patience`` is now 4 (80 minutes), and no new release was
+tagged; release 1.0.2 remains the last release.
+
+The project's own checks ran in the development checkout at ``382d167`` on the same layout
+(``make -k -j 3 THREADS=1 checks checks-fail``, exit 0; make reused the timing model check's flat
+timing files of the earlier run, whose inputs had not changed): every check passed on R33 and
+failed on its bad input. The clone's own checks had passed the reset, scan, VT, clock report and
+gating checks when they were stopped at the model check to free the machine.
+
 Release 1.0.2
 -------------
 
