@@ -22,8 +22,11 @@ one had run for 58 minutes 40 s at 09:55 and was stopped by about 10:02 without 
 its other three starts took 2,529 s (all ones), 2,785 s (seed 1) and 3,200 s (seed 3) with 14 jobs
 side by side. In release 1.0.2 the slowest final run had taken 2,944 s. It is the time-out that
 ``runs/gatesim.rst`` warned of, not a wrong output. The run was repeated by hand with its command
-line on the idle machine (below), ``patience`` is now 4 (80 minutes), and no new release was
-tagged; release 1.0.2 remains the last release.
+line on the otherwise idle machine from 10:23; it had given no verdict after 50 minutes, longer
+than the other starts had needed under load, and was stopped unfinished at 11:13 to land the
+work. Whether this start is only slow or does not end is therefore not known; it is listed as
+open. ``patience`` is now 4 (80 minutes), and no new release was tagged; release 1.0.2 remains
+the last release.
 
 The project's own checks ran in the development checkout at ``382d167`` on the same layout
 (``make -k -j 3 THREADS=1 checks checks-fail``, exit 0; make reused the timing model check's flat
