@@ -1,6 +1,8 @@
 DESIGN  := privet_ulc
 LANES   ?= 3
-THREADS ?= 6
+# Thread count of the layout of record (R33). Each stage's stamp holds it, so another count
+# builds another layout; this is the one place that sets it.
+THREADS ?= 8
 BUILD   ?= build/$(DESIGN)
 KIT     ?= build/kit
 
@@ -130,6 +132,8 @@ check-floorplan-fails: place
 
 picture: final
 	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) scripts/picture.tcl
+	mkdir -p doc/images
+	python3 scripts/shrink_png.py $(BUILD)/placed_full.png doc/images/placed.png
 
 # SIMULATION
 SIGNOFF_JOBS ?= $(THREADS)
