@@ -12,5 +12,6 @@ read_def $build/6_final.def
 set hidden {"Nets/Signal" "Nets/Power" "Nets/Ground" "Instances/Physical/*" "Misc/Instances/Names"}
 set options [concat {*}[lmap control $hidden { list -display_option [list $control false] }]]
 
-file mkdir doc/images
-save_image -resolution 0.25 {*}$options doc/images/placed.png
+# Drawn at 0.25 um a pixel, where the viewer still draws single cells; scripts/shrink_png.py then
+# halves it for the README.
+save_image -resolution 0.25 {*}$options $build/placed_full.png
