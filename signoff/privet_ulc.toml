@@ -1,10 +1,10 @@
 include = "signoff/privet_ulc.limits.toml"
 design = "design.json"
-# On R24's final netlist the simulator ran 0.70 us of design time a second (rate_switch, 915 us,
-# in 1,303 s), a quarter of its rate on the synthesized netlist, so reset_cpri (1,000 us) needs
-# about 24 minutes unloaded, past the 20 that a simulation may take by default. With 14 jobs side by
-# side on R33 the final reset_cpri runs took 2,529 to 3,200 s, and in the sign-off of 382d167 one
-# of them (seed 2) had no verdict within the 60 minutes of patience 3, so each may take 80.
+# The final netlist simulates about three times slower than the synthesized one when the machine
+# is quiet (workload: 0.93 against 2.6 us of design time a second with 2 jobs) and about four
+# times slower under load, because sign-off's simulator build orders its register updates along
+# the scan chains (runs/gatesim.rst). With 14 jobs side by side on R33 the final reset_cpri runs
+# (1,000 us) took 3,811 to 4,676 s; 80 minutes a simulation (patience 4) is the least that passed.
 patience = 4
 
 [vars]
