@@ -76,7 +76,9 @@ comment gives the measured times.
 
 Wall times of the final ``reset_cpri`` runs, before and after: with no change to the netlist there
 is no after. With 14 jobs they took 4,676 s (random start 1), 4,118 s (2) and 3,811 s (3) in a
-whole run of ``fce7899``, which is 79 to 97% of the time-out, above the three quarters asked for.
+whole run of ``fce7899`` on a clean clone (stopped after 24 checks had reported; its logs were not
+kept on this machine, so these times are taken from its account), which is 79 to 97% of the
+time-out, above the three quarters asked for.
 
 Earlier measurements (R24)
 --------------------------
