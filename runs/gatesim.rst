@@ -80,6 +80,14 @@ whole run of ``fce7899`` on a clean clone (stopped after 24 checks had reported;
 kept on this machine, so these times are taken from its account), which is 79 to 97% of the
 time-out, above the three quarters asked for.
 
+In the release run of ``91715db`` (release 1.0.3, ``runs/release.rst``), at ``make signoff``'s
+default of 8 jobs, every one of the 96 gate-level runs passed. The final ``reset_cpri`` runs took
+1,828 to 1,924 s (0.52 to 0.55 us of design time a second), the longest final run of any test
+1,924 s (40% of the 4,800 s allowed) and the longest synthesized-netlist run 794 s; the final runs
+took 42,023 s together against 16,072 s for the synthesized ones. So at 8 jobs every run keeps
+more than half its time; at 14 jobs, which the three quarters are asked at, no whole run has been
+made since the one of ``fce7899``.
+
 Earlier measurements (R24)
 --------------------------
 

@@ -1,6 +1,25 @@
 Release runs
 ============
 
+Release 1.0.3
+-------------
+
+``make signoff SIGNOFF_ARGS=--release`` (the Makefile's defaults: 8 threads for the layout, 8 sign-off
+jobs) ran on a fresh clone of commit ``91715db`` (tag ``v1.0.3``) with an empty build folder,
+from 21:09 UTC. It rebuilt R33 byte for byte (final DEF sha256 ``0a5e8ea7...``, equal to releases
+1.0.2 and earlier) and the hand-off views, and ran the sign-off in release mode, which took 168
+minutes (10,059 s)::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed: rebuilt (12 of 12), coverage, gatesim (24 of 24 items, 96 runs), mutants, drc
+and the record check (18 of 18 figures against ``runs/signoff.csv``) included. The longest
+gate-level run took 1,924 s (final netlist, ``reset_cpri``, random start 2), 40% of the 80 minutes
+allowed (``runs/gatesim.rst``). The project's own checks ran after it in the same call, each on the layout and on its bad
+input, and the call ended with status 0 (``runs/signoff.rst``). The open items of our own stand in ``signoff/pending``:
+the 3 ps clock margin on three rows, and ``gatesim_time``, the slow simulation of the final
+netlist, whose cause lies in sign-off's simulator build.
+
 Release run of 382d167 (failed on one time-out, not a release)
 --------------------------------------------------------------
 
