@@ -80,7 +80,7 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) 3_place --build $(BUILD) \
-	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SETUP) $(SDC_FILES) flow/place.tcl flow/scan.tcl \
+	  --inputs $(BUILD)/2_floorplan.odb $(FLOW_SETUP) $(SDC_FILES) flow/place.tcl flow/pdn.tcl flow/scan.tcl \
 	  --outputs $(BUILD)/3_place.odb $(BUILD)/3_place.def -- $(PNR_RUN) flow/place.tcl
 
 cts: place

@@ -41,6 +41,17 @@ set tap_distance 25
 # POWER
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3}
+# End straps: one more M5 pair (VSS at the offset, VDD 0.192 um east of it, offsets like those of
+# the regular straps) where a row segment would otherwise end more than 2.5 um from a strap of
+# each rail, and two pairs over each twiddle SRAM, which the regular straps cross once or not at
+# all. An M2 rail between 0.018 um and 1.268 ohm a square fed from one end only dropped 13 of the
+# 21 mV at R33's worst point (runs/grid.rst). The placer is run on the grid without them
+# (flow/place.tcl).
+#   row segment ends: 15.58 (before the west twiddles), 26.98 (after them), 41.13 (before buffer
+#   column 0), 70.28, 123.88, 177.28 (east halves of the three pin channels), 228.18 (after the
+#   east twiddle), 242.83 (east core edge); over the twiddles: 18.98, 24.18, 219.28, 224.58
+set strap_m5_ends {15.58 26.98 41.13 70.28 123.88 177.28 228.18 242.83 18.98 24.18 219.28 224.58}
+set strap_m5_end {-width 0.12 -spacing 0.072 -pitch 300}
 # M8 and M9 carry no signals, so half of each is mesh. At a 20 um pitch the mesh alone dropped
 # about 12 mV next to a bump.
 set strap_m8 {-width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0}
@@ -92,6 +103,9 @@ set eco_hold_margin 6
 # The clock report's limits less 3 ps, on the pll_clk registers at SS.
 set pll_register_max 377              ;# fabric-port registers at most 380 ps
 set pll_core_skew_max 57              ;# pll_clk with core_clk sinks at most 60 ps
+# Leaves of core_clk later than this take a stronger buffer, a few a round (flow/eco.tcl).
+set core_leaf_max 428
+set core_leaf_count 1
 set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # ROUTING

@@ -225,11 +225,48 @@ proc match_trunk {} {
   }
 }
 
+# LATE CORE LEAVES
+# The latest core_clk sinks set the skew to the pll_clk registers. On the layouts with the end
+# straps they sat on one or two leaves 3 to 6 ps behind all others. The latest leaf buffers of
+# core_clk with a sink later than core_leaf_max, at most core_leaf_count a round, take the next
+# stronger clock buffer before the trunk is matched. More at once loads their parent nets: 31
+# leaves so changed made every core_clk sink 11 ps later (runs/grid.rst).
+proc speed_late_leaves {} {
+  global core_leaf_max core_leaf_count clock_buffers
+  set late {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if {[tree_cell [get_cells -of_objects $pin]]} continue
+    set arrival [pin_arrival [get_full_name $pin]]
+    if {$arrival <= $core_leaf_max} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $late $name] || [dict get $late $name] < $arrival} {
+      dict set late $name $arrival
+    }
+  }
+  set order [lsort -real -decreasing -stride 2 -index 1 $late]
+  foreach {name arrival} [lrange $order 0 [expr {2 * $core_leaf_count - 1}]] {
+    set master [get_property [get_cells $name] ref_name]
+    set index [lsearch $clock_buffers $master]
+    if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
+    set stronger [lindex $clock_buffers [expr {$index + 1}]]
+    puts [format "ECO: late core leaf %s (%.1f ps) %s to %s" $name $arrival $master $stronger]
+    replace_cell [get_cells $name] $stronger
+  }
+}
+
 # ROUNDS
 # Each round repairs on extracted wires, places the new cells, routes the changed nets again
-# and extracts once more. A round runs only while some check still fails.
+# and extracts once more. Routing a round's changes moves the clock tree's other wires too, by up
+# to 7 ps at the latest core_clk sink on the layouts of the end straps (runs/grid.rst), so a round
+# may end worse than it began. Each routed state is judged by its largest shortfall (the clock
+# margins, and setup and hold against their ECO margins) and the best one with no slow clock net,
+# slew violation or mode mismatch is kept. Rounds run while the kept state still falls short.
+set rounds 6
+set kept ""
 signoff_wires $build/5_eco.spef
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $rounds + 1} {incr round} {
   set setup [worst max]
   set hold [worst min]
   set slow [slow_clock_drivers $clock_slew_limit]
@@ -238,13 +275,22 @@ for {set round 1} {$round <= 3} {incr round} {
   set shortfall [trunk_shortfall [tcl::mathfunc::max {*}[clock_arrivals core_clk]]]
   puts [format "ECO round %d: worst setup %.1f ps, worst hold %.1f ps, %d slow clock nets, %d slew violations, core_clk %.1f ps later in mode A, clock margins %.1f ps short" \
     $round $setup $hold [llength $slow] $slews $mismatch $shortfall]
-  if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && [llength $slow] == 0 && $slews == 0 &&
-      abs($mismatch) <= $mode_match_routed && $shortfall <= 0} break
+  set score [expr {max($shortfall, $eco_setup_margin - $setup, $eco_hold_margin - $hold)}]
+  set clean [expr {[llength $slow] == 0 && $slews == 0 && abs($mismatch) <= $mode_match_routed}]
+  if {$clean && ($kept eq "" || $score < [lindex $kept 1])} {
+    set kept [list $round $score]
+    report_stage 5_eco
+    write_db $build/5_eco.odb
+    file copy -force $build/5_eco.spef $build/5_eco.kept.spef
+  }
+  if {$clean && $score <= 0} break
+  if {$round > $rounds} break
   global_route -start_incremental
   if {abs($mismatch) > $mode_match_routed} {
     match_modes
   }
   if {$shortfall > 0} {
+    speed_late_leaves
     match_trunk
   }
   if {$slews > 0} {
@@ -276,5 +322,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # RESULTS
-report_stage 5_eco
-write_db $build/5_eco.odb
+if {$kept eq ""} {
+  error "ECO: no routed state without slow clock nets, slew violations and mode mismatch"
+}
+puts [format "ECO: kept the state that round %d began with, %.1f ps short at most" {*}$kept]
+file rename -force $build/5_eco.kept.spef $build/5_eco.spef

@@ -11,6 +11,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$strap_m5
+if {[info exists with_end_straps] && $with_end_straps} {
+  foreach offset $strap_m5_ends {
+    add_pdn_stripe -grid core -layer M5 {*}$strap_m5_end -offset $offset
+  }
+}
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8
 add_pdn_stripe -grid core -layer M9 {*}$strap_m9
 
