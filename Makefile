@@ -16,6 +16,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS BUILD KIT LANES PLATFORM_DIR
 
 .PHONY: all synth floorplan place cts route eco final early check-floorplan check-floorplan-fails \
+        drop-map ir-breakdown tree-levels \
         picture sim bench test model-check layout-check signoff clean kit
 
 all: place
@@ -134,6 +135,21 @@ picture: final
 	QT_QPA_PLATFORM=offscreen $(VIEW_RUN) scripts/picture.tcl
 	mkdir -p doc/images
 	python3 scripts/shrink_png.py $(BUILD)/placed_full.png doc/images/placed.png
+
+# SUPPLY AND CLOCK TREE DIAGNOSIS
+# The drop map of both rails from a sign-off run's ir check, the drop of each group of layers
+# (scripts/ir_breakdown) and the clock tree by level (scripts/tree_delay.tcl, scripts/tree_levels.py).
+DROP_LAYOUT ?= R42
+drop-map:
+	python3 scripts/drop_map.py $(SIGNOFF_RUN)/ir doc/images/drop_$(DROP_LAYOUT).png
+
+ir-breakdown:
+	PNR_RUN="$(PNR_RUN)" scripts/ir_breakdown $(SIGNOFF_RUN) $(BUILD)/6_final.odb $(BUILD)/ir_breakdown
+
+tree-levels: kit
+	LAYOUT_DB=$(BUILD)/6_final.odb SPEF_SS=$(BUILD)/6_final.spef TREE_REPORT=$(BUILD)/tree_delay.rpt \
+	  $(PNR_RUN) scripts/tree_delay.tcl > $(BUILD)/tree_delay.log 2>&1 && cat $(BUILD)/tree_delay.rpt
+	python3 scripts/tree_levels.py $(BUILD)/6_final.def
 
 # SIMULATION
 SIGNOFF_JOBS ?= $(THREADS)

@@ -21,11 +21,13 @@ SPEF_FF := $(or $(SPEF_FF),$(if $(FINAL_SPEF),$(firstword $(wildcard $(SIGNOFF_R
 SPEF_ENV = SPEF_SS="$(SPEF_SS)" SPEF_FF="$(SPEF_FF)"
 
 .PHONY: checks checks-fail check-reset check-reset-fails check-scan check-scan-fails check-vt \
-        check-vt-fails check-clocks check-clocks-fails check-gating check-gating-fails check-layout
+        check-vt-fails check-clocks check-clocks-fails check-gating check-gating-fails check-layout \
+        check-ir check-ir-fails
 
-checks: check-reset check-scan check-vt check-clocks check-gating check-views
+checks: check-reset check-scan check-vt check-clocks check-gating check-views check-ir
 
-checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails check-gating-fails check-views-fails
+checks-fail: check-reset-fails check-scan-fails check-vt-fails check-clocks-fails check-gating-fails check-views-fails \
+  check-ir-fails
 
 check-layout:
 	@test -n "$(CHECK_DB)" || { echo "FAIL checks: no layout database in $(BUILD)"; exit 1; }
@@ -50,7 +52,25 @@ check-clocks: check-layout kit
 check-gating: check-layout kit
 	$(CHECK_ENV) $(SPEF_ENV) scripts/gating_report $(CHECK_DB)
 
+# The project's static drop limit, which sign-off's configuration cannot take (signoff/pending,
+# ir_drop_limit), on the drop that sign-off's ir check found in SIGNOFF_RUN.
+IR_DROP_MAX ?= 2.0
+check-ir:
+	scripts/ir_limit $(SIGNOFF_RUN) $(IR_DROP_MAX)
+
 # BAD INPUTS
+# A copy of the sign-off report whose VSS drop reads 2.05%, just above the limit.
+check-ir-fails:
+	rm -rf $(CHECKS)/bad_ir && mkdir -p $(CHECKS)/bad_ir
+	python3 -c 'import json, re, sys; r = json.load(open(sys.argv[1])); \
+	  [i.update(text=re.sub(r"^[0-9.]+ %", "2.05 %", i["text"])) for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VSS"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' $(SIGNOFF_RUN)/report.json $(CHECKS)/bad_ir/report.json
+	if scripts/ir_limit $(CHECKS)/bad_ir $(IR_DROP_MAX); then \
+	  echo "ir_limit passed a drop of 2.05%"; exit 1; \
+	else \
+	  echo "ir_limit failed a drop of 2.05%, as it must"; \
+	fi
+
 # The output register of up_tvalid loses its reset. With the fabric stalled it stays unknown.
 check-reset-fails:
 	rm -rf $(CHECKS)/bad_reset && mkdir -p $(CHECKS)/bad_reset && cp -r rtl $(CHECKS)/bad_reset/rtl

@@ -7,6 +7,11 @@ design = "design.json"
 # (1,000 us) took 3,811 to 4,676 s; 80 minutes a simulation (patience 4) is the least that passed.
 patience = 4
 
+# The project holds the static drop to 2% of the supply on each rail, tighter than the
+# specification's 3%, so that the gateway keeps 1% for its own grid between its bumps and the
+# block's feed points (integration notes, Supply and IR drop). Sign-off refuses 'ir_drop_pct = 2.0'
+# under [limits] here, since the included limits file sets it already; scripts/ir_limit holds its
+# drop figures to 2.0% in make signoff's checks (signoff/pending, ir_drop_limit).
 [vars]
 build = "build/privet_ulc"
 
