@@ -34,3 +34,14 @@ R31,R27 with the ECO setting the pll_clk trunk (build/r31); on sign-off's extrac
 R32,R31 with via resistances in the router's extraction (build/r32); its SPEF equal to R31's byte for byte,6_final,+8.4,+14.0,0,+6.7 (FF),all over-capacity edges with free tracks,0,58166,
 R33,R31 with the ECO and the final stage on sign-off's extraction (build/r31 from routing on); clock report passes every row with skew 59.0 ps against 60,6_final,+8.5,+16.8,0,+7.9 (FF),all over-capacity edges with free tracks,0,58181,
 R34,R31 with each lane clock gate moved to the middle of its registers before the tree (trial); latest core_clk sink 424.7 ps against 420.6 on the router's extraction,6_final,+7.9,+17.8,0,+6.2 (FF),all over-capacity edges with free tracks,0,58257,
+R35,R33 with the M5 supply straps at 7.2 um (build/t72); placement moved by the placer's routing estimate and the fabric-port registers reach 403.6 ps against 380; sign-off drop 1.20% VDD 1.74% VSS,6_final,+8.3,+8.5,0,+7.1 (FF),all over-capacity edges with free tracks,0,58143,
+R36,R33 with twelve M5 end strap pairs drawn after placement (build/tE); the M9 pins not drawn again: 75 Port Not Drawn markers; not measured further,6_final,,,,,all over-capacity edges with free tracks,75,,
+R37,R36 with the grid's M9 pins drawn again with it (build/tE); latest core_clk sink 431.7 ps and fabric-port registers at 384.1 ps against 380,6_final,+8.9 (ECO),,0,+6.3 (FF),all over-capacity edges with free tracks,0,,
+R38,R33 with the end straps in the floorplan (build/tF); placement moved and fabric-port registers at 401.0 ps; sign-off drop 1.10% VDD 1.28% VSS,6_final,+8.4,+8.4,0,+7.5 (FF),all over-capacity edges with free tracks,0,58048,
+R39,R37 with the ECO speeding every core_clk leaf later than 425 ps (31 in its first round); every core_clk sink 11 ps later on the ECO's estimate,6_final,,,,,all over-capacity edges with free tracks,0,,
+R40,R37 with the ECO speeding the latest core_clk leaf later than 428 ps once a round (build/tE); pll/core skew 66.4 ps after the last round,6_final,+9.0,+23.4,0,+6.3 (FF),all over-capacity edges with free tracks,0,,
+R41,R40 with two leaves a round (build/tG); skew 64.3 ps,6_final,+7.1,+23.4,0,+6.3 (FF),all over-capacity edges with free tracks,0,,
+R42,R40 with the ECO keeping its best routed state of up to seven (build/tE); every clock report row within its limit (fabric-port 379.9 ps; skew 59.9 ps; scan 60.0 ps); layout of record of release 1.1,6_final,+8.9,+23.6,0,+6.3 (FF),all over-capacity edges with free tracks,0,58293,
+R43,R41 with the best routed state kept (build/tG); pll/core skew 60.2 ps,6_final,+9.0,+23.8,0,+6.3 (FF),all over-capacity edges with free tracks,0,,
+R44,R42 with the latest and earliest pll_clk leaf resized each round (build/tE); stopped in round 5; best state 5.2 ps short of the ECO's margins,5_eco,,,,,,,,
+R45,R44 with two leaves at each end (build/tG); stopped in round 5; best state 5.4 ps short,5_eco,,,,,,,,

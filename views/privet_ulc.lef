@@ -1,4 +1,4 @@
-# Written by make views (scripts/views.mk) from layout R33
+# Written by make views (scripts/views.mk) from layout R42
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

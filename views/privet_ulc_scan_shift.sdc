@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R33. It reads no file and names none.
+# sources, for layout R42. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -42,12 +42,12 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R33 (6_final.def, sha256 0a5e8ea70757ad7d7b66ee651cff425a202fdd07bbcd10ec90ba88e64deb5bbe) with the
+# tree, taken from layout R42 (6_final.def, sha256 2fc21645ef92037a6dfcac69e77e7126dba3f3d01afc3feb9ac4ceb512233156) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_lane[2].u_fft.upper_out[1]$_DFFE_PP_/CLK  432.139  514.775
-#   FF  u_buffer_bank.meta[9][13]$_DFFE_PP_/CLK  259.182  304.539
+#   SS  u_lane[2].u_fft.first_word[11]$_DFFE_PP_/CLK  432.681  513.275
+#   FF  u_buffer_bank.u_buf[6].front_wdata[33]$_DFFE_PP_/CLK  258.985  303.873
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {432.139 514.775} FF {259.182 304.539}} $timing_corner]
+set outside_arrival [dict get {SS {432.681 513.275} FF {258.985 303.873}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
