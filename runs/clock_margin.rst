@@ -66,3 +66,17 @@ On R33 lane 1's gated registers (``u_lane[1].u_fft.read_data``) arrive at 427.5 
 registers, 7.9 ps apart, would then reach 378.4 ps against the 377 ps that 3 ps of margin allows.
 The next step is a shorter ``core_clk`` tree to the lanes, which means reworking the gated
 branches at the tree stage. It was not run.
+
+R42 (release 1.1)
+-----------------
+
+The end straps of the supply grid (``runs/grid.rst``) left the tree stage as it was on R33 but moved
+the routed tree: on R37 lane 1's twiddle port registers came 4.2 ps later (431.7 ps) and the
+``pll_clk`` window closed (fabric-port registers up to 384.1 ps). Two ECO steps bring R42 back
+within the limits: the latest ``core_clk`` leaf later than 428 ps takes a stronger buffer once a
+round, and the best of up to seven routed states is kept, since each round's routing moves the
+other tree wires by up to 7 ps. On R42 the three rows stand at 379.9 ps against 380 (fabric-port
+registers), 59.9 ps (mode_b; mode_a 59.7) and 60.0 ps (scan_shift) against 60, on the view SPEF of
+``make views``: within the limits with less margin than R33. Trimming both ends of the ``pll_clk``
+leaves each round (R44, R45) did worse. The margin stays open in ``signoff/pending``; the next step
+is still a shorter ``core_clk`` tree to the lanes.

@@ -1,5 +1,5 @@
-Supply grid: M6 width and static drop
-=====================================
+Supply grid and static drop
+===========================
 
 Release 1.1 asks for a static drop of at most 2.0% on each rail (14 mV at 0.7 V) at the same
 outline, bumps and feed points, with every other figure held. The sections up to "Earlier grid
