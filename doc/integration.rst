@@ -10,10 +10,10 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The layout of record, R33, is signed off. ``make signoff`` with the sign-off in release mode on a
-fresh clone of commit ``08e51b8`` (release 1.0.2) rebuilt it and its views byte for byte and ended
-SIGNOFF PASS with 30 checks (run records "Sign-off of R33" and "Release runs"). The views and
-figures in these notes are those of that layout.
+The layout of record, R42, is signed off. ``make signoff`` with the sign-off in release mode on a
+fresh clone of commit ``6f538b4`` (release 1.1.0) rebuilt it and its views byte for byte and ended
+SIGNOFF PASS with 30 checks (run records "Sign-off of R42" and "Release runs"). The views and figures in
+these notes are those of that layout.
 
 Layout of record
 ----------------
@@ -21,26 +21,28 @@ Layout of record
 ================================ ==================================================================
 item                             value
 ================================ ==================================================================
-layout                           run R33, final DEF sha256 ``0a5e8ea7...`` (first line of the
+layout                           run R42, final DEF sha256 ``2fc21645...`` (first line of the
                                  manifest)
-record run                       ``make signoff`` with ``--release`` on a fresh clone of commit
-                                 ``08e51b8``, SIGNOFF PASS with 30 checks; the project's checks,
-                                 the timing model check included, pass on R33
-views                            ``make views`` on the final layout of R33, rebuilt byte for byte
-                                 by the record run (12 of 12 items)
+release run                      ``make signoff`` with ``--release`` on a fresh clone of commit
+                                 ``6f538b4``, SIGNOFF PASS with 30 checks; the project's checks,
+                                 the timing model check and the 2% drop check included, pass on
+                                 R42 and fail on their bad inputs
+views                            ``make views`` on the final layout of R42, rebuilt byte for byte
+                                 by the release run (12 of 12 items)
 die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2
-power on the workload at TT      147.1 mW
+power on the workload at TT      147.3 mW (R33: 147.1 mW)
 crossings check                  11 of 11 items pass
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R33, record runs of commits ``f9c9034`` and ``08e51b8``, whose figures are equal (run
-record "Sign-off of R33", Checks), and the committed views of R33 (``views/manifest.sha256``).
+Source: R42, the release run of commit ``6f538b4`` and the record run of R42 (run record
+"Sign-off of R42", Checks), and the committed views of R42 (``views/manifest.sha256``).
 
-R33 replaced R24 as the layout of record. Every figure that follows from the layout stands once, in
-a table of these notes, and the line under the table names its run. The text refers to the tables
-and repeats none of their figures. The flow and the RTL have changed since R24, so the views of R33
-must not be mixed with those of R24 or of any other run.
+R42 replaced R33 as the layout of record in release 1.1, which changed the supply grid and the ECO
+and nothing in the RTL or the floorplan (run record "Supply grid and static drop"). Every figure
+that follows from the layout stands once, in a table of these notes, and the line under the table
+names its run. The text refers to the tables and repeats none of their figures. The views of R42
+must not be mixed with those of R33 or of any other run.
 
 Hand-off views
 --------------
@@ -77,7 +79,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  The record run of R33 failed, so a top built on these views cannot pass that check yet.
+  The release run of R42 is that run (Layout of record).
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written
@@ -128,9 +130,10 @@ pin              dir   width clock        edge  y on M4 (um)
 ``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
 ================ ===== ===== ============ ===== ================================
 
-Source: the abstract of R33 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
-pins, 2 supply pins and 244 shapes. The abstract check against the DEF and the GDS passes on R33
-(run record "Hand-off views of R33", The abstract against the layout).
+Source: the abstract of R42 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
+pins, 2 supply pins and 244 shapes; it equals R33's but for its first line, since the floorplan
+and the pins did not change. The abstract check against the DEF and the GDS passes on R42
+(run record "Sign-off of R42", Project checks).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -165,13 +168,13 @@ block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree
 ============== ============ ================== ===================== =====================
 port group     clock        reference          SS early, late (mid)  FF early, late (mid)
 ============== ============ ================== ===================== =====================
-fabric ports   ``pll_clk``  nearest the mean   344.1, 399.9 (372.0)  219.6, 253.4 (236.5)
+fabric ports   ``pll_clk``  nearest the mean   344.7, 402.7 (373.7)  220.1, 254.6 (237.4)
 CPRI ports     ``cpri_clk`` the block's pin    0                     0
-scan ports     ``scan_clk`` nearest the mean   434.8, 512.8 (473.8)  259.2, 304.6 (281.9)
+scan ports     ``scan_clk`` nearest the mean   432.7, 513.3 (473.0)  259.0, 303.9 (281.4)
 ============== ============ ================== ===================== =====================
 
 Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
-``-min`` budget the early one. Source: the standalone SDC of R33 on sign-off's extraction
+``-min`` budget the early one. Source: the standalone SDC of R42 on sign-off's extraction
 (``privet_ulc_mode_b.sdc``, ``privet_ulc_mode_a.sdc`` and ``privet_ulc_scan_shift.sdc``, Fabric
 ports and scan ports). The plan's limit of 380 ps at the fabric-port registers still
 holds, and the block meets it (table below), but the figure the top balances to is the reference
@@ -183,31 +186,31 @@ Insertion in the block
 ==================================== ============ ================ ======= ================ =======
 sinks                                mode         SS min to max    SS skew FF min to max    FF skew
 ==================================== ============ ================ ======= ================ =======
-fabric-port registers                both         369.6 to 377.5   7.9     232.8 to 239.2   6.5
-``cpri_clk`` registers               both         302.6 to 308.6   6.0     198.2 to 204.6   6.4
-core registers                       ``mode_b``   403.9 to 427.5   23.6    246.7 to 265.4   18.8
-core registers                       ``mode_a``   403.5 to 427.1   23.6    247.4 to 266.2   18.8
-``core_clk`` sinks                   ``mode_b``   384.3 to 427.5 * 43.2 *  234.2 to 265.4 * 31.2 *
-``core_clk`` sinks                   ``mode_a``   383.9 to 427.1 * 43.2 *  235.0 to 266.2 * 31.2 *
-``pll_clk`` sinks                    both         368.5 to 377.9   9.4     231.6 to 241.4   9.8
-``pll_clk`` and ``core_clk`` sinks   ``mode_b``   368.5 to 427.5   59.0    231.6 to 265.4   33.8
-``pll_clk`` and ``core_clk`` sinks   ``mode_a``   368.5 to 427.1   58.6    231.6 to 266.2   34.6
-``scan_clk`` sinks                   scan_shift   434.7 to 493.7   59.0    260.8 to 294.6   33.8
+fabric-port registers                both         371.1 to 379.9   8.8     232.7 to 241.0   8.3
+``cpri_clk`` registers               both         304.3 to 311.1   6.8     199.5 to 206.4   6.9
+core registers                       ``mode_b``   403.6 to 430.2   26.7    247.0 to 267.6   20.5
+core registers                       ``mode_a``   403.4 to 430.0   26.7    247.9 to 268.4   20.5
+``core_clk`` sinks                   ``mode_b``   385.3 to 430.2 * 45.0 *  235.2 to 267.6 * 32.4 *
+``core_clk`` sinks                   ``mode_a``   385.1 to 430.0 * 45.0 *  236.0 to 268.4 * 32.4 *
+``pll_clk`` sinks                    both         370.3 to 380.1   9.8     231.7 to 242.3   10.6
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   370.3 to 430.2   59.9    231.7 to 267.6   35.9
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   370.3 to 430.0   59.7    231.7 to 268.4   36.8
+``scan_clk`` sinks                   scan_shift   433.9 to 493.9   60.0    258.5 to 294.4   35.9
 ==================================== ============ ================ ======= ================ =======
 
 Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
 registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
 below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
 earliest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock pins and the core
-registers do not. Source: R33, clock report on sign-off's extraction (``clocks.rpt`` of the views
-of R33), which the record run of commit ``f9c9034`` also passed on sign-off's SS and FF parasitics
-(run record "Sign-off of R33", Project checks).
+registers do not. Source: R42, clock report on sign-off's extraction (``clocks.rpt`` of the views
+of R42), which the release run of commit ``6f538b4`` also passed on sign-off's SS and FF
+parasitics (run record "Sign-off of R42", Project checks).
 
 The core has no pin and the top does not balance to it. Its rows show the window that the block
 keeps between ``pll_clk`` and ``core_clk``. The tightest rows are that window in ``mode_b`` at SS
 and the ``scan_clk`` sinks at SS, and next the fabric-port registers at SS against their 380 ps.
-The 3 ps of clock tree margin asked for is not met on these rows (run record "Clock tree margin",
-Results).
+The 3 ps of clock tree margin asked for is not met on these rows: on R42 they are 0.0 to 0.1 ps
+inside their limits (run records "Clock tree margin", R42, and "Supply grid and static drop").
 
 Port timing and hold margin
 ---------------------------
@@ -239,33 +242,36 @@ low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 ================================================== ========================================= ===========================
 slack figure                                       SS (ps)                                   FF (ps)
 ================================================== ========================================= ===========================
-worst setup slack of the block, ``mode_b``         +9.5                                      +172.2
-worst setup slack of the block, ``mode_a``         +14.0                                     +172.2
-worst hold slack of the block, every path and mode +19.3                                     +7.9
-model minus flat, ``mode_b`` and ``mode_a``, setup -0.09 to +2.28                            -0.29 to +0.76
-model minus flat, ``mode_b`` and ``mode_a``, hold  +0.15 to +1.77                            +0.04 to +0.71
-model minus flat, ``scan_shift``, setup            -1.52 to +0.92                            -1.82 to +0.08
-model minus flat, ``scan_shift``, hold             +0.24 to +3.44                            -0.11 to +2.73
-worst port hold slack, ``mode_b`` and ``mode_a``   +29.8 (``cfg_tvalid``)                    +10.8 (``cpri_rx_data[8]``)
-worst port hold slack, ``scan_shift``              +67.9 (``scan_in[1]``)                    +21.4 (``scan_in[1]``)
-worst port setup slack, ``mode_b`` and ``mode_a``  +14.0 (``cfg_tvalid``)                    +172.2 (``up_tready``)
+worst setup slack of the block, ``mode_b``         +9.2                                      +166.6
+worst setup slack of the block, ``mode_a``         +21.4                                     +166.6
+worst hold slack of the block, every path and mode +19.2                                     +6.3 (``cpri_rx_data[8]``)
+model minus flat, ``mode_b`` and ``mode_a``, setup -0.12 to +2.53                            -0.32 to +0.72
+model minus flat, ``mode_b`` and ``mode_a``, hold  -0.02 to +1.31                            +0.03 to +0.85
+model minus flat, ``scan_shift``, setup            -0.64 to +1.06                            -1.64 to +0.19
+model minus flat, ``scan_shift``, hold             +0.08 to +3.33                            -0.02 to +3.01
+worst port hold slack, ``mode_b`` and ``mode_a``   +39.5 (``cfg_tvalid``)                    +6.3 (``cpri_rx_data[8]``)
+worst port hold slack, ``scan_shift``              +64.2 (``scan_in[5]``)                    +16.7 (``scan_in[5]``)
+worst port setup slack, ``mode_b`` and ``mode_a``  +21.4 (``up_tready``)                     +166.6 (``up_tready``)
 ================================================== ========================================= ===========================
 
-Source: R33. The block's worst slacks are from the record run of commit ``f9c9034`` (run record
-"Sign-off of R33", Worst paths). The model and port figures are from the view checks of the models
-of commit ``07745c6`` on the same layout (run record "Hand-off views of R33", Timing models against
-flat timing):
+Source: R42. The block's worst slacks are from sign-off's slack check in the record run of R42
+(``signoff run --only ... --record``, run record "Sign-off of R42", Worst paths), whose layout the
+release run of ``6f538b4`` rebuilt byte for byte. The model and port figures are from the view
+checks of the models of R42 against that run's timing (``make check-views``, run record "Sign-off
+of R42", Project checks):
 the port slacks are each port's worst path in flat timing, read in the timer that sign-off runs,
 with the hand-off SPEF and the project's constraints. A negative difference means that the model
 reads the port worse than flat timing; the check allows -12 to +4 ps.
 
-The worst hold path of the block is an internal scan path, and sign-off times the port paths with
-the others, so no port reads less than the hold row. The slack of each port is not yet in the
-records. Flat timing at the top may read a few ps worse than the block alone. 4 to 6 ps has been
-seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the
-top to keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is
-timed with the models must keep 10 ps, because the view check lets a model read a port up to 4 ps
-better than flat timing; the models of R33 read hold at most 3.44 ps better (``scan_in[6]`` at SS).
+On R42 the worst hold path of the block at FF is a port path, ``cpri_rx_data[8]`` into the
+receiver, at +6.3 ps with no delay outside the block (R33: +10.8 ps; the ``cpri_clk`` registers
+arrive 2 ps later on R42, and the ECO repairs hold to 6 ps). Flat timing at the top may read a
+few ps worse than the block alone. 4 to 6 ps has been seen on ASAP7 at this size, and we have not
+measured it on this block. We therefore ask the top to keep at least 6 ps of hold slack at every
+pin of the block in flat timing, and to drive ``cpri_rx_data`` with some hold margin of its own.
+A top that is timed with the models must keep 10 ps, because the view check lets a model read a
+port up to 4 ps better than flat timing; the models of R42 read hold at most 3.33 ps better
+(``scan_in`` at SS).
 Every port of every mode and corner is inside the check. Until commit ``07745c6`` the models read
 the hold slack of ``cfg_tdata[18]`` at SS 14.1 ps worse than flat timing, because the model writer
 timed two inputs of one AO32x1 that share a net as switching together, which sign-off's timer does
@@ -274,9 +280,10 @@ not; the models are now written with those inputs timed one at a time.
 Supply and IR drop
 ------------------
 
-The block's grid has the cell rails on M1 and M2, straps on M5 across the SRAMs, and a mesh on M8
-and M9 of 1.6 um straps of each rail every 6.4 um. Signals use M1 to M7 only. The supply enters on
-the M9 straps, which are the supply pins of the abstract.
+The block's grid has the cell rails on M1 and M2, straps on M5 (a VSS and VDD pair every 10.8 um,
+and twelve more pairs where a row segment ends beside an SRAM or the core edge, or across a twiddle
+SRAM), and a mesh on M8 and M9 of 1.6 um straps of each rail every 6.4 um. Signals use M1 to M7
+only. The supply enters on the M9 straps, which are the supply pins of the abstract.
 
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
@@ -295,7 +302,7 @@ VSS    (50, 50)          28      504
 ====== ================= ======= =============
 
 Source: the feed points of the sign-off configuration, as read by the record run of commit
-``f9c9034`` on R33. They have not changed since R24, and each lies on an M9 strap of R33's
+``6f538b4`` on R42. They have not changed since R24, and each lies on an M9 strap of R42's
 abstract.
 
 This is our assumption and not a given, because the gateway's bump plan has not been given to us.
@@ -305,20 +312,23 @@ with them.
 Static drop
 ~~~~~~~~~~~
 
-The static drop is held to 3% per rail at the workload's power, which is 21 mV at the nominal
-0.7 V. The drops of the gateway and of the block add, so the gateway's drop from its bumps to
-our feed points must stay within what the block leaves of the 3%.
+The specification holds the static drop to 3% per rail at the workload's power, which is 21 mV at
+the nominal 0.7 V. The block holds itself to 2% (14 mV), so that the gateway has at least 1% for
+its own grid. The drops of the gateway and of the block add, so the gateway's drop from its bumps
+to our feed points must stay within what the block leaves of the 3%.
 
-====== ============== ============== ==================
-rail   limit          block (R33)    left to the top
-====== ============== ============== ==================
-VDD    3% (21 mV)     2.67% (18.7)   0.33% (2.3 mV)
-VSS    3% (21 mV)     2.61% (18.3)   0.39% (2.7 mV)
-====== ============== ============== ==================
+====== ============== ============== ============== ==================
+rail   limit          block target   block (R42)    left to the top
+====== ============== ============== ============== ==================
+VDD    3% (21 mV)     2% (14 mV)     0.97% (6.8)    2.03% (14.2 mV)
+VSS    3% (21 mV)     2% (14 mV)     1.28% (8.9)    1.72% (12.1 mV)
+====== ============== ============== ============== ==================
 
-Source: R33, record run of commit ``f9c9034`` (run record "Sign-off of R33", Checks), at the
-power given under Layout of record. Both rails drop most at the same point of the die. The
-millivolts are at 0.7 V. The SRAMs' share of the power comes from their typical views.
+Source: R42, sign-off's ir check in the release run of commit ``6f538b4`` (run record "Sign-off of R42", Checks), at the power given under Layout of record.
+VDD drops most at a ``core_clk`` leaf buffer at (212.5, 249.2) um and VSS at a ``pll_clk`` leaf
+buffer at (235.3, 173.9) um. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
+their typical views. R33, the layout of record before release 1.1, dropped 2.67% and 2.61% and
+left the top 2.3 and 2.7 mV; its grid and the change are in the run record "Supply grid".
 
 Resets
 ------
@@ -369,9 +379,9 @@ cases, 36 falls 11 to 13 words into a frame that keep lock and one at 27 words t
 the next K28.5, and with it the symbol in progress.
 
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
-transfer, in both modes (Privet-ULC verification, Reset sweep). The record run of R33 passed
+transfer, in both modes (Privet-ULC verification, Reset sweep). The release run of R42 passed
 every gate-level run, the reset runs among them, on the synthesized and the final netlist (run
-record "Sign-off of R33", Checks).
+record "Sign-off of R42", Checks).
 
 Rate switch
 -----------
@@ -395,7 +405,7 @@ after the old one ends and sends fresh polynomial sets for its first slot. That 
 have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
 whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
 apply to symbols that straddle the switch. The run passed on the RTL, and on the synthesized and
-the final netlist in the record run of R33.
+the final netlist in the release run of R42.
 
 Clock-domain crossings
 ----------------------
@@ -426,7 +436,7 @@ rate mode into the receiver      two flops         as the pointers
 ``test_mode``                    static            case analysis in every mode
 ================================ ================= =============================================
 
-Sign-off's crossings check passes on R33 (Layout of record). The design of the FIFO and its reset
+Sign-off's crossings check passes on R42 (Layout of record). The design of the FIFO and its reset
 handshake is given in the plan, under Clocks, modes and resets.
 
 Scan and test
@@ -439,17 +449,18 @@ mode A enable flop of the clock mux stay off the chains. The order, length and p
 chain are read from the netlist, since the SDFH output inverts.
 
 ============================================= ================================
-figure                                        R33
+figure                                        R42
 ============================================= ================================
 flops on the chains                           20,268
 scan flush on the netlist                     pass, 8 chains, 9,380 bits
                                               compared
-worst setup in ``scan_shift`` at SS           +5.506 ns
+worst setup in ``scan_shift`` at SS           +5.502 ns (to ``scan_out[5]``),
+                                              +5.605 ns into a register
 ============================================= ================================
 
-Source: R33, record run of commit ``f9c9034`` and the project's checks in the same call (run record
-"Sign-off of R33", Worst paths and Project checks); the flop count is that of the scan flush in
-the same call.
+Source: R42, sign-off's slack check in the record run of R42 and the project's checks of the
+release run of ``6f538b4`` (run record "Sign-off of R42", Worst paths and Project checks); the
+flop count is that of the scan flush in the same call.
 
 The test protocol for shift:
 
@@ -481,7 +492,7 @@ Every figure that rests on it is an estimate:
 - the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
 - the figures of the insertion table marked \*,
 - any model arc whose path passes through an SRAM. No port path of R24 did in sign-off's worst
-  paths, and this is not yet measured for R33. The model writer does not say so for each arc, and
+  paths, and this is not yet measured for R42. The model writer does not say so for each arc, and
   such an arc carries 5% and not 10%,
 - the SRAMs' share of the power, and with it of the IR drop.
 

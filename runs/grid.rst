@@ -8,7 +8,7 @@ work" record that work; the rest is the record of the grids up to R33.
 Why a denser M5 grid moved the clock tree
 -----------------------------------------
 
-R35 is R33 with the M5 straps at a 7.2 um pitch and nothing else  changed (the trial R28 and R30
+R35 is R33 with the M5 straps at a 7.2 um pitch and nothing else changed (the trial R28 and R30
 had). Sign-off's ir check on R35 read 1.20% on VDD and 1.74% on VSS, as R28 did, but the
 clock report failed: fabric-port registers 392.8 to 403.6 ps against 380 on the final stage's
 extraction. The two layouts were compared stage by stage.
@@ -40,7 +40,7 @@ the register groups: its buffers and their spacing (level 4 of the tree holds 21
 
 Routing. The tree's upper levels run on M6 and M7 and its leaves on M2 and M3 in both layouts; M5
 carries 3 to 6% of the tree's wire in each (level 5: 466 um of 13,060 in R33, 472 of 12,867 in
-R35), the ratio of routed length to the nets' HPWL is equal withi n 0.1 on every level but one
+R35), the ratio of routed length to the nets' HPWL is equal within 0.1 on every level but one
 (level 4: 1.65 and 1.88), and on the final stage's extraction the trunk keeps the difference of the
 tree stage (level 7: 212.2 and 228.6 ps). The denser straps and their via stacks did not push the
 tree off M5 or round the stacks; the later tree comes from the placement that the grid's tracks
@@ -133,7 +133,7 @@ instead: the placement moved and the fabric-port registers came out at 396 to 40
 
 The end straps still shake the routed tree by a few ps, since the router now routes round their via
 stacks (R37: the latest core sinks, lane 1's twiddle port registers, came 4.2 ps later than in
-R33, and the fabric-port window closed). Two ECO steps were added  (``flow/eco.tcl``): the latest
+R33, and the fabric-port window closed). Two ECO steps were added (``flow/eco.tcl``): the latest
 ``core_clk`` leaf with a sink later than 428 ps takes the next stronger buffer, one a round; and,
 since routing a round's changes moves the other tree wires by up to 7 ps, every routed state is
 judged and the best one is kept, over up to six rounds, instead of the last. Speeding every late
@@ -168,15 +168,15 @@ R42    R40, best routed state kept      0.97 / 1.28  379.9        430.2        5
 R43    R41, best routed state kept      not run      378.2        428.9        60.2       +9.0 / +23.8  +6.3      -
 =====  ===============================  ===========  ===========  ===========  =========  ============  ========  =======
 
-R37 to R45 share R42's grid and placement. R44 and R45 (R42 with  one and with two ``pll_clk``
+R37 to R45 share R42's grid and placement. R44 and R45 (R42 with one and with two ``pll_clk``
 leaves trimmed at each end a round) were stopped in their sixth round, with their best states 5.2
 and 5.4 ps short of the ECO's margins against R42's 3.1.
 
 Result
 ------
 
-R42 is the layout of record. Sign-off's ``ir`` check on it, with  its own workload and the same bumps
-and feed points, read 0.97% on VDD (6.77 mV, at a ``core_clk`` leaf buffer at (212.5, 249.2) um)
+R42 is the layout of record. Sign-off's ``ir`` check on it, with its own workload and the same bumps
+and feed points, in the trial run and again in the release 1.1.0 run, read 0.97% on VDD (6.77 mV, at a ``core_clk`` leaf buffer at (212.5, 249.2) um)
 and 1.28% on VSS (8.94 mV, at a ``pll_clk`` leaf buffer at (235.3, 173.9) um), against 2.67% and
 2.61% on R33: both rails are within the 2.0% of this release with 0.7 to 1.0% to spare, and the
 gateway is left 1.72% and 2.03% of the specification's 3% (integration notes, Supply and IR drop).
@@ -229,7 +229,7 @@ layout                                    VDD        VSS        DRC (sign-off, 1
 ========================================= ========== ========== ========================
 R24, 20-row stacks, M5 at 10.8 um         1.70%      2.39%      595 markers of M6.W.2
 R25, 8-row stacks, M5 at 10.8 um          2.31%      3.12%      no marker outside the
-                                                                s tock classes
+                                                                stock classes
 R26, as R25 after the RTL change          2.67%      2.61%      not run
 R28, 8-row stacks, M5 at 7.2 um           1.20%      1.74%      not run
 R29, 8-row stacks, M5 at 5.4 um           1.34%      1.91%      not run

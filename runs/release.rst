@@ -1,6 +1,28 @@
 Release runs
 ============
 
+Release 1.1.0
+-------------
+
+``make signoff SIGNOFF_ARGS=--release`` (the Makefile's defaults: 8 threads for the layout, 8
+sign-off jobs) ran on a fresh clone of commit ``6f538b4`` (tag ``v1.1.0``) from 04:46 UTC, after a
+first call on the same clone with an empty build folder and ``SIGNOFF_ARGS="--release --record"``
+had rebuilt the layout of record R42 byte for byte (final DEF sha256 ``2fc21645...``) and its
+hand-off views from 04:06, and had then been refused by sign-off, which records only in a run of
+its own. The second call found the layout and the views up to date by content and ran the sign-off
+in release mode, which took 146 minutes::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed: rebuilt (12 of 12), coverage, gatesim (24 of 24 items, 96 runs), mutants, drc,
+ir (0.97% VDD, 1.28% VSS) and the record check (18 of 18 figures within 2% of R33's record, which
+a run of its own then renewed with R42's figures). The longest gate-level run took 3,352 s (final
+netlist, ``reset_cpri`` from all ones), 70% of the 80 minutes allowed; the machine also ran the
+record run and the development checks during the sign-off, against 40% in the quieter run of
+release 1.0.3. The open items of our own stand in ``signoff/pending``: the clock margin (0.0 to
+0.1 ps on three rows of R42), ``gatesim_time`` and ``ir_drop_limit``, both ``tool:`` items.
+The project's checks of the call are in ``runs/signoff.rst`` (Sign-off of R42, Project checks).
+
 Release 1.0.3
 -------------
 

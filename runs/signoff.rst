@@ -1,3 +1,117 @@
+Sign-off of R42
+===============
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit ``6f538b4`` (release 1.1.0)
+with the Makefile's defaults (8 threads for the layout, 8 sign-off jobs). A first call on the same
+clone, with ``SIGNOFF_ARGS="--release --record"`` and an empty build folder, rebuilt the layout of
+R42 byte for byte (final DEF sha256 ``2fc21645...``, equal to the development build) and its
+hand-off views, and then stopped at sign-off's refusal ("CI and releases compare figures with the
+record; write it in a run of your own"); its project checks were stopped unfinished. The second
+call found every layout stage and view up to date by content and ran the sign-off in release mode,
+which took 146 minutes::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record was renewed in a run of its own on the development build of the same layout
+(``signoff run signoff/privet_ulc.toml --only size,placement,routing,power,slack,constrained,exceptions
+--record``, 7 checks passed): cell area 16,154.1 um2 (R33: 16,042.6), wire 743,538 um (742,954),
+power 147.3 mW (147.1), setup +9.2 ps (+9.5), hold +6.3 ps (+7.9); the other figures are unchanged.
+The release run's record check compared its figures with the record of R33, committed at
+``6f538b4``: 18 of 18 figures within 2%.
+
+Checks
+------
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
+coverage     PASS   98.8% of lines, 97.2% of branches
+mutants      PASS   29 of 30 and 19 of 20 caught
+gatesim      PASS   24 of 24 items, 96 runs on both netlists; longest 3,352 s (final ``reset_cpri``
+                    from all ones) of 4,800 s
+size         PASS   87,908 cells after synthesis
+equiv, rtl   PASS   final netlist against the synthesized one and the RTL
+structure    PASS
+crossings    PASS   11 of 11
+placement    PASS   die 90,141.7 um2 (goal at most 90,700), 105,573 cells placed
+macros, grid PASS
+routing      PASS   wire 743,538 um, no router violation
+power        PASS   147.3 mW on the workload, mode_b, TT (SRAMs 101.2 mW)
+ir           PASS   0.97% VDD (6.77 mV), 1.28% VSS (8.94 mV), limit 3%; the project's 2% in its
+                    own check
+drc          PASS   no marker outside the stock classes on the 185 windows read
+lvs          PASS
+slack        PASS   54 of 54 items
+clocks       PASS   21 of 21
+electrical   PASS   28 of 28
+others       PASS   sdc, constrained, exceptions, corners, parasitics, lock
+rebuilt      PASS   12 of 12
+goals        PASS   4 of 4
+record       PASS   18 of 18 against the record of R33 (within 2%)
+============ ====== ===============================================================================
+
+Worst paths
+-----------
+
+From sign-off's slack check in the record run of R42 (the release run's slack check passed on the
+same layout, 54 of 54 items).
+
+========== ====== ========= ========= ========================================================================
+mode       corner setup ps  hold ps   worst endpoint
+========== ====== ========= ========= ========================================================================
+mode_b     SS     +9.2      +19.2     setup ``u_precomp.u_rotate.x_stage[14][19]``
+mode_b     FF     +166.6    +6.3      hold ``u_cpri_rx.next_data[8]`` (from ``cpri_rx_data[8]``)
+mode_a     SS     +21.4     +19.2     setup ``u_egress_port.up_tdata[54]`` (from ``up_tready``)
+mode_a     FF     +166.6    +6.3      hold ``u_cpri_rx.next_data[8]`` (from ``cpri_rx_data[8]``)
+scan_shift SS     +5,502    +19.2     setup ``scan_out[5]`` (register inputs +5,605 from ``scan_in[3]``)
+scan_shift FF     +5,732    +7.1      setup ``scan_out[5]`` (register inputs +5,781 from ``scan_in[2]``)
+========== ====== ========= ========= ========================================================================
+
+The scan_shift setup figures of the R33 table below are those of the register inputs; the
++5,506 and +5,735 ps of older tables were the output setup to ``scan_out[5]``, which sign-off
+lists as an item of its own.
+
+Drop per rail
+-------------
+
+========== ============ =============== ================================================
+rail       drop         limit           worst point
+========== ============ =============== ================================================
+VDD        0.97%        3% (project 2%) ``core_clk`` leaf buffer at (212.5, 249.2) um
+VSS        1.28%        3% (project 2%) ``pll_clk`` leaf buffer at (235.3, 173.9) um
+========== ============ =============== ================================================
+
+Clock rows
+----------
+
+The project's clock report in the release call, on sign-off's SS and FF parasitics: 30 rows, none over its limit.
+The rows with the least room, mode B at SS: fabric-port registers 371.1 to 379.9 ps (limit 380),
+``pll_clk`` with ``core_clk`` sinks 59.9 ps (limit 60; mode A 59.7), ``scan_clk`` sinks 60.0 ps
+(limit 60); core registers at most 430.2 ps (limit 450).
+
+Project checks
+--------------
+
+The ``make signoff`` call of the release run ran the project checks after its sign-off (``make -k
+checks checks-fail``). By 07:18 UTC the reset check (600 ``pll_clk`` cycles, no unknown control
+output), scan flush (8 chains, 9,380 bits, 20,268 registers on chains), SLVT share (18.1% of
+105,573 cells), clock report (30 rows, none over its limit, on sign-off's SS and FF parasitics) and
+clock gating check (84 rows) had passed on R42; the view checks, the 2% drop check and the bad
+inputs were still running when this record was written.
+
+The same checks ran on the development build of the same layout (``make -k checks-fail`` and the
+view checks against the timing of the record run of R42, ``make check-ir check-ir-fails`` against
+the ``ir`` check of the trial run of R42): the timing model check passed in every mode and corner
+(model minus flat timing -1.64 to +3.33 ps, tolerance -12 to +4 ps; 292 port slacks in the
+functional modes and 32 in ``scan_shift``), the abstract check passed (169 signal and 2 supply
+pins, 244 shapes, equal in the LEF, the DEF and the GDS), ``ir_limit`` passed (0.97% and 1.28%
+against 2%), and every check failed on its bad input: the register without reset (600 of 600
+cycles with an unknown control output), the cut chain (682 bits wrong), the all-SLVT netlist
+(87.3%), the 1 ps skew limit (18 rows over), the late lane enable and missing FF parasitics, the
+model without derates on its output arcs (150 of 294 port slacks off), the moved pin (3
+differences) and the report whose VSS drop reads 2.05%.
+
 Sign-off of R33
 ===============
 
