@@ -93,14 +93,16 @@ The rows with the least room, mode B at SS: fabric-port registers 371.1 to 379.9
 Project checks
 --------------
 
-The ``make signoff`` call of the release run ran the project checks after its sign-off (``make -k
-checks checks-fail``). By 07:18 UTC the reset check (600 ``pll_clk`` cycles, no unknown control
-output), scan flush (8 chains, 9,380 bits, 20,268 registers on chains), SLVT share (18.1% of
-105,573 cells), clock report (30 rows, none over its limit, on sign-off's SS and FF parasitics) and
-clock gating check (84 rows) had passed on R42; the view checks, the 2% drop check and the bad
-inputs were still running when this record was written.
+The ``make signoff`` call of the release run ran every project check after its sign-off (``make
+-k checks checks-fail``), on the layout and then on each check's bad input, and ended at 07:43 UTC
+with no failing target, so the call's status was 0. On R42 the reset check (600 ``pll_clk``
+cycles, no unknown control output), scan flush (8 chains, 9,380 bits, 20,268 registers on
+chains), SLVT share (18.1% of 105,573 cells), clock report (30 rows, none over its limit, on
+sign-off's SS and FF parasitics), clock gating check (84 rows), the timing model check in every
+mode and corner (model minus flat -1.64 to +3.33 ps), the abstract check and ``ir_limit`` (0.97%
+and 1.28% against 2%) passed, and every check failed on its bad input as it must.
 
-The same checks ran on the development build of the same layout (``make -k checks-fail`` and the
+The same checks had run before on the development build of the same layout, with equal results (``make -k checks-fail`` and the
 view checks against the timing of the record run of R42, ``make check-ir check-ir-fails`` against
 the ``ir`` check of the trial run of R42): the timing model check passed in every mode and corner
 (model minus flat timing -1.64 to +3.33 ps, tolerance -12 to +4 ps; 292 port slacks in the
