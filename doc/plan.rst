@@ -79,7 +79,9 @@ by less than 10 ps between the modes.
 For scan, one test mux at the ``pll_clk`` root, ahead of the divider and the clock mux, selects
 ``scan_clk`` when ``test_mode`` is high. ``test_mode`` also forces the mode B gate open and the
 mode A gate shut, so in scan shift ``scan_clk`` reaches the core sinks through the same cells as
-``pll_clk`` does in mode B. The mux gates take ``test_mode`` and not ``scan_en``, because
+``pll_clk`` does in mode B. The mode A gate is shut by its enable alone, which its latch takes only
+while its clock is low, so an AND cell after the divider holds ``pll_half_clk`` low in test mode
+whatever the divider flop holds. The mux gates take ``test_mode`` and not ``scan_en``, because
 ``scan_en`` on their test enables would open both gates during shift. The ``cpri_clk`` root has its
 own test mux, and its ``scan_clk`` input carries a delay matched to the core tree. Clock cells are
 LVT.
@@ -711,7 +713,7 @@ Scan and test
   (six on ``core_clk`` and one each on ``cpri_clk`` and ``pll_clk``). With three lanes the chains
   hold about 20,000 flops, 20,267 of 20,269 in run R08, between 2,328 and 3,505 flops a chain.
 - The divider flop and the mode A enable flop stay off the chains. The tree treats the divider as a
-  clock source at the root, and the enable flop runs on the divided clock, which stands still in
+  clock source at the root, and the enable flop runs on the divided clock, which is held low in
   shift. Every other flop is chained.
 - A lockup latch sits wherever a chain must change tree.
 - No chain ends on the first stage of a synchronizer.

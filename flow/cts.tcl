@@ -83,7 +83,7 @@ estimate_parasitics -placement
 # DIVIDER BRANCH
 # The builder buffers the divider's output net, which also carries its data loads, and the mode A
 # branch sat behind that buffer. The branch now takes the divider's output directly.
-set pin [inst_pin u_clock_ctrl.u_half_buf.u_buf/A]
+set pin [inst_pin u_clock_ctrl.u_half_stop/A]
 while {1} {
   set driver [[$pin getNet] getFirstOutput]
   if {$driver eq "NULL"} break
