@@ -14,7 +14,7 @@ set_case_analysis 0 [get_ports {cpri_rx_data[*] cpri_rx_k[*] cpri_rx_lock up_tre
 
 # The AND after the divider holds the mode A clock low in test mode, so its gate's latch is open
 # and takes the enable low.
-set_case_analysis 0 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
+set_case_analysis 0 [get_pins u_clock_ctrl.u_half_gate.u_and/Y]
 
 source constraints/electrical.sdc
 

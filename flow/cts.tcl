@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # ROOT NETS
 set pll_root [net_of_pin u_clock_ctrl.u_pll_test_mux.u_mux/Y]
 set mode_b_root [net_of_pin u_clock_ctrl.u_core_mux.u_delay.u_dly_short/Y]
-set mode_a_root [net_of_pin u_clock_ctrl.u_half_buf.u_buf/Y]
+set mode_a_root [net_of_pin u_clock_ctrl.u_half_gate.u_and/Y]
 set root_pins {
   u_clock_ctrl.u_core_mux.u_delay.u_dly_long/A
   u_clock_ctrl.half_q$_DFF_P_/CLK
@@ -83,7 +83,7 @@ estimate_parasitics -placement
 # DIVIDER BRANCH
 # The builder buffers the divider's output net, which also carries its data loads, and the mode A
 # branch sat behind that buffer. The branch now takes the divider's output directly.
-set pin [inst_pin u_clock_ctrl.u_half_stop/A]
+set pin [inst_pin u_clock_ctrl.u_half_gate.u_and/A]
 while {1} {
   set driver [[$pin getNet] getFirstOutput]
   if {$driver eq "NULL"} break

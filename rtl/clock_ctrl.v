@@ -86,19 +86,11 @@ module clock_ctrl (
     end
   end
 
-  // In test mode the divided clock is held low behind a kit gate, whatever value the divider
-  // flop holds in shift, so the mode A gate's latch stays open and takes its enable low.
-  wire half_run = ~test_mode;
-  wire half_gated;
-
-  AND2x2_ASAP7_75t_L u_half_stop (
-    .A (half_q),
-    .B (half_run),
-    .Y (half_gated)
-  );
-
-  clock_buffer u_half_buf (
-    .clk_in  (half_gated),
+  // In test mode the divided clock is held low whatever the divider flop holds in shift, so the
+  // mode A gate's latch stays open and takes its enable low.
+  clock_stop u_half_gate (
+    .clk_in  (half_q),
+    .stop    (test_mode),
     .clk_out (pll_half_clk)
   );
 
