@@ -343,6 +343,7 @@ reset          clears                                        minimum length     
 ``cpri_rst_n`` the ``cpri_clk`` domain (receiver, CDC FIFO   16 ``cpri_clk`` cycles   ``cpri_clk``
                write side), and the core discards every      (65.1 ns in mode B,
                partial symbol and keeps its configuration    130.2 ns in mode A)
+               and counters
 ============== ============================================= ======================== ==============
 
 Both resets are asynchronous and active low, and each passes a two-flop synchronizer into each of

@@ -289,7 +289,8 @@ register has a synchronous reset, so the clocks run during reset.
 
 ``cpri_rst_n``
   Clears the receiver and the write side of the CDC FIFO. The core discards the partial symbol of
-  every carrier and keeps its configuration. The minimum length is 16 ``cpri_clk`` cycles.
+  every carrier and keeps its configuration. ``LOCK_LOSSES`` and ``CDC_OVERFLOW`` keep their counts.
+  The minimum length is 16 ``cpri_clk`` cycles.
 
 Both together
   Each domain behaves as for its own reset. The block is usable once both have been released and

@@ -258,8 +258,10 @@ the reports leave it out. The model predicts the registers from these rules:
 - ``CONFIG_PACKETS`` includes the status request that the report answers.
 - ``LINK`` is 0 in a final report, since the stream has ended.
 - ``RATE_SWITCH`` is 0 in runs that send no rate packet.
-- ``SYMBOLS_DROPPED`` and ``CDC_OVERFLOW`` are 0 in runs without resets, and in the sweep runs,
-  where no symbol starts near a reset and the FIFO never fills.
+- ``SYMBOLS_DROPPED`` is 0 in runs without resets, and in the sweep runs, where no symbol starts
+  near a reset.
+- ``CDC_OVERFLOW`` is 0, since the FIFO never fills outside test mode.
+- ``cpri_rst_n`` changes neither ``LOCK_LOSSES`` nor ``CDC_OVERFLOW``.
 
 The cases also rely on three timing margins. A configuration word is accepted and has taken effect
 within 512 lines of its gate (128 more after a twiddle load), a rate switch finishes within 4 us of
@@ -311,8 +313,7 @@ reset_cpri     Carriers 0 to 3, constant phase. ``cpri_rst_n`` (kind 1) falls in
                the next K28.5 and with it the next symbol. Symbol 7 is whole and required, which
                shows that the sets survive. Both resets (kind 3) follow in the tail of symbol 8,
                the configuration comes again without sets, and carriers 2 to 5 send symbols 10 and
-               11. ``LOCK_LOSSES``, ``SYMBOLS_DROPPED``, ``CDC_OVERFLOW`` and byte 6 are not
-               compared.
+               11. ``SYMBOLS_DROPPED`` and byte 6 are not compared.
 poly_swap      Six carriers. The stream locks three hyperframes before the second slot, so
                symbols 12 and 13 of the first slot are the first whole ones, sent without a set at a
                true delay of 8. During them carrier 0 gets a set for the second slot, carrier 1 two
@@ -333,7 +334,11 @@ scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third,
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
 sweep_b        Mode B. The stream locks, and after five basic frames of traffic ``cpri_rst_n`` falls
-               at offsets 0 to 17 in turn, then both resets at offsets 0 to 17. Each such reset
+               at offsets 0 to 17 in turn. ``cpri_rx_lock`` then falls for 8 words three times,
+               the line starting again at a fresh hyperframe each time, with ``cpri_rst_n`` twice
+               after the first fall and once after the second, so that ``LOCK_LOSSES`` reads 1, 1,
+               1, 2, 2 and 3 in the reports that follow. Both resets then fall at offsets 0 to 17,
+               the first of them after an odd count of losses. Each such reset
                ends the stream's hyperframe, and a fresh one with no symbol start starts in the
                first line that the receiver samples. A status report follows each reset with
                ``LINK`` = 1, the configuration kept by ``cpri_rst_n`` and, after both resets, only
@@ -347,7 +352,7 @@ sweep_b        Mode B. The stream locks, and after five basic frames of traffic 
                every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of the second
                slot are required. Symbol 0 shows the new set loaded over the running one, symbol 1
                the loop's result from the prefix pairs of symbol 0. All four sets have a nonzero
-               third difference. ``LOCK_LOSSES`` is not compared.
+               third difference.
 sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The run starts with a
                rate packet and 256 lines without lock. Each ``rst_n`` returns the block to mode B,
                so the configuration word in the first cycle after it is a rate packet for mode A,
@@ -358,8 +363,8 @@ sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The
                words into a basic frame (Privet-ULC interface, Resets): the receiver counts past
                word 31, falls behind the line and loses lock a few words after the first slot's
                K28.5, at its own basic frame 0. A report requested 107 lines after that K28.5,
-               before lock falls 16 frames into the slot, reads ``LINK`` = 0. ``LOCK_LOSSES`` and
-               ``RATE_SWITCH`` are not compared.
+               before lock falls 16 frames into the slot, reads ``LINK`` = 0. ``RATE_SWITCH`` is
+               not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's

@@ -462,9 +462,7 @@ class Model:
                 any(not x.required and x.end_line < lo for x in sent):
             uncertain.add(pk.PACKETS_SENT)
         if self.cpri_resets or self.core_resets:
-            uncertain |= {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
-        if self.cpri_resets:
-            uncertain.add(pk.LOCK_LOSSES)
+            uncertain.add(pk.SYMBOLS_DROPPED)
         return values, uncertain
 
 

@@ -5,6 +5,7 @@ module cdc_fifo (
   input  wire        wr_valid,
   input  wire [55:0] wr_data,
   output reg         overflow_toggle,
+  output wire        toggle_clear,
   input  wire        rd_clk,
   input  wire        rd_rst,
   input  wire        rd_ready,
@@ -126,18 +127,28 @@ module cdc_fifo (
 
   always @(posedge wr_clk) begin
     if (wr_rst) begin
-      wr_busy         <= 1'b1;
-      wr_ack          <= 1'b0;
-      wr_clear_done   <= 1'b0;
-      overflow_toggle <= 1'b0;
+      wr_busy       <= 1'b1;
+      wr_ack        <= 1'b0;
+      wr_clear_done <= 1'b0;
     end else begin
       wr_clear_done <= wr_clear;
       wr_ack        <= rd_busy_at_wr & wr_clear_done;
       if (wr_busy & rd_ack_at_wr & wr_clear_done)
         wr_busy <= 1'b0;
-      if (wr_valid & wr_open & wr_full)
-        overflow_toggle <= ~overflow_toggle;
     end
+  end
+
+  // EVENT TOGGLES
+  // The toggles of this side are cleared only once the read side has acknowledged this side's
+  // reset. The read side then holds rd_flush high until at least one write cycle after the clear,
+  // and the core counts no change of a toggle meanwhile, so a reset adds no count.
+  assign toggle_clear = wr_busy & rd_ack_at_wr;
+
+  always @(posedge wr_clk) begin
+    if (toggle_clear)
+      overflow_toggle <= 1'b0;
+    else if (wr_valid & wr_open & wr_full)
+      overflow_toggle <= ~overflow_toggle;
   end
 
   // READ SIDE

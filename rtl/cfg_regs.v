@@ -45,6 +45,7 @@ module cfg_regs #(
   input  wire          status_ack,
   input  wire          lock_loss_toggle,
   input  wire          overflow_toggle,
+  input  wire          cpri_flush,        // CDC FIFO held flushed, from core_clk
   input  wire          locked,
   input  wire [15:0]   poly_late,
   input  wire [15:0]   symbols_dropped,
@@ -215,8 +216,10 @@ module cfg_regs #(
     end
   end
 
-  wire lock_loss_event = lock_loss_sync != lock_loss_seen;
-  wire overflow_event  = overflow_sync != overflow_seen;
+  // Changes while the CDC FIFO is flushed come from the clear of a toggle during a cpri_rst_n
+  // handshake and are not counted.
+  wire lock_loss_event = (lock_loss_sync != lock_loss_seen) & ~cpri_flush;
+  wire overflow_event  = (overflow_sync != overflow_seen) & ~cpri_flush;
 
   // COUNTERS
   wire [15:0] malformed_count;

@@ -8,6 +8,7 @@ module cpri_rx #(
   input  wire [31:0] rx_data,
   input  wire [3:0]  rx_k,
   input  wire        rx_lock,
+  input  wire        loss_clear,
   output reg         smp_valid,
   output reg  [55:0] smp_data,
   output reg         locked,
@@ -105,15 +106,12 @@ module cpri_rx #(
   always @(posedge clk) begin
     if (rst) begin
       locked           <= 1'b0;
-      lock_loss_toggle <= 1'b0;
       lane             <= 2'd0;
       word             <= 6'd0;
       frame            <= 8'd0;
       frames_locked    <= 3'd0;
       fresh            <= 1'b0;
     end else begin
-      if (lose)
-        lock_loss_toggle <= ~lock_loss_toggle;
       if (gain) begin
         locked        <= 1'b1;
         lane          <= gain_lane;
@@ -136,6 +134,16 @@ module cpri_rx #(
       if (frame_complete)
         fresh <= 1'b0;
     end
+  end
+
+  // LOSS TOGGLE
+  // The toggle is cleared only while the CDC FIFO holds the core flushed, where the core ignores
+  // its changes, so that a reset adds no loss whatever the count before it.
+  always @(posedge clk) begin
+    if (loss_clear)
+      lock_loss_toggle <= 1'b0;
+    else if (lose & ~rst)
+      lock_loss_toggle <= ~lock_loss_toggle;
   end
 
   // HFN AND BFN CAPTURE

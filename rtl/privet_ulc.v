@@ -64,6 +64,7 @@ module privet_ulc #(
   wire [55:0] sample_data;
   wire        cpri_locked;
   wire        lock_loss_toggle;
+  wire        toggle_clear;
 
   cpri_rx #(
     .LANES (LANES)
@@ -74,6 +75,7 @@ module privet_ulc #(
     .rx_data          (cpri_rx_data),
     .rx_k             (cpri_rx_k),
     .rx_lock          (cpri_rx_lock),
+    .loss_clear       (toggle_clear),
     .smp_valid        (sample_valid),
     .smp_data         (sample_data),
     .locked           (cpri_locked),
@@ -92,6 +94,7 @@ module privet_ulc #(
     .wr_valid        (sample_valid),
     .wr_data         (sample_data),
     .overflow_toggle (overflow_toggle),
+    .toggle_clear    (toggle_clear),
     .rd_clk          (core_clk),
     .rd_rst          (rst_core),
     .rd_ready        (fifo_ready),
@@ -245,6 +248,7 @@ module privet_ulc #(
     .status_ack         (status_ack),
     .lock_loss_toggle   (lock_loss_toggle),
     .overflow_toggle    (overflow_toggle),
+    .cpri_flush         (fifo_flush),
     .locked             (cpri_locked),
     .poly_late          (poly_late),
     .symbols_dropped    (symbols_dropped),

@@ -483,7 +483,7 @@ def cpri_faults(lanes):
 
 def reset_core(lanes):
     case = Case("reset_core", 15, lanes)
-    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
+    case.skip = {pk.SYMBOLS_DROPPED}
     bfn, hfn = 0x051, 71
     first = global_frame(bfn, hfn) - 3
     slot_before = global_frame(bfn, hfn - 11) * 8
@@ -515,7 +515,7 @@ def reset_core(lanes):
 
 def reset_cpri(lanes):
     case = Case("reset_cpri", 16, lanes)
-    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED, pk.LOCK_LOSSES}
+    case.skip = {pk.SYMBOLS_DROPPED}
     bfn, hfn = 0x9C4, 44
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
@@ -698,8 +698,10 @@ RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri
 
 # RESET SWEEP AND RUNNING SET
 
-# reset kinds in sweep.hex
+# reset kinds in sweep.hex, and a step of the plan that drops cpri_rx_lock instead
 SWEEP_CPRI, SWEEP_CORE, SWEEP_BOTH = 1, 2, 3
+LOCK_DROP = 0
+LOCK_DROP_LINES = 8
 
 # pll_clk cycles in one cpri_clk cycle
 PLL_CYCLES = {1: 6, 0: 12}
@@ -790,9 +792,9 @@ class SweepCase(Case):
         self.rx, self.result, self.expected, self.gated = rx, result, expected, gated
         self.timeline = timeline
 
-        # No symbol starts near a reset and the FIFO never fills, so these two stay 0 and are
-        # compared although the model leaves them open after any reset.
-        zero = {pk.SYMBOLS_DROPPED, pk.CDC_OVERFLOW}
+        # No symbol starts near a reset, so SYMBOLS_DROPPED stays 0 and is compared although the
+        # model leaves it open after any reset.
+        zero = {pk.SYMBOLS_DROPPED}
         checked = CHECKED - self.skip
         for report in (x for x in expected if x.kind == "report"):
             report.uncertain -= zero
@@ -819,7 +821,7 @@ def no_symbol_start(first_frame, frames):
 def sweep_case(name, seed, lanes, mode_b):
     """Every reset kind at every pll_clk offset of a cpri_clk cycle, then a running set replaced."""
     case = SweepCase(name, seed, lanes, mode_b)
-    case.skip = {pk.LOCK_LOSSES} | ({pk.RATE_SWITCH} if not mode_b else set())
+    case.skip = {pk.RATE_SWITCH} if not mode_b else set()
     words, cycle = case.words, case.cycle
     carriers = case.carriers(mode_b)
     enabled = case.all_enabled(mode_b)
@@ -860,10 +862,22 @@ def sweep_case(name, seed, lanes, mode_b):
     def gate(line):
         return -(-line // core.GATE_LINES) * core.GATE_LINES
 
-    plan = [(SWEEP_CPRI, d) for d in offsets] + [(SWEEP_BOTH, d) for d in offsets]
+    # Then cpri_rst_n after one, two and three losses of lock, each a fall of cpri_rx_lock for 8
+    # words with the line starting again at a fresh hyperframe, so that the resets meet both
+    # values of the loss toggle. The joint resets then start from an odd count.
+    drops = [(LOCK_DROP, 0), (SWEEP_CPRI, 1), (SWEEP_CPRI, cycle + 2), (LOCK_DROP, 0), (SWEEP_CPRI, 3),
+             (LOCK_DROP, 0)]
+    plan = [(SWEEP_CPRI, d) for d in offsets] + drops + [(SWEEP_BOTH, d) for d in offsets]
     report = 0
     for step, (kind, delay) in enumerate(plan):
         line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+        if kind == LOCK_DROP:
+            case.cut_at(line)
+            number = fresh_hyperframe(number)
+            line0 = case.add(number * hyperframe, frames, gap=LOCK_DROP_LINES)
+            report = gate(max(line0 + 8, line + margin + 1))
+            case.send(report, pk.status_request())
+            continue
         case.sweep.append((kind, line, delay))
         relock = line + 19 + delay // cycle
         case.cut_at(relock)
