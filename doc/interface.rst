@@ -98,7 +98,9 @@ Lock
   basic frame 4 on. Lock is lost when ``cpri_rx_lock`` falls, or when aligned byte 0 of word 0 of
   basic frame 0 is not K28.5. Each loss counts in ``LOCK_LOSSES``, and the search starts again at once,
   so a K28.5 in the word that broke lock is taken as a new alignment. After lock the receiver counts
-  HFN and BFN itself.
+  HFN and BFN itself. A symbol whose window was not delivered whole before lock was lost gives no
+  packet and no count in ``SYMBOLS_DROPPED``, as at ``cpri_rst_n``. After a new lock the samples of
+  a carrier start a symbol only at its position 0.
 
 Sample timing
   Sample s of basic frame X has the index n = (HFN x 256 + X) x 8 + s in the radio frame. Its subframe

@@ -301,8 +301,12 @@ cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 2
                after the window of symbol 1, and the receiver locks again at the next hyperframe.
                One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
                Lock is lost at that word and taken again at once on the K28.5 in it, so frames 0 to
-               3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Every
-               packet is required and ``LOCK_LOSSES`` = 3.
+               3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Lock
+               falls again 160 samples before the latest window end of symbol 7, and 8 words later
+               the line starts again at a later hyperframe that leaves at least 1,200 samples of
+               its symbol. The next K28.5 arrives one byte late, inside the window of the
+               following symbol, and the stream ends just after the next symbol start. Neither
+               cut symbol gives a packet. Every packet is required and ``LOCK_LOSSES`` = 5.
 reset_core     Symbols 11 and 12 on six carriers without sets, symbol 13 disabled, then ``rst_n``
                (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
                new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0

@@ -256,19 +256,21 @@ class Model:
             i, q = rx.i[select][keep], rx.q[select][keep]
             n, bfn, line = rx.n[select][keep], rx.bfn[select][keep], line[keep]
             symbol, position = symbol_tags(n)
-            self._carrier(carrier, i, q, n, bfn, line, symbol, position, resets,
+            relocks = [int(np.searchsorted(line, a)) for a, _ in rx.locks[1:]]
+            self._carrier(carrier, i, q, n, bfn, line, symbol, position, resets, relocks,
                           windows, traces, late, activations, starts)
         windows.sort(key=lambda w: (w.end_line, w.carrier))
         return Result(windows, traces, late, activations, starts)
 
-    def _carrier(self, carrier, i, q, n, bfn, line, symbol, position, resets,
+    def _carrier(self, carrier, i, q, n, bfn, line, symbol, position, resets, relocks,
                  windows, traces, late, activations, starts):
         state = Carrier()
         writes = self.poly_writes(carrier)
         consumed = -1
         epoch = 0
         current = None
-        marks = sorted(set(np.flatnonzero(position == 0).tolist())
+        # A new lock ends the symbol in progress, so its window never completes.
+        marks = sorted(set(np.flatnonzero(position == 0).tolist()) | set(relocks)
                        | {int(np.searchsorted(line, r)) for r, _ in resets} | {0, len(line)})
         reset_at = {}
         for r, kind in resets:

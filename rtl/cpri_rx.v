@@ -340,10 +340,22 @@ module cpri_rx #(
     end
   end
 
+  // The first frame replayed after a lock marks sample 0 of every carrier, so that the core ends
+  // the symbol that the loss of lock interrupted.
+  reg tag_first;
+
+  always @(posedge clk) begin
+    if (rst)
+      tag_first <= 1'b0;
+    else if (frame_begins)
+      tag_first <= replay_first;
+  end
+
   // SAMPLE EXTRACTION
   reg        pick_valid;
   reg  [5:0] pick_sample;
   reg        pick_start;
+  reg        pick_first;
   reg  [7:0] pick_bfn;
   reg  [3:0] pick_subframe;
   reg  [3:0] pick_symbol;
@@ -353,6 +365,7 @@ module cpri_rx #(
       pick_valid    <= 1'b0;
       pick_sample   <= 6'd0;
       pick_start    <= 1'b0;
+      pick_first    <= 1'b0;
       pick_bfn      <= 8'd0;
       pick_subframe <= 4'd0;
       pick_symbol   <= 4'd0;
@@ -360,6 +373,7 @@ module cpri_rx #(
       pick_valid    <= out_active & ({1'b0, out_sample[5:3]} < carriers);
       pick_sample   <= out_sample;
       pick_start    <= (tag_position == 9'd0) & (out_sample[2:0] == 3'd0);
+      pick_first    <= tag_first & (out_sample[2:0] == 3'd0);
       pick_bfn      <= tag_bfn;
       pick_subframe <= tag_subframe;
       pick_symbol   <= tag_symbol;
@@ -379,7 +393,7 @@ module cpri_rx #(
     end else begin
       smp_valid <= pick_valid;
       smp_data  <= {pick_sample[5:3], iq_bits[14:0], iq_bits[29:15], pick_start,
-                    pick_bfn, pick_subframe, 6'd0, pick_symbol};
+                    pick_bfn, pick_subframe, pick_first, 5'd0, pick_symbol};
     end
   end
 

@@ -95,6 +95,7 @@ module precomp #(
   reg [14:0] entry_i;
   reg [14:0] entry_q;
   reg        entry_start;
+  reg        entry_relock;   // first sample of the carrier after a lock
   reg  [7:0] entry_frame;
   reg  [3:0] entry_subframe;
   reg  [5:0] entry_slot;
@@ -107,6 +108,7 @@ module precomp #(
       entry_i        <= 15'd0;
       entry_q        <= 15'd0;
       entry_start    <= 1'b0;
+      entry_relock   <= 1'b0;
       entry_frame    <= 8'd0;
       entry_subframe <= 4'd0;
       entry_slot     <= 6'd0;
@@ -118,9 +120,10 @@ module precomp #(
         entry_i        <= in_data[52:38];
         entry_q        <= in_data[37:23];
         entry_start    <= in_data[22];
+        entry_relock   <= in_data[9];
         entry_frame    <= in_data[21:14];
         entry_subframe <= in_data[13:10];
-        entry_slot     <= in_data[9:4];
+        entry_slot     <= {1'b0, in_data[8:4]};
         entry_symbol   <= in_data[3:0];
       end
     end
@@ -132,6 +135,7 @@ module precomp #(
   reg  [14:0] slot_i;
   reg  [14:0] slot_q;
   reg         slot_start;
+  reg         slot_relock;
   reg   [7:0] slot_frame;
   reg   [3:0] slot_subframe;
   reg   [5:0] slot_slot;
@@ -170,6 +174,7 @@ module precomp #(
       slot_i        <= 15'd0;
       slot_q        <= 15'd0;
       slot_start    <= 1'b0;
+      slot_relock   <= 1'b0;
       slot_frame    <= 8'd0;
       slot_subframe <= 4'd0;
       slot_slot     <= 6'd0;
@@ -181,6 +186,7 @@ module precomp #(
       slot_i        <= entry_i;
       slot_q        <= entry_q;
       slot_start    <= entry_start;
+      slot_relock   <= entry_relock;
       slot_frame    <= entry_frame;
       slot_subframe <= entry_subframe;
       slot_slot     <= entry_slot;
@@ -197,6 +203,7 @@ module precomp #(
   reg  [14:0] pick_i;
   reg  [14:0] pick_q;
   reg         pick_start;
+  reg         pick_relock;
   reg   [7:0] pick_frame;
   reg   [3:0] pick_subframe;
   reg   [5:0] pick_slot;
@@ -244,6 +251,7 @@ module precomp #(
       pick_i             <= 15'd0;
       pick_q             <= 15'd0;
       pick_start         <= 1'b0;
+      pick_relock        <= 1'b0;
       pick_frame         <= 8'd0;
       pick_subframe      <= 4'd0;
       pick_slot          <= 6'd0;
@@ -259,6 +267,7 @@ module precomp #(
       pick_i             <= slot_i;
       pick_q             <= slot_q;
       pick_start         <= slot_start;
+      pick_relock        <= slot_relock;
       pick_frame         <= slot_frame;
       pick_subframe      <= slot_subframe;
       pick_slot          <= slot_slot;
@@ -448,10 +457,12 @@ module precomp #(
   wire [7:0]  window_new = pick_activate ? pick_window_loaded : pick_window_kept;
   wire        enabled = carrier_enable[pick_carrier];
   wire        pick_filling = filling_read[pick_index];
-  wire        continuing = read_valid & ~pick_start & pick_filling;
+  wire        continuing = read_valid & ~pick_start & ~pick_relock & pick_filling;
 
+  // After a lock the samples continue no symbol, so a symbol still filling is dropped, as at a
+  // start of a disabled carrier.
   wire        write_now = (read_valid & pick_start & enabled) | continuing;
-  wire        abort_now = read_valid & pick_start & ~enabled & pick_filling;
+  wire        abort_now = read_valid & pick_filling & (pick_start ? ~enabled : pick_relock);
   wire        write_pair = ~pick_start & next_position[11];
   wire        write_end = write_pair & (next_position[10:0] == {4'd0, last_pair_read[pick_index]});
   wire [10:0] write_addr = pick_start ? 11'd0 : next_position[10:0];
@@ -473,6 +484,8 @@ module precomp #(
             filling[carrier]   <= enabled;
             position[carrier]  <= 12'd0;
             last_pair[carrier] <= window_new[6:0] - 7'd1;
+          end else if (pick_relock) begin
+            filling[carrier] <= 1'b0;
           end else if (filling[carrier]) begin
             position[carrier] <= next_position;
             if (write_end)

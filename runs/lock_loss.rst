@@ -1,6 +1,52 @@
 Lock loss and the CPRI-side counters
 ====================================
 
+A symbol cut by a loss of lock
+------------------------------
+
+In release 1.1.0 the core kept its own position counter for each carrier and ended a filling
+symbol only at its window end, at a position 0, or on a flush. Nothing told it that the receiver
+had lost lock, so after a new lock every sample at a position other than 0 went on filling the
+interrupted symbol at the counter's address. Two cases in ``cpri_faults`` show it:
+
+- Lock falls 160 samples before the latest window end of symbol 7 and the line starts again 8 words
+  later at a later hyperframe. The new samples completed the window of symbol 7, and the packet
+  carried its header (subframe 2, symbol 7) with PRBs partly from the new line.
+- A K28.5 one byte late, inside the window of the symbol after that, realigns the line in that
+  word. Basic frames 0 to 3 of the new alignment are not delivered, so the samples after it were
+  written 32 addresses early and the symbol (subframe 2, symbol 10) was sent.
+
+The receiver now marks sample 0 of every carrier in the first frame that it delivers after a lock,
+in bit 9 of the sample word, which was a zero bit of the slot field, so the CDC FIFO keeps its
+width. Precompensation drops a symbol still filling when such a sample is not a symbol start, with
+the abort that a start of a disabled carrier already uses, and writes no sample until the next
+position 0. The rule follows ``cpri_rst_n``: the symbol gives no packet and no count in
+``SYMBOLS_DROPPED``, which counts only symbols that find no free buffer at their start. The model
+ends each symbol at every new lock, so a window that does not arrive whole gives no packet.
+``test_relock_ends_symbol`` in ``tests/test_model.py`` checks that rule alone.
+
+The failing lines on 1.1.0 (``cpri_faults`` with the new cases, RTL of d990034)::
+
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0801 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0801 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: status report 1 register 0000000d reads 00000015, expected 0000000f
+
+============== ============== ===================== ==================== ==================
+run            length         RTL of 1.1.0          RTL now              ``LOCK_LOSSES``
+============== ============== ===================== ==================== ==================
+cpri_faults    643 to 831 us  6 unexpected packets  15 packets, pass     5 (3 before)
+============== ============== ===================== ==================== ==================
+
+The realignment case fills the cut window on 1.1.0 only because the receiver delivers from basic
+frame 4 of the new alignment. With a later first frame the new samples could not complete that
+window before the next symbol start, and the case would check only that the cut symbol gives no
+packet. The loss in symbol 7 does not depend on it as much, since the new line leaves 1,200 samples
+of its first symbol after its K28.5.
+
 Counters under cpri_rst_n
 -------------------------
 

@@ -458,17 +458,47 @@ def loop(lanes):
     return case
 
 
+def symbol_room(sample):
+    """Symbol of an absolute sample, its position and the samples left in the symbol."""
+    symbol, position = core.symbol_tags(np.array([sample % ch.SAMPLES_PER_RADIO_FRAME]))
+    symbol, position = int(symbol[0]), int(position[0])
+    return symbol, position, ch.prefix_length(symbol) + dp.FFT_SIZE - position
+
+
+# A line started again after a loss of lock leaves this many samples of its first symbol after its
+# K28.5, more than the receiver needs to deliver its first samples and the rest of an interrupted
+# window would take.
+RELOCK_ROOM = 1200
+
+
 def cpri_faults(lanes):
     case = Case("cpri_faults", 14, lanes)
     bfn, hfn = 0x300, 29
+    hyperframe = cpri.FRAMES_PER_HYPERFRAME
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     lost = window_end(symbol_start(slot, 1)) // 8 + 2
     slip = (slot + 5 * 2048) // 8
     assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
-    last = symbol_start(slot, 6)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1,
+
+    # Lock falls 160 samples before the latest window end of symbol 7, inside the window of every
+    # carrier, and the line starts again 8 words later at a later hyperframe that lies late in its
+    # symbol. One extra byte ahead of the next K28.5 then realigns the line inside the window of
+    # the following symbol, and the stream ends just after the start of the symbol after that.
+    drop = (window_end(symbol_start(slot, 7)) - 160) // 8
+    restart = -(-drop // hyperframe) * hyperframe
+    while True:
+        restart += hyperframe
+        symbol, position, room = symbol_room(restart * 8)
+        realign = (restart + hyperframe) * 8
+        next_symbol, at, rest = symbol_room(realign)
+        if room >= RELOCK_ROOM and next_symbol == (symbol + 1) % 14 and 144 <= at <= 2100:
+            break
+    end = (realign + rest) // 8 + 8
+    case.segment(mode_b=1, first_frame=first, frames=drop - first, lane=1,
                  low=[(lost, lost + 20)], slips=[slip])
+    case.segment(mode_b=1, first_frame=restart - 3, frames=end - restart + 3, lane=2, gap_lines=8,
+                 slips=[restart + hyperframe])
     delays = [10, 18, 26, 34, 42, 50, 58, 14]
     sets = plain_plans(case, range(8), slot, delays, still=True)
     case.build()
@@ -477,7 +507,7 @@ def cpri_faults(lanes):
     case.carriers_enabled = enabled
     case.send(case.sample_line(symbol_start(slot, 3) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
     case.send(case.sample_line(slip * 8 + 300), pk.register_write(pk.CARRIER_ENABLE, enabled))
-    case.status(window_end(last))
+    case.status(end * 8)
     return case
 
 

@@ -161,6 +161,26 @@ def test_loop_converges():
     assert len(result.windows) >= 9
 
 
+def test_relock_ends_symbol():
+    # Lock is lost 1,200 samples into symbol 0 and taken again 32 samples later. The samples after
+    # the new lock would complete the window of symbol 0, which must still give no packet.
+    plan = ch.CarrierPlan([ch.Path(0, 8, ch.Polynomial.from_physics(0, 0.1, 0.0))], rms=2500)
+    count = 2208 + 2192 + 200
+    i, q = ch.carrier_signal(plan, 0, count, seed=9)
+    n = np.concatenate([np.arange(1200), np.arange(1232, count)])
+    line = np.concatenate([np.arange(1200), np.arange(1300, 1300 + count - 1232)]) + 2000
+    words = pk.twiddle_load(dp.twiddle_words(dp.standard_twiddles()))
+    words += pk.polynomial_set(0, 0, 8, *plan.paths[0].doppler.at(0))
+    words += pk.register_write(pk.CARRIER_ENABLE, 1)
+    timeline = core.Timeline(np.ones(count + 6000, dtype=np.int64))
+    config = core.parse_config([(0, w) for w in words], [], timeline)
+    for locks, symbols in (([(0, 3200)], [0, 1]), ([(0, 3200), (3290, count + 4000)], [1])):
+        zeros = np.zeros(len(n), dtype=np.int64)
+        rx = cpri.Received(zeros, i[n], q[n], n, zeros, line, locks=locks)
+        result = core.Model(config, timeline).run(rx)
+        assert [w.symbol for w in result.windows] == symbols, (locks, [w.symbol for w in result.windows])
+
+
 def test_rate_switch_rule():
     # The new clock starts in step with the divider, so the count ends where mode A core_clk rises
     # in both directions, and the whole switch stays below 100 ns from the request.
