@@ -206,20 +206,24 @@ module cfg_regs #(
     .q   (link_sync)
   );
 
+  // Changes while the CDC FIFO is flushed come from the clear of a toggle after cpri_rst_n and
+  // are not counted. The flush is registered first to keep it off the counters' enable path.
+  reg  flush_held;
+
   always @(posedge clk) begin
     if (rst) begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
+      flush_held     <= 1'b1;
     end else begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
+      flush_held     <= cpri_flush;
     end
   end
 
-  // Changes while the CDC FIFO is flushed come from the clear of a toggle during a cpri_rst_n
-  // handshake and are not counted.
-  wire lock_loss_event = (lock_loss_sync != lock_loss_seen) & ~cpri_flush;
-  wire overflow_event  = (overflow_sync != overflow_seen) & ~cpri_flush;
+  wire lock_loss_event = (lock_loss_sync != lock_loss_seen) & ~flush_held;
+  wire overflow_event  = (overflow_sync != overflow_seen) & ~flush_held;
 
   // COUNTERS
   wire [15:0] malformed_count;
