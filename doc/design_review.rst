@@ -233,9 +233,8 @@ Weaknesses still open
   model follows it. ``sweep_a`` places 36 such resets 11 to 13 words into a frame and one 27 words
   in, whose loss a report between it and the planned fall of lock shows as ``LINK`` = 0; the same
   run with the model's rule taken out failed on that report. Still open: words 24, 25, 30 and 31,
-  where the outcome depends on the clocks' phase, are not run; ``LOCK_LOSSES`` is not compared in
-  ``sweep_a``; and the regain of lock after such a loss is not seen on its own, since the planned
-  fall of lock follows 16 frames later.
+  where the outcome depends on the clocks' phase, are not run, and the regain of lock after such a
+  loss is not seen on its own, since the planned fall of lock follows 16 frames later.
 - Two mutants survive, both without an effect that the interface note lets a test see: the
   twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
   write-side reset handshake, which differs only for a reset below the minimum length.

@@ -244,6 +244,10 @@ p mod 2048 of the carrier's filling buffer when p < w + 2048, and dropped otherw
 prefix pair) and then overwritten. Position w + 2047 is the last sample of the window, after which
 the buffer is ready. The buffer word is ``{3'b0, Q_out[17:0], I_out[17:0]}``.
 
+A sample marked first after a lock ends the carrier's filling symbol unless it is itself a symbol
+start. The buffer is freed as at the start of a disabled carrier, and no sample is written until
+the next position 0, so a window cut by a loss of lock gives no packet.
+
 Prefix loop
 ~~~~~~~~~~~
 
@@ -342,7 +346,8 @@ bits         field    meaning
 22           start    first sample (position 0) of a symbol
 21:14        frame    BFN mod 256
 13:10        subframe 0 to 9
-9:4          slot     0
+9            first    sample 0 of the carrier in the first basic frame after a lock
+8:4          slot     0
 3:0          symbol   0 to 13
 ============ ======== ==================================================
 
@@ -404,7 +409,9 @@ request until four core cycles after the new clock runs. ``buffers_idle`` (core 
 is high when no buffer is filling, ready or owned by a lane.
 
 Toggles from the ``cpri_clk`` side (``lock_loss_toggle``, ``overflow_toggle``) and the ``locked``
-level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted.
+level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted. The toggles
+are cleared only after the CDC FIFO's read side has acknowledged a write-side reset, and no change
+is counted while ``rd_flush`` is high, which covers that clear, so ``cpri_rst_n`` adds no count.
 
 Memories
 --------
