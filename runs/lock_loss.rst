@@ -90,3 +90,16 @@ Reports 21 and 23 follow a reset after one and after two losses. The first adds 
 No run makes the FIFO overflow together with a reset. Outside test mode the FIFO does not fill with
 ``LANES`` = 3, and the scan run takes no reset events, so a reset after an odd number of overflows
 is not simulated. The overflow toggle takes the same clear and the same masking as the loss toggle.
+
+Checks
+------
+
+``make bench`` passes all twelve runs in 36.5 s of simulation. ``make test`` passes with 99.0% of
+lines and 97.5% of branches covered and 29 of 30 mutants caught (19 of 20 in control logic). The
+two survivors are the ones the design review lists, the twiddle-load flag and a term of the CDC
+FIFO's write-side handshake. ``make check-reset`` passes on the RTL.
+
+Not run: gate-level simulation, synthesis and timing of the new ``rd_flush`` path into the
+``pll_clk`` domain (one register, then the counters' enable), and sign-off's crossing check, which
+needs the final netlist. A reset after an odd number of CDC FIFO overflows is not simulated, as
+said above.
