@@ -458,17 +458,47 @@ def loop(lanes):
     return case
 
 
+def symbol_room(sample):
+    """Symbol of an absolute sample, its position and the samples left in the symbol."""
+    symbol, position = core.symbol_tags(np.array([sample % ch.SAMPLES_PER_RADIO_FRAME]))
+    symbol, position = int(symbol[0]), int(position[0])
+    return symbol, position, ch.prefix_length(symbol) + dp.FFT_SIZE - position
+
+
+# A line started again after a loss of lock leaves this many samples of its first symbol after its
+# K28.5, more than the receiver needs to deliver its first samples and the rest of an interrupted
+# window would take.
+RELOCK_ROOM = 1200
+
+
 def cpri_faults(lanes):
     case = Case("cpri_faults", 14, lanes)
     bfn, hfn = 0x300, 29
+    hyperframe = cpri.FRAMES_PER_HYPERFRAME
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
     lost = window_end(symbol_start(slot, 1)) // 8 + 2
     slip = (slot + 5 * 2048) // 8
     assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
-    last = symbol_start(slot, 6)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1,
+
+    # Lock falls 160 samples before the latest window end of symbol 7, inside the window of every
+    # carrier, and the line starts again 8 words later at a later hyperframe that lies late in its
+    # symbol. One extra byte ahead of the next K28.5 then realigns the line inside the window of
+    # the following symbol, and the stream ends just after the start of the symbol after that.
+    drop = (window_end(symbol_start(slot, 7)) - 160) // 8
+    restart = -(-drop // hyperframe) * hyperframe
+    while True:
+        restart += hyperframe
+        symbol, position, room = symbol_room(restart * 8)
+        realign = (restart + hyperframe) * 8
+        next_symbol, at, rest = symbol_room(realign)
+        if room >= RELOCK_ROOM and next_symbol == (symbol + 1) % 14 and 144 <= at <= 2100:
+            break
+    end = (realign + rest) // 8 + 8
+    case.segment(mode_b=1, first_frame=first, frames=drop - first, lane=1,
                  low=[(lost, lost + 20)], slips=[slip])
+    case.segment(mode_b=1, first_frame=restart - 3, frames=end - restart + 3, lane=2, gap_lines=8,
+                 slips=[restart + hyperframe])
     delays = [10, 18, 26, 34, 42, 50, 58, 14]
     sets = plain_plans(case, range(8), slot, delays, still=True)
     case.build()
@@ -477,13 +507,13 @@ def cpri_faults(lanes):
     case.carriers_enabled = enabled
     case.send(case.sample_line(symbol_start(slot, 3) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
     case.send(case.sample_line(slip * 8 + 300), pk.register_write(pk.CARRIER_ENABLE, enabled))
-    case.status(window_end(last))
+    case.status(end * 8)
     return case
 
 
 def reset_core(lanes):
     case = Case("reset_core", 15, lanes)
-    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED}
+    case.skip = {pk.SYMBOLS_DROPPED}
     bfn, hfn = 0x051, 71
     first = global_frame(bfn, hfn) - 3
     slot_before = global_frame(bfn, hfn - 11) * 8
@@ -515,7 +545,7 @@ def reset_core(lanes):
 
 def reset_cpri(lanes):
     case = Case("reset_cpri", 16, lanes)
-    case.skip = {pk.CDC_OVERFLOW, pk.SYMBOLS_DROPPED, pk.LOCK_LOSSES}
+    case.skip = {pk.SYMBOLS_DROPPED}
     bfn, hfn = 0x9C4, 44
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
@@ -698,8 +728,10 @@ RUNS = [workload, mode_a, loop, rate_switch, cpri_faults, reset_core, reset_cpri
 
 # RESET SWEEP AND RUNNING SET
 
-# reset kinds in sweep.hex
+# reset kinds in sweep.hex, and a step of the plan that drops cpri_rx_lock instead
 SWEEP_CPRI, SWEEP_CORE, SWEEP_BOTH = 1, 2, 3
+LOCK_DROP = 0
+LOCK_DROP_LINES = 8
 
 # pll_clk cycles in one cpri_clk cycle
 PLL_CYCLES = {1: 6, 0: 12}
@@ -790,9 +822,9 @@ class SweepCase(Case):
         self.rx, self.result, self.expected, self.gated = rx, result, expected, gated
         self.timeline = timeline
 
-        # No symbol starts near a reset and the FIFO never fills, so these two stay 0 and are
-        # compared although the model leaves them open after any reset.
-        zero = {pk.SYMBOLS_DROPPED, pk.CDC_OVERFLOW}
+        # No symbol starts near a reset, so SYMBOLS_DROPPED stays 0 and is compared although the
+        # model leaves it open after any reset.
+        zero = {pk.SYMBOLS_DROPPED}
         checked = CHECKED - self.skip
         for report in (x for x in expected if x.kind == "report"):
             report.uncertain -= zero
@@ -819,7 +851,7 @@ def no_symbol_start(first_frame, frames):
 def sweep_case(name, seed, lanes, mode_b):
     """Every reset kind at every pll_clk offset of a cpri_clk cycle, then a running set replaced."""
     case = SweepCase(name, seed, lanes, mode_b)
-    case.skip = {pk.LOCK_LOSSES} | ({pk.RATE_SWITCH} if not mode_b else set())
+    case.skip = {pk.RATE_SWITCH} if not mode_b else set()
     words, cycle = case.words, case.cycle
     carriers = case.carriers(mode_b)
     enabled = case.all_enabled(mode_b)
@@ -860,10 +892,22 @@ def sweep_case(name, seed, lanes, mode_b):
     def gate(line):
         return -(-line // core.GATE_LINES) * core.GATE_LINES
 
-    plan = [(SWEEP_CPRI, d) for d in offsets] + [(SWEEP_BOTH, d) for d in offsets]
+    # Then cpri_rst_n after one, two and three losses of lock, each a fall of cpri_rx_lock for 8
+    # words with the line starting again at a fresh hyperframe, so that the resets meet both
+    # values of the loss toggle. The joint resets then start from an odd count.
+    drops = [(LOCK_DROP, 0), (SWEEP_CPRI, 1), (SWEEP_CPRI, cycle + 2), (LOCK_DROP, 0), (SWEEP_CPRI, 3),
+             (LOCK_DROP, 0)]
+    plan = [(SWEEP_CPRI, d) for d in offsets] + drops + [(SWEEP_BOTH, d) for d in offsets]
     report = 0
     for step, (kind, delay) in enumerate(plan):
         line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+        if kind == LOCK_DROP:
+            case.cut_at(line)
+            number = fresh_hyperframe(number)
+            line0 = case.add(number * hyperframe, frames, gap=LOCK_DROP_LINES)
+            report = gate(max(line0 + 8, line + margin + 1))
+            case.send(report, pk.status_request())
+            continue
         case.sweep.append((kind, line, delay))
         relock = line + 19 + delay // cycle
         case.cut_at(relock)

@@ -1,0 +1,105 @@
+Lock loss and the CPRI-side counters
+====================================
+
+A symbol cut by a loss of lock
+------------------------------
+
+In release 1.1.0 the core kept its own position counter for each carrier and ended a filling
+symbol only at its window end, at a position 0, or on a flush. Nothing told it that the receiver
+had lost lock, so after a new lock every sample at a position other than 0 went on filling the
+interrupted symbol at the counter's address. Two cases in ``cpri_faults`` show it:
+
+- Lock falls 160 samples before the latest window end of symbol 7 and the line starts again 8 words
+  later at a later hyperframe. The new samples completed the window of symbol 7, and the packet
+  carried its header (subframe 2, symbol 7) with PRBs partly from the new line.
+- A K28.5 one byte late, inside the window of the symbol after that, realigns the line in that
+  word. Basic frames 0 to 3 of the new alignment are not delivered, so the samples after it were
+  written 32 addresses early and the symbol (subframe 2, symbol 10) was sent.
+
+The receiver now marks sample 0 of every carrier in the first frame that it delivers after a lock,
+in bit 9 of the sample word, which was a zero bit of the slot field, so the CDC FIFO keeps its
+width. Precompensation drops a symbol still filling when such a sample is not a symbol start, with
+the abort that a start of a disabled carrier already uses, and writes no sample until the next
+position 0. The rule follows ``cpri_rst_n``: the symbol gives no packet and no count in
+``SYMBOLS_DROPPED``, which counts only symbols that find no free buffer at their start. The model
+ends each symbol at every new lock, so a window that does not arrive whole gives no packet.
+``test_relock_ends_symbol`` in ``tests/test_model.py`` checks that rule alone.
+
+The failing lines on 1.1.0 (``cpri_faults`` with the new cases, RTL of d990034)::
+
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0801 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0801 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 200a
+  BENCH FAIL cpri_faults: status report 1 register 0000000d reads 00000015, expected 0000000f
+
+============== ============== ===================== ==================== ==================
+run            length         RTL of 1.1.0          RTL now              ``LOCK_LOSSES``
+============== ============== ===================== ==================== ==================
+cpri_faults    643 to 831 us  6 unexpected packets  15 packets, pass     5 (3 before)
+============== ============== ===================== ==================== ==================
+
+The realignment case fills the cut window on 1.1.0 only because the receiver delivers from basic
+frame 4 of the new alignment. With a later first frame the new samples could not complete that
+window before the next symbol start, and the case would check only that the cut symbol gives no
+packet. The loss in symbol 7 does not depend on it as much, since the new line leaves 1,200 samples
+of its first symbol after its K28.5.
+
+Counters under cpri_rst_n
+-------------------------
+
+``LOCK_LOSSES`` and ``CDC_OVERFLOW`` count changes of two toggles from the ``cpri_clk`` side, the
+receiver's ``lock_loss_toggle`` and the CDC FIFO's ``overflow_toggle``. In release 1.1.0 both were
+cleared by ``cpri_rst_n``, so a reset after an odd number of events changed its toggle and counted
+once more. The model marked both registers unknown after any ``cpri_rst_n``, and no run compared
+them there.
+
+The toggles are now cleared only once the FIFO's read side has acknowledged the write side's reset
+(``toggle_clear`` in the CDC FIFO). The read side holds ``rd_flush`` high from the start of that
+reset until at least one ``cpri_clk`` cycle after the clear, and the status registers count no
+toggle change while ``rd_flush`` is high. ``rst_n`` is handled as before: the synchronizers of the
+toggles run through it and the seen copies follow them, so the two sides agree when it ends. The
+toggles are still cleared at power-up, where both resets are asserted.
+
+The model now compares both registers after ``cpri_rst_n``. The sweep runs drop ``cpri_rx_lock``
+for 8 words three times between the ``cpri_rst_n`` offsets and the joint resets, with reports
+after each fall and each reset, and ``reset_cpri``, ``reset_core`` and the sweep runs no longer
+leave the two registers out.
+
+======================================== ===================== =====================
+run, new cases                           RTL of 1.1.0          RTL now
+======================================== ===================== =====================
+sweep_b                                  5 reports fail        pass
+sweep_a                                  5 reports fail        pass
+reset_cpri, reset_core                   pass                  pass
+======================================== ===================== =====================
+
+The failing lines on 1.1.0 in ``sweep_b`` (``sweep_a`` fails in reports 38 to 42 alike)::
+
+  BENCH FAIL sweep_b: status report 20 register 0000000c reads 00000002, expected 00000001
+  BENCH FAIL sweep_b: status report 21 register 0000000c reads 00000002, expected 00000001
+  BENCH FAIL sweep_b: status report 22 register 0000000c reads 00000003, expected 00000002
+  BENCH FAIL sweep_b: status report 23 register 0000000c reads 00000004, expected 00000002
+  BENCH FAIL sweep_b: status report 24 register 0000000c reads 00000005, expected 00000003
+
+Reports 21 and 23 follow a reset after one and after two losses. The first adds a count on
+1.1.0, the second does not, and every later report carries the extra counts.
+
+No run makes the FIFO overflow together with a reset. Outside test mode the FIFO does not fill with
+``LANES`` = 3, and the scan run takes no reset events, so a reset after an odd number of overflows
+is not simulated. The overflow toggle takes the same clear and the same masking as the loss toggle.
+
+Checks
+------
+
+``make bench`` passes all twelve runs in 36.5 s of simulation. ``make test`` passes with 99.0% of
+lines and 97.5% of branches covered and 29 of 30 mutants caught (19 of 20 in control logic). The
+two survivors are the ones the design review lists, the twiddle-load flag and a term of the CDC
+FIFO's write-side handshake. ``make check-reset`` passes on the RTL.
+
+Not run: gate-level simulation, synthesis and timing of the new ``rd_flush`` path into the
+``pll_clk`` domain (one register, then the counters' enable), and sign-off's crossing check, which
+needs the final netlist. A reset after an odd number of CDC FIFO overflows is not simulated, as
+said above.
