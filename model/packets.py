@@ -67,9 +67,9 @@ def header_length(word, lanes=LANES):
     elif kind == POLYNOMIAL_SET:
         valid = length == 13 and parameter < 2 * lanes
     elif kind == TWIDDLE_LOAD:
-        valid = length == 256
+        valid = length == 256 and parameter == 0
     elif kind in (RATE_CHANGE, STATUS_REQUEST):
-        valid = length == (1 if kind == RATE_CHANGE else 0)
+        valid = length == (1 if kind == RATE_CHANGE else 0) and parameter == 0
     else:
         valid = False
     return length if valid else None
