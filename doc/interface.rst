@@ -41,9 +41,20 @@ Both streams follow the usual valid/ready rule: a word moves on a rising ``pll_c
 valid and ready are both high, and a valid word is held unchanged until it moves.
 
 The configuration port takes one word a cycle. ``cfg_tready`` is high at every edge except in three
-waits: through ``rst_n`` (see Resets), after an entry of an accepted twiddle load until the entry
-is written, and after the payload word of a rate packet until the switch has finished. A rate
-packet for the current mode closes the port for two cycles, and a refused load does not close it.
+waits: through ``rst_n`` (see Resets), after an entry of an accepted twiddle load until the core has
+taken the entry, and after the payload word of a rate packet until four ``core_clk`` cycles after
+``core_clk`` first rises at the new rate. A refused load does not close the port. The table gives
+the number of edges at which ``cfg_tready`` is low after the edge at which the word moves.
+
+=============================== ===================================
+word                            edges
+=============================== ===================================
+twiddle entry, mode B           4
+twiddle entry, mode A           6 at most
+rate payload, switch to mode B  ``RATE_SWITCH`` + 7, 16 at most
+rate payload, switch to mode A  ``RATE_SWITCH`` + 11, 21 at most
+rate payload, current mode      2
+=============================== ===================================
 
 From the third rising edge after ``rst_n`` falls until the first word after its release,
 ``up_tdata``, ``up_tkeep`` and ``up_tlast`` read 0. At other times they carry no meaning while
@@ -99,6 +110,9 @@ Lock
   basic frame 0 is not K28.5. Each loss counts in ``LOCK_LOSSES``, and the search starts again at once,
   so a K28.5 in the word that broke lock is taken as a new alignment. After lock the receiver counts
   HFN and BFN itself.
+  A basic frame is delivered only once all its words have arrived in lock, so a loss of lock or
+  ``cpri_rst_n`` drops the frame in progress. ``cpri_rst_n`` ends lock without a count in
+  ``LOCK_LOSSES``.
 
 Sample timing
   Sample s of basic frame X has the index n = (HFN x 256 + X) x 8 + s in the radio frame. Its subframe
@@ -106,6 +120,10 @@ Sample timing
   the sample belongs to symbol 7h with position m when m < 2208, and otherwise to symbol
   7h + 1 + (m - 2208) / 2192 with position (m - 2208) mod 2192. The prefix is 160 samples for symbols
   0 and 7 and 144 for the others. The frame identifier in packets is BFN mod 256.
+
+  A symbol's first sample takes ``CARRIER_ENABLE`` and a pending polynomial set between 39 and
+  209 ns after the ``cpri_clk`` edge at which the last byte of the basic frame that carries it is
+  received.
 
 Window placement
   For each symbol of carrier c the start s = clamp(D + T, 8, 64) is fixed at the symbol's first sample,
@@ -133,14 +151,16 @@ type      name           parameter payload length         payload
 1         register write address   1 to 16                data for address, address + 1, ...
 2         polynomial set carrier   13                     see below
 3         twiddle load   0         256                    word k-1 holds entry k (1 to 256)
-4         rate change    0         1                      bit 0: 1 selects mode B, 0 mode A
+4         rate change    0         1                      bit 0: 1 selects mode B, 0 mode A,
+                                                          bits 31:1 ignored
 5         status request 0         0                      none
 ========= ============== ========= ====================== ====================================
 
 A header is valid when its marker, type and length match a row of this table, a register write's
-addresses lie within 0x00 to 0x1F, and a polynomial set names a carrier below 2 x ``LANES``. The parser checks
-every word that is not inside a packet. A word that is not a valid header is discarded and counted in
-``MALFORMED``, and the parser goes on with the next word. After a reset the parser starts outside any
+addresses lie within 0x00 to 0x1F, a polynomial set names a carrier below 2 x ``LANES``, and, for
+types 3 to 5, its parameter is 0. The parser checks every word that is not inside a packet. A word
+that is not a valid header is discarded and counted in ``MALFORMED``, and the parser goes on with
+the next word. After a reset the parser starts outside any
 packet. A packet cut short is not detected, since the port has no last flag: its remaining words are
 taken from the next words that arrive.
 
@@ -153,20 +173,22 @@ Polynomial set
 
   The set is staged while it arrives and copied whole to the carrier's pending set when its last
   word is accepted. A later set for the same carrier replaces a pending one. At the first sample of
-  symbol 0 of each slot, a pending set is made active when (current slot - named slot) mod 2560 is 0,
-  or is below 1280, in which case it also counts in ``POLY_LATE``. A set for a later slot stays
-  pending.
+  symbol 0 of each slot (timed under Sample timing), a pending set is made active when
+  (current slot - named slot) mod 2560 is 0, or is below 1280, in which case it also counts in
+  ``POLY_LATE``. A set for a later slot stays pending.
 
 Twiddle load
   Entry k holds cos(2 pi k / 2048) in bits 15:0 and sin(2 pi k / 2048) in bits 31:16, both Q1.15.
   A load is accepted only when ``CARRIER_ENABLE`` is 0 and no buffer holds a symbol (none filling,
-  waiting or in a lane). A refused load is consumed and counted in ``TWIDDLE_REFUSED``. An accepted
-  load is written to every lane's table, and the parser takes the next header only after the last
-  entry is written, so no carrier can be enabled while a load is writing.
+  waiting or in a lane). A lane releases its buffer when the framer has taken the symbol's last
+  PRB, before the last five words of its packet leave the port. A refused load is consumed and
+  counted in ``TWIDDLE_REFUSED``. An accepted load is written to every lane's table, and the parser
+  takes the next header only after the last entry is written, so no carrier can be enabled while a
+  load is writing.
 
 Rate change
   A change to the current mode does nothing. Otherwise the switch starts when the payload word is
-  accepted, and the parser holds ``cfg_tready`` low until the switch has finished.
+  accepted, and ``cfg_tready`` stays low as given under Ports.
 
   ``RATE_SWITCH`` counts the ``pll_clk`` cycles from the second rising edge after the edge at which
   the payload word moves to the edge at which ``core_clk`` first rises at the new rate. A switch
@@ -180,24 +202,37 @@ Rate change
   rises only at the ``pll_clk`` edge that follows a rising ``core_clk`` edge, so a fabric sampling
   at ``pll_clk`` sees every rise at edges of one parity.
 
+  The receiver keeps its lock through the switch and counts words at the new rate from then on,
+  so the samples that it delivers are misframed until it takes lock again on a line at that rate.
+  While the line still runs at the other mode's rate, they can overflow the CDC FIFO
+  (``CDC_OVERFLOW``), as an option 7 line does in mode A with four lanes.
+
 Status request
   A status report packet is sent on the egress port after the packet that is leaving, if any.
-  Requests that arrive before the report starts are served by that one report.
+  The block begins the report once the last word of that packet has entered the egress queue, up
+  to nine words before that word leaves the port, counting the word itself. Requests that arrive
+  before the block begins the report are served by that one report, and a later one gets a report
+  of its own. When no packet is ahead of it, the report's first word is offered (``up_tvalid``
+  high) at the fourth ``pll_clk`` edge after the one at which the request's header moves in mode
+  B, and by the sixth in mode A.
 
 Registers
 ---------
 
 Registers are 32 bits wide. Unused bits and addresses read 0, and writes to read-only registers
-are ignored. Counters are 16 bits, saturate, and clear only on ``rst_n``.
+are ignored. Counters are 16 bits, saturate, and clear only on ``rst_n``. ``CONFIG_PACKETS``,
+``TWIDDLE_LOADS`` and ``TWIDDLE_REFUSED`` count a packet when its header is accepted.
 
 ======= ==================== ==== ============================================================
 address name                 kind function
 ======= ==================== ==== ============================================================
 0x00    ``ID``               RO   0x50550001 with ``LANES`` in bits 11:8
-0x01    ``CARRIER_ENABLE``   RW   bit c enables carrier c, sampled at each symbol's first sample;
-                                  bits at or above 2 x ``LANES`` read 0
+0x01    ``CARRIER_ENABLE``   RW   bit c enables carrier c, sampled at each symbol's first sample
+                                  (see Sample timing), bits at or above 2 x ``LANES`` read 0
 0x02    ``EAXC_BASE``        RW   bits 15:0, eAxC identifier of carrier 0; carrier c uses base + c
-0x03    ``RATE``             RO   bit 0 current mode (1 = B), bit 1 switch in progress
+                                  modulo 2^16
+0x03    ``RATE``             RO   bit 0 the mode at which ``core_clk`` runs (1 = B), which changes
+                                  during the switch while bit 1 is 1, bit 1 switch in progress
 0x04    ``LINK``             RO   bit 0 hyperframe lock
 0x08    ``MALFORMED``        RO   words discarded by the parser
 0x09    ``TWIDDLE_REFUSED``  RO   twiddle loads refused
@@ -205,7 +240,8 @@ address name                 kind function
 0x0B    ``SYMBOLS_DROPPED``  RO   symbols lost for lack of a free buffer
 0x0C    ``LOCK_LOSSES``      RO   losses of hyperframe lock
 0x0D    ``PACKETS_SENT``     RO   U-plane packets sent
-0x0E    ``LANE_CYCLES_MAX``  RO   longest time a lane held a buffer, in core cycles
+0x0E    ``LANE_CYCLES_MAX``  RO   longest time a lane held a buffer, the one that it holds now
+                                  included, in core cycles
 0x0F    ``RATE_SWITCH``      RO   ``pll_clk`` cycles of the last rate switch, counted as given
                                   under Rate change
 0x10    ``CDC_OVERFLOW``     RO   samples lost at a full CDC FIFO
@@ -228,8 +264,9 @@ U-plane packet
   0      0x10, eCPRI revision 1
   1      0x00, IQ data
   2-3    payload size, 2982, big-endian
-  4-5    eAxC identifier, ``EAXC_BASE`` + carrier, big-endian
-  6      sequence number, counted for each carrier from 0 after reset
+  4-5    eAxC identifier, ``EAXC_BASE`` + carrier, big-endian, with ``EAXC_BASE`` as it stands
+         when the block starts the packet
+  6      sequence number, counted for each carrier from 0 after ``rst_n``
   7      0x80
   8      0x10, uplink, payload version 1, filter index 0
   9      frame identifier
@@ -249,8 +286,8 @@ U-plane packet
 
 Status report packet
   136 bytes (17 words). Bytes 0 to 3 are 0x10, 0x80, then 132 big-endian. Bytes 4 and 5 are 0xFF,
-  byte 6 a report sequence number and byte 7 0x80. Bytes 8 to 135 hold registers 0x00 to 0x1F,
-  four bytes each, big-endian.
+  byte 6 a report sequence number, counted from 0 after ``rst_n``, and byte 7 0x80. Bytes 8 to 135
+  hold registers 0x00 to 0x1F, four bytes each, big-endian.
 
 Resets
 ------
@@ -289,7 +326,9 @@ register has a synchronous reset, so the clocks run during reset.
 
 ``cpri_rst_n``
   Clears the receiver and the write side of the CDC FIFO. The core discards the partial symbol of
-  every carrier and keeps its configuration. The minimum length is 16 ``cpri_clk`` cycles.
+  every carrier and keeps its configuration, the pending and active polynomial sets and the loop
+  state of every carrier (``theta``, ``fcorr`` and ``T`` in the plan, under Precompensation). The
+  minimum length is 16 ``cpri_clk`` cycles.
 
 Both together
   Each domain behaves as for its own reset. The block is usable once both have been released and
