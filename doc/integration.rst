@@ -375,8 +375,9 @@ later, and enable the carriers once a report shows ``LINK`` at 1. The ``sweep_a`
 cases, 36 falls 11 to 13 words into a frame that keep lock and one at 27 words that loses it
 (Privet-ULC verification, Runs).
 
-``cpri_rst_n`` alone keeps the configuration and the polynomial sets. The receiver loses lock until
-the next K28.5, and with it the symbol in progress.
+``cpri_rst_n`` alone keeps the configuration and the polynomial sets. It ends the receiver's lock
+without a count in ``LOCK_LOSSES`` and drops the symbol in progress. Lock is taken again at the
+next K28.5.
 
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
 transfer, in both modes (Privet-ULC verification, Reset sweep). The release run of R42 passed

@@ -115,7 +115,9 @@ against the 100 ns allowed. The switch then runs as follows:
    allows.
 3. Lanes that were running finish at the new clock and their packets complete. ``restart`` falls
    four core cycles after the new clock runs.
-4. Carriers start again once ``cpri_rx`` reports hyperframe lock at the new line rate.
+4. Carriers start again once ``cpri_rx`` reports hyperframe lock at the new line rate. Every
+   carrier keeps its pending and active polynomial sets, ``theta``, ``fcorr`` and ``T`` through
+   the switch.
 
 The symbols lost are those whose windows had not reached a lane, and the latency limit does not apply
 to symbols that straddle the switch. The fabric ports stay on ``pll_clk`` throughout, and the parser
@@ -183,14 +185,14 @@ unit                       clock              function
 ``clock_ctrl``             ``pll_clk``        divider, clock mux, test muxes, rate switch, reset synchronizers
 ========================== ================== ===================================================================
 
-A sample of some carrier leaves the CDC FIFO every 8 core cycles on average (6 with four lanes), and
-``precomp`` takes one every four cycles at most, twice that rate (1.5 times with four lanes). It
-rotates the sample and writes it at its symbol position modulo 2048 into the carrier's filling
-buffer, so a prefix sample and its tail partner share an address whatever the window start. When the
-partner arrives the parked sample is read for the prefix loop and then overwritten. Once the
-window's last sample is written the buffer is ready, and ``lane_sched`` gives it to a free lane,
-which adds w to every address, transforms the window in place and streams its PRB records to the
-framer. The lane then releases the buffer to the carrier's ping-pong pair.
+With the line at the block's rate, a sample of some carrier leaves the CDC FIFO every 8 core cycles
+on average (6 with four lanes), and ``precomp`` takes one every four cycles at most, twice that rate
+(1.5 times with four lanes). It rotates the sample and writes it at its symbol position modulo 2048
+into the carrier's filling buffer, so a prefix sample and its tail partner share an address whatever
+the window start. When the partner arrives the parked sample is read for the prefix loop and then
+overwritten. Once the window's last sample is written the buffer is ready, and ``lane_sched`` gives
+it to a free lane, which adds w to every address, transforms the window in place and streams its PRB
+records to the framer. The lane then releases the buffer to the carrier's ping-pong pair.
 
 Data path arithmetic
 --------------------
@@ -370,10 +372,10 @@ signal            width meaning
 Writes to a carrier whose symbol found no free buffer are ignored and count once in
 ``SYMBOLS_DROPPED``. ``precomp`` takes at most one entry from the CDC FIFO every four core cycles,
 at least 1.5 times the highest arrival rate in either mode at any lane count (one sample every six
-core cycles on average with four lanes, every eight with three), so the FIFO never backs up, and
-every per-carrier recurrence has four cycles to complete. While ``restart`` is high or the FIFO
-reports a reset of its write side it discards one entry a cycle. So writes of one carrier are at
-least four core cycles apart.
+core cycles on average with four lanes, every eight with three), so the FIFO never backs up while
+the line runs at the block's rate, and every per-carrier recurrence has four cycles to complete.
+While ``restart`` is high or the FIFO reports a reset of its write side it discards one entry a
+cycle. So writes of one carrier are at least four core cycles apart.
 
 Lane output, ``fft_lane`` k to ``uplane_framer`` (core_clk), as flat buses of ``LANES`` entries:
 
