@@ -122,8 +122,8 @@ Sample timing
   0 and 7 and 144 for the others. The frame identifier in packets is BFN mod 256.
 
   A symbol's first sample takes ``CARRIER_ENABLE`` and a pending polynomial set between 39 and
-  209 ns after the ``cpri_clk`` edge at which the last byte of the basic frame that carries it is
-  received.
+  209 ns (274 ns with four lanes) after the ``cpri_clk`` edge at which the last byte of the basic
+  frame that carries it is received.
 
 Window placement
   For each symbol of carrier c the start s = clamp(D + T, 8, 64) is fixed at the symbol's first sample,
