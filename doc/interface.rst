@@ -208,13 +208,13 @@ Rate change
   (``CDC_OVERFLOW``), as an option 7 line does in mode A with four lanes.
 
 Status request
-  A status report packet is sent on the egress port after the packet that is leaving, if any.
-  The block begins the report once the last word of that packet has entered the egress queue, up
-  to nine words before that word leaves the port, counting the word itself. Requests that arrive
-  before the block begins the report are served by that one report, and a later one gets a report
-  of its own. When no packet is ahead of it, the report's first word is offered (``up_tvalid``
-  high) at the fourth ``pll_clk`` edge after the one at which the request's header moves in mode
-  B, and by the sixth in mode A.
+  A status report packet is sent on the egress port after the packet that is leaving, if any. The
+  block begins the report once the last word of that packet has entered the egress queue, when up to
+  nine of its words, the last one included, may still wait to leave the port. Requests that arrive
+  before the block begins the report are served by that one report, and a later one gets a report of
+  its own. When no packet is ahead of it, the report's first word is offered (``up_tvalid`` high) at
+  the fourth ``pll_clk`` edge after the one at which the request's header moves in mode B, and by
+  the sixth in mode A.
 
 Registers
 ---------
@@ -231,8 +231,8 @@ address name                 kind function
                                   (see Sample timing), bits at or above 2 x ``LANES`` read 0
 0x02    ``EAXC_BASE``        RW   bits 15:0, eAxC identifier of carrier 0; carrier c uses base + c
                                   modulo 2^16
-0x03    ``RATE``             RO   bit 0 the mode at which ``core_clk`` runs (1 = B), which changes
-                                  during the switch while bit 1 is 1, bit 1 switch in progress
+0x03    ``RATE``             RO   bit 1 switch in progress, bit 0 the mode at which ``core_clk``
+                                  runs (1 = B), which changes during the switch while bit 1 is 1
 0x04    ``LINK``             RO   bit 0 hyperframe lock
 0x08    ``MALFORMED``        RO   words discarded by the parser
 0x09    ``TWIDDLE_REFUSED``  RO   twiddle loads refused
