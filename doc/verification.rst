@@ -65,8 +65,9 @@ sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at 
                mid-traffic, with a status report after each reset and a K28.5 in the first line
                that the receiver samples; then a running polynomial set replaced at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
-               and one more ``rst_n`` alone late in a basic frame, after which the receiver loses
-               lock at its own basic frame 0
+               one more ``rst_n`` alone late in a basic frame, after which the receiver loses
+               lock at its own basic frame 0, and after lock is regained one early in a basic frame,
+               with the carriers enabled for one symbol
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -356,10 +357,15 @@ sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The
                rate packet has passed its synchronizer, and there that ends before the word count
                reaches 31, where the two framings part. After them one more ``rst_n`` alone falls 27
                words into a basic frame (Privet-ULC interface, Resets): the receiver counts past
-               word 31, falls behind the line and loses lock a few words after the first slot's
-               K28.5, at its own basic frame 0. A report requested 107 lines after that K28.5,
-               before lock falls 16 frames into the slot, reads ``LINK`` = 0. ``LOCK_LOSSES`` and
-               ``RATE_SWITCH`` are not compared.
+               word 31, falls behind the line and loses lock a few words after the next K28.5, at
+               its own basic frame 0. A report requested 107 lines after that K28.5, before lock
+               falls 16 frames later, reads ``LINK`` = 0. Lock is taken again at the K28.5 of the
+               hyperframe ahead of the first slot, and one more ``rst_n`` alone falls 3 words into
+               a basic frame, where the receiver frames in mode B while it replays the control
+               words. The start-up configuration follows it, ``CARRIER_ENABLE`` enables every
+               carrier 2 us after the fall and clears them again during symbol 0 of the first
+               slot, and the packets of that symbol must carry the samples that the line numbers.
+               Lock falls after that symbol. ``LOCK_LOSSES`` and ``RATE_SWITCH`` are not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's

@@ -248,17 +248,22 @@ module cpri_rx #(
   reg        replay_active;
   reg        replay_first;
   reg  [5:0] replay_word;
+  reg  [5:0] replay_control;   // control words of the replayed frame
 
+  // The rate can change in the middle of a replayed frame, after rst_n in mode A, so the
+  // control word count is held for the whole frame and its tags advance exactly once.
   always @(posedge clk) begin
     if (rst) begin
-      replay_active <= 1'b0;
-      replay_first  <= 1'b0;
-      replay_word   <= 6'd0;
+      replay_active  <= 1'b0;
+      replay_first   <= 1'b0;
+      replay_word    <= 6'd0;
+      replay_control <= 6'd4;
     end else begin
       if (frame_complete) begin
-        replay_active <= 1'b1;
-        replay_first  <= fresh;
-        replay_word   <= 6'd0;
+        replay_active  <= 1'b1;
+        replay_first   <= fresh;
+        replay_word    <= 6'd0;
+        replay_control <= control_words;
       end else if (replay_active) begin
         replay_word <= replay_word + 6'd1;
         if (replay_word >= last_word)
@@ -269,8 +274,8 @@ module cpri_rx #(
 
   // IQ WORD RING
   reg  [31:0] ring [0:7];
-  wire [2:0]  iq_slot = replay_word[2:0] - control_words[2:0];
-  wire        iq_write = replay_active & (replay_word >= control_words);
+  wire [2:0]  iq_slot = replay_word[2:0] - replay_control[2:0];
+  wire        iq_write = replay_active & (replay_word >= replay_control);
 
   integer slot;
   always @(posedge clk) begin
@@ -292,7 +297,7 @@ module cpri_rx #(
   reg  [3:0] tag_symbol;
   reg  [8:0] tag_position;   // position of sample 0 of the frame, in units of 8 samples
 
-  wire frame_begins = replay_active & (replay_word == control_words);
+  wire frame_begins = replay_active & (replay_word == replay_control);
 
   wire       symbol_ends = (tag_position == ((tag_symbol == 4'd0) | (tag_symbol == 4'd7) ? 9'd275 : 9'd273));
   wire       subframe_ends = symbol_ends & (tag_symbol == 4'd13);
@@ -326,7 +331,7 @@ module cpri_rx #(
         end
       end else if (out_active) begin
         out_sample <= out_sample + 6'd1;
-        if (out_sample == last_word)
+        if (out_sample >= last_word)
           out_active <= 1'b0;
       end
     end

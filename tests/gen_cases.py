@@ -713,6 +713,8 @@ SWEEP_SWITCH_US = 0.5
 SWEEP_SETTLE_LINES = 3
 SWEEP_STEP_LINES = 128
 LATE_WORD = 27
+EARLY_WORD = 3
+EARLY_ENABLE_US = 2.0
 
 
 class SweepCase(Case):
@@ -880,7 +882,10 @@ def sweep_case(name, seed, lanes, mode_b):
         report = gate(max(relock + 8, line + switch + margin + 1))
         case.send(report, pk.status_request())
 
-    # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration
+    # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration. In
+    # mode A that hyperframe ends in a lock loss, and the first slot is the next one.
+    if not mode_b:
+        slot_hf += 15
     slot = slot_hf * hyperframe * 8
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
     line = gate(max(line0 + 5 * words + 8, report + margin + 1))
@@ -896,8 +901,8 @@ def sweep_case(name, seed, lanes, mode_b):
 
     # In mode A one more rst_n alone falls LATE_WORD words into a basic frame, where the receiver
     # frames in mode B across the frame's word 31, falls behind the line and loses lock at its own
-    # basic frame 0, a few words after the first slot's K28.5. A report between that loss and the
-    # fall of lock 16 frames later reads LINK 0.
+    # basic frame 0, a few words after the next K28.5. A report between that loss and the fall of
+    # lock 16 frames later reads LINK 0.
     if not mode_b:
         phase = (line - line0) % words
         delay = (LATE_WORD - phase) * cycle + 5
@@ -905,7 +910,20 @@ def sweep_case(name, seed, lanes, mode_b):
         assert LATE_WORD + cpri.FRAMING_B_START[1] < words <= LATE_WORD + cpri.FRAMING_B_END[0]
         case.sweep.append((SWEEP_CORE, line, delay))
         rate_back(line)
-        line += SWEEP_STEP_LINES
+        case.send(gate(line0 + hyperframe * words + core.GATE_LINES), pk.status_request())
+
+        # Lock comes back in the hyperframe ahead of the first slot, and one more rst_n alone falls
+        # EARLY_WORD words into a basic frame, where the receiver frames in mode B while it replays
+        # the frame's control words. The start-up configuration follows, the carriers are enabled
+        # for symbol 0 of the slot only, and its packets show every sample numbered as the line
+        # numbers it. The segment starts so that gate lines lie EARLY_WORD words into a frame.
+        gap = 16 + (-(case.next_line + 16 + EARLY_WORD)) % words
+        line0 = case.add((slot_hf - 1) * hyperframe, hyperframe + stream_end(slot) - slot // 8, gap)
+        line = gate(max(line0 + 5 * words + 8, case.config[-1][0] + margin + 1))
+        assert (line - line0) % words == EARLY_WORD
+        case.sweep.append((SWEEP_CORE, line, 5))
+        rate_back(line)
+        early = line
 
     delays = [18, 33, 9, 52, 27, 41, 60, 14]
     sets, changes = [], []
@@ -922,10 +940,13 @@ def sweep_case(name, seed, lanes, mode_b):
     assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + changes)
     setup_words(case, line, sets, 0x0700 + 0x80 * (1 - mode_b), 0)
     if not mode_b:
-        case.send(gate(line0 + hyperframe * words + core.GATE_LINES), pk.status_request())
+        enable = early + int(EARLY_ENABLE_US * 1e3 / core.LINE_NS[mode_b]) + 1
+        case.send(enable, pk.register_write(pk.CARRIER_ENABLE, enabled))
+        case.send(case.sample_line(slot + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
 
-    # Lock falls 16 frames into the first slot, where every set is running, and comes back one
-    # hyperframe ahead of the second slot, where the replacements and the enables take effect.
+    # Lock falls 16 frames into the first slot in mode B and after symbol 0 of it in mode A, where
+    # every set is running, and comes back one hyperframe ahead of the second slot, where the
+    # replacements and the enables take effect.
     last = symbol_start(slot2, 1)
     first = slot2 // 8 - hyperframe
     line0 = case.add(first, stream_end(last) - first, gap=16)
