@@ -360,7 +360,8 @@ At power-up:
 3. Configure the block. The testbench loads the twiddle table, then the polynomial sets,
    ``EAXC_BASE`` and ``CARRIER_ENABLE``, and with the PHY on CPRI option 5 it sends a rate packet
    for mode A first.
-4. The block carries traffic once ``LINK`` bit 0 reads 1 (hyperframe lock).
+4. ``LINK`` bit 0 reads 1 from hyperframe lock on, and the block carries traffic from basic frame
+   128 after the K28.5 of the lock, 33.3 us later.
 
 ``rst_n`` alone works with ``cpri_clk`` stopped. ``cfg_tready`` and ``up_tvalid`` fall at the third
 rising ``pll_clk`` edge after ``rst_n`` falls, so a packet leaving at that moment is cut without
@@ -372,11 +373,12 @@ once) it counts past the frame's end, and it loses lock at its own next basic fr
 one hyperframe later; Privet-ULC interface, Resets, gives the rule and the procedure: send the rate
 packet and the configuration with ``CARRIER_ENABLE`` at 0, request a status report at least 67 us
 later, and enable the carriers once a report shows ``LINK`` at 1. The ``sweep_a`` run covers both
-cases, 36 falls 11 to 13 words into a frame that keep lock and one at 27 words that loses it
-(Privet-ULC verification, Runs).
+cases, 36 falls 11 to 13 words into a frame and one 3 words into a frame that keep lock, and one at
+27 words that loses it (Privet-ULC verification, Runs).
 
 ``cpri_rst_n`` alone keeps the configuration and the polynomial sets. The receiver loses lock until
-the next K28.5, and with it the symbol in progress.
+the next K28.5 and delivers samples again from basic frame 128 after it, so the symbol in progress
+and every symbol that starts before then are lost.
 
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
 transfer, in both modes (Privet-ULC verification, Reset sweep). The release run of R42 passed

@@ -80,9 +80,11 @@ Byte alignment
   0 to b-1 of the next. Aligned byte 0 is received byte lane b.
 
 Control words
-  Word 0 of basic frame X holds the control byte in its aligned byte 0. X = 0 carries K28.5, X = 1 the
-  hyperframe number HFN (0 to 149), X = 2 the low 8 bits of BFN and X = 3 its high 4 bits in bits 3:0.
-  The other control words and bytes are ignored.
+  Word 0 of basic frame X holds control word Z.X.0 in its aligned byte 0, with X = Ns + 64 Xs for
+  subchannel Ns. Subchannel 0 carries K28.5 at Z.0.0, the hyperframe number HFN (0 to 149) at
+  Z.64.0, the low 8 bits of BFN at Z.128.0 and its high 4 bits in bits 3:0 of Z.192.0. The receiver
+  reads Z.64.0 and Z.128.0. It does not read Z.192.0, because packets carry BFN mod 256, and it
+  ignores the other control words and bytes, the slow C&M channel at Z.1.0 among them.
 
 IQ block
   The words after the control words form the IQ block, bit b in aligned word b/32, bit b mod 32.
@@ -94,11 +96,11 @@ IQ block
 
 Lock
   Hyperframe lock is gained at the first K28.5 while ``cpri_rx_lock`` is high: the receiver takes
-  that word as word 0 of basic frame 0, reads HFN and BFN from frames 1 to 3, and delivers samples from
-  basic frame 4 on. Lock is lost when ``cpri_rx_lock`` falls, or when aligned byte 0 of word 0 of
-  basic frame 0 is not K28.5. Each loss counts in ``LOCK_LOSSES``, and the search starts again at once,
-  so a K28.5 in the word that broke lock is taken as a new alignment. After lock the receiver counts
-  HFN and BFN itself.
+  that word as word 0 of basic frame 0, reads HFN in basic frame 64 and BFN in basic frame 128, and
+  delivers samples from basic frame 128 on, 33.3 us after the K28.5. Lock is lost when
+  ``cpri_rx_lock`` falls, or when aligned byte 0 of word 0 of basic frame 0 is not K28.5. Each loss
+  counts in ``LOCK_LOSSES``, and the search starts again at once, so a K28.5 in the word that broke
+  lock is taken as a new alignment. After lock the receiver counts HFN and BFN itself.
 
 Sample timing
   Sample s of basic frame X has the index n = (HFN x 256 + X) x 8 + s in the radio frame. Its subframe
@@ -276,7 +278,7 @@ register has a synchronous reset, so the clocks run during reset.
   the words counted past word 31, or by a whole basic frame once it reaches word 63. At its own next
   basic frame 0 it then finds no K28.5 and loses lock, which ``LOCK_LOSSES`` counts and ``LINK``
   shows, and it regains lock at the next K28.5, one hyperframe (66.7 us) later, with samples from
-  basic frame 4 on. The samples that it delivers from the basic frame in which its framing changed
+  basic frame 128 on. The samples that it delivers from the basic frame in which its framing changed
   until the loss are misframed, and so, where lock is kept, may be those of that one frame; the
   reset leaves ``CARRIER_ENABLE`` at 0, so they reach no packet unless the carriers are enabled
   before the loss. With the rate packet offered at once, lock is kept when ``rst_n`` falls in the

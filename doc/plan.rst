@@ -115,7 +115,8 @@ against the 100 ns allowed. The switch then runs as follows:
    allows.
 3. Lanes that were running finish at the new clock and their packets complete. ``restart`` falls
    four core cycles after the new clock runs.
-4. Carriers start again once ``cpri_rx`` reports hyperframe lock at the new line rate.
+4. Carriers start again with the samples of basic frame 128 after ``cpri_rx`` gains hyperframe lock
+   at the new line rate.
 
 The symbols lost are those whose windows had not reached a lane, and the latency limit does not apply
 to symbols that straddle the switch. The fabric ports stay on ``pll_clk`` throughout, and the parser

@@ -61,9 +61,9 @@ twiddle        a twiddle load refused during traffic and accepted after it
 scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the clock roots, hyperframe
                lock and a status report on ``scan_clk``
 sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
-               each ``pll_clk`` cycle of three ``cpri_clk`` cycles after a FIFO write, in
-               mid-traffic, with a status report after each reset and a K28.5 in the first line
-               that the receiver samples; then a running polynomial set replaced at a slot start
+               each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a
+               status report after each reset and a K28.5 in the first line that the receiver
+               samples; then a running polynomial set replaced at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
                one more ``rst_n`` alone late in a basic frame, after which the receiver loses
                lock at its own basic frame 0, and after lock is regained one early in a basic frame,
@@ -173,7 +173,7 @@ on ``scan_clk`` (10 ns) stands for both clocks:
 
 The receiver and the core then run at one rate. A mode B basic frame of 64 lines carries
 16 x ``LANES`` samples, at least half a sample a cycle, while ``precomp`` takes one every four
-cycles at most. The CDC FIFO overflows, so the report of this run does not compare
+cycles at most. Once samples flow the CDC FIFO overflows, so the report of this run does not compare
 ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED``. A report with ``LINK`` = 1 shows that both test
 muxes pass ``scan_clk``, the one at the ``cpri_clk`` root for the receiver and the one at the
 ``pll_clk`` root for the core and the fabric ports.
@@ -224,7 +224,9 @@ in a known ``cpri_clk`` cycle, offset / 6 or offset / 12 cycles after that edge,
 it from one reset to the next. Offsets 0 to 17 (mode B) or 0 to 35 (mode A) put the fall in every
 ``pll_clk`` cycle of three ``cpri_clk`` cycles from the write at the line's edge. These cover the write,
 the read side's two synchronizer stages and its read, and the write side's two stages that carry the
-read pointer and the busy and acknowledge flags of the handshake back.
+read pointer and the busy and acknowledge flags of the handshake back. The receiver delivers samples
+from basic frame 128 after lock, so the ``cpri_rst_n`` and joint resets of the sweep, five to eight
+basic frames after lock, meet the FIFO empty and no write at the line's edge.
 
 Each reset is exactly at its minimum length: ``rst_n`` rises a quarter ``pll_clk`` period after the
 64th edge that it was low for, and ``cpri_rst_n`` 1.02 ns after the 16th ``cpri_clk`` edge. Its
@@ -286,7 +288,9 @@ loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, tru
                up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
                moving. In symbol 0 of carrier 0 the 32 pairs of the A and B ranges are chosen so
                that e is exactly t + 1 and re of every B pair lies less than 32 above a multiple of
-               4096, so T steps to 1 and stays there. Every packet is required.
+               4096, so T steps to 1 and stays there. The slot is subframe 0 of BFN 2026, so the
+               receiver reads HFN 149 and BFN 2025 and its tags cross into the next radio frame
+               before symbol 0. Every packet is required.
 rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
                A. ``cpri_rx_lock`` falls after each symbol 1. The sets of the next stretch, the rate
                packet and a status request follow 60.2 us (from A) or 29.3 us (from B) after the
@@ -297,11 +301,12 @@ rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in 
                survived. The packet leaving at each request must complete. Packets of symbol 1 are
                not required. ``RATE_SWITCH``, ``PACKETS_SENT`` and byte 6 are not compared.
 cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
-               after the window of symbol 1, and the receiver locks again at the next hyperframe.
-               One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
-               Lock is lost at that word and taken again at once on the K28.5 in it, so frames 0 to
-               3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Every
-               packet is required and ``LOCK_LOSSES`` = 3.
+               after the window of symbol 0, and the receiver locks again at the next hyperframe,
+               so symbol 3 is the first whole one after it. One extra byte ahead of a later K28.5
+               moves aligned byte 0 from lane 1 to lane 2. Lock is lost at that word and taken
+               again at once on the K28.5 in it, so frames 0 to 127 of that hyperframe are lost
+               with symbol 5. Symbol 4, which holds the slip, is disabled, and symbol 6 follows.
+               Every packet is required and ``LOCK_LOSSES`` = 3.
 reset_core     Symbols 11 and 12 on six carriers without sets, symbol 13 disabled, then ``rst_n``
                (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
                new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0
@@ -329,11 +334,11 @@ twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABL
                and sine of every entry, so the symbols after it, 4 and 5, show that it took
                effect. ``TWIDDLE_REFUSED`` = 1 and ``TWIDDLE_LOADS`` = 2.
 scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third, no start-up
-               configuration and one status request gated at line 512, after samples flow. The
+               configuration and one status request gated at line 512, after lock. The
                report reads ``ID``, ``LINK`` = 1, ``RATE`` = 1, ``CONFIG_PACKETS`` = 1 and 0 in
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
-sweep_b        Mode B. The stream locks, and after five basic frames of traffic ``cpri_rst_n`` falls
+sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_n`` falls
                at offsets 0 to 17 in turn, then both resets at offsets 0 to 17. Each such reset
                ends the stream's hyperframe, and a fresh one with no symbol start starts in the
                first line that the receiver samples. A status report follows each reset with

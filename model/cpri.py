@@ -15,6 +15,16 @@ CARRIER_BITS = SAMPLE_BITS * SAMPLES_PER_BASIC_FRAME
 # words a basic frame, control words, AxC containers
 LAYOUT = {1: (64, 4, 8), 0: (32, 2, 4)}
 
+# control word Z.X.0 of basic frame X = Ns + 64 Xs, subchannel Ns
+SUBCHANNELS = 64
+HFN_FRAME = 64
+BFN_LOW_FRAME = 128
+BFN_HIGH_FRAME = 192
+HDLC_FLAG = 0x7E
+
+# The receiver numbers samples once it has read BFN, and delivers them from that basic frame on.
+FIRST_DELIVERED = BFN_LOW_FRAME
+
 CPRI_RESET_LINES = 16
 RESET_SETTLE_LINES = 8
 
@@ -51,13 +61,14 @@ def build_frames(mode_b, first_frame, count, sample_i, sample_q, filler_seed=1):
     data = np.zeros((count, words * 4), dtype=np.uint8)
     kflag = np.zeros((count, words * 4), dtype=np.uint8)
 
-    # control words
+    # control words, with the slow C&M subchannel idle on HDLC flags
     data[:, 1:control * 4] = rng.integers(0, 256, size=(count, control * 4 - 1), dtype=np.uint8)
     bfn, hfn, x = frame_time(frames)
     byte0 = rng.integers(0, 256, size=count, dtype=np.int64)
-    byte0 = np.where(x == 1, hfn, byte0)
-    byte0 = np.where(x == 2, bfn & 0xFF, byte0)
-    byte0 = np.where(x == 3, (bfn >> 8) | (byte0 & 0xF0), byte0)
+    byte0 = np.where(x % SUBCHANNELS == 1, HDLC_FLAG, byte0)
+    byte0 = np.where(x == HFN_FRAME, hfn, byte0)
+    byte0 = np.where(x == BFN_LOW_FRAME, bfn & 0xFF, byte0)
+    byte0 = np.where(x == BFN_HIGH_FRAME, (bfn >> 8) | (byte0 & 0xF0), byte0)
     byte0 = np.where(x == 0, K28_5, np.where(byte0 == K28_5, 0x3C, byte0))
     data[:, 0] = byte0
     kflag[:, 0] = x == 0
@@ -95,7 +106,7 @@ class Received:
     i: np.ndarray
     q: np.ndarray
     n: np.ndarray              # sample index in the radio frame
-    bfn: np.ndarray
+    bfn: np.ndarray            # BFN mod 256
     line: np.ndarray           # line that carries the sample's last bit
     losses: list = field(default_factory=list)      # lines of counted lock losses
     locks: list = field(default_factory=list)       # (K28.5 line, first line after the lock)
@@ -205,16 +216,16 @@ def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lan
             losses.append(end_line)
         locks.append((line, end_line))
         search_from = max(resume, start + 1)
-        if frames <= 4:
+        if frames <= FIRST_DELIVERED:
             continue
 
-        # time from frames 1 to 3
-        hfn = int(data[start + frame_bytes])
-        bfn = int(data[start + 2 * frame_bytes]) | ((int(data[start + 3 * frame_bytes]) & 0xF) << 8)
+        # time from Z.64.0 and Z.128.0
+        hfn = int(data[start + HFN_FRAME * frame_bytes])
+        bfn = int(data[start + BFN_LOW_FRAME * frame_bytes])
         base = (bfn * HYPERFRAMES_PER_FRAME + hfn) * FRAMES_PER_HYPERFRAME
 
-        # samples of frames 4 on
-        index = np.arange(4, frames, dtype=np.int64)
+        # samples from the frame that carries BFN on
+        index = np.arange(FIRST_DELIVERED, frames, dtype=np.int64)
         offsets = start + index[:, None] * frame_bytes + 4 * control + np.arange(carriers * CARRIER_BITS // 8)
         block = data[offsets]
         bits = np.unpackbits(block, axis=1, bitorder="little").reshape(len(index), carriers, 8, SAMPLE_BITS)
@@ -222,7 +233,7 @@ def receive(word, kflag, lock, mode_b, cpri_resets=(), lock_after_end=False, lan
         i = ((value & 0x7FFF) ^ 0x4000) - 0x4000
         q = (((value >> 15) & 0x7FFF) ^ 0x4000) - 0x4000
         total = base + index
-        bfn_now = (total // FRAMES_PER_RADIO_FRAME) % 4096
+        bfn_now = (total // FRAMES_PER_RADIO_FRAME) % 256
         frame_in_radio = total % FRAMES_PER_RADIO_FRAME
         slot = np.arange(8)
         n = frame_in_radio[:, None, None] * 8 + slot[None, None, :]

@@ -85,7 +85,7 @@ module cpri_rx #(
   // LOCK AND FRAME COUNTING
   reg  [5:0] word;           // position of this word in its basic frame
   reg  [7:0] frame;          // basic frame in the hyperframe
-  reg  [2:0] frames_locked;  // basic frames since lock, held at 4
+  reg        numbered;       // HFN and BFN read since lock
   reg        fresh;          // no frame delivered since lock
 
   // A word counts only if every line it takes bytes from had lock, and after a missing
@@ -99,8 +99,12 @@ module cpri_rx #(
   wire [1:0] gain_lane = locked ? (later_lanes[1] ? 2'd1 : later_lanes[2] ? 2'd2 : 2'd3) : comma_lane;
   wire word_ok = locked & ~lose;
   wire word_wraps = (word >= last_word);
-  wire deliver_frame = (frames_locked == 3'd4);
-  wire frame_complete = word_ok & word_wraps & deliver_frame;
+  wire frame_complete = word_ok & word_wraps & numbered;
+
+  // HFN is control word Z.64.0 and the low byte of BFN Z.128.0. The high bits of BFN in Z.192.0
+  // are not read, because packets carry BFN mod 256.
+  wire capture_hfn = word_ok & fresh & (word == 6'd0) & (frame == 8'd64);
+  wire capture_bfn = word_ok & fresh & (word == 6'd0) & (frame == 8'd128);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -109,7 +113,7 @@ module cpri_rx #(
       lane             <= 2'd0;
       word             <= 6'd0;
       frame            <= 8'd0;
-      frames_locked    <= 3'd0;
+      numbered         <= 1'b0;
       fresh            <= 1'b0;
     end else begin
       if (lose)
@@ -119,7 +123,7 @@ module cpri_rx #(
         lane          <= gain_lane;
         word          <= 6'd1;
         frame         <= 8'd0;
-        frames_locked <= 3'd0;
+        numbered      <= 1'b0;
         fresh         <= 1'b1;
       end else if (lose) begin
         locked <= 1'b0;
@@ -127,11 +131,11 @@ module cpri_rx #(
         if (word_wraps) begin
           word  <= 6'd0;
           frame <= frame + 8'd1;
-          if (~deliver_frame)
-            frames_locked <= frames_locked + 3'd1;
         end else begin
           word <= word + 6'd1;
         end
+        if (capture_bfn)
+          numbered <= 1'b1;
       end
       if (frame_complete)
         fresh <= 1'b0;
@@ -141,8 +145,6 @@ module cpri_rx #(
   // HFN AND BFN CAPTURE
   reg  [7:0] hfn;
   reg  [7:0] bfn_low;
-  wire       capture_hfn = word_ok & (word == 6'd0) & (frame == 8'd1) & (frames_locked == 3'd1);
-  wire       capture_bfn = word_ok & (word == 6'd0) & (frame == 8'd2) & (frames_locked == 3'd2);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -157,7 +159,7 @@ module cpri_rx #(
   end
 
   // FIRST FRAME TAGS
-  // The tags of basic frame 4 come from HFN by repeated subtraction, which ends
+  // The tags of basic frame 128 come from HFN by repeated subtraction, which ends
   // well before that frame's first sample.
   localparam INIT_IDLE = 3'd0;
   localparam INIT_SUBFRAME = 3'd1;
@@ -183,7 +185,7 @@ module cpri_rx #(
         INIT_IDLE: begin
           if (capture_bfn) begin
             init_state    <= INIT_SUBFRAME;
-            init_rest     <= {hfn, 8'd4};
+            init_rest     <= {hfn, 8'd128};
             init_subframe <= 4'd0;
             init_symbol   <= 4'd0;
           end

@@ -41,3 +41,53 @@ The second slot's packets differ on 1.1.0 too, although lock was lost and taken 
 because the loop carries the result of the misplaced symbol 0 into them. The other eleven runs pass
 on both. Falls in word 2, where the failure depends on the phase of ``pll_clk``, were not run on
 their own, and the mend was not run at gate level.
+
+HFN and BFN control words
+-------------------------
+
+The receiver read HFN from control word Z.1.0 and BFN from Z.2.0 and Z.3.0, which CPRI gives to the
+slow C&M, L1 in-band and reserved subchannels. On a line laid out as CPRI lays it out, the HDLC
+flag 0x7E in Z.1.0 became HFN 126, so every sample index, and with it every symbol boundary,
+window and slot, followed the wrong numbers. The model's line had carried HFN and BFN in the same
+wrong words, so the bench could not see it.
+
+The receiver now reads HFN at Z.64.0 and the low byte of BFN at Z.128.0, both counted from the
+K28.5 of the lock, and starts the tags of basic frame 128 from them. It does not read Z.192.0,
+because packets carry BFN mod 256. Samples are delivered from basic frame 128 after lock instead of
+frame 4, 32.3 us later. The model puts HFN and BFN where CPRI puts them, 0x7E in Z.1.0 of every
+subchannel row and other bytes in the remaining control words, and receives as the RTL does. The
+``loop`` run now locks in HFN 149 of BFN 2025, so its slot is subframe 0 of BFN 2026 and the tags
+cross a radio frame before the first symbol.
+
+==================== ========================================== ==============================
+run                  RTL of 1.1.0, new cases                    mended RTL
+==================== ========================================== ==============================
+``loop``             packets carry frame 0xE3, subframe 8,      BENCH PASS, 31 of 31 required
+                     1 of 31 required, 41 BENCH FAIL lines
+ten others, traffic  BENCH FAIL                                 BENCH PASS
+``scan_mode``        BENCH PASS, no samples reach the core      BENCH PASS
+==================== ========================================== ==============================
+
+The 1.1.0 log of ``loop`` reads::
+
+    BENCH FAIL loop: unexpected U-plane packet eAxC 0100 frame e3 bytes 10-11 8006 (at 129875.307 ns)
+
+No run changed its simulated length: every stream already locked at least a hyperframe ahead of
+its first symbol. Each run was checked for what it is meant to show. ``cpri_faults`` lost symbols 3
+and 5 to the later delivery, so its lock now falls after the window of symbol 0 instead of symbol
+1, and symbols 0, 3 and 6 show the stream before the fall, after the new lock and after the slip.
+The early ``rst_n`` of ``sweep_a`` moved to basic frame 129 after lock, so that it meets samples.
+The packets of ``reset_cpri``, ``reset_core``, ``poly_swap`` and ``rate_switch`` cover the same
+symbols as before. With the new RTL but without the mend for the early ``rst_n``, ``sweep_a`` still
+fails on packets 109 to 117 and the other eleven runs pass.
+
+Not kept and not checked:
+
+- The ``cpri_rst_n`` and joint resets of ``sweep_b`` and ``sweep_a`` fall five to eight basic frames
+  after lock, which is now before samples flow, so they meet an idle CDC FIFO. Keeping traffic at
+  each reset needs 124 more basic frames a reset, which takes the stream of ``sweep_b`` from 338.7
+  us to 1,501.2 us and that of ``sweep_a`` up by about 2,300 us, past the bench's 40 s. The
+  ``rst_n`` alone resets in the hyperframe ahead of the first slot fall from basic frame 8 on, so
+  in ``sweep_b`` none of them and in ``sweep_a`` only the last few meet samples.
+- ``scan_mode`` ends before samples flow. It still locks and reports on ``scan_clk``.
+- Coverage, mutants and gate-level runs were not run.

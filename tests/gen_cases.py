@@ -432,7 +432,9 @@ def mode_a(lanes):
 
 def loop(lanes):
     case = Case("loop", 13, lanes)
-    bfn, hfn = 0x7E2, 134
+    # The slot is subframe 0 of BFN 2026, so the receiver reads HFN 149 and BFN 2025 and its tags
+    # cross into the next radio frame before the first symbol.
+    bfn, hfn = 2025, 149
     first = global_frame(bfn, hfn) - 2
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 4)
@@ -463,7 +465,7 @@ def cpri_faults(lanes):
     bfn, hfn = 0x300, 29
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
-    lost = window_end(symbol_start(slot, 1)) // 8 + 2
+    lost = window_end(symbol_start(slot, 0)) // 8 + 2
     slip = (slot + 5 * 2048) // 8
     assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
     last = symbol_start(slot, 6)
@@ -488,7 +490,7 @@ def reset_core(lanes):
     first = global_frame(bfn, hfn) - 3
     slot_before = global_frame(bfn, hfn - 11) * 8
     slot = global_frame(bfn, hfn + 4) * 8
-    assert symbol_start(slot_before, 11) > (first + 4) * 8
+    assert symbol_start(slot_before, 11) > (first + 3 + cpri.FIRST_DELIVERED) * 8
     last = symbol_start(slot, 1)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     delays = [30, 12, 44, 20, 8, 61, 35, 27]
@@ -557,7 +559,7 @@ def poly_swap(lanes):
     # Lock three hyperframes ahead of the second slot, so symbols 12 and 13 of the first are the
     # first whole ones. They run without a set at a true delay of 8.
     first = slot2 // 8 - 3 * cpri.FRAMES_PER_HYPERFRAME - 3
-    assert (first + 3 + 4) * 8 < symbol_start(slot, 12) and (first + 3) * 8 > symbol_start(slot, 11)
+    assert (first + 3 + cpri.FIRST_DELIVERED) * 8 < symbol_start(slot, 12) and (first + 3) * 8 > symbol_start(slot, 11)
     last = symbol_start(slot2, 1)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=3)
     delays = [14, 22, 30, 38, 46, 54, 62, 9]
@@ -814,7 +816,7 @@ class SweepCase(Case):
 
 
 def no_symbol_start(first_frame, frames):
-    n = np.arange((first_frame + 4) * 8, (first_frame + frames) * 8) % ch.SAMPLES_PER_RADIO_FRAME
+    n = np.arange((first_frame + cpri.FIRST_DELIVERED) * 8, (first_frame + frames) * 8) % ch.SAMPLES_PER_RADIO_FRAME
     return not np.any(core.symbol_tags(n)[1] == 0)
 
 
@@ -828,8 +830,8 @@ def sweep_case(name, seed, lanes, mode_b):
     hyperframe = cpri.FRAMES_PER_HYPERFRAME
     subframe_frames = 15 * hyperframe
 
-    # Each sweep segment is a fresh hyperframe with no symbol start among its samples. Samples
-    # cross the FIFO from frame 5 on, so a reset after that meets traffic.
+    # Each sweep segment is a fresh hyperframe with no symbol start among its samples. It ends a
+    # few frames after lock, before the receiver delivers samples, so these resets meet an idle FIFO.
     frames = (5 * words + 8 + 64 + 19 + words - 1) // words + 1
     start_hf = global_frame(0x3A7, 16) // hyperframe
 
@@ -919,7 +921,7 @@ def sweep_case(name, seed, lanes, mode_b):
         # numbers it. The segment starts so that gate lines lie EARLY_WORD words into a frame.
         gap = 16 + (-(case.next_line + 16 + EARLY_WORD)) % words
         line0 = case.add((slot_hf - 1) * hyperframe, hyperframe + stream_end(slot) - slot // 8, gap)
-        line = gate(max(line0 + 5 * words + 8, case.config[-1][0] + margin + 1))
+        line = gate(max(line0 + (cpri.FIRST_DELIVERED + 1) * words + 8, case.config[-1][0] + margin + 1))
         assert (line - line0) % words == EARLY_WORD
         case.sweep.append((SWEEP_CORE, line, 5))
         rate_back(line)

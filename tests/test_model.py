@@ -79,24 +79,32 @@ def test_cpri_round_trip():
     rng = np.random.default_rng(5)
     for mode_b, lane, lanes in ((1, 3, 4), (0, 1, 4), (1, 2, 3), (0, 0, 3), (1, 1, 2), (0, 3, 2)):
         carriers = cpri.carrier_count(mode_b, lanes)
-        first = (0x3FF * 150 + 149) * 256 + 250
-        frames = 300
+        first = (0x2C4 * 150 + 149) * 256 + 250
+        frames = 400
         i = rng.integers(-16384, 16384, (8, frames * 8))
         q = rng.integers(-16384, 16384, (8, frames * 8))
         data, kflag = cpri.build_frames(mode_b, first, frames, i, q)
+
+        # control words where CPRI puts them, six frames in
+        frame_bytes = 4 * cpri.LAYOUT[mode_b][0]
+        control = data[6 * frame_bytes::frame_bytes]
+        assert control[0] == cpri.K28_5 and control[1] == cpri.HDLC_FLAG and control[65] == cpri.HDLC_FLAG
+        assert control[64] == 0 and control[128] == 0xC5 and control[192] & 0xF == 0x2
+
         word, k = cpri.to_lines(data, kflag, lane)
         lock = np.ones(len(word), dtype=bool)
         rx = cpri.receive(word, k, lock, np.full(len(word), mode_b), lanes=lanes)
         assert len(rx.locks) == 1 and not rx.losses
         assert np.all(rx.carrier < carriers)
-        # lock at the K28.5 six frames in, samples four frames later
-        delivered = (frames - 10) * 8
+        # lock at the K28.5 six frames in, samples from the frame that carries BFN
+        skip = 6 + cpri.FIRST_DELIVERED
+        delivered = (frames - skip) * 8
         for carrier in range(carriers):
             mine = rx.carrier == carrier
-            assert np.array_equal(rx.i[mine], i[carrier, 10 * 8:])
-            assert np.array_equal(rx.q[mine], q[carrier, 10 * 8:])
+            assert np.array_equal(rx.i[mine], i[carrier, skip * 8:])
+            assert np.array_equal(rx.q[mine], q[carrier, skip * 8:])
             assert np.sum(mine) == delivered
-        assert rx.n[0] == 4 * 8 and np.all(rx.bfn == 0x400)
+        assert rx.n[0] == cpri.FIRST_DELIVERED * 8 and np.all(rx.bfn == 0xC5)
 
 
 def test_packet_layout():
