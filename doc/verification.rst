@@ -61,13 +61,13 @@ twiddle        a twiddle load refused during traffic and accepted after it
 scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the clock roots, hyperframe
                lock and a status report on ``scan_clk``
 sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
-               each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a
-               status report after each reset and a K28.5 in the first line that the receiver
-               samples; then a running polynomial set replaced at a slot start
+               each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a status
+               report after each reset and a K28.5 in the first line that the receiver samples; then
+               a running polynomial set replaced at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
-               one more ``rst_n`` alone late in a basic frame, after which the receiver loses
-               lock at its own basic frame 0, and after lock is regained one early in a basic frame,
-               with the carriers enabled for one symbol
+               one more ``rst_n`` alone late in a basic frame, after which the receiver loses lock
+               at its own basic frame 0, and after lock is regained one early in a basic frame, with
+               the carriers enabled for one symbol
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -338,39 +338,40 @@ scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third,
                report reads ``ID``, ``LINK`` = 1, ``RATE`` = 1, ``CONFIG_PACKETS`` = 1 and 0 in
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
-sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_n`` falls
-               at offsets 0 to 17 in turn, then both resets at offsets 0 to 17. Each such reset
-               ends the stream's hyperframe, and a fresh one with no symbol start starts in the
-               first line that the receiver samples. A status report follows each reset with
-               ``LINK`` = 1, the configuration kept by ``cpri_rst_n`` and, after both resets, only
-               the ``EAXC_BASE`` written in the first cycle after ``rst_n``. The last hyperframe
-               precedes the first slot. In it ``rst_n`` alone falls at offsets 0 to 17, 128 lines
-               apart, each with a status request offered in the first cycle after it, whose report
-               shows the configuration cleared and its sequence number back at 0. The start-up
-               configuration follows, with a set for the first slot on every carrier and all
-               carriers disabled. Lock falls 16 frames into that slot, where every set is running,
-               and is taken again one hyperframe ahead of the next slot. There a second set for
-               every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of the second
-               slot are required. Symbol 0 shows the new set loaded over the running one, symbol 1
-               the loop's result from the prefix pairs of symbol 0. All four sets have a nonzero
-               third difference. ``LOCK_LOSSES`` is not compared.
+sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_n`` falls at offsets
+               0 to 17 in turn, then both resets at offsets 0 to 17. Each such reset ends the
+               stream's hyperframe, and a fresh one with no symbol start starts in the first line
+               that the receiver samples. A status report follows each reset with ``LINK`` = 1, the
+               configuration kept by ``cpri_rst_n`` and, after both resets, only the ``EAXC_BASE``
+               written in the first cycle after ``rst_n``. The last hyperframe precedes the first
+               slot. In it ``rst_n`` alone falls at offsets 0 to 17, 128 lines apart from basic
+               frame 129 on, where samples flow, each with a status request offered in the first
+               cycle after it, whose report shows the configuration cleared and its sequence number
+               back at 0. The start-up configuration follows, with a set for the first slot on every
+               carrier and all carriers disabled. Lock falls 16 frames into that slot, where every
+               set is running, and is taken again one hyperframe ahead of the next slot. There a
+               second set for every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of
+               the second slot are required. Symbol 0 shows the new set loaded over the running one,
+               symbol 1 the loop's result from the prefix pairs of symbol 0. All four sets have a
+               nonzero third difference. ``LOCK_LOSSES`` is not compared.
 sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The run starts with a
                rate packet and 256 lines without lock. Each ``rst_n`` returns the block to mode B,
                so the configuration word in the first cycle after it is a rate packet for mode A,
                and the report behind it reads ``RATE`` = 0. Each ``rst_n`` alone falls 11 words into
-               a basic frame. The receiver frames in mode B from shortly after the fall until the
-               rate packet has passed its synchronizer, and there that ends before the word count
-               reaches 31, where the two framings part. After them one more ``rst_n`` alone falls 27
-               words into a basic frame (Privet-ULC interface, Resets): the receiver counts past
-               word 31, falls behind the line and loses lock a few words after the next K28.5, at
-               its own basic frame 0. A report requested 107 lines after that K28.5, before lock
-               falls 16 frames later, reads ``LINK`` = 0. Lock is taken again at the K28.5 of the
-               hyperframe ahead of the first slot, and one more ``rst_n`` alone falls 3 words into
-               a basic frame, where the receiver frames in mode B while it replays the control
+               a basic frame, from basic frame 104 on, so the first six fall before samples flow.
+               The receiver frames in mode B from shortly after the fall until the rate packet has
+               passed its synchronizer, and there that ends before the word count reaches 31, where
+               the two framings part. After them one more ``rst_n`` alone falls 27 words into a
+               basic frame (Privet-ULC interface, Resets): the receiver counts past word 31, falls
+               behind the line and loses lock a few words after the next K28.5, at its own basic
+               frame 0. A report requested 107 lines after that K28.5, before lock falls 16 frames
+               later, reads ``LINK`` = 0. Lock is taken again at the K28.5 of the hyperframe ahead
+               of the first slot, and one more ``rst_n`` alone falls 3 words into a basic frame
+               after frame 128, where the receiver frames in mode B while it replays the control
                words. The start-up configuration follows it, ``CARRIER_ENABLE`` enables every
-               carrier 2 us after the fall and clears them again during symbol 0 of the first
-               slot, and the packets of that symbol must carry the samples that the line numbers.
-               Lock falls after that symbol. ``LOCK_LOSSES`` and ``RATE_SWITCH`` are not compared.
+               carrier 2 us after the fall and clears them again during symbol 0 of the first slot,
+               and the packets of that symbol must carry the samples that the line numbers. Lock
+               falls after that symbol. ``LOCK_LOSSES`` and ``RATE_SWITCH`` are not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
@@ -388,17 +389,17 @@ workload       69,504       282.8               18 (18)            1
 mode_a         42,433       345.3               8 (8)              1
 loop           104,513      425.3               30 (30)            1
 rate_switch    135,910      818.4               24 (15)            3
-cpri_faults    139,649      568.2               15 (15)            1
+cpri_faults    139,649      568.2               9 (9)              1
 reset_core     101,120      411.5               20 (14)            1
 reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
 sweep_b        83,237       338.7               12 (12)            55
-sweep_a        48,837       397.4               6 (6)              110
+sweep_a        65,933       536.6               9 (9)              110
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 5.37 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 5.51 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.
 

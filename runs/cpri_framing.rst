@@ -86,8 +86,10 @@ Not kept and not checked:
 - The ``cpri_rst_n`` and joint resets of ``sweep_b`` and ``sweep_a`` fall five to eight basic frames
   after lock, which is now before samples flow, so they meet an idle CDC FIFO. Keeping traffic at
   each reset needs 124 more basic frames a reset, which takes the stream of ``sweep_b`` from 338.7
-  us to 1,501.2 us and that of ``sweep_a`` up by about 2,300 us, past the bench's 40 s. The
-  ``rst_n`` alone resets in the hyperframe ahead of the first slot fall from basic frame 8 on, so
-  in ``sweep_b`` none of them and in ``sweep_a`` only the last few meet samples.
+  us to 1,501.2 us and that of ``sweep_a`` up by about 2,300 us, past the bench's 40 s.
+- The ``rst_n`` alone resets in the hyperframe ahead of the first slot now start at basic frame
+  129 in ``sweep_b`` and at frame 104 in ``sweep_a``, so that all 18 and 30 of 36 meet samples as
+  before, at no cost in length. The first six of ``sweep_a`` fall before samples flow, because 36
+  resets 4 frames apart do not fit after frame 128 ahead of the late ``rst_n``.
 - ``scan_mode`` ends before samples flow. It still locks and reports on ``scan_clk``.
 - Coverage, mutants and gate-level runs were not run.

@@ -885,12 +885,15 @@ def sweep_case(name, seed, lanes, mode_b):
         case.send(report, pk.status_request())
 
     # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration. In
-    # mode A that hyperframe ends in a lock loss, and the first slot is the next one.
+    # mode A that hyperframe ends in a lock loss, and the first slot is the next one. The resets
+    # meet samples from basic frame 128 on. In mode A they run to near the hyperframe's end,
+    # ahead of the late one, and the first few fall before samples flow.
     if not mode_b:
         slot_hf += 15
     slot = slot_hf * hyperframe * 8
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
-    line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+    sweep_frame = min(cpri.FIRST_DELIVERED + 1, hyperframe - 8 - len(offsets) * SWEEP_STEP_LINES // words)
+    line = gate(max(line0 + sweep_frame * words + 8, report + margin + 1))
     for delay in offsets:
         # In mode A the receiver frames in mode B from two cycles after the fall until the rate
         # packet after rst_n has passed its synchronizer, some ten cycles. That must end before
