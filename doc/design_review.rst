@@ -219,7 +219,7 @@ Weaknesses still open
   or the handshake, reaches a counter or lasts until the replaced sets' symbols.
 - The sweep runs take the model's margins down to 520 ns for a configuration word and 0.5 us for a
   rate switch. They hold at the ports only while the fabric is idle, which it is during the sweep.
-- ``sweep_b`` and ``sweep_a`` simulate 413 us and 472 us, about three times what gate-level
+- ``sweep_b`` and ``sweep_a`` simulate 413 us and 611 us, three to four times what gate-level
   simulation can afford per run, because a replaced set needs two slot starts and each costs a
   hyperframe after lock. Sign-off's whole runs make them on both netlists; in the release run of
   ``08e51b8`` (release 1.0.2) each passed on the synthesized and the final netlist, with three
