@@ -373,8 +373,8 @@ once) it counts past the frame's end, and it loses lock at its own next basic fr
 one hyperframe later; Privet-ULC interface, Resets, gives the rule and the procedure: send the rate
 packet and the configuration with ``CARRIER_ENABLE`` at 0, request a status report at least 67 us
 later, and enable the carriers once a report shows ``LINK`` at 1. The ``sweep_a`` run covers both
-cases, 36 falls 11 to 13 words into a frame and one 3 words into a frame that keep lock, and one at
-27 words that loses it (Privet-ULC verification, Runs).
+cases, 36 falls 11 to 13 words into a frame and one at 3 words, which keep lock, and one at 27
+words that loses it (Privet-ULC verification, Runs).
 
 ``cpri_rst_n`` alone keeps the configuration and the polynomial sets. The receiver loses lock until
 the next K28.5 and delivers samples again from basic frame 128 after it, so the symbol in progress

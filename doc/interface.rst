@@ -81,10 +81,11 @@ Byte alignment
 
 Control words
   Word 0 of basic frame X holds control word Z.X.0 in its aligned byte 0, with X = Ns + 64 Xs for
-  subchannel Ns. Subchannel 0 carries K28.5 at Z.0.0, the hyperframe number HFN (0 to 149) at
-  Z.64.0, the low 8 bits of BFN at Z.128.0 and its high 4 bits in bits 3:0 of Z.192.0. The receiver
-  reads Z.64.0 and Z.128.0. It does not read Z.192.0, because packets carry BFN mod 256, and it
-  ignores the other control words and bytes, the slow C&M channel at Z.1.0 among them.
+  subchannel Ns (0 to 63) and Xs from 0 to 3. Subchannel 0 carries K28.5 at Z.0.0, the hyperframe
+  number HFN (0 to 149) at Z.64.0, the low 8 bits of BFN at Z.128.0 and its high 4 bits in bits 3:0
+  of Z.192.0. The receiver reads Z.64.0 and Z.128.0. It does not read Z.192.0, because packets carry
+  BFN mod 256, and it ignores the other control words and bytes, the slow C&M channel at Z.1.0 among
+  them.
 
 IQ block
   The words after the control words form the IQ block, bit b in aligned word b/32, bit b mod 32.
