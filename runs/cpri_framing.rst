@@ -92,4 +92,9 @@ Not kept and not checked:
   before, at no cost in length. The first six of ``sweep_a`` fall before samples flow, because 36
   resets 4 frames apart do not fit after frame 128 ahead of the late ``rst_n``.
 - ``scan_mode`` ends before samples flow. It still locks and reports on ``scan_clk``.
-- Coverage, mutants and gate-level runs were not run.
+- Gate-level runs were not made.
+
+With both repairs, ``make test`` passed: the twelve runs, coverage at 98.8% of lines and 97.3% of
+branches, and 29 of 30 mutants and 19 of 20 control mutants caught, with no survivor in the
+receiver. Window latency peaked at 66,458 ns, lane time at 46,424 cycles and the rate switch at
+9 ns.
