@@ -61,12 +61,13 @@ twiddle        a twiddle load refused during traffic and accepted after it
 scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the clock roots, hyperframe
                lock and a status report on ``scan_clk``
 sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
-               each ``pll_clk`` cycle of three ``cpri_clk`` cycles after a FIFO write, in
-               mid-traffic, with a status report after each reset and a K28.5 in the first line
-               that the receiver samples; then a running polynomial set replaced at a slot start
+               each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a status
+               report after each reset and a K28.5 in the first line that the receiver samples; then
+               a running polynomial set replaced at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
-               and one more ``rst_n`` alone late in a basic frame, after which the receiver loses
-               lock at its own basic frame 0
+               one more ``rst_n`` alone late in a basic frame, after which the receiver loses lock
+               at its own basic frame 0, and after lock is regained one early in a basic frame, with
+               the carriers enabled for one symbol
 ============== ================================================================================
 
 Every run that carries traffic checks that no lane held a buffer for more than 50,000 core cycles
@@ -172,7 +173,7 @@ on ``scan_clk`` (10 ns) stands for both clocks:
 
 The receiver and the core then run at one rate. A mode B basic frame of 64 lines carries
 16 x ``LANES`` samples, at least half a sample a cycle, while ``precomp`` takes one every four
-cycles at most. The CDC FIFO overflows, so the report of this run does not compare
+cycles at most. Once samples flow the CDC FIFO overflows, so the report of this run does not compare
 ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED``. A report with ``LINK`` = 1 shows that both test
 muxes pass ``scan_clk``, the one at the ``cpri_clk`` root for the receiver and the one at the
 ``pll_clk`` root for the core and the fabric ports.
@@ -223,7 +224,9 @@ in a known ``cpri_clk`` cycle, offset / 6 or offset / 12 cycles after that edge,
 it from one reset to the next. Offsets 0 to 17 (mode B) or 0 to 35 (mode A) put the fall in every
 ``pll_clk`` cycle of three ``cpri_clk`` cycles from the write at the line's edge. These cover the write,
 the read side's two synchronizer stages and its read, and the write side's two stages that carry the
-read pointer and the busy and acknowledge flags of the handshake back.
+read pointer and the busy and acknowledge flags of the handshake back. The receiver delivers samples
+from basic frame 128 after lock, so the ``cpri_rst_n`` and joint resets of the sweep, five to eight
+basic frames after lock, meet the FIFO empty and no write at the line's edge.
 
 Each reset is exactly at its minimum length: ``rst_n`` rises a quarter ``pll_clk`` period after the
 64th edge that it was low for, and ``cpri_rst_n`` 1.02 ns after the 16th ``cpri_clk`` edge. Its
@@ -287,7 +290,9 @@ loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, tru
                up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
                moving. In symbol 0 of carrier 0 the 32 pairs of the A and B ranges are chosen so
                that e is exactly t + 1 and re of every B pair lies less than 32 above a multiple of
-               4096, so T steps to 1 and stays there. Every packet is required.
+               4096, so T steps to 1 and stays there. The slot is subframe 0 of BFN 2026, so the
+               receiver reads HFN 149 and BFN 2025 and its tags cross into the next radio frame
+               before symbol 0. Every packet is required.
 rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
                A. ``cpri_rx_lock`` falls after each symbol 1. The sets of the next stretch, the rate
                packet and a status request follow 60.2 us (from A) or 29.3 us (from B) after the
@@ -298,15 +303,16 @@ rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in 
                survived. The packet leaving at each request must complete. Packets of symbol 1 are
                not required. ``RATE_SWITCH``, ``PACKETS_SENT`` and byte 6 are not compared.
 cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 20 basic frames
-               after the window of symbol 1, and the receiver locks again at the next hyperframe.
-               One extra byte ahead of a later K28.5 moves aligned byte 0 from lane 1 to lane 2.
-               Lock is lost at that word and taken again at once on the K28.5 in it, so frames 0 to
-               3 of that hyperframe are lost. Symbol 4, which holds the slip, is disabled. Lock
-               falls again 160 samples before the latest window end of symbol 7, and 8 words later
-               the line starts again at a later hyperframe that leaves at least 1,200 samples of
-               its symbol. The next K28.5 arrives one byte late, inside the window of the
-               following symbol, and the stream ends just after the next symbol start. Neither
-               cut symbol gives a packet. Every packet is required and ``LOCK_LOSSES`` = 5.
+               after the window of symbol 0, and the receiver locks again at the next hyperframe,
+               so symbol 3 is the first whole one after it. One extra byte ahead of a later K28.5
+               moves aligned byte 0 from lane 1 to lane 2. Lock is lost at that word and taken
+               again at once on the K28.5 in it, so frames 0 to 127 of that hyperframe are lost
+               with symbol 5. Symbol 4, which holds the slip, is disabled, and symbol 6 follows.
+               Lock falls again 160 samples before the latest window end of symbol 7, and 8 words
+               later the line starts again at a later hyperframe that leaves at least 1,200 samples
+               of its symbol. The next K28.5 arrives one byte late, inside the window of the
+               following symbol, and the stream ends just after the next symbol start. Neither cut
+               symbol gives a packet. Every packet is required and ``LOCK_LOSSES`` = 5.
 reset_core     Symbols 11 and 12 on six carriers without sets, symbol 13 disabled, then ``rst_n``
                (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
                new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0
@@ -333,42 +339,49 @@ twiddle        Four carriers. A load during symbol 0 is refused. ``CARRIER_ENABL
                and sine of every entry, so the symbols after it, 4 and 5, show that it took
                effect. ``TWIDDLE_REFUSED`` = 1 and ``TWIDDLE_LOADS`` = 2.
 scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third, no start-up
-               configuration and one status request gated at line 512, after samples flow. The
+               configuration and one status request gated at line 512, after lock. The
                report reads ``ID``, ``LINK`` = 1, ``RATE`` = 1, ``CONFIG_PACKETS`` = 1 and 0 in
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
-sweep_b        Mode B. The stream locks, and after five basic frames of traffic ``cpri_rst_n`` falls
-               at offsets 0 to 17 in turn. ``cpri_rx_lock`` then falls for 8 words three times,
-               the line starting again at a fresh hyperframe each time, with ``cpri_rst_n`` twice
-               after the first fall and once after the second, so that ``LOCK_LOSSES`` reads 1, 1,
-               1, 2, 2 and 3 in the reports that follow. Both resets then fall at offsets 0 to 17,
-               the first of them after an odd count of losses. Each such reset
-               ends the stream's hyperframe, and a fresh one with no symbol start starts in the
-               first line that the receiver samples. A status report follows each reset with
-               ``LINK`` = 1, the configuration kept by ``cpri_rst_n`` and, after both resets, only
-               the ``EAXC_BASE`` written in the first cycle after ``rst_n``. The last hyperframe
-               precedes the first slot. In it ``rst_n`` alone falls at offsets 0 to 17, 128 lines
-               apart, each with a status request offered in the first cycle after it, whose report
-               shows the configuration cleared and its sequence number back at 0. The start-up
-               configuration follows, with a set for the first slot on every carrier and all
-               carriers disabled. Lock falls 16 frames into that slot, where every set is running,
-               and is taken again one hyperframe ahead of the next slot. There a second set for
-               every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of the second
-               slot are required. Symbol 0 shows the new set loaded over the running one, symbol 1
-               the loop's result from the prefix pairs of symbol 0. All four sets have a nonzero
-               third difference.
+sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_n`` falls at offsets
+               0 to 17 in turn. ``cpri_rx_lock`` then falls for 8 words three times, the line
+               starting again at a fresh hyperframe each time, with ``cpri_rst_n`` twice after the
+               first fall and once after the second, so that ``LOCK_LOSSES`` reads 1, 1, 1, 2, 2
+               and 3 in the reports that follow. Both resets then fall at offsets 0 to 17, the
+               first of them after an odd count of losses. Each such reset ends the stream's
+               hyperframe, and a fresh one with no symbol start starts in the first line that the
+               receiver samples. These resets fall before samples flow (basic frame 128 after
+               lock). A status report follows each reset with ``LINK`` = 1, the configuration kept
+               by ``cpri_rst_n`` and, after both resets, only the ``EAXC_BASE`` written in the
+               first cycle after ``rst_n``. The last hyperframe precedes the first slot. In it
+               ``rst_n`` alone falls at offsets 0 to 17, 128 lines apart from basic frame 129 on,
+               where samples flow, each with a status request offered in the first cycle after it,
+               whose report shows the configuration cleared and its sequence number back at 0. The
+               start-up configuration follows, with a set for the first slot on every carrier and
+               all carriers disabled. Lock falls 16 frames into that slot, where every set is
+               running, and is taken again one hyperframe ahead of the next slot. There a second
+               set for every carrier and ``CARRIER_ENABLE`` = 0x3F arrive. Symbols 0 and 1 of the
+               second slot are required. Symbol 0 shows the new set loaded over the running one,
+               symbol 1 the loop's result from the prefix pairs of symbol 0. All four sets have a
+               nonzero third difference.
 sweep_a        As sweep_b in mode A with offsets 0 to 35 and three carriers. The run starts with a
                rate packet and 256 lines without lock. Each ``rst_n`` returns the block to mode B,
                so the configuration word in the first cycle after it is a rate packet for mode A,
                and the report behind it reads ``RATE`` = 0. Each ``rst_n`` alone falls 11 words into
-               a basic frame. The receiver frames in mode B from shortly after the fall until the
-               rate packet has passed its synchronizer, and there that ends before the word count
-               reaches 31, where the two framings part. After them one more ``rst_n`` alone falls 27
-               words into a basic frame (Privet-ULC interface, Resets): the receiver counts past
-               word 31, falls behind the line and loses lock a few words after the first slot's
-               K28.5, at its own basic frame 0. A report requested 107 lines after that K28.5,
-               before lock falls 16 frames into the slot, reads ``LINK`` = 0. ``RATE_SWITCH`` is
-               not compared.
+               a basic frame, from basic frame 104 on, so the first six fall before samples flow.
+               The receiver frames in mode B from shortly after the fall until the rate packet has
+               passed its synchronizer, and there that ends before the word count reaches 31, where
+               the two framings part. After them one more ``rst_n`` alone falls 27 words into a
+               basic frame (Privet-ULC interface, Resets): the receiver counts past word 31, falls
+               behind the line and loses lock a few words after the next K28.5, at its own basic
+               frame 0. A report requested 107 lines after that K28.5, before lock falls 16 frames
+               later, reads ``LINK`` = 0. Lock is taken again at the K28.5 of the hyperframe ahead
+               of the first slot, and one more ``rst_n`` alone falls 3 words into a basic frame
+               after frame 128, where the receiver frames in mode B while it replays the control
+               words. The start-up configuration follows it, ``CARRIER_ENABLE`` enables every
+               carrier 2 us after the fall and clears them again during symbol 0 of the first slot,
+               and the packets of that symbol must carry the samples that the line numbers. Lock
+               falls after that symbol. ``RATE_SWITCH`` is not compared.
 ============== ==================================================================================
 
 Runs with resets, lock loss or rate switches use a constant phase without Doppler, so the model's
@@ -386,17 +399,17 @@ workload       69,504       282.8               18 (18)            1
 mode_a         42,433       345.3               8 (8)              1
 loop           104,513      425.3               30 (30)            1
 rate_switch    135,910      818.4               24 (15)            3
-cpri_faults    139,649      568.2               15 (15)            1
+cpri_faults    139,649      568.2               9 (9)              1
 reset_core     101,120      411.5               20 (14)            1
 reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
 sweep_b        83,237       338.7               12 (12)            55
-sweep_a        48,837       397.4               6 (6)              110
+sweep_a        65,933       536.6               9 (9)              110
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 5.37 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 5.51 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.
 

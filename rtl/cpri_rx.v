@@ -86,7 +86,7 @@ module cpri_rx #(
   // LOCK AND FRAME COUNTING
   reg  [5:0] word;           // position of this word in its basic frame
   reg  [7:0] frame;          // basic frame in the hyperframe
-  reg  [2:0] frames_locked;  // basic frames since lock, held at 4
+  reg        numbered;       // HFN and BFN read since lock
   reg        fresh;          // no frame delivered since lock
 
   // A word counts only if every line it takes bytes from had lock, and after a missing
@@ -100,8 +100,12 @@ module cpri_rx #(
   wire [1:0] gain_lane = locked ? (later_lanes[1] ? 2'd1 : later_lanes[2] ? 2'd2 : 2'd3) : comma_lane;
   wire word_ok = locked & ~lose;
   wire word_wraps = (word >= last_word);
-  wire deliver_frame = (frames_locked == 3'd4);
-  wire frame_complete = word_ok & word_wraps & deliver_frame;
+  wire frame_complete = word_ok & word_wraps & numbered;
+
+  // HFN is control word Z.64.0 and the low byte of BFN Z.128.0. The high bits of BFN in Z.192.0
+  // are not read, because packets carry BFN mod 256.
+  wire capture_hfn = word_ok & fresh & (word == 6'd0) & (frame == 8'd64);
+  wire capture_bfn = word_ok & fresh & (word == 6'd0) & (frame == 8'd128);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -109,7 +113,7 @@ module cpri_rx #(
       lane             <= 2'd0;
       word             <= 6'd0;
       frame            <= 8'd0;
-      frames_locked    <= 3'd0;
+      numbered         <= 1'b0;
       fresh            <= 1'b0;
     end else begin
       if (gain) begin
@@ -117,7 +121,7 @@ module cpri_rx #(
         lane          <= gain_lane;
         word          <= 6'd1;
         frame         <= 8'd0;
-        frames_locked <= 3'd0;
+        numbered      <= 1'b0;
         fresh         <= 1'b1;
       end else if (lose) begin
         locked <= 1'b0;
@@ -125,11 +129,11 @@ module cpri_rx #(
         if (word_wraps) begin
           word  <= 6'd0;
           frame <= frame + 8'd1;
-          if (~deliver_frame)
-            frames_locked <= frames_locked + 3'd1;
         end else begin
           word <= word + 6'd1;
         end
+        if (capture_bfn)
+          numbered <= 1'b1;
       end
       if (frame_complete)
         fresh <= 1'b0;
@@ -149,8 +153,6 @@ module cpri_rx #(
   // HFN AND BFN CAPTURE
   reg  [7:0] hfn;
   reg  [7:0] bfn_low;
-  wire       capture_hfn = word_ok & (word == 6'd0) & (frame == 8'd1) & (frames_locked == 3'd1);
-  wire       capture_bfn = word_ok & (word == 6'd0) & (frame == 8'd2) & (frames_locked == 3'd2);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -165,7 +167,7 @@ module cpri_rx #(
   end
 
   // FIRST FRAME TAGS
-  // The tags of basic frame 4 come from HFN by repeated subtraction, which ends
+  // The tags of basic frame 128 come from HFN by repeated subtraction, which ends
   // well before that frame's first sample.
   localparam INIT_IDLE = 3'd0;
   localparam INIT_SUBFRAME = 3'd1;
@@ -191,7 +193,7 @@ module cpri_rx #(
         INIT_IDLE: begin
           if (capture_bfn) begin
             init_state    <= INIT_SUBFRAME;
-            init_rest     <= {hfn, 8'd4};
+            init_rest     <= {hfn, 8'd128};
             init_subframe <= 4'd0;
             init_symbol   <= 4'd0;
           end
@@ -256,17 +258,22 @@ module cpri_rx #(
   reg        replay_active;
   reg        replay_first;
   reg  [5:0] replay_word;
+  reg  [5:0] replay_control;   // control words of the replayed frame
 
+  // The rate can change in the middle of a replayed frame, after rst_n in mode A, so the
+  // control word count is held for the whole frame and its tags advance exactly once.
   always @(posedge clk) begin
     if (rst) begin
-      replay_active <= 1'b0;
-      replay_first  <= 1'b0;
-      replay_word   <= 6'd0;
+      replay_active  <= 1'b0;
+      replay_first   <= 1'b0;
+      replay_word    <= 6'd0;
+      replay_control <= 6'd4;
     end else begin
       if (frame_complete) begin
-        replay_active <= 1'b1;
-        replay_first  <= fresh;
-        replay_word   <= 6'd0;
+        replay_active  <= 1'b1;
+        replay_first   <= fresh;
+        replay_word    <= 6'd0;
+        replay_control <= control_words;
       end else if (replay_active) begin
         replay_word <= replay_word + 6'd1;
         if (replay_word >= last_word)
@@ -277,8 +284,8 @@ module cpri_rx #(
 
   // IQ WORD RING
   reg  [31:0] ring [0:7];
-  wire [2:0]  iq_slot = replay_word[2:0] - control_words[2:0];
-  wire        iq_write = replay_active & (replay_word >= control_words);
+  wire [2:0]  iq_slot = replay_word[2:0] - replay_control[2:0];
+  wire        iq_write = replay_active & (replay_word >= replay_control);
 
   integer slot;
   always @(posedge clk) begin
@@ -300,7 +307,7 @@ module cpri_rx #(
   reg  [3:0] tag_symbol;
   reg  [8:0] tag_position;   // position of sample 0 of the frame, in units of 8 samples
 
-  wire frame_begins = replay_active & (replay_word == control_words);
+  wire frame_begins = replay_active & (replay_word == replay_control);
 
   wire       symbol_ends = (tag_position == ((tag_symbol == 4'd0) | (tag_symbol == 4'd7) ? 9'd275 : 9'd273));
   wire       subframe_ends = symbol_ends & (tag_symbol == 4'd13);
@@ -334,7 +341,7 @@ module cpri_rx #(
         end
       end else if (out_active) begin
         out_sample <= out_sample + 6'd1;
-        if (out_sample == last_word)
+        if (out_sample >= last_word)
           out_active <= 1'b0;
       end
     end

@@ -432,7 +432,9 @@ def mode_a(lanes):
 
 def loop(lanes):
     case = Case("loop", 13, lanes)
-    bfn, hfn = 0x7E2, 134
+    # The slot is subframe 0 of BFN 2026, so the receiver reads HFN 149 and BFN 2025 and its tags
+    # cross into the next radio frame before the first symbol.
+    bfn, hfn = 2025, 149
     first = global_frame(bfn, hfn) - 2
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 4)
@@ -477,7 +479,7 @@ def cpri_faults(lanes):
     hyperframe = cpri.FRAMES_PER_HYPERFRAME
     first = global_frame(bfn, hfn) - 3
     slot = global_frame(bfn, hfn + 1) * 8
-    lost = window_end(symbol_start(slot, 1)) // 8 + 2
+    lost = window_end(symbol_start(slot, 0)) // 8 + 2
     slip = (slot + 5 * 2048) // 8
     assert symbol_start(slot, 4) < slip * 8 < symbol_start(slot, 5)
 
@@ -518,7 +520,7 @@ def reset_core(lanes):
     first = global_frame(bfn, hfn) - 3
     slot_before = global_frame(bfn, hfn - 11) * 8
     slot = global_frame(bfn, hfn + 4) * 8
-    assert symbol_start(slot_before, 11) > (first + 4) * 8
+    assert symbol_start(slot_before, 11) > (first + 3 + cpri.FIRST_DELIVERED) * 8
     last = symbol_start(slot, 1)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
     delays = [30, 12, 44, 20, 8, 61, 35, 27]
@@ -587,7 +589,7 @@ def poly_swap(lanes):
     # Lock three hyperframes ahead of the second slot, so symbols 12 and 13 of the first are the
     # first whole ones. They run without a set at a true delay of 8.
     first = slot2 // 8 - 3 * cpri.FRAMES_PER_HYPERFRAME - 3
-    assert (first + 3 + 4) * 8 < symbol_start(slot, 12) and (first + 3) * 8 > symbol_start(slot, 11)
+    assert (first + 3 + cpri.FIRST_DELIVERED) * 8 < symbol_start(slot, 12) and (first + 3) * 8 > symbol_start(slot, 11)
     last = symbol_start(slot2, 1)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=3)
     delays = [14, 22, 30, 38, 46, 54, 62, 9]
@@ -745,6 +747,8 @@ SWEEP_SWITCH_US = 0.5
 SWEEP_SETTLE_LINES = 3
 SWEEP_STEP_LINES = 128
 LATE_WORD = 27
+EARLY_WORD = 3
+EARLY_ENABLE_US = 2.0
 
 
 class SweepCase(Case):
@@ -844,7 +848,7 @@ class SweepCase(Case):
 
 
 def no_symbol_start(first_frame, frames):
-    n = np.arange((first_frame + 4) * 8, (first_frame + frames) * 8) % ch.SAMPLES_PER_RADIO_FRAME
+    n = np.arange((first_frame + cpri.FIRST_DELIVERED) * 8, (first_frame + frames) * 8) % ch.SAMPLES_PER_RADIO_FRAME
     return not np.any(core.symbol_tags(n)[1] == 0)
 
 
@@ -858,8 +862,8 @@ def sweep_case(name, seed, lanes, mode_b):
     hyperframe = cpri.FRAMES_PER_HYPERFRAME
     subframe_frames = 15 * hyperframe
 
-    # Each sweep segment is a fresh hyperframe with no symbol start among its samples. Samples
-    # cross the FIFO from frame 5 on, so a reset after that meets traffic.
+    # Each sweep segment is a fresh hyperframe with no symbol start among its samples. It ends a
+    # few frames after lock, before the receiver delivers samples, so these resets meet an idle FIFO.
     frames = (5 * words + 8 + 64 + 19 + words - 1) // words + 1
     start_hf = global_frame(0x3A7, 16) // hyperframe
 
@@ -924,10 +928,16 @@ def sweep_case(name, seed, lanes, mode_b):
         report = gate(max(relock + 8, line + switch + margin + 1))
         case.send(report, pk.status_request())
 
-    # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration
+    # rst_n alone in the hyperframe ahead of the first slot, then the start-up configuration. In
+    # mode A that hyperframe ends in a lock loss, and the first slot is the next one. The resets
+    # meet samples from basic frame 128 on. In mode A they run to near the hyperframe's end,
+    # ahead of the late one, and the first few fall before samples flow.
+    if not mode_b:
+        slot_hf += 15
     slot = slot_hf * hyperframe * 8
     slot2 = slot + ch.SAMPLES_PER_SUBFRAME
-    line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+    sweep_frame = min(cpri.FIRST_DELIVERED + 1, hyperframe - 8 - len(offsets) * SWEEP_STEP_LINES // words)
+    line = gate(max(line0 + sweep_frame * words + 8, report + margin + 1))
     for delay in offsets:
         # In mode A the receiver frames in mode B from two cycles after the fall until the rate
         # packet after rst_n has passed its synchronizer, some ten cycles. That must end before
@@ -940,8 +950,8 @@ def sweep_case(name, seed, lanes, mode_b):
 
     # In mode A one more rst_n alone falls LATE_WORD words into a basic frame, where the receiver
     # frames in mode B across the frame's word 31, falls behind the line and loses lock at its own
-    # basic frame 0, a few words after the first slot's K28.5. A report between that loss and the
-    # fall of lock 16 frames later reads LINK 0.
+    # basic frame 0, a few words after the next K28.5. A report between that loss and the fall of
+    # lock 16 frames later reads LINK 0.
     if not mode_b:
         phase = (line - line0) % words
         delay = (LATE_WORD - phase) * cycle + 5
@@ -949,7 +959,20 @@ def sweep_case(name, seed, lanes, mode_b):
         assert LATE_WORD + cpri.FRAMING_B_START[1] < words <= LATE_WORD + cpri.FRAMING_B_END[0]
         case.sweep.append((SWEEP_CORE, line, delay))
         rate_back(line)
-        line += SWEEP_STEP_LINES
+        case.send(gate(line0 + hyperframe * words + core.GATE_LINES), pk.status_request())
+
+        # Lock comes back in the hyperframe ahead of the first slot, and one more rst_n alone falls
+        # EARLY_WORD words into a basic frame, where the receiver frames in mode B while it replays
+        # the frame's control words. The start-up configuration follows, the carriers are enabled
+        # for symbol 0 of the slot only, and its packets show every sample numbered as the line
+        # numbers it. The segment starts so that gate lines lie EARLY_WORD words into a frame.
+        gap = 16 + (-(case.next_line + 16 + EARLY_WORD)) % words
+        line0 = case.add((slot_hf - 1) * hyperframe, hyperframe + stream_end(slot) - slot // 8, gap)
+        line = gate(max(line0 + (cpri.FIRST_DELIVERED + 1) * words + 8, case.config[-1][0] + margin + 1))
+        assert (line - line0) % words == EARLY_WORD
+        case.sweep.append((SWEEP_CORE, line, 5))
+        rate_back(line)
+        early = line
 
     delays = [18, 33, 9, 52, 27, 41, 60, 14]
     sets, changes = [], []
@@ -966,10 +989,13 @@ def sweep_case(name, seed, lanes, mode_b):
     assert all(poly.at(sample)[3] != 0 for _, _, _, poly, sample in sets + changes)
     setup_words(case, line, sets, 0x0700 + 0x80 * (1 - mode_b), 0)
     if not mode_b:
-        case.send(gate(line0 + hyperframe * words + core.GATE_LINES), pk.status_request())
+        enable = early + int(EARLY_ENABLE_US * 1e3 / core.LINE_NS[mode_b]) + 1
+        case.send(enable, pk.register_write(pk.CARRIER_ENABLE, enabled))
+        case.send(case.sample_line(slot + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
 
-    # Lock falls 16 frames into the first slot, where every set is running, and comes back one
-    # hyperframe ahead of the second slot, where the replacements and the enables take effect.
+    # Lock falls 16 frames into the first slot in mode B and after symbol 0 of it in mode A, where
+    # every set is running, and comes back one hyperframe ahead of the second slot, where the
+    # replacements and the enables take effect.
     last = symbol_start(slot2, 1)
     first = slot2 // 8 - hyperframe
     line0 = case.add(first, stream_end(last) - first, gap=16)
