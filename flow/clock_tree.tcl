@@ -45,6 +45,16 @@ proc is_tree_buffer {inst} {
   regexp {^(BUF|INV)} [[$inst getMaster] getName]
 }
 
+# The pll_clk trunk's head and the buffer below it may take a delay cell (trunk_head_masters). The
+# mode B delay cells on the same root net belong to the clock mux.
+proc is_trunk_buffer {inst} {
+  global trunk_head_masters
+  if {[string match u_clock_ctrl.* [$inst getName]]} {
+    return 0
+  }
+  expr {[is_tree_buffer $inst] || [[$inst getMaster] getName] in $trunk_head_masters}
+}
+
 # The buffers and the sinks below a clock net, down to the next clock gate.
 proc tree_below {net} {
   set buffers {}

@@ -120,6 +120,26 @@ proc mode_difference {} {
   expr {$mode_a - $mode_b}
 }
 
+# The AND after the divider sets the mode A path, and the mode B delay cells are matched to it, so
+# it takes the master that brings core_clk earliest in mode A.
+set mode_a_gate [$block findInst u_clock_ctrl.u_half_gate.u_and]
+set best_master [[$mode_a_gate getMaster] getName]
+set best_arrival 1e9
+set arrival_scene ss_mode_a
+foreach master $mode_a_buffer_masters {
+  $mode_a_gate swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+  set arrival [pin_arrival $core_clock_pin]
+  if {$arrival < $best_arrival} {
+    set best_arrival $arrival
+    set best_master $master
+  }
+}
+unset arrival_scene
+$mode_a_gate swapMaster [[ord::get_db] findMaster $best_master]
+estimate_parasitics -placement
+puts [format "Mode A gate %s: core_clk at %.1f ps in mode A" $best_master $best_arrival]
+
 set delay_cells [lmap name {u_dly_long u_dly_short} {$block findInst u_clock_ctrl.u_core_mux.u_delay.$name}]
 set best_pair {}
 set best_error 1e9
@@ -186,7 +206,7 @@ for {set round 0} {$round < 8} {incr round} {
 # lead closest.
 set head {}
 foreach pin [$pll_root getITerms] {
-  if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+  if {[$pin isInputSignal] && [is_trunk_buffer [$pin getInst]]} {
     set head [$pin getInst]
   }
 }

@@ -136,7 +136,7 @@ set pll_root [net_of_pin u_clock_ctrl.u_pll_test_mux.u_mux/Y]
 proc trunk_head {} {
   global pll_root
   foreach pin [$pll_root getITerms] {
-    if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+    if {[$pin isInputSignal] && [is_trunk_buffer [$pin getInst]]} {
       return [$pin getInst]
     }
   }
@@ -204,7 +204,7 @@ proc match_trunk {} {
   }
   set chain [list [$head getName]]
   foreach pin [[[$head findITerm Y] getNet] getITerms] {
-    if {[$pin isInputSignal] && [is_tree_buffer [$pin getInst]]} {
+    if {[$pin isInputSignal] && [is_trunk_buffer [$pin getInst]]} {
       lappend chain [[$pin getInst] getName]
     }
   }
