@@ -162,8 +162,9 @@ unit                       clock              function
                            ``core_clk``       and symbol of every sample, Gray pointers, reset by handshake
 ``precomp``                ``core_clk``       per carrier: polynomial phase and loop corrections, rotation to
                                               18 bits, window placement, buffer writes and prefix pairs
-``prefix_loop``            ``core_clk``       per carrier: prefix correlation in the sums A, B and F, timing
-                                              and frequency corrections for the next symbol
+``prefix_loop``            ``core_clk``       per carrier: prefix correlation in the sums A, B and F and their
+                                              magnitude sums, timing and frequency corrections for the
+                                              next symbol
 ``buffer_bank``            ``core_clk``       4 x ``LANES`` buffers, ownership (filling, ready, owned by a lane),
                                               a register in front of every SRAM, a 4 x ``LANES``:1 read select
                                               for each lane
@@ -251,20 +252,38 @@ For a pair with prefix index q = p - 2048, parked sample a and tail sample b::
 
     re = a.I*b.I + a.Q*b.Q ; im = a.I*b.Q - a.Q*b.I      # conj(a) * b
     pr = re >>> 12 ; pi = im >>> 12
-    A += (pr, pi) when s-8 <= q < s+8
-    B += (pr, pi) when s+8 <= q < s+24
-    F += (pr, pi) when s+8 <= q < w
-
-A, B and F are 32-bit two's complement pairs, cleared at the symbol's first sample. When the pair
-q = w - 1 has been added, and only if every pair of the symbol was written to a buffer::
+    size = mag(pr, pi)
+    A += (pr, pi), MA += size when s-4 <= q < s
+    B += (pr, pi), MB += size when s+2 <= q < s+10
+    F += (pr, pi), MF += size when s+8 <= q < w
 
     mag(v) = max(|v.re|, |v.im|) + (min(|v.re|, |v.im|) >>> 1)
-    e = mag(B) - 2 mag(A) ; t = mag(B) >>> 2
-    T = clamp(T + 1, -56, 56) if e > t ; clamp(T - 1, -56, 56) if e < -t ; else T
-    angle = vector(F)                         # turns x 2^16, signed 16-bit
-    fcorr = sat(fcorr + (angle << 4), 32)
 
-``vector`` is a CORDIC of 16 iterations on 34-bit signed x and y::
+A, B and F are 32-bit two's complement pairs and MA, MB and MF 32-bit unsigned sums, all cleared at
+the symbol's first sample. Inside the prefix every pair has the same angle, so there the sum of
+the pair magnitudes equals the magnitude of the pair sum, whatever the level of each sample. Before
+the prefix the pairs turn at random and the sum of magnitudes grows faster. The loop compares the
+two in short ranges on each side of s, and takes the spread of F as the allowance for noise.
+
+When the pair q = w - 1 has been added, and only if every pair of the symbol was written to a
+buffer::
+
+    spread = MF - mag(F)
+    usable = mag(F) > (MF >>> 1)
+    late   = MA - (MA >>> 6) - (spread >>> 4) - (mag(A + F) - mag(F)) < 0
+    early  = mag(B) + (spread >>> 3) - (MB - (MB >>> 4)) < 0
+    if usable:
+        T = clamp(T - 1, -56, 56) if late ; clamp(T + 1, -56, 56) if early ; else T
+        fcorr = sat(fcorr + (vector(F) << 4), 21)
+
+The tests are evaluated in that order on 34-bit signed values, and late takes precedence. A
+symbol whose F is not usable leaves ``T`` and ``fcorr`` as they were. That covers a carrier that
+is quiet (F = MF = 0) and one that carries noise alone, whose F has a random angle. ``fcorr`` stays
+within -2^20 to 2^20 - 1, half a turn over 2048 samples, which is the range that one symbol's
+angle can measure.
+
+``vector`` gives the angle of F in turns x 2^16 with a CORDIC of 16 iterations on 34-bit signed x
+and y::
 
     x, y = F.re, F.im ; z = 0
     if x < 0: x, y = -x, -y ; z = 32768
@@ -273,9 +292,12 @@ q = w - 1 has been added, and only if every pair of the symbol was written to a 
         else:     x, y = x + (y >>> i), y - (x >>> i) ; z += ATAN[i]
     angle = signed16(z mod 2^16)
 
-The new ``T`` and ``fcorr`` take effect at the carrier's next symbol. A timing error moves the
-window by one sample a symbol at most, and only when it exceeds about two samples, so the window
-does not wander between pilot and data symbols.
+The new ``T`` and ``fcorr`` take effect at the carrier's next symbol. Late is certain once the
+window starts four samples after the arrival, since A then lies in the prefix. Early never occurs
+while s is at most two samples before the arrival, since B then lies in the prefix, and becomes
+likely from three samples on. The window therefore moves by one sample a symbol at most. It steps
+towards the arrival until it starts between two samples before and three samples after it, and
+within that range a step is rare, so the window stays still between pilot and data symbols.
 
 Transform and compression
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -544,8 +566,9 @@ The ``workload`` run is mode B on all six carriers with every window ending toge
 
 The prefix loop has one symbol's turnaround. Its last pair, q = w - 1, arrives at position
 2047 + w, and the next symbol begins after position 2191. With w at most 128 that leaves 16 samples
-of the carrier, 384 core cycles in mode A and 768 in mode B, for the vectoring and the update of T
-and ``fcorr``.
+of the carrier, 384 core cycles in mode A and 768 in mode B, for the tests, the vectoring and the
+update of T and ``fcorr``. The loop takes 71 core cycles a carrier, so three carriers whose last
+pairs arrive together are served in 213 cycles in mode A, and six in 426 cycles in mode B.
 
 Floorplan
 ---------

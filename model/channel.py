@@ -10,8 +10,6 @@ SAMPLES_PER_HALF = 15360
 SAMPLES_PER_RADIO_FRAME = 307200
 LONG_PREFIX = 160
 SHORT_PREFIX = 144
-QUIET_TAIL = 16            # zero samples closing each symbol
-FLAT_HEAD = 32             # constant-magnitude samples opening each prefix
 FULL_SCALE = 16383
 
 
@@ -121,12 +119,6 @@ def ofdm_symbol(rng, prefix, rms, modulation):
     spectrum[(np.arange(SUBCARRIERS) + FIRST_BIN) % FFT_SIZE] = points
     useful = np.fft.ifft(spectrum)
     useful *= rms * np.sqrt(2) / np.sqrt(np.mean(np.abs(useful) ** 2))
-
-    # The quiet tail and the flat prefix head hold the timing detector still
-    # while the window start matches the delay.
-    useful[-QUIET_TAIL:] = 0
-    head = slice(FFT_SIZE - prefix, FFT_SIZE - prefix + FLAT_HEAD)
-    useful[head] *= rms * np.sqrt(2) / np.maximum(np.abs(useful[head]), 1e-9)
     return np.concatenate([useful[-prefix:], useful])
 
 

@@ -146,7 +146,6 @@ class Trace:
     fcorr: int
     timing: int
     angle: int = 0
-    error: int = 0
 
 
 def symbol_tags(n):
@@ -340,21 +339,9 @@ class Model:
             b_i, b_q = rotated_i[dp.FFT_SIZE:], rotated_q[dp.FFT_SIZE:]
             pr = (a_i * b_i + a_q * b_q) >> 12
             pi = (a_i * b_q - a_q * b_i) >> 12
-            index = np.arange(window)
-            sums = {}
-            for name, low, high in (("a", start - 8, start + 8), ("b", start + 8, start + 24),
-                                    ("f", start + 8, window)):
-                part = (index >= low) & (index < high)
-                sums[name] = (dp.signed(int(pr[part].sum()), 32), dp.signed(int(pi[part].sum()), 32))
-            error = dp.magnitude(*sums["b"]) - 2 * dp.magnitude(*sums["a"])
-            threshold = dp.magnitude(*sums["b"]) >> 2
-            if error > threshold:
-                state.loop.timing = dp.clamp(state.loop.timing + 1, -56, 56)
-            elif error < -threshold:
-                state.loop.timing = dp.clamp(state.loop.timing - 1, -56, 56)
-            angle = dp.vector(*sums["f"])
-            state.loop.fcorr = dp.sat(state.loop.fcorr + (angle << 4), 32)
-            trace.angle, trace.error = angle, error
+            sums = dp.prefix_sums(pr, pi, start)
+            state.loop.fcorr, state.loop.timing, trace.angle = dp.loop_update(
+                state.loop.fcorr, state.loop.timing, sums)
 
 
     # packets and reports

@@ -72,6 +72,56 @@ def magnitude(re, im):
     return max(a, b) + (min(a, b) >> 1)
 
 
+# PREFIX LOOP
+
+FCORR_BITS = 21
+TIMING_LIMIT = 56
+LATE_SHIFT = 6
+EARLY_SHIFT = 4
+
+# sum: first pair, pair after the last, both from the window start s
+PREFIX_RANGES = (("a", -4, 0), ("b", 2, 10), ("f", 8, 64))
+
+
+def prefix_sums(pr, pi, start):
+    """Pair sums (re, im) and magnitude sums of the A, B and F ranges; pr[q], pi[q] for q from 0."""
+    pr = np.asarray(pr, dtype=np.int64)
+    pi = np.asarray(pi, dtype=np.int64)
+    size = np.maximum(np.abs(pr), np.abs(pi)) + (np.minimum(np.abs(pr), np.abs(pi)) >> 1)
+    sums = {}
+    for name, low, high in PREFIX_RANGES:
+        part = slice(start + low, start + high)
+        sums[name] = (signed(int(pr[part].sum()), 32), signed(int(pi[part].sum()), 32),
+                      int(size[part].sum()) & MASK32)
+    return sums
+
+
+def loop_tests(sums):
+    """Magnitude of F and the three tests: F usable, late when below 0, early when below 0."""
+    a_re, a_im, a_size = sums["a"]
+    b_re, b_im, b_size = sums["b"]
+    f_re, f_im, f_size = sums["f"]
+    f_mag = magnitude(f_re, f_im)
+    spread = f_size - f_mag
+    usable = f_mag > f_size >> 1
+    late = a_size - (a_size >> LATE_SHIFT) - (spread >> 4) - (magnitude(a_re + f_re, a_im + f_im) - f_mag)
+    early = magnitude(b_re, b_im) + (spread >> 3) - (b_size - (b_size >> EARLY_SHIFT))
+    return usable, late, early
+
+
+def loop_update(fcorr, timing, sums):
+    """Timing and frequency corrections after a symbol's last pair; returns (fcorr, timing, angle)."""
+    angle = vector(*sums["f"][:2])
+    usable, late, early = loop_tests(sums)
+    if not usable:
+        return fcorr, timing, angle
+    if late < 0:
+        timing = clamp(timing - 1, -TIMING_LIMIT, TIMING_LIMIT)
+    elif early < 0:
+        timing = clamp(timing + 1, -TIMING_LIMIT, TIMING_LIMIT)
+    return sat(fcorr + (angle << 4), FCORR_BITS), timing, angle
+
+
 # TWIDDLE TABLE
 
 def standard_twiddles():

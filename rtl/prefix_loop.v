@@ -92,8 +92,8 @@ module prefix_loop #(
         step_carrier[step] <= {CARRIER_BITS{1'b0}};
     end else begin
       step_valid  <= {step_valid[LAST_STEP - 1:1], pair_seen};
-      step_in_a   <= {step_in_a[LAST_STEP - 1:1], pair_offset < 12'd16};
-      step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd32)};
+      step_in_a   <= {step_in_a[LAST_STEP - 1:1], (pair_offset >= 12'd4) & (pair_offset < 12'd8)};
+      step_in_b   <= {step_in_b[LAST_STEP - 1:1], (pair_offset >= 12'd10) & (pair_offset < 12'd18)};
       step_in_f   <= {step_in_f[LAST_STEP - 1:1], (pair_offset >= 12'd16) & (pair_offset < 12'd72)};
       step_last   <= {step_last[LAST_STEP - 1:1], wr_end};
       step_carrier[1] <= wr_index;
@@ -254,6 +254,103 @@ module prefix_loop #(
     end
   end
 
+  // PAIR SIZES
+  // mag(pr, pi) of each pair, ordered and summed over two cycles after its im, then added to the
+  // size sums of its ranges as 16-bit halves indexed by {carrier, upper half}.
+  reg  [24:0] size_re;
+  reg  [24:0] size_im;
+  reg  [24:0] size_large;
+  reg  [23:0] size_small;
+  reg  [25:0] size_value;
+  reg  [4:1]  size_step;
+  reg  [CARRIER_BITS - 1:0] size_carrier;
+  reg         size_to_a;
+  reg         size_to_b;
+  reg         size_to_f;
+  reg  [2:0]  size_carry;
+  reg  [15:0] size_a [0:2 * CARRIERS - 1];
+  reg  [15:0] size_b [0:2 * CARRIERS - 1];
+  reg  [15:0] size_f [0:2 * CARRIERS - 1];
+  wire [15:0] size_a_read [0:2 * ENTRIES - 1];
+  wire [15:0] size_b_read [0:2 * ENTRIES - 1];
+  wire [15:0] size_f_read [0:2 * ENTRIES - 1];
+  generate
+    for (read_entry = 0; read_entry < 2 * ENTRIES; read_entry = read_entry + 1) begin : g_size_read
+      localparam SOURCE = tree_entry(read_entry, 2 * CARRIERS, CARRIER_BITS + 1);
+      assign size_a_read[read_entry] = size_a[SOURCE];
+      assign size_b_read[read_entry] = size_b[SOURCE];
+      assign size_f_read[read_entry] = size_f[SOURCE];
+    end
+  endgenerate
+
+  wire [24:0] pair_size = pair_value[24] ? 25'd0 - pair_value : pair_value;
+  wire        size_high = size_step[4];
+  wire [CARRIER_BITS:0] size_index = {size_carrier, size_high};
+  wire [15:0] size_addend = size_high ? {6'd0, size_value[25:16]} : size_value[15:0];
+  wire [16:0] new_size_a = {1'b0, size_a_read[size_index]} + {1'b0, size_addend} + {16'd0, size_high & size_carry[0]};
+  wire [16:0] new_size_b = {1'b0, size_b_read[size_index]} + {1'b0, size_addend} + {16'd0, size_high & size_carry[1]};
+  wire [16:0] new_size_f = {1'b0, size_f_read[size_index]} + {1'b0, size_addend} + {16'd0, size_high & size_carry[2]};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      size_re      <= 25'd0;
+      size_im      <= 25'd0;
+      size_large   <= 25'd0;
+      size_small   <= 24'd0;
+      size_value   <= 26'd0;
+      size_step    <= 4'd0;
+      size_carrier <= {CARRIER_BITS{1'b0}};
+      size_to_a    <= 1'b0;
+      size_to_b    <= 1'b0;
+      size_to_f    <= 1'b0;
+      size_carry   <= 3'd0;
+    end else begin
+      size_step  <= {size_step[3:1], add_active & (add_index[1:0] == 2'd2)};
+      size_carry <= {new_size_f[16], new_size_b[16], new_size_a[16]};
+      if (add_active & (add_index[1:0] == 2'd0))
+        size_re <= pair_size;
+      if (add_active & (add_index[1:0] == 2'd2)) begin
+        size_im      <= pair_size;
+        size_carrier <= add_index[CARRIER_BITS + 1:2];
+        size_to_a    <= add_to_a;
+        size_to_b    <= add_to_b;
+        size_to_f    <= add_to_f;
+      end
+      if (size_step[1]) begin
+        size_large <= (size_re < size_im) ? size_im : size_re;
+        size_small <= (size_re < size_im) ? size_re[24:1] : size_im[24:1];
+      end
+      if (size_step[2])
+        size_value <= {1'b0, size_large} + {2'b00, size_small};
+    end
+  end
+
+  integer entry;
+  always @(posedge clk) begin
+    if (rst) begin
+      for (entry = 0; entry < 2 * CARRIERS; entry = entry + 1) begin
+        size_a[entry] <= 16'd0;
+        size_b[entry] <= 16'd0;
+        size_f[entry] <= 16'd0;
+      end
+    end else begin
+      for (entry = 0; entry < 2 * CARRIERS; entry = entry + 1) begin
+        if (start_seen & (wr_carrier == entry[3:1])) begin
+          size_a[entry] <= 16'd0;
+          size_b[entry] <= 16'd0;
+          size_f[entry] <= 16'd0;
+        end else if ((size_step[3] | size_step[4]) & (size_index == entry[CARRIER_BITS:0])) begin
+          if (size_to_a)
+            size_a[entry] <= new_size_a[15:0];
+          if (size_to_b)
+            size_b[entry] <= new_size_b[15:0];
+          if (size_to_f)
+            size_f[entry] <= new_size_f[15:0];
+        end
+      end
+    end
+  end
+
   // Sums of one carrier for the loop engine, widened to 34 bits
   function [33:0] widened;
     input [15:0] upper;
@@ -280,12 +377,12 @@ module prefix_loop #(
   // waiting_first, which the equivalence reference takes as an index that can pass the last carrier.
   always @(*) begin
     waiting_first  = {CARRIER_BITS{1'b0}};
-    waiting_halves = {half_b[3], half_b[2], half_b[1], half_b[0]};
+    waiting_halves = {half_f[3], half_f[2], half_f[1], half_f[0]};
     for (carrier = CARRIERS - 1; carrier >= 0; carrier = carrier - 1) begin
       if (waiting[carrier]) begin
         waiting_first  = carrier[CARRIER_BITS - 1:0];
-        waiting_halves = {half_b[4 * carrier + 3], half_b[4 * carrier + 2], half_b[4 * carrier + 1],
-                          half_b[4 * carrier]};
+        waiting_halves = {half_f[4 * carrier + 3], half_f[4 * carrier + 2], half_f[4 * carrier + 1],
+                          half_f[4 * carrier]};
       end
     end
   end
@@ -324,13 +421,23 @@ module prefix_loop #(
   localparam ENGINE_ABS = 4'd1;
   localparam ENGINE_ORDER = 4'd2;
   localparam ENGINE_MAG = 4'd3;
-  localparam ENGINE_ERROR = 4'd4;
-  localparam ENGINE_COMPARE = 4'd5;
-  localparam ENGINE_VECTOR_LOAD = 4'd6;
-  localparam ENGINE_VECTOR_SIGN = 4'd7;
-  localparam ENGINE_VECTOR_STEP = 4'd8;
-  localparam ENGINE_FCORR = 4'd9;
-  localparam ENGINE_STORE = 4'd10;
+  localparam ENGINE_SPREAD = 4'd4;
+  localparam ENGINE_SUM = 4'd5;
+  localparam ENGINE_PROJECT = 4'd6;
+  localparam ENGINE_LATE_MARGIN = 4'd7;
+  localparam ENGINE_LATE = 4'd8;
+  localparam ENGINE_EARLY_MARGIN = 4'd9;
+  localparam ENGINE_EARLY = 4'd10;
+  localparam ENGINE_VECTOR_LOAD = 4'd11;
+  localparam ENGINE_VECTOR_SIGN = 4'd12;
+  localparam ENGINE_VECTOR_STEP = 4'd13;
+  localparam ENGINE_FCORR = 4'd14;
+  localparam ENGINE_STORE = 4'd15;
+
+  // Magnitude in progress
+  localparam OF_F = 2'd0;
+  localparam OF_A_AND_F = 2'd1;
+  localparam OF_B = 2'd2;
 
   function [16:0] arctangent;
     input [3:0] index;
@@ -357,18 +464,21 @@ module prefix_loop #(
   endfunction
 
   reg  [3:0]  engine_state;
+  reg  [1:0]  engine_of;
   reg         engine_high;     // second cycle of a 34-bit add
-  reg         engine_second;   // second magnitude, of A
+  reg         engine_hold;     // F too weak for an update
+  reg         engine_late;
   reg  [3:0]  engine_index;
   reg  signed [33:0] engine_x;
   reg  signed [33:0] engine_y;
   reg  signed [16:0] engine_z;
-  reg  [33:0] engine_mag_b;
+  reg  signed [33:0] engine_mag_f;
+  reg  signed [30:0] engine_spread;   // spread of F, shifted right by 3
   reg  [7:0]  engine_timing;
   reg  [7:0]  timing_state [0:CARRIERS - 1];
-  reg  [31:0] fcorr_state [0:CARRIERS - 1];
+  reg  [20:0] fcorr_state [0:CARRIERS - 1];
   wire [7:0]  timing_read [0:ENTRIES - 1];
-  wire [31:0] fcorr_read [0:ENTRIES - 1];
+  wire [20:0] fcorr_read [0:ENTRIES - 1];
   generate
     for (read_entry = 0; read_entry < ENTRIES; read_entry = read_entry + 1) begin : g_state_read
       localparam SOURCE = tree_entry(read_entry, CARRIERS, CARRIER_BITS);
@@ -376,6 +486,17 @@ module prefix_loop #(
       assign fcorr_read[read_entry]  = fcorr_state[SOURCE];
     end
   endgenerate
+
+  // Sums of the carrier in the engine
+  wire [33:0] sum_a_re = widened(half_a_read[{engine_carrier, 2'b01}], half_a_read[{engine_carrier, 2'b00}]);
+  wire [33:0] sum_a_im = widened(half_a_read[{engine_carrier, 2'b11}], half_a_read[{engine_carrier, 2'b10}]);
+  wire [33:0] sum_b_re = widened(half_b_read[{engine_carrier, 2'b01}], half_b_read[{engine_carrier, 2'b00}]);
+  wire [33:0] sum_b_im = widened(half_b_read[{engine_carrier, 2'b11}], half_b_read[{engine_carrier, 2'b10}]);
+  wire [33:0] sum_f_re = widened(half_f_read[{engine_carrier, 2'b01}], half_f_read[{engine_carrier, 2'b00}]);
+  wire [33:0] sum_f_im = widened(half_f_read[{engine_carrier, 2'b11}], half_f_read[{engine_carrier, 2'b10}]);
+  wire [33:0] size_sum_a = {2'b00, size_a_read[{engine_carrier, 1'b1}], size_a_read[{engine_carrier, 1'b0}]};
+  wire [33:0] size_sum_b = {2'b00, size_b_read[{engine_carrier, 1'b1}], size_b_read[{engine_carrier, 1'b0}]};
+  wire [33:0] size_sum_f = {2'b00, size_f_read[{engine_carrier, 1'b1}], size_f_read[{engine_carrier, 1'b0}]};
 
   // Operands of the two adders
   reg  [33:0] x_left;
@@ -389,7 +510,7 @@ module prefix_loop #(
   wire signed [33:0] x_shifted = engine_x >>> engine_index;
   wire        y_negative = engine_y[33];
   wire [15:0] angle = engine_z[15:0];
-  wire [31:0] fcorr_old = fcorr_read[engine_carrier];
+  wire [20:0] fcorr_old = fcorr_read[engine_carrier];
 
   always @(*) begin
     x_left     = engine_x;
@@ -414,16 +535,45 @@ module prefix_loop #(
       ENGINE_MAG: begin
         x_right = {1'b0, engine_y[33:1]};
       end
-      ENGINE_ERROR: begin
-        x_left     = engine_mag_b;
-        x_right    = {engine_x[32:0], 1'b0};
+      ENGINE_SPREAD: begin
+        x_left     = size_sum_f;
+        x_right    = engine_mag_f;
         x_subtract = 1'b1;
+        y_left     = {1'b0, size_sum_f[33:1]};
+        y_right    = engine_mag_f;
+        y_subtract = 1'b1;
       end
-      ENGINE_COMPARE: begin
+      ENGINE_SUM: begin
+        x_left  = sum_a_re;
+        x_right = sum_f_re;
+        y_left  = sum_a_im;
+        y_right = sum_f_im;
+      end
+      ENGINE_PROJECT: begin
+        x_right    = engine_mag_f;
+        x_subtract = 1'b1;
+        y_left     = size_sum_a;
+        y_right    = {6'd0, size_sum_a[33:6]};
+        y_subtract = 1'b1;
+      end
+      ENGINE_LATE_MARGIN: begin
+        y_right    = {{4{engine_spread[30]}}, engine_spread[30:1]};
+        y_subtract = 1'b1;
+      end
+      ENGINE_LATE: begin
         x_left     = engine_y;
         x_right    = engine_x;
         x_subtract = 1'b1;
-        y_right    = engine_x;
+      end
+      ENGINE_EARLY: begin
+        x_right    = engine_y;
+        x_subtract = 1'b1;
+      end
+      ENGINE_EARLY_MARGIN: begin
+        x_right    = {{3{engine_spread[30]}}, engine_spread};
+        y_left     = size_sum_b;
+        y_right    = {4'd0, size_sum_b[33:4]};
+        y_subtract = 1'b1;
       end
       ENGINE_VECTOR_STEP: begin
         x_right    = y_shifted;
@@ -432,7 +582,7 @@ module prefix_loop #(
         y_subtract = ~y_negative;
       end
       ENGINE_FCORR: begin
-        x_left  = {{2{fcorr_old[31]}}, fcorr_old};
+        x_left  = {{13{fcorr_old[20]}}, fcorr_old};
         x_right = {{14{angle[15]}}, angle, 4'd0};
       end
       default: begin
@@ -456,13 +606,12 @@ module prefix_loop #(
   wire signed [33:0] y_result = {y_high_sum, y_lower};
 
   // Timing step and saturation
-  wire        step_up = x_result[33];     // t - e < 0
-  wire        step_down = y_result[33];   // e + t < 0
   wire [7:0]  timing_old = timing_read[engine_carrier];
   wire [7:0]  timing_up = (timing_old[7] | (timing_old < 8'd56)) ? timing_old + 8'd1 : 8'd56;
   wire [7:0]  timing_down = (~timing_old[7] | (timing_old > 8'hC8)) ? timing_old - 8'd1 : 8'hC8;
-  wire [31:0] fcorr_saturated = (x_result[33:31] == 3'b000) | (x_result[33:31] == 3'b111) ? x_result[31:0] :
-                                x_result[33] ? 32'h80000000 : 32'h7FFFFFFF;
+  wire        early = x_result[33];
+  wire [20:0] fcorr_saturated = (x_result[33:20] == 14'd0) | (&x_result[33:20]) ? x_result[20:0] :
+                                x_result[33] ? 21'h100000 : 21'h0FFFFF;
 
   always @(*) begin
     engine_take = (engine_state == ENGINE_IDLE) & (|waiting);
@@ -471,14 +620,17 @@ module prefix_loop #(
   always @(posedge clk) begin
     if (rst) begin
       engine_state   <= ENGINE_IDLE;
+      engine_of      <= OF_F;
       engine_high    <= 1'b0;
-      engine_second  <= 1'b0;
+      engine_hold    <= 1'b0;
+      engine_late    <= 1'b0;
       engine_index   <= 4'd0;
       engine_carrier <= {CARRIER_BITS{1'b0}};
       engine_x       <= 34'sd0;
       engine_y       <= 34'sd0;
       engine_z       <= 17'sd0;
-      engine_mag_b   <= 34'd0;
+      engine_mag_f   <= 34'sd0;
+      engine_spread  <= 31'sd0;
       engine_timing  <= 8'd0;
       x_lower        <= 17'd0;
       x_carry        <= 1'b0;
@@ -486,7 +638,7 @@ module prefix_loop #(
       y_carry        <= 1'b0;
       for (flag = 0; flag < CARRIERS; flag = flag + 1) begin
         timing_state[flag] <= 8'd0;
-        fcorr_state[flag]  <= 32'd0;
+        fcorr_state[flag]  <= 21'd0;
       end
     end else begin
       x_lower     <= x_low_sum[16:0];
@@ -499,7 +651,7 @@ module prefix_loop #(
         ENGINE_IDLE: begin
           if (engine_take) begin
             engine_carrier <= waiting_first;
-            engine_second  <= 1'b0;
+            engine_of      <= OF_F;
             engine_x       <= widened(waiting_halves[31:16], waiting_halves[15:0]);
             engine_y       <= widened(waiting_halves[63:48], waiting_halves[47:32]);
             engine_state   <= ENGINE_ABS;
@@ -525,39 +677,77 @@ module prefix_loop #(
         end
         ENGINE_MAG: begin
           if (engine_high) begin
-            if (engine_second) begin
-              engine_x     <= x_result;
-              engine_state <= ENGINE_ERROR;
+            engine_x <= x_result;
+            if (engine_of == OF_F) begin
+              engine_mag_f <= x_result;
+              engine_state <= ENGINE_SPREAD;
+            end else if (engine_of == OF_A_AND_F) begin
+              engine_state <= ENGINE_PROJECT;
             end else begin
-              engine_mag_b  <= x_result;
-              engine_second <= 1'b1;
-              engine_x      <= widened(half_a_read[{engine_carrier, 2'b01}], half_a_read[{engine_carrier, 2'b00}]);
-              engine_y      <= widened(half_a_read[{engine_carrier, 2'b11}], half_a_read[{engine_carrier, 2'b10}]);
-              engine_state  <= ENGINE_ABS;
+              engine_state <= ENGINE_EARLY_MARGIN;
             end
           end
         end
-        ENGINE_ERROR: begin
+        ENGINE_SPREAD: begin
           if (engine_high) begin
-            engine_x     <= x_result;
-            engine_y     <= {2'b00, engine_mag_b[33:2]};
-            engine_state <= ENGINE_COMPARE;
+            engine_spread <= x_result[33:3];
+            engine_hold   <= ~y_result[33];
+            engine_state  <= ENGINE_SUM;
           end
         end
-        ENGINE_COMPARE: begin
+        ENGINE_SUM: begin
           if (engine_high) begin
-            if (step_up)
-              engine_timing <= timing_up;
-            else if (step_down)
+            engine_x     <= x_result;
+            engine_y     <= y_result;
+            engine_of    <= OF_A_AND_F;
+            engine_state <= ENGINE_ABS;
+          end
+        end
+        ENGINE_PROJECT: begin
+          if (engine_high) begin
+            engine_x     <= x_result;
+            engine_y     <= y_result;
+            engine_state <= ENGINE_LATE_MARGIN;
+          end
+        end
+        ENGINE_LATE_MARGIN: begin
+          if (engine_high) begin
+            engine_y     <= y_result;
+            engine_state <= ENGINE_LATE;
+          end
+        end
+        ENGINE_LATE: begin
+          if (engine_high) begin
+            engine_late  <= x_result[33];
+            engine_x     <= sum_b_re;
+            engine_y     <= sum_b_im;
+            engine_of    <= OF_B;
+            engine_state <= ENGINE_ABS;
+          end
+        end
+        ENGINE_EARLY_MARGIN: begin
+          if (engine_high) begin
+            engine_x     <= x_result;
+            engine_y     <= y_result;
+            engine_state <= ENGINE_EARLY;
+          end
+        end
+        ENGINE_EARLY: begin
+          if (engine_high) begin
+            if (engine_hold)
+              engine_timing <= timing_old;
+            else if (engine_late)
               engine_timing <= timing_down;
+            else if (early)
+              engine_timing <= timing_up;
             else
               engine_timing <= timing_old;
             engine_state <= ENGINE_VECTOR_LOAD;
           end
         end
         ENGINE_VECTOR_LOAD: begin
-          engine_x     <= widened(half_f_read[{engine_carrier, 2'b01}], half_f_read[{engine_carrier, 2'b00}]);
-          engine_y     <= widened(half_f_read[{engine_carrier, 2'b11}], half_f_read[{engine_carrier, 2'b10}]);
+          engine_x     <= sum_f_re;
+          engine_y     <= sum_f_im;
           engine_z     <= 17'sd0;
           engine_index <= 4'd0;
           engine_state <= ENGINE_VECTOR_SIGN;
@@ -584,7 +774,7 @@ module prefix_loop #(
         end
         ENGINE_FCORR: begin
           if (engine_high) begin
-            engine_x     <= {{2{fcorr_saturated[31]}}, fcorr_saturated};
+            engine_x     <= engine_hold ? {{13{fcorr_old[20]}}, fcorr_old} : {{13{fcorr_saturated[20]}}, fcorr_saturated};
             engine_state <= ENGINE_STORE;
           end
         end
@@ -592,7 +782,7 @@ module prefix_loop #(
           for (flag = 0; flag < CARRIERS; flag = flag + 1) begin
             if (engine_carrier == flag[CARRIER_BITS - 1:0]) begin
               timing_state[flag] <= engine_timing;
-              fcorr_state[flag]  <= engine_x[31:0];
+              fcorr_state[flag]  <= engine_x[20:0];
             end
           end
           engine_state <= ENGINE_IDLE;
@@ -607,7 +797,8 @@ module prefix_loop #(
     for (output_carrier = 0; output_carrier < 8; output_carrier = output_carrier + 1) begin : outputs
       if (output_carrier < CARRIERS) begin : present
         assign loop_timing[output_carrier * 8 +: 8] = timing_state[output_carrier];
-        assign loop_fcorr[output_carrier * 32 +: 32] = fcorr_state[output_carrier];
+        assign loop_fcorr[output_carrier * 32 +: 32] = {{11{fcorr_state[output_carrier][20]}},
+                                                         fcorr_state[output_carrier]};
       end else begin : absent
         assign loop_timing[output_carrier * 8 +: 8] = 8'd0;
         assign loop_fcorr[output_carrier * 32 +: 32] = 32'd0;

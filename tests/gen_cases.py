@@ -291,24 +291,27 @@ def plain_plans(case, carriers, anchor, delays, still=False, offsets=None, rms=N
 
 
 def threshold_pairs(seed, symbol_first, poly, start):
-    """Prefix pairs that put the timing error of the symbol at `symbol_first` one above its threshold.
+    """Prefix pairs that put the early test of the symbol at `symbol_first` one past its threshold.
 
     The set `poly` becomes active at that symbol with the loop at rest, so its window starts at
-    `start`. Every pair of the B range has re within 32 above a multiple of 4096 and all other
-    values keep clear of such a carry, so a sum that is off in a low bit changes the decision.
+    `start`. The pairs of F turn by 0, those of A by a quarter turn, and one pair of B by about a
+    quarter turn sized so that the early test gives exactly -1. Every other pair of B has re within
+    32 above a multiple of 4096 and all other values keep clear of such a carry, so a sum that is
+    off in a low bit changes the decision.
     """
     rng = np.random.default_rng(seed)
     state = core.Carrier()
     state.phi, state.d1, state.d2, state.d3 = poly.at(symbol_first)
-    phase = state.phases(dp.FFT_SIZE + start + 24)
+    window = start + 64
+    phase = state.phases(dp.FFT_SIZE + window)
     cordic_gain = 1.6468
 
-    def candidates(q, size, count):
+    def candidates(q, size, count, turn):
         turn_a, turn_b = phase[q] / 65536.0, phase[q + dp.FFT_SIZE] / 65536.0
         value = size / cordic_gain * (1 + 0.02 * rng.standard_normal(count)) * \
             np.exp(2j * np.pi * (rng.random(count) + turn_a))
         a_i, a_q = np.round(value.real).astype(np.int64), np.round(value.imag).astype(np.int64)
-        moved = value * np.exp(2j * np.pi * (turn_b - turn_a))
+        moved = value * np.exp(2j * np.pi * (turn_b - turn_a + turn + 0.01 * rng.standard_normal(count)))
         b_i = np.round(moved.real).astype(np.int64) + rng.integers(-2, 3, count)
         b_q = np.round(moved.imag).astype(np.int64) + rng.integers(-2, 3, count)
         x_a, y_a = dp.rotate(a_i, a_q, np.full(count, phase[q]))
@@ -319,44 +322,41 @@ def threshold_pairs(seed, symbol_first, poly, start):
     def clear(value):
         return (value % 4096 >= 64) & (value % 4096 < 4032)
 
-    def pick(q, size, wanted):
+    def pick(q, size, wanted, turn=0.0):
         while True:
-            a_i, a_q, b_i, b_q, re, im = candidates(q, size, 4096)
+            a_i, a_q, b_i, b_q, re, im = candidates(q, size, 4096, turn)
             hits = np.flatnonzero(wanted(re, im))
             if len(hits):
                 k = hits[0]
                 return (int(a_i[k]), int(a_q[k])), (int(b_i[k]), int(b_q[k])), int(re[k]) >> 12, int(im[k]) >> 12
 
     pairs = {}
-    sums_b = [0, 0]
-    magnitude_b = 0
-    for q in range(start + 8, start + 24):
-        while True:
-            a, b, pr, pi = pick(q, 5000, lambda re, im: (re % 4096 < 32) & clear(im))
-            trial = dp.magnitude(sums_b[0] + pr, sums_b[1] + pi)
-            # The last pair leaves mag(B) - t - 1 even and mag(B) not a multiple of 4.
-            if q < start + 23 or ((trial - (trial >> 2) - 1) % 2 == 0 and trial % 4):
-                break
-        pairs[q] = (a, b)
-        sums_b = [sums_b[0] + pr, sums_b[1] + pi]
-        magnitude_b = trial
-    wanted_a = (magnitude_b - (magnitude_b >> 2) - 1) // 2
+    pr = np.zeros(window, dtype=np.int64)
+    pi = np.zeros(window, dtype=np.int64)
+    adjusted = start + 7
+    for q in range(start - 4, window):
+        if q == adjusted:
+            continue
+        if start + 2 <= q < start + 10:
+            chosen = pick(q, 5000, lambda re, im: (re % 4096 < 32) & clear(im))
+        else:
+            chosen = pick(q, 3060, lambda re, im: clear(re) & clear(im), 0.25 if q < start else 0.0)
+        pairs[q], pr[q], pi[q] = (chosen[0], chosen[1]), chosen[2], chosen[3]
 
-    sums_a = [0, 0]
-    for q in range(start - 8, start + 7):
-        a, b, pr, pi = pick(q, 3060, lambda re, im: clear(re) & clear(im))
-        pairs[q] = (a, b)
-        sums_a = [sums_a[0] + pr, sums_a[1] + pi]
-    q = start + 7
-    rest = wanted_a - sums_a[0]
-    size = math.sqrt(max(rest, 1) * 4096)
+    # The early test falls by about 7/16 of the size of a quarter-turned pair.
+    pr[adjusted] = pi[adjusted] = 0
+    _, _, early = dp.loop_tests(dp.prefix_sums(pr, pi, start))
+    size = math.sqrt(max(early + 1, 1) * 16 / 7 * 4096)
 
     def exact(re, im):
-        total_re, total_im = sums_a[0] + (re >> 12), sums_a[1] + (im >> 12)
-        low, high = np.minimum(abs(total_re), abs(total_im)), np.maximum(abs(total_re), abs(total_im))
-        return clear(re) & clear(im) & (high + (low >> 1) == wanted_a)
-    a, b, pr, pi = pick(q, size, exact)
-    pairs[q] = (a, b)
+        hit = clear(re) & clear(im)
+        for k in np.flatnonzero(hit):
+            pr[adjusted], pi[adjusted] = int(re[k]) >> 12, int(im[k]) >> 12
+            usable, late, early = dp.loop_tests(dp.prefix_sums(pr, pi, start))
+            hit[k] = usable and late >= 0 and early == -1
+        return hit
+    chosen = pick(adjusted, size, exact, 0.25)
+    pairs[adjusted] = (chosen[0], chosen[1])
 
     samples = {}
     for q, (a, b) in pairs.items():
@@ -437,6 +437,7 @@ def loop(lanes):
     slot = global_frame(bfn, hfn + 1) * 8
     last = symbol_start(slot, 4)
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1)
+
     # carrier: delay of the set, true delay, frequency error in hertz
     errors = {0: (24, 24, 800.0), 1: (30, 35, -1500.0), 2: (8, 3, 0.0), 3: (64, 70, 0.0),
               4: (40, 36, 300.0), 5: (16, 16, 2500.0), 6: (50, 50, 0.0), 7: (20, 23, -600.0)}
