@@ -439,8 +439,8 @@ def loop(lanes):
     case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, lane=1)
 
     # carrier: delay of the set, true delay, frequency error in hertz
-    errors = {0: (24, 24, 800.0), 1: (30, 35, -1500.0), 2: (8, 3, 0.0), 3: (64, 70, 0.0),
-              4: (40, 36, 300.0), 5: (16, 16, 2500.0), 6: (50, 50, 0.0), 7: (20, 23, -600.0)}
+    errors = {0: (24, 24 + int(case.rng.integers(-12, 13)), 800.0), 1: (30, 42, -1500.0), 2: (8, 3, 0.0),
+              3: (64, 70, 0.0), 4: (40, 28, 300.0), 5: (36, 36, 2500.0), 6: (50, 50, 0.0), 7: (20, 23, -600.0)}
     sets = []
     for carrier, (delay, true_delay, hertz) in errors.items():
         poly = doppler(case.rng, slot)
@@ -450,8 +450,11 @@ def loop(lanes):
         if carrier in case.carriers():
             sets.append((carrier, slot_of(slot), delay, poly, slot))
 
-    # Carrier 0 starts with its timing error one above the threshold, so T steps to 1 for symbol 1.
+    # Carrier 0 starts with its timing error one above the threshold, so T steps to 1 for symbol 1,
+    # and then receives zeros for symbols 1 to 3.
     case.overrides[0] = threshold_pairs(case.seed * 16 + 8, slot, case.plans[0].paths[0].doppler, 24)
+    for sample in range(symbol_start(slot, 1), symbol_start(slot, 4)):
+        case.overrides[0][sample] = (0, 0)
     case.build()
     setup_words(case, 0, sets, 0x0100, case.all_enabled())
     case.carriers_enabled = case.all_enabled()

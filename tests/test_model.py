@@ -161,6 +161,66 @@ def test_loop_converges():
     assert len(result.windows) >= 9
 
 
+def carrier_traces(plan, delay, symbols, seed, edit=None):
+    """Loop values of carrier 0 at every symbol, from slot 0 on, with the set matching the plan."""
+    count = symbols * 2192 + 4000
+    i, q = ch.carrier_signal(plan, 0, count, seed=seed)
+    if edit:
+        edit(i, q)
+    n = np.arange(count)
+    rx = cpri.Received(np.zeros(count, dtype=np.int64), i, q, n, np.zeros(count, dtype=np.int64), n + 1000)
+    words = pk.twiddle_load(dp.twiddle_words(dp.standard_twiddles()))
+    words += pk.polynomial_set(0, 0, delay, *plan.paths[0].doppler.at(0))
+    words += pk.register_write(pk.CARRIER_ENABLE, 1)
+    timeline = core.Timeline(np.ones(count + 2000, dtype=np.int64))
+    config = core.parse_config([(0, w) for w in words], [], timeline)
+    result = core.Model(config, timeline).run(rx)
+    return [t for t in result.traces if t.carrier == 0][:symbols]
+
+
+def test_loop_holds_without_signal():
+    # Zeros for symbols 2 to 6 leave both corrections where they were, and the carrier locks again.
+    hertz = 1200.0
+    poly = ch.Polynomial.from_physics(0, 0.6, -38e3, 2.5e5, -3e6)
+    plan = ch.CarrierPlan([ch.Path(0, 31, poly, hertz)], rms=2500)
+    starts = ch.symbol_starts(0, 20 * 2192)
+
+    def quiet(i, q):
+        i[starts[2]:starts[7]] = 0
+        q[starts[2]:starts[7]] = 0
+    traces = carrier_traces(plan, 31, 14, 8, quiet)
+    for trace in traces[3:8]:
+        assert (trace.fcorr, trace.timing) == (traces[2].fcorr, traces[2].timing), trace
+    target = hertz / ch.SAMPLE_RATE * 2 ** 32
+    assert abs(traces[-1].fcorr - target) < 0.02 * target, (traces[-1].fcorr, target)
+
+    # Noise alone neither walks fcorr nor moves the window.
+    rng = np.random.default_rng(9)
+
+    def noise(i, q):
+        i[:] = np.round(rng.normal(0, 2500, len(i)))
+        q[:] = np.round(rng.normal(0, 2500, len(q)))
+    traces = carrier_traces(plan, 31, 30, 8, noise)
+    assert all(abs(t.fcorr) < 1 << 20 and t.timing == 0 for t in traces), [(t.fcorr, t.timing) for t in traces]
+
+
+def test_timing_loop_settles():
+    # With the set's delay D and the symbols D + k late, the window reaches the arrival in about
+    # |k| symbols and then stays.
+    rng = np.random.default_rng(12)
+    for seed in range(4):
+        delay = int(rng.integers(20, 45))
+        for k in (0, 12, -12, int(rng.integers(-12, 13))):
+            poly = ch.Polynomial.from_physics(0, rng.random(), rng.uniform(-45e3, 45e3), rng.uniform(-3e5, 3e5))
+            plan = ch.CarrierPlan([ch.Path(0, delay + k, poly, rng.uniform(-2500, 2500))], rms=2500)
+            starts = [t.start - (delay + k) for t in carrier_traces(plan, delay, 21, 40 + seed)]
+            settled = next(n for n, error in enumerate(starts) if -2 <= error <= 3)
+            assert settled <= abs(k) + 8, (seed, k, starts)
+            assert all(-3 <= error <= 3 for error in starts[settled:]), (seed, k, starts)
+            if k == 0:
+                assert starts.count(0) >= 20, (seed, starts)
+
+
 def test_rate_switch_rule():
     # The new clock starts in step with the divider, so the count ends where mode A core_clk rises
     # in both directions, and the whole switch stays below 100 ns from the request.
