@@ -256,7 +256,9 @@ module prefix_loop #(
 
   // PAIR SIZES
   // mag(pr, pi) of each pair, ordered and summed over two cycles after its im, then added to the
-  // size sums of its ranges as 16-bit halves indexed by {carrier, upper half}.
+  // size sums of its ranges as 16-bit halves indexed by {carrier, upper half}. A start clears
+  // them one cycle late to keep wr_start's load down, which is safe because a carrier's first
+  // pair comes 2048 samples after its start.
   reg  [24:0] size_re;
   reg  [24:0] size_im;
   reg  [24:0] size_large;
@@ -268,6 +270,8 @@ module prefix_loop #(
   reg         size_to_b;
   reg         size_to_f;
   reg  [2:0]  size_carry;
+  reg         size_clear;
+  reg  [2:0]  size_clear_carrier;
   reg  [15:0] size_a [0:2 * CARRIERS - 1];
   reg  [15:0] size_b [0:2 * CARRIERS - 1];
   reg  [15:0] size_f [0:2 * CARRIERS - 1];
@@ -304,9 +308,13 @@ module prefix_loop #(
       size_to_b    <= 1'b0;
       size_to_f    <= 1'b0;
       size_carry   <= 3'd0;
+      size_clear   <= 1'b0;
+      size_clear_carrier <= 3'd0;
     end else begin
       size_step  <= {size_step[3:1], add_active & (add_index[1:0] == 2'd2)};
       size_carry <= {new_size_f[16], new_size_b[16], new_size_a[16]};
+      size_clear <= start_seen;
+      size_clear_carrier <= wr_carrier;
       if (add_active & (add_index[1:0] == 2'd0))
         size_re <= pair_size;
       if (add_active & (add_index[1:0] == 2'd2)) begin
@@ -335,7 +343,7 @@ module prefix_loop #(
       end
     end else begin
       for (entry = 0; entry < 2 * CARRIERS; entry = entry + 1) begin
-        if (start_seen & (wr_carrier == entry[3:1])) begin
+        if (size_clear & (size_clear_carrier == entry[3:1])) begin
           size_a[entry] <= 16'd0;
           size_b[entry] <= 16'd0;
           size_f[entry] <= 16'd0;
