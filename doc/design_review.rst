@@ -165,13 +165,15 @@ what is still open. Rows that rest on the clock report give the routed layout of
        the loop could not settle. At w = 72 or 100 a symbol 10 samples late always read as 10 late
        and w ran to its limit, and an early symbol was not seen.
      - serious
-     - The loop estimates the arrival s from halves A (pairs s - 8 to s + 7) and B (s + 8 to s + 23)
-       around its own estimate, where e = mag(B) - 2 mag(A) is zero at the true start and has the
-       sign of the error on both sides. T moves s, the window follows at w = s + 64, and a deadband
-       of about two samples with a step of one sample a symbol keeps w still between pilot and data
-       symbols.
-     - ``loop`` run with injected late and early timing.
-     - passes (``loop``)
+     - The loop tests short ranges around its own window start s for coherence against the sums
+       of the pair magnitudes: late when A (s - 4 to s - 1) adds fully to F, early when B (s + 2 to
+       s + 9) falls short, each with an allowance taken from the spread of F, so neither depends on
+       the level of each sample. T moves s by one sample a symbol at most, the window follows at
+       w = s + 64, and s stays still from two samples early to three late. A symbol whose F is not
+       usable leaves T and ``fcorr`` alone.
+     - ``loop`` run with symbols 12 samples late and early, at the arrival and quiet, and the model
+       test on four seeds (Privet-ULC verification).
+     - passes (``loop``, model test)
    * - C2
      - The FFT's block scaling was not carried into the packet exponents. The gain changed by 6 dB
        between symbols whose shift counts differed, and 9 + 11 shifts do not fit a 4-bit exponent.

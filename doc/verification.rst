@@ -48,7 +48,8 @@ run            what it shows
 workload       mode B, all 2 x ``LANES`` carriers, three symbols, fabric always ready; prints
                ``FIGURE lane_symbol_cycles``, ``FIGURE window_latency_ns``
 mode_a         mode A, ``LANES`` carriers, fabric backpressure, configuration and malformed packets
-loop           injected frequency and timing error, convergence, window start at both limits
+loop           injected frequency and timing error, convergence, window start at both limits,
+               a quiet carrier
 rate_switch    A to B and back, each switch requested while a U-plane packet is leaving, with
                backpressure; prints ``FIGURE rate_switch_ns``
 cpri_faults    lock loss and K28.5 misalignment in mid-traffic
@@ -98,7 +99,8 @@ byte for byte. The generator has no default lane count and must be given the des
 scratch folder and fails on any difference, so a check run with the wrong count fails as well.
 ``--cases`` names another folder to write or to check, which is how cases for another lane count are
 kept out of ``tests/cases``. ``python3 tests/test_model.py`` checks the model's arithmetic against
-floating point. The committed cases are for ``LANES`` = 3.
+floating point, and its prefix loop on a quiet carrier, on noise alone and on symbols up to 12
+samples early or late. The committed cases are for ``LANES`` = 3.
 
 ====================================== ============ ============
 ``LANES``                              3            any
@@ -131,10 +133,7 @@ Stimulus
 Each carrier carries OFDM symbols with QPSK or 16QAM on its 1,272 subcarriers, an RMS of 2,000 to
 3,000 per component and the prefix of the interface note. The channel delays the symbols by the
 carrier's delay and turns them by a cubic Doppler phase, which the configured polynomial set removes
-except where a run adds a frequency or timing error. The last 16 samples of every symbol are zero and
-the first 32 samples of its prefix have a constant magnitude. This keeps the timing detector at rest
-while the window start equals the true delay, so the window does not move in runs that do not ask for
-it.
+except where a run adds a frequency or timing error.
 
 A stream starts three basic frames before a K28.5 with ``cpri_rx_lock`` high. Most streams lock in
 the last hyperframe of a subframe, so the first symbol delivered is symbol 0 of a slot and the
@@ -281,11 +280,14 @@ mode_a         Three carriers, symbols 0 to 2, aligned byte 0 in lane 2. During 
                ``CARRIER_ENABLE`` = 0x03, so carrier 2 sends nothing for symbol 1. A two-word write
                at 0x01 enables it again for symbol 2 with 0x47, and the report reads 0x07, since
                bit 6 names no carrier. ``MALFORMED`` = 5.
-loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz, true delays off by
-               up to 6 samples, carrier 2 held at s = 8 and carrier 3 at s = 64 while T keeps
-               moving. In symbol 0 of carrier 0 the 32 pairs of the A and B ranges are chosen so
-               that e is exactly t + 1 and re of every B pair lies less than 32 above a multiple of
-               4096, so T steps to 1 and stays there. Every packet is required.
+loop           Six carriers, symbols 0 to 4. Frequency errors up to 2.5 kHz. The symbols arrive
+               D + k samples late for a set's delay D, with k = +12 on carrier 1, -12 on
+               carrier 4, 0 on carrier 5 and 10 on carrier 0. Carrier 2 is held at s = 8 and
+               carrier 3 at s = 64 while T keeps moving. In symbol 0 of carrier 0 the pairs of
+               the A, B and F ranges are chosen so that the early test gives exactly -1 and re of
+               every other B pair lies less than 32 above a multiple of 4096, so T steps to 1.
+               Carrier 0 then receives zeros for symbols 1 to 3, which must leave T and ``fcorr``
+               as they were. Every packet is required.
 rate_switch    Symbols 0 and 1 of one slot in mode A on three carriers, then in B on six, then in
                A. ``cpri_rx_lock`` falls after each symbol 1. The sets of the next stretch, the rate
                packet and a status request follow 60.2 us (from A) or 29.3 us (from B) after the
