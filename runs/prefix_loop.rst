@@ -94,3 +94,6 @@ Not checked
 - The noise figures come from the model alone. No bench run carries noise.
 - The loop's new paths were timed only by the estimate of synthesis, before any repair, and the
   total negative slack of that estimate almost doubled. No layout was run.
+- ``make test`` on the cases commit (before the registered clear) passed coverage and mutants,
+  with a survivor in the loop's multiplier (``sum_lower[5]`` stuck at 0) beside the two known
+  ones. No run catches it. It was not run again after the registered clear.
