@@ -6,12 +6,12 @@
     "rtl/cfg_parser.v",
     "rtl/cfg_port.v",
     "rtl/cfg_regs.v",
+    "rtl/clock_buffer.v",
     "rtl/clock_ctrl.v",
     "rtl/clock_delay.v",
     "rtl/clock_gate.v",
     "rtl/clock_mux_glitch_free.v",
     "rtl/clock_mux_test.v",
-    "rtl/clock_stop.v",
     "rtl/cordic_rotate.v",
     "rtl/cpri_rx.v",
     "rtl/egress_fifo.v",

@@ -2,7 +2,7 @@
 create_clock -name pll_clk -period 678.168 [get_ports pll_clk]
 
 create_generated_clock -name pll_half_clk -source [get_ports pll_clk] -master_clock pll_clk \
-  -divide_by 2 [get_pins u_clock_ctrl.u_half_gate.u_and/Y]
+  -divide_by 2 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
 
 # CORE CLOCK
 create_generated_clock -name core_clk -source [get_ports pll_clk] -master_clock pll_clk \

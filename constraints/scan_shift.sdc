@@ -12,9 +12,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n cpri_rst_n}]
 set_case_analysis 0 [get_ports {cpri_rx_data[*] cpri_rx_k[*] cpri_rx_lock up_tready cfg_tdata[*] cfg_tvalid}]
 
-# The AND after the divider holds the mode A clock low in test mode, so its gate's latch is open
-# and takes the enable low.
-set_case_analysis 0 [get_pins u_clock_ctrl.u_half_gate.u_and/Y]
+# The divider flop stays off the chains, and the floorplan stage ties its scan input to the value
+# that leaves the divided clock low in shift, so the mode A gate's latch is open and takes the
+# enable that test_mode holds low.
+set_case_analysis 0 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
 
 source constraints/electrical.sdc
 

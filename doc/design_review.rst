@@ -76,7 +76,7 @@ what is still open. Rows that rest on the clock report give the routed layout of
        clock.
      - serious
      - The mux selects mode B during ``rst_n``, the divider runs free, each domain's reset forces its
-       gates open, and ``pll_half_clk`` is a generated clock on an AND cell after the divider.
+       gates open, and ``pll_half_clk`` is a generated clock on a buffer after the divider.
      - ``reset_core`` and ``reset_cpri`` runs from a random start in mode A, and a four-state
        simulation with no unknown control output after reset.
      - passes (reset runs, own four-state check)

@@ -50,8 +50,8 @@ clock            source                                        frequency        
 ================ ============================================= ===================== ==================================
 ``pll_clk``      port, from the gateway PLL                    1474.56 MHz           fabric ports, configuration,
                                                                                      clock control
-``pll_half_clk`` divider flop on ``pll_clk``, defined on an    737.28 MHz            enable flop of the mode A gate
-                 AND cell after it
+``pll_half_clk`` divider flop on ``pll_clk``, defined on a     737.28 MHz            enable flop of the mode A gate
+                 buffer after it
 ``core_clk``     glitch-free mux of ``pll_clk`` (mode B) or    1474.56 or 737.28 MHz CDC FIFO read side to egress FIFO
                  ``pll_half_clk`` (mode A)                                           write side, lanes on gated branches
 ``cpri_clk``     port, PHY recovered word clock                245.76 or 122.88 MHz  ``cpri_rx``, CDC FIFO write side
@@ -80,8 +80,9 @@ For scan, one test mux at the ``pll_clk`` root, ahead of the divider and the clo
 ``scan_clk`` when ``test_mode`` is high. ``test_mode`` also forces the mode B gate open and the
 mode A gate shut, so in scan shift ``scan_clk`` reaches the core sinks through the same cells as
 ``pll_clk`` does in mode B. The mode A gate is shut by its enable alone, which its latch takes only
-while its clock is low, so the AND cell after the divider, which takes ``test_mode`` inverted,
-holds ``pll_half_clk`` low in test mode whatever the divider flop holds. The mux gates take ``test_mode`` and not ``scan_en``, because
+while its clock is low. The divider flop stays off the chains and loads its scan input in shift,
+so the floorplan stage ties that input to the value that leaves ``pll_half_clk`` low, counting the
+inverters that synthesis put between the flop's output and the buffer. The mux gates take ``test_mode`` and not ``scan_en``, because
 ``scan_en`` on their test enables would open both gates during shift. The ``cpri_clk`` root has its
 own test mux, and its ``scan_clk`` input carries a delay matched to the core tree. Clock cells are
 LVT.

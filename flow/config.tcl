@@ -106,7 +106,7 @@ set pll_core_skew_max 57              ;# pll_clk with core_clk sinks at most 60 
 # Leaves of core_clk later than this take a stronger buffer, a few a round (flow/eco.tcl).
 set core_leaf_max 428
 set core_leaf_count 1
-set mode_a_buffer_masters {AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L AND2x6_ASAP7_75t_L}
+set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # ROUTING
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.15 M7 0.15}

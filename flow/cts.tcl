@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # ROOT NETS
 set pll_root [net_of_pin u_clock_ctrl.u_pll_test_mux.u_mux/Y]
 set mode_b_root [net_of_pin u_clock_ctrl.u_core_mux.u_delay.u_dly_short/Y]
-set mode_a_root [net_of_pin u_clock_ctrl.u_half_gate.u_and/Y]
+set mode_a_root [net_of_pin u_clock_ctrl.u_half_buf.u_buf/Y]
 set root_pins {
   u_clock_ctrl.u_core_mux.u_delay.u_dly_long/A
   u_clock_ctrl.half_q$_DFF_P_/CLK
@@ -83,7 +83,7 @@ estimate_parasitics -placement
 # DIVIDER BRANCH
 # The builder buffers the divider's output net, which also carries its data loads, and the mode A
 # branch sat behind that buffer. The branch now takes the divider's output directly.
-set pin [inst_pin u_clock_ctrl.u_half_gate.u_and/A]
+set pin [inst_pin u_clock_ctrl.u_half_buf.u_buf/A]
 while {1} {
   set driver [[$pin getNet] getFirstOutput]
   if {$driver eq "NULL"} break
@@ -119,26 +119,6 @@ proc mode_difference {} {
   unset arrival_scene
   expr {$mode_a - $mode_b}
 }
-
-# The AND after the divider sets the mode A path, and the mode B delay cells are matched to it, so
-# it takes the master that brings core_clk earliest in mode A.
-set mode_a_gate [$block findInst u_clock_ctrl.u_half_gate.u_and]
-set best_master [[$mode_a_gate getMaster] getName]
-set best_arrival 1e9
-set arrival_scene ss_mode_a
-foreach master $mode_a_buffer_masters {
-  $mode_a_gate swapMaster [[ord::get_db] findMaster $master]
-  estimate_parasitics -placement
-  set arrival [pin_arrival $core_clock_pin]
-  if {$arrival < $best_arrival} {
-    set best_arrival $arrival
-    set best_master $master
-  }
-}
-unset arrival_scene
-$mode_a_gate swapMaster [[ord::get_db] findMaster $best_master]
-estimate_parasitics -placement
-puts [format "Mode A gate %s: core_clk at %.1f ps in mode A" $best_master $best_arrival]
 
 set delay_cells [lmap name {u_dly_long u_dly_short} {$block findInst u_clock_ctrl.u_core_mux.u_delay.$name}]
 set best_pair {}

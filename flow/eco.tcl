@@ -98,7 +98,7 @@ proc slew_violations {} {
 source flow/clock_tree.tcl
 source flow/extract.tcl
 set core_clock_pin u_clock_ctrl.u_core_mux.u_or/Y
-set mode_a_buffer u_clock_ctrl.u_half_gate.u_and
+set mode_a_buffer u_clock_ctrl.u_half_buf.u_buf
 
 proc mode_difference {} {
   global core_clock_pin arrival_scene

@@ -174,6 +174,45 @@ source flow/pdn.tcl
 # SCAN FLOPS
 swap_scan_flops
 
+# DIVIDER IN SHIFT
+# The divider loads its scan input in shift. Its scan input is tied to the value that leaves
+# pll_half_clk low there, whichever output polarity synthesis gave the divider, so that the mode A
+# gate's latch stays open and shuts the gate.
+set divider [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_clock_ctrl.half_q*}] 0]
+if {$divider eq ""} {
+  error "floorplan: no divider flop u_clock_ctrl.half_q*"
+}
+set divider [$block findInst $divider]
+set inversions 1
+set net [[$divider findITerm QN] getNet]
+set target [[$block findInst u_clock_ctrl.u_half_buf.u_buf] findITerm A]
+while {[$target getNet] ne $net} {
+  set next {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set master [[[$pin getInst] getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend next [list $pin $master]
+    }
+  }
+  if {[llength $next] != 1} {
+    error "floorplan: the divider reaches u_half_buf through [llength $next] cells, not one chain of buffers and inverters"
+  }
+  lassign [lindex $next 0] pin master
+  if {[string match INV* $master]} {
+    incr inversions
+  }
+  set net [[[$pin getInst] findITerm Y] getNet]
+}
+set tie_name [expr {$inversions % 2 ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+set tie_pin [expr {$inversions % 2 ? "H" : "L"}]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_name] divider_scan_tie]
+set tie_net [odb::dbNet_create $block divider_scan_tie]
+[$tie findITerm $tie_pin] connect $tie_net
+[$divider findITerm SI] disconnect
+[$divider findITerm SI] connect $tie_net
+puts "Divider [$divider getName]: [expr {$inversions - 1}] inverters to u_half_buf, scan input tied by $tie_name"
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_design_area
 write_db $build/2_floorplan.odb

@@ -86,11 +86,8 @@ module clock_ctrl (
     end
   end
 
-  // In test mode the divided clock is held low whatever the divider flop holds in shift, so the
-  // mode A gate's latch stays open and takes its enable low.
-  clock_stop u_half_gate (
+  clock_buffer u_half_buf (
     .clk_in  (half_q),
-    .stop    (test_mode),
     .clk_out (pll_half_clk)
   );
 
