@@ -82,13 +82,20 @@ check-reset-fails:
 	  echo "four_state_reset rejected the register without reset, as it must"; \
 	fi
 
-# The middle flop of chain 2 takes its scan input from the middle of chain 5.
+# The middle flop of chain 2 takes its scan input from the middle of chain 5, and the divider's
+# scan input is tied to the value that leaves pll_half_clk high in shift.
 check-scan-fails: check-layout $(CHECK_NETLIST)
 	python3 scripts/cut_chain.py $(CHECK_NETLIST) $(CHECKS)/cut_chain.v --models $(CHECK_MODELS)
 	if $(CHECK_ENV) scripts/scan_flush $(CHECKS)/cut_chain.v $(CHECKS)/bad_scan; then \
 	  echo "scan_flush passed a cut chain"; exit 1; \
 	else \
 	  echo "scan_flush rejected the cut chain, as it must"; \
+	fi
+	python3 scripts/flip_divider_tie.py $(CHECK_NETLIST) $(CHECKS)/flipped_divider.v
+	if $(CHECK_ENV) scripts/scan_flush $(CHECKS)/flipped_divider.v $(CHECKS)/bad_divider; then \
+	  echo "scan_flush passed a divider that leaves the mode A clock high in shift"; exit 1; \
+	else \
+	  echo "scan_flush rejected the divider that leaves the mode A clock high in shift, as it must"; \
 	fi
 
 # Every RVT cell of the layout becomes its SLVT twin.
