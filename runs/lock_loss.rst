@@ -103,3 +103,17 @@ Not run: gate-level simulation, synthesis and timing of the new ``rd_flush`` pat
 ``pll_clk`` domain (one register, then the counters' enable), and sign-off's crossing check, which
 needs the final netlist. A reset after an odd number of CDC FIFO overflows is not simulated, as
 said above.
+
+With the framing repair
+-----------------------
+
+Joined with the repair that reads HFN and BFN from Z.64.0 and Z.128.0, the receiver delivers from
+basic frame 128 after a lock, and ``cpri_faults`` has 9 packets with ``LOCK_LOSSES`` = 5. We ran
+the twelve runs on the joined RTL of ``db1a821`` with precompensation's relock handling taken out
+(the three changed lines of ``precomp.v`` restored). Only ``cpri_faults`` failed, on the cut
+symbol 7, and the realignment case no longer fills its window, as expected above::
+
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0801 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 2007
+  BENCH FAIL cpri_faults: status report 1 register 0000000d reads 0000000c, expected 00000009

@@ -45,3 +45,8 @@ R42,R40 with the ECO keeping its best routed state of up to seven (build/tE); ev
 R43,R41 with the best routed state kept (build/tG); pll/core skew 60.2 ps,6_final,+9.0,+23.8,0,+6.3 (FF),all over-capacity edges with free tracks,0,,
 R44,R42 with the latest and earliest pll_clk leaf resized each round (build/tE); stopped in round 5; best state 5.2 ps short of the ECO's margins,5_eco,,,,,,,,
 R45,R44 with two leaves at each end (build/tG); stopped in round 5; best state 5.4 ps short,5_eco,,,,,,,,
+R46,RTL of cac5163 (an AND cell ahead of the buffer after the divider); tree stage: core registers 441.1 ps and pll_clk registers 344.3 ps; ECO 68.6 ps short of its clock margins in round 1 and stopped on a trunk head of a delay cell (since fixed),5_eco,,,,,,,,
+R47,RTL of 77e2a8b (the AND cell alone after the divider) with the trunk head fix; tree stage: core registers 414.4 ps; ECO's best state 27.2 ps short,6_final,+8.3,,0,+8.2 (FF),,,,
+R48,RTL of 15c3b14 (loss of lock and framing repairs merged; AND cell after the divider); tree stage: core registers 414.8 ps and pll_clk registers 346.9 ps with no delay chain; ECO's best state 31.3 ps short,6_final,+14.1,,0,+8.0 (FF),,,,
+R49,R48's RTL with the buffer after the divider (build/tB) up to the tree stage: core registers 397.3 ps and a pll_clk delay chain trimmed from 476.3 to 372.4 ps,4_cts,,,,,,,,
+R50,RTL of db1a821 (all seven repairs of release 1.2; the divider's scan input tied by the floorplan stage); clock report on the final stage's extraction passes every row (fabric-port 378.0 ps; skew 55.6 ps; scan 55.7 ps); layout of record of release 1.2,6_final,+16.0,+19.2,0,+6.9 (FF),,0,58656,

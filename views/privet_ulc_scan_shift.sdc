@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R42. It reads no file and names none.
+# sources, for layout R50. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -20,9 +20,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {rst_n cpri_rst_n}]
 set_case_analysis 0 [get_ports {cpri_rx_data[*] cpri_rx_k[*] cpri_rx_lock up_tready cfg_tdata[*] cfg_tvalid}]
 
-# The divider flop stays off the chains with its scan input tied low, so in shift it holds and
-# the mode A clock stands still.
-set_case_analysis 1 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
+# The divider flop stays off the chains, and the floorplan stage ties its scan input to the value
+# that leaves the divided clock low in shift, so the mode A gate's latch is open and takes the
+# enable that test_mode holds low.
+set_case_analysis 0 [get_pins u_clock_ctrl.u_half_buf.u_buf/Y]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -42,12 +43,12 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R42 (6_final.def, sha256 2fc21645ef92037a6dfcac69e77e7126dba3f3d01afc3feb9ac4ceb512233156) with the
+# tree, taken from layout R50 (6_final.def, sha256 45e93401518d3f11e166fe84b0edebba043af5167f3e98a51b6c9602692af04a) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_lane[2].u_fft.first_word[11]$_DFFE_PP_/CLK  432.681  513.275
-#   FF  u_buffer_bank.u_buf[6].front_wdata[33]$_DFFE_PP_/CLK  258.985  303.873
+#   SS  u_prefix_loop.half_f[20][3]$_DFFE_PP_/CLK  409.959  487.678
+#   FF  u_prefix_loop.engine_timing[4]$_DFFE_PP_/CLK  241.753  283.593
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {432.681 513.275} FF {258.985 303.873}} $timing_corner]
+set outside_arrival [dict get {SS {409.959 487.678} FF {241.753 283.593}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
