@@ -237,6 +237,17 @@ Weaknesses still open
   run with the model's rule taken out failed on that report. Still open: words 24, 25, 30 and 31,
   where the outcome depends on the clocks' phase, are not run, and the regain of lock after such a
   loss is not seen on its own, since the planned fall of lock follows 16 frames later.
-- Two mutants survive, both without an effect that the interface note lets a test see: the
+- Three mutants survive. Two have no effect that the interface note lets a test see: the
   twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
-  write-side reset handshake, which differs only for a reset below the minimum length.
+  write-side reset handshake, which differs only for a reset below the minimum length. The third,
+  bit 5 of a low partial sum of the prefix loop's multiplier stuck at 0, changes the loop's
+  products, and no run yet shows it at the ports.
+- Samples are delivered from basic frame 128 after lock, so the ``cpri_rst_n`` and joint resets of
+  ``sweep_b`` and ``sweep_a``, which fall five to eight frames after lock, meet an idle CDC FIFO.
+  Keeping traffic at each of them would take the sweeps past the bench's time.
+- No run makes the CDC FIFO overflow together with a ``cpri_rst_n``. The overflow toggle takes the
+  same clear and masking as the loss toggle, which ``sweep_b`` and ``sweep_a`` check.
+- In ``loop`` the carrier whose window starts 12 samples late passes on the loop arithmetic of
+  release 1.1.0 too, since both detectors step towards the arrival while the window is far late.
+  The carriers at k = +12 and 0 and the quiet carrier fail there.
+- A symbol cut by a loss of lock holds its buffer until the next lock or a reset.

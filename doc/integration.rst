@@ -186,31 +186,30 @@ Insertion in the block
 ==================================== ============ ================ ======= ================ =======
 sinks                                mode         SS min to max    SS skew FF min to max    FF skew
 ==================================== ============ ================ ======= ================ =======
-fabric-port registers                both         371.1 to 379.9   8.8     232.7 to 241.0   8.3
-``cpri_clk`` registers               both         304.3 to 311.1   6.8     199.5 to 206.4   6.9
-core registers                       ``mode_b``   403.6 to 430.2   26.7    247.0 to 267.6   20.5
-core registers                       ``mode_a``   403.4 to 430.0   26.7    247.9 to 268.4   20.5
-``core_clk`` sinks                   ``mode_b``   385.3 to 430.2 * 45.0 *  235.2 to 267.6 * 32.4 *
-``core_clk`` sinks                   ``mode_a``   385.1 to 430.0 * 45.0 *  236.0 to 268.4 * 32.4 *
-``pll_clk`` sinks                    both         370.3 to 380.1   9.8     231.7 to 242.3   10.6
-``pll_clk`` and ``core_clk`` sinks   ``mode_b``   370.3 to 430.2   59.9    231.7 to 267.6   35.9
-``pll_clk`` and ``core_clk`` sinks   ``mode_a``   370.3 to 430.0   59.7    231.7 to 268.4   36.8
-``scan_clk`` sinks                   scan_shift   433.9 to 493.9   60.0    258.5 to 294.4   35.9
+fabric-port registers                both         371.4 to 378.0   6.6     219.8 to 226.1   6.3
+``cpri_clk`` registers               both         342.1 to 351.9   9.8     222.2 to 234.6   12.4
+core registers                       ``mode_b``   393.5 to 423.8   30.2    230.5 to 258.8   28.3
+core registers                       ``mode_a``   393.2 to 423.5   30.2    231.5 to 259.8   28.3
+``core_clk`` sinks                   ``mode_b``   374.8 to 423.8 * 49.0 *  218.8 to 258.8 * 39.9 *
+``core_clk`` sinks                   ``mode_a``   374.5 to 423.5 * 49.0 *  219.9 to 259.8 * 39.9 *
+``pll_clk`` sinks                    both         368.1 to 390.3   22.2    216.2 to 236.1   19.9
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   368.1 to 423.8   55.6    216.2 to 258.8   42.6
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   368.1 to 423.5   55.3    216.2 to 259.8   43.6
+``scan_clk`` sinks                   scan_shift   413.6 to 469.3   55.7    236.6 to 282.3   45.7
 ==================================== ============ ================ ======= ================ =======
 
 Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
 registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
 below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
 earliest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock pins and the core
-registers do not. Source: R42, clock report on sign-off's extraction (``clocks.rpt`` of the views
-of R42), which the release run of commit ``6f538b4`` also passed on sign-off's SS and FF
-parasitics (run record "Sign-off of R42", Project checks).
+registers do not. Source: R50, clock report on the views' extraction (``clocks.rpt`` of the views
+of R50, run record "Sign-off of R50").
 
 The core has no pin and the top does not balance to it. Its rows show the window that the block
-keeps between ``pll_clk`` and ``core_clk``. The tightest rows are that window in ``mode_b`` at SS
-and the ``scan_clk`` sinks at SS, and next the fabric-port registers at SS against their 380 ps.
-The 3 ps of clock tree margin asked for is not met on these rows: on R42 they are 0.0 to 0.1 ps
-inside their limits (run records "Clock tree margin", R42, and "Supply grid and static drop").
+keeps between ``pll_clk`` and ``core_clk``. The tightest row is the fabric-port registers at SS,
+2.0 ps inside their 380 ps, so the 3 ps of clock tree margin asked for is not met there. The
+window between ``pll_clk`` and ``core_clk`` and the ``scan_clk`` sinks keep 4.4 and 4.3 ps to their
+60 ps (run records "Clock tree margin" and "Divider value in scan shift").
 
 Port timing and hold margin
 ---------------------------

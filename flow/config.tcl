@@ -28,6 +28,9 @@ set hold_modes {mode_b mode_a scan_shift}
 # FLOORPLAN
 set core_utilization 0.63
 set core_aspect 1.5
+# The outline that 63% gave the frozen RTL (die 90,141.7 um2). The repairs of release 1.2 added
+# 557 um2 of cells, which this outline takes at 63.6% where 63% would pass the die goal.
+set core_outline {243.32 365.04}
 set core_space 1.08
 set buffer_master fakeram7_2048x39
 set twiddle_master fakeram7_256x32

@@ -5,8 +5,7 @@ read_verilog $build/1_synth.v
 link_design $design
 
 # CORE SIZE
-# The core holds the cells (counted with their scan twins) and every macro at the target
-# utilization, in the target aspect ratio.
+# The core holds the cells (counted with their scan twins) and every macro, in the frozen outline.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -27,11 +26,12 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site_db getWidth] / double($dbu)}]
 set row_height [expr {[$site_db getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $core_aspect / $row_height) * $row_height}]
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" \
-  $core_width $core_height $cell_area $macro_area]
+lassign $core_outline core_width core_height
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+puts [format "Core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros, %.1f%% utilization" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_x0 $core_space
 set core_y0 $core_space

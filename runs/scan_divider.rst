@@ -41,7 +41,7 @@ buffer, same RTL (trial tB)    397.3 ps             476.3 ps, then
 The ECO's best state with the AND stayed 31 ps short of the clock report's margins, so the buffer
 was kept and the value is set where the flop is tied.
 
-On R50 the floorplan stage found one inverter between the divider's output and the buffer and tied
+On R50 and R51 the floorplan stage found one inverter between the divider's output and the buffer and tied
 the scan input low (``2_floorplan.log``). ``make check-scan check-scan-fails`` on R50:
 
 .. code-block:: text
