@@ -586,8 +586,9 @@ Floorplan
 ---------
 
 The outline is a rectangle 1.5 times as tall as it is wide, sized so that the placed cells and all
-macros fill 63% of the core. The floorplan computes it from the synthesized netlist, with every flop
-counted as the scan flop that replaces it.
+macros of the frozen RTL fill 63% of the core, with every flop counted as the scan flop that
+replaces it. The floorplan holds that outline. The repairs of release 1.2 added 557 um2 of cells
+(14,798 um2 with the scan flops), so the start is now 63.6%.
 
 ======================= ========================================================== ==================
 quantity                derivation                                                 value
