@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/mode_a.sdc and the files it
-# sources, for layout R50. It reads no file and names none.
+# sources, for layout R51. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -66,12 +66,12 @@ set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
 
 # FABRIC PORTS
 # The pll_clk budgets count from the pll_clk arrival at the register nearest the mean of its
-# tree, taken from layout R50 (6_final.def, sha256 45e93401518d3f11e166fe84b0edebba043af5167f3e98a51b6c9602692af04a) with the
+# tree, taken from layout R51 (6_final.def, sha256 5f5e57b236f3b15bf395706e31b19bfc2dac35d5eceed296accc383cdc8c5c64) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_cfg_regs.g_set[5].present.coef[215]$_DFFE_PP_/CLK  345.422  401.359
-#   FF  u_cfg_port.word[18]$_DFFE_PP_/CLK  206.497  238.305
+#   SS  u_cfg_regs.g_set[3].present.coef[101]$_DFFE_PP_/CLK  344.346  399.822
+#   FF  u_cfg_parser.stage_d2[27]$_DFFE_PP_/CLK  209.099  240.506
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {345.422 401.359} FF {206.497 238.305}} $timing_corner]
+set outside_arrival [dict get {SS {344.346 399.822} FF {209.099 240.506}} $timing_corner]
 
 set fabric_inputs [get_ports {up_tready cfg_tdata[*] cfg_tvalid}]
 set_input_delay -clock pll_clk -min [expr {0 + [lindex $outside_arrival 0]}] $fabric_inputs

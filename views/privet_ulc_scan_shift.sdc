@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R50. It reads no file and names none.
+# sources, for layout R51. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -43,12 +43,12 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R50 (6_final.def, sha256 45e93401518d3f11e166fe84b0edebba043af5167f3e98a51b6c9602692af04a) with the
+# tree, taken from layout R51 (6_final.def, sha256 5f5e57b236f3b15bf395706e31b19bfc2dac35d5eceed296accc383cdc8c5c64) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_prefix_loop.half_f[20][3]$_DFFE_PP_/CLK  409.959  487.678
-#   FF  u_prefix_loop.engine_timing[4]$_DFFE_PP_/CLK  241.753  283.593
+#   SS  u_uplane_framer.hold[192]$_DFFE_PP_/CLK  404.819  479.852
+#   FF  u_precomp.u_rotate.x_stage[8][2]$_DFF_P_/CLK  242.642  283.105
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {409.959 487.678} FF {241.753 283.593}} $timing_corner]
+set outside_arrival [dict get {SS {404.819 479.852} FF {242.642 283.105}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
