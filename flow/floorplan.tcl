@@ -207,7 +207,7 @@ while {[$target getNet] ne $net} {
 set tie_name [expr {$inversions % 2 ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
 set tie_pin [expr {$inversions % 2 ? "H" : "L"}]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_name] divider_scan_tie]
-set tie_net [odb::dbNet_create $block divider_scan_tie]
+set tie_net [odb::dbNet_create $block divider_scan_in]
 [$tie findITerm $tie_pin] connect $tie_net
 [$divider findITerm SI] disconnect
 [$divider findITerm SI] connect $tie_net

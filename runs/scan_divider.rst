@@ -15,7 +15,8 @@ Fix
 
 - The floorplan stage traces the path from the divider's output to ``u_half_buf``, counts its
   inverters and ties the divider's scan input to the value that leaves ``pll_half_clk`` low in
-  shift (``divider_scan_tie``). It stops if the path is anything but a chain of buffers and
+  shift (cell ``divider_scan_tie`` on net ``divider_scan_in``; R51 gave both one name, which
+  sign-off's netlist reader refused). It stops if the path is anything but a chain of buffers and
   inverters.
 - The ``scan_shift`` constraints, and with them the hand-off SDC, set case 0 on the buffer's
   output.
@@ -41,7 +42,7 @@ buffer, same RTL (trial tB)    397.3 ps             476.3 ps, then
 The ECO's best state with the AND stayed 31 ps short of the clock report's margins, so the buffer
 was kept and the value is set where the flop is tied.
 
-On R50 and R51 the floorplan stage found one inverter between the divider's output and the buffer and tied
+On R50 to R52 the floorplan stage found one inverter between the divider's output and the buffer and tied
 the scan input low (``2_floorplan.log``). ``make check-scan check-scan-fails`` on R50:
 
 .. code-block:: text
