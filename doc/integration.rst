@@ -10,10 +10,12 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The layout of record, R42, is signed off. ``make signoff`` with the sign-off in release mode on a
-fresh clone of commit ``6f538b4`` (release 1.1.0) rebuilt it and its views byte for byte and ended
-SIGNOFF PASS with 30 checks (run records "Sign-off of R42" and "Release runs"). The views and figures in
-these notes are those of that layout.
+The layout of record is R52, the layout of release 1.2, which repairs seven faults of the receiver,
+the prefix loop, the lock counters and the divider's value in scan shift (Privet-ULC interface and
+plan give the behaviour now). Its sign-off is recorded in run record "Sign-off of R52". Release
+1.2's own release run, on a fresh clone with an empty build folder, is not yet made, so the last
+signed-off release is 1.1.0 with R42. The views and figures in these notes are those of R52, and
+they must not be mixed with those of R42 or of any other run.
 
 Layout of record
 ----------------
@@ -21,28 +23,23 @@ Layout of record
 ================================ ==================================================================
 item                             value
 ================================ ==================================================================
-layout                           run R42, final DEF sha256 ``2fc21645...`` (first line of the
+layout                           run R52, final DEF sha256 ``2e169103...`` (first line of the
                                  manifest)
-release run                      ``make signoff`` with ``--release`` on a fresh clone of commit
-                                 ``6f538b4``, SIGNOFF PASS with 30 checks; the project's checks,
-                                 the timing model check and the 2% drop check included, pass on
-                                 R42 and fail on their bad inputs
-views                            ``make views`` on the final layout of R42, rebuilt byte for byte
-                                 by the release run (12 of 12 items)
-die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2
-power on the workload at TT      147.3 mW (R33: 147.1 mW)
-crossings check                  11 of 11 items pass
+sign-off                         run record "Sign-off of R52"
+views                            ``make views`` on the final layout of R52
+die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2, the outline of
+                                 R42
+power on the workload at TT      POWER_PLACEHOLDER
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R42, the release run of commit ``6f538b4`` and the record run of R42 (run record
-"Sign-off of R42", Checks), and the committed views of R42 (``views/manifest.sha256``).
+Source: R52 and its sign-off run (run record "Sign-off of R52"), and the committed views of R52
+(``views/manifest.sha256``).
 
-R42 replaced R33 as the layout of record in release 1.1, which changed the supply grid and the ECO
-and nothing in the RTL or the floorplan (run record "Supply grid and static drop"). Every figure
-that follows from the layout stands once, in a table of these notes, and the line under the table
-names its run. The text refers to the tables and repeats none of their figures. The views of R42
-must not be mixed with those of R33 or of any other run.
+R52 replaced R42 as the layout of record in release 1.2, which changed the RTL (the repairs above)
+and kept the floorplan's outline and the supply grid. Every figure that follows from the layout
+stands once, in a table of these notes, and the line under the table names its run. The text
+refers to the tables and repeats none of their figures.
 
 Hand-off views
 --------------

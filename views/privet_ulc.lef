@@ -1,4 +1,4 @@
-# Written by make views (scripts/views.mk) from layout R51
+# Written by make views (scripts/views.mk) from layout R52
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/mode_a.sdc and the files it
-# sources, for layout R51. It reads no file and names none.
+# sources, for layout R52. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -66,7 +66,7 @@ set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
 
 # FABRIC PORTS
 # The pll_clk budgets count from the pll_clk arrival at the register nearest the mean of its
-# tree, taken from layout R51 (6_final.def, sha256 5f5e57b236f3b15bf395706e31b19bfc2dac35d5eceed296accc383cdc8c5c64) with the
+# tree, taken from layout R52 (6_final.def, sha256 2e1691033f446d1b0b3ac47bbd19df515aba78c7dcf96fdc7a1edcf99fe43ef7) with the
 # sign-off extraction. Register, early and late arrival in ps:
 #   SS  u_cfg_regs.g_set[3].present.coef[101]$_DFFE_PP_/CLK  344.346  399.822
 #   FF  u_cfg_parser.stage_d2[27]$_DFFE_PP_/CLK  209.099  240.506

@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R51. It reads no file and names none.
+# sources, for layout R52. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -43,7 +43,7 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R51 (6_final.def, sha256 5f5e57b236f3b15bf395706e31b19bfc2dac35d5eceed296accc383cdc8c5c64) with the
+# tree, taken from layout R52 (6_final.def, sha256 2e1691033f446d1b0b3ac47bbd19df515aba78c7dcf96fdc7a1edcf99fe43ef7) with the
 # sign-off extraction. Register, early and late arrival in ps:
 #   SS  u_uplane_framer.hold[192]$_DFFE_PP_/CLK  404.819  479.852
 #   FF  u_precomp.u_rotate.x_stage[8][2]$_DFF_P_/CLK  242.642  283.105
