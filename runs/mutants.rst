@@ -321,3 +321,26 @@ Still open
 - The check on the divider phase was run on the RTL from zeros and, by hand, from random starts
   (``+verilator+rand+reset+2``, seeds 2 and 4, both phases). The gate-level simulation of sign-off
   was not run.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make test`` on the RTL of ``db1a821``, with the seven repairs: 28 of 30 and 19 of 20 control
+mutants caught, coverage 99.1% of lines and 98.0% of branches. The draw moved with the changed
+expressions, so the numbers differ from those above.
+
+============ ====================================================== ================================
+mutant       change                                                 verdict
+============ ====================================================== ================================
+1            ``u_cfg_parser.twiddle_done`` stuck at 0 as the         survivor, the twiddle-load flag
+             condition of ``twiddle_active <= 1'b0``                 above
+24           ``u_prefix_loop.u_multiply.sum_lower[5]`` stuck at 0    survivor, new; no run shows it
+94 (control) ``wr_busy & rd_ack_at_wr & wr_clear_done`` inverted,    survivor, the write-side
+             in the logic of ``u_cdc_fifo.wr_busy``                  handshake above (95 before)
+============ ====================================================== ================================
+
+Mutant 24 holds one bit of a low partial sum of the prefix loop's multiplier at 0. No run's packets
+change with it. How far it moves the loop's products was not measured, and no test aimed at it was
+written in this release. The write-side handshake stays out of reach for the reason given
+above, and samples now follow a lock only from basic frame 128, which widens that gap.
+

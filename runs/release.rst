@@ -1,6 +1,15 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Not yet made. Its layout of record is R52 (final DEF sha256 ``2e169103...``), signed off in the
+development build (``runs/signoff.rst``, Sign-off of R52). The release run, ``make signoff`` with
+``--release`` on a fresh clone of the closing commit with an empty build folder, rebuilds the layout
+and the views (about 45 minutes) and signs off (146 to 168 minutes at 8 jobs in the last releases),
+and was not started in the time that the session had left.
+
 Release 1.1.0
 -------------
 
