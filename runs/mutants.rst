@@ -339,8 +339,12 @@ mutant       change                                                 verdict
              in the logic of ``u_cdc_fifo.wr_busy``                  handshake above (95 before)
 ============ ====================================================== ================================
 
-Mutant 24 holds one bit of a low partial sum of the prefix loop's multiplier at 0. No run's packets
-change with it. How far it moves the loop's products was not measured, and no test aimed at it was
-written in this release. The write-side handshake stays out of reach for the reason given
+Mutant 24 holds one bit of a low partial sum of the prefix loop's multiplier at 0, which takes 32
+from a product whose bit 5 is set. No run's packets change with it. A trial case chose the crafted
+B pairs of ``loop`` so that one product of each had bit 5 set, and with it the carry that the
+mutant drops; the twelve runs still passed with the mutant written into the RTL by hand. A likely
+reason, not settled, is that the repaired early test compares the B sum with B's magnitude sum,
+and both fall alike when a positive re falls by one. The trial was not kept, and the mutant has no
+aimed test yet. The write-side handshake stays out of reach for the reason given
 above, and samples now follow a lock only from basic frame 128, which widens that gap.
 
