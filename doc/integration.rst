@@ -76,7 +76,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  The release run of R42 is that run (Layout of record).
+  For R52 that is the release run of release 1.2, which is not yet made (Layout of record).
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written
@@ -127,10 +127,9 @@ pin              dir   width clock        edge  y on M4 (um)
 ``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
 ================ ===== ===== ============ ===== ================================
 
-Source: the abstract of R42 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
-pins, 2 supply pins and 244 shapes; it equals R33's but for its first line, since the floorplan
-and the pins did not change. The abstract check against the DEF and the GDS passes on R42
-(run record "Sign-off of R42", Project checks).
+Source: the abstract of R52 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
+pins, 2 supply pins and 244 shapes, in the outline of R42 and R33. The abstract check against the
+DEF and the GDS passes on R52 (run record "Sign-off of R52", Project checks).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -165,13 +164,13 @@ block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree
 ============== ============ ================== ===================== =====================
 port group     clock        reference          SS early, late (mid)  FF early, late (mid)
 ============== ============ ================== ===================== =====================
-fabric ports   ``pll_clk``  nearest the mean   344.7, 402.7 (373.7)  220.1, 254.6 (237.4)
+fabric ports   ``pll_clk``  nearest the mean   344.3, 399.8 (372.1)  209.1, 240.5 (224.8)
 CPRI ports     ``cpri_clk`` the block's pin    0                     0
-scan ports     ``scan_clk`` nearest the mean   432.7, 513.3 (473.0)  259.0, 303.9 (281.4)
+scan ports     ``scan_clk`` nearest the mean   404.8, 479.9 (442.3)  242.6, 283.1 (262.9)
 ============== ============ ================== ===================== =====================
 
 Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
-``-min`` budget the early one. Source: the standalone SDC of R42 on sign-off's extraction
+``-min`` budget the early one. Source: the standalone SDC of R52 on sign-off's extraction
 (``privet_ulc_mode_b.sdc``, ``privet_ulc_mode_a.sdc`` and ``privet_ulc_scan_shift.sdc``, Fabric
 ports and scan ports). The plan's limit of 380 ps at the fabric-port registers still
 holds, and the block meets it (table below), but the figure the top balances to is the reference
@@ -238,40 +237,37 @@ low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 ================================================== ========================================= ===========================
 slack figure                                       SS (ps)                                   FF (ps)
 ================================================== ========================================= ===========================
-worst setup slack of the block, ``mode_b``         +9.2                                      +166.6
-worst setup slack of the block, ``mode_a``         +21.4                                     +166.6
-worst hold slack of the block, every path and mode +19.2                                     +6.3 (``cpri_rx_data[8]``)
-model minus flat, ``mode_b`` and ``mode_a``, setup -0.12 to +2.53                            -0.32 to +0.72
-model minus flat, ``mode_b`` and ``mode_a``, hold  -0.02 to +1.31                            +0.03 to +0.85
-model minus flat, ``scan_shift``, setup            -0.64 to +1.06                            -1.64 to +0.19
-model minus flat, ``scan_shift``, hold             +0.08 to +3.33                            -0.02 to +3.01
-worst port hold slack, ``mode_b`` and ``mode_a``   +39.5 (``cfg_tvalid``)                    +6.3 (``cpri_rx_data[8]``)
-worst port hold slack, ``scan_shift``              +64.2 (``scan_in[5]``)                    +16.7 (``scan_in[5]``)
-worst port setup slack, ``mode_b`` and ``mode_a``  +21.4 (``up_tready``)                     +166.6 (``up_tready``)
+worst setup slack of the block, ``mode_b``         +9.5                                      +180.8
+worst setup slack of the block, ``mode_a``         +20.2 (``cfg_tvalid``)                    +193.6 (``cfg_tvalid``)
+worst hold slack of the block, every path and mode +20.8                                     +7.2
+model minus flat, ``mode_b`` and ``mode_a``, setup +0.34 to +3.14                            -0.06 to +1.51
+model minus flat, ``mode_b`` and ``mode_a``, hold  -0.11 to +2.29                            -0.13 to +0.69
+model minus flat, ``scan_shift``, setup            -2.91 to +0.96                            -3.08 to +0.28
+model minus flat, ``scan_shift``, hold             -0.46 to +5.99 (over +4 on ``scan_in``    -0.15 to +4.17 (over +4 on
+                                                   0, 2, 5 and 7)                            ``scan_in[5]``)
+worst port hold slack, ``mode_b`` and ``mode_a``   +44.2 (``up_tready``)                     +16.3 (``cfg_tdata[1]``)
+worst port hold slack, ``scan_shift``              +75.0 (``scan_in[3]``)                    +31.3 (``scan_in[3]``)
+worst port setup slack, ``mode_b`` and ``mode_a``  +20.2 (``cfg_tvalid``)                    +193.6 (``cfg_tvalid``)
 ================================================== ========================================= ===========================
 
-Source: R42. The block's worst slacks are from sign-off's slack check in the record run of R42
-(``signoff run --only ... --record``, run record "Sign-off of R42", Worst paths), whose layout the
-release run of ``6f538b4`` rebuilt byte for byte. The model and port figures are from the view
-checks of the models of R42 against that run's timing (``make check-views``, run record "Sign-off
-of R42", Project checks):
-the port slacks are each port's worst path in flat timing, read in the timer that sign-off runs,
-with the hand-off SPEF and the project's constraints. A negative difference means that the model
-reads the port worse than flat timing; the check allows -12 to +4 ps.
+Source: R52. The block's worst slacks are from sign-off's slack check in the sign-off run of R52
+(run record "Sign-off of R52", Worst paths). The model and port figures are from the view checks
+of the models of R52 against that run's timing (``make check-views``, same run record): the port
+slacks are each port's worst path in flat timing, read in the timer that sign-off runs, with the
+hand-off SPEF and the project's constraints. A negative difference means that the model reads the
+port worse than flat timing; the check allows -12 to +4 ps.
 
-On R42 the worst hold path of the block at FF is a port path, ``cpri_rx_data[8]`` into the
-receiver, at +6.3 ps with no delay outside the block (R33: +10.8 ps; the ``cpri_clk`` registers
-arrive 2 ps later on R42, and the ECO repairs hold to 6 ps). Flat timing at the top may read a
-few ps worse than the block alone. 4 to 6 ps has been seen on ASAP7 at this size, and we have not
+On R52 the worst hold path of the block at FF is inside the receiver's clock domain, from the
+``cpri_clk`` reset synchronizer into the one-frame delay, at +7.2 ps, and the worst port hold
+slack is +16.3 ps (R42: +6.3 ps at ``cpri_rx_data[8]``). Flat timing at the top may read a few ps
+worse than the block alone. 4 to 6 ps has been seen on ASAP7 at this size, and we have not
 measured it on this block. We therefore ask the top to keep at least 6 ps of hold slack at every
-pin of the block in flat timing, and to drive ``cpri_rx_data`` with some hold margin of its own.
-A top that is timed with the models must keep 10 ps, because the view check lets a model read a
-port up to 4 ps better than flat timing; the models of R42 read hold at most 3.33 ps better
-(``scan_in`` at SS).
-Every port of every mode and corner is inside the check. Until commit ``07745c6`` the models read
-the hold slack of ``cfg_tdata[18]`` at SS 14.1 ps worse than flat timing, because the model writer
-timed two inputs of one AO32x1 that share a net as switching together, which sign-off's timer does
-not; the models are now written with those inputs timed one at a time.
+pin of the block in flat timing. A top that is timed with the models must keep 10 ps, because the
+view check lets a model read a port up to 4 ps better than flat timing. On R52 the models read the
+hold of four ``scan_in`` ports in ``scan_shift`` up to 5.99 ps better than flat timing, which the
+check fails (``signoff/pending``, ``model_scan_hold``), so a top timed with the models must keep
+12 ps on ``scan_in``; their hold slack is 75 to 180 ps at SS. Every other port of every mode and
+corner is inside the check.
 
 Supply and IR drop
 ------------------
@@ -297,9 +293,8 @@ VDD    (25, 25)          35      672
 VSS    (50, 50)          28      504
 ====== ================= ======= =============
 
-Source: the feed points of the sign-off configuration, as read by the record run of commit
-``6f538b4`` on R42. They have not changed since R24, and each lies on an M9 strap of R42's
-abstract.
+Source: the feed points of the sign-off configuration, as read by the sign-off run of R52. They
+have not changed since R24, and each lies on an M9 strap of R52's abstract.
 
 This is our assumption and not a given, because the gateway's bump plan has not been given to us.
 If the gateway's bumps, pads or feed points differ, the block's IR-drop analysis must be run again
@@ -314,15 +309,14 @@ its own grid. The drops of the gateway and of the block add, so the gateway's dr
 to our feed points must stay within what the block leaves of the 3%.
 
 ====== ============== ============== ============== ==================
-rail   limit          block target   block (R42)    left to the top
+rail   limit          block target   block (R52)    left to the top
 ====== ============== ============== ============== ==================
-VDD    3% (21 mV)     2% (14 mV)     0.97% (6.8)    2.03% (14.2 mV)
-VSS    3% (21 mV)     2% (14 mV)     1.28% (8.9)    1.72% (12.1 mV)
+VDD    3% (21 mV)     2% (14 mV)     1.11% (7.8)    1.89% (13.2 mV)
+VSS    3% (21 mV)     2% (14 mV)     1.29% (9.0)    1.71% (12.0 mV)
 ====== ============== ============== ============== ==================
 
-Source: R42, sign-off's ir check in the release run of commit ``6f538b4`` (run record "Sign-off of R42", Checks), at the power given under Layout of record.
-VDD drops most at a ``core_clk`` leaf buffer at (212.5, 249.2) um and VSS at a ``pll_clk`` leaf
-buffer at (235.3, 173.9) um. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
+Source: R52, sign-off's ir check in the sign-off run of R52 (run record "Sign-off of R52",
+Checks), at the power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
 their typical views. R33, the layout of record before release 1.1, dropped 2.67% and 2.61% and
 left the top 2.3 and 2.7 mV; its grid and the change are in the run record "Supply grid".
 
@@ -379,9 +373,9 @@ again from basic frame 128 after it, so the symbol in progress and every symbol 
 then are lost.
 
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
-transfer, in both modes (Privet-ULC verification, Reset sweep). The release run of R42 passed
-every gate-level run, the reset runs among them, on the synthesized and the final netlist (run
-record "Sign-off of R42", Checks).
+transfer, in both modes (Privet-ULC verification, Reset sweep), on release 1.1's RTL. Since release
+1.2 the ``cpri_rst_n`` resets of that sweep fall before samples flow, so they meet an idle CDC FIFO.
+The gate-level runs of R52 are in the run record "Sign-off of R52", Checks.
 
 Rate switch
 -----------
@@ -404,8 +398,8 @@ The ``rate_switch`` run drops ``cpri_rx_lock`` before the rate packet, starts th
 after the old one ends and sends fresh polynomial sets for its first slot. That is the order we
 have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
 whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
-apply to symbols that straddle the switch. The run passed on the RTL, and on the synthesized and
-the final netlist in the release run of R42.
+apply to symbols that straddle the switch. The run passes on the RTL; its gate-level runs on R52
+are in the run record "Sign-off of R52", Checks.
 
 Clock-domain crossings
 ----------------------
@@ -436,7 +430,7 @@ rate mode into the receiver      two flops         as the pointers
 ``test_mode``                    static            case analysis in every mode
 ================================ ================= =============================================
 
-Sign-off's crossings check passes on R42 (Layout of record). The design of the FIFO and its reset
+Sign-off's crossings check passes on R52 (run record "Sign-off of R52"). The design of the FIFO and its reset
 handshake is given in the plan, under Clocks, modes and resets.
 
 Scan and test
@@ -445,22 +439,23 @@ Scan and test
 The block has full scan with SDFH flops in 8 chains, each within one clock domain (six on
 ``core_clk`` and one each on ``cpri_clk`` and ``pll_clk``). A lockup latch sits wherever a chain
 changes tree, and no chain ends on the first stage of a synchronizer. The divider flop and the
-mode A enable flop of the clock mux stay off the chains. The order, length and polarity of each
-chain are read from the netlist, since the SDFH output inverts.
+mode A enable flop of the clock mux stay off the chains. The divider loads its scan input in shift,
+and that input is tied so that ``pll_half_clk`` is low there, so the mode A gate takes the enable
+that ``test_mode`` holds low. The order, length and polarity of each chain are read from the
+netlist, since the SDFH output inverts.
 
 ============================================= ================================
-figure                                        R42
+figure                                        R52
 ============================================= ================================
-flops on the chains                           20,268
-scan flush on the netlist                     pass, 8 chains, 9,380 bits
+flops on the chains                           20,964
+scan flush on the netlist                     pass, 8 chains, 8,732 bits
                                               compared
 worst setup in ``scan_shift`` at SS           +5.502 ns (to ``scan_out[5]``),
                                               +5.605 ns into a register
 ============================================= ================================
 
-Source: R42, sign-off's slack check in the record run of R42 and the project's checks of the
-release run of ``6f538b4`` (run record "Sign-off of R42", Worst paths and Project checks); the
-flop count is that of the scan flush in the same call.
+Source: R52, sign-off's slack check and the project's checks of the sign-off run of R52 (run
+record "Sign-off of R52"); the flop count is that of the scan flush.
 
 The test protocol for shift:
 
@@ -492,7 +487,7 @@ Every figure that rests on it is an estimate:
 - the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
 - the figures of the insertion table marked \*,
 - any model arc whose path passes through an SRAM. No port path of R24 did in sign-off's worst
-  paths, and this is not yet measured for R42. The model writer does not say so for each arc, and
+  paths, and this is not yet measured for R52. The model writer does not say so for each arc, and
   such an arc carries 5% and not 10%,
 - the SRAMs' share of the power, and with it of the IR drop.
 
