@@ -1,3 +1,99 @@
+Sign-off of R52
+===============
+
+R52 is the layout of release 1.2 (final DEF sha256 ``2e169103...``), built by ``make final`` in the
+development checkout at ``fab184a`` with the Makefile's defaults, and its views by ``make views``.
+It was signed off there in two runs of its own, since the whole run did not fit the session:
+
+- ``signoff run signoff/privet_ulc.toml --only drc -j 6 --out build/signoff/r52_drc``, 16 minutes,
+- ``signoff run signoff/privet_ulc.toml -j 8 --record --only`` every other check, from 20:11 UTC.
+
+The drc run passed (3 of 3 items; no marker outside the 14 stock classes on the 185 windows read,
+93,391 markers in those classes). The second run had not ended when this record was written at
+21:45 UTC: 25 checks had passed and none had failed, and gatesim, mutants, levels, goals, faults
+and record were still running. So R52 has no whole SIGNOFF verdict yet, and the record
+(``runs/signoff.csv``) is still that of R42.
+
+Checks
+------
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
+coverage     PASS   3 of 3 items (``make test`` on the same RTL: 99.1% of lines, 98.0% of branches)
+gatesim      open   at 21:45 UTC every run so far passed: 48 of 48 on the synthesized netlist, 33
+                    of 48 on the final netlist, the others still running
+mutants      open   still running (``make test`` on the same RTL: 28 of 30 and 19 of 20 caught)
+size         PASS   2 of 2 items
+equiv, rtl   PASS   6 of 6 and 7 of 7 items
+structure    PASS   6 of 6 items
+crossings    PASS   11 of 11 items
+placement    PASS   4 of 4 items
+macros, grid PASS   11 of 11 and 7 of 7 items
+routing      PASS   6 of 6 items
+power        PASS   5 of 5 items
+ir           PASS   2 of 2 items; 1.11% VDD (7.77 mV), 1.29% VSS (9.02 mV), limit 3%
+drc          PASS   3 of 3 items, in the drc run
+lvs          PASS   7 of 7 items
+slack        PASS   54 of 54 items
+clocks       PASS   21 of 21 items
+electrical   PASS   28 of 28 items
+others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3, lock 3
+rebuilt      PASS   12 of 12 items
+levels,      open   still running
+goals,
+faults,
+record
+============ ====== ===============================================================================
+
+Worst paths
+-----------
+
+From sign-off's slack check of the second run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+
+========== ====== ========= ======================================== ========================================
+mode       corner slack ps  startpoint                               endpoint
+========== ====== ========= ======================================== ========================================
+mode_b     SS     +9.5      ``u_precomp.entry_carrier[1]``           ``u_precomp.set_coef[203]``
+mode_a     SS     +20.2     ``cfg_tvalid``                           ``u_cfg_port.skid_word[19]``
+scan_shift SS     +5,484.8  ``u_cpri_rx.delay_line[45][28]``         ``scan_out[6]``
+every mode SS     +20.8     ``u_lane[1].u_fft.magnitude_or[1]``      ``u_lane[1].u_fft.magnitude_or[0]``
+  (hold)
+every mode FF     +7.2      ``u_clock_ctrl.u_rst_cpri.stage2``       ``u_cpri_rx.delay_line[2][15]``
+  (hold)
+========== ====== ========= ======================================== ========================================
+
+Project checks
+--------------
+
+Run on R52 with sign-off's parasitics of the second run (``make -k checks checks-fail``, in parts
+while the sign-off ran):
+
+========================== ==================================================== =========================
+check                      on R52                                               bad input
+========================== ==================================================== =========================
+four-state reset (RTL)     pass, 600 cycles, no unknown control output          fails (register without
+                                                                                reset)
+scan flush                 pass, 8 chains, 8,732 bits, 20,964 flops             fails (cut chain; divider
+                                                                                tied the other way, 7,600
+                                                                                wrong bits)
+SLVT share                 pass, 12.6% of 110,860 cells                         fails (all SLVT, 80.0%)
+clock report               pass, 30 rows (fabric-port 373.8 ps, skews 57.1,     fails (1 ps skew limit)
+                           57.0 and 57.2 ps)
+clock gating               pass, 84 rows                                        fails (late lane enable)
+timing models              pass in mode_b and mode_a at SS and FF (+3.14 and    fails (model without
+                           +1.51 ps at most); FAIL in scan_shift: hold of       output derates)
+                           four ``scan_in`` ports 4.75 to 5.99 ps better than
+                           flat at SS, one 4.17 ps at FF, against +4
+abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin)
+static drop within 2%      not run: it reads the run's report, which was not  not run
+                           yet written; sign-off's ir logs read 1.11% and
+                           1.29%
+========================== ==================================================== =========================
+
+The timing model failure stands in ``signoff/pending`` (``model_scan_hold``).
+
 Sign-off of R42
 ===============
 
