@@ -29,6 +29,7 @@ sign-off                         run record "Sign-off of R52"
 views                            ``make views`` on the final layout of R52
 die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2, the outline of
                                  R42
+power on the workload at TT      148.1 mW (R42: 147.3 mW)
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 

@@ -9,10 +9,14 @@ It was signed off there in two runs of its own, since the whole run did not fit 
 - ``signoff run signoff/privet_ulc.toml -j 8 --record --only`` every other check, from 20:11 UTC.
 
 The drc run passed (3 of 3 items; no marker outside the 14 stock classes on the 185 windows read,
-93,391 markers in those classes). The second run had not ended when this record was written at
-21:45 UTC: 25 checks had passed and none had failed, and gatesim, mutants, levels, goals, faults
-and record were still running. So R52 has no whole SIGNOFF verdict yet, and the record
-(``runs/signoff.csv``) is still that of R42.
+93,391 markers in those classes). The second run ended at 22:06 UTC after 115 minutes::
+
+    SIGNOFF PARTIAL privet_ulc (not signed off): 28 passed; not applicable: frozen, antenna, levels, faults, record; not run: drc
+
+Between them every check passed, so R52 is signed off check by check, but not in one run: the
+release run of release 1.2 is that run, and it is not yet made. The second run wrote the record
+(``runs/signoff.csv``, 16 figures): 91,864 cells after synthesis, die 90,142 um2, cell area
+16,570 um2, wire 736,910 um, power 148.1 mW (R42: 147.3 mW), setup +9.5 ps and hold +7.2 ps.
 
 Checks
 ------
@@ -22,17 +26,16 @@ check        result figures
 ============ ====== ===============================================================================
 bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
 coverage     PASS   3 of 3 items (``make test`` on the same RTL: 99.1% of lines, 98.0% of branches)
-gatesim      open   at 21:45 UTC every run so far passed: 48 of 48 on the synthesized netlist, 33
-                    of 48 on the final netlist, the others still running
-mutants      open   still running (``make test`` on the same RTL: 28 of 30 and 19 of 20 caught)
-size         PASS   2 of 2 items
+gatesim      PASS   24 of 24 items, 96 runs on both netlists
+mutants      PASS   2 of 2 items; survivors 1, 24 and 94 (``runs/mutants.rst``)
+size         PASS   2 of 2 items; 91,864 cells after synthesis
 equiv, rtl   PASS   6 of 6 and 7 of 7 items
 structure    PASS   6 of 6 items
 crossings    PASS   11 of 11 items
 placement    PASS   4 of 4 items
 macros, grid PASS   11 of 11 and 7 of 7 items
 routing      PASS   6 of 6 items
-power        PASS   5 of 5 items
+power        PASS   5 of 5 items; 148.1 mW on the workload at TT
 ir           PASS   2 of 2 items; 1.11% VDD (7.77 mV), 1.29% VSS (9.02 mV), limit 3%
 drc          PASS   3 of 3 items, in the drc run
 lvs          PASS   7 of 7 items
@@ -41,10 +44,10 @@ clocks       PASS   21 of 21 items
 electrical   PASS   28 of 28 items
 others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3, lock 3
 rebuilt      PASS   12 of 12 items
-levels,      open   still running
-goals,
-faults,
-record
+goals        PASS   4 of 4; die 90,142 um2 (at most 90,700)
+record       N/A    16 figures written to ``runs/signoff.csv``
+levels,      N/A    no hardened block inside, no fault listed
+faults
 ============ ====== ===============================================================================
 
 Worst paths
@@ -87,9 +90,7 @@ timing models              pass in mode_b and mode_a at SS and FF (+3.14 and    
                            four ``scan_in`` ports 4.75 to 5.99 ps better than
                            flat at SS, one 4.17 ps at FF, against +4
 abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin)
-static drop within 2%      not run: it reads the run's report, which was not  not run
-                           yet written; sign-off's ir logs read 1.11% and
-                           1.29%
+static drop within 2%      pass, 1.11% VDD (7.77 mV), 1.29% VSS (9.02 mV)       fails (VSS at 2.05%)
 ========================== ==================================================== =========================
 
 The timing model failure stands in ``signoff/pending`` (``model_scan_hold``).
