@@ -266,8 +266,10 @@ pin of the block in flat timing. A top that is timed with the models must keep 1
 view check lets a model read a port up to 4 ps better than flat timing. On R52 the models read the
 hold of four ``scan_in`` ports in ``scan_shift`` up to 5.99 ps better than flat timing, which the
 check fails (``signoff/pending``, ``model_scan_hold``), so a top timed with the models must keep
-12 ps on ``scan_in``; their hold slack is 75 to 180 ps at SS. Every other port of every mode and
-corner is inside the check.
+12 ps on ``scan_in``; their hold slack is 75 to 180 ps at SS. Each scan_in net runs 38 to 92 um
+from its pin to its first buffer, and the model carries that wire as a lumped pin capacitance,
+which reads the data later than flat timing does (``runs/views.rst``). Every other port of every
+mode and corner is inside the check.
 
 Supply and IR drop
 ------------------

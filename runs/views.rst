@@ -151,10 +151,56 @@ as the check then stood, 291 of 294 port slacks of mode_b and all 32 of scan_shi
 to 42 ps better than flat timing, so the router stays the model writer. Widening the tolerance to
 pass the port was not done.
 
-The scan_in hold slacks read up to 3.44 ps better in the model, inside the +4 ps tolerance. Before
-the SDC named sign-off's reference register they read up to 6.05 ps better; 2.61 ps of that was
-the early arrival of the other register. The rest is the router's timer, which reads those paths
-about 3 ps better than OpenROAD does.
+On R33 the scan_in hold slacks read up to 3.44 ps better in the model, inside the +4 ps tolerance.
+Before the SDC named sign-off's reference register they read up to 6.05 ps better; 2.61 ps of that
+was the early arrival of the other register. The rest was then put down to the router's timer,
+which read those paths about 3 ps better than OpenROAD did; the measurements on R52 below find
+most of it in the way the model cuts the port's net.
+
+R52: scan_in hold beyond the tolerance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On R52 (views of ``3edad9f``) the check fails in scan_shift on four hold slacks: the model reads
+``scan_in[0]``, ``[2]``, ``[5]`` and ``[7]`` 4.75 to 5.99 ps better than flat timing at SS, and
+``scan_in[5]`` 4.17 ps better at FF. Every other port of every mode and corner is inside -12 to
++4 ps. The hold slacks of these ports are 75 to 180 ps, so no hold is missed; the model is
+optimistic by more than the check allows. Pending row ``model_scan_hold``.
+
+Cause. The chain heads sit in the west half and the scan_in pins on the east edge. Each scan_in
+net runs from its pin to its first buffer over 38 to 92 um; the longest net from any functional
+input is 10 um. The model cuts such a net at the pin: the top's driving cell sees a lumped pin
+capacitance (12.1 fF for ``scan_in[5]``), and the model's arcs start from a ramp at the pin, so the
+driver and the wire's resistance are never timed together, as flat timing times them. The miss
+follows the wire (SS, model minus flat; wire from pin to first buffer):
+
+=========== ======== ============ =============
+port        wire um  hold, ps     setup, ps
+=========== ======== ============ =============
+scan_in[0]  92.5     +4.75        -1.73
+scan_in[5]  90.8     +5.99        -2.03
+scan_in[2]  81.3     +5.15        -1.17
+scan_in[4]  76.0     +3.64        -0.73
+scan_in[7]  72.0     +5.10        -2.91
+scan_in[1]  56.8     +3.29        -0.37
+scan_in[3]  56.1     +3.09        -0.14
+scan_in[6]  38.3     +2.26        +0.01
+=========== ======== ============ =============
+
+The model reads the data later at these ports, so hold comes out better and setup worse, on all
+eight. To tell the cut from the timer, ``scripts/views/scan_in_paths.tcl`` times the hold paths
+from the scan inputs on R52 at SS, once in OpenROAD and once in the router, and the wrapper session
+of ``check-models`` reports the model's side of the same ports. For ``scan_in[5]``:
+
+- OpenROAD, flat: the driving cell 25.49 ps into the wire, arrival 430.31 ps at the first buffer's
+  input with a 55.5 ps slew; slack 162.08 ps.
+- Router, flat: the driving cell 16.18 ps and the wire 9.32 ps, arrival 430.78 ps with a 55.4 ps
+  slew; slack 163.40 ps (the 1.3 ps lie in the capture clock path).
+- Router, model in the wrapper: the driving cell 20.76 ps into 12.08 fF, 42.98 ps slew at the pin,
+  then the model's hold table; slack 168.07 ps.
+
+The two timers agree at the first buffer, and the model reads 4.67 ps better than the router's own
+flat timing, so the difference is the cut, not the timer. A buffer beside each scan_in pin would
+leave the model a short wire to carry; that is a layout change, not made on R52.
 
 Two faults of the model writer were found on the way. It scales setup and hold checks by
 ``set_timing_derate`` but leaves clock-to-output arcs and clock tree paths underated, and
