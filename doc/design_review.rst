@@ -237,11 +237,14 @@ Weaknesses still open
   run with the model's rule taken out failed on that report. Still open: words 24, 25, 30 and 31,
   where the outcome depends on the clocks' phase, are not run, and the regain of lock after such a
   loss is not seen on its own, since the planned fall of lock follows 16 frames later.
-- Three mutants survive. Two have no effect that the interface note lets a test see: the
+- Two mutants survive, and neither has an effect that the interface note lets a test see: the
   twiddle-load flag that only holds the lane clock gates open, and one term of the CDC FIFO's
-  write-side reset handshake, which differs only for a reset below the minimum length. The third,
-  bit 5 of a low partial sum of the prefix loop's multiplier stuck at 0, changes the loop's
-  products, and no run yet shows it at the ports.
+  write-side reset handshake, which differs only for a reset below the minimum length. A third
+  survivor of ``make test`` on the repaired RTL, bit 5 of a low partial sum of the prefix loop's
+  multiplier stuck at 0, now has an aimed case in ``loop``, whose F pairs for carrier 0 in
+  symbol 0 are small and sit on a carry of their im: sign-off's mutated bench fails it at
+  packet 25 (``runs/mutants.rst``). The count of the whole draw on that case is the release
+  run's.
 - Samples are delivered from basic frame 128 after lock, so the ``cpri_rst_n`` and joint resets of
   ``sweep_b`` and ``sweep_a``, which fall five to eight frames after lock, meet an idle CDC FIFO.
   Keeping traffic at each of them would take the sweeps past the bench's time.

@@ -344,7 +344,42 @@ from a product whose bit 5 is set. No run's packets change with it. A trial case
 B pairs of ``loop`` so that one product of each had bit 5 set, and with it the carry that the
 mutant drops; the twelve runs still passed with the mutant written into the RTL by hand. A likely
 reason, not settled, is that the repaired early test compares the B sum with B's magnitude sum,
-and both fall alike when a positive re falls by one. The trial was not kept, and the mutant has no
-aimed test yet. The write-side handshake stays out of reach for the reason given
-above, and samples now follow a lock only from basic frame 128, which widens that gap.
+and both fall alike when a positive re falls by one. The trial was not kept. The write-side
+handshake stays out of reach for the reason given above, and samples now follow a lock only from
+basic frame 128, which widens that gap.
+
+Aimed case for mutant 24
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A change in a low bit of the pair sums moves a decision of the loop only when the decision sits on
+its threshold, and both sides of the early and usable tests move together. F's angle moves with
+any change of F's im, by about one part in |F|. The pairs that ``loop`` gave carrier 0 in symbol 0
+kept F's pairs clear of any carry, so the mutant changed only the re of the two B pairs inside F;
+and with |F| about 134,000 even a lost carry in the im of every F pair would have turned F by about
+4 of the angle's 65,536 steps a turn.
+The case generator now gives carrier 0's F pairs in symbol 0 a small size (re about 22, |F| about
+1,200), and picks each so that bit 5 is set in the first product of its im and clear in the
+second, with their difference less than 32 above a multiple of 4096: im then falls by one in
+every F pair when the multiplier loses bit 5 of its products, and F turns by about 2.6 degrees.
+The early test stays exactly one past its threshold, since the adjusting pair is chosen after F
+(``threshold_pairs`` in ``tests/gen_cases.py``).
+
+What was run:
+
+- The reference model with its pair products cut as the mutant cuts them (a scratch patch of the
+  model's prefix loop, not kept): on the case before the change every expected word equals the
+  unpatched model's, as the survivor showed; on the new case carrier 0's symbol 4 differs.
+- Sign-off's compiled benches of the ``make test`` run of the repaired RTL (the draw above), run
+  by hand on the new ``loop`` case: the plain bench passes (``BENCH PASS``), and the mutated bench
+  with ``+signoff_mutant=24``::
+
+      BENCH FAIL loop: packet 25 differs in 372 of 374 words, first word 2: 0ff449f4b93fa060091 against 0ffd45e8b93fd060091 (at 454779.687 ns)
+      BENCH FAIL loop: 1 failed checks
+
+  Packet 25 is carrier 0 in symbol 4, the first after its quiet symbols; fcorr after symbol 0
+  differs and the quiet symbols hold it.
+- The same bench with an unrelated mutant (0) passes ``loop``.
+
+The count of the whole draw on the new case comes from the next ``make test`` or sign-off run;
+the records of that run give it (``runs/signoff.rst``).
 

@@ -68,6 +68,18 @@ early. Packet 25 is carrier 0 in symbol 4, the first after the zeros, when the o
 passes there, because both detectors step down every symbol while the window is far late. With the
 repair the run passes, as do the other eleven.
 
+Carrier 0's F pairs in symbol 0 were later made small and set on a carry of their im, to catch a
+survivor of the multiplier (``runs/mutants.rst``, Aimed case for mutant 24); its early test is
+still exactly one past its threshold. The run was made again on that case with the RTL of
+``542692e`` and the prefix loop RTL of 1.1.0 put back (a scratch worktree, sign-off's bench at 3
+jobs). It fails the same 8 packets, 10, 14, 16, 20, 22, 25, 26 and 28::
+
+    BENCH FAIL loop: packet 25 differs in 372 of 374 words, first word 2: 0ffc39f408cf7070091 against 0ffd45e8b93fd060091 (at 454779.687 ns)
+    BENCH FAIL loop: 8 failed checks
+
+and with the repaired loop it passes. The RTL of 1.1.0 as a whole fails the case earlier, on the
+framing of item 4: 41 checks, the first an unexpected packet in radio frame 0xE3.
+
 =================================== ================ ================
 figure                              1.1.0            repaired
 =================================== ================ ================
@@ -96,4 +108,5 @@ Not checked
   total negative slack of that estimate almost doubled. No layout was run.
 - ``make test`` on the cases commit (before the registered clear) passed coverage and mutants,
   with a survivor in the loop's multiplier (``sum_lower[5]`` stuck at 0) beside the two known
-  ones. No run catches it. It was not run again after the registered clear.
+  ones. The aimed case above catches it in sign-off's mutated bench run by hand; the count of the
+  whole draw on it is the release run's (``runs/signoff.rst``).

@@ -295,9 +295,14 @@ def threshold_pairs(seed, symbol_first, poly, start):
 
     The set `poly` becomes active at that symbol with the loop at rest, so its window starts at
     `start`. The pairs of F turn by 0, those of A by a quarter turn, and one pair of B by about a
-    quarter turn sized so that the early test gives exactly -1. Every other pair of B has re within
-    32 above a multiple of 4096 and all other values keep clear of such a carry, so a sum that is
-    off in a low bit changes the decision.
+    quarter turn sized so that the early test gives exactly -1. Every other pair of B before F has
+    re within 32 above a multiple of 4096 and all other values keep clear of such a carry, so a sum
+    that is off in a low bit changes the decision.
+
+    The pairs of F are small (about 22 in re), so that F's angle, and with it fcorr for the later
+    symbols, follows the lowest bits of their im. Each has a product of its im with bit 5 set where
+    the other product's bit 5 is clear and the difference lies less than 32 above a multiple of
+    4096, so that im falls by one if the multiplier loses bit 5 of its products.
     """
     rng = np.random.default_rng(seed)
     state = core.Carrier()
@@ -317,15 +322,19 @@ def threshold_pairs(seed, symbol_first, poly, start):
         x_a, y_a = dp.rotate(a_i, a_q, np.full(count, phase[q]))
         x_b, y_b = dp.rotate(b_i, b_q, np.full(count, phase[q + dp.FFT_SIZE]))
         re, im = x_a * x_b + y_a * y_b, x_a * y_b - y_a * x_b
-        return a_i, a_q, b_i, b_q, re, im
+        return a_i, a_q, b_i, b_q, re, im, x_a * y_b, y_a * x_b
 
     def clear(value):
         return (value % 4096 >= 64) & (value % 4096 < 4032)
 
+    def low_bit_im(first, second):
+        """im = first - second falls by one when bit 5 of the products is lost."""
+        return (((first >> 5) & 1) == 1) & (((second >> 5) & 1) == 0) & ((first - second) % 4096 < 32)
+
     def pick(q, size, wanted, turn=0.0):
         while True:
-            a_i, a_q, b_i, b_q, re, im = candidates(q, size, 4096, turn)
-            hits = np.flatnonzero(wanted(re, im))
+            a_i, a_q, b_i, b_q, re, im, first, second = candidates(q, size, 4096, turn)
+            hits = np.flatnonzero(wanted(re, im, first, second))
             if len(hits):
                 k = hits[0]
                 return (int(a_i[k]), int(a_q[k])), (int(b_i[k]), int(b_q[k])), int(re[k]) >> 12, int(im[k]) >> 12
@@ -337,10 +346,12 @@ def threshold_pairs(seed, symbol_first, poly, start):
     for q in range(start - 4, window):
         if q == adjusted:
             continue
-        if start + 2 <= q < start + 10:
-            chosen = pick(q, 5000, lambda re, im: (re % 4096 < 32) & clear(im))
+        if start + 8 <= q:
+            chosen = pick(q, 300, lambda re, im, first, second: clear(re) & low_bit_im(first, second))
+        elif start + 2 <= q:
+            chosen = pick(q, 5000, lambda re, im, *_: (re % 4096 < 32) & clear(im))
         else:
-            chosen = pick(q, 3060, lambda re, im: clear(re) & clear(im), 0.25 if q < start else 0.0)
+            chosen = pick(q, 3060, lambda re, im, *_: clear(re) & clear(im), 0.25 if q < start else 0.0)
         pairs[q], pr[q], pi[q] = (chosen[0], chosen[1]), chosen[2], chosen[3]
 
     # The early test falls by about 7/16 of the size of a quarter-turned pair.
@@ -348,7 +359,7 @@ def threshold_pairs(seed, symbol_first, poly, start):
     _, _, early = dp.loop_tests(dp.prefix_sums(pr, pi, start))
     size = math.sqrt(max(early + 1, 1) * 16 / 7 * 4096)
 
-    def exact(re, im):
+    def exact(re, im, *_):
         hit = clear(re) & clear(im)
         for k in np.flatnonzero(hit):
             pr[adjusted], pi[adjusted] = int(re[k]) >> 12, int(im[k]) >> 12
