@@ -12,10 +12,10 @@ packets are specified in the interface note (Privet-ULC interface) and its desig
 
 The layout of record is R52, the layout of release 1.2, which repairs seven faults of the receiver,
 the prefix loop, the lock counters and the divider's value in scan shift (Privet-ULC interface and
-plan give the behaviour now). Its sign-off is recorded in run record "Sign-off of R52". Release
-1.2's own release run, on a fresh clone with an empty build folder, is not yet made, so the last
-signed-off release is 1.1.0 with R42. The views and figures in these notes are those of R52, and
-they must not be mixed with those of R42 or of any other run.
+plan give the behaviour now). Its sign-off is recorded in run record "Sign-off of R52": the
+release run of release 1.2 (tag ``v1.2.0``), on a fresh clone with an empty build folder, rebuilt
+R52 and its views byte for byte and ended SIGNOFF PASS. The views and figures in these notes are
+those of R52, and they must not be mixed with those of R42 or of any other run.
 
 Layout of record
 ----------------
@@ -76,7 +76,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  For R52 that is the release run of release 1.2, which is not yet made (Layout of record).
+  For R52 that is the release run of release 1.2 (``v1.2.0``), which passed (Layout of record).
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written

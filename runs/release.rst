@@ -4,11 +4,31 @@ Release runs
 Release 1.2
 -----------
 
-Not yet made. Its layout of record is R52 (final DEF sha256 ``2e169103...``), signed off in the
-development build (``runs/signoff.rst``, Sign-off of R52). The release run, ``make signoff`` with
-``--release`` on a fresh clone of the closing commit with an empty build folder, rebuilds the layout
-and the views (about 45 minutes) and signs off (146 to 168 minutes at 8 jobs in the last releases),
-and was not started in the time that the session had left.
+``make signoff SIGNOFF_ARGS=--release`` (the Makefile's defaults: 8 threads for the layout, 8
+sign-off jobs) ran on a fresh clone of commit ``e239651`` (tag ``v1.2.0``) with an empty build
+folder, from 23:20 UTC. It rebuilt the layout of record R52 byte for byte (final DEF sha256
+``2e169103...``, equal to the development build) in 16 minutes and the hand-off views by 23:52,
+then ran the sign-off in release mode, which took 130 minutes::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed, in one run: rebuilt (12 of 12), bench (17 items; the twelve runs with the
+cases of the seven repairs), coverage (99.1% of lines, 98.0% of branches), gatesim (24 of 24 items,
+96 runs on the synthesized and the final netlist), mutants (29 of 30 and 19 of 20 control; the
+survivors are 1 and 94, and the loop multiplier's mutant is caught by the aimed case of
+``e239651``), equivalence, drc (185 of 925 windows), ir (1.11% VDD, 1.29% VSS) and the record check
+(18 of 18 figures within 2% of ``runs/signoff.csv``, written by the development sign-off of R52).
+The longest gate-level run took 1,336 s (final netlist, ``reset_cpri`` from seed 1), 28% of the 80
+minutes allowed. The open items of our own stand in ``signoff/pending``: the clock margin (two
+rows 2.8 and 2.9 ps inside their limits, less than the 3 ps asked for), the timing models' ``scan_in`` hold
+(``model_scan_hold``), and ``gatesim_time`` and ``ir_drop_limit``, both ``tool:`` items. The
+project's checks then ran in the same call; the call ended at 02:30 UTC (3 hours 10 minutes in all)
+with status 2, because the timing model check fails on the hold of four ``scan_in`` ports in
+``scan_shift`` (``model_scan_hold``). Every other project check passed on R52, and every check
+failed on its bad input (``runs/signoff.rst``, Sign-off of R52, Project checks of the release run).
+
+A first release call on ``28ef7d0`` was stopped while it wrote the views, before its sign-off, so
+that the release would carry the aimed mutant case; it had rebuilt the same final DEF.
 
 Release 1.1.0
 -------------

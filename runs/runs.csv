@@ -49,6 +49,6 @@ R46,RTL of cac5163 (an AND cell ahead of the buffer after the divider); tree sta
 R47,RTL of 77e2a8b (the AND cell alone after the divider) with the trunk head fix; tree stage: core registers 414.4 ps; ECO's best state 27.2 ps short,6_final,+8.3,,0,+8.2 (FF),,,,
 R48,RTL of 15c3b14 (loss of lock and framing repairs merged; AND cell after the divider); tree stage: core registers 414.8 ps and pll_clk registers 346.9 ps with no delay chain; ECO's best state 31.3 ps short,6_final,+14.1,,0,+8.0 (FF),,,,
 R49,R48's RTL with the buffer after the divider (build/tB) up to the tree stage: core registers 397.3 ps and a pll_clk delay chain trimmed from 476.3 to 372.4 ps,4_cts,,,,,,,,
-R50,RTL of db1a821 (all seven repairs of release 1.2; the divider's scan input tied by the floorplan stage) on an outline sized at 63% utilization: die 90,978 um2 over the 90,700 goal and buffer SRAM rows no longer flush (floorplan check fails); clock report on the final stage's extraction passes every row (fabric-port 378.0 ps; skew 55.6 ps; scan 55.7 ps),6_final,+16.0,+19.2,0,+6.9 (FF),,0,58656,
-R51,R50 in the frozen outline of 243.32 x 365.04 um (die 90,141.7 um2 as R42; 63.6% utilization at the start); clock report on the final stage's extraction passes every row (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); the divider's tie cell and its net had one name, which sign-off's netlist reader refused (rtl, structure and crossings could not run),6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,
-R52,R51 with the divider's tie net renamed divider_scan_in; the same slacks and clock rows as R51 (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); layout of record of release 1.2,6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,
+R50,"RTL of db1a821 (all seven repairs of release 1.2; the divider's scan input tied by the floorplan stage) on an outline sized at 63% utilization: die 90,978 um2 over the 90,700 goal and buffer SRAM rows no longer flush (floorplan check fails); clock report on the final stage's extraction passes every row (fabric-port 378.0 ps; skew 55.6 ps; scan 55.7 ps)",6_final,+16.0,+19.2,0,+6.9 (FF),,0,58656,
+R51,"R50 in the frozen outline of 243.32 x 365.04 um (die 90,141.7 um2 as R42; 63.6% utilization at the start); clock report on the final stage's extraction passes every row (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); the divider's tie cell and its net had one name, which sign-off's netlist reader refused (rtl, structure and crossings could not run)",6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,
+R52,R51 with the divider's tie net renamed divider_scan_in; the same slacks and clock rows as R51 (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); layout of record of release 1.2; rebuilt byte for byte and signed off by its release run (e239651; SIGNOFF PASS),6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,

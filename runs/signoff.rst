@@ -1,9 +1,16 @@
 Sign-off of R52
 ===============
 
-R52 is the layout of release 1.2 (final DEF sha256 ``2e169103...``), built by ``make final`` in the
-development checkout at ``fab184a`` with the Makefile's defaults, and its views by ``make views``.
-It was signed off there in two runs of its own, since the whole run did not fit the session:
+R52 is the layout of release 1.2 (final DEF sha256 ``2e169103...``), built by ``make final`` with
+the Makefile's defaults, and its views by ``make views``. The release run of release 1.2
+(``runs/release.rst``), ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``e239651``
+with an empty build folder, rebuilt it byte for byte and signed it off in one run of 130 minutes
+(8 jobs, 23:52 to 02:02 UTC)::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Before that, R52 was signed off in the development checkout at ``fab184a`` in two runs of its own,
+since the whole run did not fit that session:
 
 - ``signoff run signoff/privet_ulc.toml --only drc -j 6 --out build/signoff/r52_drc``, 16 minutes,
 - ``signoff run signoff/privet_ulc.toml -j 8 --record --only`` every other check, from 20:11 UTC.
@@ -13,21 +20,23 @@ The drc run passed (3 of 3 items; no marker outside the 14 stock classes on the 
 
     SIGNOFF PARTIAL privet_ulc (not signed off): 28 passed; not applicable: frozen, antenna, levels, faults, record; not run: drc
 
-Between them every check passed, so R52 is signed off check by check, but not in one run: the
-release run of release 1.2 is that run, and it is not yet made. The second run wrote the record
-(``runs/signoff.csv``, 16 figures): 91,864 cells after synthesis, die 90,142 um2, cell area
-16,570 um2, wire 736,910 um, power 148.1 mW (R42: 147.3 mW), setup +9.5 ps and hold +7.2 ps.
+It wrote the record (``runs/signoff.csv``, 16 figures): 91,864 cells after synthesis, die 90,142
+um2, cell area 16,570 um2, wire 736,910 um, power 148.1 mW (R42: 147.3 mW), setup +9.5 ps and hold
++7.2 ps. The release run's record check held its figures to that record (18 of 18 within 2%); its
+figures are equal to it.
 
 Checks
 ------
+
+The release run's checks:
 
 ============ ====== ===============================================================================
 check        result figures
 ============ ====== ===============================================================================
 bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
-coverage     PASS   3 of 3 items (``make test`` on the same RTL: 99.1% of lines, 98.0% of branches)
-gatesim      PASS   24 of 24 items, 96 runs on both netlists
-mutants      PASS   2 of 2 items; survivors 1, 24 and 94 (``runs/mutants.rst``)
+coverage     PASS   3 of 3 items; 99.1% of lines, 98.0% of branches
+gatesim      PASS   24 of 24 items, 96 runs on both netlists; longest 1,336 s (final, ``reset_cpri``)
+mutants      PASS   2 of 2 items; 29 of 30, 19 of 20 control; survivors 1 and 94 (``runs/mutants.rst``)
 size         PASS   2 of 2 items; 91,864 cells after synthesis
 equiv, rtl   PASS   6 of 6 and 7 of 7 items
 structure    PASS   6 of 6 items
@@ -37,7 +46,7 @@ macros, grid PASS   11 of 11 and 7 of 7 items
 routing      PASS   6 of 6 items
 power        PASS   5 of 5 items; 148.1 mW on the workload at TT
 ir           PASS   2 of 2 items; 1.11% VDD (7.77 mV), 1.29% VSS (9.02 mV), limit 3%
-drc          PASS   3 of 3 items, in the drc run
+drc          PASS   3 of 3 items; 185 of 925 windows
 lvs          PASS   7 of 7 items
 slack        PASS   54 of 54 items
 clocks       PASS   21 of 21 items
@@ -45,7 +54,7 @@ electrical   PASS   28 of 28 items
 others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3, lock 3
 rebuilt      PASS   12 of 12 items
 goals        PASS   4 of 4; die 90,142 um2 (at most 90,700)
-record       N/A    16 figures written to ``runs/signoff.csv``
+record       PASS   18 of 18 items, within 2% of ``runs/signoff.csv``
 levels,      N/A    no hardened block inside, no fault listed
 faults
 ============ ====== ===============================================================================
@@ -53,7 +62,8 @@ faults
 Worst paths
 -----------
 
-From sign-off's slack check of the second run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``).
+From sign-off's slack check of the second development run (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``); the release run's slack figures are equal (setup 9.532 ps, hold 7.241 ps).
 
 ========== ====== ========= ======================================== ========================================
 mode       corner slack ps  startpoint                               endpoint
@@ -67,33 +77,40 @@ every mode FF     +7.2      ``u_clock_ctrl.u_rst_cpri.stage2``       ``u_cpri_rx
   (hold)
 ========== ====== ========= ======================================== ========================================
 
-Project checks
---------------
+Project checks of the release run
+---------------------------------
 
-Run on R52 with sign-off's parasitics of the second run (``make -k checks checks-fail``, in parts
-while the sign-off ran):
+The ``make signoff`` call of the release run ran every project check after its sign-off (``make -k
+checks checks-fail``), on R52 with sign-off's parasitics of that run and then on each check's bad
+input, from 02:02 to 02:30 UTC. The call ended with status 2, because the timing model check failed
+in ``scan_shift``; every other check passed on R52, and every check failed on its bad input:
 
 ========================== ==================================================== =========================
 check                      on R52                                               bad input
 ========================== ==================================================== =========================
 four-state reset (RTL)     pass, 600 cycles, no unknown control output          fails (register without
                                                                                 reset)
-scan flush                 pass, 8 chains, 8,732 bits, 20,964 flops             fails (cut chain; divider
-                                                                                tied the other way, 7,600
+scan flush                 pass, 8 chains, 8,732 bits, 20,964 flops             fails (cut chain, 626
+                                                                                wrong bits; divider tied
+                                                                                the other way, 7,600
                                                                                 wrong bits)
 SLVT share                 pass, 12.6% of 110,860 cells                         fails (all SLVT, 80.0%)
-clock report               pass, 30 rows (fabric-port 373.8 ps, skews 57.1,     fails (1 ps skew limit)
-                           57.0 and 57.2 ps)
-clock gating               pass, 84 rows                                        fails (late lane enable)
+clock report               pass, 30 rows (fabric-port 373.8 ps, skews 57.1,     fails (1 ps skew limit,
+                           57.0 and 57.2 ps)                                    18 rows over)
+clock gating               pass, 84 rows                                        fails (late lane enable;
+                                                                                missing FF parasitics)
 timing models              pass in mode_b and mode_a at SS and FF (+3.14 and    fails (model without
-                           +1.51 ps at most); FAIL in scan_shift: hold of       output derates)
-                           four ``scan_in`` ports 4.75 to 5.99 ps better than
+                           +1.51 ps at most); FAIL in scan_shift: hold of       output derates, 150 of
+                           four ``scan_in`` ports 4.75 to 5.99 ps better than   294 port slacks off)
                            flat at SS, one 4.17 ps at FF, against +4
-abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin)
+abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin, 3
+                                                                                differences)
 static drop within 2%      pass, 1.11% VDD (7.77 mV), 1.29% VSS (9.02 mV)       fails (VSS at 2.05%)
 ========================== ==================================================== =========================
 
-The timing model failure stands in ``signoff/pending`` (``model_scan_hold``).
+The timing model failure stands in ``signoff/pending`` (``model_scan_hold``), with its cause
+(``runs/views.rst``, R52). The same checks gave the same results on the development build of R52
+with the parasitics of its second development run.
 
 Sign-off of R42
 ===============
