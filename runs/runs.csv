@@ -52,3 +52,4 @@ R49,R48's RTL with the buffer after the divider (build/tB) up to the tree stage:
 R50,"RTL of db1a821 (all seven repairs of release 1.2; the divider's scan input tied by the floorplan stage) on an outline sized at 63% utilization: die 90,978 um2 over the 90,700 goal and buffer SRAM rows no longer flush (floorplan check fails); clock report on the final stage's extraction passes every row (fabric-port 378.0 ps; skew 55.6 ps; scan 55.7 ps)",6_final,+16.0,+19.2,0,+6.9 (FF),,0,58656,
 R51,"R50 in the frozen outline of 243.32 x 365.04 um (die 90,141.7 um2 as R42; 63.6% utilization at the start); clock report on the final stage's extraction passes every row (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); the divider's tie cell and its net had one name, which sign-off's netlist reader refused (rtl, structure and crossings could not run)",6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,
 R52,R51 with the divider's tie net renamed divider_scan_in; the same slacks and clock rows as R51 (fabric-port 373.8 ps; skew 57.1 ps; scan 57.2 ps); layout of record of release 1.2; rebuilt byte for byte and signed off by its release run (e239651; SIGNOFF PASS),6_final,+9.3,+19.5,0,+7.2 (FF),,0,58708,
+R53,Trial: R52's RTL and flow with each scan input's first buffer placed beside its pin in the tree stage (flow/trials/R53_scan_in_at_pin.patch on e239651; 2.2 to 2.7 um from the pin; final DEF sha256 334a92c4...); clock report on the views' extraction passes every row with 6.6 ps or more (fabric-port 373.1 ps; skew 53.3 ps; scan 53.4 ps); timing models of make views within -0.43 to +3.21 ps of flat timing in every mode and corner (scan_in at most +1.06 ps); ECO 0.5 ps short of its own clock margins; not signed off,6_final,+11.0,+40.8,0,+7.2 (FF),,0,58734,

@@ -202,6 +202,31 @@ The two timers agree at the first buffer, and the model reads 4.67 ps better tha
 flat timing, so the difference is the cut, not the timer. A buffer beside each scan_in pin would
 leave the model a short wire to carry; that is a layout change, not made on R52.
 
+Trial R53 made it (``flow/trials/R53_scan_in_at_pin.patch``, applied to ``e239651``; ``make final``
+and ``make views`` at the Makefile's defaults, final DEF sha256 ``334a92c4...``). The tree stage
+now moves each scan input's first buffer beside its pin before the scan nets are repaired; on R53
+those buffers stand 2.2 to 2.7 um from their pins. The models of R53 against flat timing, each port's
+worst slack from ``scripts/views/flat_ports.tcl`` and the wrapper session of ``check-models`` (run
+by hand, without the comparison with sign-off's rows, since no sign-off run was made on R53):
+
+========== ====== ===================================== ====================================
+mode       corner model minus flat, all ports (ps)      ``scan_in`` (ps)
+========== ====== ===================================== ====================================
+mode_b     SS     -0.10 to +3.21                        none
+mode_b     FF     -0.13 to +1.48                        none
+mode_a     SS     -0.10 to +3.21                        none
+mode_a     FF     -0.13 to +1.48                        none
+scan_shift SS     -0.43 to +1.06                        +0.54 to +1.06 (R52: up to +5.99)
+scan_shift FF     -0.15 to +0.54                        +0.10 to +0.54 (R52: up to +4.17)
+========== ====== ===================================== ====================================
+
+Every port is inside -12 to +4 ps. The layout moved with the change: the clock report of R53's
+views passes every row with 6.6 ps or more to spare (fabric-port registers 373.1 ps, pll_clk with
+core_clk sinks 53.3 ps, scan_clk sinks 53.4 ps; R52: 2.8 ps at least), the final stage reads setup
++11.0 ps (mode_b) and +40.8 ps (mode_a) and hold +7.2 ps at FF, and routing ended with no
+violation. R53 was not signed off, and its project checks other than these were not run; it is not
+the layout of record (``runs/runs.csv``).
+
 Two faults of the model writer were found on the way. It scales setup and hold checks by
 ``set_timing_derate`` but leaves clock-to-output arcs and clock tree paths underated, and
 ``scripts/views/derate_arcs.py`` now scales them. It also ignores ``set_driving_cell``: a model
