@@ -307,7 +307,10 @@ register has a synchronous reset, so the clocks run during reset.
   and stay low until the third edge after it rises. A packet leaving at that moment is cut without
   ``up_tlast``. The configuration port and the rest of the core leave reset on ``rst_n`` alone, even
   with ``cpri_clk`` stopped. Only the CDC FIFO's read side waits until the ``cpri_clk`` side has seen
-  the reset. The minimum length is 64 ``pll_clk`` cycles.
+  the reset. Every loss of lock that the receiver sees after the counters have cleared counts in
+  ``LOCK_LOSSES``, also one that it sees at the first ``cpri_clk`` edge after a stop through
+  ``rst_n``, or while the CDC FIFO's read side still waits. The minimum length is 64 ``pll_clk``
+  cycles.
 
   In mode A the receiver, which ``rst_n`` does not reset, keeps its lock while the rate returns to
   mode B, and counts 64-word basic frames until the rate packet back to mode A has passed its

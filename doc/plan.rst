@@ -437,8 +437,12 @@ is high when no buffer is filling, ready or owned by a lane.
 
 Toggles from the ``cpri_clk`` side (``lock_loss_toggle``, ``overflow_toggle``) and the ``locked``
 level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted. The toggles
-are cleared only after the CDC FIFO's read side has acknowledged a write-side reset, and no change
-is counted while ``rd_flush`` is high, which covers that clear, so ``cpri_rst_n`` adds no count.
+are cleared only after the CDC FIFO's read side has acknowledged a write-side reset. The read side
+raises ``toggle_mask`` when it sees the write side's reset (``wr_busy`` after its synchronizer) and
+holds it until the FIFO opens again, and no change is counted while ``toggle_mask``, registered in
+the ``pll_clk`` domain, is high. That covers the clear, so ``cpri_rst_n`` adds no count, while the
+read side's own reset handshake after ``rst_n`` raises no mask, so a loss that the receiver sees
+then still counts.
 
 Memories
 --------

@@ -53,8 +53,8 @@ loop           injected frequency and timing error, convergence, window start at
 rate_switch    A to B and back, each switch requested while a U-plane packet is leaving, with
                backpressure; prints ``FIGURE rate_switch_ns``
 cpri_faults    lock loss and K28.5 misalignment in mid-traffic
-reset_core     ``rst_n`` alone in mid-traffic at minimum length, with ``cpri_clk`` stopped, an
-               access in the first cycle after release
+reset_core     ``rst_n`` alone with ``cpri_clk`` stopped: once as the stopped line loses lock,
+               once in mid-traffic at minimum length, an access in the first cycle after release
 reset_cpri     ``cpri_rst_n`` alone at each of the six ``pll_clk`` phases of a ``cpri_clk``
                cycle, both resets together
 poly_swap      polynomial sets mid-stream, two back to back, two late sets, one left pending
@@ -63,8 +63,9 @@ scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the 
                lock and a status report on ``scan_clk``
 sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
                each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a status
-               report after each reset and a K28.5 in the first line that the receiver samples; then
-               a running polynomial set replaced at a slot start
+               report after each reset and a K28.5 in the first line that the receiver samples;
+               ``rst_n`` alone followed by a loss of lock 0 to 80 ns after it rises; then a running
+               polynomial set replaced at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
                one more ``rst_n`` alone late in a basic frame, after which the receiver loses lock
                at its own basic frame 0, and after lock is regained one early in a basic frame, with
@@ -315,8 +316,14 @@ cpri_faults    Carriers 1, 3 and 4, constant phase. ``cpri_rx_lock`` falls for 2
                of its symbol. The next K28.5 arrives one byte late, inside the window of the
                following symbol, and the stream ends just after the next symbol start. Neither cut
                symbol gives a packet. Every packet is required and ``LOCK_LOSSES`` = 5.
-reset_core     Symbols 11 and 12 on six carriers without sets, symbol 13 disabled, then ``rst_n``
-               (kind 2) 120 samples into symbol 13. The full start-up configuration follows with a
+reset_core     The line locks two hyperframes ahead of the traffic, and five basic frames later
+               ``rst_n`` (kind 2) falls with ``cpri_clk`` stopped on the last line with
+               ``cpri_rx_lock`` high. The receiver sees lock low at the first edge after the
+               restart, 4 words ahead of the K28.5 that starts the traffic. The start-up
+               configuration is offered in the first cycle after the reset, and a report 5 us
+               after the K28.5 reads ``LOCK_LOSSES`` = 1 and ``LINK`` = 1. Then symbols 11 and 12
+               on six carriers without sets, symbol 13 disabled, and ``rst_n`` (kind 2) 120
+               samples into symbol 13. The full start-up configuration follows with a
                new ``EAXC_BASE`` and sets for carriers 0 to 3 at the next slot, whose symbols 0
                and 1 are required. Symbol 11 is required, symbol 12 is not.
 reset_cpri     Carriers 0 to 3, constant phase. ``cpri_rst_n`` (kind 1) falls in the tails of
@@ -346,11 +353,16 @@ scan_mode      27 basic frames in mode B on lane 1 with a K28.5 after the third,
                every other compared register. ``CDC_OVERFLOW`` and ``SYMBOLS_DROPPED`` are not
                compared.
 sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_n`` falls at offsets
-               0 to 17 in turn. ``cpri_rx_lock`` then falls for 8 words three times, the line
-               starting again at a fresh hyperframe each time, with ``cpri_rst_n`` twice after the
-               first fall and once after the second, so that ``LOCK_LOSSES`` reads 1, 1, 1, 2, 2
-               and 3 in the reports that follow. Both resets then fall at offsets 0 to 17, the
-               first of them after an odd count of losses. Each such reset ends the stream's
+               0 to 17 in turn. Then ``rst_n`` falls alone 30 times, each with an ``EAXC_BASE``
+               write in the first cycle after it, and ``cpri_rx_lock`` falls for 4 words from 0.2
+               to 80 ns after ``rst_n`` rises: in steps of one ``pll_clk`` cycle up to 8 ns, then
+               of one line. The line starts again at a fresh hyperframe each time, and the report
+               after it reads ``LOCK_LOSSES`` = 1. The 30 losses leave the loss toggle as they
+               found it. ``cpri_rx_lock`` then falls for 8 words three times, the line starting
+               again at a fresh hyperframe each time, with ``cpri_rst_n`` twice after the first fall
+               and once after the second, so that ``LOCK_LOSSES`` reads 2, 2, 2, 3, 3 and 4 in the
+               reports that follow. Both resets then fall at offsets 0 to 17, the first of them
+               with the loss toggle at 1. Each such reset ends the stream's
                hyperframe, and a fresh one with no symbol start starts in the first line that the
                receiver samples. These resets fall before samples flow (basic frame 128 after
                lock). A status report follows each reset with ``LINK`` = 1, the configuration kept
@@ -401,17 +413,17 @@ workload       69,504       282.8               18 (18)            1
 mode_a         42,433       345.3               8 (8)              1
 loop           104,513      425.3               30 (30)            1
 rate_switch    135,910      818.4               24 (15)            3
-cpri_faults    139,649      568.2               9 (9)              1
-reset_core     101,120      411.5               20 (14)            1
+cpri_faults    185,610      755.2               9 (9)              1
+reset_core     101,637      413.6               20 (14)            2
 reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
-sweep_b        83,237       338.7               12 (12)            55
-sweep_a        65,933       536.6               9 (9)              110
+sweep_b        97,061       394.9               12 (12)            91
+sweep_a        67,085       545.9               9 (9)              116
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 5.51 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 5.77 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.
 

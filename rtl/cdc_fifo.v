@@ -11,7 +11,8 @@ module cdc_fifo (
   input  wire        rd_ready,
   output reg         rd_valid,
   output reg  [55:0] rd_data,
-  output wire        rd_flush
+  output wire        rd_flush,
+  output wire        toggle_mask
 );
 
   // WRITE SIDE STATE
@@ -30,6 +31,7 @@ module cdc_fifo (
   reg         rd_ack;         // read side has seen the write side's reset
   reg         rd_clear_done;
   reg  [23:0] rd_reset_age;   // a one for each read cycle spent in reset
+  reg         rd_wr_reset;    // write side's reset seen, held until the FIFO opens
 
   // CROSSINGS
   wire [4:0]  rd_gray_at_wr;
@@ -140,8 +142,10 @@ module cdc_fifo (
 
   // EVENT TOGGLES
   // The toggles of this side are cleared only once the read side has acknowledged this side's
-  // reset. The read side then holds rd_flush high until at least one write cycle after the clear,
-  // and the core counts no change of a toggle meanwhile, so a reset adds no count.
+  // reset. The read side raises toggle_mask when it sees that reset and holds it until the FIFO
+  // opens, at least one write cycle after the clear, and the core counts no change of a toggle
+  // meanwhile, so a write-side reset adds no count. A read-side reset alone clears no toggle and
+  // raises no mask.
   assign toggle_clear = wr_busy & rd_ack_at_wr;
 
   always @(posedge wr_clk) begin
@@ -159,6 +163,14 @@ module cdc_fifo (
   wire [4:0] rd_bin_next = rd_bin + 5'd1;
 
   assign rd_flush = ~rd_open;
+  assign toggle_mask = wr_busy_at_rd | rd_wr_reset;
+
+  always @(posedge rd_clk) begin
+    if (rd_rst)
+      rd_wr_reset <= 1'b0;
+    else
+      rd_wr_reset <= wr_busy_at_rd | (rd_wr_reset & ~rd_open);
+  end
 
   always @(posedge rd_clk) begin
     if (rd_clear) begin

@@ -45,7 +45,7 @@ module cfg_regs #(
   input  wire          status_ack,
   input  wire          lock_loss_toggle,
   input  wire          overflow_toggle,
-  input  wire          cpri_flush,        // CDC FIFO held flushed, from core_clk
+  input  wire          toggle_mask,       // CDC FIFO write-side reset seen until it opens, from core_clk
   input  wire          locked,
   input  wire [15:0]   poly_late,
   input  wire [15:0]   symbols_dropped,
@@ -206,24 +206,25 @@ module cfg_regs #(
     .q   (link_sync)
   );
 
-  // Changes while the CDC FIFO is flushed come from the clear of a toggle after cpri_rst_n and
-  // are not counted. The flush is registered first to keep it off the counters' enable path.
-  reg  flush_held;
+  // Changes under toggle_mask come from the clear of a toggle after cpri_rst_n and are not
+  // counted; any other change counts, also one that meets the CDC FIFO's flush after rst_n. The
+  // mask is registered first to keep it off the counters' enable path.
+  reg  mask_held;
 
   always @(posedge clk) begin
     if (rst) begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
-      flush_held     <= 1'b1;
+      mask_held      <= 1'b0;
     end else begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
-      flush_held     <= cpri_flush;
+      mask_held      <= toggle_mask;
     end
   end
 
-  wire lock_loss_event = (lock_loss_sync != lock_loss_seen) & ~flush_held;
-  wire overflow_event  = (overflow_sync != overflow_seen) & ~flush_held;
+  wire lock_loss_event = (lock_loss_sync != lock_loss_seen) & ~mask_held;
+  wire overflow_event  = (overflow_sync != overflow_seen) & ~mask_held;
 
   // COUNTERS
   wire [15:0] malformed_count;

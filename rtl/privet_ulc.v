@@ -86,6 +86,7 @@ module privet_ulc #(
   wire        fifo_ready;
   wire [55:0] fifo_data;
   wire        fifo_flush;
+  wire        toggle_mask;
   wire        overflow_toggle;
 
   cdc_fifo u_cdc_fifo (
@@ -100,7 +101,8 @@ module privet_ulc #(
     .rd_ready        (fifo_ready),
     .rd_valid        (fifo_valid),
     .rd_data         (fifo_data),
-    .rd_flush        (fifo_flush)
+    .rd_flush        (fifo_flush),
+    .toggle_mask     (toggle_mask)
   );
 
   // CONFIGURATION
@@ -248,7 +250,7 @@ module privet_ulc #(
     .status_ack         (status_ack),
     .lock_loss_toggle   (lock_loss_toggle),
     .overflow_toggle    (overflow_toggle),
-    .cpri_flush         (fifo_flush),
+    .toggle_mask        (toggle_mask),
     .locked             (cpri_locked),
     .poly_late          (poly_late),
     .symbols_dropped    (symbols_dropped),

@@ -528,6 +528,10 @@ def cpri_faults(lanes):
     return case
 
 
+# Lock-low words between a stopped rst_n and the next K28.5 in reset_core.
+STOPPED_LOSS_LINES = 4
+
+
 def reset_core(lanes):
     case = Case("reset_core", 15, lanes)
     case.skip = {pk.SYMBOLS_DROPPED}
@@ -537,7 +541,17 @@ def reset_core(lanes):
     slot = global_frame(bfn, hfn + 4) * 8
     assert symbol_start(slot_before, 11) > (first + 3 + cpri.FIRST_DELIVERED) * 8
     last = symbol_start(slot, 1)
-    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first)
+
+    # The line locks two hyperframes earlier, and the first rst_n falls five basic frames later,
+    # with cpri_clk stopped. The line it stops on is the last with lock high: the receiver sees lock
+    # low at the first cpri_clk edge after the restart, after rst_n has cleared the counters, so the
+    # loss counts. The K28.5 of the next segment takes lock again.
+    words = cpri.LAYOUT[1][0]
+    early = global_frame(bfn, hfn - 2) - 3
+    stopped = 3 * words + 5 * words + 8
+    stopped -= stopped % core.GATE_LINES
+    case.segment(mode_b=1, first_frame=early, frames=9, cut=9 * words - stopped - 1)
+    case.segment(mode_b=1, first_frame=first, frames=stream_end(last) - first, gap_lines=STOPPED_LOSS_LINES)
     delays = [30, 12, 44, 20, 8, 61, 35, 27]
     sets = []
     for carrier in range(8):
@@ -548,8 +562,11 @@ def reset_core(lanes):
         if carrier < 4:
             sets.append((carrier, slot_of(slot), delays[carrier], after, slot))
     case.build()
-    setup_words(case, 0, [], 0x0400, case.all_enabled())
+    assert case.segments[1].line0 == stopped + 1 + STOPPED_LOSS_LINES
+    case.events.append((CORE_RESET, stopped, 0))
+    setup_words(case, stopped, [], 0x0400, case.all_enabled())
     case.carriers_enabled = case.all_enabled()
+    case.send(case.line_after(case.frame_line(first + 3), 5.0), pk.status_request())
     case.send(case.sample_line(symbol_start(slot_before, 12) + 1000), pk.register_write(pk.CARRIER_ENABLE, 0))
 
     reset = case.sample_line(symbol_start(slot_before, 13) + 120)
@@ -766,6 +783,26 @@ EARLY_WORD = 3
 EARLY_ENABLE_US = 2.0
 
 
+# A fall of cpri_rx_lock after rst_n alone: RESET_DROP steps, each a reset and the words of lock
+# low that start a given time after rst_n rises.
+RESET_DROP = 4
+RESET_DROP_LINES = 4
+
+
+def reset_drops():
+    """(k, d) of each RESET_DROP step: lock low from k lines after the reset's line, rst_n offset d.
+
+    rst_n falls (d + 0.5) pll_clk cycles T after the cpri_clk edge of its line and rises T / 4 after
+    its 64th pll_clk edge, so 63.25 T to 64.25 T later. Lock falls half a cpri_clk cycle, 3 T in mode
+    B, ahead of the edge of its first low line. Lock then falls (6 k - d - 66.75) T, less up to one T,
+    after rst_n rises: 0.17 to 0.85 ns for 6 k - d = 68. The steps run in single pll_clk cycles to
+    about 8 ns and in cpri_clk cycles (4.07 ns) beyond it to about 80 ns, 30 in all.
+    """
+    steps = list(range(68, 80)) + list(range(85, 85 + 6 * 18, 6))
+    assert len(steps) % 2 == 0
+    return [(-(-u // 6), 6 * -(-u // 6) - u) for u in steps]
+
+
 class SweepCase(Case):
     """A case whose resets sit in sweep.hex, each at a given pll_clk offset after its line."""
 
@@ -916,10 +953,23 @@ def sweep_case(name, seed, lanes, mode_b):
     # values of the loss toggle. The joint resets then start from an odd count.
     drops = [(LOCK_DROP, 0), (SWEEP_CPRI, 1), (SWEEP_CPRI, cycle + 2), (LOCK_DROP, 0), (SWEEP_CPRI, 3),
              (LOCK_DROP, 0)]
-    plan = [(SWEEP_CPRI, d) for d in offsets] + drops + [(SWEEP_BOTH, d) for d in offsets]
+    # In mode B, rst_n alone with cpri_rx_lock falling for RESET_DROP_LINES words soon after rst_n
+    # rises (reset_drops). An even number of them leaves the loss toggle as it found it.
+    after_reset = [(RESET_DROP, k_d) for k_d in reset_drops()] if mode_b else []
+    plan = [(SWEEP_CPRI, d) for d in offsets] + after_reset + drops + [(SWEEP_BOTH, d) for d in offsets]
     report = 0
     for step, (kind, delay) in enumerate(plan):
         line = gate(max(line0 + 5 * words + 8, report + margin + 1))
+        if kind == RESET_DROP:
+            lines_on, offset = delay
+            case.sweep.append((SWEEP_CORE, line, offset))
+            case.send(line, pk.register_write(pk.EAXC_BASE, 0x0500 + step))
+            case.cut_at(line + lines_on)
+            number = fresh_hyperframe(number)
+            line0 = case.add(number * hyperframe, frames, gap=RESET_DROP_LINES)
+            report = gate(max(line0 + 8, line + margin + 1))
+            case.send(report, pk.status_request())
+            continue
         if kind == LOCK_DROP:
             case.cut_at(line)
             number = fresh_hyperframe(number)

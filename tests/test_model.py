@@ -275,6 +275,22 @@ def test_mode_b_framing_rule():
     assert cpri.framing_loss(words, period - 2, period + 200) == period + 32
 
 
+def test_losses_count_after_rst_n():
+    # rst_n at line 1000 clears the counters. A loss of lock that the receiver sees one line later
+    # counts, whatever the CDC FIFO's read side is doing then (it waits for the cpri_clk side after
+    # rst_n, or cpri_clk was stopped through the reset); the loss one line before it does not.
+    timeline = core.Timeline(np.ones(40000, dtype=np.int64))
+    gated = [(-(-20000 // core.GATE_LINES), w) for w in pk.status_request()]
+    config = core.parse_config(gated, [1000], timeline)
+    model = core.Model(config, timeline, core_resets=[1000])
+    empty = [np.zeros(0, dtype=np.int64) for _ in range(6)]
+    for losses, count in (([999, 1001], 1), ([999], 0), ([1001, 1002], 2)):
+        rx = cpri.Received(*empty, losses=losses, locks=[(0, 999), (999, 1001), (1100, 40000)])
+        reports = [x for x in model.outputs(model.run(rx), rx) if x.kind == "report"]
+        assert len(reports) == 1 and reports[0].registers[pk.LOCK_LOSSES] == count, (losses, reports)
+        assert pk.LOCK_LOSSES not in reports[0].uncertain
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
