@@ -326,6 +326,25 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name scan_port -net_name scan_port
   }
 }
+# Each scan input's first buffer stands beside its pin, so that the wire from the pin to the
+# buffer is short and the timing models carry no long resistive net at the pin.
+set dbu [$block getDbUnitsPerMicron]
+foreach port [get_ports {scan_in[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    error "scan input [get_full_name $port] drives [llength $iterms] pins, not one buffer"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set box [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set x [expr {[$box xMin] - $width - 2 * $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+
 set test_inputs [get_ports {test_mode scan_en scan_in[*]}]
 foreach mode $modes {
   set_mode $mode
