@@ -109,6 +109,7 @@ set pll_core_skew_max 57              ;# pll_clk with core_clk sinks at most 60 
 # Leaves of core_clk later than this take a stronger buffer, a few a round (flow/eco.tcl).
 set core_leaf_max 428
 set core_leaf_count 1
+set core_parent_slew 55               ;# SS slew into a late leaf above which its driver is sped instead
 set mode_a_buffer_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 # ROUTING

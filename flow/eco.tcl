@@ -185,14 +185,45 @@ proc clock_arrivals {clock {others {}}} {
   return $values
 }
 
+# The fabric-port registers, as the clock report takes them: those that drive the fabric's output
+# ports and those that the fabric's input ports reach. Only they have the 380 ps insertion limit;
+# the other pll_clk registers (the synchronizers and the configuration) come up to 6 ps later and
+# count in the skew rows alone.
+set_mode $main_mode
+set fabric_registers {}
+foreach cell [concat \
+    [get_fanin -to [get_ports {up_tdata[*] up_tkeep[*] up_tlast up_tvalid cfg_tready}] -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports {up_tready cfg_tdata[*] cfg_tvalid}] -endpoints_only -only_cells]] {
+  dict set fabric_registers [get_full_name $cell] 1
+}
+if {![dict size $fabric_registers]} {
+  error "no fabric-port registers found"
+}
+
+proc fabric_max {} {
+  global fabric_registers
+  set values {}
+  foreach pin [all_registers -clock [get_clocks pll_clk] -clock_pins] {
+    if {[dict exists $fabric_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend values [pin_arrival [get_full_name $pin]]
+    }
+  }
+  if {![llength $values]} {
+    error "no fabric-port register has a clock arrival"
+  }
+  tcl::mathfunc::max {*}$values
+}
+
 # The margin still missing, the larger of the two, in ps. Zero or less is met.
 proc trunk_shortfall {core_max} {
   global pll_register_max pll_core_skew_max
   set pll [clock_arrivals pll_clk {core_clk pll_half_clk}]
   set pll_min [tcl::mathfunc::min {*}$pll]
   set pll_max [tcl::mathfunc::max {*}$pll]
-  puts [format "Trunk: pll_clk registers %.1f to %.1f ps, core_clk sinks up to %.1f ps" $pll_min $pll_max $core_max]
-  expr {max($pll_max - $pll_register_max, max($core_max, $pll_max) - $pll_min - $pll_core_skew_max)}
+  set fabric [fabric_max]
+  puts [format "Trunk: pll_clk registers %.1f to %.1f ps, fabric-port registers up to %.1f ps, core_clk sinks up to %.1f ps" \
+    $pll_min $pll_max $fabric $core_max]
+  expr {max($fabric - $pll_register_max, max($core_max, $pll_max) - $pll_min - $pll_core_skew_max)}
 }
 
 # The head and the buffer below it each take the best of the masters in turn.
@@ -231,8 +262,24 @@ proc match_trunk {} {
 # core_clk with a sink later than core_leaf_max, at most core_leaf_count a round, take the next
 # stronger clock buffer before the trunk is matched. More at once loads their parent nets: 31
 # leaves so changed made every core_clk sink 11 ps later (runs/grid.rst).
+#
+# A leaf's delay grows with the slew at its input: on R54 the latest leaf, a BUFx8 under a BUFx12f
+# that drove 21 leaves with 69.6 ps of slew at SS, took 61 ps against about 42 ps for leaves fed
+# at about 33 ps, and a stronger leaf only loaded that net more. Where the net into the late leaf
+# is slower than core_parent_slew, its driver takes the next stronger buffer instead.
+proc parent_buffer {leaf} {
+  global clock_buffers
+  set input [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+  if {[llength $input] != 1} { return "" }
+  set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1} { return "" }
+  set parent [get_cells -of_objects $driver]
+  if {[lsearch $clock_buffers [get_property $parent ref_name]] < 0} { return "" }
+  return [list [get_full_name $parent] [get_property $driver slew_max]]
+}
+
 proc speed_late_leaves {} {
-  global core_leaf_max core_leaf_count clock_buffers
+  global core_leaf_max core_leaf_count clock_buffers core_parent_slew
   set late {}
   foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     if {[tree_cell [get_cells -of_objects $pin]]} continue
@@ -247,6 +294,11 @@ proc speed_late_leaves {} {
   }
   set order [lsort -real -decreasing -stride 2 -index 1 $late]
   foreach {name arrival} [lrange $order 0 [expr {2 * $core_leaf_count - 1}]] {
+    set parent [parent_buffer $name]
+    if {$parent ne "" && [lindex $parent 1] > $core_parent_slew} {
+      set name [lindex $parent 0]
+      puts [format "ECO: late core leaf's driver %s has %.1f ps of slew" $name [lindex $parent 1]]
+    }
     set master [get_property [get_cells $name] ref_name]
     set index [lsearch $clock_buffers $master]
     if {$index < 0 || $index == [llength $clock_buffers] - 1} continue
