@@ -117,3 +117,58 @@ symbol 7, and the realignment case no longer fills its window, as expected above
   BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0803 frame 00 bytes 10-11 2007
   BENCH FAIL cpri_faults: unexpected U-plane packet eAxC 0804 frame 00 bytes 10-11 2007
   BENCH FAIL cpri_faults: status report 1 register 0000000d reads 0000000c, expected 00000009
+
+A loss after rst_n alone
+------------------------
+
+The lock counter repair above masked every toggle change while the CDC FIFO's registered
+``rd_flush`` was high, and the seen copies followed the toggles meanwhile. ``rd_flush`` is also
+high in the read side's own reset handshake after ``rst_n``, from the reset until the write side's
+acknowledgement has returned and the FIFO opens, and no toggle is cleared there. With ``cpri_clk``
+stopped through ``rst_n`` it stays high until ``cpri_clk`` runs again, so a loss that the receiver
+sees at its first edge was never counted; with ``cpri_clk`` running, a loss in the first few ns
+after ``rst_n`` rose was lost as well. In release 1.2 ``LOCK_LOSSES`` read 0 in both cases, and
+``CDC_OVERFLOW`` takes the same mask.
+
+The mask now follows the write side's reset only: the read side raises ``toggle_mask`` when it sees
+``wr_busy`` through its synchronizer, before the write side can clear a toggle, and holds it until
+the FIFO opens; ``cfg_regs`` registers it in the ``pll_clk`` domain (reset value 0) and counts no
+change while it is high. After a write-side reset the mask ends one ``core_clk`` cycle later than
+the old one, and after ``rst_n`` alone there is none.
+
+Two cases were added (``tests/gen_cases.py``; the locked testbench needed no change):
+
+- ``reset_core``: the line locks, and five basic frames later ``rst_n`` falls with ``cpri_clk``
+  stopped on the last line with ``cpri_rx_lock`` high. The receiver sees lock low at its first
+  edge after the restart, for 4 words, before the K28.5 that starts the run's traffic. A report
+  5 us after that K28.5 expects ``LOCK_LOSSES`` = 1 and ``LINK`` = 1.
+- ``sweep_b``: 30 ``rst_n`` alone, each followed by 4 words of lock low from 0.2 to 80 ns after
+  ``rst_n`` rises, in single ``pll_clk`` cycles to about 8 ns and in lines beyond; a report after
+  each new lock expects ``LOCK_LOSSES`` = 1. Thirty losses leave the loss toggle as they found it,
+  so the later steps of the sweep meet the same toggle values as before.
+
+The locked testbench was compiled by hand against the RTL of release 1.2 (``e239651``) and against
+the mended RTL (``ebcf093``), and run from seed 1 on the new cases:
+
+======================================== ===================== =====================
+run, new cases                           RTL of release 1.2    RTL now
+======================================== ===================== =====================
+reset_core                               report 1 fails        pass
+sweep_b                                  reports 19 to 27 fail pass
+======================================== ===================== =====================
+
+The failing lines on release 1.2::
+
+  BENCH FAIL reset_core: status report 1 register 0000000c reads 00000000, expected 00000001 (at 9659.805 ns)
+  BENCH FAIL sweep_b: status report 19 register 0000000c reads 00000000, expected 00000001 (at 31134.099 ns)
+  ...
+  BENCH FAIL sweep_b: status report 27 register 0000000c reads 00000000, expected 00000001 (at 43634.385 ns)
+
+Reports 19 to 27 follow the nine earliest losses, up to about 6 ns after ``rst_n`` rises; the
+later 21 steps pass on release 1.2 too.
+
+``make test`` on ``ebcf093`` (6 jobs): the model's tests, among them a new one that a loss one line
+after ``rst_n`` counts and one a line before it does not, the cases regenerated equal to the
+committed ones, bench 17 of 17 items, coverage 99.1% of lines and 98.0% of branches, mutants 29 of
+30 and 19 of 20 (survivors 1 and 94, as before). Not simulated: a CDC FIFO overflow together with
+a reset (as before), and the new cases with ``LANES`` = 4 (the committed cases are for 3).
