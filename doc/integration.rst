@@ -10,12 +10,13 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The layout of record is R52, the layout of release 1.2, which repairs seven faults of the receiver,
-the prefix loop, the lock counters and the divider's value in scan shift (Privet-ULC interface and
-plan give the behaviour now). Its sign-off is recorded in run record "Sign-off of R52": the
-release run of release 1.2 (tag ``v1.2.0``), on a fresh clone with an empty build folder, rebuilt
-R52 and its views byte for byte and ended SIGNOFF PASS. The views and figures in these notes are
-those of R52, and they must not be mixed with those of R42 or of any other run.
+The layout of record is R56, the layout of release 1.3. Release 1.3 mends the event counters, so
+that a loss of lock that the receiver sees after ``rst_n`` alone counts in ``LOCK_LOSSES`` also
+while the CDC FIFO's read side is still flushed (Privet-ULC interface, Resets), and places each
+``scan_in`` pin's first buffer beside its pin. Its sign-off is recorded in run record "Sign-off
+of R56": a development sign-off of R56 and the project's checks, and the release run of release
+1.3 on a fresh clone with an empty build folder. The views and figures in these notes are those of
+R56, and they must not be mixed with those of R52 or of any other run.
 
 Layout of record
 ----------------
@@ -23,23 +24,23 @@ Layout of record
 ================================ ==================================================================
 item                             value
 ================================ ==================================================================
-layout                           run R52, final DEF sha256 ``2e169103...`` (first line of the
+layout                           run R56, final DEF sha256 ``ea4f1837...`` (first line of the
                                  manifest)
-sign-off                         run record "Sign-off of R52"
-views                            ``make views`` on the final layout of R52
+sign-off                         run record "Sign-off of R56"
+views                            ``make views`` on the final layout of R56
 die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2, the outline of
                                  R42
-power on the workload at TT      148.1 mW (R42: 147.3 mW)
+power on the workload at TT      148.4 mW (R52: 148.1 mW)
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R52 and its sign-off run (run record "Sign-off of R52"), and the committed views of R52
-(``views/manifest.sha256``).
+Source: R56 and its development sign-off (run record "Sign-off of R56"), and the committed views
+of R56 (``views/manifest.sha256``).
 
-R52 replaced R42 as the layout of record in release 1.2, which changed the RTL (the repairs above)
-and kept the floorplan's outline and the supply grid. Every figure that follows from the layout
-stands once, in a table of these notes, and the line under the table names its run. The text
-refers to the tables and repeats none of their figures.
+R56 replaced R52 as the layout of record in release 1.3, which changed the RTL (the mend above),
+the tree stage and the ECO stage, and kept the floorplan's outline and the supply grid. Every
+figure that follows from the layout stands once, in a table of these notes, and the line under the
+table names its run. The text refers to the tables and repeats none of their figures.
 
 Hand-off views
 --------------
@@ -76,7 +77,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  For R52 that is the release run of release 1.2 (``v1.2.0``), which passed (Layout of record).
+  For R56 that is the release run of release 1.3 (run record "Sign-off of R56").
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written
@@ -103,33 +104,34 @@ hold their pins near mid-height.
 ================ ===== ===== ============ ===== ================================
 pin              dir   width clock        edge  y on M4 (um)
 ================ ===== ===== ============ ===== ================================
-``pll_clk``      in    1                  east  184.51
-``rst_n``        in    1     async        east  181.44
-``cpri_clk``     in    1                  west  184.42
-``cpri_rst_n``   in    1     async        west  183.46
-``scan_clk``     in    1                  east  184.80
-``test_mode``    in    1     static       east  177.89
+``pll_clk``      in    1                  east  178.37
+``rst_n``        in    1     async        east  195.84
+``cpri_clk``     in    1                  west  176.64
+``cpri_rst_n``   in    1     async        west  167.71
+``scan_clk``     in    1                  east  178.46
+``test_mode``    in    1     static       east  174.24
 ``scan_en``      in    1     scan_clk     east  178.27
-``scan_in``      in    8     scan_clk     east  167.71 to 177.60
-``scan_out``     out   8     scan_clk     east  177.22 to 178.18
-``cpri_rx_data`` in    32    cpri_clk     west  196.51 to 199.49
-``cpri_rx_k``    in    4     cpri_clk     west  196.13 to 196.42
-``cpri_rx_lock`` in    1     cpri_clk     west  196.03
-``up_tdata``     out   64    pll_clk      east  178.37 to 199.49
-``up_tkeep``     out   8     pll_clk      east  196.70 to 197.66
-``up_tlast``     out   1     pll_clk      east  196.51
-``up_tvalid``    out   1     pll_clk      east  194.78
-``up_tready``    in    1     pll_clk      east  194.50
-``cfg_tdata``    in    32    pll_clk      east  184.22 to 191.23
-``cfg_tvalid``   in    1     pll_clk      east  183.74
-``cfg_tready``   out   1     pll_clk      east  183.17
+``scan_in``      in    8     scan_clk     east  177.02 to 178.18
+``scan_out``     out   8     scan_clk     east  167.81 to 168.96
+``cpri_rx_data`` in    32    cpri_clk     west  167.81 to 170.78
+``cpri_rx_k``    in    4     cpri_clk     west  170.88 to 171.17
+``cpri_rx_lock`` in    1     cpri_clk     west  171.26
+``up_tdata``     out   64    pll_clk      east  178.56 to 185.28
+``up_tkeep``     out   8     pll_clk      east  184.42 to 185.47
+``up_tlast``     out   1     pll_clk      east  184.99
+``up_tvalid``    out   1     pll_clk      east  185.66
+``up_tready``    in    1     pll_clk      east  185.57
+``cfg_tdata``    in    32    pll_clk      east  189.70 to 195.74
+``cfg_tvalid``   in    1     pll_clk      east  190.56
+``cfg_tready``   out   1     pll_clk      east  189.50
 ``VDD``          inout 1                        M9, 37 straps 1.6 um wide, full height
 ``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
 ================ ===== ===== ============ ===== ================================
 
-Source: the abstract of R52 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
-pins, 2 supply pins and 244 shapes, in the outline of R42 and R33. The abstract check against the
-DEF and the GDS passes on R52 (run record "Sign-off of R52", Project checks).
+Source: the abstract of R56 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
+pins, 2 supply pins and 244 shapes, in the outline of R42 and R33. The pins are placed by the flow
+from the netlist, so their heights moved from R52. The abstract check against the DEF and the GDS
+passes on R56 (run record "Sign-off of R56", Project checks).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -164,13 +166,13 @@ block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree
 ============== ============ ================== ===================== =====================
 port group     clock        reference          SS early, late (mid)  FF early, late (mid)
 ============== ============ ================== ===================== =====================
-fabric ports   ``pll_clk``  nearest the mean   344.3, 399.8 (372.1)  209.1, 240.5 (224.8)
+fabric ports   ``pll_clk``  nearest the mean   350.8, 409.4 (380.1)  211.2, 242.2 (226.7)
 CPRI ports     ``cpri_clk`` the block's pin    0                     0
-scan ports     ``scan_clk`` nearest the mean   404.8, 479.9 (442.3)  242.6, 283.1 (262.9)
+scan ports     ``scan_clk`` nearest the mean   430.2, 506.7 (468.4)  254.4, 296.6 (275.5)
 ============== ============ ================== ===================== =====================
 
 Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
-``-min`` budget the early one. Source: the standalone SDC of R52 on sign-off's extraction
+``-min`` budget the early one. Source: the standalone SDC of R56 on sign-off's extraction
 (``privet_ulc_mode_b.sdc``, ``privet_ulc_mode_a.sdc`` and ``privet_ulc_scan_shift.sdc``, Fabric
 ports and scan ports). The plan's limit of 380 ps at the fabric-port registers still
 holds, and the block meets it (table below), but the figure the top balances to is the reference
@@ -182,30 +184,31 @@ Insertion in the block
 ==================================== ============ ================ ======= ================ =======
 sinks                                mode         SS min to max    SS skew FF min to max    FF skew
 ==================================== ============ ================ ======= ================ =======
-fabric-port registers                both         371.4 to 378.0   6.6     219.8 to 226.1   6.3
-``cpri_clk`` registers               both         342.1 to 351.9   9.8     222.2 to 234.6   12.4
-core registers                       ``mode_b``   393.5 to 423.8   30.2    230.5 to 258.8   28.3
-core registers                       ``mode_a``   393.2 to 423.5   30.2    231.5 to 259.8   28.3
-``core_clk`` sinks                   ``mode_b``   374.8 to 423.8 * 49.0 *  218.8 to 258.8 * 39.9 *
-``core_clk`` sinks                   ``mode_a``   374.5 to 423.5 * 49.0 *  219.9 to 259.8 * 39.9 *
-``pll_clk`` sinks                    both         368.1 to 390.3   22.2    216.2 to 236.1   19.9
-``pll_clk`` and ``core_clk`` sinks   ``mode_b``   368.1 to 423.8   55.6    216.2 to 258.8   42.6
-``pll_clk`` and ``core_clk`` sinks   ``mode_a``   368.1 to 423.5   55.3    216.2 to 259.8   43.6
-``scan_clk`` sinks                   scan_shift   413.6 to 469.3   55.7    236.6 to 282.3   45.7
+fabric-port registers                both         372.3 to 378.2   5.9     216.5 to 222.2   5.7
+``cpri_clk`` registers               both         363.0 to 370.5   7.5     235.9 to 245.2   9.2
+core registers                       ``mode_b``   406.3 to 431.8   25.5    244.8 to 269.5   24.7
+core registers                       ``mode_a``   405.5 to 431.0   25.5    244.9 to 269.6   24.7
+``core_clk`` sinks                   ``mode_b``   394.3 to 431.8 * 37.5 *  238.5 to 271.2 * 32.7 *
+``core_clk`` sinks                   ``mode_a``   393.5 to 431.0 * 37.5 *  238.6 to 271.3 * 32.7 *
+``pll_clk`` sinks                    both         372.3 to 384.5   12.3    216.5 to 232.3   15.8
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   372.3 to 431.8   59.5    216.5 to 271.2 * 54.7 *
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   372.3 to 431.0   58.7    216.5 to 271.3 * 54.8 *
+``scan_clk`` sinks                   scan_shift   432.5 to 491.9   59.4    243.0 to 297.7 * 54.7 *
 ==================================== ============ ================ ======= ================ =======
 
 Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
 registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
 below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
-earliest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock pins and the core
-registers do not. Source: R50, clock report on the views' extraction (``clocks.rpt`` of the views
-of R50, run record "Sign-off of R50").
+earliest or the latest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock
+pins and the core registers do not. Source: R56, clock report on the views' extraction
+(``clocks.rpt`` of the views of R56), which reads the same on sign-off's extraction in the
+development sign-off of R56 (run record "Sign-off of R56").
 
 The core has no pin and the top does not balance to it. Its rows show the window that the block
-keeps between ``pll_clk`` and ``core_clk``. The tightest row is the fabric-port registers at SS,
-2.0 ps inside their 380 ps, so the 3 ps of clock tree margin asked for is not met there. The
-window between ``pll_clk`` and ``core_clk`` and the ``scan_clk`` sinks keep 4.4 and 4.3 ps to their
-60 ps (run records "Clock tree margin" and "Divider value in scan shift").
+keeps between ``pll_clk`` and ``core_clk``. The tightest rows are the ``pll_clk`` and ``core_clk``
+window in ``mode_b`` (0.5 ps inside its 60 ps), the ``scan_clk`` sinks (0.6 ps) and the fabric-port
+registers (1.8 ps inside their 380 ps), so the 3 ps of clock tree margin asked for is not met there
+(run record "Clock tree margin", R54 to R56).
 
 Port timing and hold margin
 ---------------------------
@@ -237,39 +240,35 @@ low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 ================================================== ========================================= ===========================
 slack figure                                       SS (ps)                                   FF (ps)
 ================================================== ========================================= ===========================
-worst setup slack of the block, ``mode_b``         +9.5                                      +180.8
-worst setup slack of the block, ``mode_a``         +20.2 (``cfg_tvalid``)                    +193.6 (``cfg_tvalid``)
-worst hold slack of the block, every path and mode +20.8                                     +7.2
-model minus flat, ``mode_b`` and ``mode_a``, setup +0.34 to +3.14                            -0.06 to +1.51
-model minus flat, ``mode_b`` and ``mode_a``, hold  -0.11 to +2.29                            -0.13 to +0.69
-model minus flat, ``scan_shift``, setup            -2.91 to +0.96                            -3.08 to +0.28
-model minus flat, ``scan_shift``, hold             -0.46 to +5.99 (over +4 on ``scan_in``    -0.15 to +4.17 (over +4 on
-                                                   0, 2, 5 and 7)                            ``scan_in[5]``)
-worst port hold slack, ``mode_b`` and ``mode_a``   +44.2 (``up_tready``)                     +16.3 (``cfg_tdata[1]``)
-worst port hold slack, ``scan_shift``              +75.0 (``scan_in[3]``)                    +31.3 (``scan_in[3]``)
-worst port setup slack, ``mode_b`` and ``mode_a``  +20.2 (``cfg_tvalid``)                    +193.6 (``cfg_tvalid``)
+worst setup slack of the block, ``mode_b``         +18.8                                     +178.5
+worst setup slack of the block, ``mode_a``         +21.4 (``cfg_tvalid``)                    +190.1 (``cfg_tvalid``)
+worst hold slack of the block, every path and mode +21.4                                     +7.3
+model minus flat, ``mode_b`` and ``mode_a``, setup +0.33 to +3.83                            -0.05 to +1.41
+model minus flat, ``mode_b`` and ``mode_a``, hold  -0.02 to +2.91                            -0.06 to +1.04
+model minus flat, ``scan_shift``, setup            -0.74 to +1.44                            -0.38 to +0.49
+model minus flat, ``scan_shift``, hold             -0.52 to +1.28                            -0.03 to +0.45
+worst port hold slack, ``mode_b`` and ``mode_a``   +38.6 (``cfg_tvalid``)                    +21.1 (``cfg_tvalid``)
+worst port hold slack, ``scan_shift``              +45.5 (``scan_in[7]``)                    +9.3 (``scan_in[4]``)
+worst port setup slack, ``mode_b`` and ``mode_a``  +21.4 (``cfg_tvalid``)                    +190.1 (``cfg_tvalid``)
 ================================================== ========================================= ===========================
 
-Source: R52. The block's worst slacks are from sign-off's slack check in the sign-off run of R52
-(run record "Sign-off of R52", Worst paths). The model and port figures are from the view checks
-of the models of R52 against that run's timing (``make check-views``, same run record): the port
-slacks are each port's worst path in flat timing, read in the timer that sign-off runs, with the
-hand-off SPEF and the project's constraints. A negative difference means that the model reads the
-port worse than flat timing; the check allows -12 to +4 ps.
+Source: R56. The block's worst slacks are from sign-off's slack check in the development sign-off
+of R56 (run record "Sign-off of R56"). The model and port figures are from the view checks of the
+models of R56 against that run's timing (``make check-views``, same run record): the port slacks
+are each port's worst path in flat timing, read in the timer that sign-off runs, with the hand-off
+SPEF and the project's constraints. A negative difference means that the model reads the port worse
+than flat timing; the check allows -12 to +4 ps, and every port of every mode and corner is inside
+it.
 
-On R52 the worst hold path of the block at FF is inside the receiver's clock domain, from the
-``cpri_clk`` reset synchronizer into the one-frame delay, at +7.2 ps, and the worst port hold
-slack is +16.3 ps (R42: +6.3 ps at ``cpri_rx_data[8]``). Flat timing at the top may read a few ps
-worse than the block alone. 4 to 6 ps has been seen on ASAP7 at this size, and we have not
-measured it on this block. We therefore ask the top to keep at least 6 ps of hold slack at every
-pin of the block in flat timing. A top that is timed with the models must keep 10 ps, because the
-view check lets a model read a port up to 4 ps better than flat timing. On R52 the models read the
-hold of four ``scan_in`` ports in ``scan_shift`` up to 5.99 ps better than flat timing, which the
-check fails (``signoff/pending``, ``model_scan_hold``), so a top timed with the models must keep
-12 ps on ``scan_in``; their hold slack is 75 to 180 ps at SS. Each scan_in net runs 38 to 92 um
-from its pin to its first buffer, and the model carries that wire as a lumped pin capacitance,
-which reads the data later than flat timing does (``runs/views.rst``). Every other port of every
-mode and corner is inside the check.
+On R56 the worst hold path of the block at FF is in the ``pll_clk`` domain, from the reset
+synchronizer's second stage into the scan input of a configuration parser register, at +7.3 ps.
+Each ``scan_in`` pin now drives a buffer beside it, so the scan inputs reach their first register
+sooner than on R52, and their worst hold slack at FF is the smallest port figure of the block (table
+above). Flat timing at the top may read a few ps worse than the block alone. 4 to 6 ps has been
+seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the top to
+keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is timed with
+the models must keep 10 ps, because the view check lets a model read a port up to 4 ps better than
+flat timing; on R56 the models read every port within the check, ``scan_in`` within +1.28 ps.
 
 Supply and IR drop
 ------------------
@@ -295,8 +294,8 @@ VDD    (25, 25)          35      672
 VSS    (50, 50)          28      504
 ====== ================= ======= =============
 
-Source: the feed points of the sign-off configuration, as read by the sign-off run of R52. They
-have not changed since R24, and each lies on an M9 strap of R52's abstract.
+Source: the feed points of the sign-off configuration, as read by the development sign-off of R56.
+They have not changed since R24, and each lies on an M9 strap of R56's abstract.
 
 This is our assumption and not a given, because the gateway's bump plan has not been given to us.
 If the gateway's bumps, pads or feed points differ, the block's IR-drop analysis must be run again
@@ -311,14 +310,14 @@ its own grid. The drops of the gateway and of the block add, so the gateway's dr
 to our feed points must stay within what the block leaves of the 3%.
 
 ====== ============== ============== ============== ==================
-rail   limit          block target   block (R52)    left to the top
+rail   limit          block target   block (R56)    left to the top
 ====== ============== ============== ============== ==================
-VDD    3% (21 mV)     2% (14 mV)     1.11% (7.8)    1.89% (13.2 mV)
-VSS    3% (21 mV)     2% (14 mV)     1.29% (9.0)    1.71% (12.0 mV)
+VDD    3% (21 mV)     2% (14 mV)     1.13% (7.9)    1.87% (13.1 mV)
+VSS    3% (21 mV)     2% (14 mV)     1.34% (9.4)    1.66% (11.6 mV)
 ====== ============== ============== ============== ==================
 
-Source: R52, sign-off's ir check in the sign-off run of R52 (run record "Sign-off of R52",
-Checks), at the power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
+Source: R56, sign-off's ir check in the development sign-off of R56 (run record "Sign-off of
+R56"), at the power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
 their typical views. R33, the layout of record before release 1.1, dropped 2.67% and 2.61% and
 left the top 2.3 and 2.7 mV; its grid and the change are in the run record "Supply grid".
 
@@ -377,7 +376,7 @@ then are lost.
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
 transfer, in both modes (Privet-ULC verification, Reset sweep), on release 1.1's RTL. Since release
 1.2 the ``cpri_rst_n`` resets of that sweep fall before samples flow, so they meet an idle CDC FIFO.
-The gate-level runs of R52 are in the run record "Sign-off of R52", Checks.
+The gate-level runs of R56 are in the run record "Sign-off of R56" (release run of release 1.3).
 
 Rate switch
 -----------
@@ -400,8 +399,8 @@ The ``rate_switch`` run drops ``cpri_rx_lock`` before the rate packet, starts th
 after the old one ends and sends fresh polynomial sets for its first slot. That is the order we
 have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
 whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
-apply to symbols that straddle the switch. The run passes on the RTL; its gate-level runs on R52
-are in the run record "Sign-off of R52", Checks.
+apply to symbols that straddle the switch. The run passes on the RTL; its gate-level runs on R56
+are in the run record "Sign-off of R56" (release run of release 1.3).
 
 Clock-domain crossings
 ----------------------
@@ -432,7 +431,7 @@ rate mode into the receiver      two flops         as the pointers
 ``test_mode``                    static            case analysis in every mode
 ================================ ================= =============================================
 
-Sign-off's crossings check passes on R52 (run record "Sign-off of R52"). The design of the FIFO and its reset
+Sign-off's crossings check passes on R56 (run record "Sign-off of R56"). The design of the FIFO and its reset
 handshake is given in the plan, under Clocks, modes and resets.
 
 Scan and test
@@ -447,17 +446,17 @@ that ``test_mode`` holds low. The order, length and polarity of each chain are r
 netlist, since the SDFH output inverts.
 
 ============================================= ================================
-figure                                        R52
+figure                                        R56
 ============================================= ================================
-flops on the chains                           20,964
-scan flush on the netlist                     pass, 8 chains, 8,732 bits
+flops on the chains                           20,965
+scan flush on the netlist                     pass, 8 chains, 8,731 bits
                                               compared
-worst setup in ``scan_shift`` at SS           +5.502 ns (to ``scan_out[5]``),
-                                              +5.605 ns into a register
+worst setup in ``scan_shift`` at SS           +5.397 ns (to ``scan_out[6]``),
+                                              +5.543 ns into a register
 ============================================= ================================
 
-Source: R52, sign-off's slack check and the project's checks of the sign-off run of R52 (run
-record "Sign-off of R52"); the flop count is that of the scan flush.
+Source: R56, sign-off's slack check in the development sign-off of R56 and the project's checks
+on R56 (run record "Sign-off of R56"); the flop count is that of the scan flush.
 
 The test protocol for shift:
 
@@ -489,7 +488,7 @@ Every figure that rests on it is an estimate:
 - the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
 - the figures of the insertion table marked \*,
 - any model arc whose path passes through an SRAM. No port path of R24 did in sign-off's worst
-  paths, and this is not yet measured for R52. The model writer does not say so for each arc, and
+  paths, and this is not yet measured for R56. The model writer does not say so for each arc, and
   such an arc carries 5% and not 10%,
 - the SRAMs' share of the power, and with it of the IR drop.
 

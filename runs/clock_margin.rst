@@ -80,3 +80,48 @@ registers), 59.9 ps (mode_b; mode_a 59.7) and 60.0 ps (scan_shift) against 60, o
 ``make views``: within the limits with less margin than R33. Trimming both ends of the ``pll_clk``
 leaves each round (R44, R45) did worse. The margin stays open in ``signoff/pending``; the next step
 is still a shorter ``core_clk`` tree to the lanes.
+
+R54 to R56 (release 1.3)
+------------------------
+
+R54 laid out the RTL of the lock counter mend (one more register and gate in the CDC FIFO and the
+status registers) with the tree stage of trial R53. Synthesis gave 277 more cells than for R52,
+the placement moved, and the routed wire grew from 736,910 to 777,276 um; trial R53, with R52's RTL
+and the same flow, had 6.6 ps or more on every row. On R54 the ECO ended 7.6 ps short of its own
+margins and the clock report failed three rows, on the final stage's extraction:
+
+=================================== ============ ============ ============ =====
+row (SS)                            R54          R55          R56          limit
+=================================== ============ ============ ============ =====
+fabric-port registers, max          378.3        375.9        378.2        380
+pll_clk with core_clk sinks, mode_b 63.1         62.8         59.5         60
+pll_clk with core_clk sinks, mode_a 62.4         62.1         58.7         60
+scan_clk sinks (scan_shift)         63.1         62.8         59.4         60
+=================================== ============ ============ ============ =====
+
+Two causes were read from R54's paths (the clock path of the latest ``core_clk`` sink, and the
+late leaves with their drivers' fanout and slew):
+
+- The latest sink sat under ``clkbuf_leaf_167``, a BUFx8 fed by a BUFx12f that drove 21 leaves with
+  69.6 ps of slew at SS. The leaf took 61 ps against about 42 ps for leaves fed at about 33 ps. The
+  ECO's stronger leaf loaded that net more, and the latest sink moved from 434.2 to 435.2 ps. The
+  ECO now speeds the driver of the latest leaf instead, when the slew into that leaf exceeds 55 ps
+  (``core_parent_slew``). R55: that driver went to BUFx16f and then BUFx24 and the latest sink came
+  to 432.8 ps, 2 to 3 ps earlier.
+- The trunk match held every ``pll_clk`` register to the 377 ps bound of the fabric-port registers.
+  The configuration and synchronizer registers come up to 6 ps later than the fabric-port
+  registers, so the match pulled the whole trunk early (the earliest ``pll_clk`` sink from 372.4 to
+  370.0 ps on R55) and widened the skew to ``core_clk``. The ECO now takes the fabric-port registers
+  as the clock report does (the fanin of the fabric's output ports and the fanout of its input
+  ports) for that bound, and leaves the skew term as it was. This is the trunk shortfall noted
+  since R52.
+
+R56 has both changes. Its ECO kept the state of round 5, 2.5 ps short of its margins, and every row
+of the clock report passes, on the final stage's extraction and on sign-off's (development sign-off
+of R56), with 1.8 ps (fabric-port registers), 0.5 ps (mode_b skew) and 0.6 ps (scan skew) to
+spare, less than the 3 ps asked for. The 3 ps margin needs the latest ``core_clk`` sink at 428 ps or
+earlier with the fabric-port registers as they are, 3.8 ps earlier than on R56. The latest sink of
+R56 is in lane 1's gated branch (``u_lane[1].u_fft.collect[6]``, 431.8 ps in ``mode_b``), and on
+R54 leaves of the ungated tree and of that branch stood within 4 ps of the latest, so no single
+leaf or driver sets it; the shorter ``core_clk`` tree to the lanes named above is still the next
+step. The margin stays open in ``signoff/pending``.

@@ -1,3 +1,82 @@
+Sign-off of R56
+===============
+
+R56 is the layout of release 1.3 (final DEF sha256 ``ea4f1837...``), built by ``make final`` with
+the Makefile's defaults, and its views by ``make views``. Its release run is recorded in
+``runs/release.rst`` (Release 1.3).
+
+Development sign-off
+--------------------
+
+On the development build of ``317a8c2`` (whose layout and views ``94f6f29`` rebuilds byte for byte),
+one run of its own with the record::
+
+    signoff run signoff/privet_ulc.toml --only size,placement,macros,grid,routing,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,equiv,structure,crossings --record -j 8
+
+It ran from 06:08 to 06:34 UTC and ended::
+
+    SIGNOFF PARTIAL privet_ulc (not signed off): 18 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, drc, lvs, rebuilt, levels, goals, faults
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+size         PASS   2 of 2 items; 92,141 cells after synthesis (R52: 91,864)
+equiv        PASS   6 of 6 items
+structure    PASS   6 of 6 items
+crossings    PASS   11 of 11 items
+placement    PASS   4 of 4 items
+macros, grid PASS   11 of 11 and 7 of 7 items
+routing      PASS   6 of 6 items
+power        PASS   5 of 5 items; 148.4 mW on the workload at TT
+ir           PASS   2 of 2 items; 1.13% VDD (7.92 mV), 1.34% VSS (9.41 mV), limit 3%
+slack        PASS   54 of 54 items
+clocks       PASS   21 of 21 items
+electrical   PASS   28 of 28 items
+others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3
+============ ====== ===============================================================================
+
+It wrote the record (``runs/signoff.csv``, 13 figures; the bench figures stay those of R52's
+record, which ``make test`` on the mended RTL gives again): cell area 16,784 um2, wire 777,276 um
+(R52: 736,910, 5.5% more; trial R53 with R52's RTL had 736,788, so the mended RTL's new placement
+and not the ``scan_in`` buffers account for it), power 148.4 mW, setup +18.8 ps, hold +7.3 ps.
+
+Worst paths
+-----------
+
+========== ====== ========= ============================================= ========================================
+mode       corner slack ps  startpoint                                    endpoint
+========== ====== ========= ============================================= ========================================
+mode_b     SS     +18.8     ``u_lane[0].u_fft.twiddle_cos[11]``           ``u_lane[0].u_fft.u_product.stage1[0][25]``
+mode_a     SS     +21.4     ``cfg_tvalid``                                ``u_cfg_port.skid_word[10]``
+scan_shift SS     +5,396.5  ``u_cpri_rx.delay_line[54][23]``              ``scan_out[6]``
+every mode SS     +21.4     ``u_clock_ctrl.u_rst_pll.stage2``             ``u_cfg_parser.stage_delay[1]`` (SI)
+  (hold)
+every mode FF     +7.3      ``u_clock_ctrl.u_rst_pll.stage2``             ``u_cfg_parser.stage_delay[1]`` (SI)
+  (hold)
+========== ====== ========= ============================================= ========================================
+
+Project checks on the development build
+---------------------------------------
+
+``make -k check-reset check-scan check-vt check-clocks check-gating check-views`` and ``make
+check-ir`` on R56 with the parasitics and timing of that run, which ended at 06:59 UTC:
+
+========================== ====================================================================
+check                      on R56
+========================== ====================================================================
+four-state reset (RTL)     pass, 600 cycles, no unknown control output
+scan flush                 pass, 8 chains, 8,731 bits, 20,965 flops
+SLVT share                 pass, 16.0% of 112,289 cells
+clock report               pass, 30 rows (fabric-port 378.2 ps, skews 59.5, 58.7 and 59.4 ps)
+clock gating               pass, 84 rows
+timing models              pass in every mode and corner: model minus flat at most +3.83 ps
+                           (mode_b and mode_a, SS), ``scan_in`` at most +1.28 ps
+abstract                   pass, 169 signal and 2 supply pins, 244 shapes
+static drop within 2%      pass, 1.13% VDD, 1.34% VSS
+========================== ====================================================================
+
+The bad inputs of these checks ran in the release run's call (``runs/release.rst``).
+
 Sign-off of R52
 ===============
 

@@ -227,6 +227,27 @@ core_clk sinks 53.3 ps, scan_clk sinks 53.4 ps; R52: 2.8 ps at least), the final
 violation. R53 was not signed off, and its project checks other than these were not run; it is not
 the layout of record (``runs/runs.csv``).
 
+R56, the layout of record of release 1.3, carries the same tree stage with the mended RTL. Its
+models against flat timing, from ``make check-views`` on the development build with the timing of
+R56's development sign-off (every flat path equal to sign-off's rows, 294 in mode_b and mode_a and
+32 in scan_shift):
+
+========== ====== ===================================== ====================================
+mode       corner model minus flat, all ports (ps)      ``scan_in`` hold (ps)
+========== ====== ===================================== ====================================
+mode_b     SS     -0.02 to +3.83                        none
+mode_b     FF     -0.06 to +1.41                        none
+mode_a     SS     -0.02 to +3.83                        none
+mode_a     FF     -0.06 to +1.41                        none
+scan_shift SS     -0.74 to +1.44                        at most +1.28
+scan_shift FF     -0.38 to +0.49                        at most +0.45
+========== ====== ===================================== ====================================
+
+Every port is inside -12 to +4 ps, so ``model_scan_hold`` is closed on R56. The nearest figure to
+the bound is +3.83 ps, on the setup of ``up_tdata[49]`` in mode_b and mode_a at SS. With the
+buffer beside the pin the scan inputs reach their first register sooner: the worst ``scan_in``
+hold slack at FF is +9.3 ps (``scan_in[4]``), against +31.3 ps on R52.
+
 Two faults of the model writer were found on the way. It scales setup and hold checks by
 ``set_timing_derate`` but leaves clock-to-output arcs and clock tree paths underated, and
 ``scripts/views/derate_arcs.py`` now scales them. It also ignores ``set_driving_cell``: a model
