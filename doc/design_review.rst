@@ -259,4 +259,5 @@ Weaknesses still open
   ``rst_n`` alone returns the rate to mode B and the receiver frames in mode B for a few words, and
   no case drops lock in that time. No run makes the CDC FIFO overflow right after ``rst_n`` either,
   so ``CDC_OVERFLOW`` under the new mask is seen only through the shared logic with the loss
-  counter and the unchanged ``cpri_rst_n`` cases. The committed cases are written for ``LANES`` = 3.
+  counter and the unchanged ``cpri_rst_n`` cases. The committed cases are written for ``LANES`` = 3;
+  the two runs were also written for 4 and run once by hand (``runs/lock_loss.rst``).

@@ -170,5 +170,9 @@ later 21 steps pass on release 1.2 too.
 ``make test`` on ``ebcf093`` (6 jobs): the model's tests, among them a new one that a loss one line
 after ``rst_n`` counts and one a line before it does not, the cases regenerated equal to the
 committed ones, bench 17 of 17 items, coverage 99.1% of lines and 98.0% of branches, mutants 29 of
-30 and 19 of 20 (survivors 1 and 94, as before). Not simulated: a CDC FIFO overflow together with
-a reset (as before), and the new cases with ``LANES`` = 4 (the committed cases are for 3).
+30 and 19 of 20 (survivors 1 and 94, as before). The mended RTL's bench also passes both runs from
+seeds 2 and 3 (by hand). With ``LANES`` = 4, in a scratch copy of the RTL of each side with that
+default and the two runs' cases written for 4 (``tests/gen_cases.py --lanes 4``, not committed),
+the picture is the same: release 1.2 fails ``reset_core`` once and ``sweep_b`` nine times on
+``LOCK_LOSSES``, the mended RTL passes both. Not simulated: a CDC FIFO overflow together with a
+reset (as before).
