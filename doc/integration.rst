@@ -15,7 +15,8 @@ that a loss of lock that the receiver sees after ``rst_n`` alone counts in ``LOC
 while the CDC FIFO's read side is still flushed (Privet-ULC interface, Resets), and places each
 ``scan_in`` pin's first buffer beside its pin. Its sign-off is recorded in run record "Sign-off
 of R56": a development sign-off of R56 and the project's checks, and the release run of release
-1.3 on a fresh clone with an empty build folder. The views and figures in these notes are those of
+1.3 (tag ``v1.3.0``), which on a fresh clone with an empty build folder rebuilt R56 and its views
+byte for byte and ended SIGNOFF PASS. The views and figures in these notes are those of
 R56, and they must not be mixed with those of R52 or of any other run.
 
 Layout of record
@@ -77,7 +78,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  For R56 that is the release run of release 1.3 (run record "Sign-off of R56").
+  For R56 that is the release run of release 1.3 (``v1.3.0``), which passed (Layout of record).
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written

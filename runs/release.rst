@@ -1,6 +1,30 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` (the Makefile's defaults: 8 threads for the layout, 8
+sign-off jobs) ran on a fresh clone of commit ``94f6f29`` (tag ``v1.3.0``) with an empty build
+folder, from 06:37 UTC. It rebuilt the layout of record R56 byte for byte (final DEF sha256
+``ea4f1837...``, equal to the development build) and the hand-off views, then ran the sign-off in
+release mode from 07:14, which took 142 minutes::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed, in one run: rebuilt (12 of 12), bench (17 items; the twelve runs with the two
+new cases of the lock counter mend in ``reset_core`` and ``sweep_b``), coverage (99.1% of lines,
+98.0% of branches), gatesim (24 of 24 items, 96 runs on the synthesized and the final netlist,
+among them ``reset_core`` and ``sweep_b`` from three random starts and all ones on each), mutants
+(29 of 30 and 19 of 20 control; the survivors are 1 and 94), equivalence, rtl, drc (185 of 925
+windows), lvs, ir (1.13% VDD, 1.34% VSS), power (148.4 mW) and the record check (18 of 18 figures
+within 2% of ``runs/signoff.csv``, written by the development sign-off of R56). The longest
+gate-level run took 1,447 s (final netlist, ``reset_cpri`` from seed 2), 30% of the 80 minutes
+allowed; the machine also ran the development build's checks during part of the sign-off. The
+open items of our own stand in ``signoff/pending``: the clock margin (three rows 0.5 to 1.8 ps
+inside their limits, less than the 3 ps asked for), and ``gatesim_time`` and ``ir_drop_limit``, both
+``tool:`` items. The project's checks of the call are in ``runs/signoff.rst`` (Sign-off of R56).
+
 Release 1.2
 -----------
 

@@ -55,4 +55,4 @@ R52,R51 with the divider's tie net renamed divider_scan_in; the same slacks and 
 R53,Trial: R52's RTL and flow with each scan input's first buffer placed beside its pin in the tree stage (flow/trials/R53_scan_in_at_pin.patch on e239651; 2.2 to 2.7 um from the pin; final DEF sha256 334a92c4...); clock report on the views' extraction passes every row with 6.6 ps or more (fabric-port 373.1 ps; skew 53.3 ps; scan 53.4 ps); timing models of make views within -0.43 to +3.21 ps of flat timing in every mode and corner (scan_in at most +1.06 ps); ECO 0.5 ps short of its own clock margins; not signed off,6_final,+11.0,+40.8,0,+7.2 (FF),,0,58734,
 R54,"RTL of ebcf093 (LOCK_LOSSES and CDC_OVERFLOW masked only under a write-side reset) with the flow of da4a7ea (each scan_in pin's first buffer beside its pin, from trial R53); clock report on the final stage's extraction over the skew limit: pll_clk with core_clk sinks 63.1 ps (mode_b) and 62.4 ps (mode_a), scan 63.1 ps against 60; fabric-port 378.3 ps; the latest core_clk leaf fed at 69.6 ps of slew; ECO 7.6 ps short of its own margins; final DEF sha256 8eaf2264...",6_final,+18.2,+20.8,0,+7.3 (FF),,0,,
 R55,"R54 with the ECO speeding the driver of a late core_clk leaf whose input slew exceeds 55 ps; skew rows still over the limit (62.8 ps mode_b, 62.1 ps mode_a) since the trunk match pulled the pll_clk registers to 370.0 ps to bring the configuration and synchronizer registers under the fabric-port bound; ECO 5.8 ps short",6_final,+18.2,,0,+7.3 (FF),,0,,
-R56,"R55 with the ECO's trunk match holding only the fabric-port registers to their 377 ps bound (317a8c2); clock report passes all 30 rows on the final stage's extraction (fabric-port 378.2 ps; pll/core skew 59.5 ps mode_b and 58.7 ps mode_a; scan 59.4 ps); ECO 2.5 ps short of its own margins; final DEF sha256 ea4f1837...; layout of record of release 1.3",6_final,+18.2,+19.2,0,+7.3 (FF),,0,58923,
+R56,"R55 with the ECO's trunk match holding only the fabric-port registers to their 377 ps bound (317a8c2); clock report passes all 30 rows on the final stage's extraction (fabric-port 378.2 ps; pll/core skew 59.5 ps mode_b and 58.7 ps mode_a; scan 59.4 ps); ECO 2.5 ps short of its own margins; final DEF sha256 ea4f1837...; layout of record of release 1.3; rebuilt byte for byte and signed off by its release run (94f6f29, tag v1.3.0; SIGNOFF PASS)",6_final,+18.2,+19.2,0,+7.3 (FF),,0,58923,

@@ -2,8 +2,45 @@ Sign-off of R56
 ===============
 
 R56 is the layout of release 1.3 (final DEF sha256 ``ea4f1837...``), built by ``make final`` with
-the Makefile's defaults, and its views by ``make views``. Its release run is recorded in
-``runs/release.rst`` (Release 1.3).
+the Makefile's defaults, and its views by ``make views``. The release run of release 1.3
+(``runs/release.rst``), ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``94f6f29``
+with an empty build folder, rebuilt it byte for byte and signed it off in one run of 142 minutes
+(8 jobs, 07:14 to 09:36 UTC)::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release run
+-----------
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
+coverage     PASS   3 of 3 items; 99.1% of lines, 98.0% of branches
+gatesim      PASS   24 of 24 items, 96 runs on both netlists; longest 1,447 s (final, ``reset_cpri``);
+                    ``reset_core`` and ``sweep_b`` pass on both netlists from seeds 1 to 3 and all ones
+mutants      PASS   2 of 2 items; 29 of 30, 19 of 20 control; survivors 1 and 94 (``runs/mutants.rst``)
+size         PASS   2 of 2 items; 92,141 cells after synthesis
+equiv, rtl   PASS   6 of 6 and 7 of 7 items
+structure    PASS   6 of 6 items
+crossings    PASS   11 of 11 items
+placement    PASS   4 of 4 items
+macros, grid PASS   11 of 11 and 7 of 7 items
+routing      PASS   6 of 6 items
+power        PASS   5 of 5 items; 148.4 mW on the workload at TT
+ir           PASS   2 of 2 items; 1.13% VDD (7.92 mV), 1.34% VSS (9.41 mV), limit 3%
+drc          PASS   3 of 3 items; 185 of 925 windows
+lvs          PASS   7 of 7 items
+slack        PASS   54 of 54 items; setup +18.8 ps, hold +7.3 ps (equal to the development run)
+clocks       PASS   21 of 21 items
+electrical   PASS   28 of 28 items
+others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3, lock 3
+rebuilt      PASS   12 of 12 items
+goals        PASS   4 of 4; die 90,142 um2 (at most 90,700)
+record       PASS   18 of 18 items, within 2% of ``runs/signoff.csv``
+levels,      N/A    no hardened block inside, no fault listed
+faults
+============ ====== ===============================================================================
 
 Development sign-off
 --------------------
