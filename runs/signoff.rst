@@ -112,7 +112,13 @@ abstract                   pass, 169 signal and 2 supply pins, 244 shapes
 static drop within 2%      pass, 1.13% VDD, 1.34% VSS
 ========================== ====================================================================
 
-The bad inputs of these checks ran in the release run's call (``runs/release.rst``).
+``make -k checks-fail`` on the same build then ran every check on its bad input, and each failed:
+the four-state reset on a register without reset (600 cycles with an unknown control output), the
+scan flush on a cut chain (626 wrong bits) and on the divider tied the other way (7,599 wrong
+bits), the SLVT share on an all-SLVT netlist (83.7%), the clock report with a 1 ps skew limit (18
+rows over), the gating report on a late lane enable and on missing FF parasitics, the timing model
+check on a model without output derates (150 of 294 port slacks off in mode_b at SS), the abstract
+check on a moved pin (3 differences) and the 2% drop check on a VSS drop of 2.05%.
 
 Sign-off of R52
 ===============
