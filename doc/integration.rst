@@ -132,7 +132,7 @@ pin              dir   width clock        edge  y on M4 (um)
 Source: the abstract of R56 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
 pins, 2 supply pins and 244 shapes, in the outline of R42 and R33. The pins are placed by the flow
 from the netlist, so their heights moved from R52. The abstract check against the DEF and the GDS
-passes on R56 (run record "Sign-off of R56", Project checks).
+passes on R56 (run record "Sign-off of R56", Project checks of the release run).
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under

@@ -23,7 +23,10 @@ gate-level run took 1,447 s (final netlist, ``reset_cpri`` from seed 2), 30% of 
 allowed; the machine also ran the development build's checks during part of the sign-off. The
 open items of our own stand in ``signoff/pending``: the clock margin (three rows 0.5 to 1.8 ps
 inside their limits, less than the 3 ps asked for), and ``gatesim_time`` and ``ir_drop_limit``, both
-``tool:`` items. The project's checks of the call are in ``runs/signoff.rst`` (Sign-off of R56).
+``tool:`` items. The project's checks then ran in the same call, each passed on R56 and failed on
+its bad input, the timing model check among them, and the call ended with status 0 at 10:07 UTC
+(3 hours 30 minutes in all; ``runs/signoff.rst``, Sign-off of R56, Project checks of the release
+run).
 
 Release 1.2
 -----------

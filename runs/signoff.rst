@@ -42,6 +42,35 @@ levels,      N/A    no hardened block inside, no fault listed
 faults
 ============ ====== ===============================================================================
 
+Project checks of the release run
+---------------------------------
+
+The ``make signoff`` call of the release run then ran every project check (``make -k checks
+checks-fail``) on R56, with sign-off's parasitics and timing of that run, and then on each check's
+bad input, and ended with status 0 at 10:07 UTC (3 hours 30 minutes in all):
+
+========================== ==================================================== =========================
+check                      on R56                                               bad input
+========================== ==================================================== =========================
+four-state reset (RTL)     pass, 600 cycles, no unknown control output          fails (register without
+                                                                                reset)
+scan flush                 pass, 8 chains, 8,731 bits, 20,965 flops             fails (cut chain, 626
+                                                                                wrong bits; divider tied
+                                                                                the other way, 7,599
+                                                                                wrong bits)
+SLVT share                 pass, 16.0% of 112,289 cells                         fails (all SLVT, 83.7%)
+clock report               pass, 30 rows (fabric-port 378.2 ps, skews 59.5,     fails (1 ps skew limit,
+                           58.7 and 59.4 ps)                                    18 rows over)
+clock gating               pass, 84 rows                                        fails (late lane enable;
+                                                                                missing FF parasitics)
+timing models              pass in every mode and corner: model minus flat at   fails (model without
+                           most +3.83 ps (``up_tdata[49]``, SS), ``scan_in`` at output derates, 150 of
+                           most +1.28 ps                                        294 port slacks off)
+abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin, 3
+                                                                                differences)
+static drop within 2%      pass, 1.13% VDD (7.92 mV), 1.34% VSS (9.41 mV)       fails (VSS at 2.05%)
+========================== ==================================================== =========================
+
 Development sign-off
 --------------------
 
