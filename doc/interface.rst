@@ -336,9 +336,11 @@ register has a synchronous reset, so the clocks run during reset.
   Clears the receiver and the write side of the CDC FIFO. The core discards the partial symbol of
   every carrier and keeps its configuration, the pending and active polynomial sets and the loop
   state of every carrier (``theta``, ``fcorr`` and ``T`` in the plan, under Precompensation).
-  ``LOCK_LOSSES`` and ``CDC_OVERFLOW`` keep their counts. The minimum length is 16 ``cpri_clk``
-  cycles.
+  ``LOCK_LOSSES`` and ``CDC_OVERFLOW`` keep their counts, and every loss of lock and overflow after
+  the release counts. The minimum length is 16 ``cpri_clk`` cycles.
 
 Both together
   Each domain behaves as for its own reset. The block is usable once both have been released and
-  the receiver has regained lock.
+  the receiver has regained lock. A loss of lock that the receiver sees after ``rst_n`` has cleared
+  the counters counts also when ``rst_n`` outlasts ``cpri_rst_n`` and the receiver has locked again
+  before ``rst_n`` rises, however long the CDC FIFO's reset handshake then runs.

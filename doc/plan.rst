@@ -66,7 +66,7 @@ a one-cycle pulse.
 
 ``cpri_clk`` is asynchronous to both. It crosses only through the CDC FIFO, whose Gray pointers pass
 two-flop synchronizers, and through the synchronizers of a few status levels (``locked``,
-``lock_loss_toggle``, ``overflow_toggle``). The pointer paths are bounded with
+``lock_loss_toggle``, ``overflow_toggle``, ``toggle_mask``). The pointer paths are bounded with
 ``set_max_delay -ignore_clock_latency`` rather than cut, so that the bits of one pointer value
 arrive close enough together for the Gray code to hold.
 
@@ -437,12 +437,15 @@ is high when no buffer is filling, ready or owned by a lane.
 
 Toggles from the ``cpri_clk`` side (``lock_loss_toggle``, ``overflow_toggle``) and the ``locked``
 level pass two-flop synchronizers into the ``pll_clk`` domain, where they are counted. The toggles
-are cleared only after the CDC FIFO's read side has acknowledged a write-side reset. The read side
-raises ``toggle_mask`` when it sees the write side's reset (``wr_busy`` after its synchronizer) and
-holds it until the FIFO opens again, and no change is counted while ``toggle_mask``, registered in
-the ``pll_clk`` domain, is high. That covers the clear, so ``cpri_rst_n`` adds no count, while the
-read side's own reset handshake after ``rst_n`` raises no mask, so a loss that the receiver sees
-then still counts.
+are cleared only inside ``cpri_rst_n``, from the third ``cpri_clk`` cycle of the write side's reset
+on, and no event flips them while that reset is seen. The CDC FIFO's write side sends
+``toggle_mask``, high from the first ``cpri_clk`` cycle of its reset to the first cycle after it,
+through a synchronizer of the same kind beside the toggles, and no change is counted while the
+mask, registered once more in the ``pll_clk`` domain, is high. The clear comes two ``cpri_clk``
+cycles (at least 12 ``pll_clk`` cycles) after the mask rises, and the receiver flips its toggle no
+sooner than three ``cpri_clk`` cycles after the mask falls. So the mask covers the clear and
+nothing else: ``cpri_rst_n`` adds no count, and every loss or overflow that the ``cpri_clk`` side
+sees outside its reset counts, whatever ``rst_n`` and the FIFO's reset handshake do.
 
 Memories
 --------

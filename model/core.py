@@ -442,7 +442,8 @@ class Model:
         values[pk.TWIDDLE_REFUSED] = sum(1 for e in loads if not e.accepted)
         values[pk.POLY_LATE] = sum(1 for line in result.late if after(line))
         # Every counted loss since the last rst_n, also one at the first cpri_clk edge after a stop
-        # through rst_n; cpri_rst_n ends lock without one (cpri.receive).
+        # through rst_n and one soon after an rst_n that outlasted the CDC FIFO's write-side reset of
+        # a cpri_rst_n; cpri_rst_n ends lock without one (cpri.receive).
         values[pk.LOCK_LOSSES] = sum(1 for line in rx.losses if after(line))
         if any(lo <= line <= hi for line in rx.losses):
             uncertain.add(pk.LOCK_LOSSES)

@@ -6,13 +6,13 @@ module cdc_fifo (
   input  wire [55:0] wr_data,
   output reg         overflow_toggle,
   output wire        toggle_clear,
+  output wire        toggle_mask,
   input  wire        rd_clk,
   input  wire        rd_rst,
   input  wire        rd_ready,
   output reg         rd_valid,
   output reg  [55:0] rd_data,
-  output wire        rd_flush,
-  output wire        toggle_mask
+  output wire        rd_flush
 );
 
   // WRITE SIDE STATE
@@ -31,7 +31,6 @@ module cdc_fifo (
   reg         rd_ack;         // read side has seen the write side's reset
   reg         rd_clear_done;
   reg  [23:0] rd_reset_age;   // a one for each read cycle spent in reset
-  reg         rd_wr_reset;    // write side's reset seen, held until the FIFO opens
 
   // CROSSINGS
   wire [4:0]  rd_gray_at_wr;
@@ -141,17 +140,21 @@ module cdc_fifo (
   end
 
   // EVENT TOGGLES
-  // The toggles of this side are cleared only once the read side has acknowledged this side's
-  // reset. The read side raises toggle_mask when it sees that reset and holds it until the FIFO
-  // opens, at least one write cycle after the clear, and the core counts no change of a toggle
-  // meanwhile, so a write-side reset adds no count. A read-side reset alone clears no toggle and
-  // raises no mask.
-  assign toggle_clear = wr_busy & rd_ack_at_wr;
+  // The toggles of this side are cleared only inside this side's reset, from its third cycle on,
+  // and no event flips them while the reset is seen. toggle_mask is high from the first write
+  // cycle of the reset to the first after it. The core synchronizes it beside the toggles and
+  // counts no change of a toggle while it is high, so a write-side reset adds no count. The clear
+  // lies two write cycles after the mask rises, and the receiver flips its toggle at the earliest
+  // three write cycles after the mask falls, so the core counts every event that the receiver and
+  // this side see outside the reset, whenever the reset handshake ends. A read-side reset neither
+  // clears a toggle nor raises the mask.
+  assign toggle_clear = wr_rst & wr_reset_age[1];
+  assign toggle_mask = wr_reset_age[0];
 
   always @(posedge wr_clk) begin
     if (toggle_clear)
       overflow_toggle <= 1'b0;
-    else if (wr_valid & wr_open & wr_full)
+    else if (wr_valid & wr_open & wr_full & ~wr_rst)
       overflow_toggle <= ~overflow_toggle;
   end
 
@@ -163,14 +166,6 @@ module cdc_fifo (
   wire [4:0] rd_bin_next = rd_bin + 5'd1;
 
   assign rd_flush = ~rd_open;
-  assign toggle_mask = wr_busy_at_rd | rd_wr_reset;
-
-  always @(posedge rd_clk) begin
-    if (rd_rst)
-      rd_wr_reset <= 1'b0;
-    else
-      rd_wr_reset <= wr_busy_at_rd | (rd_wr_reset & ~rd_open);
-  end
 
   always @(posedge rd_clk) begin
     if (rd_clear) begin

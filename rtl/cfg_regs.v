@@ -45,7 +45,7 @@ module cfg_regs #(
   input  wire          status_ack,
   input  wire          lock_loss_toggle,
   input  wire          overflow_toggle,
-  input  wire          toggle_mask,       // CDC FIFO write-side reset seen until it opens, from core_clk
+  input  wire          toggle_mask,       // CDC FIFO write side in reset, from cpri_clk
   input  wire          locked,
   input  wire [15:0]   poly_late,
   input  wire [15:0]   symbols_dropped,
@@ -180,6 +180,7 @@ module cfg_regs #(
   wire lock_loss_sync;
   wire overflow_sync;
   wire link_sync;
+  wire mask_sync;
   reg  lock_loss_seen;
   reg  overflow_seen;
 
@@ -199,6 +200,13 @@ module cfg_regs #(
     .q   (overflow_sync)
   );
 
+  sync_bit u_toggle_mask_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (toggle_mask),
+    .q   (mask_sync)
+  );
+
   sync_bit u_link_sync (
     .clk (clk),
     .rst (rst),
@@ -206,20 +214,21 @@ module cfg_regs #(
     .q   (link_sync)
   );
 
-  // Changes under toggle_mask come from the clear of a toggle after cpri_rst_n and are not
-  // counted; any other change counts, also one that meets the CDC FIFO's flush after rst_n. The
-  // mask is registered first to keep it off the counters' enable path.
+  // toggle_mask passes a synchronizer like the toggles' and covers the clear of a toggle inside
+  // cpri_rst_n, so that change is not counted; any other change counts, whenever the CDC FIFO's
+  // handshake ends and whatever rst_n does. Like the seen copies, the mask follows its
+  // synchronizer through reset. It is registered to keep it off the counters' enable path.
   reg  mask_held;
 
   always @(posedge clk) begin
     if (rst) begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
-      mask_held      <= 1'b0;
+      mask_held      <= mask_sync;
     end else begin
       lock_loss_seen <= lock_loss_sync;
       overflow_seen  <= overflow_sync;
-      mask_held      <= toggle_mask;
+      mask_held      <= mask_sync;
     end
   end
 

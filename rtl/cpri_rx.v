@@ -141,8 +141,8 @@ module cpri_rx #(
   end
 
   // LOSS TOGGLE
-  // The toggle is cleared only while the CDC FIFO holds the core flushed, where the core ignores
-  // its changes, so that a reset adds no loss whatever the count before it.
+  // The toggle is cleared only inside cpri_rst_n, under the CDC FIFO's toggle_mask, where the core
+  // ignores its changes, so that the reset adds no loss whatever the count before it.
   always @(posedge clk) begin
     if (loss_clear)
       lock_loss_toggle <= 1'b0;

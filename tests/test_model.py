@@ -291,6 +291,22 @@ def test_losses_count_after_rst_n():
         assert pk.LOCK_LOSSES not in reports[0].uncertain
 
 
+def test_losses_count_after_both_resets():
+    # cpri_rst_n at line 990 and rst_n at line 1000, which outlasts the write side's reset of the
+    # CDC FIFO. The receiver locks again at line 995, and a loss of lock one line after rst_n counts,
+    # however long the FIFO's handshake runs on; the cpri_rst_n itself adds none.
+    timeline = core.Timeline(np.ones(40000, dtype=np.int64))
+    gated = [(-(-20000 // core.GATE_LINES), w) for w in pk.status_request()]
+    config = core.parse_config(gated, [1000], timeline)
+    model = core.Model(config, timeline, core_resets=[1000], cpri_resets=[990])
+    empty = [np.zeros(0, dtype=np.int64) for _ in range(6)]
+    for losses, count in (([1001], 1), ([1001, 1002], 2), ([], 0)):
+        rx = cpri.Received(*empty, losses=losses, locks=[(0, 990), (995, 1001), (1100, 40000)])
+        reports = [x for x in model.outputs(model.run(rx), rx) if x.kind == "report"]
+        assert len(reports) == 1 and reports[0].registers[pk.LOCK_LOSSES] == count, (losses, reports)
+        assert pk.LOCK_LOSSES not in reports[0].uncertain
+
+
 def main():
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     for test in tests:
