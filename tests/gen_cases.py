@@ -803,6 +803,45 @@ def reset_drops():
     return [(-(-u // 6), 6 * -(-u // 6) - u) for u in steps]
 
 
+# A fall of cpri_rx_lock after an rst_n that outlasts the write side's reset of a cpri_rst_n:
+# JOINT_DROP steps. The receiver is released and locks again while rst_n is still low, so the
+# CDC FIFO's write side ends its reset handshake only after rst_n rises, and the loss comes
+# after the counters have cleared.
+JOINT_DROP = 5
+# cpri_rst_n falls in the cpri_rst_n's line, and rst_n falls in the line of the 16th cpri_clk edge
+# after it, the edge that ends cpri_rst_n.
+JOINT_CORE_LINES = 16
+# The same with both resets low together at the ports: a reset event (the bench's own process)
+# drops cpri_rst_n JOINT_EVENT_LINES lines ahead of the sweep's rst_n.
+JOINT_EVENT = 6
+JOINT_EVENT_LINES = 13
+# lines from a cpri_rst_n's line to the first line that the receiver samples after it
+RELOCK_LINES = 19
+
+
+def joint_drops():
+    """(k, d) of each JOINT_DROP step: lock low from k lines after rst_n's line, rst_n offset d.
+
+    In the sweep, rst_n falls (d + 0.5) pll_clk cycles T after cpri_rst_n rises, which is 1.5 T
+    after the cpri_clk edge of its line, and rises 63.25 T to 64.25 T later. Lock falls 3 T ahead
+    of the edge of its first low line. Lock then falls (6 k - d - 69.25) T to (6 k - d - 68.25) T
+    after rst_n rises: 0.51 to 1.19 ns for 6 k - d = 70. d stays at 3 or less, so that rst_n falls
+    in its line. The steps run in single pll_clk cycles, where d allows, to about 10 ns and in
+    cpri_clk cycles beyond it to about 86 ns, 30 in all.
+    """
+    steps = [u for u in range(70, 85) if 6 * -(-u // 6) - u <= 3] + list(range(87, 87 + 6 * 19, 6))
+    return [(-(-u // 6), 6 * -(-u // 6) - u) for u in steps]
+
+
+def joint_event_drops():
+    """(k, d) of each JOINT_EVENT step, as reset_drops: lock falls 0.17 to 4.9 ns after rst_n rises.
+
+    rst_n falls (d + 0.5) T after the edge of its line, 13 lines after cpri_rst_n fell, and so
+    while cpri_rst_n is low; it rises about 11 lines later, after the receiver has locked again.
+    """
+    return [(-(-u // 6), 6 * -(-u // 6) - u) for u in range(68, 75)]
+
+
 class SweepCase(Case):
     """A case whose resets sit in sweep.hex, each at a given pll_clk offset after its line."""
 
@@ -833,6 +872,9 @@ class SweepCase(Case):
         cpri_lines = [line + delay // self.cycle for kind, line, delay in self.sweep
                       if kind in (SWEEP_CPRI, SWEEP_BOTH)]
         core_lines = [line for kind, line, _ in self.sweep if kind in (SWEEP_CORE, SWEEP_BOTH)]
+        # reset events run beside the sweep; the case gives them cpri_rst_n alone
+        assert all(kind == CPRI_RESET for kind, _, _ in self.events)
+        cpri_lines = sorted(cpri_lines + [line for _, line, _ in self.events])
         return cpri_lines, core_lines
 
     def run(self):
@@ -956,6 +998,12 @@ def sweep_case(name, seed, lanes, mode_b):
     # In mode B, rst_n alone with cpri_rx_lock falling for RESET_DROP_LINES words soon after rst_n
     # rises (reset_drops). An even number of them leaves the loss toggle as it found it.
     after_reset = [(RESET_DROP, k_d) for k_d in reset_drops()] if mode_b else []
+    # In mode B, then rst_n after the write side's reset of a cpri_rst_n (joint_drops), first in
+    # the sweep and then with both resets low together (joint_event_drops). Each step ends with one
+    # loss after the cpri_rst_n's clear, so a fall of lock after them returns the toggle to 0.
+    if mode_b:
+        after_reset += [(JOINT_DROP, k_d) for k_d in joint_drops()]
+        after_reset += [(JOINT_EVENT, k_d) for k_d in joint_event_drops()] + [(LOCK_DROP, 0)]
     plan = [(SWEEP_CPRI, d) for d in offsets] + after_reset + drops + [(SWEEP_BOTH, d) for d in offsets]
     report = 0
     for step, (kind, delay) in enumerate(plan):
@@ -967,6 +1015,27 @@ def sweep_case(name, seed, lanes, mode_b):
             case.cut_at(line + lines_on)
             number = fresh_hyperframe(number)
             line0 = case.add(number * hyperframe, frames, gap=RESET_DROP_LINES)
+            report = gate(max(line0 + 8, line + margin + 1))
+            case.send(report, pk.status_request())
+            continue
+        if kind in (JOINT_DROP, JOINT_EVENT):
+            lines_on, offset = delay
+            ahead = JOINT_CORE_LINES if kind == JOINT_DROP else JOINT_EVENT_LINES
+            line = gate(max(line0 + 5 * words + 8 + ahead, report + margin + 1 + ahead))
+            reset = line - ahead
+            if kind == JOINT_DROP:
+                case.sweep.append((SWEEP_CPRI, reset, 0))
+            else:
+                case.events.append((CPRI_RESET, reset, 0))
+            case.cut_at(reset + RELOCK_LINES)
+            number = fresh_hyperframe(number)
+            relock = case.add(number * hyperframe, frames)
+            case.sweep.append((SWEEP_CORE, line, offset))
+            case.send(line, pk.register_write(pk.EAXC_BASE, 0x0500 + step))
+            case.cut_at(line + lines_on)
+            number = fresh_hyperframe(number)
+            line0 = case.add(number * hyperframe, frames, gap=RESET_DROP_LINES)
+            assert relock < line + lines_on
             report = gate(max(line0 + 8, line + margin + 1))
             case.send(report, pk.status_request())
             continue
