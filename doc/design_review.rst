@@ -169,7 +169,8 @@ what is still open. Rows that rest on the clock report give the routed layout of
        of the pair magnitudes: late when A (s - 4 to s - 1) adds fully to F, early when B (s + 2 to
        s + 9) falls short, each with an allowance taken from the spread of F, so neither depends on
        the level of each sample. T moves s by one sample a symbol at most, the window follows at
-       w = s + 64, and s stays still from two samples early to three late. A symbol whose F is not
+       w = s + 64, and s settles from two samples early to one late, and a step away from the
+       arrival is rare. A symbol whose F is not
        usable leaves T and ``fcorr`` alone.
      - ``loop`` run with symbols 12 samples late and early, at the arrival and quiet, and the model
        test on four seeds (Privet-ULC verification).

@@ -305,8 +305,13 @@ The new ``T`` and ``fcorr`` take effect at the carrier's next symbol. Late is ce
 window starts four samples after the arrival, since A then lies in the prefix. Early never occurs
 while s is at most two samples before the arrival, since B then lies in the prefix, and becomes
 likely from three samples on. The window therefore moves by one sample a symbol at most. It steps
-towards the arrival until it starts between two samples before and three samples after it, and
-within that range a step is rare, so the window stays still between pilot and data symbols.
+towards the arrival until it starts between two samples before and one sample after it, where a
+step is rare, so the window stays still between pilot and data symbols. From two and three samples
+after the arrival it still steps towards it in about one symbol in 14 and one in four. Late also
+fires in about one symbol in 240 while A lies wholly before the prefix, so the window can step away
+from the arrival at any start up to the arrival; from three samples before the arrival on, the
+early test brings it back. These figures are the model's on OFDM without noise (run record "Prefix
+loop on quiet carriers and on OFDM timing", Steps by window start).
 
 Transform and compression
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -99,6 +99,60 @@ between builds. The worst path of the loop is the unchanged multiplier in both, 
 lie between -110 and -122 ps. The magnitude sums are cleared one cycle after a start, since with
 wr_start clearing them directly the A sums' clear path read -177 ps.
 
+Steps by window start
+---------------------
+
+``scripts/loop_steps.py`` (run on the model of commit ``2ab6e63``, 60 seeds, 86 s) counts the steps of the window
+start s in the model against the arrival d, on OFDM without noise: for each seed and each k from
+-12 to +12 the symbols of carrier 0 arrive D + k samples late while its set names D, D from 20 to
+44, with a frequency error up to 2.5 kHz, for 21 symbols. Each symbol but the last gives one step,
+30,000 in all. The model's loop follows the plan's arithmetic, and the ``loop`` run compares the
+RTL's packets with the model's.
+
+========= ========= =================== ===================
+s - d     symbols   late (T - 1)        early (T + 1)
+========= ========= =================== ===================
+-13       4         0 (0.0%)            3 (75.0%)
+-12       67        3 (4.5%)            61 (91.0%)
+-11       127       1 (0.8%)            122 (96.1%)
+-10       184       2 (1.1%)            181 (98.4%)
+-9        244       1 (0.4%)            241 (98.8%)
+-8        302       1 (0.3%)            300 (99.3%)
+-7        366       0 (0.0%)            361 (98.6%)
+-6        437       1 (0.2%)            422 (96.6%)
+-5        540       2 (0.4%)            485 (89.8%)
+-4        743       5 (0.7%)            546 (73.5%)
+-3        1,599     6 (0.4%)            621 (38.8%)
+-2        8,634     35 (0.4%)           0 (0.0%)
+-1        1,178     6 (0.5%)            0 (0.0%)
+0         1,336     2 (0.1%)            0 (0.0%)
+1         3,530     31 (0.9%)           0 (0.0%)
+2         5,446     388 (7.1%)          0 (0.0%)
+3         2,563     594 (23.2%)         0 (0.0%)
+4         540       540 (100.0%)        0 (0.0%)
+5         480       480 (100.0%)        0 (0.0%)
+6         420       420 (100.0%)        0 (0.0%)
+7         360       360 (100.0%)        0 (0.0%)
+8         300       300 (100.0%)        0 (0.0%)
+9         240       240 (100.0%)        0 (0.0%)
+10        180       180 (100.0%)        0 (0.0%)
+11        120       120 (100.0%)        0 (0.0%)
+12        60        60 (100.0%)         0 (0.0%)
+========= ========= =================== ===================
+
+- Early never fires from two samples before the arrival to twelve after it, and fires in 39% of
+  symbols at three samples before, 74% at four and 90 to 99% from five to twelve before.
+- Late fires in every symbol from four samples after the arrival on, in 23% at three after, 7.1%
+  at two after and 0.9% at one after.
+- Late also fires in 65 of the 15,761 symbols with s at most d, about one in 240, while A lies
+  wholly before the prefix. The arithmetic allows it: where the four pairs of A lie in one octant
+  on F's side, mag is linear, so mag(A + F) - mag(F) equals MA and the late test passes. That was
+  reasoned from the arithmetic and not checked symbol by symbol. Each such step moves the window
+  away from the arrival, also below twelve samples before it (the row at -13).
+- So the window settles from two samples before the arrival to one after, where a step is rare;
+  from two and three after it still steps towards the arrival in about one symbol in 14 and one in
+  four.
+
 Not checked
 -----------
 
