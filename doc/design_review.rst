@@ -255,10 +255,13 @@ Weaknesses still open
   release 1.1.0 too, since both detectors step towards the arrival while the window is far late.
   The carriers at k = +12 and 0 and the quiet carrier fail there.
 - A symbol cut by a loss of lock holds its buffer until the next lock or a reset.
-- A loss of lock that the receiver sees after ``rst_n`` alone is now counted while the CDC FIFO's
-  read side is still flushed (``reset_core``, ``sweep_b``). The runs cover mode B only: in mode A
+- A loss of lock that the receiver sees after ``rst_n`` is counted while the CDC FIFO's read side
+  is still flushed, after ``rst_n`` alone and after an ``rst_n`` that outlasts the write side's
+  reset of a ``cpri_rst_n`` (``reset_core``, ``sweep_b``). The runs cover mode B only: in mode A
   ``rst_n`` alone returns the rate to mode B and the receiver frames in mode B for a few words, and
   no case drops lock in that time. No run makes the CDC FIFO overflow right after ``rst_n`` either,
   so ``CDC_OVERFLOW`` under the new mask is seen only through the shared logic with the loss
-  counter and the unchanged ``cpri_rst_n`` cases. The committed cases are written for ``LANES`` = 3;
-  the two runs were also written for 4 and run once by hand (``runs/lock_loss.rst``).
+  counter and the unchanged ``cpri_rst_n`` cases. The locked testbench holds ``rst_n`` for 43 ns,
+  so ``rst_n`` outlasts a ``cpri_rst_n`` there only by the write side's reset synchronizer and
+  handshake, never by microseconds. The committed cases are written for ``LANES`` = 3; the runs
+  were also written for 4 and run once by hand (``runs/lock_loss.rst``).

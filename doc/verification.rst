@@ -64,8 +64,10 @@ scan_mode      ``test_mode`` with ``scan_en`` low and ``scan_clk`` alone at the 
 sweep_b        mode B: ``cpri_rst_n`` alone, ``rst_n`` alone and both resets at minimum length in
                each ``pll_clk`` cycle of three ``cpri_clk`` cycles from a line's edge, with a status
                report after each reset and a K28.5 in the first line that the receiver samples;
-               ``rst_n`` alone followed by a loss of lock 0 to 80 ns after it rises; then a running
-               polynomial set replaced at a slot start
+               ``rst_n`` alone followed by a loss of lock 0 to 80 ns after it rises; ``rst_n`` after
+               the write side's reset of a ``cpri_rst_n``, and both low together, each followed by a
+               loss of lock 0 to 86 ns after ``rst_n`` rises; then a running polynomial set replaced
+               at a slot start
 sweep_a        the same in mode A, where each ``rst_n`` is followed by a rate packet back to mode A,
                one more ``rst_n`` alone late in a basic frame, after which the receiver loses lock
                at its own basic frame 0, and after lock is regained one early in a basic frame, with
@@ -358,7 +360,18 @@ sweep_b        Mode B. The stream locks, and five basic frames later ``cpri_rst_
                to 80 ns after ``rst_n`` rises: in steps of one ``pll_clk`` cycle up to 8 ns, then
                of one line. The line starts again at a fresh hyperframe each time, and the report
                after it reads ``LOCK_LOSSES`` = 1. The 30 losses leave the loss toggle as they
-               found it. ``cpri_rx_lock`` then falls for 8 words three times, the line starting
+               found it. Then 30 times ``cpri_rst_n`` falls, the line starts a fresh hyperframe in
+               the first line that the receiver samples, ``rst_n`` falls 0.5 to 3.5 ``pll_clk``
+               cycles after ``cpri_rst_n`` rises, while the write side is still in its reset, and
+               ``cpri_rx_lock`` falls for 4 words 0.5 to 86 ns after ``rst_n`` rises (steps of one
+               ``pll_clk`` cycle where the offset allows, up to 10 ns, then of one line). Seven times
+               more a reset event of the case drops ``cpri_rst_n`` 13 lines ahead of the sweep's
+               ``rst_n``, so both are low together, and lock falls 0.17 to 4.9 ns after ``rst_n``
+               rises. In each of these 37 steps the receiver locks again before ``rst_n`` rises,
+               the CDC FIFO's handshake ends after it, each step writes ``EAXC_BASE`` in the first
+               cycle after ``rst_n``, and the report after the loss reads ``LOCK_LOSSES`` = 1. A
+               fall of lock for 4 words after them returns the loss toggle to 0 (report
+               ``LOCK_LOSSES`` = 2). ``cpri_rx_lock`` then falls for 8 words three times, the line starting
                again at a fresh hyperframe each time, with ``cpri_rst_n`` twice after the first fall
                and once after the second, so that ``LOCK_LOSSES`` reads 2, 2, 2, 3, 3 and 4 in the
                reports that follow. Both resets then fall at offsets 0 to 17, the first of them
@@ -419,11 +432,11 @@ reset_cpri     227,456      925.5               20 (12)            1
 poly_swap      84,737       344.8               24 (24)            1
 twiddle        122,113      496.9               16 (16)            1
 scan_mode      1,729        17.3                0                  1
-sweep_b        97,061       394.9               12 (12)            91
+sweep_b        111,653      454.3               12 (12)            129
 sweep_a        67,085       545.9               9 (9)              116
 ============== ============ =================== ================== =======
 
-The scan_mode stream is given at 10 ns a line. The streams last 5.77 ms together. For ``LANES`` = 2
+The scan_mode stream is given at 10 ns a line. The streams last 5.83 ms together. For ``LANES`` = 2
 and 4 the streams have the same length, and the runs that use every carrier carry fewer or more
 packets.
 

@@ -176,3 +176,65 @@ default and the two runs' cases written for 4 (``tests/gen_cases.py --lanes 4``,
 the picture is the same: release 1.2 fails ``reset_core`` once and ``sweep_b`` nine times on
 ``LOCK_LOSSES``, the mended RTL passes both. Not simulated: a CDC FIFO overflow together with a
 reset (as before).
+
+A loss after an rst_n that outlasts cpri_rst_n
+----------------------------------------------
+
+The mend above still cleared the toggles when the CDC FIFO's read side acknowledged a write-side
+reset (``toggle_clear`` = ``wr_busy`` and ``rd_ack`` through its synchronizer), and masked them from
+the read side's first sight of ``wr_busy`` until the FIFO opened. When ``rst_n`` outlasts the write
+side's reset of a ``cpri_rst_n``, that acknowledgement can come only after ``rst_n`` rises, about
+12 ns later in mode B, while the receiver, released and locked again during ``rst_n``, is running.
+The clear took precedence over a loss in its own cycle and set back a toggle that a loss had flipped
+a few cycles before, under the mask, so a loss within about 6 ns of ``rst_n``'s rise left no count.
+The overflow toggle had the same clear.
+
+Now the toggles are cleared only inside the write side's reset, from its third ``cpri_clk`` cycle
+(``wr_reset_age[1]``), and neither flips while that reset is seen. ``toggle_mask`` is
+``wr_reset_age[0]``: it rises at the first write cycle of the reset and falls at the first after
+it, two cycles ahead of the clear and three ahead of the earliest loss after the release. The core
+synchronizes it with a synchronizer beside the toggles' (``u_toggle_mask_sync`` in ``cfg_regs``)
+and registers it once more, so it covers the clear and nothing else, whatever ``rst_n`` and the
+FIFO's handshake do. The read side's ``rd_wr_reset`` is gone (commit ``268129b``).
+
+The locked testbench holds each ``rst_n`` for 64 ``pll_clk`` cycles, 43 ns, shorter than a
+``cpri_rst_n`` of 16 ``cpri_clk`` cycles, so no case can keep ``rst_n`` low for the microsecond of
+the fault's first description. What the fault needs is that the write side's reset handshake ends
+after ``rst_n`` and that the receiver has locked again before ``rst_n`` rises. Two kinds of step in
+``sweep_b`` give that (``tests/gen_cases.py``, ``joint_drops`` and ``joint_event_drops``; the locked
+testbench needed no change):
+
+- 30 JOINT_DROP steps: the sweep's ``cpri_rst_n``, then ``rst_n`` from 0.5 to 3.5 ``pll_clk``
+  cycles after ``cpri_rst_n`` rises, while the write side is still in its reset; the receiver locks
+  at the first line it samples, and 4 lock-low words start 0.5 to 86 ns after ``rst_n`` rises, in
+  single ``pll_clk`` cycles to about 10 ns and in lines beyond.
+- 7 JOINT_EVENT steps: a reset event of the case drops ``cpri_rst_n`` 13 lines ahead of the sweep's
+  ``rst_n``, so both are low together at the ports; the lock-low words start 0.17 to 4.9 ns after
+  ``rst_n`` rises.
+- Each report after the new lock expects ``LOCK_LOSSES`` = 1. One fall of lock after the steps
+  returns the loss toggle to 0 for the rest of the sweep.
+
+The locked testbench was compiled by hand with the open simulator against the RTL of release 1.3
+(``f15de8a``) and the mended RTL (``268129b``):
+
+======================================== ========================= =====================
+run                                      RTL of release 1.3        RTL now
+======================================== ========================= =====================
+sweep_b, seeds 1 and 2                   reports 49 to 54 and      pass (also seed 3)
+                                         79 to 85 fail, and 86
+                                         to 92 by one count
+all twelve runs, seed 1                  not run                   pass
+``LANES`` = 4 (scratch): sweep_b,        sweep_b fails as above;   all three pass
+reset_core, reset_cpri, seed 1           the other two pass
+======================================== ========================= =====================
+
+Reports 49 to 54 follow the six earliest JOINT_DROP steps (losses up to about 4 ns after ``rst_n``
+rises) and 79 to 85 all seven JOINT_EVENT steps; 86 to 92 read one less because no ``rst_n`` clears
+the count between them. The failing lines on release 1.3 begin::
+
+  BENCH FAIL sweep_b: status report 49 register 0000000c reads 00000000, expected 00000001 (at 78008.985 ns)
+  ...
+  BENCH FAIL sweep_b: status report 85 register 0000000c reads 00000000, expected 00000001 (at 134259.255 ns)
+
+Not simulated: an overflow of the CDC FIFO together with a reset, and the new steps in mode A. The
+committed cases are for ``LANES`` = 3; the ``LANES`` = 4 cases were written to a scratch folder.
