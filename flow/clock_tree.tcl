@@ -95,6 +95,36 @@ proc register_mean {net} {
   mean_arrival [lindex [tree_below $net] 1]
 }
 
+# Earliest and latest arrival of the register and macro clock pins below a net, through buffers
+# and clock gates, as the clock report counts them.
+proc sink_range {net} {
+  set low 1e9
+  set high -1e9
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach current $frontier {
+      foreach pin [lindex [tree_below $current] 1] {
+        set master [[$pin getInst] getMaster]
+        set name [$master getName]
+        if {[string match ICG* $name]} {
+          lappend next [[[$pin getInst] findITerm GCLK] getNet]
+          continue
+        }
+        if {![$master isBlock] && ![regexp {^(DFF|SDF|DHL|DLL)} $name]} continue
+        set arrival [pin_arrival [$pin getName]]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+      }
+    }
+    set frontier $next
+  }
+  if {$high < $low} {
+    error "no register below [$net getName]"
+  }
+  list $low $high
+}
+
 # Walks up the buffer chain in front of a pin and moves the pin to the chain net whose arrival is
 # nearest to the wanted one. The buffers left without loads are removed.
 proc retap {pin_name wanted stop_net} {

@@ -85,6 +85,7 @@ set mode_match 5                     ;# between the gates of the clock mux
 set mode_match_buffer BUFx2_ASAP7_75t_L
 set mode_b_delay_masters {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set trunk_lead 22                    ;# pll_clk registers ahead of the core register mean
+set shift_cpri_lead 12                ;# latest cpri_clk sink ahead of the latest core_clk sink in shift
 set trunk_step 25                    ;# about one buffer of the chain
 set trunk_head_masters {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L

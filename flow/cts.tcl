@@ -295,16 +295,27 @@ foreach entry $srams {
 # SCAN SHIFT
 # The builder delays scan_clk to the cpri_clk test mux as if that mux were a register, which put
 # the cpri_clk registers about 100 ps after the others in shift. The mux input moves up that chain
-# until the cpri_clk registers meet the core registers.
+# until the latest cpri_clk sink lies shift_cpri_lead ahead of the latest core_clk sink. The skew
+# row of scan_shift spans the earliest pll_clk sink to the latest sink of all, and the ECO moves
+# the pll_clk registers but not the latest core_clk sinks, so the cpri_clk sinks are held to the
+# late end that stays. The taps lie some 20 ps apart, and the cpri_clk sinks spread less than the
+# 56 ps between the earliest pll_clk and the latest core_clk sink.
 set arrival_scene ss_scan_shift
 set scan_pin u_clock_ctrl.u_cpri_test_mux.u_mux/B1
 set cpri_root [net_of_pin u_clock_ctrl.u_cpri_test_mux.u_mux/Y]
-set excess [expr {[register_mean $cpri_root] - [register_mean $core_root]}]
-puts [format "Shift: cpri_clk registers %.1f ps after the core registers" $excess]
+proc shift_report {} {
+  global cpri_root core_root pll_root
+  lassign [sink_range $cpri_root] cpri_min cpri_max
+  lassign [sink_range $core_root] core_min core_max
+  lassign [sink_range $pll_root] pll_min pll_max
+  puts [format "Shift: pll_clk sinks %.1f to %.1f ps, core_clk sinks %.1f to %.1f ps, cpri_clk sinks %.1f to %.1f ps" \
+    $pll_min $pll_max $core_min $core_max $cpri_min $cpri_max]
+  expr {$cpri_max - $core_max}
+}
+set excess [expr {[shift_report] + $shift_cpri_lead}]
 retap $scan_pin [expr {[pin_arrival $scan_pin] - $excess}] NULL
 estimate_parasitics -placement
-puts [format "Shift: cpri_clk registers %.1f ps after the core registers" \
-  [expr {[register_mean $cpri_root] - [register_mean $core_root]}]]
+puts [format "Shift: latest cpri_clk sink %.1f ps after the latest core_clk sink" [shift_report]]
 unset arrival_scene
 
 # The nets made since the tree take the clock wire rule too.
