@@ -2,7 +2,7 @@
 # Everything is built from the final layout in $(BUILD); none of the flow's stages is run again.
 VIEWS ?= build/views
 VIEW_WORK := $(VIEWS)/work
-VIEW_LAYOUT ?= R56
+VIEW_LAYOUT ?= R58
 VIEW_MODES := mode_b mode_a scan_shift
 VIEW_CORNERS := SS FF
 VIEW_DB := $(BUILD)/6_final.odb
