@@ -68,8 +68,8 @@ reason = "set before a test and held for all of it, low in operation"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cpri_rx.lock_loss_toggle", "u_cdc_fifo.overflow_toggle", "u_cpri_rx.locked"]
-reason = "status toggles and the lock level from the cpri_clk side, counted in the pll_clk domain"
+from = ["u_cpri_rx.lock_loss_toggle", "u_cdc_fifo.overflow_toggle", "u_cpri_rx.locked", "u_cdc_fifo.wr_reset_age*"]
+reason = "status toggles, the lock level and the toggle mask (the write side in reset) from the cpri_clk side, read in the pll_clk domain"
 
 [[crossing]]
 scheme = "synchroniser"
