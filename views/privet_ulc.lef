@@ -1,4 +1,4 @@
-# Written by make views (scripts/views.mk) from layout R56
+# Written by make views (scripts/views.mk) from layout R58
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;
@@ -15,7 +15,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.92 245.484 193.944 ;
+        RECT  245.4 181.44 245.484 181.464 ;
     END
   END cfg_tdata[0]
   PIN cfg_tdata[10]
@@ -23,7 +23,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 189.696 245.484 189.72 ;
+        RECT  245.4 178.368 245.484 178.392 ;
     END
   END cfg_tdata[10]
   PIN cfg_tdata[11]
@@ -31,7 +31,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 190.08 245.484 190.104 ;
+        RECT  245.4 179.904 245.484 179.928 ;
     END
   END cfg_tdata[11]
   PIN cfg_tdata[12]
@@ -39,7 +39,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 192.672 245.484 192.696 ;
+        RECT  245.4 181.536 245.484 181.56 ;
     END
   END cfg_tdata[12]
   PIN cfg_tdata[13]
@@ -47,7 +47,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.536 245.484 193.56 ;
+        RECT  245.4 180 245.484 180.024 ;
     END
   END cfg_tdata[13]
   PIN cfg_tdata[14]
@@ -55,7 +55,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.344 245.484 193.368 ;
+        RECT  245.4 181.632 245.484 181.656 ;
     END
   END cfg_tdata[14]
   PIN cfg_tdata[15]
@@ -63,7 +63,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.056 245.484 193.08 ;
+        RECT  245.4 180.48 245.484 180.504 ;
     END
   END cfg_tdata[15]
   PIN cfg_tdata[16]
@@ -71,7 +71,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.648 245.484 195.672 ;
+        RECT  245.4 178.464 245.484 178.488 ;
     END
   END cfg_tdata[16]
   PIN cfg_tdata[17]
@@ -79,7 +79,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.456 245.484 195.48 ;
+        RECT  245.4 178.56 245.484 178.584 ;
     END
   END cfg_tdata[17]
   PIN cfg_tdata[18]
@@ -87,7 +87,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 194.976 245.484 195 ;
+        RECT  245.4 178.656 245.484 178.68 ;
     END
   END cfg_tdata[18]
   PIN cfg_tdata[19]
@@ -95,7 +95,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 194.4 245.484 194.424 ;
+        RECT  245.4 178.752 245.484 178.776 ;
     END
   END cfg_tdata[19]
   PIN cfg_tdata[1]
@@ -103,7 +103,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 194.016 245.484 194.04 ;
+        RECT  245.4 181.248 245.484 181.272 ;
     END
   END cfg_tdata[1]
   PIN cfg_tdata[20]
@@ -111,7 +111,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.44 245.484 193.464 ;
+        RECT  245.4 178.848 245.484 178.872 ;
     END
   END cfg_tdata[20]
   PIN cfg_tdata[21]
@@ -119,7 +119,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 191.616 245.484 191.64 ;
+        RECT  245.4 179.136 245.484 179.16 ;
     END
   END cfg_tdata[21]
   PIN cfg_tdata[22]
@@ -127,7 +127,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 190.176 245.484 190.2 ;
+        RECT  245.4 178.944 245.484 178.968 ;
     END
   END cfg_tdata[22]
   PIN cfg_tdata[23]
@@ -135,7 +135,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 193.248 245.484 193.272 ;
+        RECT  245.4 179.04 245.484 179.064 ;
     END
   END cfg_tdata[23]
   PIN cfg_tdata[24]
@@ -143,7 +143,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.072 245.484 195.096 ;
+        RECT  245.4 179.232 245.484 179.256 ;
     END
   END cfg_tdata[24]
   PIN cfg_tdata[25]
@@ -151,7 +151,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.168 245.484 195.192 ;
+        RECT  245.4 179.424 245.484 179.448 ;
     END
   END cfg_tdata[25]
   PIN cfg_tdata[26]
@@ -159,7 +159,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.36 245.484 195.384 ;
+        RECT  245.4 180.096 245.484 180.12 ;
     END
   END cfg_tdata[26]
   PIN cfg_tdata[27]
@@ -167,7 +167,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 194.112 245.484 194.136 ;
+        RECT  245.4 180.288 245.484 180.312 ;
     END
   END cfg_tdata[27]
   PIN cfg_tdata[28]
@@ -175,7 +175,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.264 245.484 195.288 ;
+        RECT  245.4 179.52 245.484 179.544 ;
     END
   END cfg_tdata[28]
   PIN cfg_tdata[29]
@@ -183,7 +183,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 194.88 245.484 194.904 ;
+        RECT  245.4 179.328 245.484 179.352 ;
     END
   END cfg_tdata[29]
   PIN cfg_tdata[2]
@@ -191,7 +191,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 192 245.484 192.024 ;
+        RECT  245.4 181.344 245.484 181.368 ;
     END
   END cfg_tdata[2]
   PIN cfg_tdata[30]
@@ -199,7 +199,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.552 245.484 195.576 ;
+        RECT  245.4 181.152 245.484 181.176 ;
     END
   END cfg_tdata[30]
   PIN cfg_tdata[31]
@@ -207,7 +207,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.744 245.484 195.768 ;
+        RECT  245.4 180.192 245.484 180.216 ;
     END
   END cfg_tdata[31]
   PIN cfg_tdata[3]
@@ -215,7 +215,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 192.48 245.484 192.504 ;
+        RECT  245.4 180.768 245.484 180.792 ;
     END
   END cfg_tdata[3]
   PIN cfg_tdata[4]
@@ -223,7 +223,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 191.04 245.484 191.064 ;
+        RECT  245.4 179.808 245.484 179.832 ;
     END
   END cfg_tdata[4]
   PIN cfg_tdata[5]
@@ -231,7 +231,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 191.232 245.484 191.256 ;
+        RECT  245.4 180.384 245.484 180.408 ;
     END
   END cfg_tdata[5]
   PIN cfg_tdata[6]
@@ -239,7 +239,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 189.888 245.484 189.912 ;
+        RECT  245.4 179.616 245.484 179.64 ;
     END
   END cfg_tdata[6]
   PIN cfg_tdata[7]
@@ -247,7 +247,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 190.656 245.484 190.68 ;
+        RECT  245.4 179.712 245.484 179.736 ;
     END
   END cfg_tdata[7]
   PIN cfg_tdata[8]
@@ -255,7 +255,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 189.984 245.484 190.008 ;
+        RECT  245.4 180.576 245.484 180.6 ;
     END
   END cfg_tdata[8]
   PIN cfg_tdata[9]
@@ -263,7 +263,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 189.792 245.484 189.816 ;
+        RECT  245.4 180.672 245.484 180.696 ;
     END
   END cfg_tdata[9]
   PIN cfg_tready
@@ -271,7 +271,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 189.504 245.484 189.528 ;
+        RECT  245.4 186.144 245.484 186.168 ;
     END
   END cfg_tready
   PIN cfg_tvalid
@@ -279,7 +279,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 190.56 245.484 190.584 ;
+        RECT  245.4 182.304 245.484 182.328 ;
     END
   END cfg_tvalid
   PIN cpri_clk
@@ -287,7 +287,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 176.64 0.084 176.664 ;
+        RECT  0 196.128 0.084 196.152 ;
     END
   END cpri_clk
   PIN cpri_rst_n
@@ -295,7 +295,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 167.712 0.084 167.736 ;
+        RECT  0 199.488 0.084 199.512 ;
     END
   END cpri_rst_n
   PIN cpri_rx_data[0]
@@ -303,7 +303,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 167.808 0.084 167.832 ;
+        RECT  0 199.392 0.084 199.416 ;
     END
   END cpri_rx_data[0]
   PIN cpri_rx_data[10]
@@ -311,7 +311,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 167.904 0.084 167.928 ;
+        RECT  0 199.296 0.084 199.32 ;
     END
   END cpri_rx_data[10]
   PIN cpri_rx_data[11]
@@ -319,7 +319,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168 0.084 168.024 ;
+        RECT  0 199.2 0.084 199.224 ;
     END
   END cpri_rx_data[11]
   PIN cpri_rx_data[12]
@@ -327,7 +327,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.096 0.084 168.12 ;
+        RECT  0 199.104 0.084 199.128 ;
     END
   END cpri_rx_data[12]
   PIN cpri_rx_data[13]
@@ -335,7 +335,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.192 0.084 168.216 ;
+        RECT  0 199.008 0.084 199.032 ;
     END
   END cpri_rx_data[13]
   PIN cpri_rx_data[14]
@@ -343,7 +343,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.288 0.084 168.312 ;
+        RECT  0 198.912 0.084 198.936 ;
     END
   END cpri_rx_data[14]
   PIN cpri_rx_data[15]
@@ -351,7 +351,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.384 0.084 168.408 ;
+        RECT  0 198.816 0.084 198.84 ;
     END
   END cpri_rx_data[15]
   PIN cpri_rx_data[16]
@@ -359,7 +359,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.48 0.084 168.504 ;
+        RECT  0 198.72 0.084 198.744 ;
     END
   END cpri_rx_data[16]
   PIN cpri_rx_data[17]
@@ -367,7 +367,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.576 0.084 168.6 ;
+        RECT  0 198.624 0.084 198.648 ;
     END
   END cpri_rx_data[17]
   PIN cpri_rx_data[18]
@@ -375,7 +375,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.672 0.084 168.696 ;
+        RECT  0 198.528 0.084 198.552 ;
     END
   END cpri_rx_data[18]
   PIN cpri_rx_data[19]
@@ -383,7 +383,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.768 0.084 168.792 ;
+        RECT  0 198.432 0.084 198.456 ;
     END
   END cpri_rx_data[19]
   PIN cpri_rx_data[1]
@@ -391,7 +391,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.864 0.084 168.888 ;
+        RECT  0 198.336 0.084 198.36 ;
     END
   END cpri_rx_data[1]
   PIN cpri_rx_data[20]
@@ -399,7 +399,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 168.96 0.084 168.984 ;
+        RECT  0 198.24 0.084 198.264 ;
     END
   END cpri_rx_data[20]
   PIN cpri_rx_data[21]
@@ -407,7 +407,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.056 0.084 169.08 ;
+        RECT  0 198.144 0.084 198.168 ;
     END
   END cpri_rx_data[21]
   PIN cpri_rx_data[22]
@@ -415,7 +415,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.152 0.084 169.176 ;
+        RECT  0 198.048 0.084 198.072 ;
     END
   END cpri_rx_data[22]
   PIN cpri_rx_data[23]
@@ -423,7 +423,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.248 0.084 169.272 ;
+        RECT  0 197.952 0.084 197.976 ;
     END
   END cpri_rx_data[23]
   PIN cpri_rx_data[24]
@@ -431,7 +431,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.344 0.084 169.368 ;
+        RECT  0 197.856 0.084 197.88 ;
     END
   END cpri_rx_data[24]
   PIN cpri_rx_data[25]
@@ -439,7 +439,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.44 0.084 169.464 ;
+        RECT  0 197.76 0.084 197.784 ;
     END
   END cpri_rx_data[25]
   PIN cpri_rx_data[26]
@@ -447,7 +447,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.536 0.084 169.56 ;
+        RECT  0 197.664 0.084 197.688 ;
     END
   END cpri_rx_data[26]
   PIN cpri_rx_data[27]
@@ -455,7 +455,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.632 0.084 169.656 ;
+        RECT  0 197.568 0.084 197.592 ;
     END
   END cpri_rx_data[27]
   PIN cpri_rx_data[28]
@@ -463,7 +463,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.728 0.084 169.752 ;
+        RECT  0 197.472 0.084 197.496 ;
     END
   END cpri_rx_data[28]
   PIN cpri_rx_data[29]
@@ -471,7 +471,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.824 0.084 169.848 ;
+        RECT  0 197.376 0.084 197.4 ;
     END
   END cpri_rx_data[29]
   PIN cpri_rx_data[2]
@@ -479,7 +479,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 169.92 0.084 169.944 ;
+        RECT  0 197.28 0.084 197.304 ;
     END
   END cpri_rx_data[2]
   PIN cpri_rx_data[30]
@@ -487,7 +487,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.016 0.084 170.04 ;
+        RECT  0 197.184 0.084 197.208 ;
     END
   END cpri_rx_data[30]
   PIN cpri_rx_data[31]
@@ -495,7 +495,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.112 0.084 170.136 ;
+        RECT  0 197.088 0.084 197.112 ;
     END
   END cpri_rx_data[31]
   PIN cpri_rx_data[3]
@@ -503,7 +503,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.208 0.084 170.232 ;
+        RECT  0 196.992 0.084 197.016 ;
     END
   END cpri_rx_data[3]
   PIN cpri_rx_data[4]
@@ -511,7 +511,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.304 0.084 170.328 ;
+        RECT  0 196.896 0.084 196.92 ;
     END
   END cpri_rx_data[4]
   PIN cpri_rx_data[5]
@@ -519,7 +519,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.4 0.084 170.424 ;
+        RECT  0 196.8 0.084 196.824 ;
     END
   END cpri_rx_data[5]
   PIN cpri_rx_data[6]
@@ -527,7 +527,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.496 0.084 170.52 ;
+        RECT  0 196.704 0.084 196.728 ;
     END
   END cpri_rx_data[6]
   PIN cpri_rx_data[7]
@@ -535,7 +535,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.592 0.084 170.616 ;
+        RECT  0 196.608 0.084 196.632 ;
     END
   END cpri_rx_data[7]
   PIN cpri_rx_data[8]
@@ -543,7 +543,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.688 0.084 170.712 ;
+        RECT  0 196.512 0.084 196.536 ;
     END
   END cpri_rx_data[8]
   PIN cpri_rx_data[9]
@@ -551,7 +551,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.784 0.084 170.808 ;
+        RECT  0 196.416 0.084 196.44 ;
     END
   END cpri_rx_data[9]
   PIN cpri_rx_k[0]
@@ -559,7 +559,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.88 0.084 170.904 ;
+        RECT  0 196.32 0.084 196.344 ;
     END
   END cpri_rx_k[0]
   PIN cpri_rx_k[1]
@@ -567,7 +567,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 170.976 0.084 171 ;
+        RECT  0 196.224 0.084 196.248 ;
     END
   END cpri_rx_k[1]
   PIN cpri_rx_k[2]
@@ -575,7 +575,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 171.072 0.084 171.096 ;
+        RECT  0 196.032 0.084 196.056 ;
     END
   END cpri_rx_k[2]
   PIN cpri_rx_k[3]
@@ -583,7 +583,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 171.168 0.084 171.192 ;
+        RECT  0 195.936 0.084 195.96 ;
     END
   END cpri_rx_k[3]
   PIN cpri_rx_lock
@@ -591,7 +591,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  0 171.264 0.084 171.288 ;
+        RECT  0 195.84 0.084 195.864 ;
     END
   END cpri_rx_lock
   PIN pll_clk
@@ -599,7 +599,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.368 245.484 178.392 ;
+        RECT  245.4 194.88 245.484 194.904 ;
     END
   END pll_clk
   PIN rst_n
@@ -607,7 +607,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 195.84 245.484 195.864 ;
+        RECT  245.4 185.088 245.484 185.112 ;
     END
   END rst_n
   PIN scan_clk
@@ -615,7 +615,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.464 245.484 178.488 ;
+        RECT  245.4 194.784 245.484 194.808 ;
     END
   END scan_clk
   PIN scan_en
@@ -631,7 +631,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.024 245.484 177.048 ;
+        RECT  245.4 167.712 245.484 167.736 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -639,7 +639,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.12 245.484 177.144 ;
+        RECT  245.4 167.808 245.484 167.832 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -647,7 +647,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.216 245.484 177.24 ;
+        RECT  245.4 167.904 245.484 167.928 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -655,7 +655,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.792 245.484 177.816 ;
+        RECT  245.4 168 245.484 168.024 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -663,7 +663,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.888 245.484 177.912 ;
+        RECT  245.4 177.12 245.484 177.144 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -671,7 +671,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 177.984 245.484 178.008 ;
+        RECT  245.4 177.312 245.484 177.336 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -679,7 +679,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.08 245.484 178.104 ;
+        RECT  245.4 177.504 245.484 177.528 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -687,7 +687,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.176 245.484 178.2 ;
+        RECT  245.4 177.6 245.484 177.624 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -695,7 +695,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 167.808 245.484 167.832 ;
+        RECT  245.4 177.024 245.484 177.048 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -703,7 +703,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 167.904 245.484 167.928 ;
+        RECT  245.4 177.216 245.484 177.24 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -711,7 +711,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.096 245.484 168.12 ;
+        RECT  245.4 177.408 245.484 177.432 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -719,7 +719,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.288 245.484 168.312 ;
+        RECT  245.4 177.696 245.484 177.72 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -727,7 +727,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.48 245.484 168.504 ;
+        RECT  245.4 177.888 245.484 177.912 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -735,7 +735,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.672 245.484 168.696 ;
+        RECT  245.4 177.984 245.484 178.008 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -743,7 +743,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.864 245.484 168.888 ;
+        RECT  245.4 178.08 245.484 178.104 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -751,7 +751,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 168.96 245.484 168.984 ;
+        RECT  245.4 178.176 245.484 178.2 ;
     END
   END scan_out[7]
   PIN test_mode
@@ -759,7 +759,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 174.24 245.484 174.264 ;
+        RECT  245.4 177.792 245.484 177.816 ;
     END
   END test_mode
   PIN up_tdata[0]
@@ -767,7 +767,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.344 245.484 181.368 ;
+        RECT  245.4 199.488 245.484 199.512 ;
     END
   END up_tdata[0]
   PIN up_tdata[10]
@@ -775,7 +775,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.56 245.484 178.584 ;
+        RECT  245.4 199.392 245.484 199.416 ;
     END
   END up_tdata[10]
   PIN up_tdata[11]
@@ -783,7 +783,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.656 245.484 178.68 ;
+        RECT  245.4 199.296 245.484 199.32 ;
     END
   END up_tdata[11]
   PIN up_tdata[12]
@@ -791,7 +791,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.752 245.484 178.776 ;
+        RECT  245.4 199.2 245.484 199.224 ;
     END
   END up_tdata[12]
   PIN up_tdata[13]
@@ -799,7 +799,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.848 245.484 178.872 ;
+        RECT  245.4 198.72 245.484 198.744 ;
     END
   END up_tdata[13]
   PIN up_tdata[14]
@@ -807,7 +807,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 178.944 245.484 178.968 ;
+        RECT  245.4 199.104 245.484 199.128 ;
     END
   END up_tdata[14]
   PIN up_tdata[15]
@@ -815,7 +815,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.04 245.484 179.064 ;
+        RECT  245.4 195.936 245.484 195.96 ;
     END
   END up_tdata[15]
   PIN up_tdata[16]
@@ -823,7 +823,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.32 245.484 184.344 ;
+        RECT  245.4 198.144 245.484 198.168 ;
     END
   END up_tdata[16]
   PIN up_tdata[17]
@@ -831,7 +831,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.768 245.484 180.792 ;
+        RECT  245.4 197.952 245.484 197.976 ;
     END
   END up_tdata[17]
   PIN up_tdata[18]
@@ -839,7 +839,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.184 245.484 185.208 ;
+        RECT  245.4 197.856 245.484 197.88 ;
     END
   END up_tdata[18]
   PIN up_tdata[19]
@@ -847,7 +847,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.44 245.484 181.464 ;
+        RECT  245.4 197.568 245.484 197.592 ;
     END
   END up_tdata[19]
   PIN up_tdata[1]
@@ -855,7 +855,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.136 245.484 179.16 ;
+        RECT  245.4 199.008 245.484 199.032 ;
     END
   END up_tdata[1]
   PIN up_tdata[20]
@@ -863,7 +863,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.088 245.484 185.112 ;
+        RECT  245.4 198.528 245.484 198.552 ;
     END
   END up_tdata[20]
   PIN up_tdata[21]
@@ -871,7 +871,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.672 245.484 180.696 ;
+        RECT  245.4 198.432 245.484 198.456 ;
     END
   END up_tdata[21]
   PIN up_tdata[22]
@@ -879,7 +879,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.056 245.484 181.08 ;
+        RECT  245.4 198.336 245.484 198.36 ;
     END
   END up_tdata[22]
   PIN up_tdata[23]
@@ -887,7 +887,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.824 245.484 181.848 ;
+        RECT  245.4 198.24 245.484 198.264 ;
     END
   END up_tdata[23]
   PIN up_tdata[24]
@@ -895,7 +895,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.208 245.484 182.232 ;
+        RECT  245.4 198.048 245.484 198.072 ;
     END
   END up_tdata[24]
   PIN up_tdata[25]
@@ -903,7 +903,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.536 245.484 181.56 ;
+        RECT  245.4 197.76 245.484 197.784 ;
     END
   END up_tdata[25]
   PIN up_tdata[26]
@@ -911,7 +911,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.88 245.484 182.904 ;
+        RECT  245.4 197.664 245.484 197.688 ;
     END
   END up_tdata[26]
   PIN up_tdata[27]
@@ -919,7 +919,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.576 245.484 180.6 ;
+        RECT  245.4 198.912 245.484 198.936 ;
     END
   END up_tdata[27]
   PIN up_tdata[28]
@@ -927,7 +927,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.232 245.484 179.256 ;
+        RECT  245.4 197.472 245.484 197.496 ;
     END
   END up_tdata[28]
   PIN up_tdata[29]
@@ -935,7 +935,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.328 245.484 179.352 ;
+        RECT  245.4 197.376 245.484 197.4 ;
     END
   END up_tdata[29]
   PIN up_tdata[2]
@@ -943,7 +943,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.424 245.484 179.448 ;
+        RECT  245.4 198.816 245.484 198.84 ;
     END
   END up_tdata[2]
   PIN up_tdata[30]
@@ -951,7 +951,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.072 245.484 183.096 ;
+        RECT  245.4 197.28 245.484 197.304 ;
     END
   END up_tdata[30]
   PIN up_tdata[31]
@@ -959,7 +959,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.168 245.484 183.192 ;
+        RECT  245.4 197.184 245.484 197.208 ;
     END
   END up_tdata[31]
   PIN up_tdata[32]
@@ -967,7 +967,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.52 245.484 179.544 ;
+        RECT  245.4 197.088 245.484 197.112 ;
     END
   END up_tdata[32]
   PIN up_tdata[33]
@@ -975,7 +975,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.616 245.484 179.64 ;
+        RECT  245.4 196.992 245.484 197.016 ;
     END
   END up_tdata[33]
   PIN up_tdata[34]
@@ -983,7 +983,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.712 245.484 179.736 ;
+        RECT  245.4 196.896 245.484 196.92 ;
     END
   END up_tdata[34]
   PIN up_tdata[35]
@@ -991,7 +991,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.808 245.484 179.832 ;
+        RECT  245.4 196.8 245.484 196.824 ;
     END
   END up_tdata[35]
   PIN up_tdata[36]
@@ -999,7 +999,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.92 245.484 181.944 ;
+        RECT  245.4 196.704 245.484 196.728 ;
     END
   END up_tdata[36]
   PIN up_tdata[37]
@@ -1007,7 +1007,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 179.904 245.484 179.928 ;
+        RECT  245.4 196.608 245.484 196.632 ;
     END
   END up_tdata[37]
   PIN up_tdata[38]
@@ -1015,7 +1015,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180 245.484 180.024 ;
+        RECT  245.4 196.512 245.484 196.536 ;
     END
   END up_tdata[38]
   PIN up_tdata[39]
@@ -1023,7 +1023,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.096 245.484 180.12 ;
+        RECT  245.4 196.416 245.484 196.44 ;
     END
   END up_tdata[39]
   PIN up_tdata[3]
@@ -1031,7 +1031,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.192 245.484 180.216 ;
+        RECT  245.4 196.32 245.484 196.344 ;
     END
   END up_tdata[3]
   PIN up_tdata[40]
@@ -1039,7 +1039,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.288 245.484 180.312 ;
+        RECT  245.4 196.224 245.484 196.248 ;
     END
   END up_tdata[40]
   PIN up_tdata[41]
@@ -1047,7 +1047,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.384 245.484 180.408 ;
+        RECT  245.4 196.128 245.484 196.152 ;
     END
   END up_tdata[41]
   PIN up_tdata[42]
@@ -1055,7 +1055,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.48 245.484 180.504 ;
+        RECT  245.4 196.032 245.484 196.056 ;
     END
   END up_tdata[42]
   PIN up_tdata[43]
@@ -1063,7 +1063,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.864 245.484 180.888 ;
+        RECT  245.4 198.624 245.484 198.648 ;
     END
   END up_tdata[43]
   PIN up_tdata[44]
@@ -1071,7 +1071,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 180.96 245.484 180.984 ;
+        RECT  245.4 195.84 245.484 195.864 ;
     END
   END up_tdata[44]
   PIN up_tdata[45]
@@ -1079,7 +1079,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.152 245.484 181.176 ;
+        RECT  245.4 195.744 245.484 195.768 ;
     END
   END up_tdata[45]
   PIN up_tdata[46]
@@ -1087,7 +1087,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.248 245.484 181.272 ;
+        RECT  245.4 195.648 245.484 195.672 ;
     END
   END up_tdata[46]
   PIN up_tdata[47]
@@ -1095,7 +1095,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.632 245.484 181.656 ;
+        RECT  245.4 195.552 245.484 195.576 ;
     END
   END up_tdata[47]
   PIN up_tdata[48]
@@ -1103,7 +1103,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 181.728 245.484 181.752 ;
+        RECT  245.4 195.456 245.484 195.48 ;
     END
   END up_tdata[48]
   PIN up_tdata[49]
@@ -1111,7 +1111,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.016 245.484 182.04 ;
+        RECT  245.4 195.36 245.484 195.384 ;
     END
   END up_tdata[49]
   PIN up_tdata[4]
@@ -1119,7 +1119,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.28 245.484 185.304 ;
+        RECT  245.4 195.264 245.484 195.288 ;
     END
   END up_tdata[4]
   PIN up_tdata[50]
@@ -1127,7 +1127,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.112 245.484 182.136 ;
+        RECT  245.4 195.168 245.484 195.192 ;
     END
   END up_tdata[50]
   PIN up_tdata[51]
@@ -1135,7 +1135,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.304 245.484 182.328 ;
+        RECT  245.4 195.072 245.484 195.096 ;
     END
   END up_tdata[51]
   PIN up_tdata[52]
@@ -1143,7 +1143,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.4 245.484 182.424 ;
+        RECT  245.4 194.976 245.484 195 ;
     END
   END up_tdata[52]
   PIN up_tdata[53]
@@ -1151,7 +1151,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.496 245.484 182.52 ;
+        RECT  245.4 194.688 245.484 194.712 ;
     END
   END up_tdata[53]
   PIN up_tdata[54]
@@ -1159,7 +1159,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.592 245.484 182.616 ;
+        RECT  245.4 194.592 245.484 194.616 ;
     END
   END up_tdata[54]
   PIN up_tdata[55]
@@ -1167,7 +1167,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.688 245.484 182.712 ;
+        RECT  245.4 194.496 245.484 194.52 ;
     END
   END up_tdata[55]
   PIN up_tdata[56]
@@ -1175,7 +1175,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.784 245.484 182.808 ;
+        RECT  245.4 194.4 245.484 194.424 ;
     END
   END up_tdata[56]
   PIN up_tdata[57]
@@ -1183,7 +1183,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 182.976 245.484 183 ;
+        RECT  245.4 194.304 245.484 194.328 ;
     END
   END up_tdata[57]
   PIN up_tdata[58]
@@ -1191,7 +1191,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.264 245.484 183.288 ;
+        RECT  245.4 194.208 245.484 194.232 ;
     END
   END up_tdata[58]
   PIN up_tdata[59]
@@ -1199,7 +1199,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.36 245.484 183.384 ;
+        RECT  245.4 194.112 245.484 194.136 ;
     END
   END up_tdata[59]
   PIN up_tdata[5]
@@ -1207,7 +1207,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.456 245.484 183.48 ;
+        RECT  245.4 194.016 245.484 194.04 ;
     END
   END up_tdata[5]
   PIN up_tdata[60]
@@ -1215,7 +1215,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.552 245.484 183.576 ;
+        RECT  245.4 193.92 245.484 193.944 ;
     END
   END up_tdata[60]
   PIN up_tdata[61]
@@ -1223,7 +1223,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.648 245.484 183.672 ;
+        RECT  245.4 193.824 245.484 193.848 ;
     END
   END up_tdata[61]
   PIN up_tdata[62]
@@ -1231,7 +1231,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.744 245.484 183.768 ;
+        RECT  245.4 193.728 245.484 193.752 ;
     END
   END up_tdata[62]
   PIN up_tdata[63]
@@ -1239,7 +1239,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.84 245.484 183.864 ;
+        RECT  245.4 193.632 245.484 193.656 ;
     END
   END up_tdata[63]
   PIN up_tdata[6]
@@ -1247,7 +1247,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 183.936 245.484 183.96 ;
+        RECT  245.4 193.536 245.484 193.56 ;
     END
   END up_tdata[6]
   PIN up_tdata[7]
@@ -1255,7 +1255,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.032 245.484 184.056 ;
+        RECT  245.4 193.44 245.484 193.464 ;
     END
   END up_tdata[7]
   PIN up_tdata[8]
@@ -1263,7 +1263,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.128 245.484 184.152 ;
+        RECT  245.4 193.344 245.484 193.368 ;
     END
   END up_tdata[8]
   PIN up_tdata[9]
@@ -1271,7 +1271,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.224 245.484 184.248 ;
+        RECT  245.4 193.248 245.484 193.272 ;
     END
   END up_tdata[9]
   PIN up_tkeep[0]
@@ -1279,7 +1279,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.416 245.484 184.44 ;
+        RECT  245.4 193.152 245.484 193.176 ;
     END
   END up_tkeep[0]
   PIN up_tkeep[1]
@@ -1287,7 +1287,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.512 245.484 184.536 ;
+        RECT  245.4 193.056 245.484 193.08 ;
     END
   END up_tkeep[1]
   PIN up_tkeep[2]
@@ -1295,7 +1295,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.704 245.484 184.728 ;
+        RECT  245.4 192.96 245.484 192.984 ;
     END
   END up_tkeep[2]
   PIN up_tkeep[3]
@@ -1303,7 +1303,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.376 245.484 185.4 ;
+        RECT  245.4 192.864 245.484 192.888 ;
     END
   END up_tkeep[3]
   PIN up_tkeep[4]
@@ -1311,7 +1311,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.472 245.484 185.496 ;
+        RECT  245.4 192.768 245.484 192.792 ;
     END
   END up_tkeep[4]
   PIN up_tkeep[5]
@@ -1319,7 +1319,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.608 245.484 184.632 ;
+        RECT  245.4 192.672 245.484 192.696 ;
     END
   END up_tkeep[5]
   PIN up_tkeep[6]
@@ -1327,7 +1327,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.8 245.484 184.824 ;
+        RECT  245.4 192.576 245.484 192.6 ;
     END
   END up_tkeep[6]
   PIN up_tkeep[7]
@@ -1335,7 +1335,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.896 245.484 184.92 ;
+        RECT  245.4 192.48 245.484 192.504 ;
     END
   END up_tkeep[7]
   PIN up_tlast
@@ -1343,7 +1343,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 184.992 245.484 185.016 ;
+        RECT  245.4 192.384 245.484 192.408 ;
     END
   END up_tlast
   PIN up_tready
@@ -1351,7 +1351,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.568 245.484 185.592 ;
+        RECT  245.4 192.288 245.484 192.312 ;
     END
   END up_tready
   PIN up_tvalid
@@ -1359,7 +1359,7 @@ MACRO privet_ulc
     USE SIGNAL ;
     PORT
       LAYER M4 ;
-        RECT  245.4 185.664 245.484 185.688 ;
+        RECT  245.4 192.192 245.484 192.216 ;
     END
   END up_tvalid
   PIN VDD

@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/mode_a.sdc and the files it
-# sources, for layout R56. It reads no file and names none.
+# sources, for layout R58. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -66,12 +66,12 @@ set_input_delay -clock cpri_clk -max [expr {0.5 * $cpri_period}] $cpri_inputs
 
 # FABRIC PORTS
 # The pll_clk budgets count from the pll_clk arrival at the register nearest the mean of its
-# tree, taken from layout R56 (6_final.def, sha256 ea4f183749f94bda279f6f121b1543c11f3e0dc0d31bcda5d8f10ea756c747b3) with the
+# tree, taken from layout R58 (6_final.def, sha256 fcef937cc9fc115f90ff405765630d3af765b84d55b2b3c947513e3292ad331d) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_cfg_regs.g_set[0].present.coef[60]$_DFFE_PP_/CLK  350.782  409.395
-#   FF  u_cfg_regs.tw_data[12]$_DFFE_PP_/CLK  211.171  242.218
+#   SS  u_cfg_parser.stage_slot[10]$_DFFE_PP_/CLK  346.468  404.419
+#   FF  u_cfg_regs.g_set[2].present.coef[111]$_DFFE_PP_/CLK  207.325  239.280
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {350.782 409.395} FF {211.171 242.218}} $timing_corner]
+set outside_arrival [dict get {SS {346.468 404.419} FF {207.325 239.280}} $timing_corner]
 
 set fabric_inputs [get_ports {up_tready cfg_tdata[*] cfg_tvalid}]
 set_input_delay -clock pll_clk -min [expr {0 + [lindex $outside_arrival 0]}] $fabric_inputs

@@ -1,5 +1,5 @@
 # Written by make views (scripts/views/standalone_sdc.py) from constraints/scan_shift.sdc and the files it
-# sources, for layout R56. It reads no file and names none.
+# sources, for layout R58. It reads no file and names none.
 
 # Corner of the arrivals below: SS or FF
 if {![info exists timing_corner] || $timing_corner ni {SS FF}} {
@@ -43,12 +43,12 @@ set_max_transition 150 [current_design]
 
 # SCAN PORTS
 # The scan_clk budgets count from the scan_clk arrival at the register nearest the mean of its
-# tree, taken from layout R56 (6_final.def, sha256 ea4f183749f94bda279f6f121b1543c11f3e0dc0d31bcda5d8f10ea756c747b3) with the
+# tree, taken from layout R58 (6_final.def, sha256 fcef937cc9fc115f90ff405765630d3af765b84d55b2b3c947513e3292ad331d) with the
 # sign-off extraction. Register, early and late arrival in ps:
-#   SS  u_prefix_loop.u_multiply.part_high[7]$_DFF_P_/CLK  430.206  506.663
-#   FF  u_buffer_bank.u_buf[1].front_wdata[38]$_DFFE_PP_/CLK  254.409  296.569
+#   SS  u_lane[0].u_fft.prb_data[1]$_DFFE_PP_/CLK  414.478  490.978
+#   FF  u_precomp.third_state[5][2]$_DFFE_PP_/CLK  245.980  287.693
 # A -max budget adds the late arrival, a -min budget the early one.
-set outside_arrival [dict get {SS {430.206 506.663} FF {254.409 296.569}} $timing_corner]
+set outside_arrival [dict get {SS {414.478 490.978} FF {245.980 287.693}} $timing_corner]
 
 set_input_delay -clock scan_clk -min [expr {0 + [lindex $outside_arrival 0]}] [get_ports {scan_in[*]}]
 set_input_delay -clock scan_clk -max [expr {4000 + [lindex $outside_arrival 1]}] [get_ports {scan_in[*]}]
