@@ -125,3 +125,41 @@ R56 is in lane 1's gated branch (``u_lane[1].u_fft.collect[6]``, 431.8 ps in ``m
 R54 leaves of the ungated tree and of that branch stood within 4 ps of the latest, so no single
 leaf or driver sets it; the shorter ``core_clk`` tree to the lanes named above is still the next
 step. The margin stays open in ``signoff/pending``.
+
+R57 and R58 (release 1.4)
+-------------------------
+
+R57 laid out the RTL of the second lock counter mend (``268129b``) with the flow of R56. Its ECO
+ended 0.9 ps short of its own margins, and the functional rows passed, but the clock report failed
+the ``scan_shift`` row at SS, on the final stage's extraction and on the views' alike: 72.9 ps
+against 60, from the earliest ``pll_clk`` sink (``u_cfg_port.skid_word[27]``, 413.4 ps) to the
+``cpri_clk`` register with the latest leaf (``u_cpri_rx.locked``, 486.3 ps). In shift every sink
+takes ``scan_clk``; the ``pll_clk`` and ``core_clk`` sinks take it through the ``pll_clk`` test mux
+and keep their functional spread, about 44 ps later, while the ``cpri_clk`` sinks take it through
+the ``cpri_clk`` test mux, which the tree stage taps from the builder's delay chain on
+``scan_clk``. The tap matched the register means of the two trees. On R57 the ``cpri_clk`` tree
+spread over 17.6 ps (R56: 7.5 ps), with ``locked`` alone at its late end, and after routing its
+latest sink stood 17 ps past the latest ``core_clk`` sink.
+
+The row spans the earliest ``pll_clk`` sink to the latest sink of all. The ECO moves the
+``pll_clk`` registers with the trunk match, but not the latest ``core_clk`` sinks, so the tap now
+holds the ``cpri_clk`` sinks to that late end: the latest ``cpri_clk`` sink, counted through
+buffers and clock gates as the clock report counts it, is aimed 12 ps (``shift_cpri_lead``, about
+half of the 20 ps between taps) ahead of the latest ``core_clk`` sink (``2469fb7``). On R58 the
+tree stage put it 16.9 ps ahead on placement estimates (core_clk sinks up to 471.3 ps,
+``cpri_clk`` sinks 441.3 to 454.4 ps in shift).
+
+=================================== ============ ============ =====
+row (SS)                            R57          R58          limit
+=================================== ============ ============ =====
+fabric-port registers, max          377.9        377.1        380
+pll_clk with core_clk sinks, mode_b 56.2         56.8         60
+pll_clk with core_clk sinks, mode_a 56.0         56.4         60
+scan_clk sinks (scan_shift)         72.9         56.8         60
+=================================== ============ ============ =====
+
+R57's figures are on the final stage's extraction (the views' read the same), R58's on sign-off's
+extraction of its development sign-off (the final stage's and the views' read the same). Every row
+of R58 passes, three of the four tightest with 3.2 ps or more to spare; the fabric-port registers
+have 2.9 ps, 0.1 ps short of the 3 ps asked for, which is what the ECO's last rounds report as
+their shortfall. The margin stays open in ``signoff/pending``.

@@ -57,3 +57,4 @@ R54,"RTL of ebcf093 (LOCK_LOSSES and CDC_OVERFLOW masked only under a write-side
 R55,"R54 with the ECO speeding the driver of a late core_clk leaf whose input slew exceeds 55 ps; skew rows still over the limit (62.8 ps mode_b, 62.1 ps mode_a) since the trunk match pulled the pll_clk registers to 370.0 ps to bring the configuration and synchronizer registers under the fabric-port bound; ECO 5.8 ps short",6_final,+18.2,,0,+7.3 (FF),,0,,
 R56,"R55 with the ECO's trunk match holding only the fabric-port registers to their 377 ps bound (317a8c2); clock report passes all 30 rows on the final stage's extraction (fabric-port 378.2 ps; pll/core skew 59.5 ps mode_b and 58.7 ps mode_a; scan 59.4 ps); ECO 2.5 ps short of its own margins; final DEF sha256 ea4f1837...; layout of record of release 1.3; rebuilt byte for byte and signed off by its release run (94f6f29, tag v1.3.0; SIGNOFF PASS)",6_final,+18.2,+19.2,0,+7.3 (FF),,0,58923,
 R57,"RTL of 268129b (event toggles cleared and masked inside cpri_rst_n only) with the flow of 317a8c2; ECO 0.9 ps short of its own clock margins; clock report on the final stage's extraction (and on the views') over the limit in scan_shift only: scan skew 72.9 ps at SS, the cpri_clk register with the latest leaf (u_cpri_rx.locked, 486.3 ps) 17 ps past the latest core_clk sink while the shift tap matched the two trees' register means; pll/core skew 56.2 ps (mode_b) and 56.0 ps (mode_a), fabric-port 377.9 ps; final DEF sha256 55641f1d...",6_final,+22.5,+25.9,0,+8.0 (FF),,0,58845,
+R58,"R57 with the tree stage's shift tap holding the latest cpri_clk sink 12 ps ahead of the latest core_clk sink (2469fb7); ECO 0.1 ps short of its own clock margins; clock report passes all 30 rows on the final stage's extraction and on sign-off's (development sign-off of R58): fabric-port 377.1 ps, pll/core skew 56.8 ps (mode_b) and 56.4 ps (mode_a), scan 56.8 ps; sign-off's slack check setup +14.2 ps SS, hold +8.0 ps FF; wire 752,140 um; final DEF sha256 fcef937c...; layout of record of release 1.4",6_final,+13.3,+14.3,0,+8.0 (FF),,0,58727,
