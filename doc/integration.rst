@@ -10,14 +10,12 @@ built with ``LANES`` = 3, so it carries six carriers in mode B and three in mode
 packets are specified in the interface note (Privet-ULC interface) and its design in the plan
 (Privet-ULC plan).
 
-The layout of record is R56, the layout of release 1.3. Release 1.3 mends the event counters, so
-that a loss of lock that the receiver sees after ``rst_n`` alone counts in ``LOCK_LOSSES`` also
-while the CDC FIFO's read side is still flushed (Privet-ULC interface, Resets), and places each
-``scan_in`` pin's first buffer beside its pin. Its sign-off is recorded in run record "Sign-off
-of R56": a development sign-off of R56 and the project's checks, and the release run of release
-1.3 (tag ``v1.3.0``), which on a fresh clone with an empty build folder rebuilt R56 and its views
-byte for byte and ended SIGNOFF PASS. The views and figures in these notes are those of
-R56, and they must not be mixed with those of R52 or of any other run.
+The layout of record is R58, the layout of release 1.4. Its event counters count every loss of
+lock and CDC FIFO overflow that the ``cpri_clk`` side sees outside ``cpri_rst_n``, whatever
+``rst_n`` does (Privet-ULC interface, Resets). Its sign-off is recorded in run record "Sign-off of
+R58": a development sign-off of R58, the project's checks, and the release run of release 1.4 (tag
+``v1.4.0``) on a fresh clone with an empty build folder. The views and figures in these notes are
+those of R58, and they must not be mixed with those of R56 or of any other run.
 
 Layout of record
 ----------------
@@ -25,21 +23,22 @@ Layout of record
 ================================ ==================================================================
 item                             value
 ================================ ==================================================================
-layout                           run R56, final DEF sha256 ``ea4f1837...`` (first line of the
+layout                           run R58, final DEF sha256 ``fcef937c...`` (first line of the
                                  manifest)
-sign-off                         run record "Sign-off of R56"
-views                            ``make views`` on the final layout of R56
+sign-off                         run record "Sign-off of R58"
+views                            ``make views`` on the final layout of R58
 die                              245.484 by 367.2 um (DEF DIEAREA), 90,141.7 um2, the outline of
                                  R42
-power on the workload at TT      148.4 mW (R52: 148.1 mW)
+power on the workload at TT      148.4 mW
 rate switch in the testbench     9 ns against 100 ns, on the RTL (figure ``bench_rate_switch_ns``)
 ================================ ==================================================================
 
-Source: R56 and its development sign-off (run record "Sign-off of R56"), and the committed views
-of R56 (``views/manifest.sha256``).
+Source: R58 and its development sign-off (run record "Sign-off of R58"), and the committed views
+of R58 (``views/manifest.sha256``).
 
-R56 replaced R52 as the layout of record in release 1.3, which changed the RTL (the mend above),
-the tree stage and the ECO stage, and kept the floorplan's outline and the supply grid. Every
+R58 replaced R56 as the layout of record in release 1.4, which changed the RTL (the counter mend
+above) and the tree stage's tap of ``scan_clk`` to the ``cpri_clk`` tree, and kept the
+floorplan's outline and the supply grid. Every
 figure that follows from the layout stands once, in a table of these notes, and the line under the
 table names its run. The text refers to the tables and repeats none of their figures.
 
@@ -78,7 +77,7 @@ How to read them
   with no parameter override, and its macro entry gives the abstract, the GDS and the models. Both
   SRAMs need their macro entries at the top as well. The top simulates the block as its RTL.
 - Sign-off's levels check at the top needs the block's sign-off run to pass on the same GDS and RTL.
-  For R56 that is the release run of release 1.3 (``v1.3.0``), which passed (Layout of record).
+  For R58 that is the release run of release 1.4 (``v1.4.0``; run record "Sign-off of R58").
 - A model stands for the whole block, so the top times only the paths to and from its ports. The
   models hold the clock insertion from each clock port in their arcs, including a minimum and a
   maximum clock tree path for each clock port of the mode. They were written
@@ -105,34 +104,35 @@ hold their pins near mid-height.
 ================ ===== ===== ============ ===== ================================
 pin              dir   width clock        edge  y on M4 (um)
 ================ ===== ===== ============ ===== ================================
-``pll_clk``      in    1                  east  178.37
-``rst_n``        in    1     async        east  195.84
-``cpri_clk``     in    1                  west  176.64
-``cpri_rst_n``   in    1     async        west  167.71
-``scan_clk``     in    1                  east  178.46
-``test_mode``    in    1     static       east  174.24
+``pll_clk``      in    1                  east  194.88
+``rst_n``        in    1     async        east  185.09
+``cpri_clk``     in    1                  west  196.13
+``cpri_rst_n``   in    1     async        west  199.49
+``scan_clk``     in    1                  east  194.78
+``test_mode``    in    1     static       east  177.79
 ``scan_en``      in    1     scan_clk     east  178.27
-``scan_in``      in    8     scan_clk     east  177.02 to 178.18
-``scan_out``     out   8     scan_clk     east  167.81 to 168.96
-``cpri_rx_data`` in    32    cpri_clk     west  167.81 to 170.78
-``cpri_rx_k``    in    4     cpri_clk     west  170.88 to 171.17
-``cpri_rx_lock`` in    1     cpri_clk     west  171.26
-``up_tdata``     out   64    pll_clk      east  178.56 to 185.28
-``up_tkeep``     out   8     pll_clk      east  184.42 to 185.47
-``up_tlast``     out   1     pll_clk      east  184.99
-``up_tvalid``    out   1     pll_clk      east  185.66
-``up_tready``    in    1     pll_clk      east  185.57
-``cfg_tdata``    in    32    pll_clk      east  189.70 to 195.74
-``cfg_tvalid``   in    1     pll_clk      east  190.56
-``cfg_tready``   out   1     pll_clk      east  189.50
+``scan_in``      in    8     scan_clk     east  167.71 to 177.60
+``scan_out``     out   8     scan_clk     east  177.02 to 178.18
+``cpri_rx_data`` in    32    cpri_clk     west  196.42 to 199.39
+``cpri_rx_k``    in    4     cpri_clk     west  195.94 to 196.32
+``cpri_rx_lock`` in    1     cpri_clk     west  195.84
+``up_tdata``     out   64    pll_clk      east  193.25 to 199.49
+``up_tkeep``     out   8     pll_clk      east  192.48 to 193.15
+``up_tlast``     out   1     pll_clk      east  192.38
+``up_tvalid``    out   1     pll_clk      east  192.19
+``up_tready``    in    1     pll_clk      east  192.29
+``cfg_tdata``    in    32    pll_clk      east  178.37 to 181.63
+``cfg_tvalid``   in    1     pll_clk      east  182.30
+``cfg_tready``   out   1     pll_clk      east  186.14
 ``VDD``          inout 1                        M9, 37 straps 1.6 um wide, full height
 ``VSS``          inout 1                        M9, 38 straps 1.6 um wide, full height
 ================ ===== ===== ============ ===== ================================
 
-Source: the abstract of R56 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
-pins, 2 supply pins and 244 shapes, in the outline of R42 and R33. The pins are placed by the flow
-from the netlist, so their heights moved from R52. The abstract check against the DEF and the GDS
-passes on R56 (run record "Sign-off of R56", Project checks of the release run).
+Source: the abstract of R58 (``privet_ulc.lef``, lower edge of each pin shape), with 169 signal
+pins and 2 supply pins, in the outline of R42 and R33. The pins are placed by the flow from the
+netlist, so their heights moved from R56. The abstract check against the DEF and the GDS passes
+on R58, with 244 shapes (``make check-views`` on the development build; run record "Sign-off of
+R58").
 
 The gateway routes no signal over the block, because M8 and M9 carry its supply mesh and the
 abstract blocks every routing layer. What each pin carries is given in the interface note, under
@@ -167,13 +167,13 @@ block's ``cpri_clk`` pin, so the PHY side needs no balancing to the block's tree
 ============== ============ ================== ===================== =====================
 port group     clock        reference          SS early, late (mid)  FF early, late (mid)
 ============== ============ ================== ===================== =====================
-fabric ports   ``pll_clk``  nearest the mean   350.8, 409.4 (380.1)  211.2, 242.2 (226.7)
+fabric ports   ``pll_clk``  nearest the mean   346.5, 404.4 (375.4)  207.3, 239.3 (223.3)
 CPRI ports     ``cpri_clk`` the block's pin    0                     0
-scan ports     ``scan_clk`` nearest the mean   430.2, 506.7 (468.4)  254.4, 296.6 (275.5)
+scan ports     ``scan_clk`` nearest the mean   414.5, 491.0 (452.7)  246.0, 287.7 (266.8)
 ============== ============ ================== ===================== =====================
 
 Times in ps. ``mode_a`` has the figures of ``mode_b``. A ``-max`` budget adds the late arrival and a
-``-min`` budget the early one. Source: the standalone SDC of R56 on sign-off's extraction
+``-min`` budget the early one. Source: the standalone SDC of R58 on sign-off's extraction
 (``privet_ulc_mode_b.sdc``, ``privet_ulc_mode_a.sdc`` and ``privet_ulc_scan_shift.sdc``, Fabric
 ports and scan ports). The plan's limit of 380 ps at the fabric-port registers still
 holds, and the block meets it (table below), but the figure the top balances to is the reference
@@ -185,31 +185,31 @@ Insertion in the block
 ==================================== ============ ================ ======= ================ =======
 sinks                                mode         SS min to max    SS skew FF min to max    FF skew
 ==================================== ============ ================ ======= ================ =======
-fabric-port registers                both         372.3 to 378.2   5.9     216.5 to 222.2   5.7
-``cpri_clk`` registers               both         363.0 to 370.5   7.5     235.9 to 245.2   9.2
-core registers                       ``mode_b``   406.3 to 431.8   25.5    244.8 to 269.5   24.7
-core registers                       ``mode_a``   405.5 to 431.0   25.5    244.9 to 269.6   24.7
-``core_clk`` sinks                   ``mode_b``   394.3 to 431.8 * 37.5 *  238.5 to 271.2 * 32.7 *
-``core_clk`` sinks                   ``mode_a``   393.5 to 431.0 * 37.5 *  238.6 to 271.3 * 32.7 *
-``pll_clk`` sinks                    both         372.3 to 384.5   12.3    216.5 to 232.3   15.8
-``pll_clk`` and ``core_clk`` sinks   ``mode_b``   372.3 to 431.8   59.5    216.5 to 271.2 * 54.7 *
-``pll_clk`` and ``core_clk`` sinks   ``mode_a``   372.3 to 431.0   58.7    216.5 to 271.3 * 54.8 *
-``scan_clk`` sinks                   scan_shift   432.5 to 491.9   59.4    243.0 to 297.7 * 54.7 *
+fabric-port registers                both         369.0 to 377.1   8.1     219.8 to 225.4   5.6
+``cpri_clk`` registers               both         364.8 to 383.5   18.7    242.1 to 253.8   11.8
+core registers                       ``mode_b``   398.1 to 425.8   27.6    237.9 to 257.1   19.3
+core registers                       ``mode_a``   397.8 to 425.4   27.6    239.3 to 258.6   19.3
+``core_clk`` sinks                   ``mode_b``   388.4 to 425.8 * 37.4 *  234.0 to 257.1 * 23.2 *
+``core_clk`` sinks                   ``mode_a``   388.1 to 425.4 * 37.4 *  235.4 to 258.6 * 23.2 *
+``pll_clk`` sinks                    both         369.0 to 379.2   10.2    219.8 to 226.8   7.0
+``pll_clk`` and ``core_clk`` sinks   ``mode_b``   369.0 to 425.8   56.8    219.8 to 257.1   37.4
+``pll_clk`` and ``core_clk`` sinks   ``mode_a``   369.0 to 425.4   56.4    219.8 to 258.6   38.8
+``scan_clk`` sinks                   scan_shift   413.9 to 470.7   56.8    240.2 to 284.2   44.0
 ==================================== ============ ================ ======= ================ =======
 
 Times in ps from the clock's source port. The limits are 380 ps at most for the fabric-port
 registers, 450 ps at most for the core and ``cpri_clk`` registers and 60 ps of skew in each group
 below them, and every row passes at both corners. Figures marked * have an SRAM clock pin as the
 earliest or the latest sink and are estimates. The ``core_clk`` sinks include the 15 SRAM clock
-pins and the core registers do not. Source: R56, clock report on the views' extraction
-(``clocks.rpt`` of the views of R56), which reads the same on sign-off's extraction in the
-development sign-off of R56 (run record "Sign-off of R56").
+pins and the core registers do not. Source: R58, clock report on the views' extraction
+(``clocks.rpt`` of the views of R58), which reads the same on sign-off's extraction in the
+development sign-off of R58 (run record "Sign-off of R58").
 
 The core has no pin and the top does not balance to it. Its rows show the window that the block
-keeps between ``pll_clk`` and ``core_clk``. The tightest rows are the ``pll_clk`` and ``core_clk``
-window in ``mode_b`` (0.5 ps inside its 60 ps), the ``scan_clk`` sinks (0.6 ps) and the fabric-port
-registers (1.8 ps inside their 380 ps), so the 3 ps of clock tree margin asked for is not met there
-(run record "Clock tree margin", R54 to R56).
+keeps between ``pll_clk`` and ``core_clk``. The tightest row is the fabric-port registers, 2.9 ps
+inside their 380 ps, so the 3 ps of clock tree margin asked for is not met there; the ``pll_clk``
+and ``core_clk`` window in ``mode_b`` and the ``scan_clk`` sinks have 3.2 ps (run record "Clock tree
+margin", R57 and R58).
 
 Port timing and hold margin
 ---------------------------
@@ -241,35 +241,34 @@ low while ``scan_en`` is high, so they have no budget in ``scan_shift``.
 ================================================== ========================================= ===========================
 slack figure                                       SS (ps)                                   FF (ps)
 ================================================== ========================================= ===========================
-worst setup slack of the block, ``mode_b``         +18.8                                     +178.5
-worst setup slack of the block, ``mode_a``         +21.4 (``cfg_tvalid``)                    +190.1 (``cfg_tvalid``)
-worst hold slack of the block, every path and mode +21.4                                     +7.3
-model minus flat, ``mode_b`` and ``mode_a``, setup +0.33 to +3.83                            -0.05 to +1.41
-model minus flat, ``mode_b`` and ``mode_a``, hold  -0.02 to +2.91                            -0.06 to +1.04
-model minus flat, ``scan_shift``, setup            -0.74 to +1.44                            -0.38 to +0.49
-model minus flat, ``scan_shift``, hold             -0.52 to +1.28                            -0.03 to +0.45
-worst port hold slack, ``mode_b`` and ``mode_a``   +38.6 (``cfg_tvalid``)                    +21.1 (``cfg_tvalid``)
-worst port hold slack, ``scan_shift``              +45.5 (``scan_in[7]``)                    +9.3 (``scan_in[4]``)
-worst port setup slack, ``mode_b`` and ``mode_a``  +21.4 (``cfg_tvalid``)                    +190.1 (``cfg_tvalid``)
+worst setup slack of the block, ``mode_b``         +14.2 (``up_tready``)                     +191.2
+worst setup slack of the block, ``mode_a``         +14.2 (``up_tready``)                     +195.1 (``up_tready``)
+worst hold slack of the block, every path and mode +22.6                                     +8.0
+model minus flat, ``mode_b`` and ``mode_a``, setup +0.34 to +2.21                            +0.02 to +0.83
+model minus flat, ``mode_b`` and ``mode_a``, hold  -0.10 to +3.01                            -0.13 to +0.47
+model minus flat, ``scan_shift``, setup            +0.28 to +1.16                            -0.04 to +0.35
+model minus flat, ``scan_shift``, hold             -0.46 to +1.11                            -0.13 to +0.65
+worst port hold slack, ``mode_b`` and ``mode_a``   +46.7 (``cfg_tdata[23]``)                 +10.9 (``cfg_tdata[23]``)
+worst port hold slack, ``scan_shift``              +47.9 (``scan_in[3]``)                    +25.2 (``scan_in[3]``)
+worst port setup slack, ``mode_b`` and ``mode_a``  +14.2 (``up_tready``)                     +195.1 (``up_tready``)
 ================================================== ========================================= ===========================
 
-Source: R56. The block's worst slacks are from sign-off's slack check in the development sign-off
-of R56 (run record "Sign-off of R56"). The model and port figures are from the view checks of the
-models of R56 against that run's timing (``make check-views``, same run record): the port slacks
+Source: R58. The block's worst slacks are from sign-off's slack check in the development sign-off
+of R58 (run record "Sign-off of R58"). The model and port figures are from the view checks of the
+models of R58 against that run's timing (``make check-views``, same run record): the port slacks
 are each port's worst path in flat timing, read in the timer that sign-off runs, with the hand-off
 SPEF and the project's constraints. A negative difference means that the model reads the port worse
 than flat timing; the check allows -12 to +4 ps, and every port of every mode and corner is inside
 it.
 
-On R56 the worst hold path of the block at FF is in the ``pll_clk`` domain, from the reset
-synchronizer's second stage into the scan input of a configuration parser register, at +7.3 ps.
-Each ``scan_in`` pin now drives a buffer beside it, so the scan inputs reach their first register
-sooner than on R52, and their worst hold slack at FF is the smallest port figure of the block (table
-above). Flat timing at the top may read a few ps worse than the block alone. 4 to 6 ps has been
-seen on ASAP7 at this size, and we have not measured it on this block. We therefore ask the top to
-keep at least 6 ps of hold slack at every pin of the block in flat timing. A top that is timed with
-the models must keep 10 ps, because the view check lets a model read a port up to 4 ps better than
-flat timing; on R56 the models read every port within the check, ``scan_in`` within +1.28 ps.
+On R58 the worst hold path of the block at FF is inside a lane, from one register of
+``u_lane[2].u_fft.magnitude_or`` into the scan input of the next. The smallest port figure of the
+block is the hold of ``cfg_tdata[23]`` at FF (table above). Flat timing at the top may read a few
+ps worse than the block alone. 4 to 6 ps has been seen on ASAP7 at this size, and we have not
+measured it on this block. We therefore ask the top to keep at least 6 ps of hold slack at every
+pin of the block in flat timing. A top that is timed with the models must keep 10 ps, because the
+view check lets a model read a port up to 4 ps better than flat timing; on R58 the models read
+every port within +3.01 ps of flat timing.
 
 Supply and IR drop
 ------------------
@@ -295,8 +294,8 @@ VDD    (25, 25)          35      672
 VSS    (50, 50)          28      504
 ====== ================= ======= =============
 
-Source: the feed points of the sign-off configuration, as read by the development sign-off of R56.
-They have not changed since R24, and each lies on an M9 strap of R56's abstract.
+Source: the feed points of the sign-off configuration, as read by the development sign-off of R58.
+They have not changed since R24, and each lies on an M9 strap of R58's abstract.
 
 This is our assumption and not a given, because the gateway's bump plan has not been given to us.
 If the gateway's bumps, pads or feed points differ, the block's IR-drop analysis must be run again
@@ -311,14 +310,14 @@ its own grid. The drops of the gateway and of the block add, so the gateway's dr
 to our feed points must stay within what the block leaves of the 3%.
 
 ====== ============== ============== ============== ==================
-rail   limit          block target   block (R56)    left to the top
+rail   limit          block target   block (R58)    left to the top
 ====== ============== ============== ============== ==================
-VDD    3% (21 mV)     2% (14 mV)     1.13% (7.9)    1.87% (13.1 mV)
-VSS    3% (21 mV)     2% (14 mV)     1.34% (9.4)    1.66% (11.6 mV)
+VDD    3% (21 mV)     2% (14 mV)     1.16% (8.1)    1.84% (12.9 mV)
+VSS    3% (21 mV)     2% (14 mV)     1.36% (9.5)    1.64% (11.5 mV)
 ====== ============== ============== ============== ==================
 
-Source: R56, sign-off's ir check in the development sign-off of R56 (run record "Sign-off of
-R56"), at the power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
+Source: R58, sign-off's ir check in the development sign-off of R58 (run record "Sign-off of
+R58"), at the power given under Layout of record. The millivolts are at 0.7 V. The SRAMs' share of the power comes from
 their typical views. R33, the layout of record before release 1.1, dropped 2.67% and 2.61% and
 left the top 2.3 and 2.7 mV; its grid and the change are in the run record "Supply grid".
 
@@ -426,13 +425,14 @@ CDC FIFO pointers                Gray code, two    at most 678.168 ps, clock lat
 CDC FIFO reset handshake         two flops         as the pointers
 CDC FIFO storage                 qualified by the  at most 678.168 ps to ``core_clk``, clock
                                  write pointer     latency ignored, no hold check
-lock, lock loss and overflow     two flops         as the pointers
+lock, lock loss, overflow and    two flops         as the pointers
+the toggle mask
 rate mode into the receiver      two flops         as the pointers
 ``rst_n``, ``cpri_rst_n``        two flops         at most 678.168 ps from the pin, no hold check
 ``test_mode``                    static            case analysis in every mode
 ================================ ================= =============================================
 
-Sign-off's crossings check passes on R56 (run record "Sign-off of R56"). The design of the FIFO and its reset
+Sign-off's crossings check passes on R58 (run record "Sign-off of R58"). The design of the FIFO and its reset
 handshake is given in the plan, under Clocks, modes and resets.
 
 Scan and test
@@ -452,8 +452,8 @@ figure                                        R56
 flops on the chains                           20,965
 scan flush on the netlist                     pass, 8 chains, 8,731 bits
                                               compared
-worst setup in ``scan_shift`` at SS           +5.397 ns (to ``scan_out[6]``),
-                                              +5.543 ns into a register
+worst setup in ``scan_shift`` at SS           +5.442 ns (to ``scan_out[5]``),
+                                              +5.524 ns into a register
 ============================================= ================================
 
 Source: R56, sign-off's slack check in the development sign-off of R56 and the project's checks
@@ -489,7 +489,7 @@ Every figure that rests on it is an estimate:
 - the clock tree path arcs of the models, where an SRAM clock pin is the earliest or latest sink,
 - the figures of the insertion table marked \*,
 - any model arc whose path passes through an SRAM. No port path of R24 did in sign-off's worst
-  paths, and this is not yet measured for R56. The model writer does not say so for each arc, and
+  paths, and this is not yet measured for R58. The model writer does not say so for each arc, and
   such an arc carries 5% and not 10%,
 - the SRAMs' share of the power, and with it of the IR drop.
 
