@@ -248,6 +248,27 @@ the bound is +3.83 ps, on the setup of ``up_tdata[49]`` in mode_b and mode_a at 
 buffer beside the pin the scan inputs reach their first register sooner: the worst ``scan_in``
 hold slack at FF is +9.3 ps (``scan_in[4]``), against +31.3 ps on R52.
 
+R58, the layout of record of release 1.4, carries the same tree stage with the RTL of the second
+lock counter mend and the shift tap of ``2469fb7``. Its models against flat timing, from ``make
+check-views`` on the development build with the timing of R58's development sign-off (every flat
+path equal to sign-off's rows, 292 or 294 in mode_b and mode_a and 32 in scan_shift):
+
+========== ====== ===================================== ====================================
+mode       corner model minus flat, all ports (ps)      ``scan_in`` hold (ps)
+========== ====== ===================================== ====================================
+mode_b     SS     -0.10 to +3.01                        none
+mode_b     FF     -0.13 to +0.83                        none
+mode_a     SS     -0.10 to +3.01                        none
+mode_a     FF     -0.13 to +0.83                        none
+scan_shift SS     -0.46 to +1.16                        at most +1.11
+scan_shift FF     -0.13 to +0.65                        at most +0.65
+========== ====== ===================================== ====================================
+
+Every port is inside -12 to +4 ps; the nearest figure to the bound is +3.01 ps, on the hold of
+``up_tdata[17]`` in mode_b and mode_a at SS. The worst ``scan_in`` hold slack at FF is +25.2 ps
+(``scan_in[3]``; R56: +9.3 ps), and the abstract check passes (169 signal and 2 supply pins, 244
+shapes).
+
 Two faults of the model writer were found on the way. It scales setup and hold checks by
 ``set_timing_derate`` but leaves clock-to-output arcs and clock tree paths underated, and
 ``scripts/views/derate_arcs.py`` now scales them. It also ignores ``set_driving_cell``: a model
