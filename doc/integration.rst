@@ -447,17 +447,18 @@ that ``test_mode`` holds low. The order, length and polarity of each chain are r
 netlist, since the SDFH output inverts.
 
 ============================================= ================================
-figure                                        R56
+figure                                        R58
 ============================================= ================================
-flops on the chains                           20,965
-scan flush on the netlist                     pass, 8 chains, 8,731 bits
+flops on the chains                           20,966
+scan flush on the netlist                     pass, 8 chains, 8,730 bits
                                               compared
 worst setup in ``scan_shift`` at SS           +5.442 ns (to ``scan_out[5]``),
                                               +5.524 ns into a register
 ============================================= ================================
 
-Source: R56, sign-off's slack check in the development sign-off of R56 and the project's checks
-on R56 (run record "Sign-off of R56"); the flop count is that of the scan flush.
+Source: R58, sign-off's slack check in the development sign-off of R58 and the project's scan
+flush on R58's development build (run record "Sign-off of R58"); the flop count is that of the scan
+flush.
 
 The test protocol for shift:
 
