@@ -376,7 +376,7 @@ then are lost.
 The minimum lengths were simulated on the RTL in every ``pll_clk`` cycle of a FIFO pointer
 transfer, in both modes (Privet-ULC verification, Reset sweep), on release 1.1's RTL. Since release
 1.2 the ``cpri_rst_n`` resets of that sweep fall before samples flow, so they meet an idle CDC FIFO.
-The gate-level runs of R56 are in the run record "Sign-off of R56" (release run of release 1.3).
+The gate-level runs of R58 are in the run record "Sign-off of R58" (release run of release 1.4).
 
 Rate switch
 -----------
@@ -399,8 +399,8 @@ The ``rate_switch`` run drops ``cpri_rx_lock`` before the rate packet, starts th
 after the old one ends and sends fresh polynomial sets for its first slot. That is the order we
 have simulated. Packets of symbols that had reached a lane complete on the egress port, and symbols
 whose windows had not reached a lane are lost without a packet. The 72 us latency limit does not
-apply to symbols that straddle the switch. The run passes on the RTL; its gate-level runs on R56
-are in the run record "Sign-off of R56" (release run of release 1.3).
+apply to symbols that straddle the switch. The run passes on the RTL; its gate-level runs on R58
+are in the run record "Sign-off of R58" (release run of release 1.4).
 
 Clock-domain crossings
 ----------------------

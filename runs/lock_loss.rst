@@ -236,5 +236,8 @@ the count between them. The failing lines on release 1.3 begin::
   ...
   BENCH FAIL sweep_b: status report 85 register 0000000c reads 00000000, expected 00000001 (at 134259.255 ns)
 
+In the release run of release 1.4 (``runs/release.rst``) ``sweep_b`` with the new steps passes on
+the synthesized and the final netlist of R58, from three random starts and from all ones.
+
 Not simulated: an overflow of the CDC FIFO together with a reset, and the new steps in mode A. The
 committed cases are for ``LANES`` = 3; the ``LANES`` = 4 cases were written to a scratch folder.

@@ -1,6 +1,32 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+``make signoff SIGNOFF_ARGS=--release`` (the Makefile's defaults: 8 threads for the layout, 8
+sign-off jobs) ran on a fresh clone of commit ``14d2e23`` (tag ``v1.4.0``) with an empty build
+folder, from 13:17 UTC. It rebuilt the layout of record R58 byte for byte (final DEF sha256
+``fcef937c...``, equal to the development build) and the hand-off views by 13:51, then ran the
+sign-off in release mode, which took 133 minutes::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every check passed, in one run: rebuilt (12 of 12), bench (17 items; the twelve runs with the 37
+new steps of ``sweep_b``), coverage (99.1% of lines, 98.0% of branches), gatesim (24 of 24 items,
+96 runs on the synthesized and the final netlist, ``sweep_b`` among them from three random starts
+and all ones on each), mutants (29 of 30 and 19 of 20 control; the survivors are 1 and 94),
+equivalence, rtl, crossings (11 of 11 items, with the toggle mask listed), drc (185 of 925
+windows), lvs, ir (1.16% VDD, 1.36% VSS), power (148.4 mW) and the record check (18 of 18 figures
+within 2% of ``runs/signoff.csv``, written by the development sign-off of R58). The longest
+gate-level run took 1,344 s (final netlist, ``reset_cpri`` from seed 1), 28% of the 80 minutes
+allowed; ``sweep_b`` took 723 s on the final netlist from seed 1. The open items of our own stand in
+``signoff/pending``: the clock margin (the fabric-port registers 2.9 ps inside their limit, less
+than the 3 ps asked for), and ``gatesim_time`` and ``ir_drop_limit``, both ``tool:`` items.
+The project's checks then ran in the same call, each passed on R58 and failed on its bad input,
+and the call ended with status 0 at 16:31 UTC (3 hours 14 minutes in all; ``runs/signoff.rst``,
+Sign-off of R58, Project checks of the release run).
+
 Release 1.3
 -----------
 

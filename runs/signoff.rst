@@ -1,3 +1,139 @@
+Sign-off of R58
+===============
+
+R58 is the layout of release 1.4 (final DEF sha256 ``fcef937c...``), built by ``make final`` with
+the Makefile's defaults, and its views by ``make views``. The release run of release 1.4
+(``runs/release.rst``), ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of ``14d2e23``
+with an empty build folder, rebuilt it byte for byte and signed it off in one run of 133 minutes
+(8 jobs, 13:51 to 16:04 UTC)::
+
+    SIGNOFF PASS privet_ulc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release run
+-----------
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+bench        PASS   17 items; lane 46,424 cycles, window latency 63.1 us, rate switch 9 ns
+coverage     PASS   3 of 3 items; 99.1% of lines, 98.0% of branches
+gatesim      PASS   24 of 24 items, 96 runs on both netlists; longest 1,344 s (final, ``reset_cpri``);
+                    ``sweep_b`` passes on both netlists from seeds 1 to 3 and all ones
+mutants      PASS   2 of 2 items; 29 of 30, 19 of 20 control; survivors 1 and 94 (``runs/mutants.rst``)
+size         PASS   2 of 2 items; 92,231 cells after synthesis
+equiv, rtl   PASS   6 of 6 and 7 of 7 items
+structure    PASS   6 of 6 items
+crossings    PASS   11 of 11 items
+placement    PASS   4 of 4 items
+macros, grid PASS   11 of 11 and 7 of 7 items
+routing      PASS   6 of 6 items
+power        PASS   5 of 5 items; 148.4 mW on the workload at TT
+ir           PASS   2 of 2 items; 1.16% VDD (8.1 mV), 1.36% VSS (9.5 mV), limit 3%
+drc          PASS   3 of 3 items; 185 of 925 windows
+lvs          PASS   7 of 7 items
+slack        PASS   54 of 54 items; setup +14.2 ps, hold +8.0 ps (equal to the development run)
+clocks       PASS   21 of 21 items
+electrical   PASS   28 of 28 items
+others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3, lock 3
+rebuilt      PASS   12 of 12 items
+goals        PASS   4 of 4; die 90,142 um2 (at most 90,700)
+record       PASS   18 of 18 items, within 2% of ``runs/signoff.csv``
+levels,      N/A    no hardened block inside, no fault listed
+faults
+============ ====== ===============================================================================
+
+Among the notes of the run, the rtl check says that it is not a full proof: 44 of 63,750 compare
+points (in ``u_prefix_loop.u_multiply.part_high``) rest on 20,000 random cycles, as in the release
+run of release 1.3 (44 of 63,747).
+
+Project checks of the release run
+---------------------------------
+
+The ``make signoff`` call of the release run then ran every project check (``make -k checks
+checks-fail``) on R58, with sign-off's parasitics and timing of that run, and then on each check's
+bad input, and ended with status 0 at 16:31 UTC (3 hours 14 minutes in all):
+
+========================== ==================================================== =========================
+check                      on R58                                               bad input
+========================== ==================================================== =========================
+four-state reset (RTL)     pass, 600 cycles, no unknown control output          fails (register without
+                                                                                reset)
+scan flush                 pass, 8 chains, 8,730 bits, 20,966 flops             fails (cut chain, 626
+                                                                                wrong bits; divider tied
+                                                                                the other way, 7,600
+                                                                                wrong bits)
+SLVT share                 pass, 10.1% of 110,736 cells                         fails (all SLVT, 79.5%)
+clock report               pass, 30 rows (fabric-port 377.1 ps, skews 56.8,     fails (1 ps skew limit,
+                           56.4 and 56.8 ps)                                    18 rows over)
+clock gating               pass, 84 rows                                        fails (late lane enable;
+                                                                                missing FF parasitics)
+timing models              pass in every mode and corner: model minus flat at   fails (model without
+                           most +3.01 ps (hold of ``up_tdata[17]``, SS),        output derates, 150 of
+                           ``scan_in`` at most +1.11 ps                         294 port slacks off)
+abstract                   pass, 169 signal and 2 supply pins, 244 shapes       fails (moved pin, 3
+                                                                                differences)
+static drop within 2%      pass, 1.16% VDD (8.1 mV), 1.36% VSS (9.5 mV)         fails (VSS at 2.05%)
+========================== ==================================================== =========================
+
+The same checks on the development build before the release (``make check-clocks``, ``check-vt``,
+``check-scan`` and ``check-views`` with the development sign-off's parasitics and timing) read
+the same figures.
+
+Development sign-off
+--------------------
+
+On the development build of ``2469fb7`` (whose layout ``14d2e23`` rebuilds), one run of its own
+with the record::
+
+    signoff run signoff/privet_ulc.toml --only size,placement,macros,grid,routing,power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,equiv,structure,crossings --record -j 8
+
+It ran from 12:49 to 13:17 UTC and ended::
+
+    SIGNOFF FAIL privet_ulc (not signed off): 17 passed; failed: crossings; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, rtl, frozen, antenna, drc, lvs, rebuilt, levels, goals, faults
+
+The crossings check failed on the new synchronizer of the toggle mask, which the configuration did
+not list yet (``u_cfg_regs.u_toggle_mask_sync.stage1 takes u_cdc_fifo.wr_reset_age with no select,
+enable or clock gate that follows from a listed synchroniser``). With ``wr_reset_age`` listed among
+the synchronized levels (``729635d``), ``signoff run --only crossings`` on R58 passed 11 of 11
+items.
+
+============ ====== ===============================================================================
+check        result figures
+============ ====== ===============================================================================
+size         PASS   2 of 2 items; 92,231 cells after synthesis (R56: 92,141)
+equiv        PASS   6 of 6 items
+structure    PASS   6 of 6 items
+crossings    FAIL   10 of 11 items (above); 11 of 11 with the configuration of ``729635d``
+placement    PASS   4 of 4 items
+macros, grid PASS   11 of 11 and 7 of 7 items
+routing      PASS   6 of 6 items
+power        PASS   5 of 5 items; 148.4 mW on the workload at TT
+ir           PASS   2 of 2 items; 1.16% VDD (8.1 mV), 1.36% VSS (9.5 mV), limit 3%
+slack        PASS   54 of 54 items
+clocks       PASS   21 of 21 items
+electrical   PASS   28 of 28 items
+others       PASS   sdc 31, constrained 26, exceptions 3, corners 14, parasitics 3
+============ ====== ===============================================================================
+
+It wrote the record (``runs/signoff.csv``, 13 figures; the bench figures stay, as ``make test`` on
+the mended RTL gives them again): cell area 16,588 um2, wire 752,140 um (R56: 777,276), power
+148.4 mW, setup +14.2 ps, hold +8.0 ps.
+
+Worst paths
+-----------
+
+========== ====== ========= ============================================= ========================================
+mode       corner slack ps  startpoint                                    endpoint
+========== ====== ========= ============================================= ========================================
+mode_b     SS     +14.2     ``up_tready``                                 ``u_egress_port.up_tdata[34]``
+mode_a     SS     +14.2     ``up_tready``                                 ``u_egress_port.up_tdata[34]``
+scan_shift SS     +5,441.7  ``u_prefix_loop.size_a[3][9]``                ``scan_out[5]``
+every mode SS     +22.6     ``u_lane[2].u_fft.magnitude_or[5]``           ``u_lane[2].u_fft.magnitude_or[0]`` (SI)
+  (hold)
+every mode FF     +8.0      ``u_lane[2].u_fft.magnitude_or[5]``           ``u_lane[2].u_fft.magnitude_or[0]`` (SI)
+  (hold)
+========== ====== ========= ============================================= ========================================
+
 Sign-off of R56
 ===============
 
